@@ -1,0 +1,414 @@
+ITP interface
+=============
+
+You connect the ITP to fetch on the north edge, to the branch unit and retire
+on the south edge, and to the register bus and the scan controller on the west
+edge. Every signal is active high except the two resets. All ports but the
+register port are on ``clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 1,176 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core-domain reset, active low, asynchronous to ``clk``
+   * - ``lookup_valid``
+     - in
+     - 1
+     - north
+     - a lookup is presented
+   * - ``lookup_pc``
+     - in
+     - 47
+     - north
+     - fetch PC of the indirect branch
+   * - ``lookup_ready``
+     - out
+     - 1
+     - north
+     - a lookup is accepted in this cycle if presented
+   * - ``predict_valid``
+     - out
+     - 1
+     - north
+     - a prediction is presented, for one cycle
+   * - ``predict_hit``
+     - out
+     - 1
+     - north
+     - the prediction has a target
+   * - ``predict_target``
+     - out
+     - 47
+     - north
+     - predicted target, 0 without a hit
+   * - ``predict_confidence``
+     - out
+     - 2
+     - north
+     - 0 (weak) to 3 (strong), 0 without a hit
+   * - ``predict_meta``
+     - out
+     - 32
+     - north
+     - metadata that the core returns with the update
+   * - ``history_push_valid``
+     - in
+     - 1
+     - south
+     - push one conditional outcome into the global history
+   * - ``history_push_taken``
+     - in
+     - 1
+     - south
+     - the outcome
+   * - ``history_push_path``
+     - in
+     - 2
+     - south
+     - two path bits of the branch
+   * - ``history_repair_valid``
+     - in
+     - 1
+     - south
+     - restore the history from a checkpoint
+   * - ``history_repair_checkpoint``
+     - in
+     - 5
+     - south
+     - the checkpoint, from ``predict_meta[4:0]``
+   * - ``update_valid``
+     - in
+     - 1
+     - south
+     - an update is presented
+   * - ``update_pc``
+     - in
+     - 47
+     - south
+     - the branch's PC, as looked up
+   * - ``update_target``
+     - in
+     - 47
+     - south
+     - the branch's actual target
+   * - ``update_mispredict``
+     - in
+     - 1
+     - south
+     - the core took a wrong target for this branch
+   * - ``update_meta``
+     - in
+     - 32
+     - south
+     - ``predict_meta`` of the branch's prediction, unchanged
+   * - ``update_ready``
+     - out
+     - 1
+     - south
+     - an update is accepted in this cycle if presented
+   * - ``reg_clk``
+     - in
+     - 1
+     - west
+     - register-port clock, 5,000 ps, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - west
+     - register-port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - west
+     - register request (four-phase)
+   * - ``reg_write``
+     - in
+     - 1
+     - west
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - west
+     - byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - west
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - west
+     - register acknowledge (four-phase)
+   * - ``reg_rdata``
+     - out
+     - 32
+     - west
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable; hold at 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     - scan chain outputs
+
+Every output is driven by a flip-flop, except ``lookup_ready`` and
+``update_ready``, which are their flip-flops ANDed with ``rst_n``, and
+``reg_ack``, which is its flip-flop ANDed with ``reg_rst_n``. In every cycle
+without ``predict_valid`` the other ``predict_*`` outputs are 0.
+
+Lookup and prediction
+---------------------
+
+A lookup is accepted in a cycle in which ``lookup_valid`` and ``lookup_ready``
+are both high. Fetch may hold ``lookup_valid`` high with a new PC in every
+cycle. The prediction for a lookup accepted in cycle ``t`` is presented in
+cycle ``t + 6``, and predictions come out in the order of their lookups. There
+is no back-pressure on ``predict_*``.
+
+``lookup_ready`` is high in a cycle unless one of these holds:
+
+* ``rst_n`` is low, or the core domain is in reset or in a start-up or flush
+  walk, or a flush has been written and its walk has not ended;
+* ``CHECKPOINTS`` checkpoints are live at the start of the cycle (see
+  :doc:`specification`, Checkpoints);
+* the cycle is U3 of an update that allocates (one cycle for each allocation
+  write).
+
+Fetch presents a lookup only for an indirect branch that it has found. Every
+accepted lookup must end in exactly one update from retire, or be squashed by
+a repair of an older checkpoint. A prediction counts as unresolved from its
+acceptance until its update is taken from the queue or it is squashed, so the
+ITP accepts one lookup a cycle while fewer than ``CHECKPOINTS`` predictions
+are unresolved. With the planned ``CHECKPOINTS`` of 20 that is the 20 of the
+requirements.
+
+``predict_meta``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 4:0
+     - checkpoint index
+   * - 5
+     - ``predicted_hit`` (equal to ``predict_hit``)
+   * - 7:6
+     - provider: 0 none, 1 main table, 2 overflow table
+   * - 9:8
+     - hit way of the main table
+   * - 11:10
+     - picked slot
+   * - 12
+     - overflow candidate's way
+   * - 18:13
+     - counter sum of the picked slot
+   * - 20:19
+     - overflow candidate's counter
+   * - 30:21
+     - lookup signature
+   * - 31
+     - a main way hit
+
+Fields 6 to 31 are for the core's statistics. The update uses only bits 4:0.
+A field without meaning in a prediction (the hit way of a miss, say) is 0.
+
+History
+-------
+
+A push presented in cycle ``p`` is visible to a lookup accepted in cycle
+``p + 1`` or later, and not to one accepted in cycle ``p``. A repair presented
+in cycle ``r`` restores the history that a lookup accepted in ``r + 1`` sees,
+and squashes every lookup accepted in cycle ``r`` or earlier whose checkpoint
+is younger than the repaired one, so the history loop takes one cycle for a
+push and one for a restore. A push in the same cycle as a repair is applied on
+top of the restored state. The history unit has no ready: pushes and repairs
+are taken in every cycle, even during a walk, and are ignored while the core
+domain is in reset.
+
+The branch unit repairs with the index from ``predict_meta[4:0]`` of the
+mispredicted branch, and then pushes that branch's own outcome. Between a
+lookup and a repair to its checkpoint at most 255 pushes may be made.
+
+Update
+------
+
+An update is accepted in a cycle in which ``update_valid`` and
+``update_ready`` are both high. ``update_ready`` is high when the 8-entry
+queue has room at the start of the cycle and the core domain is out of reset
+and out of its walks. A queued update is taken by the update unit as described
+in :doc:`specification`, Update. Retire sends updates in program order and
+only after the prediction has been presented.
+
+Registers
+---------
+
+Registers are 32 bits at word addresses. An address that names no register
+reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CONTROL``
+     - read/write
+     - 0x00000001
+     - bit 0 ``enable``; bit 1 ``flush``: writing 1 starts a flush, and it
+       reads 0
+   * - 0x004
+     - ``STATUS``
+     - read only
+     - 0
+     - bits 4:0 live checkpoints, bits 11:8 queued updates, bits 14:12
+       maintenance buffer entries
+   * - 0x008
+     - ``HIT_COUNT``
+     - read, write clears
+     - 0
+     - updates taken whose prediction was a hit, wrapping at 2^32
+   * - 0x00C
+     - ``MISPREDICT_COUNT``
+     - read, write clears
+     - 0
+     - updates taken with ``update_mispredict``, wrapping at 2^32
+   * - 0x010
+     - ``CONFIG``
+     - read only
+     - ``CHECKPOINTS``
+     - bits 7:0 ``CHECKPOINTS``
+
+With ``enable`` clear, predictions are presented as misses and updates only
+free checkpoints and count. Lookups, pushes and repairs are handled as usual.
+A write of a count register clears it, whatever the data; an update taken in
+the same cycle is counted after the clear.
+
+Register transfers
+------------------
+
+A transfer is a four-phase handshake on ``reg_clk``. The requester raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and
+holds all four until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid
+while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the ITP
+lowers ``reg_ack`` in the next ``reg_clk`` cycle. The requester must not raise
+``reg_req`` again until ``reg_ack`` is low. The register is read or written
+in the core domain, at one ``clk`` edge, once the request has crossed; a
+transfer takes about three ``reg_clk`` cycles and six ``clk`` cycles. The core
+domain answers no request while it is in reset or in a walk: the request
+waits, with ``reg_ack`` low, until the walk ends.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - ``rst_n`` falls
+     - ``lookup_ready`` and ``update_ready`` are low from that cycle. The core
+       domain enters reset at the second ``clk`` edge after ``rst_n`` is first
+       sampled low, so ``predict_valid`` can still rise in the two cycles after
+       the one in which ``rst_n`` falls, and is low from then on. Every table
+       copy, checkpoint, queued update, maintenance entry, region entry,
+       count and register of the core domain is lost; ``CONTROL`` returns to
+       0x00000001.
+   * - ``rst_n`` rises
+     - Sampled high at the edge ending cycle ``r``, the walk runs in cycles
+       ``r + 2`` to ``r + 257``, and both ready outputs are high from cycle
+       ``r + 258``. A lookup and an update presented in that cycle are
+       accepted.
+   * - ``rst_n`` alone
+     - The register port keeps running. A request in progress, or made during
+       the reset, waits for the core domain and completes after the walk.
+   * - ``reg_rst_n`` falls
+     - ``reg_ack`` is low from that cycle. A transfer in progress is
+       abandoned: a write may or may not have been made, and the core side
+       returns to idle when it sees the request drop.
+   * - ``reg_rst_n`` rises
+     - A request raised in the first ``reg_clk`` cycle after the reset is
+       sampled high completes normally.
+   * - ``reg_rst_n`` alone
+     - The core domain keeps running, with its registers unchanged.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - lookup and allocation write
+     - The update unit keeps L1 free for the write: ``lookup_ready`` is low in
+       the cycle before it.
+   * - lookup and maintenance write
+     - A maintenance write waits for a cycle with no lookup in L1. Under a
+       lookup in every cycle it waits for an allocation bubble on another
+       macro, and may be dropped when the buffer overflows (oldest first).
+   * - lookup and counter write, same row
+     - The lookup reads the counters as they were before the write.
+   * - lookup reading a word that an update writes later
+     - The lookup's record is patched with the write, at whatever stage it is.
+   * - two updates of one entry
+     - Each rewrites the words as patched by the other's writes and by pending
+       maintenance data, so neither undoes the other's useful bits or slots.
+       Counter training of the second is from its own lookup's counters.
+   * - push and repair, same cycle
+     - The push is applied on top of the restored state.
+   * - repair and lookups in flight
+     - Lookups accepted in the repair's cycle or earlier with younger
+       checkpoints are squashed: their predictions are still presented, and
+       their checkpoint indices are reused. The core sends no update for them.
+   * - repair, update and lookup at one edge
+     - Repair first, then the update's free, then the lookup's allocation.
+   * - repair naming a free checkpoint
+     - Ignored. A push in the same cycle is applied to the current state.
+   * - update naming a checkpoint other than the oldest
+     - The checkpoints from the oldest through the named one are freed, and
+       the update trains from the named one's record.
+   * - update naming a free checkpoint
+     - Counted, frees nothing and trains nothing.
+   * - region read and region allocation
+     - A lookup in L5 reads the region table as it stood at the start of the
+       cycle.
+   * - flush and traffic
+     - Lookups already accepted are presented; their records and all live
+       records are marked not valid. Queued and new updates after the walk
+       free and count only.
+   * - register access and a reset
+     - See Resets.
+   * - two register writes
+     - Each is made in the order of the transfers; a transfer is never
+       overlapped by another.

@@ -1,0 +1,615 @@
+ITP specification
+=================
+
+The indirect-branch target predictor (ITP) gives fetch a target for each
+indirect branch that fetch has found, and learns from the outcomes that retire
+sends back. There is one ITP in each core. It is one flat block, ``itp``, in
+ASAP7, clocked at 850 MHz. Fetch sits to the north, the branch unit and retire
+to the south.
+
+This document gives the function, the pipeline, the memories, the clocks and
+the floorplan. The ports, the registers and the rules for requests that meet
+on one resource are in :doc:`interface`. The internal module boundaries are in
+:doc:`microarchitecture`. The reference model ``model/itp.py`` follows this
+document cycle by cycle where the ports make timing visible.
+
+The region-compressed targets, the partial tags, the useful bits and the
+folded histories follow "A 64-Kbytes ITTAGE indirect branch predictor"
+(target locality and the region table, and the update of the useful bit). The
+target buffer's organisation by sets and ways follows "Research and design of
+the branch processing unit of the Longtium R microprocessor", section 3.3.
+
+Overview
+--------
+
+A lookup carries a 47-bit fetch PC. The PC selects one set of the main table.
+Each of the four ways of the set holds a partial tag and four target slots. A
+slot that belongs to a way whose tag matches is scored by three 4-bit counters
+from the selector tables, which are indexed by the PC hashed with 16, 64 and
+256 bits of global history, plus a bonus when the slot's history signature
+equals the lookup's. The best slot gives the target. When the main table
+misses, a small overflow table, tagged by PC, can supply a target instead.
+
+Targets are stored as a 6-bit pointer into a 64-entry region table, which holds
+the upper 25 bits of the target, and a 22-bit offset. The predicted target is
+``{region_table[pointer].region, offset}``.
+
+Every accepted lookup takes a checkpoint. The checkpoint keeps the history
+state that the lookup's hashes used, so that the branch unit can restore it on
+a repair, and the prediction record, so that the update from retire can rewrite
+table words without reading them again.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - PC and target
+     - 47 bits; target = 25-bit region and 22-bit offset
+   * - main table
+     - 4 ways x 256 sets; each way a 64-bit tag word and a 128-bit target word
+   * - selector tables
+     - 3 tables x 256 rows x 64 bits (16 counters of 4 bits)
+   * - overflow table
+     - 2 ways x 256 sets of 64-bit words
+   * - region table
+     - 64 entries of valid, 25-bit region and useful bit (flip-flops)
+   * - global history
+     - 512-bit circular buffer, 9-bit pointer, 16 path bits
+   * - checkpoints
+     - ``CHECKPOINTS`` (parameter, 16 to 24, planned 20)
+   * - update queue
+     - 8 entries
+   * - maintenance buffer
+     - 4 entries
+   * - latency
+     - 6 cycles from lookup to prediction
+
+Table words
+-----------
+
+Bits not listed are written as 0 and ignored on read.
+
+Main tag word (64 bits, one ``fakeram_256x64`` for each way):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - ``valid``
+   * - 12:1
+     - ``tag``
+   * - 16:13
+     - ``slot_valid[3:0]``
+   * - 20:17
+     - ``useful[3:0]``
+   * - 30:21, 40:31, 50:41, 60:51
+     - ``signature`` of slots 0, 1, 2 and 3 (10 bits each)
+
+Main target word (128 bits, one ``fakeram_256x128`` for each way). Slot ``s``
+occupies bits ``32s+31:32s``, with the region pointer in its bits 5:0 and the
+offset in its bits 27:6.
+
+Selector row (64 bits). The counter of way ``w`` and slot ``s`` is at bits
+``16w+4s+3:16w+4s``. Counters are unsigned, 0 to 15.
+
+Overflow word (64 bits, one ``fakeram_256x64`` for each way):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - ``valid``
+   * - 16:1
+     - ``tag``
+   * - 22:17
+     - ``region`` pointer
+   * - 44:23
+     - ``offset``
+   * - 46:45
+     - ``counter`` (0 to 3)
+
+Global history
+--------------
+
+The history unit keeps a 512-bit circular buffer ``h``, a 9-bit pointer ``p``
+that names the next bit to write, 16 path bits, and four folded histories. A
+push with outcome ``b`` and path bits ``q`` (``history_push_taken`` and
+``history_push_path``) does the following, all in one cycle:
+
+* ``h[p] = b`` and ``p = p + 1`` (modulo 512)
+* ``path = {path[13:0], q}``
+* each fold of length ``L`` and width ``W`` becomes
+  ``rotate_left(fold, 1) ^ b ^ (h[p - L] << (L mod W))``, where ``h[p - L]`` is
+  read before the push (the bit that leaves the window)
+
+.. list-table::
+   :header-rows: 1
+
+   * - fold
+     - length ``L``
+     - width ``W``
+   * - ``fold16``
+     - 16
+     - 8
+   * - ``fold64``
+     - 64
+     - 8
+   * - ``fold256``
+     - 256
+     - 8
+   * - ``fold_signature``
+     - 32
+     - 10
+
+Each fold therefore equals the XOR, over ages ``i`` from 0 (the newest bit)
+to ``L - 1``, of the history bit of age ``i`` placed at bit ``i mod W``. The
+reference model checks the incremental form against this closed form.
+
+A snapshot is the pointer, the path and the four folds, 59 bits. A restore
+loads a snapshot. The buffer itself is not restored. Pushes that were made
+after the snapshot only wrote buffer positions at or after the snapshot's
+pointer, and a restored fold only reads positions up to 256 behind it, so the
+restored state is exact as long as fewer than 256 pushes are made between a
+lookup and a repair to its checkpoint. The core must keep that bound.
+
+Lookup hashes
+-------------
+
+The hashes use the PC ``pc`` of the lookup and the history state in the
+lookup's L1 cycle. The same hashes are computed again by the update, from
+``update_pc`` and from the checkpoint's snapshot.
+
+.. code-block:: text
+
+   main_set  = pc[9:2]  ^ pc[17:10] ^ pc[25:18]
+   main_tag  = pc[13:2] ^ pc[25:14] ^ pc[37:26] ^ {3'b000, pc[46:38]}
+   ovf_set   = pc[9:2]  ^ pc[33:26] ^ pc[41:34]
+   ovf_tag   = pc[17:2] ^ pc[33:18] ^ {3'b000, pc[46:34]}
+   signature = fold_signature ^ path[9:0]
+   index0    = main_set ^ fold16
+   index1    = main_set ^ fold64 ^ path[7:0]
+   index2    = main_set ^ fold256 ^ path[15:8]
+
+Selector table ``k`` is read at row ``index_k``. Bit 7 of the index picks the
+bank (macro) and bits 6:0 the row within it.
+
+Prediction
+----------
+
+For each way ``w`` of the set:
+
+* ``way_hit[w]`` = ``valid`` and ``tag == main_tag`` and at least one
+  ``slot_valid`` bit set.
+* For each slot ``s``, ``sum[w][s]`` is the sum of the three counters of way
+  ``w`` and slot ``s`` (0 to 45), and
+  ``score[w][s] = sum[w][s] + (signature[s] == signature ? 8 : 0)``.
+
+The hit way is the lowest ``w`` with ``way_hit[w]``. Its pick is the valid slot
+with the highest score, the lower slot winning a tie.
+
+For each overflow way ``v``, ``ovf_hit[v]`` = ``valid`` and
+``tag == ovf_tag``. When both hit, the way with the higher counter is the
+overflow candidate, way 0 winning a tie.
+
+The provider is the main table when a way hits, else the overflow table when it
+has a candidate, else none. The choice between the two is kept in its own small
+block of logic (``itp_select``), because a later stepping may change it.
+
+The target is the region of the provider's pointer joined with its offset. The
+prediction is a hit when the provider is not none, the region entry that the
+pointer names is valid, and the predictor is enabled (register ``CONTROL``).
+The confidence of a hit is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - provider
+     - confidence
+   * - main
+     - 3 if the pick's score is 32 or more, 2 if 16 or more, 1 if 6 or more,
+       else 0
+   * - overflow
+     - the candidate's counter
+
+A prediction that is not a hit has target 0 and confidence 0. The metadata is
+described in :doc:`interface`.
+
+Pipeline
+--------
+
+A lookup accepted in cycle ``t`` (``lookup_valid`` and ``lookup_ready`` both
+high) is answered in cycle ``t + 6``, with ``predict_valid`` high for exactly
+that cycle. The limit is 7 cycles, and one is kept in reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - L0
+     - ``t``
+     - ``lookup_pc`` and the checkpoint index captured at the north edge
+   * - L1
+     - ``t+1``
+     - hashes from the PC and the current history; snapshot written to the
+       checkpoint; addresses and enables at every macro
+   * - L2
+     - ``t+2``
+     - macros read; 1,280 bits captured in flip-flops beside the macros
+   * - L3
+     - ``t+3``
+     - tag matches, signature matches, counter sums, overflow matches; the
+       record's table copies formed
+   * - L4
+     - ``t+4``
+     - scores, best slot, provider, confidence
+   * - L5
+     - ``t+5``
+     - region table read, target built, metadata formed, record written to
+       the checkpoint
+   * - L6
+     - ``t+6``
+     - output registers drive ``predict_*``
+
+A lookup therefore occupies L1 in cycle ``t + 1``. A cycle in which no lookup
+occupies L1 (no lookup was accepted in the cycle before) is free for writes to
+the single-port macros.
+
+Checkpoints
+-----------
+
+Checkpoints form a circular queue of ``CHECKPOINTS`` entries with a head (the
+oldest live entry) and a count. An accepted lookup takes the entry after the
+youngest at the edge that ends its acceptance cycle, so the count includes
+lookups in L0 and L1. Its index goes out in ``predict_meta``. The snapshot is
+written at the end of L1 and the record at the end of L5.
+
+An entry is live from its allocation until it is freed:
+
+* An update whose metadata names live entry ``k`` frees every live entry from
+  the head through ``k``. Updates arrive in program order, so ``k`` is normally
+  the head. An update that names a free entry frees nothing.
+* A repair that names live entry ``c`` restores the history from ``c`` and frees
+  every entry younger than ``c``. Entry ``c`` itself stays live. A repair that
+  names a free entry is ignored: nothing is restored or freed, and a push in the
+  same cycle is applied to the current state.
+
+When a repair, an update and a lookup act at one edge, the repair is applied
+first, then the update's free (judged against the entries left by the repair),
+then the lookup's allocation.
+
+The prediction record
+---------------------
+
+The record of a checkpoint holds what the update needs. Its predicted fields
+never change after L5. Its table copies are kept equal to the words that the
+tables hold, or will hold once pending maintenance writes land (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - kind
+   * - ``record_valid``
+     - 1
+     - cleared by a flush
+   * - ``main_set``, ``ovf_set``
+     - 8, 8
+     - hashes, kept for patching
+   * - ``main_hit``, ``hit_way``
+     - 1, 2
+     - predicted
+   * - ``provider``, ``pick``
+     - 2, 2
+     - predicted
+   * - ``predicted_hit``
+     - 1
+     - predicted
+   * - ``ovf_hit``, ``ovf_way``
+     - 1, 1
+     - predicted (the overflow candidate)
+   * - ``counters``
+     - 48
+     - the 12 counters of the hit way (table ``k``, slot ``s`` at bits
+       ``16k+4s+3:16k+4s``), as read
+   * - ``tag_word``
+     - 61
+     - copy of the hit way's tag word
+   * - ``target_word``
+     - 112
+     - copy of the hit way's four slots
+   * - ``way_valid``, ``way_useful``
+     - 4, 4
+     - copy: each way's ``valid`` bit, and whether any of its ``useful`` bits is
+       set
+   * - ``ovf_word``
+     - 47
+     - copy of the overflow candidate's word
+   * - ``ovf_valid``, ``ovf_counter``
+     - 2, 4
+     - copy: each overflow way's ``valid`` bit and counter
+
+With the 59-bit snapshot an entry holds 368 bits.
+
+Table writes and patching
+-------------------------
+
+The update unit writes the single-port macros in two ways:
+
+* An allocation write puts a new entry or slot in the main table, or spills a
+  target into the overflow table. It takes one lookup cycle. The update unit
+  decides it two cycles ahead and holds ``lookup_ready`` low for one cycle, so
+  that no lookup occupies L1 in the cycle of the write.
+* A maintenance write changes useful bits (a main tag word) or an overflow
+  counter (an overflow word). It takes no lookup cycle. It waits in the
+  maintenance buffer and is written in a cycle in which no lookup occupies L1.
+
+Selector counters are written through the write port of the 1R1W macros and
+take no lookup cycle. A read and a write of the same row at one edge read the
+old row. Counter copies in records are not patched, so an update trains from
+the counters as its own lookup read them.
+
+Every word that is written to a main tag, main target or overflow macro patches
+all copies of that word at the edge of the write: the table copies of every
+live record, the record being carried through L3 to L5, and the update unit's
+working copy. A copy matches when its set and way equal the written set and
+way (for ``tag_word`` and ``target_word`` only in a record with ``main_hit``,
+for ``ovf_word`` only with ``ovf_hit``). ``way_valid``, ``way_useful``,
+``ovf_valid`` and ``ovf_counter`` are patched for the written way whenever the
+set matches. A copy that is loaded at the edge of a write is loaded already
+patched. The data captured in L2 is patched once more in L3 by the write of
+the edge before, because a lookup that read a macro in the cycle before a write
+to it captures the old word.
+
+Maintenance buffer
+------------------
+
+The buffer holds up to 4 whole words, each with its macro, set and way, in age
+order. Its rules, in order of priority at each edge:
+
+#. In a cycle in which no lookup occupies L1, the oldest entry whose macro is
+   not being written by an allocation in that cycle is written and leaves the
+   buffer. At most one entry is written in a cycle.
+#. An allocation write that the update unit decides removes any entry for the
+   same word, because the allocated word already includes it.
+#. A new entry for a word that is already in the buffer replaces that entry's
+   data in place, keeping its age. Otherwise it is appended. When the buffer is
+   full, its oldest entry is dropped first, and that write is lost.
+
+An update that rewrites a word takes the buffer's pending data for it, where
+there is some, in place of its record's copy. Records are patched only when a
+write is made, so a record never shows a dropped entry.
+
+Update
+------
+
+The update queue takes an update at each edge of a cycle with ``update_valid``
+and ``update_ready`` high. The update unit handles one update at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycle
+     - work
+   * - U0
+     - ``u``
+     - the queue's head is taken; its record is read; checkpoints freed and
+       the counts of ``HIT_COUNT`` and ``MISPREDICT_COUNT`` advanced at the end
+       of the cycle
+   * - U1
+     - ``u+1``
+     - hashes, region search, slot match, training values, victim and spill
+       decisions, new words
+   * - U2
+     - ``u+2``
+     - counter writes, region table writes, maintenance entries, and the
+       allocation decision; ``lookup_ready`` is low in ``u+3`` when allocating
+   * - U3, U4
+     - ``u+3``, ``u+4``
+     - only when allocating: the write is at the macros in ``u+4``
+
+U0 happens in a cycle in which the queue held an entry at its start, the
+update unit is idle, and no walk is running or waiting. The next update can be
+taken in the cycle after the last step.
+
+Training is skipped when the record is not valid, when the checkpoint was
+free, or when the predictor is disabled. The update then only frees and counts.
+
+Otherwise the update works as follows. ``target`` is ``update_target``,
+``R`` is the region ``target[46:22]`` and ``O`` the offset ``target[21:0]``.
+
+#. Region search: ``P`` is the lowest valid region entry whose region equals
+   ``R``, if any.
+#. Main state: the main entry is current when ``main_hit`` is set and the
+   ``tag_word`` copy is valid with ``tag == main_tag``. The matching slot ``m``
+   is the lowest valid slot of a current entry whose pointer is ``P`` and whose
+   offset is ``O`` (none if ``P`` does not exist).
+#. Overflow state: the overflow candidate is current when ``ovf_hit`` is set
+   and the ``ovf_word`` copy is valid with ``tag == ovf_tag``. It is correct
+   when its pointer is ``P`` and its offset ``O``.
+#. Main pick right: ``provider`` is main, the entry is current and ``m`` equals
+   ``pick``.
+#. Counters, each saturating:
+
+   * slot ``m``, where it exists: each of its three counters up by 1
+   * the pick, where ``provider`` is main, the entry is current and ``m`` is
+     not the pick: each of its counters down by 1
+   * a slot written by this update: each of its counters set to 2
+
+#. Useful bits: on a main pick that is right while the overflow candidate is
+   not current and correct, ``useful[pick]`` is set, and so is the useful bit
+   of region entry ``P``.
+#. Overflow counter: a current candidate goes up by 1 when correct, else down
+   by 1, saturating at 0 and 3.
+#. Allocation, only when ``update_mispredict`` is set and no slot matches:
+
+   * With a current main entry, the victim is its lowest invalid slot, else
+     the valid slot with the lowest counter sum, the lower slot winning a tie.
+     When the victim is valid and its sum is 16 or more (the spill threshold),
+     the target spills to the overflow table. Otherwise the victim slot is
+     written: pointer, offset, ``slot_valid`` set, signature from the
+     snapshot, ``useful`` cleared.
+   * With no current main entry, a way is allocated: the lowest way whose
+     ``way_valid`` is clear, else the lowest way with ``way_useful`` clear, else
+     way ``main_tag[1:0]``. Its tag word becomes ``valid``, ``main_tag``,
+     ``slot_valid = 0001``, ``signature[0]`` from the snapshot, and all else 0.
+     Its target word holds the target in slot 0 and zeros elsewhere.
+   * A spill is skipped when the overflow candidate is current and correct.
+     Otherwise it writes overflow way: the lowest way whose ``ovf_valid`` is
+     clear, else the way with the lower counter, way 0 winning a tie. The new
+     word is ``valid``, ``ovf_tag``, pointer, offset and counter 1.
+
+#. Region allocation: when an allocation needs ``R`` and ``P`` does not exist,
+   entry ``P`` is allocated: the lowest invalid entry, else the lowest entry
+   whose useful bit is clear. When every entry is valid and useful, every
+   useful bit is cleared and the entry named by a 6-bit round-robin pointer is
+   taken, and the pointer advances. The new entry is valid with region ``R``
+   and useful clear.
+
+A changed main tag word or overflow word that is not part of an allocation
+becomes a maintenance entry. When an update allocates a way or a slot, the tag
+word and the target word of that way are written together in one allocation
+cycle. The decisions on the victim slot and the spill are kept in their own
+small block of logic (``itp_update``), because a later stepping may change
+them.
+
+Start-up walk and flush
+-----------------------
+
+After the core reset ends, the core domain walks the 256 sets, one a cycle:
+each main tag word and each overflow word of set ``i`` is written as 0, and row
+``i`` of each selector table as 0. The target words are not written, because
+``slot_valid`` covers them. The region table, the checkpoints, the queue and
+the maintenance buffer are cleared by the reset itself. Both ready outputs are
+low until the walk ends.
+
+A flush, written through ``CONTROL``, does the same walk. Ready outputs are low
+from the cycle after the register write. The walk starts in the first cycle
+that is at least two cycles after the write and in which the update unit is
+idle. At that edge every record is marked not valid, including those of
+lookups still in the pipeline, the maintenance buffer is emptied and the region
+table is cleared. Checkpoints and queued updates stay. Queued updates are taken
+after the walk and only free and count.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 1,176 ps (850.3 MHz)
+     - the core domain: everything but the register port's request side
+   * - ``reg_clk``
+     - 5,000 ps, asynchronous to ``clk``
+     - the register port's request and acknowledge side
+   * - both, mode ``shift``
+     - 10,000 ps
+     - scan shift, timed as one clock
+
+Each reset input passes a two-flop synchronizer in its own domain and acts
+synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The
+ready outputs, and ``reg_ack``, are also forced low by their raw reset input,
+so that no transfer is accepted from the cycle in which a reset asserts.
+
+The register port crosses between the domains with a four-phase handshake:
+the request level is synchronized into ``clk`` and the acknowledge level back
+into ``reg_clk``. The address, write data and read data are held steady while
+the level that guards them is high, so they cross without synchronizers and
+carry a bound of one core period.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop, in 8 chains of nearly equal length
+stitched by location after placement. ``scan_en`` selects shift. The register
+port's flip-flops sit at the end of one chain behind a lockup latch. The scan
+ports are in the RTL, with ``scan_out`` tied low, and the flow rewires them.
+
+Clock gates (``ICGx1``) gate the history buffer words, the checkpoint entries,
+the region entries, the queue entries and the wide stage registers. Their test
+enable is ``scan_en``.
+
+Timing budget
+-------------
+
+The L1 path runs from the L0 flip-flops through the hashes to the macro pins.
+The macro clock pins are clocked about 50 ps ahead of the flip-flops that
+launch into them, so that their 50 ps hold requirement is met without delay
+cells (see :doc:`design_review`, R1). The L1 budget is then 1,176 ps less
+35 ps of uncertainty, about 55 ps of derated macro setup and the 50 ps offset,
+about 1,030 ps for the hash and the wire.
+
+The port budgets count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget outside the block
+     - left inside
+   * - ``lookup_valid``, ``lookup_pc``
+     - north
+     - 420 ps input
+     - 721 ps to the L0 flip-flops
+   * - ``predict_*``, ``lookup_ready``
+     - north
+     - 590 ps output
+     - 551 ps from the output flip-flops
+   * - ``history_*``
+     - south
+     - 470 ps input
+     - 671 ps
+   * - ``update_*``
+     - south
+     - 530 ps input, 590 ps output
+     - 611 ps, 551 ps
+   * - ``reg_*``
+     - west
+     - 2.0 ns of ``reg_clk``
+     - 2,965 ps
+
+Every port is a single flip-flop away from the pins: inputs are captured and
+outputs are driven by flip-flops beside the pins. ``lookup_ready`` and
+``update_ready`` pass one AND gate with ``rst_n`` after their flip-flop.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as it is high, sized so that the
+synthesized cells and the macros fill 48% of the core. The macros are in two
+fields on either side of a logic spine. The west field holds, from west to
+east, way 0 (tag macro above the target macro), selector table 0, the
+overflow column and way 1. The overflow column is centred on the keep-out
+for the process monitor and thermal sensor, an 18 by 18 um square centred
+60 um from the die's west edge at mid-height, with one overflow macro north
+of it and one south, so that the overflow logic draws from both. The east
+field holds way 2, selector tables 1 and 2, and way 3. Every macro's pins face
+the spine (``MY`` in the west field, ``R0`` in the east), and each macro has a
+2 um halo. The spine holds the hashes and the result stage near the north
+pins, the select stage and the region table in the middle, and the history
+unit, the checkpoints and the update unit near the south pins. The register
+port and the scan ports are in a strip along the west edge.
+
+The keep-out holds no cell, no macro and no wire on M1 to M4. Signals route
+on M1 to M7. M8 and M9 carry only power. The power grid has M1 and M2 rails
+and straps on M5 to M9, fed from the parent's grid at the M9 straps. The
+static drop is held to 2% of the supply on each rail, with each 256x64 macro
+taken at 3 mW, each 256x128 at 5 mW and each 1R1W macro at 4 mW.
+
+The measured outline and utilization are in the README and in ``runs/``.
