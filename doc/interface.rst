@@ -237,8 +237,10 @@ requirements.
    * - 31
      - a main way hit
 
-Fields 6 to 31 are for the core's statistics. The update uses only bits 4:0.
-A field without meaning in a prediction (the hit way of a miss, say) is 0.
+Fields 5 to 31 are for the core's statistics. The update uses only bits 4:0.
+A field without meaning in a prediction (the hit way of a main miss, say) is
+0. The provider, way and slot are reported as found even when ``predict_hit``
+is withheld for an invalid region entry or a disabled predictor.
 
 History
 -------
@@ -297,7 +299,8 @@ reads 0 and ignores writes.
      - ``HIT_COUNT``
      - read, write clears
      - 0
-     - updates taken whose prediction was a hit, wrapping at 2^32
+     - updates taken whose checkpoint was live and whose prediction was a
+       hit, wrapping at 2^32
    * - 0x00C
      - ``MISPREDICT_COUNT``
      - read, write clears

@@ -153,6 +153,8 @@ Each fold therefore equals the XOR, over ages ``i`` from 0 (the newest bit)
 to ``L - 1``, of the history bit of age ``i`` placed at bit ``i mod W``. The
 reference model checks the incremental form against this closed form.
 
+Reset clears the buffer, the pointer, the path and the folds.
+
 A snapshot is the pointer, the path and the four folds, 59 bits. A restore
 loads a snapshot. The buffer itself is not restored. Pushes that were made
 after the snapshot only wrote buffer positions at or after the snapshot's
@@ -203,9 +205,16 @@ The provider is the main table when a way hits, else the overflow table when it
 has a candidate, else none. The choice between the two is kept in its own small
 block of logic (``itp_select``), because a later stepping may change it.
 
+The prediction is made from the words as the macros returned them. Writes
+that land after the read patch only the record's copies (see Table writes and
+patching), never a prediction in flight.
+
 The target is the region of the provider's pointer joined with its offset. The
 prediction is a hit when the provider is not none, the region entry that the
 pointer names is valid, and the predictor is enabled (register ``CONTROL``).
+The region entry and ``enable`` are read in the lookup's L5 cycle. The
+metadata reports the provider, the way and the slot as found even when the hit
+is withheld for an invalid region entry or a disabled predictor.
 The confidence of a hit is:
 
 .. list-table::
@@ -498,8 +507,8 @@ A flush, written through ``CONTROL``, does the same walk. Ready outputs are low
 from the cycle after the register write. The walk starts in the first cycle
 that is at least two cycles after the write and in which the update unit is
 idle. At that edge every record is marked not valid, including those of
-lookups still in the pipeline, the maintenance buffer is emptied and the region
-table is cleared. Checkpoints and queued updates stay. Queued updates are taken
+lookups still in the pipeline, the maintenance buffer is emptied, and the
+region table and its round-robin pointer are cleared. Checkpoints and queued updates stay. Queued updates are taken
 after the walk and only free and count.
 
 Clocks and resets

@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed once before any design work, against the requirements
+and the locked limits, by reviewers who had no part in it. Each finding below
+came with a failing case. The plan and this specification carry every fix.
+The last column names the test or run that covers the finding, and the README
+says which of those have run and with what result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - At FF a scan flip-flop launches write data into a macro pin whose clock
+       arrives 50 ps after the flop's. The pin needs 50 ps of hold, so hold
+       misses by about 77 ps on each of about 1,860 macro inputs, some 13,000
+       to 17,000 delay cells.
+     - high
+     - The macro clock pins hang on a branch that arrives about 50 ps before
+       the launching flip-flops, within 20 ps of each other. The L1 budget
+       into the macros pays the 50 ps (:doc:`specification`, Timing budget).
+     - Clock-tree run record (macro and flop arrivals at FF, hold buffers
+       added) and sign-off hold at FF.
+   * - R2
+     - A misprediction replaces slot 3 of set 17, way 2. The macros have no
+       write mask, so the write needs the other three slots and the rest of
+       the tag word, which neither the metadata nor the record held.
+     - high
+     - The record keeps the hit way's tag and target words, the counters and
+       the overflow candidate, and the update compares the actual target with
+       all four slots before it picks a victim.
+     - Bench run ``test=directed``: a slot replacement keeps the other three
+       slots and a later lookup returns them.
+   * - R3
+     - A useful-bit change takes ``lookup_ready`` low for a cycle in which
+       nothing is allocated.
+     - high
+     - Useful-bit and overflow-counter writes wait in a 4-entry merged
+       maintenance buffer and use cycles with no lookup in L1; the oldest is
+       dropped when it is full.
+     - Bench runs ``test=workload`` (``lookup_rate_pct``) and
+       ``test=directed`` (a full buffer drops its oldest entry).
+   * - R4
+     - Two instances of one branch look up set 17, way 2 before either
+       retires. The second writes back a tag word copied before the first set
+       a useful bit, and takes that slot as its victim.
+     - medium
+     - Every write by the update unit patches the copies in live records, in
+       L3 to L5 and in the update unit's working copy, and an update takes
+       pending maintenance data for the word it rewrites.
+     - Bench run ``test=directed`` (two predictions of one entry in flight).
+   * - R5
+     - Branches resolve 15 cycles after lookup and retire 40 cycles after, so
+       with checkpoints held to the update the lookup rate is limited by
+       retire, not by resolution.
+     - high, plan kept
+     - The requirements give no resolve signal. The predictor learns an
+       outcome only at the update, and the record must live until then. A
+       prediction counts as unresolved until its update is taken or it is
+       squashed, and the core must end every lookup in one update or a squash.
+     - Bench run ``test=workload`` and ``test=checkpoints``, and an update that
+       names a checkpoint other than the oldest (``test=repair``).
+   * - R6
+     - ``rst_n`` falls in cycle ``t``. Through a two-flop synchronizer the
+       ready outputs stay high for three cycles and transfers are accepted
+       and lost during reset. ``reg_ack`` does the same on ``reg_clk``.
+     - medium
+     - ``lookup_ready`` and ``update_ready`` are ANDed with ``rst_n``, and
+       ``reg_ack`` with ``reg_rst_n``, at the output, on paths bounded by
+       ``set_max_delay``.
+     - Bench runs ``test=core_reset`` and ``test=reg_reset``: no transfer
+       from the asserting cycle, and an access in the first cycle after.
+   * - R7
+     - With a 2 um core margin the keep-out moved 2 um east of the sensor and
+       the outline came out 1.59 to 1.
+     - medium
+     - The 1.6 to 1 rectangle is the die, and the keep-out is centred 60 um
+       from the die's west edge at the die's mid-height.
+     - The CI floorplan check, which measures both from the die.
+   * - R8
+     - With ``CHECKPOINTS`` at 16, lookups stop at 16 unresolved, below the 20
+       of the throughput requirement.
+     - medium, plan kept
+     - The requirements plan 20 and accept 16 to 24 after trial synthesis, so
+       the bound follows the count. The README states the bound that the
+       chosen count sets.
+     - Bench run ``test=workload`` at the chosen count.
+   * - R9
+     - The locked cell figure of 94,000 with sign-off's ratio of 1.5 passes up
+       to 141,000 synthesized cells, three times the estimate.
+     - medium, limits kept
+     - The locked figure is a ceiling at twice the estimate. The planned size
+       is held by the project's own count against 47,000, recorded for each
+       synthesis in ``runs/``.
+     - Cell count of each synthesis in ``runs/``.
