@@ -14,6 +14,13 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // Start from random contents, as a powered-up array does
+  integer word;
+  initial begin
+    for (word = 0; word < 256; word = word + 1)
+      mem[word] = {$urandom, $urandom};
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)

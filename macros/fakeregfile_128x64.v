@@ -18,6 +18,13 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // Start from random contents, as a powered-up array does
+  integer word;
+  initial begin
+    for (word = 0; word < 128; word = word + 1)
+      mem[word] = {$urandom, $urandom};
+  end
+
   always @(posedge wclk) begin
     if (wen_in)
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
