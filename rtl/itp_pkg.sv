@@ -195,22 +195,28 @@ package itp_pkg;
 
   // Apply one edge's writes to a record's table copies
   function automatic record_t patch_record(input record_t record, input patch_t patch);
+    logic [3:0] alloc_tag_mask;
+    logic [3:0] maint_tag_mask;
+    logic [1:0] alloc_ovf_mask;
+    logic [1:0] maint_ovf_mask;
     patch_record = record;
 
+    // Select the written ways of this record's sets
+    alloc_tag_mask = (patch.alloc_tag_valid && patch.alloc_tag_set == record.main_set) ? 4'b0001 << patch.alloc_tag_way : 4'b0000;
+    maint_tag_mask = (patch.maint_tag_valid && patch.maint_tag_set == record.main_set) ? 4'b0001 << patch.maint_tag_way : 4'b0000;
+    alloc_ovf_mask = (patch.alloc_ovf_valid && patch.alloc_ovf_set == record.ovf_set) ? 2'b01 << patch.alloc_ovf_way : 2'b00;
+    maint_ovf_mask = (patch.maint_ovf_valid && patch.maint_ovf_set == record.ovf_set) ? 2'b01 << patch.maint_ovf_way : 2'b00;
+
     // Main tag words
-    if (patch.alloc_tag_valid && patch.alloc_tag_set == record.main_set) begin
-      patch_record.way_valid[patch.alloc_tag_way] = patch.alloc_tag_word.valid;
-      patch_record.way_useful[patch.alloc_tag_way] = |patch.alloc_tag_word.useful;
-      if (record.main_hit && patch.alloc_tag_way == record.hit_way) begin
-        patch_record.tag_word = patch.alloc_tag_word;
-      end
+    patch_record.way_valid = (record.way_valid & ~alloc_tag_mask) | (alloc_tag_mask & {4{patch.alloc_tag_word.valid}});
+    patch_record.way_useful = (record.way_useful & ~alloc_tag_mask) | (alloc_tag_mask & {4{|patch.alloc_tag_word.useful}});
+    patch_record.way_valid = (patch_record.way_valid & ~maint_tag_mask) | (maint_tag_mask & {4{patch.maint_tag_word.valid}});
+    patch_record.way_useful = (patch_record.way_useful & ~maint_tag_mask) | (maint_tag_mask & {4{|patch.maint_tag_word.useful}});
+    if (record.main_hit && alloc_tag_mask[record.hit_way]) begin
+      patch_record.tag_word = patch.alloc_tag_word;
     end
-    if (patch.maint_tag_valid && patch.maint_tag_set == record.main_set) begin
-      patch_record.way_valid[patch.maint_tag_way] = patch.maint_tag_word.valid;
-      patch_record.way_useful[patch.maint_tag_way] = |patch.maint_tag_word.useful;
-      if (record.main_hit && patch.maint_tag_way == record.hit_way) begin
-        patch_record.tag_word = patch.maint_tag_word;
-      end
+    if (record.main_hit && maint_tag_mask[record.hit_way]) begin
+      patch_record.tag_word = patch.maint_tag_word;
     end
 
     // Main target words
@@ -219,19 +225,25 @@ package itp_pkg;
     end
 
     // Overflow words
-    if (patch.alloc_ovf_valid && patch.alloc_ovf_set == record.ovf_set) begin
-      patch_record.ovf_valid[patch.alloc_ovf_way] = patch.alloc_ovf_word.valid;
-      patch_record.ovf_counter[patch.alloc_ovf_way] = patch.alloc_ovf_word.counter;
-      if (record.ovf_hit && patch.alloc_ovf_way == record.ovf_way) begin
-        patch_record.ovf_word = patch.alloc_ovf_word;
-      end
+    patch_record.ovf_valid = (record.ovf_valid & ~alloc_ovf_mask) | (alloc_ovf_mask & {2{patch.alloc_ovf_word.valid}});
+    patch_record.ovf_valid = (patch_record.ovf_valid & ~maint_ovf_mask) | (maint_ovf_mask & {2{patch.maint_ovf_word.valid}});
+    if (alloc_ovf_mask[0]) begin
+      patch_record.ovf_counter[0] = patch.alloc_ovf_word.counter;
     end
-    if (patch.maint_ovf_valid && patch.maint_ovf_set == record.ovf_set) begin
-      patch_record.ovf_valid[patch.maint_ovf_way] = patch.maint_ovf_word.valid;
-      patch_record.ovf_counter[patch.maint_ovf_way] = patch.maint_ovf_word.counter;
-      if (record.ovf_hit && patch.maint_ovf_way == record.ovf_way) begin
-        patch_record.ovf_word = patch.maint_ovf_word;
-      end
+    if (alloc_ovf_mask[1]) begin
+      patch_record.ovf_counter[1] = patch.alloc_ovf_word.counter;
+    end
+    if (maint_ovf_mask[0]) begin
+      patch_record.ovf_counter[0] = patch.maint_ovf_word.counter;
+    end
+    if (maint_ovf_mask[1]) begin
+      patch_record.ovf_counter[1] = patch.maint_ovf_word.counter;
+    end
+    if (record.ovf_hit && alloc_ovf_mask[record.ovf_way]) begin
+      patch_record.ovf_word = patch.alloc_ovf_word;
+    end
+    if (record.ovf_hit && maint_ovf_mask[record.ovf_way]) begin
+      patch_record.ovf_word = patch.maint_ovf_word;
     end
   endfunction
 
