@@ -31,12 +31,25 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
   "bench": {
     "top": "itp_tb",
-    "files": ["tb/itp_tb.sv"],
+    "files": ["tb/itp_model.sv", "tb/itp_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=checkpoints +seed=2",
+      "+test=queue +seed=3",
+      "+test=repair +seed=4",
+      "+test=history +seed=5",
+      "+test=saturation +seed=6",
+      "+test=regions +seed=7",
+      "+test=flush +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=reg_reset +seed=10",
+      "+test=registers +seed=11",
+      "+test=directed +seed=12"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/itp.py",

@@ -1,0 +1,1327 @@
+// ITP top-level testbench
+
+`timescale 1ns/1ps
+
+module itp_tb;
+
+  import itp_pkg::*;
+  import itp_model_pkg::*;
+
+  localparam int SITES = 320;
+  localparam int REGIONS = 40;
+  localparam longint WATCHDOG_CYCLES = 40000;
+
+  // Clocks
+  real period_ns;
+  logic clk = 0;
+  logic reg_clk = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Start reg_clk off a whole number of clk periods so that the edges drift
+  initial begin
+    #1.37;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  // Ports
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  logic lookup_valid = 0;
+  logic [46:0] lookup_pc = '0;
+  logic lookup_ready;
+  logic predict_valid;
+  logic predict_hit;
+  logic [46:0] predict_target;
+  logic [1:0] predict_confidence;
+  logic [31:0] predict_meta;
+  logic history_push_valid = 0;
+  logic history_push_taken = 0;
+  logic [1:0] history_push_path = '0;
+  logic history_repair_valid = 0;
+  logic [4:0] history_repair_checkpoint = '0;
+  logic update_valid = 0;
+  logic [46:0] update_pc = '0;
+  logic [46:0] update_target = '0;
+  logic update_mispredict = 0;
+  logic [31:0] update_meta = '0;
+  logic update_ready;
+  logic reg_req = 0;
+  logic reg_write = 0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  itp dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lookup_valid(lookup_valid),
+    .lookup_pc(lookup_pc),
+    .lookup_ready(lookup_ready),
+    .predict_valid(predict_valid),
+    .predict_hit(predict_hit),
+    .predict_target(predict_target),
+    .predict_confidence(predict_confidence),
+    .predict_meta(predict_meta),
+    .history_push_valid(history_push_valid),
+    .history_push_taken(history_push_taken),
+    .history_push_path(history_push_path),
+    .history_repair_valid(history_repair_valid),
+    .history_repair_checkpoint(history_repair_checkpoint),
+    .update_valid(update_valid),
+    .update_pc(update_pc),
+    .update_target(update_target),
+    .update_mispredict(update_mispredict),
+    .update_meta(update_meta),
+    .update_ready(update_ready),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  itp_model model;
+  string test_name;
+  longint cycle = 0;
+  bit model_only = 0;
+
+  // Print the verdict before the $error, because Verilator stops there
+  task automatic fail(string message);
+    $display("[%0d] mismatch: %s", cycle, message);
+    $display("BENCH FAIL");
+    $error("cycle %0d: %s", cycle, message);
+    $finish;
+  endtask
+
+  // Program of branch sites
+  logic [46:0] site_pc [SITES];
+  int site_targets [SITES];
+  logic [46:0] site_target [SITES][6];
+  logic [24:0] region_pool [REGIONS];
+
+  function automatic logic [46:0] random_pc();
+    logic [46:0] pc = {$urandom, $urandom};
+    pc[1:0] = 2'b00;
+    return pc;
+  endfunction
+
+  function automatic logic [46:0] random_target(logic [24:0] region);
+    logic [21:0] offset = 22'($urandom);
+    offset[1:0] = 2'b00;
+    return {region, offset};
+  endfunction
+
+  // Crowd the sites into 96 sets so that every way and slot is used
+  task automatic build_program();
+    logic [7:0] crowded [96];
+    for (int i = 0; i < 96; i++) crowded[i] = 8'($urandom);
+    for (int r = 0; r < REGIONS; r++) region_pool[r] = 25'($urandom);
+    for (int s = 0; s < SITES; s++) begin
+      site_pc[s] = pc_in_set(crowded[$urandom % 96]);
+      site_targets[s] = 1 + ($urandom % 100 < 30 ? 0 : $urandom % 6);
+      for (int t = 0; t < 6; t++) begin
+        site_target[s][t] = random_target(region_pool[$urandom % REGIONS]);
+      end
+    end
+  endtask
+
+  // Core agent knobs
+  bit traffic = 0;
+  int lookup_pct = 0;
+  int push_pct = 0;
+  int repair_pct = 0;
+  int delay_min = 0;
+  int delay_max = 0;
+  bit send_updates = 0;
+  int site_first = 0;
+  int site_count = 0;
+  int site_list [$];
+
+  // Directed requests, taken by the next cycle
+  bit direct_lookup = 0;
+  logic [46:0] direct_pc = '0;
+  logic [46:0] direct_actual = '0;
+  bit direct_push = 0;
+  bit direct_taken = 0;
+  logic [1:0] direct_path = '0;
+  bit direct_repair = 0;
+  int direct_repair_checkpoint = 0;
+  int direct_update = -1;
+  bit raw_update = 0;
+  logic [31:0] raw_meta = '0;
+  bit core_reset_request = 0;
+  bit core_release_request = 0;
+
+  // Lookups in flight, oldest first, squashed ones removed
+  typedef struct {
+    int id;
+    logic [46:0] pc;
+    logic [46:0] actual;
+    int checkpoint;
+    bit predicted;
+    bit hit;
+    logic [46:0] predicted_target;
+    logic [1:0] confidence;
+    bit mispredict;
+    logic [31:0] meta;
+    longint due;
+    longint repair_at;
+  } flight_t;
+
+  flight_t inflight [$];
+  int prediction_order [$];
+  longint accept_cycles [$];
+  flight_t last_prediction = '{default: 0};
+  int next_id = 0;
+  int loop_first = 0;
+  int loop_length = 0;
+  int loop_left = 0;
+  int loop_position = 0;
+  bit holding = 0;
+  logic [46:0] held_pc = '0;
+  int held_site = 0;
+  logic [7:0] outcome_history = '0;
+  int push_count = 0;
+
+  // Figures
+  longint lookups_allowed = 0;
+  longint lookups_accepted = 0;
+  int worst_latency = 0;
+  int updates_refused = 0;
+  int repairs_made = 0;
+  int squashed = 0;
+
+  // Register port shared state
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    int abandon_after;
+  } register_op_t;
+
+  register_op_t register_ops [$];
+  int registers_done = 0;
+  logic [31:0] register_result = '0;
+  bit register_window = 0;
+  bit register_window_write = 0;
+  logic [11:0] register_window_address = '0;
+  logic [31:0] register_window_data = '0;
+  logic [31:0] register_candidates [$];
+  int register_free_cycles = 0;
+  bit flush_seen = 0;
+  bit register_apply = 0;
+  logic [11:0] register_apply_address = '0;
+  logic [31:0] register_apply_data = '0;
+  bit config_known = 0;
+
+  function automatic int next_program_site();
+    int site;
+    if (site_list.size() > 0) return site_list.pop_front();
+    if (loop_left == 0) begin
+      loop_length = 4 + $urandom % 24;
+      loop_first = site_first + $urandom % (site_count > loop_length ? site_count - loop_length : 1);
+      loop_left = 2 + $urandom % 6;
+      loop_position = 0;
+    end
+    site = loop_first + loop_position;
+    if (site >= site_first + site_count) site = site_first + (site - site_first) % site_count;
+    loop_position++;
+    if (loop_position == loop_length) begin
+      loop_position = 0;
+      loop_left--;
+    end
+    return site;
+  endfunction
+
+  function automatic logic [46:0] actual_target(int site);
+    int pattern = int'(outcome_history[2:0]) ^ (site & 7);
+    return site_target[site][pattern % site_targets[site]];
+  endfunction
+
+  function automatic int find_flight(int id);
+    foreach (inflight[i]) begin
+      if (inflight[i].id == id) return i;
+    end
+    return -1;
+  endfunction
+
+  // Output check against the model
+  task automatic check_outputs();
+    logic expected_lookup_ready = rst_n && model.lookup_ready_q;
+    logic expected_update_ready = rst_n && model.update_ready_q;
+    if (model_only) return;
+    if (lookup_ready !== expected_lookup_ready) fail($sformatf("lookup_ready is %b, model %b", lookup_ready, expected_lookup_ready));
+    if (update_ready !== expected_update_ready) fail($sformatf("update_ready is %b, model %b", update_ready, expected_update_ready));
+    if (!model.reset_acted) return;
+    if (predict_valid !== model.out.valid) fail($sformatf("predict_valid is %b, model %b", predict_valid, model.out.valid));
+    if (predict_hit !== model.out.hit) fail($sformatf("predict_hit is %b, model %b", predict_hit, model.out.hit));
+    if (predict_target !== model.out.target) fail($sformatf("predict_target is %h, model %h", predict_target, model.out.target));
+    if (predict_confidence !== model.out.confidence) fail($sformatf("predict_confidence is %0d, model %0d", predict_confidence, model.out.confidence));
+    if (predict_meta !== model.out.meta) fail($sformatf("predict_meta is %h, model %h", predict_meta, model.out.meta));
+  endtask
+
+  // Prediction bookkeeping, from the checked outputs
+  task automatic collect_prediction();
+    int id;
+    int index;
+    if (!model.out.valid) return;
+    if (accept_cycles.size() > 0) begin
+      int latency = int'(cycle - accept_cycles.pop_front());
+      if (latency > worst_latency) worst_latency = latency;
+    end
+    if (prediction_order.size() == 0) return;
+    id = prediction_order.pop_front();
+    index = find_flight(id);
+    if (index < 0) return;
+    inflight[index].predicted = 1;
+    inflight[index].hit = model.out.hit;
+    inflight[index].predicted_target = model.out.target;
+    inflight[index].confidence = model.out.confidence;
+    inflight[index].meta = model.out.meta;
+    inflight[index].mispredict = !(model.out.hit && model.out.target == inflight[index].actual);
+    inflight[index].due = cycle + delay_min + $urandom % (delay_max - delay_min + 1);
+    if (traffic && inflight[index].mispredict && $urandom % 100 < repair_pct) begin
+      inflight[index].repair_at = cycle + 1 + $urandom % 3;
+    end
+    last_prediction = inflight[index];
+  endtask
+
+  // Register window: read candidates and the flush write's edge
+  task automatic watch_register_port();
+    if (!register_window) return;
+    if (model.core_busy()) return;
+    register_free_cycles++;
+    if (!register_window_write) begin
+      register_candidates.push_back(model.read_register(register_window_address));
+    end else if (register_window_address == 12'h000 && register_window_data[1] && !flush_seen) begin
+      if (model.update_ready_q && (update_ready === 1'b0 || model_only)) begin
+        model.flush_written(register_window_data[0]);
+        flush_seen = 1;
+        $display("[%0d] flush written at the edge before this cycle", cycle);
+      end
+    end
+  endtask
+
+  // Inputs of one cycle
+  task automatic drive(output port_inputs_t in);
+    in = '0;
+    in.rst_n = rst_n;
+
+    // Reset requests
+    if (core_reset_request) begin
+      core_reset_request = 0;
+      rst_n = 0;
+      in.rst_n = 0;
+    end else if (core_release_request) begin
+      core_release_request = 0;
+      rst_n = 1;
+      in.rst_n = 1;
+    end
+
+    // Lookup
+    if (direct_lookup) begin
+      in.lookup_valid = 1;
+      in.lookup_pc = direct_pc;
+    end else if (traffic && (holding || $urandom % 100 < lookup_pct)) begin
+      if (!holding) begin
+        held_site = next_program_site();
+        held_pc = site_pc[held_site];
+        holding = 1;
+      end
+      in.lookup_valid = 1;
+      in.lookup_pc = held_pc;
+    end
+
+    // Push
+    if (direct_push) begin
+      direct_push = 0;
+      in.push_valid = 1;
+      in.push_taken = direct_taken;
+      in.push_path = direct_path;
+    end else if (traffic && $urandom % 100 < push_pct) begin
+      in.push_valid = 1;
+      in.push_taken = (push_count % 7 != 3) ^ ($urandom % 100 < 10);
+      in.push_path = 2'($urandom);
+    end
+
+    // Repair, with the branch's own outcome pushed on top
+    if (direct_repair) begin
+      direct_repair = 0;
+      in.repair_valid = 1;
+      in.repair_checkpoint = 5'(direct_repair_checkpoint);
+    end else if (traffic) begin
+      foreach (inflight[i]) begin
+        if (inflight[i].predicted && inflight[i].repair_at == cycle) begin
+          in.repair_valid = 1;
+          in.repair_checkpoint = 5'(inflight[i].checkpoint);
+          in.push_valid = 1;
+          in.push_taken = 1;
+          in.push_path = 2'($urandom);
+          break;
+        end
+      end
+    end
+
+    // Update
+    if (raw_update) begin
+      in.update_valid = 1;
+      in.update_pc = site_pc[0];
+      in.update_target = site_target[0][0];
+      in.update_mispredict = 1;
+      in.update_meta = raw_meta;
+    end else if (direct_update >= 0) begin
+      if (direct_update < inflight.size() && inflight[direct_update].predicted) begin
+        in.update_valid = 1;
+        in.update_pc = inflight[direct_update].pc;
+        in.update_target = inflight[direct_update].actual;
+        in.update_mispredict = inflight[direct_update].mispredict;
+        in.update_meta = inflight[direct_update].meta;
+      end
+    end else if (send_updates && inflight.size() > 0 && inflight[0].predicted && cycle >= inflight[0].due) begin
+      in.update_valid = 1;
+      in.update_pc = inflight[0].pc;
+      in.update_target = inflight[0].actual;
+      in.update_mispredict = inflight[0].mispredict;
+      in.update_meta = inflight[0].meta;
+    end
+
+    lookup_valid = in.lookup_valid;
+    lookup_pc = in.lookup_pc;
+    history_push_valid = in.push_valid;
+    history_push_taken = in.push_taken;
+    history_push_path = in.push_path;
+    history_repair_valid = in.repair_valid;
+    history_repair_checkpoint = in.repair_checkpoint;
+    update_valid = in.update_valid;
+    update_pc = in.update_pc;
+    update_target = in.update_target;
+    update_mispredict = in.update_mispredict;
+    update_meta = in.update_meta;
+  endtask
+
+  // One clk cycle: check, drive, and step the model over the edge that ends it
+  event cycle_done;
+  bit running = 0;
+
+  task automatic cycle_work();
+    port_inputs_t in;
+    bit lookup_taken;
+    bit update_taken;
+    bit allowed;
+
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) fail("watchdog: the run did not finish");
+    watch_register_port();
+    if (register_apply) begin
+      register_apply = 0;
+      model.write_register(register_apply_address, register_apply_data);
+    end
+    check_outputs();
+    if (model.reset_acted) collect_prediction();
+    drive(in);
+
+    // Reset inputs act at once on the ready outputs
+    if (!rst_n && !model_only) begin
+      #0.01;
+      if (lookup_ready !== 1'b0 || update_ready !== 1'b0) fail("a ready output is high while rst_n is low");
+    end
+
+    allowed = in.lookup_valid && in.rst_n && !model.core_busy() && model.live < model.checkpoints && !model.allocation_bubble;
+    lookup_taken = in.lookup_valid && in.rst_n && model.lookup_ready_q;
+    update_taken = in.update_valid && in.rst_n && model.update_ready_q;
+    if (allowed) lookups_allowed++;
+    if (in.lookup_valid && (model_only ? lookup_taken : lookup_ready === 1'b1)) lookups_accepted++;
+    if (in.update_valid && !update_taken) updates_refused++;
+
+    model.step(in);
+
+    // Accepted lookup
+    if (lookup_taken) begin
+      flight_t flight = '{default: 0};
+      flight.id = next_id++;
+      flight.checkpoint = model.last_allocated;
+      flight.repair_at = -1;
+      if (direct_lookup) begin
+        direct_lookup = 0;
+        flight.pc = direct_pc;
+        flight.actual = direct_actual;
+      end else begin
+        holding = 0;
+        flight.pc = held_pc;
+        flight.actual = actual_target(held_site);
+      end
+      inflight.push_back(flight);
+      prediction_order.push_back(flight.id);
+      accept_cycles.push_back(cycle);
+    end
+
+    // Accepted update
+    if (update_taken) begin
+      if (raw_update) begin
+        raw_update = 0;
+      end else if (direct_update >= 0) begin
+        repeat (direct_update + 1) void'(inflight.pop_front());
+        direct_update = -1;
+      end else begin
+        void'(inflight.pop_front());
+      end
+    end
+
+    // Repair squashes the younger lookups
+    if (in.repair_valid) begin
+      for (int i = 0; i < inflight.size(); i++) begin
+        if (inflight[i].checkpoint == int'(in.repair_checkpoint)) begin
+          squashed += inflight.size() - 1 - i;
+          while (inflight.size() > i + 1) void'(inflight.pop_back());
+          repairs_made++;
+          break;
+        end
+      end
+    end
+
+    // History seen by the program
+    if (in.push_valid) begin
+      outcome_history = {outcome_history[6:0], in.push_taken};
+      push_count++;
+    end
+  endtask
+
+  // Keep the cycle work in one place, because Verilator inlines a task at every call
+  always @(negedge clk) begin
+    if (running) begin
+      cycle_work();
+      -> cycle_done;
+    end
+  end
+
+  task automatic tick();
+    @(cycle_done);
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count) tick();
+  endtask
+
+  // Register port driver
+  task automatic register_transfer(register_op_t op);
+    int waited = 0;
+    reg_write = op.write;
+    reg_addr = op.address;
+    reg_wdata = op.data;
+    reg_req = 1;
+    register_candidates.delete();
+    register_free_cycles = 0;
+    flush_seen = 0;
+    register_window_write = op.write;
+    register_window_address = op.address;
+    register_window_data = op.data;
+    register_window = 1;
+    forever begin
+      @(negedge reg_clk);
+      waited++;
+      if (model_only && (register_free_cycles > 3 || flush_seen)) break;
+      if (!reg_rst_n && reg_ack !== 1'b0) fail("reg_ack is high while reg_rst_n is low");
+      if (reg_ack === 1'b1) break;
+      if (reg_ack !== 1'b0 && !model_only) fail($sformatf("reg_ack is %b", reg_ack));
+      if (op.abandon_after > 0 && waited == op.abandon_after) begin
+        $display("[%0d] reg_rst_n asserted with a read in progress", cycle);
+        reg_rst_n = 0;
+        reg_req = 0;
+        register_window = 0;
+        #0.01;
+        if (reg_ack !== 1'b0 && !model_only) fail("reg_ack is high in the cycle reg_rst_n asserts");
+        repeat (4) begin
+          @(negedge reg_clk);
+          if (reg_ack !== 1'b0) fail("reg_ack is high while reg_rst_n is low");
+        end
+        reg_rst_n = 1;
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0) fail("reg_ack is high after reg_rst_n ends");
+        $display("[%0d] request raised in the first reg_clk cycle after reg_rst_n ends", cycle);
+        op.abandon_after = 0;
+        waited = 0;
+        register_candidates.delete();
+        register_free_cycles = 0;
+        reg_req = 1;
+        register_window = 1;
+      end
+      if (waited > 400) fail($sformatf("no reg_ack for the access to %h", op.address));
+    end
+    register_window = 0;
+    register_result = reg_rdata;
+
+    // Judge the transfer
+    if (!model_only && register_free_cycles == 0) fail($sformatf("reg_ack for %h while the core domain was busy", op.address));
+    if (!op.write) begin
+      bit found = 0;
+      if (op.address == 12'h010 && !config_known) begin
+        if (model_only) register_result = 32'(model.checkpoints);
+        if (register_result < 16 || register_result > 24) fail($sformatf("CONFIG reads %0d checkpoints", register_result));
+        model.checkpoints = int'(register_result);
+        config_known = 1;
+        found = 1;
+      end
+      foreach (register_candidates[i]) begin
+        if (register_candidates[i] == register_result) found = 1;
+      end
+      if (model_only && register_candidates.size() > 0) begin
+        register_result = register_candidates[register_candidates.size() - 1];
+        found = 1;
+      end
+      if (!found) begin
+        fail($sformatf("reg_rdata of %h is %h, model %p", op.address, register_result, register_candidates));
+      end
+    end else if (op.address == 12'h000 && op.data[1]) begin
+      if (!flush_seen) fail("the flush write was acknowledged but the ready outputs did not fall");
+    end else begin
+      register_apply_address = op.address;
+      register_apply_data = op.data;
+      register_apply = 1;
+    end
+
+    // Four-phase release
+    reg_req = 0;
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b0 && !model_only) fail("reg_ack did not fall in the reg_clk cycle after reg_req fell");
+  endtask
+
+  initial begin : register_port
+    forever begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0 && reg_rst_n === 1'b1 && !model_only) fail("reg_ack is high with no request");
+      if (register_ops.size() > 0) begin
+        register_transfer(register_ops.pop_front());
+        registers_done++;
+      end
+    end
+  end
+
+  task automatic register_access(bit write, logic [11:0] address, logic [31:0] data, int abandon_after = 0);
+    int target = registers_done + 1;
+    register_ops.push_back('{write: write, address: address, data: data, abandon_after: abandon_after});
+    while (registers_done < target) tick();
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    register_access(0, address, '0);
+    data = register_result;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    register_access(1, address, data);
+    ticks(2);
+  endtask
+
+  // Let every lookup retire and the update unit go idle
+  task automatic drain();
+    bit keep = traffic;
+    int guard = 0;
+    traffic = 0;
+    holding = 0;
+    send_updates = 1;
+    delay_min = 0;
+    delay_max = 0;
+    foreach (inflight[i]) begin
+      if (inflight[i].predicted) inflight[i].due = cycle;
+    end
+    while (inflight.size() > 0 || !model.quiet() || model.core_busy()) begin
+      tick();
+      guard++;
+      if (guard > 3000) fail("the lookups in flight did not drain");
+    end
+    ticks(4);
+  endtask
+
+  // One lookup, its prediction and its update, with nothing else in flight
+  task automatic visit(logic [46:0] pc, logic [46:0] actual);
+    int id = next_id;
+    direct_pc = pc;
+    direct_actual = actual;
+    direct_lookup = 1;
+    while (direct_lookup) tick();
+    while (find_flight(id) >= 0 && !inflight[find_flight(id)].predicted) tick();
+    send_updates = 1;
+    delay_min = 0;
+    delay_max = 0;
+    if (find_flight(id) >= 0) inflight[find_flight(id)].due = cycle;
+    while (inflight.size() > 0 || !model.quiet()) tick();
+  endtask
+
+  task automatic push_pattern(int pattern, int length);
+    for (int i = 0; i < length; i++) begin
+      direct_taken = (pattern >> (i % 16)) & 1;
+      direct_path = 2'(pattern >> (i % 8));
+      direct_push = 1;
+      tick();
+    end
+    ticks(2);
+  endtask
+
+  task automatic start_up();
+    logic [31:0] value;
+    traffic = 0;
+    lookup_pct = 100;
+    push_pct = 40;
+    repair_pct = 10;
+    delay_min = 20;
+    delay_max = 40;
+    send_updates = 1;
+    site_first = 0;
+    site_count = SITES;
+    direct_update = -1;
+
+    // Hold reg_rst_n for five reg_clk cycles so that its synchronizer clears every flop
+    ticks(24);
+    reg_rst_n = 1;
+    ticks(4);
+    core_release_request = 1;
+    tick();
+    $display("[%0d] rst_n released, start-up walk running", cycle);
+    read_register(12'h010, value);
+    $display("[%0d] CONFIG reads %0d checkpoints", cycle, value);
+    while (model.core_busy()) tick();
+    read_register(12'h000, value);
+    read_register(12'h004, value);
+    ticks(2);
+  endtask
+
+  task automatic finish_run();
+    drain();
+    $display("[%0d] %s done: %0d lookups, %0d repairs, %0d squashed, %0d allocation writes, %0d spills, %0d maintenance drops",
+             cycle, test_name, next_id, repairs_made, squashed, model.allocation_writes, model.spills, model.dropped);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+
+  // Traffic settings
+  task automatic traffic_on(int lookups, int pushes, int repairs, int earliest = 20, int latest = 40);
+    traffic = 1;
+    lookup_pct = lookups;
+    push_pct = pushes;
+    repair_pct = repairs;
+    delay_min = earliest;
+    delay_max = latest;
+    send_updates = 1;
+  endtask
+
+  function automatic logic [46:0] pc_in_set(logic [7:0] set);
+    logic [46:0] pc = random_pc();
+    pc[9:2] = set ^ pc[17:10] ^ pc[25:18];
+    return pc;
+  endfunction
+
+  // Run lists of sites through the pipeline
+  task automatic run_list(int lookups);
+    traffic_on(lookups, 0, 0, 0, 0);
+    while (site_list.size() > 0 || holding) tick();
+    drain();
+  endtask
+
+  task automatic run_sites(int first, int last, int lookups);
+    for (int s = first; s <= last; s++) site_list.push_back(s);
+    run_list(lookups);
+  endtask
+
+  task automatic test_workload();
+    traffic_on(100, 50, 15);
+    lookups_allowed = 0;
+    lookups_accepted = 0;
+    worst_latency = 0;
+    for (int phase = 1; phase <= 5; phase++) begin
+      ticks(1000);
+      $display("[%0d] workload phase %0d: %0d lookups, %0d live, %0d queued, %0d buffered, %0d allocation writes",
+               cycle, phase, next_id, model.live, model.queue.size(), model.buffer.size(), model.allocation_writes);
+    end
+    traffic = 0;
+    ticks(8);
+    $display("FIGURE lookup_rate_pct %0.1f", 100.0 * lookups_accepted / (lookups_allowed > 0 ? lookups_allowed : 1));
+    $display("FIGURE lookup_latency_cycles %0d", worst_latency);
+    if (worst_latency != 6) fail($sformatf("worst lookup latency %0d cycles", worst_latency));
+    drain();
+  endtask
+
+  task automatic test_checkpoints();
+    int first;
+    longint start;
+    logic [31:0] value;
+
+    // Fill every checkpoint with updates held back
+    traffic_on(100, 30, 0);
+    send_updates = 0;
+    first = next_id;
+    ticks(60);
+    $display("[%0d] checkpoints: %0d lookups accepted with updates held, lookup_ready low since", cycle, next_id - first);
+    if (next_id - first != model.checkpoints) fail($sformatf("%0d lookups accepted with %0d checkpoints", next_id - first, model.checkpoints));
+    read_register(12'h004, value);
+
+    // Free them one update at a time
+    send_updates = 1;
+    foreach (inflight[i]) inflight[i].due = cycle + 4 * i;
+    ticks(150);
+    drain();
+
+    // Bursts below the bound are taken in consecutive cycles
+    for (int burst = 0; burst < 4; burst++) begin
+      first = next_id;
+      traffic_on(100, 30, 0);
+      send_updates = 0;
+      while (next_id == first) tick();
+      start = cycle;
+      while (next_id - first < model.checkpoints - 1) tick();
+      traffic = 0;
+      holding = 0;
+      if (cycle - start != model.checkpoints - 2) fail($sformatf("a burst below the checkpoint bound took %0d cycles", cycle - start + 1));
+      $display("[%0d] checkpoints: burst of %0d lookups taken in consecutive cycles", cycle, model.checkpoints - 1);
+      drain();
+    end
+
+    // Update naming a checkpoint other than the oldest, across the end of the queue
+    while (model.head < model.checkpoints - 2) visit(site_pc[7], site_target[7][0]);
+    traffic_on(100, 30, 0);
+    send_updates = 0;
+    first = next_id;
+    while (next_id - first < 6) tick();
+    traffic = 0;
+    holding = 0;
+    while (!inflight[inflight.size() - 1].predicted) tick();
+    direct_update = 3;
+    while (direct_update >= 0) tick();
+    $display("[%0d] checkpoints: update named the fourth live checkpoint, %0d live, head %0d", cycle, model.live, model.head);
+    read_register(12'h004, value);
+    drain();
+
+    // Mixed traffic near the bound
+    traffic_on(100, 40, 10, 30, 60);
+    ticks(1500);
+    $display("[%0d] checkpoints: mixed traffic, %0d lookups", cycle, next_id);
+  endtask
+
+  task automatic test_queue();
+    logic [31:0] value;
+    for (int round = 0; round < 4; round++) begin
+      int refused = updates_refused;
+      traffic_on(100, 30, 0);
+      site_first = round * 40;
+      site_count = 40;
+      send_updates = 0;
+      ticks(40);
+      traffic = 0;
+      holding = 0;
+      ticks(10);
+      send_updates = 1;
+      delay_min = 0;
+      delay_max = 0;
+      foreach (inflight[i]) inflight[i].due = cycle;
+      read_register(12'h004, value);
+      ticks(60);
+      $display("[%0d] queue round %0d: %0d updates refused while the queue was full, STATUS %h", cycle, round, updates_refused - refused, value);
+      if (updates_refused == refused) fail("the update queue never filled");
+      drain();
+    end
+    site_first = 0;
+    site_count = SITES;
+  endtask
+
+  task automatic test_repair();
+    int first;
+    int free_index;
+    traffic_on(60, 50, 50);
+    ticks(1200);
+    $display("[%0d] repair: %0d repairs, %0d lookups squashed", cycle, repairs_made, squashed);
+    drain();
+
+    for (int round = 0; round < 6; round++) begin
+      int size;
+      int repaired;
+
+      // Repair, lookup, push and update in one cycle
+      traffic_on(100, 40, 0);
+      send_updates = 0;
+      first = next_id;
+      while (next_id - first < 5) tick();
+      traffic = 0;
+      holding = 0;
+      while (!inflight[inflight.size() - 1].predicted) tick();
+      size = inflight.size();
+      repaired = inflight[2 + round % 2].checkpoint;
+      direct_repair_checkpoint = repaired;
+      direct_repair = 1;
+      direct_pc = site_pc[round];
+      direct_actual = site_target[round][0];
+      direct_lookup = 1;
+      direct_taken = round[0];
+      direct_path = 2'(round);
+      direct_push = 1;
+      direct_update = 0;
+      tick();
+      if (direct_lookup || direct_update >= 0) fail("the lookup or the update was refused in the repair cycle");
+      if (inflight.size() != 2 + round % 2) fail("the bench lost track of the squashed lookups");
+      $display("[%0d] repair: repair of checkpoint %0d with a lookup, a push and an update in one cycle", cycle, repaired);
+      ticks(10);
+
+      // Repair naming a free checkpoint, with a push
+      free_index = (model.next_checkpoint() + 3) % model.checkpoints;
+      if (model.is_live(free_index)) fail("the bench picked a live checkpoint as free");
+      direct_repair_checkpoint = free_index;
+      direct_repair = 1;
+      direct_taken = 1;
+      direct_path = 2'(round + 1);
+      direct_push = 1;
+      tick();
+      $display("[%0d] repair: repair of free checkpoint %0d ignored", cycle, free_index);
+      traffic_on(100, 40, 0);
+      send_updates = 0;
+      ticks(4);
+      traffic = 0;
+      holding = 0;
+      ticks(10);
+
+      // Update naming a checkpoint other than the oldest
+      if (inflight.size() > 2) begin
+        direct_update = 1;
+        while (direct_update >= 0) tick();
+        $display("[%0d] repair: update named the second live checkpoint", cycle);
+      end
+
+      // Repair naming the oldest live checkpoint
+      while (model.queue.size() > 0 || model.update_step != 0) tick();
+      if (inflight.size() > 1 && inflight[0].predicted) begin
+        direct_repair_checkpoint = inflight[0].checkpoint;
+        direct_repair = 1;
+        tick();
+        $display("[%0d] repair: repair of the oldest live checkpoint %0d", cycle, direct_repair_checkpoint);
+      end
+      drain();
+    end
+
+    traffic_on(80, 50, 40, 10, 30);
+    ticks(1000);
+  endtask
+
+  task automatic test_history();
+    int pushes = push_count;
+    site_first = 0;
+    site_count = 16;
+    traffic_on(50, 100, 15, 10, 30);
+    for (int phase = 1; phase <= 4; phase++) begin
+      ticks(500);
+      $display("[%0d] history phase %0d: %0d pushes, pointer %0d", cycle, phase, push_count - pushes, model.state.pointer);
+    end
+    if (push_count - pushes < 1100) fail("fewer than two wraps of the history pointer");
+    site_first = 0;
+    site_count = SITES;
+  endtask
+
+  task automatic test_saturation();
+    logic [46:0] pc = random_pc();
+    logic [46:0] target [6];
+    int order [7] = '{0, 1, 2, 3, 4, 3, 3};
+    int length [7] = '{18, 14, 14, 14, 6, 8, 4};
+    int largest_sum = 0;
+    bit zero_sum = 0;
+    bit overflow_full = 0;
+    bit overflow_provider = 0;
+    logic [46:0] alias_pc;
+    logic [46:0] late_pc;
+    int trained_way = 0;
+    ovf_copy_t word;
+
+    for (int t = 0; t < 6; t++) target[t] = random_target(region_pool[1]);
+    for (int run = 0; run < 7; run++) begin
+      if (run == 6) push_pattern(16'h5A3C, 60);
+      for (int i = 0; i < length[run]; i++) begin
+        visit(pc, target[order[run]]);
+        if (last_prediction.meta[31]) begin
+          if (last_prediction.meta[18:13] > largest_sum) largest_sum = last_prediction.meta[18:13];
+          if (last_prediction.meta[18:13] == 0) zero_sum = 1;
+        end
+        if (last_prediction.meta[20:19] == 3) overflow_full = 1;
+      end
+      $display("[%0d] saturation: %0d visits with target %0d, largest sum %0d", cycle, length[run], order[run], largest_sum);
+    end
+    word = model.ovf_table[0][ovf_set_hash(pc)];
+    if (!(word.valid && word.tag == ovf_tag_hash(pc))) word = model.ovf_table[1][ovf_set_hash(pc)];
+    $display("[%0d] saturation: overflow counter reached 3 %0d, now %0d", cycle, overflow_full, word.counter);
+    if (largest_sum != 45 || !zero_sum || !overflow_full || word.counter != 0) fail("the counters did not saturate at both ends");
+
+    // Spill a second target into overflow way 1
+    push_pattern(0, 260);
+    for (int i = 0; i < 3; i++) visit(pc, target[5]);
+    $display("[%0d] saturation: second spill, %0d spills in all", cycle, model.spills);
+
+    // Predict from the overflow table for a PC that shares its set and tag but misses in the main table
+    alias_pc = alias_of(pc);
+    for (int i = 0; i < 4; i++) begin
+      visit(alias_pc, target[5]);
+      if (last_prediction.hit && last_prediction.meta[7:6] == PROVIDER_OVF) overflow_provider = 1;
+    end
+    for (int i = 0; i < 3; i++) visit(alias_pc, target[4]);
+    $display("[%0d] saturation: overflow table provided %0d", cycle, overflow_provider);
+    if (model.spills < 2 || !overflow_provider) fail("no prediction came from the overflow table");
+
+    // Fill the set with useful ways, then replace the trained way by a tag that maps to it
+    push_pattern(0, 260);
+    for (int w = 0; w < 4; w++) begin
+      tag_copy_t entry = model.tag_table[w][main_set_hash(pc)];
+      if (entry.valid && entry.tag == main_tag_hash(pc)) trained_way = w;
+    end
+    for (int j = 0; j < 3; j++) begin
+      logic [46:0] neighbour = pc_in_set(main_set_hash(pc));
+      logic [46:0] neighbour_target = random_target(region_pool[1]);
+      visit(neighbour, neighbour_target);
+      visit(neighbour, neighbour_target);
+    end
+    do late_pc = pc_in_set(main_set_hash(pc)); while (main_tag_hash(late_pc)[1:0] != 2'(trained_way));
+    visit(late_pc, target[0]);
+
+    // Take an invalid slot as victim although its stale counters sum to 16 or more
+    for (int i = 0; i < 3; i++) visit(late_pc, target[1]);
+    if (!last_prediction.hit || last_prediction.predicted_target != target[1]) fail("an invalid slot with high stale counters was not taken as the victim");
+    $display("[%0d] saturation: invalid slot with stale counters taken as victim", cycle);
+  endtask
+
+  // Same overflow set and tag, another main set: the bytes cancel in both overflow hashes
+  function automatic logic [46:0] alias_of(logic [46:0] pc);
+    logic [7:0] pattern = 8'h3B;
+    return pc ^ (47'({pattern, pattern, pattern, pattern}) << 2);
+  endfunction
+
+  task automatic test_regions();
+    for (int s = 0; s < 70; s++) begin
+      site_pc[s] = random_pc();
+      site_targets[s] = 1;
+      site_target[s][0] = random_target(25'h1000000 | 25'(s * 7919));
+    end
+
+    // Fill the table, then allocate over entries whose useful bit is clear
+    run_sites(0, 63, 30);
+    $display("[%0d] regions: 64 regions allocated", cycle);
+    run_sites(0, 40, 30);
+    run_sites(64, 64, 30);
+    $display("[%0d] regions: region of site 64 took entry %0d, %0d useful entries passed over", cycle, region_entry(64), model.spare_takes);
+    site_list.push_back(64);
+    run_sites(42, 55, 30);
+    run_sites(65, 65, 30);
+    $display("[%0d] regions: region of site 65 took entry %0d", cycle, region_entry(65));
+    site_list.push_back(65);
+    run_sites(57, 63, 30);
+
+    // Every entry valid and useful: the round-robin pointer takes over
+    for (int round = 0; round < 3; round++) begin
+      run_sites(66 + round, 66 + round, 30);
+      $display("[%0d] regions: region of site %0d took entry %0d, round-robin pointer %0d", cycle, 66 + round, region_entry(66 + round), model.round_robin);
+      for (int entry = 0; entry < 64; entry++) begin
+        for (int s = 0; s < 70; s++) begin
+          if (model.region_valid[entry] && model.region_value[entry] == site_target[s][0][46:22]) site_list.push_back(s);
+        end
+      end
+      run_list(30);
+    end
+    if (model.round_robin_takes != 3 || model.spare_takes != 2) fail($sformatf("%0d round-robin and %0d useful-clear takes instead of 3 and 2", model.round_robin_takes, model.spare_takes));
+  endtask
+
+  function automatic int region_entry(int site);
+    for (int entry = 0; entry < 64; entry++) begin
+      if (model.region_valid[entry] && model.region_value[entry] == site_target[site][0][46:22]) return entry;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_flush();
+    logic [31:0] value;
+    traffic_on(20, 40, 10);
+    ticks(700);
+    $display("[%0d] flush: writing CONTROL with traffic running", cycle);
+    write_register(12'h000, 32'h3);
+    while (!model.walk_active) tick();
+    $display("[%0d] flush: walk started", cycle);
+    while (model.walk_active) tick();
+    $display("[%0d] flush: walk ended", cycle);
+    ticks(600);
+    drain();
+    read_register(12'h008, value);
+    read_register(12'h00C, value);
+    read_register(12'h004, value);
+    traffic_on(40, 40, 10);
+    ticks(500);
+  endtask
+
+  task automatic test_core_reset();
+    longint high;
+    logic [31:0] value;
+    traffic_on(60, 40, 10);
+    ticks(900);
+
+    // Assert rst_n with a register read waiting behind it
+    register_ops.push_back('{write: 0, address: 12'h000, data: '0, abandon_after: 0});
+    core_reset_request = 1;
+    tick();
+    $display("[%0d] core reset: rst_n asserted in mid-traffic", cycle);
+    inflight.delete();
+    traffic = 0;
+    holding = 0;
+    direct_update = -1;
+    ticks(6);
+    prediction_order.delete();
+    accept_cycles.delete();
+    core_release_request = 1;
+    tick();
+    high = cycle;
+    $display("[%0d] core reset: rst_n released", cycle);
+
+    // A lookup and an update in the first cycle allowed
+    while (cycle < high + 257) tick();
+    direct_pc = site_pc[1];
+    direct_actual = site_target[1][0];
+    direct_lookup = 1;
+    raw_meta = '0;
+    raw_update = 1;
+    tick();
+    if (direct_lookup || raw_update) fail("the lookup or the update was refused in the first cycle after the walk");
+    $display("[%0d] core reset: lookup and update taken %0d cycles after rst_n was sampled high", cycle, cycle - high);
+    read_register(12'h004, value);
+    traffic_on(60, 40, 10);
+    ticks(900);
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    traffic_on(50, 40, 10);
+    ticks(300);
+    read_register(12'h004, value);
+    read_register(12'h008, value);
+    register_access(0, 12'h004, '0, 1);
+    $display("[%0d] register reset: read completed after reg_rst_n", cycle);
+    read_register(12'h000, value);
+    read_register(12'h00C, value);
+    read_register(12'h010, value);
+    ticks(300);
+    register_access(0, 12'h008, '0, 2);
+    drain();
+    read_register(12'h008, value);
+    read_register(12'h00C, value);
+    write_register(12'h008, 32'h0);
+    read_register(12'h008, value);
+    traffic_on(50, 40, 10);
+    ticks(300);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    read_register(12'h010, value);
+    read_register(12'h000, value);
+
+    // Reads across the clocks with traffic running
+    traffic_on(70, 40, 10);
+    for (int i = 0; i < 8; i++) begin
+      read_register(i % 2 ? 12'h004 : 12'h008, value);
+      read_register(12'h00C, value);
+    end
+    $display("[%0d] registers: counts and STATUS read during traffic", cycle);
+    drain();
+
+    // Disabled predictor
+    write_register(12'h000, 32'h0);
+    read_register(12'h000, value);
+    traffic_on(70, 40, 10);
+    ticks(500);
+    drain();
+    read_register(12'h008, value);
+    read_register(12'h00C, value);
+    $display("[%0d] registers: predictor disabled for 500 cycles, MISPREDICT_COUNT %0d", cycle, value);
+
+    // Count clears
+    write_register(12'h008, 32'h1234);
+    write_register(12'h00C, 32'h0);
+    read_register(12'h008, value);
+    read_register(12'h00C, value);
+    write_register(12'h000, 32'h1);
+    traffic_on(70, 40, 10);
+    ticks(500);
+    drain();
+    read_register(12'h008, value);
+    read_register(12'h00C, value);
+    $display("[%0d] registers: enabled again, HIT_COUNT read", cycle);
+
+    // Unmapped and read-only addresses
+    read_register(12'h014, value);
+    read_register(12'h100, value);
+    read_register(12'hFFC, value);
+    write_register(12'h014, 32'hFFFF_FFFF);
+    write_register(12'h010, 32'h0);
+    write_register(12'h004, 32'hFFFF_FFFF);
+    read_register(12'h000, value);
+    read_register(12'h010, value);
+    read_register(12'h004, value);
+    $display("[%0d] registers: unmapped and read-only addresses", cycle);
+
+    // A read that waits for the flush walk
+    write_register(12'h000, 32'h3);
+    read_register(12'h000, value);
+    $display("[%0d] registers: read after the flush walk, CONTROL %h", cycle, value);
+    traffic_on(70, 40, 10);
+    ticks(300);
+  endtask
+
+  task automatic test_directed();
+    logic [46:0] pc;
+    logic [46:0] target [5];
+    int pattern [5];
+    int kept = 0;
+    int dropped;
+    int merged;
+    logic [46:0] wide_pc [5];
+    logic [46:0] wide_target [5];
+    logic [46:0] late_pc;
+    int first;
+
+    // R2: a replaced slot leaves the other three in place
+    pc = random_pc();
+    for (int j = 0; j < 5; j++) begin
+      target[j] = random_target(region_pool[2]);
+      pattern[j] = 16'($urandom);
+    end
+    for (int j = 0; j < 5; j++) begin
+      push_pattern(pattern[j], 260);
+      visit(pc, target[j]);
+    end
+    for (int j = 0; j < 4; j++) begin
+      bit present = 0;
+      for (int w = 0; w < 4; w++) begin
+        for (int s = 0; s < 4; s++) begin
+          tag_copy_t word = model.tag_table[w][main_set_hash(pc)];
+          slot_copy_t slot = model.target_table[w][main_set_hash(pc)][s];
+          if (word.valid && word.tag == main_tag_hash(pc) && word.slot_valid[s] && slot.offset == target[j][21:0]) present = 1;
+        end
+      end
+      if (!present) continue;
+      push_pattern(pattern[j], 260);
+      visit(pc, target[j]);
+      if (!last_prediction.hit || last_prediction.predicted_target != target[j]) fail($sformatf("R2: slot of target %0d was not kept", j));
+      kept++;
+    end
+    $display("[%0d] R2: %0d slots kept and predicted after the replacement", cycle, kept);
+    if (kept != 3) fail("R2: the replacement did not keep three slots");
+
+    // R4: two predictions of one entry in flight
+    pc = random_pc();
+    for (int j = 0; j < 3; j++) begin
+      target[j] = random_target(region_pool[3]);
+      pattern[j] = 16'($urandom);
+    end
+    push_pattern(pattern[0], 260);
+    visit(pc, target[0]);
+    send_updates = 0;
+    for (int j = 1; j < 3; j++) begin
+      push_pattern(pattern[j], 260);
+      direct_pc = pc;
+      direct_actual = target[j];
+      direct_lookup = 1;
+      while (direct_lookup) tick();
+    end
+    while (!inflight[inflight.size() - 1].predicted) tick();
+    drain();
+    for (int j = 0; j < 3; j++) begin
+      push_pattern(pattern[j], 260);
+      visit(pc, target[j]);
+      if (!last_prediction.hit || last_prediction.predicted_target != target[j]) fail($sformatf("R4: target %0d was lost", j));
+    end
+    $display("[%0d] R4: both updates of one entry kept their slots", cycle);
+
+    // R3: maintenance entries merged and dropped under a lookup in every cycle
+    pc = random_pc();
+    for (int j = 0; j < 2; j++) begin
+      target[j] = random_target(region_pool[11]);
+      pattern[j] = 16'($urandom);
+      push_pattern(pattern[j], 260);
+      visit(pc, target[j]);
+    end
+    for (int j = 0; j < 5; j++) begin
+      wide_pc[j] = j < 4 ? pc_in_set(8'h5C) : random_pc();
+      wide_target[j] = random_target(region_pool[4 + j]);
+      visit(wide_pc[j], wide_target[j]);
+    end
+    send_updates = 0;
+    for (int j = 0; j < 2; j++) begin
+      push_pattern(pattern[j], 260);
+      direct_pc = pc;
+      direct_actual = target[j];
+      direct_lookup = 1;
+      while (direct_lookup) tick();
+    end
+    for (int j = 0; j < 5; j++) begin
+      direct_pc = wide_pc[j];
+      direct_actual = wide_target[j];
+      direct_lookup = 1;
+      while (direct_lookup) tick();
+    end
+    while (!inflight[inflight.size() - 1].predicted) tick();
+    dropped = model.dropped;
+    merged = model.merged;
+    foreach (inflight[i]) inflight[i].due = cycle;
+    for (int s = 100; s < 130; s++) site_list.push_back(s);
+    traffic_on(100, 0, 0, 80, 80);
+    ticks(30);
+    $display("[%0d] R3: %0d maintenance entries merged and %0d dropped under continuous lookups", cycle, model.merged - merged, model.dropped - dropped);
+    if (model.dropped == dropped || model.merged == merged) fail("R3: the maintenance buffer never merged or overflowed");
+    site_list.delete();
+    drain();
+    late_pc = pc_in_set(8'h5C);
+    visit(late_pc, random_target(region_pool[10]));
+    for (int j = 0; j < 5; j++) visit(wide_pc[j], wide_target[j]);
+    for (int j = 0; j < 2; j++) begin
+      push_pattern(pattern[j], 260);
+      visit(pc, target[j]);
+    end
+    $display("[%0d] R3: way choice after the drop checked through predictions", cycle);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "checkpoints": test_checkpoints();
+      "queue": test_queue();
+      "repair": test_repair();
+      "history": test_history();
+      "saturation": test_saturation();
+      "regions": test_regions();
+      "flush": test_flush();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "registers": test_registers();
+      "directed": test_directed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    int seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    model_only = $test$plusargs("model_only");
+    void'($urandom(seed));
+    model = new();
+    build_program();
+    running = 1;
+    $display("[0] test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+    start_up();
+    run_test();
+    finish_run();
+  end
+
+endmodule
