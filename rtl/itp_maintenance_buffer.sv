@@ -37,34 +37,17 @@ module itp_maintenance_buffer
 );
 
   localparam int DATA_WIDTH = $bits(tag_copy_t);
+  localparam int OVF_WIDTH = $bits(ovf_copy_t);
 
-  // An overflow word keeps its way in bit 0, so equal keys mean the same word
-  typedef struct packed {
-    logic ovf;
-    logic [SET_WIDTH-1:0] set;
-    logic [1:0] way;
-  } word_key_t;
-
-  typedef union packed {
-    tag_copy_t tag;
-    struct packed {
-      logic [DATA_WIDTH-$bits(ovf_copy_t)-1:0] unused;
-      ovf_copy_t word;
-    } ovf;
-  } word_t;
-
-  typedef struct packed {
-    word_key_t key;
-    word_t data;
-  } entry_t;
-
-  // Entries stay in place, and older_q[i][j] records that entry i is older than entry j
-  entry_t [MAINTENANCE_DEPTH-1:0] entry_q;
+  // Entries stay in place, and bit j of ahead_q[i] records that entry j is older than entry i.
+  // An overflow word keeps its way in bit 0 of way_q, with bit 1 clear.
   logic [MAINTENANCE_DEPTH-1:0] valid_q;
-  logic [MAINTENANCE_DEPTH-1:0][MAINTENANCE_DEPTH-1:0] older_q;
+  logic [MAINTENANCE_DEPTH-1:0] ovf_q;
+  logic [SET_WIDTH-1:0] set_q [MAINTENANCE_DEPTH];
+  logic [1:0] way_q [MAINTENANCE_DEPTH];
+  logic [DATA_WIDTH-1:0] data_q [MAINTENANCE_DEPTH];
+  logic [MAINTENANCE_DEPTH-1:0] ahead_q [MAINTENANCE_DEPTH];
 
-  entry_t new_tag_entry;
-  entry_t new_ovf_entry;
   logic [MAINTENANCE_DEPTH-1:0] written;
   logic [MAINTENANCE_DEPTH-1:0] remaining;
   logic [MAINTENANCE_DEPTH-1:0] replace_tag;
@@ -75,78 +58,70 @@ module itp_maintenance_buffer
   logic [MAINTENANCE_DEPTH-1:0] tag_slot;
   logic [MAINTENANCE_DEPTH-1:0] ovf_slot;
 
-  assign new_tag_entry = '{key: '{ovf: 1'b0, set: update_main_set, way: new_tag_way}, data: new_tag_word};
-  assign new_ovf_entry = '{key: '{ovf: 1'b1, set: update_ovf_set, way: {1'b0, new_ovf_way}}, data: DATA_WIDTH'(new_ovf_word)};
-
   // Compare the sets a cycle ahead. Keys stay in place and nothing is appended from U0 to U2, so the result holds.
   logic [MAINTENANCE_DEPTH-1:0] main_set_match_q;
   logic [MAINTENANCE_DEPTH-1:0] ovf_set_match_q;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
-      main_set_match_q[slot] <= !entry_q[slot].key.ovf && entry_q[slot].key.set == next_main_set;
-      ovf_set_match_q[slot] <= entry_q[slot].key.ovf && entry_q[slot].key.set == next_ovf_set;
+      main_set_match_q[slot] <= !ovf_q[slot] && set_q[slot] == next_main_set;
+      ovf_set_match_q[slot] <= ovf_q[slot] && set_q[slot] == next_ovf_set;
     end
   end
 
   // Pick the oldest entry whose macro has no allocation write
   // The allocation ways are steady from U2, so the three choices are formed early and the late flags only select one.
-  function automatic logic [MAINTENANCE_DEPTH-1:0] oldest_of(input logic [MAINTENANCE_DEPTH-1:0] candidates,
-                                                             input logic [MAINTENANCE_DEPTH-1:0][MAINTENANCE_DEPTH-1:0] older);
-    for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
-      oldest_of[slot] = candidates[slot];
-      for (int other = 0; other < MAINTENANCE_DEPTH; other++) begin
-        if (other != slot && candidates[other] && older[other][slot]) begin
-          oldest_of[slot] = 1'b0;
-        end
-      end
-    end
-  endfunction
-
   always_comb begin
-    logic [MAINTENANCE_DEPTH-1:0] tag_blocked;
-    logic [MAINTENANCE_DEPTH-1:0] ovf_blocked;
+    logic [MAINTENANCE_DEPTH-1:0] tag_free;
+    logic [MAINTENANCE_DEPTH-1:0] ovf_free;
+    logic [MAINTENANCE_DEPTH-1:0] oldest_any;
+    logic [MAINTENANCE_DEPTH-1:0] oldest_tag_free;
+    logic [MAINTENANCE_DEPTH-1:0] oldest_ovf_free;
 
     for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
-      tag_blocked[slot] = !entry_q[slot].key.ovf && entry_q[slot].key.way == alloc_tag_way;
-      ovf_blocked[slot] = entry_q[slot].key.ovf && entry_q[slot].key.way[0] == alloc_ovf_way;
+      tag_free[slot] = valid_q[slot] && !(!ovf_q[slot] && way_q[slot] == alloc_tag_way);
+      ovf_free[slot] = valid_q[slot] && !(ovf_q[slot] && way_q[slot][0] == alloc_ovf_way);
+    end
+
+    for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
+      oldest_any[slot] = valid_q[slot] && (valid_q & ahead_q[slot]) == '0;
+      oldest_tag_free[slot] = tag_free[slot] && (tag_free & ahead_q[slot]) == '0;
+      oldest_ovf_free[slot] = ovf_free[slot] && (ovf_free & ahead_q[slot]) == '0;
     end
 
     if (!write_allowed) begin
       written = '0;
     end else if (alloc_tag) begin
-      written = oldest_of(valid_q & ~tag_blocked, older_q);
+      written = oldest_tag_free;
     end else if (alloc_ovf) begin
-      written = oldest_of(valid_q & ~ovf_blocked, older_q);
+      written = oldest_ovf_free;
     end else begin
-      written = oldest_of(valid_q, older_q);
+      written = oldest_any;
     end
   end
 
   // Drive the write port
-  entry_t selected;
-
   always_comb begin
-    selected = '0;
-    for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
-      selected |= written[slot] ? entry_q[slot] : '0;
-    end
-
     write_valid = |written;
-    write_ovf = selected.key.ovf;
-    write_set = selected.key.set;
-    write_way = selected.key.way;
-    write_data = selected.data;
+    write_ovf = |(written & ovf_q);
+    write_set = '0;
+    write_way = '0;
+    write_data = '0;
+    for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
+      write_set |= written[slot] ? set_q[slot] : '0;
+      write_way |= written[slot] ? way_q[slot] : '0;
+      write_data |= written[slot] ? data_q[slot] : '0;
+    end
   end
 
   // Remove written and reallocated words, then match new words in place
   always_comb begin
     for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
       remaining[slot] = valid_q[slot] && !written[slot]
-        && !(remove_tag && main_set_match_q[slot] && entry_q[slot].key.way == remove_tag_way)
-        && !(remove_ovf && ovf_set_match_q[slot] && entry_q[slot].key.way[0] == remove_ovf_way);
-      replace_tag[slot] = remaining[slot] && new_tag && main_set_match_q[slot] && entry_q[slot].key.way == new_tag_way;
-      replace_ovf[slot] = remaining[slot] && new_ovf && ovf_set_match_q[slot] && entry_q[slot].key.way[0] == new_ovf_way;
+        && !(remove_tag && main_set_match_q[slot] && way_q[slot] == remove_tag_way)
+        && !(remove_ovf && ovf_set_match_q[slot] && way_q[slot][0] == remove_ovf_way);
+      replace_tag[slot] = remaining[slot] && new_tag && main_set_match_q[slot] && way_q[slot] == new_tag_way;
+      replace_ovf[slot] = remaining[slot] && new_ovf && ovf_set_match_q[slot] && way_q[slot][0] == new_ovf_way;
     end
 
     append_tag = new_tag && !(|replace_tag);
@@ -154,15 +129,13 @@ module itp_maintenance_buffer
   end
 
   // Rank the remaining entries, 0 for the oldest
-  logic [MAINTENANCE_DEPTH-1:0][1:0] rank;
+  logic [1:0] rank [MAINTENANCE_DEPTH];
 
   always_comb begin
     for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
       rank[slot] = '0;
       for (int other = 0; other < MAINTENANCE_DEPTH; other++) begin
-        if (other != slot && remaining[other] && older_q[other][slot]) begin
-          rank[slot] = rank[slot] + 2'd1;
-        end
+        rank[slot] = rank[slot] + 2'(remaining[other] && ahead_q[slot][other]);
       end
     end
   end
@@ -212,21 +185,27 @@ module itp_maintenance_buffer
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
       if (tag_slot[slot]) begin
-        entry_q[slot] <= new_tag_entry;
+        ovf_q[slot] <= 1'b0;
+        set_q[slot] <= update_main_set;
+        way_q[slot] <= new_tag_way;
       end else if (ovf_slot[slot]) begin
-        entry_q[slot] <= new_ovf_entry;
-      end else if (replace_tag[slot]) begin
-        entry_q[slot].data <= new_tag_entry.data;
-      end else if (replace_ovf[slot]) begin
-        entry_q[slot].data <= new_ovf_entry.data;
+        ovf_q[slot] <= 1'b1;
+        set_q[slot] <= update_ovf_set;
+        way_q[slot] <= {1'b0, new_ovf_way};
       end
 
-      for (int other = 0; other < MAINTENANCE_DEPTH; other++) begin
-        if (tag_slot[other] || ovf_slot[other]) begin
-          older_q[slot][other] <= survivor[slot] || (tag_slot[slot] && ovf_slot[other]);
-        end else if (tag_slot[slot] || ovf_slot[slot]) begin
-          older_q[slot][other] <= 1'b0;
-        end
+      if (tag_slot[slot] || replace_tag[slot]) begin
+        data_q[slot] <= new_tag_word;
+      end else if (ovf_slot[slot] || replace_ovf[slot]) begin
+        data_q[slot] <= DATA_WIDTH'(new_ovf_word);
+      end
+
+      if (tag_slot[slot]) begin
+        ahead_q[slot] <= survivor;
+      end else if (ovf_slot[slot]) begin
+        ahead_q[slot] <= survivor | tag_slot;
+      end else begin
+        ahead_q[slot] <= ahead_q[slot] & ~(tag_slot | ovf_slot);
       end
     end
   end
@@ -241,7 +220,10 @@ module itp_maintenance_buffer
 
   // Hold the word written at the edge that loads the record, since the record was read before that write
   logic held_valid_q;
-  entry_t held_q;
+  logic held_ovf_q;
+  logic [SET_WIDTH-1:0] held_set_q;
+  logic [1:0] held_way_q;
+  logic [DATA_WIDTH-1:0] held_data_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -253,25 +235,28 @@ module itp_maintenance_buffer
 
   always_ff @(posedge clk) begin
     if (record_load) begin
-      held_q <= selected;
+      held_ovf_q <= write_ovf;
+      held_set_q <= write_set;
+      held_way_q <= write_way;
+      held_data_q <= write_data;
     end
   end
 
-  // Patch the record with the write held from its load edge
+  // Patch the record with the held write
   record_t loaded_record;
 
   always_comb begin
     patch_t held;
 
     held = '0;
-    held.maint_tag_valid = held_valid_q && !held_q.key.ovf;
-    held.maint_tag_set = held_q.key.set;
-    held.maint_tag_way = held_q.key.way;
-    held.maint_tag_word = held_q.data.tag;
-    held.maint_ovf_valid = held_valid_q && held_q.key.ovf;
-    held.maint_ovf_set = held_q.key.set;
-    held.maint_ovf_way = held_q.key.way[0];
-    held.maint_ovf_word = held_q.data.ovf.word;
+    held.maint_tag_valid = held_valid_q && !held_ovf_q;
+    held.maint_tag_set = held_set_q;
+    held.maint_tag_way = held_way_q;
+    held.maint_tag_word = held_data_q;
+    held.maint_ovf_valid = held_valid_q && held_ovf_q;
+    held.maint_ovf_set = held_set_q;
+    held.maint_ovf_way = held_way_q[0];
+    held.maint_ovf_word = held_data_q[OVF_WIDTH-1:0];
     loaded_record = patch_record(record, held);
   end
 
@@ -279,16 +264,16 @@ module itp_maintenance_buffer
   always_comb begin
     logic [MAINTENANCE_DEPTH-1:0] tag_match;
     logic [MAINTENANCE_DEPTH-1:0] ovf_match;
-    tag_copy_t tag_word;
-    ovf_copy_t ovf_word;
+    logic [DATA_WIDTH-1:0] tag_word;
+    logic [DATA_WIDTH-1:0] ovf_word;
 
     tag_word = '0;
     ovf_word = '0;
     for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
-      tag_match[slot] = valid_q[slot] && main_set_match_q[slot] && entry_q[slot].key.way == record.hit_way;
-      ovf_match[slot] = valid_q[slot] && ovf_set_match_q[slot] && entry_q[slot].key.way[0] == record.ovf_way;
-      tag_word |= tag_match[slot] ? entry_q[slot].data.tag : '0;
-      ovf_word |= ovf_match[slot] ? entry_q[slot].data.ovf.word : '0;
+      tag_match[slot] = valid_q[slot] && main_set_match_q[slot] && way_q[slot] == record.hit_way;
+      ovf_match[slot] = valid_q[slot] && ovf_set_match_q[slot] && way_q[slot][0] == record.ovf_way;
+      tag_word |= tag_match[slot] ? data_q[slot] : '0;
+      ovf_word |= ovf_match[slot] ? data_q[slot] : '0;
     end
 
     pending_record = loaded_record;
@@ -296,7 +281,7 @@ module itp_maintenance_buffer
       pending_record.tag_word = tag_word;
     end
     if (ovf_match != '0) begin
-      pending_record.ovf_word = ovf_word;
+      pending_record.ovf_word = ovf_word[OVF_WIDTH-1:0];
     end
   end
 
@@ -305,7 +290,8 @@ module itp_maintenance_buffer
     if (!reset) begin
       for (int first = 0; first < MAINTENANCE_DEPTH; first++) begin
         for (int second = first + 1; second < MAINTENANCE_DEPTH; second++) begin
-          assert (!(valid_q[first] && valid_q[second] && entry_q[first].key == entry_q[second].key));
+          assert (!(valid_q[first] && valid_q[second] && ovf_q[first] == ovf_q[second]
+            && set_q[first] == set_q[second] && way_q[first] == way_q[second]));
         end
       end
     end

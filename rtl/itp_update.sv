@@ -229,12 +229,10 @@ module itp_update
   assign entry = pending_record.tag_word;
   assign main_current = train && pending_record.main_hit && entry.valid && entry.tag == main_tag;
 
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      slot_match[slot] = main_current && entry.slot_valid[slot] && work_region_hit_q
-        && pending_record.target_word[slot].region == work_region_index_q
-        && pending_record.target_word[slot].offset == target_offset;
-    end
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot_match
+    assign slot_match[slot] = main_current && entry.slot_valid[slot] && work_region_hit_q
+      && pending_record.target_word[slot].region == work_region_index_q
+      && pending_record.target_word[slot].offset == target_offset;
   end
 
   assign match_first = slot_match & ~(slot_match - 4'd1);
@@ -264,12 +262,10 @@ module itp_update
   logic [1:0] new_way;
   logic spill_way;
 
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      slot_sum[slot] = SUM_WIDTH'(work_record_q.counters[0][slot])
-        + SUM_WIDTH'(work_record_q.counters[1][slot])
-        + SUM_WIDTH'(work_record_q.counters[2][slot]);
-    end
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot_sum
+    assign slot_sum[slot] = SUM_WIDTH'(work_record_q.counters[0][slot])
+      + SUM_WIDTH'(work_record_q.counters[1][slot])
+      + SUM_WIDTH'(work_record_q.counters[2][slot]);
   end
 
   itp_victim u_victim (
@@ -379,47 +375,52 @@ module itp_update
 
   assign main_alloc = stage_slot_alloc_q || stage_way_alloc_q;
 
+  logic [3:0] written_slot;
+  logic [3:0][SIGNATURE_WIDTH-1:0] signature_new;
+
+  assign written_slot = 4'b0001 << stage_written_slot_q;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_new_slot
+    assign signature_new[slot] = written_slot[slot] ? signature : stage_entry_q.signature[slot];
+    assign target_word_new[slot] = written_slot[slot] ? {target_offset, stage_region_pointer_q}
+      : stage_way_alloc_q ? '0 : work_record_q.target_word[slot];
+  end
+
   always_comb begin
     if (stage_way_alloc_q) begin
       tag_word_new = '0;
       tag_word_new.valid = 1'b1;
       tag_word_new.tag = main_tag;
       tag_word_new.slot_valid = 4'b0001;
-      tag_word_new.signature[0] = signature;
+      tag_word_new.signature = (4 * SIGNATURE_WIDTH)'(signature);
     end else if (stage_slot_alloc_q) begin
       tag_word_new = stage_entry_q;
-      tag_word_new.slot_valid[stage_written_slot_q] = 1'b1;
-      tag_word_new.useful[stage_written_slot_q] = 1'b0;
-      tag_word_new.signature[stage_written_slot_q] = signature;
+      tag_word_new.slot_valid = stage_entry_q.slot_valid | written_slot;
+      tag_word_new.useful = stage_entry_q.useful & ~written_slot;
+      tag_word_new.signature = signature_new;
     end else begin
       tag_word_new = stage_entry_q;
-      tag_word_new.useful[work_record_q.pick] = 1'b1;
+      tag_word_new.useful = stage_entry_q.useful | pick_slot;
     end
   end
 
-  always_comb begin
-    target_word_new = stage_way_alloc_q ? '0 : work_record_q.target_word;
-    target_word_new[stage_written_slot_q] = '{offset: target_offset, region: stage_region_pointer_q};
-  end
-
-  assign spill_word = '{counter: 2'd1, offset: target_offset, region: stage_region_pointer_q, tag: ovf_tag, valid: 1'b1};
+  assign spill_word = {2'd1, target_offset, stage_region_pointer_q, ovf_tag, 1'b1};
 
   // U2: counter training values
   logic [3:0] counter_reset;
   logic [3:0] counter_slot_write;
   logic [2:0][3:0][3:0] counter_value;
 
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      counter_reset[slot] = main_alloc && stage_written_slot_q == 2'(slot);
-    end
-    counter_slot_write = stage_match_first_q | stage_counter_down_q | counter_reset;
+  assign counter_reset = main_alloc ? written_slot : 4'b0000;
+  assign counter_slot_write = stage_match_first_q | stage_counter_down_q | counter_reset;
 
-    for (int table_index = 0; table_index < 3; table_index++) begin
-      for (int slot = 0; slot < 4; slot++) begin
-        logic [3:0] counter;
+  for (genvar table_index = 0; table_index < 3; table_index++) begin : g_counter_table
+    for (genvar slot = 0; slot < 4; slot++) begin : g_counter_slot
+      logic [3:0] counter;
 
-        counter = work_record_q.counters[table_index][slot];
+      assign counter = work_record_q.counters[table_index][slot];
+
+      always_comb begin
         if (counter_reset[slot]) begin
           counter_value[table_index][slot] = 4'(NEW_COUNTER);
         end else if (stage_match_first_q[slot]) begin
@@ -438,17 +439,21 @@ module itp_update
   assign counter_index[1] = index1_hash(main_set, work_snapshot_q);
   assign counter_index[2] = index2_hash(main_set, work_snapshot_q);
 
+  logic [63:0] counter_mask;
+
   always_comb begin
-    for (int table_index = 0; table_index < 3; table_index++) begin
-      counter_write[table_index] = u2_q && |counter_slot_write;
-      counter_write_index[table_index] = counter_index[table_index];
-      counter_write_data[table_index] = {4{counter_value[table_index]}};
-      for (int way = 0; way < 4; way++) begin
-        for (int slot = 0; slot < 4; slot++) begin
-          counter_write_mask[table_index][16*way+4*slot +: 4] = {4{stage_alloc_way_q == 2'(way) && counter_slot_write[slot]}};
-        end
+    for (int way = 0; way < 4; way++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        counter_mask[16*way+4*slot +: 4] = {4{stage_alloc_way_q == 2'(way) && counter_slot_write[slot]}};
       end
     end
+  end
+
+  for (genvar table_index = 0; table_index < 3; table_index++) begin : g_counter_write
+    assign counter_write[table_index] = u2_q && |counter_slot_write;
+    assign counter_write_index[table_index] = counter_index[table_index];
+    assign counter_write_mask[table_index] = counter_mask;
+    assign counter_write_data[table_index] = {4{counter_value[table_index]}};
   end
 
   // U2: region table writes
@@ -506,25 +511,23 @@ module itp_update
   logic [1:0] alloc_ovf_here;
   logic [1:0] maint_ovf_here;
 
-  always_comb begin
-    for (int way = 0; way < 4; way++) begin
-      alloc_tag_here[way] = alloc_tag_q && stage_alloc_way_q == 2'(way);
-      maint_tag_here[way] = maint_valid && !maint_ovf && maint_way == 2'(way);
-      tag_write[way] = alloc_tag_here[way] || maint_tag_here[way];
-      tag_write_set[way] = alloc_tag_here[way] ? main_set : maint_set;
-      tag_write_data[way] = tag_store(alloc_tag_here[way] ? tag_word_new : tag_copy_t'(maint_data));
-      target_write[way] = alloc_tag_here[way];
-      target_write_set[way] = main_set;
-      target_write_data[way] = target_store(target_word_new);
-    end
+  for (genvar way = 0; way < 4; way++) begin : g_main_write
+    assign alloc_tag_here[way] = alloc_tag_q && stage_alloc_way_q == 2'(way);
+    assign maint_tag_here[way] = maint_valid && !maint_ovf && maint_way == 2'(way);
+    assign tag_write[way] = alloc_tag_here[way] || maint_tag_here[way];
+    assign tag_write_set[way] = alloc_tag_here[way] ? main_set : maint_set;
+    assign tag_write_data[way] = tag_store(alloc_tag_here[way] ? tag_word_new : tag_copy_t'(maint_data));
+    assign target_write[way] = alloc_tag_here[way];
+    assign target_write_set[way] = main_set;
+    assign target_write_data[way] = target_store(target_word_new);
+  end
 
-    for (int way = 0; way < 2; way++) begin
-      alloc_ovf_here[way] = alloc_ovf_q && stage_spill_way_q == 1'(way);
-      maint_ovf_here[way] = maint_valid && maint_ovf && maint_way[0] == 1'(way);
-      ovf_write[way] = alloc_ovf_here[way] || maint_ovf_here[way];
-      ovf_write_set[way] = alloc_ovf_here[way] ? ovf_set : maint_set;
-      ovf_write_data[way] = ovf_store(alloc_ovf_here[way] ? spill_word : ovf_copy_t'(maint_data[$bits(ovf_copy_t)-1:0]));
-    end
+  for (genvar way = 0; way < 2; way++) begin : g_ovf_write
+    assign alloc_ovf_here[way] = alloc_ovf_q && stage_spill_way_q == 1'(way);
+    assign maint_ovf_here[way] = maint_valid && maint_ovf && maint_way[0] == 1'(way);
+    assign ovf_write[way] = alloc_ovf_here[way] || maint_ovf_here[way];
+    assign ovf_write_set[way] = alloc_ovf_here[way] ? ovf_set : maint_set;
+    assign ovf_write_data[way] = ovf_store(alloc_ovf_here[way] ? spill_word : ovf_copy_t'(maint_data[$bits(ovf_copy_t)-1:0]));
   end
 
   // Patch bus, valid in the cycle of each write
