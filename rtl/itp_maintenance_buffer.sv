@@ -52,8 +52,7 @@ module itp_maintenance_buffer
   logic [MAINTENANCE_DEPTH-1:0] remaining;
   logic [MAINTENANCE_DEPTH-1:0] replace_tag;
   logic [MAINTENANCE_DEPTH-1:0] replace_ovf;
-  logic append_tag;
-  logic append_ovf;
+  logic [MAINTENANCE_DEPTH-1:0] oldest_any;
   logic [MAINTENANCE_DEPTH-1:0] survivor;
   logic [MAINTENANCE_DEPTH-1:0] tag_slot;
   logic [MAINTENANCE_DEPTH-1:0] ovf_slot;
@@ -74,7 +73,6 @@ module itp_maintenance_buffer
   always_comb begin
     logic [MAINTENANCE_DEPTH-1:0] tag_free;
     logic [MAINTENANCE_DEPTH-1:0] ovf_free;
-    logic [MAINTENANCE_DEPTH-1:0] oldest_any;
     logic [MAINTENANCE_DEPTH-1:0] oldest_tag_free;
     logic [MAINTENANCE_DEPTH-1:0] oldest_ovf_free;
 
@@ -114,62 +112,81 @@ module itp_maintenance_buffer
     end
   end
 
-  // Remove written and reallocated words, then match new words in place
-  always_comb begin
-    for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
-      remaining[slot] = valid_q[slot] && !written[slot]
-        && !(remove_tag && main_set_match_q[slot] && way_q[slot] == remove_tag_way)
-        && !(remove_ovf && ovf_set_match_q[slot] && way_q[slot][0] == remove_ovf_way);
-      replace_tag[slot] = remaining[slot] && new_tag && main_set_match_q[slot] && way_q[slot] == new_tag_way;
-      replace_ovf[slot] = remaining[slot] && new_ovf && ovf_set_match_q[slot] && way_q[slot][0] == new_ovf_way;
-    end
-
-    append_tag = new_tag && !(|replace_tag);
-    append_ovf = new_ovf && !(|replace_ovf);
-  end
-
-  // Rank the remaining entries, 0 for the oldest
-  logic [1:0] rank [MAINTENANCE_DEPTH];
-
-  always_comb begin
-    for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
-      rank[slot] = '0;
-      for (int other = 0; other < MAINTENANCE_DEPTH; other++) begin
-        rank[slot] = rank[slot] + 2'(remaining[other] && ahead_q[slot][other]);
-      end
-    end
-  end
-
   // Place the tag word, then the overflow word, in a vacant slot, else over the oldest remaining entry
-  always_comb begin
+  function automatic logic [2*MAINTENANCE_DEPTH-1:0] place(input logic [MAINTENANCE_DEPTH-1:0] present,
+                                                           input logic [MAINTENANCE_DEPTH*MAINTENANCE_DEPTH-1:0] ahead,
+                                                           input logic append_tag,
+                                                           input logic append_ovf);
     logic [MAINTENANCE_DEPTH-1:0] vacant;
     logic [MAINTENANCE_DEPTH-1:0] oldest;
     logic [MAINTENANCE_DEPTH-1:0] second_oldest;
     logic [MAINTENANCE_DEPTH-1:0] vacant_after_tag;
+    logic [MAINTENANCE_DEPTH-1:0] tag_place;
+    logic [MAINTENANCE_DEPTH-1:0] ovf_place;
 
-    vacant = ~remaining;
+    vacant = ~present;
     for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
-      oldest[slot] = remaining[slot] && rank[slot] == 2'd0;
-      second_oldest[slot] = remaining[slot] && rank[slot] == 2'd1;
+      logic [1:0] rank;
+
+      rank = '0;
+      for (int other = 0; other < MAINTENANCE_DEPTH; other++) begin
+        rank = rank + 2'(present[other] && ahead[MAINTENANCE_DEPTH*slot + other]);
+      end
+      oldest[slot] = present[slot] && rank == 2'd0;
+      second_oldest[slot] = present[slot] && rank == 2'd1;
     end
 
-    tag_slot = '0;
+    tag_place = '0;
     if (append_tag) begin
-      tag_slot = (vacant != '0) ? vacant & ~(vacant - 1'b1) : oldest;
+      tag_place = (vacant != '0) ? vacant & ~(vacant - 1'b1) : oldest;
     end
 
-    vacant_after_tag = vacant & ~tag_slot;
-    ovf_slot = '0;
+    vacant_after_tag = vacant & ~tag_place;
+    ovf_place = '0;
     if (append_ovf) begin
       if (vacant_after_tag != '0) begin
-        ovf_slot = vacant_after_tag & ~(vacant_after_tag - 1'b1);
+        ovf_place = vacant_after_tag & ~(vacant_after_tag - 1'b1);
       end else if (append_tag && vacant == '0) begin
-        ovf_slot = second_oldest;
+        ovf_place = second_oldest;
       end else begin
-        ovf_slot = oldest;
+        ovf_place = oldest;
       end
     end
 
+    place = {ovf_place, tag_place};
+  endfunction
+
+  // Place new words for both outcomes of this cycle's write and select late.
+  // Words are added only in U2 and allocation writes fall only in U4, so the write of an adding cycle is the oldest entry.
+  always_comb begin
+    logic [MAINTENANCE_DEPTH-1:0] removed;
+    logic [MAINTENANCE_DEPTH-1:0] tag_word_match;
+    logic [MAINTENANCE_DEPTH-1:0] ovf_word_match;
+    logic [MAINTENANCE_DEPTH-1:0] kept;
+    logic [MAINTENANCE_DEPTH-1:0] kept_after_write;
+    logic [MAINTENANCE_DEPTH*MAINTENANCE_DEPTH-1:0] ahead;
+    logic [2*MAINTENANCE_DEPTH-1:0] place_without_write;
+    logic [2*MAINTENANCE_DEPTH-1:0] place_with_write;
+
+    for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
+      removed[slot] = (remove_tag && main_set_match_q[slot] && way_q[slot] == remove_tag_way)
+        || (remove_ovf && ovf_set_match_q[slot] && way_q[slot][0] == remove_ovf_way);
+      tag_word_match[slot] = new_tag && main_set_match_q[slot] && way_q[slot] == new_tag_way;
+      ovf_word_match[slot] = new_ovf && ovf_set_match_q[slot] && way_q[slot][0] == new_ovf_way;
+      ahead[MAINTENANCE_DEPTH*slot +: MAINTENANCE_DEPTH] = ahead_q[slot];
+    end
+
+    kept = valid_q & ~removed;
+    kept_after_write = kept & ~oldest_any;
+    place_without_write = place(kept, ahead, new_tag && (kept & tag_word_match) == '0,
+      new_ovf && (kept & ovf_word_match) == '0);
+    place_with_write = place(kept_after_write, ahead, new_tag && (kept_after_write & tag_word_match) == '0,
+      new_ovf && (kept_after_write & ovf_word_match) == '0);
+    {ovf_slot, tag_slot} = write_allowed ? place_with_write : place_without_write;
+
+    remaining = kept & ~written;
+    replace_tag = remaining & tag_word_match;
+    replace_ovf = remaining & ovf_word_match;
     survivor = remaining & ~tag_slot & ~ovf_slot;
   end
 
@@ -285,9 +302,10 @@ module itp_maintenance_buffer
     end
   end
 
-  // Check one entry per word
+  // Check one entry per word, and no added word in a cycle with an allocation write
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (!((new_tag || new_ovf || remove_tag || remove_ovf) && (alloc_tag || alloc_ovf)));
       for (int first = 0; first < MAINTENANCE_DEPTH; first++) begin
         for (int second = first + 1; second < MAINTENANCE_DEPTH; second++) begin
           assert (!(valid_q[first] && valid_q[second] && ovf_q[first] == ovf_q[second]
