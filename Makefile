@@ -1,0 +1,86 @@
+# ITP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+NUM_CORES ?= 8
+FLOW_WORK ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ASAP7_USE_VT ?= LVT SLVT
+
+# The platform sets its own list, so pass the whole of it on the command line
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
+	NUM_CORES=$(NUM_CORES)
+
+RESULTS := $(FLOW_WORK)/results/asap7/itp/base
+STAMPS := $(FLOW_WORK)/stamps
+
+SYNTH_INPUTS := $(RTL_FILES) constraints/itp.func.sdc flow/config.mk
+FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v constraints/itp.func.sdc flow/config.mk flow/rc.tcl \
+	flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/rc.tcl flow/pins.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+
+.PHONY: synth floorplan place flow-check flow-test flow-clean FORCE
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# Stamp each stage's inputs by content
+$(STAMPS)/synth: FORCE
+	@python3 flow/stamp.py $@ $(SYNTH_INPUTS)
+$(STAMPS)/floorplan: $(RESULTS)/1_synth.odb FORCE
+	@python3 flow/stamp.py $@ $(FLOORPLAN_INPUTS)
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	@python3 flow/stamp.py $@ $(PLACE_INPUTS)
+
+# Synthesis
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	@echo "flow: synthesis of $(words $(RTL_FILES)) files"
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, macros, taps and power grid
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@echo "flow: floorplan"
+	$(ORFS) do-floorplan
+
+# Global placement with pins and scan chains, then repair and legalization
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	@echo "flow: placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Placed design against its constraints, floorplan and scan targets
+flow-check: $(RESULTS)/3_place.odb
+	@echo "flow: checking the placed design"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.odb
+
+# Floorplan check against damaged copies of the placed design
+flow-test: flow-check
+	python3 tests/test_check_floorplan.py $(RESULTS)/3_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(STAMPS)
+
+# ----------------------------------------------------------------------------
+# Macro models
+# ----------------------------------------------------------------------------
+
+.PHONY: macros-test
+
+# Hold each model's ports to its LEF
+macros-test:
+	python3 tests/test_macro_pins.py

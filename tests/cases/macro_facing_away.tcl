@@ -1,0 +1,4 @@
+# Turn way 0's tag macro to face the west edge
+# expect: orientation R0
+set inst [[ord::get_db_block] findInst u_main_table.u_tag_way0.u_sram]
+$inst setOrient R0
