@@ -150,6 +150,7 @@ module itp_tb;
   int site_first = 0;
   int site_count = 0;
   int site_list [$];
+  bit program_pushes = 0;
 
   // Directed requests, taken by the next cycle
   bit direct_lookup = 0;
@@ -192,6 +193,8 @@ module itp_tb;
   int loop_left = 0;
   int loop_position = 0;
   bit holding = 0;
+  bit branch_retired = 0;
+  int branch_site = 0;
   logic [46:0] held_pc = '0;
   int held_site = 0;
   logic [7:0] outcome_history = '0;
@@ -346,12 +349,18 @@ module itp_tb;
       in.lookup_pc = held_pc;
     end
 
-    // Push
+    // Push, after each branch of the program or at random
     if (direct_push) begin
       direct_push = 0;
       in.push_valid = 1;
       in.push_taken = direct_taken;
       in.push_path = direct_path;
+    end else if (traffic && program_pushes) begin
+      if (branch_retired) begin
+        in.push_valid = 1;
+        in.push_taken = ((branch_site * 37 + loop_left) >> 2) & 1;
+        in.push_path = 2'(branch_site);
+      end
     end else if (traffic && $urandom % 100 < push_pct) begin
       in.push_valid = 1;
       in.push_taken = (push_count % 7 != 3) ^ ($urandom % 100 < 10);
@@ -463,11 +472,14 @@ module itp_tb;
         holding = 0;
         flight.pc = held_pc;
         flight.actual = actual_target(held_site);
+        branch_site = held_site;
       end
       inflight.push_back(flight);
       prediction_order.push_back(flight.id);
       accept_cycles.push_back(cycle);
     end
+
+    branch_retired = lookup_taken && !in.repair_valid;
 
     // Accepted update
     if (update_taken) begin
@@ -661,6 +673,13 @@ module itp_tb;
     while (inflight.size() > 0 || !model.quiet()) tick();
   endtask
 
+  task automatic random_push();
+    direct_taken = 1'($urandom);
+    direct_path = 2'($urandom);
+    direct_push = 1;
+    tick();
+  endtask
+
   task automatic push_pattern(int pattern, int length);
     for (int i = 0; i < length; i++) begin
       direct_taken = (pattern >> (i % 16)) & 1;
@@ -707,10 +726,10 @@ module itp_tb;
     $finish;
   endtask
 
-
   // Traffic settings
   task automatic traffic_on(int lookups, int pushes, int repairs, int earliest = 20, int latest = 40);
     traffic = 1;
+    program_pushes = 0;
     lookup_pct = lookups;
     push_pct = pushes;
     repair_pct = repairs;
@@ -738,7 +757,8 @@ module itp_tb;
   endtask
 
   task automatic test_workload();
-    traffic_on(100, 50, 15);
+    traffic_on(100, 0, 15);
+    program_pushes = 1;
     lookups_allowed = 0;
     lookups_accepted = 0;
     worst_latency = 0;
@@ -909,6 +929,26 @@ module itp_tb;
       drain();
     end
 
+    // Repair every free checkpoint in turn, each followed by a lookup
+    traffic_on(100, 40, 0);
+    send_updates = 0;
+    ticks(8);
+    traffic = 0;
+    holding = 0;
+    ticks(8);
+    for (int index = 0; index < model.checkpoints; index++) begin
+      if (model.is_live(index)) continue;
+      direct_repair_checkpoint = index;
+      direct_repair = 1;
+      tick();
+      direct_pc = site_pc[index];
+      direct_actual = site_target[index][0];
+      direct_lookup = 1;
+      while (direct_lookup) tick();
+    end
+    $display("[%0d] repair: every free checkpoint repaired once and ignored", cycle);
+    drain();
+
     traffic_on(80, 50, 40, 10, 30);
     ticks(1000);
   endtask
@@ -1076,16 +1116,16 @@ module itp_tb;
     traffic = 0;
     holding = 0;
     direct_update = -1;
-    ticks(6);
+    repeat (6) random_push();
     prediction_order.delete();
     accept_cycles.delete();
     core_release_request = 1;
-    tick();
+    random_push();
     high = cycle;
-    $display("[%0d] core reset: rst_n released", cycle);
+    $display("[%0d] core reset: rst_n released, pushes continue through the walk", cycle);
 
     // A lookup and an update in the first cycle allowed
-    while (cycle < high + 257) tick();
+    while (cycle < high + 257) random_push();
     direct_pc = site_pc[1];
     direct_actual = site_target[1][0];
     direct_lookup = 1;
