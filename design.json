@@ -17,6 +17,9 @@
     "rtl/itp_result.sv",
     "rtl/itp_checkpoints.sv",
     "rtl/itp_region_table.sv",
+    "rtl/itp_victim.sv",
+    "rtl/itp_maintenance_buffer.sv",
+    "rtl/itp_update_queue.sv",
     "rtl/itp_update.sv",
     "rtl/itp_reg_port.sv",
     "rtl/itp_registers.sv",
@@ -24,14 +27,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "itp_tb",
-    "files": ["tb/itp_model.sv", "tb/itp_tb.sv"],
+    "files": [
+      "tb/itp_model.sv",
+      "tb/itp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -53,9 +77,21 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/itp.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/itp.func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/itp.func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
