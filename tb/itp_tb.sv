@@ -1218,6 +1218,11 @@ module itp_tb;
     ticks(300);
   endtask
 
+  // Allocate other tags into the lower ways of a PC's set
+  task automatic occupy_ways(logic [46:0] pc, int ways);
+    for (int w = 0; w < ways; w++) visit(pc_in_set(main_set_hash(pc)), random_target(region_pool[12]));
+  endtask
+
   task automatic test_directed();
     logic [46:0] pc;
     logic [46:0] target [5];
@@ -1230,8 +1235,9 @@ module itp_tb;
     logic [46:0] late_pc;
     int first;
 
-    // R2: a replaced slot leaves the other three in place
+    // R2: a replaced slot leaves the other three in place, in way 1
     pc = random_pc();
+    occupy_ways(pc, 1);
     for (int j = 0; j < 5; j++) begin
       target[j] = random_target(region_pool[2]);
       pattern[j] = 16'($urandom);
@@ -1255,11 +1261,12 @@ module itp_tb;
       if (!last_prediction.hit || last_prediction.predicted_target != target[j]) fail($sformatf("R2: slot of target %0d was not kept", j));
       kept++;
     end
-    $display("[%0d] R2: %0d slots kept and predicted after the replacement", cycle, kept);
+    $display("[%0d] R2: %0d slots kept and predicted after the replacement, way %0d", cycle, kept, last_prediction.meta[9:8]);
     if (kept != 3) fail("R2: the replacement did not keep three slots");
 
-    // R4: two predictions of one entry in flight
+    // R4: two predictions of one entry in flight, in way 3
     pc = random_pc();
+    occupy_ways(pc, 3);
     for (int j = 0; j < 3; j++) begin
       target[j] = random_target(region_pool[3]);
       pattern[j] = 16'($urandom);
@@ -1281,7 +1288,7 @@ module itp_tb;
       visit(pc, target[j]);
       if (!last_prediction.hit || last_prediction.predicted_target != target[j]) fail($sformatf("R4: target %0d was lost", j));
     end
-    $display("[%0d] R4: both updates of one entry kept their slots", cycle);
+    $display("[%0d] R4: both updates of one entry kept their slots, way %0d", cycle, last_prediction.meta[9:8]);
 
     // R3: maintenance entries merged and dropped under a lookup in every cycle
     pc = random_pc();
