@@ -1,0 +1,59 @@
+Integration notes
+=================
+
+You place one ITP in each core, between fetch to the north and the branch
+unit and retire to the south. The block is flat and comes as a hard macro
+with its LEF, Liberty views for the slow and fast corners, the routed
+netlist, SPEF and GDS (``make views``). This page gives what the core around
+it must provide. The port list and the transfer rules are in
+:doc:`interface`.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the middle of the south edge and ``reg_clk`` on the west
+edge. The two are asynchronous. In scan shift both carry the tester's 10 ns
+clock, which the block's shift constraints time as one clock, so you must
+drive them from one source in that mode.
+
+``rst_n`` and ``reg_rst_n`` may assert and deassert at any time. Each is
+synchronized inside the block, so you need no synchronizer of your own. The
+ready outputs and ``reg_ack`` follow their raw reset input through one AND
+gate, which is why the block's timing views carry a path from each reset pin
+to those outputs.
+
+Duties of the core
+------------------
+
+* Present a lookup only for an indirect branch, and end every accepted lookup
+  in exactly one update or a squash by a repair of an older checkpoint.
+* Return ``predict_meta`` unchanged as ``update_meta``, send updates in
+  program order, and never before the prediction has been presented.
+* Make fewer than 256 history pushes between a lookup and a repair to its
+  checkpoint.
+* Hold ``scan_en`` low in functional mode.
+
+Timing at the boundary
+----------------------
+
+The block was closed with the budgets of :doc:`specification` (Timing
+budget): inputs arrive at most 420 ps (lookup), 470 ps (history) and 530 ps
+(update) after the mean clock arrival at the block's registers, outputs must
+be captured no sooner than 590 ps after it, and the register port has 2.0 ns
+on each side. Every input was timed with a ``BUFx4_ASAP7_75t_L`` driver and
+every output with a 10 fF load. Hold budgets are 0 ps on both sides.
+
+Power
+-----
+
+The grid has M1 and M2 rails and straps on M5 to M9. The parent's grid feeds
+the block through the M9 straps, which carry only power; signals stay on M1
+to M7. The block's own static drop is held to 2% of the supply on each rail,
+so the parent's budget must allow for it on top of its own.
+
+Keep-out
+--------
+
+The square of 18 by 18 um centred 60 um from the west edge at mid-height is
+reserved for the core's process monitor and thermal sensor. The block has no
+cell, macro or wire on M1 to M4 there. You may route over it on M5 and above.
