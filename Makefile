@@ -84,3 +84,9 @@ flow-clean:
 # Hold each model's ports to its LEF
 macros-test:
 	python3 tests/test_macro_pins.py
+
+# ----------------------------------------------------------------------------
+# Function checks and CI
+# ----------------------------------------------------------------------------
+
+include make/checks.mk

@@ -1,0 +1,34 @@
+# Function checks and CI
+
+SIGNOFF_CORES ?= 4
+PYTHON ?= python3
+
+.PHONY: bench function model-test ci ci-function ci-flow-job
+
+# Run the testbench through sign-off
+bench:
+	@echo "checks: lock, design and bench"
+	signoff run signoff/itp.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# Run the testbench, coverage and mutants through sign-off
+function:
+	@echo "checks: lock, design, bench and mutants"
+	signoff run signoff/itp.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+# Test the reference model and the macro models
+model-test:
+	@echo "checks: reference model and macro pins"
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) tests/test_macro_pins.py
+
+# Run the function checks beside the flow, then the quick tests
+ci:
+	@echo "ci: function checks and flow side by side"
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow-job
+	$(MAKE) --no-print-directory model-test
+
+ci-function:
+	$(MAKE) --no-print-directory function SIGNOFF_CORES=4
+
+ci-flow-job:
+	$(MAKE) --no-print-directory ci-flow NUM_CORES=10
