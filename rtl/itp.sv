@@ -3,7 +3,7 @@
 module itp
   import itp_pkg::*;
 #(
-  parameter int CHECKPOINTS = 20
+  parameter int CHECKPOINTS = 16
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -28,6 +28,7 @@ module itp_reg_port (
   logic request_sync;
   logic acknowledge_q;
   logic [31:0] response_rdata_q;
+  logic [31:0] rdata_q;
 
   // Take a new request only once the last acknowledge has been seen low
   // The acknowledge synchronizer is not reset, so that after a reg_clk reset a request still waits for the core to drop an abandoned acknowledge.
@@ -97,6 +98,15 @@ module itp_reg_port (
     end
   end
 
-  assign reg_rdata = response_rdata_q;
+  // Retime read data into reg_clk as the acknowledge rises, so that the
+  // port's 2.0 ns output budget counts from a reg_clk register. The core has
+  // held the data steady since it raised its acknowledge.
+  always_ff @(posedge reg_clk) begin
+    if (!reg_ack_q && request_q && acknowledge_sync && !request_write_q) begin
+      rdata_q <= response_rdata_q;
+    end
+  end
+
+  assign reg_rdata = rdata_q;
 
 endmodule
