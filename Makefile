@@ -27,15 +27,16 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS := $(FLOW_WORK)/results/asap7/itp/base
 STAMPS := $(FLOW_WORK)/stamps
 
-SYNTH_INPUTS := $(RTL_FILES) constraints/itp.func.sdc flow/config.mk
+SYNTH_INPUTS := $(RTL_FILES) constraints/itp.func.sdc flow/config.mk $(if $(CHECKPOINTS),CHECKPOINTS=$(CHECKPOINTS))
 FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v constraints/itp.func.sdc flow/config.mk flow/rc.tcl \
 	flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/rc.tcl flow/pins.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 
-.PHONY: synth floorplan place flow-check flow-test flow-clean FORCE
+.PHONY: synth floorplan global-place place flow-check ci-flow place-report place-image flow-test flow-clean FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 
 # Stamp each stage's inputs by content
@@ -56,17 +57,37 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	@echo "flow: floorplan"
 	$(ORFS) do-floorplan
 
-# Global placement with pins and scan chains, then repair and legalization
-$(RESULTS)/3_place.odb: $(STAMPS)/place
-	@echo "flow: placement"
+# Global placement with pins and scan chains
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
+	@echo "flow: global placement"
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and legalization
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	@echo "flow: repair and detailed placement"
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Placed design against its constraints, floorplan and scan targets
 flow-check: $(RESULTS)/3_place.odb
 	@echo "flow: checking the placed design"
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place
-	python3 scripts/check_floorplan.py $(RESULTS)/3_place.odb
+	ITP_PLACED=$(abspath $<) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	python3 scripts/check_floorplan.py $<
+
+# CI takes the legalized database, because global placement leaves cells
+# off their rows and a few over the keep-out's edge
+ci-flow: flow-check
+	@echo "flow: early sign-off of the placed design"
+	signoff run signoff/itp.toml --early $(RESULTS)/3_place.odb -j $(NUM_CORES) --out $(FLOW_WORK)/early
+
+# Placed timing, hold and a global-route congestion estimate
+place-report: $(RESULTS)/3_place.odb
+	@echo "flow: reporting the placed design"
+	ITP_PLACED=$(abspath $<) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# Picture of the placed design
+place-image: $(RESULTS)/3_place.odb
+	ITP_PLACED=$(abspath $<) ITP_IMAGE=$(CURDIR)/runs/place.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads 1 -exit flow/place_image.tcl
 
 # Floorplan check against damaged copies of the placed design
 flow-test: flow-check

@@ -34,17 +34,12 @@ set_timing_derate -late 1.10 -cell_check $macro_cells
 source /opt/signoff/sdc.tcl
 set scan_arrival [at_mean_arrival scan_clk]
 
-# Give every synchronous port the west edge's 2 ns
-set data_inputs [get_ports {lookup_valid lookup_pc[*] history_* update_valid update_pc[*] update_target[*]
-  update_mispredict update_meta[*] reg_req reg_write reg_addr[*] reg_wdata[*] scan_en scan_in[*]}]
+# Give every data port the west edge's 2 ns. The resets are included,
+# because the tester drives them from the same clock as the scan data.
+set data_inputs [get_ports {rst_n reg_rst_n lookup_valid lookup_pc[*] history_* update_valid update_pc[*]
+  update_target[*] update_mispredict update_meta[*] reg_req reg_write reg_addr[*] reg_wdata[*] scan_en scan_in[*]}]
 set_input_delay {*}$scan_arrival -max 2000 $data_inputs
 set_input_delay {*}$scan_arrival -min 0 $data_inputs
 set data_outputs [all_outputs]
 set_output_delay {*}$scan_arrival -max 2000 $data_outputs
 set_output_delay {*}$scan_arrival -min 0 $data_outputs
-
-# Bound the asynchronous resets to one core period and drop their hold
-# checks. Each feeds its own reset synchronizer and, at the output, the gate
-# that forces lookup_ready, update_ready or reg_ack low while it is asserted.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,7 +1,7 @@
 # Placed design checks
 
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(ITP_PLACED)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set failures 0
 
@@ -35,7 +35,7 @@ set unbounded 0
 set other 0
 set listing 0
 foreach line [split $setup_log "\n"] {
-  if {[regexp {unconstrained endpoints} $line]} {
+  if {[regexp {unconstrained endpoints?\.} $line]} {
     set listing 1
   } elseif {[regexp {^\s+(\S+)$} $line -> name] && $listing} {
     set endpoint [get_pins -quiet $name]

@@ -22,6 +22,10 @@ export CORNER = WC
 export ASAP7_USE_VT ?= LVT SLVT
 export SYNTH_HIERARCHICAL = 0
 
+# Checkpoint count, chosen by trial synthesis against the 47,000-cell estimate
+export CHECKPOINTS ?= 16
+export VERILOG_TOP_PARAMS = CHECKPOINTS $(CHECKPOINTS)
+
 # Let the checkpoint records through as flops, about 5,200 bits in one array
 export SYNTH_MEMORY_MAX_BITS = 8192
 

@@ -155,3 +155,7 @@ foreach flops $chains {
   puts "scan: chain $index has [llength $flops] cells"
   incr index
 }
+
+# Tie the supply pins of the lockup latch and of the buffers that timing-driven
+# placement added, so that the globally placed database passes the supply check
+global_connect

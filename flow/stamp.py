@@ -10,6 +10,10 @@ def main():
     stamp = pathlib.Path(sys.argv[1])
     digest = hashlib.sha256()
     for name in sys.argv[2:]:
+        # Hash a setting given on the command line as its text
+        if "=" in name:
+            digest.update(name.encode() + b"\0")
+            continue
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stamp: {name} is missing")

@@ -19,8 +19,9 @@ def run_check(database):
 def damage(database, case, copy):
     script = copy.with_suffix(".tcl")
     script.write_text(f"read_db {database}\nsource {case}\nwrite_db {copy}\n")
-    subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", str(script)], check=True,
-                   capture_output=True, text=True)
+    result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", str(script)],
+                            capture_output=True, text=True)
+    return result.returncode == 0 and copy.is_file(), result.stdout + result.stderr
 
 
 def main():
@@ -47,7 +48,12 @@ def main():
                             if line.startswith("# expect:"))
             print(f"test: {case.name}, expecting '{expected}'")
             copy = pathlib.Path(folder) / f"{case.stem}.odb"
-            damage(database, case, copy)
+            damaged, log = damage(database, case, copy)
+            if not damaged:
+                failed += 1
+                print(log)
+                print("  FAILED: the case could not be applied")
+                continue
             code, output = run_check(copy)
             named = [line for line in output.splitlines() if "FAIL" in line and expected in line]
             if code == 1 and named:
