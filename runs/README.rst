@@ -1,0 +1,47 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Each was
+made from the commit shown, with flow files that were still being changed
+(marked ``+``). Those changes were committed in f32bba9, and ``flow-2`` was
+made from exactly its flow files. Slack is at the slow corner in
+functional mode with placement parasitics and ideal clocks. Area is the
+standard-cell area at synthesis for a synthesis run and the placed design
+area, macros included, for a placed one. No run has reached routing, so no
+DRC count exists yet.
+
+==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
+Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC    Area (um2)     Commit
+                                                        (ps)
+==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
+flow-trial-1    synthesis        not timed   not timed  not       not run     not    9,244          e67da0c+
+                                                        timed                 run
+flow-trial-2    synthesis        not timed   not timed  not       not run     not    10,230         e67da0c+
+                                                        timed                 run
+flow-trial-3    synthesis        not timed   not timed  not       not run     not    11,391         e67da0c+
+                                                        timed                 run
+flow-1          placement        -1,052.3    -30,853.2  +12.3     not run     not    21,998         8cfe2c3+
+                                                                              run
+flow-trial-4    placement, CI    not timed   not timed  not       not run     not    as flow-2      4c6bd78+
+                                                        timed                 run
+flow-2          placement        +41.9       0          +11.5     0           not    22,073         4c6bd78+
+                                                                              run
+==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
+
+Records
+-------
+
+``synthesis_sizing.rst``
+   Runs ``flow-trial-1`` to ``flow-trial-3``, which set ``CHECKPOINTS`` to 16.
+
+``flow-1.rst``
+   The first placement of the full RTL, whose ``reg_rdata`` outputs were
+   launched from ``clk``.
+
+``flow-trial-4.rst``
+   The CI target, whose first run found open supply pins after global
+   placement and a fault in the placement check's parser.
+
+``flow-2.rst``
+   The placed design at 48% that the clock tree will start from, with its
+   picture, timing, congestion and early sign-off.
