@@ -47,15 +47,13 @@ their paths are estimates::
 
 The ten worst setup paths stay inside three units:
 
-=============================  ==========  =========  ================  ==================================
-Start and end unit             Paths       Slack (ps) Logic levels      Endpoints
-=============================  ==========  =========  ================  ==================================
-``u_history``                  4           41.9 to    21                ``history_state`` bits 2, 10, 18
-                                           58.8                         and 26
-``u_update``                   5           70.8 to    12 to 13          ``work_snapshot_q``
-                                           74.0
-``u_registers``                1           73.3       52                ``hit_count_q[30]``
-=============================  ==========  =========  ================  ==================================
+=================  =====  ============  ======  ========================================
+Start and end      Paths  Slack (ps)    Levels  Endpoints
+=================  =====  ============  ======  ========================================
+``u_history``      4      41.9 to 58.8  21      ``history_state`` bits 2, 10, 18 and 26
+``u_update``       5      70.8 to 74.0  12, 13  ``work_snapshot_q``
+``u_registers``    1      73.3          52      ``hit_count_q[30]``
+=================  =====  ============  ======  ========================================
 
 The worst path is the checkpoint restore into the history state. It starts
 at ``u_history.repair_index_q[0]``, passes two buffers with fanouts of 19
