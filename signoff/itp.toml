@@ -2,9 +2,17 @@ include = "signoff/itp.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/results/asap7/itp/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/itp/base/6_final.odb"
+gds = "build/flow/results/asap7/itp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/itp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/itp.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
