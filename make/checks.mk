@@ -3,7 +3,7 @@
 SIGNOFF_CORES ?= 4
 PYTHON ?= python3
 
-.PHONY: bench function model-test ci ci-function ci-flow-job
+.PHONY: bench function model-test vt-mix vt-mix-test ci ci-function ci-flow-job
 
 # Run the testbench through sign-off
 bench:
@@ -21,11 +21,24 @@ model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) tests/test_macro_pins.py
 
+# Hold the placed design to the SLVT share of the requirements
+SLVT_LIMIT_PCT ?= 28
+PLACED_DB ?= build/flow/results/asap7/itp/base/3_place.odb
+
+vt-mix:
+	@echo "checks: Vt mix of $(PLACED_DB)"
+	ITP_DB=$(PLACED_DB) ITP_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) openroad -no_splash -threads 1 -exit scripts/vt_mix.tcl
+
+# See the Vt check fail on a limit that the design cannot meet
+vt-mix-test:
+	@echo "checks: Vt mix against a 1% limit, which must fail"
+	! $(MAKE) --no-print-directory vt-mix SLVT_LIMIT_PCT=1
+
 # Run the function checks beside the flow, then the quick tests
 ci:
 	@echo "ci: function checks and flow side by side"
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow-job
-	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory model-test vt-mix vt-mix-test
 
 ci-function:
 	$(MAKE) --no-print-directory function SIGNOFF_CORES=4
