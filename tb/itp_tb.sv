@@ -231,6 +231,14 @@ module itp_tb;
   logic [31:0] register_apply_data = '0;
   bit config_known = 0;
 
+  // Keep the model's count at every edge where a count write could land,
+  // because the ports do not show that edge. The next read of the count picks one.
+  logic [31:0] hit_clear_bases [$];
+  logic [31:0] mispredict_clear_bases [$];
+  bit hit_clear_open = 0;
+  bit mispredict_clear_open = 0;
+  int clear_update_edges = 0;
+
   function automatic int next_program_site();
     int site;
     if (site_list.size() > 0) return site_list.pop_front();
@@ -310,6 +318,10 @@ module itp_tb;
     register_free_cycles++;
     if (!register_window_write) begin
       register_candidates.push_back(model.read_register(register_window_address));
+    end else if (register_window_address == 12'h008 || register_window_address == 12'h00C) begin
+      if (model.update_step == 0 && model.queue.size() > 0) clear_update_edges++;
+      if (register_window_address == 12'h008) hit_clear_bases.push_back(model.hit_count);
+      else mispredict_clear_bases.push_back(model.mispredict_count);
     end else if (register_window_address == 12'h000 && register_window_data[1] && !flush_seen) begin
       if (model.update_ready_q && (update_ready === 1'b0 || model_only)) begin
         model.flush_written(register_window_data[0]);
@@ -528,6 +540,48 @@ module itp_tb;
     repeat (count) tick();
   endtask
 
+  // Count clears
+  function automatic bit is_count(logic [11:0] address);
+    return address == 12'h008 || address == 12'h00C;
+  endfunction
+
+  function automatic logic [31:0] newest_base(logic [11:0] address);
+    if (address == 12'h008 && hit_clear_open) return hit_clear_bases[hit_clear_bases.size() - 1];
+    if (address == 12'h00C && mispredict_clear_open) return mispredict_clear_bases[mispredict_clear_bases.size() - 1];
+    return 0;
+  endfunction
+
+  task automatic open_clear(logic [11:0] address);
+    if (address == 12'h008) hit_clear_open = 1;
+    else mispredict_clear_open = 1;
+  endtask
+
+  // Pick the base that explains a count read, and carry the model over to it
+  task automatic resolve_clear(logic [11:0] address, logic [31:0] value, ref bit found);
+    logic [31:0] bases [$];
+    if (address == 12'h008 && hit_clear_open) bases = hit_clear_bases;
+    else if (address == 12'h00C && mispredict_clear_open) bases = mispredict_clear_bases;
+    else return;
+    found = 0;
+    foreach (bases[j]) begin
+      foreach (register_candidates[i]) begin
+        if (!found && register_candidates[i] - bases[j] == value) begin
+          found = 1;
+          if (address == 12'h008) model.hit_count -= bases[j];
+          else model.mispredict_count -= bases[j];
+          $display("[%0d] count %h read %0d after its clear, %0d edges possible", cycle, address, value, bases.size());
+        end
+      end
+    end
+    if (address == 12'h008) begin
+      hit_clear_open = 0;
+      hit_clear_bases.delete();
+    end else begin
+      mispredict_clear_open = 0;
+      mispredict_clear_bases.delete();
+    end
+  endtask
+
   // Register port driver
   task automatic register_transfer(register_op_t op);
     int waited = 0;
@@ -541,6 +595,9 @@ module itp_tb;
     register_window_write = op.write;
     register_window_address = op.address;
     register_window_data = op.data;
+    if (op.write && op.address == 12'h008) hit_clear_bases.delete();
+    if (op.write && op.address == 12'h00C) mispredict_clear_bases.delete();
+    clear_update_edges = 0;
     register_window = 1;
     forever begin
       @(negedge reg_clk);
@@ -550,7 +607,7 @@ module itp_tb;
       if (reg_ack === 1'b1) break;
       if (reg_ack !== 1'b0 && !model_only) fail($sformatf("reg_ack is %b", reg_ack));
       if (op.abandon_after > 0 && waited == op.abandon_after) begin
-        $display("[%0d] reg_rst_n asserted with a read in progress", cycle);
+        $display("[%0d] reg_rst_n asserted with a %s of %h in progress", cycle, op.write ? "write" : "read", op.address);
         reg_rst_n = 0;
         reg_req = 0;
         register_window = 0;
@@ -563,6 +620,22 @@ module itp_tb;
         reg_rst_n = 1;
         @(negedge reg_clk);
         if (reg_ack !== 1'b0) fail("reg_ack is high after reg_rst_n ends");
+
+        // Follow an abandoned count write with a read, which may find it made or not
+        if (op.write) begin
+          if (!is_count(op.address)) fail("only a count write can be abandoned, because the bench cannot follow the others");
+          if (op.address == 12'h008) begin
+            hit_clear_bases.push_back(0);
+            hit_clear_bases.push_back(model.hit_count);
+          end else begin
+            mispredict_clear_bases.push_back(0);
+            mispredict_clear_bases.push_back(model.mispredict_count);
+          end
+          open_clear(op.address);
+          op.write = 0;
+          reg_write = 0;
+          register_window_write = 0;
+        end
         $display("[%0d] request raised in the first reg_clk cycle after reg_rst_n ends", cycle);
         op.abandon_after = 0;
         waited = 0;
@@ -587,18 +660,20 @@ module itp_tb;
         config_known = 1;
         found = 1;
       end
+      if (model_only && register_candidates.size() > 0) begin
+        register_result = register_candidates[register_candidates.size() - 1] - newest_base(op.address);
+      end
       foreach (register_candidates[i]) begin
         if (register_candidates[i] == register_result) found = 1;
       end
-      if (model_only && register_candidates.size() > 0) begin
-        register_result = register_candidates[register_candidates.size() - 1];
-        found = 1;
-      end
+      resolve_clear(op.address, register_result, found);
       if (!found) begin
         fail($sformatf("reg_rdata of %h is %h, model %p", op.address, register_result, register_candidates));
       end
     end else if (op.address == 12'h000 && op.data[1]) begin
       if (!flush_seen) fail("the flush write was acknowledged but the ready outputs did not fall");
+    end else if (is_count(op.address)) begin
+      open_clear(op.address);
     end else begin
       register_apply_address = op.address;
       register_apply_data = op.data;
@@ -784,7 +859,7 @@ module itp_tb;
     traffic_on(100, 30, 0);
     send_updates = 0;
     first = next_id;
-    ticks(60);
+    ticks(2 * model.checkpoints + 20);
     $display("[%0d] checkpoints: %0d lookups accepted with updates held, lookup_ready low since", cycle, next_id - first);
     if (next_id - first != model.checkpoints) fail($sformatf("%0d lookups accepted with %0d checkpoints", next_id - first, model.checkpoints));
     read_register(12'h004, value);
@@ -810,25 +885,74 @@ module itp_tb;
       drain();
     end
 
-    // Update naming a checkpoint other than the oldest, across the end of the queue
-    while (model.head < model.checkpoints - 2) visit(site_pc[7], site_target[7][0]);
-    traffic_on(100, 30, 0);
-    send_updates = 0;
-    first = next_id;
-    while (next_id - first < 6) tick();
-    traffic = 0;
-    holding = 0;
-    while (!inflight[inflight.size() - 1].predicted) tick();
-    direct_update = 3;
-    while (direct_update >= 0) tick();
-    $display("[%0d] checkpoints: update named the fourth live checkpoint, %0d live, head %0d", cycle, model.live, model.head);
+    // Free all but one checkpoint in one update from every head position, then repair the old head
+    for (int round = 0; round < model.checkpoints; round++) begin
+      int oldest;
+      while (model.head != round) visit(site_pc[7], site_target[7][0]);
+      traffic_on(100, 30, 0);
+      send_updates = 0;
+      first = next_id;
+      while (next_id - first < model.checkpoints - 1) tick();
+      traffic = 0;
+      holding = 0;
+      while (!inflight[inflight.size() - 1].predicted) tick();
+      oldest = inflight[0].checkpoint;
+      direct_update = inflight.size() - 1;
+      while (direct_update >= 0) tick();
+      ticks(2);
+      direct_repair_checkpoint = oldest;
+      direct_repair = 1;
+      tick();
+      visit(site_pc[7], site_target[7][0]);
+    end
+    $display("[%0d] checkpoints: %0d checkpoints freed by one update from every head position", cycle, model.checkpoints - 1);
     read_register(12'h004, value);
     drain();
+
+    // Updates naming free checkpoints in mid-traffic
+    // Keep lookups at 20% so that the queue empties between updates.
+    traffic_on(20, 40, 10, 10, 30);
+    for (int round = 0; round < 6; round++) begin
+      int index;
+      ticks(40);
+      while (model.queue.size() > 0 || model.update_step != 0 || model.core_busy() || model.checkpoints - model.live < 3) tick();
+
+      // Name the middle of the free range, which no lookup reaches before U0
+      index = (model.head + model.live + (model.checkpoints - model.live) / 2) % model.checkpoints;
+      raw_meta = {27'($urandom), 5'(index)};
+      raw_update = 1;
+      tick();
+      if (raw_update) fail("an update was refused with the queue empty");
+      if (model.is_live(index)) fail("the free checkpoint named by the update was allocated before U0");
+      $display("[%0d] checkpoints: update named free checkpoint %0d with %0d live", cycle, index, model.live);
+    end
 
     // Mixed traffic near the bound
     traffic_on(100, 40, 10, 30, 60);
     ticks(1500);
     $display("[%0d] checkpoints: mixed traffic, %0d lookups", cycle, next_id);
+    drain();
+
+    // Free every checkpoint as the oldest, then name each in a repair and in an update
+    for (int index = 0; index < model.checkpoints; index++) visit(site_pc[9], site_target[9][0]);
+    for (int index = 0; index < model.checkpoints; index++) begin
+      direct_repair_checkpoint = index;
+      direct_repair = 1;
+      tick();
+    end
+    visit(site_pc[9], site_target[9][0]);
+    for (int index = 0; index < model.checkpoints; index++) begin
+      raw_meta = 32'(index);
+      raw_update = 1;
+      while (raw_update) tick();
+    end
+    drain();
+    $display("[%0d] checkpoints: every checkpoint repaired and updated while free", cycle);
+    read_register(12'h004, value);
+    read_register(12'h008, value);
+    read_register(12'h00C, value);
+    $display("[%0d] checkpoints: MISPREDICT_COUNT %0d", cycle, value);
+    visit(site_pc[9], site_target[9][0]);
   endtask
 
   task automatic test_queue();
@@ -839,7 +963,7 @@ module itp_tb;
       site_first = round * 40;
       site_count = 40;
       send_updates = 0;
-      ticks(40);
+      ticks(model.checkpoints + 16);
       traffic = 0;
       holding = 0;
       ticks(10);
@@ -1029,8 +1153,9 @@ module itp_tb;
     do late_pc = pc_in_set(main_set_hash(pc)); while (main_tag_hash(late_pc)[1:0] != 2'(trained_way));
     visit(late_pc, target[0]);
 
-    // Take an invalid slot as victim although its stale counters sum to 16 or more
-    for (int i = 0; i < 3; i++) visit(late_pc, target[1]);
+    // Take an invalid slot with stale sums of 16 or more as victim, the valid slot trained past 16 too
+    for (int i = 0; i < 4; i++) visit(late_pc, target[0]);
+    for (int i = 0; i < 8 && !(last_prediction.hit && last_prediction.predicted_target == target[1]); i++) visit(late_pc, target[1]);
     if (!last_prediction.hit || last_prediction.predicted_target != target[1]) fail("an invalid slot with high stale counters was not taken as the victim");
     $display("[%0d] saturation: invalid slot with stale counters taken as victim", cycle);
   endtask
@@ -1042,14 +1167,23 @@ module itp_tb;
   endfunction
 
   task automatic test_regions();
-    for (int s = 0; s < 70; s++) begin
-      site_pc[s] = random_pc();
+    logic [7:0] sets [$];
+
+    // Give every site its own main set, so that no site can evict or alias another
+    for (int i = 0; i < 256; i++) sets.push_back(8'(i));
+    sets.shuffle();
+    for (int s = 0; s < 102; s++) begin
+      site_pc[s] = pc_in_set(sets[s]);
       site_targets[s] = 1;
       site_target[s][0] = random_target(25'h1000000 | 25'(s * 7919));
     end
 
+    // Allocate a free entry while every valid entry is useful
+    run_sites(0, 0, 30);
+    run_sites(0, 0, 30);
+
     // Fill the table, then allocate over entries whose useful bit is clear
-    run_sites(0, 63, 30);
+    run_sites(1, 63, 30);
     $display("[%0d] regions: 64 regions allocated", cycle);
     run_sites(0, 40, 30);
     run_sites(64, 64, 30);
@@ -1065,14 +1199,32 @@ module itp_tb;
     for (int round = 0; round < 3; round++) begin
       run_sites(66 + round, 66 + round, 30);
       $display("[%0d] regions: region of site %0d took entry %0d, round-robin pointer %0d", cycle, 66 + round, region_entry(66 + round), model.round_robin);
+
+      // Set the useful bits again, after the last round in one entry of each pair only
       for (int entry = 0; entry < 64; entry++) begin
+        if (round == 2 && entry % 2 == (entry / 2) % 2) continue;
         for (int s = 0; s < 70; s++) begin
           if (model.region_valid[entry] && model.region_value[entry] == site_target[s][0][46:22]) site_list.push_back(s);
         end
       end
       run_list(30);
     end
-    if (model.round_robin_takes != 3 || model.spare_takes != 2) fail($sformatf("%0d round-robin and %0d useful-clear takes instead of 3 and 2", model.round_robin_takes, model.spare_takes));
+
+    // Take the 32 useful-clear entries lowest first, each made useful before the next
+    for (int s = 70; s < 102; s++) begin
+      run_sites(s, s, 30);
+      run_sites(s, s, 30);
+    end
+    $display("[%0d] regions: sites 70 to 101 took entries %0d to %0d", cycle, region_entry(70), region_entry(101));
+
+    // Predict once more for every region in the table
+    for (int entry = 0; entry < 64; entry++) begin
+      for (int s = 0; s < 102; s++) begin
+        if (model.region_valid[entry] && model.region_value[entry] == site_target[s][0][46:22]) site_list.push_back(s);
+      end
+    end
+    run_list(30);
+    if (model.round_robin_takes != 3 || model.spare_takes != 34) fail($sformatf("%0d round-robin and %0d useful-clear takes instead of 3 and 34", model.round_robin_takes, model.spare_takes));
   endtask
 
   function automatic int region_entry(int site);
@@ -1155,6 +1307,19 @@ module itp_tb;
     drain();
     read_register(12'h008, value);
     read_register(12'h00C, value);
+
+    // Abandon count writes in mid-traffic
+    // Hold the updates back so that the counts stay put.
+    for (int round = 0; round < 4; round++) begin
+      traffic_on(50, 40, 10);
+      send_updates = 0;
+      ticks(20 + 7 * round);
+      register_access(1, round[0] ? 12'h00C : 12'h008, 32'hFFFF_FFFF, 1 + round / 2);
+      $display("[%0d] register reset: abandoned count write followed by a read", cycle);
+      drain();
+    end
+    read_register(12'h008, value);
+    read_register(12'h00C, value);
     write_register(12'h008, 32'h0);
     read_register(12'h008, value);
     traffic_on(50, 40, 10);
@@ -1198,6 +1363,24 @@ module itp_tb;
     read_register(12'h00C, value);
     $display("[%0d] registers: enabled again, HIT_COUNT read", cycle);
 
+    // Count clears while the update unit takes updates
+    for (int round = 0; round < 4; round++) begin
+      traffic_on(100, 40, 0);
+      send_updates = 0;
+      ticks(model.checkpoints + 16);
+      traffic = 0;
+      holding = 0;
+      while (!inflight[inflight.size() - 1].predicted) tick();
+      send_updates = 1;
+      foreach (inflight[i]) inflight[i].due = cycle;
+      ticks(round);
+      write_register(round[0] ? 12'h00C : 12'h008, 32'h0);
+      $display("[%0d] registers: count %h cleared with %0d updates taken in its window", cycle, round[0] ? 12'h00C : 12'h008, clear_update_edges);
+      drain();
+      read_register(12'h008, value);
+      read_register(12'h00C, value);
+    end
+
     // Unmapped and read-only addresses
     read_register(12'h014, value);
     read_register(12'h100, value);
@@ -1218,6 +1401,86 @@ module itp_tb;
     ticks(300);
   endtask
 
+  // Main sets with no valid way and no program site, which the filler lookups cannot reach
+  function automatic bit set_empty(logic [7:0] set);
+    foreach (site_pc[s]) begin
+      if (main_set_hash(site_pc[s]) == set) return 0;
+    end
+    return !(model.tag_table[0][set].valid || model.tag_table[1][set].valid || model.tag_table[2][set].valid || model.tag_table[3][set].valid);
+  endfunction
+
+  function automatic logic [7:0] empty_set(logic [7:0] other);
+    logic [7:0] set;
+    do set = 8'($urandom); while (set == other || !set_empty(set));
+    return set;
+  endfunction
+
+  // A lookup whose update is held back
+  task automatic held_lookup(logic [46:0] pc, logic [46:0] actual);
+    send_updates = 0;
+    direct_pc = pc;
+    direct_actual = actual;
+    direct_lookup = 1;
+    while (direct_lookup) tick();
+  endtask
+
+  // Four tags in the ways of one set and a fifth in another set
+  task automatic fill_ways(logic [7:0] set, logic [7:0] other, ref logic [46:0] pcs [5], ref logic [46:0] targets [5]);
+    for (int j = 0; j < 5; j++) begin
+      pcs[j] = pc_in_set(j < 4 ? set : other);
+      targets[j] = random_target(region_pool[4 + j]);
+      visit(pcs[j], targets[j]);
+    end
+  endtask
+
+  // Look up the five again, way 2 first, so that its useful write is the one dropped
+  task automatic hold_wide_lookups(logic [46:0] pcs [5], logic [46:0] targets [5]);
+    int order [5] = '{2, 4, 0, 1, 3};
+    foreach (order[k]) held_lookup(pcs[order[k]], targets[order[k]]);
+  endtask
+
+  // Take the held updates while fillers keep a lookup in L1 in every cycle
+  task automatic take_held_updates();
+    flight_t anchor;
+    int squash_period;
+    int idle_cycles = 0;
+
+    // Hold one more lookup live, so that repairs to it can squash the fillers
+    held_lookup(site_pc[130], site_target[130][0]);
+    anchor = inflight[inflight.size() - 1];
+    while (!inflight[inflight.size() - 1].predicted) tick();
+
+    // Repair to the anchor before the live count reaches CONFIG, because the
+    // update unit frees only one checkpoint every three cycles and
+    // lookup_ready would fall
+    squash_period = model.checkpoints - inflight.size() - 2;
+    foreach (inflight[i]) inflight[i].due = i < inflight.size() - 1 ? cycle : cycle + 1000;
+    traffic_on(100, 0, 0, 1000, 1000);
+    for (int step = 1; inflight[0].id != anchor.id || model.queue.size() > 0 || model.update_step != 0; step++) begin
+      if (step % squash_period == 0) begin
+        direct_repair_checkpoint = anchor.checkpoint;
+        direct_repair = 1;
+      end
+      tick();
+      if (!model.stage[1].valid) idle_cycles++;
+      if (step > 200) fail("the held updates were not taken");
+    end
+    traffic = 0;
+    holding = 0;
+    $display("[%0d] held updates taken, fillers squashed every %0d cycles, %0d cycles without a lookup", cycle, squash_period, idle_cycles);
+  endtask
+
+  // A new tag must take way 2, the only way of the set that is not useful
+  task automatic check_way_choice(logic [7:0] set, logic [46:0] pcs [5], logic [46:0] targets [5]);
+    logic [46:0] late_pc = pc_in_set(set);
+    logic [46:0] late_target = random_target(region_pool[10]);
+    visit(late_pc, late_target);
+    visit(late_pc, late_target);
+    if (last_prediction.meta[9:8] != 2) fail($sformatf("a new tag in set %h took way %0d instead of way 2, whose useful write was dropped", set, last_prediction.meta[9:8]));
+    for (int j = 0; j < 5; j++) visit(pcs[j], targets[j]);
+    $display("[%0d] set %h: useful bits steered the new tag to way 2", cycle, set);
+  endtask
+
   // Allocate other tags into the lower ways of a PC's set
   task automatic occupy_ways(logic [46:0] pc, int ways);
     for (int w = 0; w < ways; w++) visit(pc_in_set(main_set_hash(pc)), random_target(region_pool[12]));
@@ -1232,8 +1495,8 @@ module itp_tb;
     int merged;
     logic [46:0] wide_pc [5];
     logic [46:0] wide_target [5];
-    logic [46:0] late_pc;
-    int first;
+    logic [7:0] wide_set;
+    logic [7:0] other_set;
 
     // R2: a replaced slot leaves the other three in place, in way 1
     pc = random_pc();
@@ -1291,51 +1554,41 @@ module itp_tb;
     $display("[%0d] R4: both updates of one entry kept their slots, way %0d", cycle, last_prediction.meta[9:8]);
 
     // R3: maintenance entries merged and dropped under a lookup in every cycle
-    pc = random_pc();
+    pc = pc_in_set(empty_set(8'h00));
     for (int j = 0; j < 2; j++) begin
       target[j] = random_target(region_pool[11]);
       pattern[j] = 16'($urandom);
       push_pattern(pattern[j], 260);
       visit(pc, target[j]);
     end
-    for (int j = 0; j < 5; j++) begin
-      wide_pc[j] = j < 4 ? pc_in_set(8'h5C) : random_pc();
-      wide_target[j] = random_target(region_pool[4 + j]);
-      visit(wide_pc[j], wide_target[j]);
-    end
-    send_updates = 0;
+    do wide_set = empty_set(8'h00); while (!set_empty(~wide_set));
+    do other_set = empty_set(wide_set); while (!set_empty(~other_set) || other_set == ~wide_set);
+    fill_ways(wide_set, other_set, wide_pc, wide_target);
+    hold_wide_lookups(wide_pc, wide_target);
     for (int j = 0; j < 2; j++) begin
       push_pattern(pattern[j], 260);
-      direct_pc = pc;
-      direct_actual = target[j];
-      direct_lookup = 1;
-      while (direct_lookup) tick();
+      held_lookup(pc, target[j]);
     end
-    for (int j = 0; j < 5; j++) begin
-      direct_pc = wide_pc[j];
-      direct_actual = wide_target[j];
-      direct_lookup = 1;
-      while (direct_lookup) tick();
-    end
-    while (!inflight[inflight.size() - 1].predicted) tick();
     dropped = model.dropped;
     merged = model.merged;
-    foreach (inflight[i]) inflight[i].due = cycle;
-    for (int s = 100; s < 130; s++) site_list.push_back(s);
-    traffic_on(100, 0, 0, 80, 80);
-    ticks(30);
-    $display("[%0d] R3: %0d maintenance entries merged and %0d dropped under continuous lookups", cycle, model.merged - merged, model.dropped - dropped);
+    take_held_updates();
+    $display("[%0d] R3: %0d maintenance entries merged and %0d dropped", cycle, model.merged - merged, model.dropped - dropped);
     if (model.dropped == dropped || model.merged == merged) fail("R3: the maintenance buffer never merged or overflowed");
-    site_list.delete();
     drain();
-    late_pc = pc_in_set(8'h5C);
-    visit(late_pc, random_target(region_pool[10]));
-    for (int j = 0; j < 5; j++) visit(wide_pc[j], wide_target[j]);
+    check_way_choice(wide_set, wide_pc, wide_target);
     for (int j = 0; j < 2; j++) begin
       push_pattern(pattern[j], 260);
       visit(pc, target[j]);
     end
-    $display("[%0d] R3: way choice after the drop checked through predictions", cycle);
+
+    // Repeat in the complement sets, so that each set address bit is written at 0 and at 1
+    fill_ways(~wide_set, ~other_set, wide_pc, wide_target);
+    hold_wide_lookups(wide_pc, wide_target);
+    dropped = model.dropped;
+    take_held_updates();
+    if (model.dropped == dropped) fail("R3: the maintenance buffer did not overflow in the complement set");
+    drain();
+    check_way_choice(~wide_set, wide_pc, wide_target);
   endtask
 
   task automatic run_test();
