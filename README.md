@@ -1,0 +1,100 @@
+# Galleon-ITP
+
+Galleon-ITP is the indirect-branch target predictor (ITP) of the Galleon
+server core: one flat block per core, in ASAP7 at 850 MHz, with 16 SRAM
+macros. Fetch looks up a 47-bit PC every cycle and gets a hit, a 47-bit
+target, a 2-bit confidence and 32 bits of metadata six cycles later. Retire
+sends the outcome back through an 8-entry update queue, and the branch unit
+pushes and repairs a 512-bit global history with one-cycle checkpoints. The
+function, pipeline, memories, clocks and floorplan are in
+[doc/specification.rst](doc/specification.rst), the ports and registers in
+[doc/interface.rst](doc/interface.rst).
+
+![Placed ITP](runs/place.png)
+
+*Placement density of run `flow-2` (see [runs/](runs/README.rst)): the macro
+fields west and east of the logic spine, with the keep-out splitting the
+overflow column of the west field.*
+
+## Status
+
+The RTL, the testbench, the reference model, the constraints and the flow
+through placement are complete at full size, with `CHECKPOINTS` set to 16 by
+the first synthesis. The placed design meets setup at the slow corner with
+ideal clocks. The block is **not signed off**: the clock tree, routing, GDS
+and a whole `signoff run signoff/itp.toml` have not been made yet, so only
+`--only lock,design,bench,mutants` and `--early` have been run. Open items
+stand in [signoff/pending](signoff/pending).
+
+| target | requirement | measured | run, commit |
+|---|---|---|---|
+| core clock | 850 MHz (1,176 ps), setup at SS | worst setup slack +41.9 ps, TNS 0, placed, ideal clocks | `flow-2`, f32bba9 |
+| register-port clock | 200 MHz, asynchronous | met in the same run (`reg_rst_n` to `reg_ack` +868.5 ps) | `flow-2`, f32bba9 |
+| hold | SS and FF, 8 ps uncertainty | +11.5 ps at SS with ideal clocks; FF not run | `flow-2`, f32bba9 |
+| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | `make bench`, 641737b |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | `make bench`, 641737b |
+| history push and restore | one cycle | one cycle, compared every cycle by the testbench | `make bench`, 641737b |
+| checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | `runs/synthesis_sizing.rst`, e67da0c |
+| cells | about 47,000 | 67,119 synthesized, 43% over (open) | `flow-2`, f32bba9 |
+| outline | 1.6:1, 48% starting utilization | die 276.48 x 172.80 um, 48.1% | `flow-2`, f32bba9 |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 77.4 to 95.4 um, no cell, macro, row or M1 to M4 shape | `flow-2`, f32bba9 |
+| pins | north, south and west, none east | every pin on its side | `flow-2`, f32bba9 |
+| SLVT share | at most 28% of cells | 6,367 of 65,393 (9.7%) | `flow-2`, 4e9b3d4 (`make vt-mix`) |
+| scan | 8 chains | 8 chains of 1,710 to 1,711 flip-flops, stitched by location | `flow-2`, f32bba9 |
+| mutants | sign-off bars | 27 of 30, control 18 of 20 | `make function`, 641737b |
+| routing, IR drop, DRC, LVS, FF timing, power | sign-off | not run | |
+
+Known weaknesses, found by the runs and by reasoning:
+
+* Each checkpoint costs about 1,880 cells, twice the plan's 900, because
+  every live record is patched by every table write. This is why the block
+  is over its cell estimate even at 16 checkpoints.
+* The update unit takes one update every three cycles (five when it
+  allocates), so a lookup stream sustains at most one lookup in three once the
+  checkpoints are full. The testbench's workload, which offers a lookup every
+  cycle, had about 30% of its offered lookups accepted.
+* Four mutants that a test could reach still survive (two in the
+  maintenance buffer's overflow-word merge, one signature bit of an
+  allocation write, one counter bit of a record). A fifth cannot change an
+  output.
+* The testbench accepts any count that some clock edge of a register write
+  would give, because the interface does not fix that edge, so a count
+  register cleared in the same cycle as an update is checked loosely.
+* The macro Liberty views are typical only, so every slack on a macro path
+  is an estimate.
+* `make ci` takes about 30 minutes against an aim of 20. Synthesis and global
+  placement each run on about 1.5 cores.
+
+## Use
+
+You need the tools of this machine's image: Yosys with read_slang, OpenROAD
+and ORFS (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, Python 3 with
+pytest, and the sign-off command `signoff`, which is the project's sign-off
+tool.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, design, bench and mutants through `signoff`, beside the flow through global placement with its checks and `signoff run --early`, then the model and macro tests |
+| `make bench` | the testbench's 12 runs through `signoff` |
+| `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database in `build/flow` |
+| `make flow-check` | the placed design against its constraints, floorplan and scan targets |
+| `make function` | the bench and the mutants through `signoff` |
+| `make vt-mix` | the SLVT share of the placed design |
+
+`build/` holds every result and can be a link to a cache folder. Each stage
+reruns when the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; top `rtl/itp.sv` |
+| `tb/` | self-checking testbench and its behavioural model |
+| `model/` | the reference model in Python |
+| `macros/` | simulation models of the SRAM macros |
+| `constraints/` | SDC for modes `func` and `shift` |
+| `flow/` | flow scripts by stage |
+| `scripts/`, `tests/` | the project's own checks and their tests |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, integration notes |
+| `runs/` | run table, run records, layout picture |
