@@ -2,11 +2,12 @@ Integration notes
 =================
 
 You place one ITP in each core, between fetch to the north and the branch
-unit and retire to the south. The block is flat and comes as a hard macro
-with its LEF, Liberty views for the slow and fast corners, the routed
-netlist, SPEF and GDS (``make views``). This page gives what the core around
-it must provide. The port list and the transfer rules are in
-:doc:`interface`.
+unit and retire to the south. The block is one flat level and is handed
+over as a hard macro with its LEF, Liberty views for the slow and fast
+corners, the routed netlist, SPEF and GDS. Those views come from the routed
+database, which has not been built yet, so this page gives only what the
+core around the block must provide. The port list and the transfer rules
+are in :doc:`interface`.
 
 Clocks and resets
 -----------------

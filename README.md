@@ -24,7 +24,8 @@ the first synthesis. The placed design meets setup at the slow corner with
 ideal clocks. The block is **not signed off**: the clock tree, routing, GDS
 and a whole `signoff run signoff/itp.toml` have not been made yet, so only
 `--only lock,design,bench,mutants` and `--early` have been run. Open items
-stand in [signoff/pending](signoff/pending).
+stand in [signoff/pending](signoff/pending). The block is one flat level, so
+its sign-off timing is flat timing.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
