@@ -38,7 +38,7 @@ vt-mix-test:
 ci:
 	@echo "ci: function checks and flow side by side"
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow-job
-	$(MAKE) --no-print-directory model-test vt-mix vt-mix-test
+	$(MAKE) --no-print-directory model-test vt-mix vt-mix-test flow-test
 
 ci-function:
 	$(MAKE) --no-print-directory function SIGNOFF_CORES=4
