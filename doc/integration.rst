@@ -21,7 +21,9 @@ drive them from one source in that mode.
 synchronized inside the block, so you need no synchronizer of your own. The
 ready outputs and ``reg_ack`` follow their raw reset input through one AND
 gate, which is why the block's timing views carry a path from each reset pin
-to those outputs.
+to those outputs. ``rst_n`` is bounded by a maximum delay of one core period.
+``reg_rst_n`` is timed like the other register-port inputs, 2.0 ns after
+``reg_clk``, because every ``reg_`` port has that budget.
 
 Duties of the core
 ------------------
