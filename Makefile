@@ -16,7 +16,7 @@ ASAP7_USE_VT ?= LVT SLVT
 # The platform sets its own list, so pass the whole of it on the command line
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \

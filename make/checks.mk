@@ -34,10 +34,19 @@ vt-mix-test:
 	@echo "checks: Vt mix against a 1% limit, which must fail"
 	! $(MAKE) --no-print-directory vt-mix SLVT_LIMIT_PCT=1
 
-# Run the function checks beside the flow, then the quick tests
+# Run the function checks beside the flow, then the quick tests. The two
+# jobs are started from the shell, because a jobserver would reach the flow's
+# own make and run its stages out of order.
 ci:
 	@echo "ci: function checks and flow side by side"
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow-job
+	@mkdir -p build
+	$(MAKE) --no-print-directory ci-function > build/ci-function.log 2>&1 & function_job=$$!; \
+	$(MAKE) --no-print-directory ci-flow-job; flow_status=$$?; \
+	wait $$function_job; function_status=$$?; \
+	echo "ci: function checks, log build/ci-function.log"; \
+	cat build/ci-function.log; \
+	echo "ci: flow exit $$flow_status, function checks exit $$function_status"; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0
 	$(MAKE) --no-print-directory model-test vt-mix vt-mix-test flow-test
 
 ci-function:
