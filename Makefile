@@ -97,6 +97,49 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(STAMPS)
 
 # ----------------------------------------------------------------------------
+# Clock tree and global route
+# ----------------------------------------------------------------------------
+
+# These stages run in a folder of their own on a copy of the placed design,
+# so that FLOW_WORK stays the reference that CI builds
+CTS_WORK ?= build/flow-cts
+CTS_RESULTS := $(CTS_WORK)/results/asap7/itp/base
+CTS_LOGS := $(CTS_WORK)/logs/asap7/itp/base
+CTS_INPUTS := $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
+	flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc
+
+ORFS_CTS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+	WORK_HOME=$(abspath $(CTS_WORK)) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
+	NUM_CORES=$(NUM_CORES)
+
+.PHONY: cts grt
+
+cts: $(CTS_RESULTS)/4_cts.odb
+grt: $(CTS_RESULTS)/5_1_grt.odb
+
+$(CTS_WORK)/stamps/cts: $(RESULTS)/3_place.odb FORCE
+	@python3 flow/stamp.py $@ $(CTS_INPUTS)
+
+# Clock tree, macro branch and repair at both corners
+$(CTS_RESULTS)/4_cts.odb: $(CTS_WORK)/stamps/cts
+	@echo "flow: clock tree in $(CTS_WORK)"
+	mkdir -p $(CTS_RESULTS)
+	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_RESULTS)/
+	$(call ORFS_CTS,cts) do-4_1_cts do-4_cts
+	grep -E '^(cts|tree|timing):' $(CTS_LOGS)/4_1_cts.log
+
+# Global route, then its congestion table
+$(CTS_RESULTS)/5_1_grt.odb: $(CTS_RESULTS)/4_cts.odb flow/grt.mk
+	@echo "flow: global route in $(CTS_WORK)"
+	$(call ORFS_CTS,grt) do-5_1_grt
+	grep -E '^(tree|timing):' $(CTS_LOGS)/5_1_grt.log
+	grep -A 13 'GRT-0096' $(CTS_LOGS)/5_1_grt.log
+
+# ----------------------------------------------------------------------------
 # Macro models
 # ----------------------------------------------------------------------------
 

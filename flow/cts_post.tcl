@@ -1,0 +1,156 @@
+# Macro clock branch and repair after the tree
+
+source $::env(ITP_FLOW)/clock_arrival.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Keep the tree alone for comparison
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+# Insert a clock buffer at a point in microns between a net and some of its
+# loads. The database is edited directly, because the resizer's own
+# insert_buffer refuses nets whose parasitics are out of date.
+proc add_clock_buffer {name master_name driver_net loads x y} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Collect the macro clock pins, which the tree left unconnected
+set macro_iterms {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] eq "NULL"} {
+      lappend macro_iterms $iterm
+    }
+  }
+}
+puts "cts: [llength $macro_iterms] macro clock pins for the branch"
+
+# Place the branch root just inside the core above the clock port
+set clock_net [$block findNet clk]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron}]
+set root_y [expr {[$core_box yMin] / double($micron) + 4.0}]
+set root_net [add_clock_buffer clk_macro_root BUFx12_ASAP7_75t_L $clock_net {} $root_x $root_y]
+
+# Drive each macro field from a buffer at the middle of its pins, and each
+# pin from a leaf 3 um outside the pin edge, clear of the 2 um halo
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0}]
+foreach field {west east} {
+  set field_insts {}
+  set field_x 0.0
+  set field_y 0.0
+  foreach iterm $macro_iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {($field eq "west") == ($x < $die_middle)} {
+      set field_x [expr {$field_x + $x}]
+      set field_y [expr {$field_y + $y}]
+      dict lappend field_insts [$iterm getInst] $iterm
+    }
+  }
+  set count [tcl::mathop::+ {*}[lmap {inst iterms} $field_insts {llength $iterms}]]
+  set field_x [expr {$field_x / $count / $micron}]
+  set field_y [expr {$field_y / $count / $micron}]
+
+  # Split the trunk from the root with a repeater halfway, because about
+  # 190 um of unbuffered wire cost 78 ps at the fast corner
+  set trunk_net [add_clock_buffer clk_macro_${field}_trunk BUFx12_ASAP7_75t_L $root_net {} \
+    [expr {($root_x + $field_x) / 2}] [expr {($root_y + $field_y) / 2}]]
+  set field_net [add_clock_buffer clk_macro_$field BUFx12_ASAP7_75t_L $trunk_net {} $field_x $field_y]
+  dict for {inst iterms} $field_insts {
+    set path {}
+    foreach part [split [$inst getName] .] {
+      if {[regexp {^u_(.+)$} $part -> word] && $word ni {sram regfile}} {
+        lappend path $word
+      }
+    }
+
+    # Give each pin its own leaf, so that the two-pin register files load
+    # their leaves like the single-pin RAMs
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set box [$inst getBBox]
+      set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+      set name clk_macro_[join $path _]
+      if {[llength $iterms] > 1} {
+        append name _[[$iterm getMTerm] getName]
+      }
+      add_clock_buffer $name BUFx4_ASAP7_75t_L $field_net [list $iterm] \
+        [expr {$pin_x / double($micron) + 3.0 * $side}] [expr {$pin_y / double($micron)}]
+    }
+  }
+}
+set macro_pins [macro_clock_pins]
+
+# Legalize the branch and time it with the tree
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay the branch root until the macros lead the flops that launch into
+# them by about 50 ps at the fast corner. The offset is what keeps the
+# macros' 50 ps hold time without a delay chain on each of their inputs.
+set launch_pins [macro_launch_pins]
+set target 50.0
+set pad 0
+set head [$block findInst clk_macro_root]
+while 1 {
+  set macro_mean [lindex [arrival_spread $macro_pins fast] 1]
+  set launch_mean [lindex [arrival_spread $launch_pins fast] 1]
+  set offset [expr {$launch_mean - $macro_mean}]
+  puts [format "cts: macro offset at fast %.1f ps with %d delay buffers" $offset $pad]
+  if {$offset <= $target + 5.0 || $pad >= 40} {
+    break
+  }
+
+  # Add about one buffer for each 12 ps still to cover
+  set count [expr {max(1, int(($offset - $target) / 12.0))}]
+  for {set index 0} {$index < $count} {incr index} {
+    add_clock_buffer clk_macro_delay_$pad BUFx4_ASAP7_75t_L $clock_net [list [$head findITerm A]] $root_x $root_y
+    set head [$block findInst clk_macro_delay_$pad]
+    incr pad
+  }
+  estimate_parasitics -placement
+}
+if {$offset < $target - 20.0 || $offset > $target + 20.0} {
+  error [format "cts: macro offset %.1f ps is too far from %.0f ps" $offset $target]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again, so that the port budgets follow the tree
+set ::clock_tree_built 1
+source $::env(ITP_ROOT)/constraints/itp.func.sdc
+puts "cts: before repair"
+source $::env(ITP_FLOW)/report_tree.tcl
+
+# Repair setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+puts "cts: after repair"
+source $::env(ITP_FLOW)/report_tree.tcl
+report_clock_latency -clocks clk -scenes fast
+report_clock_latency -clocks clk -scenes slow
+report_clock_latency -clocks reg_clk -scenes fast
+report_clock_latency -clocks reg_clk -scenes slow
