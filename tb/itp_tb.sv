@@ -1439,6 +1439,8 @@ module itp_tb;
     foreach (order[k]) held_lookup(pcs[order[k]], targets[order[k]]);
   endtask
 
+  int most_buffered = 0;
+
   // Take the held updates while fillers keep a lookup in L1 in every cycle
   task automatic take_held_updates();
     flight_t anchor;
@@ -1449,6 +1451,7 @@ module itp_tb;
     held_lookup(site_pc[130], site_target[130][0]);
     anchor = inflight[inflight.size() - 1];
     while (!inflight[inflight.size() - 1].predicted) tick();
+    most_buffered = model.buffer.size();
 
     // Repair to the anchor before the live count reaches CONFIG, because the
     // update unit frees only one checkpoint every three cycles and
@@ -1463,11 +1466,13 @@ module itp_tb;
       end
       tick();
       if (!model.stage[1].valid) idle_cycles++;
+      if (model.buffer.size() > most_buffered) most_buffered = model.buffer.size();
       if (step > 200) fail("the held updates were not taken");
     end
     traffic = 0;
     holding = 0;
-    $display("[%0d] held updates taken, fillers squashed every %0d cycles, %0d cycles without a lookup", cycle, squash_period, idle_cycles);
+    $display("[%0d] held updates taken, fillers squashed every %0d cycles, %0d cycles without a lookup, up to %0d maintenance entries",
+             cycle, squash_period, idle_cycles, most_buffered);
   endtask
 
   // A new tag must take way 2, the only way of the set that is not useful
@@ -1484,6 +1489,135 @@ module itp_tb;
   // Allocate other tags into the lower ways of a PC's set
   task automatic occupy_ways(logic [46:0] pc, int ways);
     for (int w = 0; w < ways; w++) visit(pc_in_set(main_set_hash(pc)), random_target(region_pool[12]));
+  endtask
+
+  // A PC with the given main and overflow sets
+  function automatic logic [46:0] pc_in_sets(logic [7:0] main_set, logic [7:0] ovf_set);
+    logic [46:0] pc = random_pc();
+    pc[9:2] = ovf_set ^ pc[33:26] ^ pc[41:34];
+    pc[17:10] = main_set ^ pc[9:2] ^ pc[25:18];
+    return pc;
+  endfunction
+
+  function automatic logic [7:0] empty_ovf_set();
+    logic [7:0] set;
+    do set = 8'($urandom); while (model.ovf_table[0][set].valid || model.ovf_table[1][set].valid);
+    return set;
+  endfunction
+
+  // Saturate the four slots in turn, which leaves every sum at 16 or more, then spill a fifth target
+  task automatic spill_fifth(logic [46:0] pc, logic [46:0] targets [5]);
+    int spills = model.spills;
+    for (int s = 0; s < 4; s++) begin
+      int visits = 0;
+      do begin
+        visit(pc, targets[s]);
+        visits++;
+        if (visits > 24) fail($sformatf("slot %0d of %h did not saturate", s, pc));
+      end while (!(last_prediction.hit && last_prediction.predicted_target == targets[s] && last_prediction.meta[18:13] == 45));
+      $display("[%0d] slot %0d of way %0d saturated after %0d visits", cycle, s, last_prediction.meta[9:8], visits);
+    end
+    visit(pc, targets[4]);
+    if (model.spills != spills + 1) fail($sformatf("the fifth target of %h did not spill", pc));
+  endtask
+
+  // Check the overflow candidate that a lookup reports
+  task automatic check_candidate(logic [46:0] pc, logic [46:0] actual, int way, int counter);
+    visit(pc, actual);
+    if (last_prediction.meta[12] != 1'(way) || last_prediction.meta[20:19] != 2'(counter)) begin
+      fail($sformatf("overflow candidate of %h is way %0d with counter %0d, expected way %0d with %0d",
+                     pc, last_prediction.meta[12], last_prediction.meta[20:19], way, counter));
+    end
+  endtask
+
+  // Hold updates that each set one useful bit, then both overflow counter changes behind them
+  task automatic hold_counter_changes(int useful_entries, logic [46:0] pcs [2], logic [46:0] actual [2]);
+    logic [46:0] useful_pc [$];
+    logic [46:0] useful_target [$];
+    int expected;
+    for (int j = 0; j < useful_entries; j++) begin
+      useful_pc.push_back(pc_in_set(empty_set(8'h00)));
+      useful_target.push_back(random_target(region_pool[17]));
+      visit(useful_pc[j], useful_target[j]);
+    end
+    while (model.buffer.size() > 0) tick();
+
+    for (int j = 0; j < useful_entries; j++) held_lookup(useful_pc[j], useful_target[j]);
+    for (int v = 0; v < 2; v++) held_lookup(pcs[v], actual[v]);
+    take_held_updates();
+    expected = useful_entries + 2 > 4 ? 4 : useful_entries + 2;
+    if (most_buffered != expected) fail($sformatf("%0d maintenance entries were pending at once instead of %0d", most_buffered, expected));
+    drain();
+  endtask
+
+  // Train slot 1 from the record of every checkpoint while its counters read 2
+  task automatic train_from_every_checkpoint();
+    logic [46:0] train_pc [$];
+    logic [46:0] first_target [$];
+    logic [46:0] second_target [$];
+    int trained_at [$];
+    bit [23:0] covered = '0;
+
+    // Give each PC two slots, the second written with counters of 2
+    push_pattern(16'($urandom), 260);
+    for (int j = 0; j < model.checkpoints; j++) begin
+      train_pc.push_back(pc_in_set(empty_set(8'h00)));
+      first_target.push_back(random_target(region_pool[16]));
+      second_target.push_back(random_target(region_pool[16]));
+      visit(train_pc[j], first_target[j]);
+      visit(train_pc[j], second_target[j]);
+    end
+
+    // Predict slot 1 once from each checkpoint in turn
+    for (int j = 0; j < model.checkpoints; j++) begin
+      visit(train_pc[j], second_target[j]);
+      trained_at.push_back(int'(last_prediction.meta[4:0]));
+      covered[last_prediction.meta[4:0]] = 1;
+      if (last_prediction.meta[11:10] != 1 || last_prediction.meta[18:13] != 6) fail($sformatf("checkpoint %0d: slot 1 was not picked with a sum of 6", trained_at[j]));
+    end
+    if (covered != (24'd1 << model.checkpoints) - 1) fail($sformatf("slot 1 was trained from checkpoints %b only", covered));
+
+    // Read the trained counters back
+    for (int j = 0; j < model.checkpoints; j++) begin
+      visit(train_pc[j], second_target[j]);
+      if (!last_prediction.hit || last_prediction.meta[11:10] != 1 || last_prediction.meta[18:13] != 9) begin
+        fail($sformatf("slot 1 trained from checkpoint %0d reads a sum of %0d instead of 9", trained_at[j], last_prediction.meta[18:13]));
+      end
+    end
+    $display("[%0d] slot 1 trained up from each of the %0d checkpoints", cycle, model.checkpoints);
+  endtask
+
+  // Spill two PCs into both overflow ways of one set, then change both counters under a lookup in every cycle
+  task automatic spill_pair();
+    logic [7:0] shared_set = empty_ovf_set();
+    logic [46:0] pair_pc [2];
+    logic [46:0] pair_target [2][5];
+    logic [46:0] spilled [2];
+    logic [46:0] slot_target [2];
+
+    // Place the first PC in main way 1, where its slot 3 signature decides when slot 3 takes over the pick
+    push_pattern(16'($urandom), 260);
+    pair_pc[0] = pc_in_sets(empty_set(8'h00), shared_set);
+    do pair_pc[1] = pc_in_sets(empty_set(main_set_hash(pair_pc[0])), shared_set);
+    while (ovf_tag_hash(pair_pc[1]) == ovf_tag_hash(pair_pc[0]));
+    occupy_ways(pair_pc[0], 1);
+    for (int v = 0; v < 2; v++) begin
+      for (int t = 0; t < 5; t++) pair_target[v][t] = random_target(region_pool[14 + v]);
+      spill_fifth(pair_pc[v], pair_target[v]);
+      spilled[v] = pair_target[v][4];
+      slot_target[v] = pair_target[v][0];
+      $display("[%0d] target of %h spilled into overflow way %0d of set %h", cycle, pair_pc[v], v, shared_set);
+    end
+    if (model.tag_table[1][main_set_hash(pair_pc[0])].tag != main_tag_hash(pair_pc[0])) fail("the first PC of the pair did not take main way 1");
+
+    // Raise both counters behind zero to three useful-bit entries
+    // Each check names a main slot, which lowers the counter to 1 again for the next round. The last round
+    // holds five entries, so the oldest is dropped and the newest takes its place.
+    for (int useful_entries = 0; useful_entries < 4; useful_entries++) begin
+      hold_counter_changes(useful_entries, pair_pc, spilled);
+      for (int v = 0; v < 2; v++) check_candidate(pair_pc[v], slot_target[v], v, 2);
+      $display("[%0d] both counters of overflow set %h raised behind %0d useful-bit entries", cycle, shared_set, useful_entries);
+    end
   endtask
 
   task automatic test_directed();
@@ -1589,6 +1723,9 @@ module itp_tb;
     if (model.dropped == dropped) fail("R3: the maintenance buffer did not overflow in the complement set");
     drain();
     check_way_choice(~wide_set, wide_pc, wide_target);
+
+    train_from_every_checkpoint();
+    spill_pair();
   endtask
 
   task automatic run_test();
