@@ -63,8 +63,10 @@ Known weaknesses, found by the runs and by reasoning:
   register cleared in the same cycle as an update is checked loosely.
 * The macro Liberty views are typical only, so every slack on a macro path
   is an estimate.
-* `make ci` takes about 30 minutes against an aim of 20. Synthesis and global
-  placement each run on about 1.5 cores.
+* `make ci` took 35.6 minutes in a clean clone at d65222d, with other runs
+  sharing the machine, against an aim of 20. Synthesis and global placement
+  each use about 1.5 cores, and CI checks the legalized placement because
+  the globally placed one is not yet on its rows.
 
 ## Use
 
