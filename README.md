@@ -32,9 +32,9 @@ its sign-off timing is flat timing.
 | core clock | 850 MHz (1,176 ps), setup at SS | worst setup slack +41.9 ps, TNS 0, placed, ideal clocks | `flow-2`, f32bba9 |
 | register-port clock | 200 MHz, asynchronous | met in the same run (`reg_rst_n` to `reg_ack` +868.5 ps) | `flow-2`, f32bba9 |
 | hold | SS and FF, 8 ps uncertainty | +11.5 ps at SS with ideal clocks; FF not run | `flow-2`, f32bba9 |
-| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | `make bench`, 641737b |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | `make bench`, 641737b |
-| history push and restore | one cycle | one cycle, compared every cycle by the testbench | `make bench`, 641737b |
+| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | `make ci` in a clean clone, d65222d |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | `make ci` in a clean clone, d65222d |
+| history push and restore | one cycle | one cycle, compared every cycle by the testbench | `make ci` in a clean clone, d65222d |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | `runs/synthesis_sizing.rst`, e67da0c |
 | cells | about 47,000 | 67,119 synthesized, 43% over (open) | `flow-2`, f32bba9 |
 | outline | 1.6:1, 48% starting utilization | die 276.48 x 172.80 um, 48.1% | `flow-2`, f32bba9 |
@@ -42,7 +42,7 @@ its sign-off timing is flat timing.
 | pins | north, south and west, none east | every pin on its side | `flow-2`, f32bba9 |
 | SLVT share | at most 28% of cells | 6,367 of 65,393 (9.7%) | `flow-2`, 4e9b3d4 (`make vt-mix`) |
 | scan | 8 chains | 8 chains of 1,710 to 1,711 flip-flops, stitched by location | `flow-2`, f32bba9 |
-| mutants | sign-off bars | 27 of 30, control 18 of 20 | `make function`, 641737b |
+| mutants | sign-off bars | 30 of 30, control 19 of 20 | `signoff run --only lock,design,bench,mutants`, e52257d |
 | routing, IR drop, DRC, LVS, FF timing, power | sign-off | not run | |
 
 Known weaknesses, found by the runs and by reasoning:
@@ -54,10 +54,10 @@ Known weaknesses, found by the runs and by reasoning:
   allocates), so a lookup stream sustains at most one lookup in three once the
   checkpoints are full. The testbench's workload, which offers a lookup every
   cycle, had about 30% of its offered lookups accepted.
-* Four mutants that a test could reach still survive (two in the
-  maintenance buffer's overflow-word merge, one signature bit of an
-  allocation write, one counter bit of a record). A fifth cannot change an
-  output.
+* One control mutant survives (region round-robin flag in `itp_update`).
+  By reasoning it cannot change an output: an invalid region entry is never
+  useful, so whenever a free entry exists an entry with a clear useful bit
+  exists too. Sign-off's proof left it undecided.
 * The testbench accepts any count that some clock edge of a register write
   would give, because the interface does not fix that edge, so a count
   register cleared in the same cycle as an update is checked loosely.
