@@ -4,11 +4,13 @@ Runs
 Every run that decided something is listed here, failed ones too. Each was
 made from the commit shown, with flow files that were still being changed
 (marked ``+``). Those changes were committed in f32bba9, and ``flow-2`` was
-made from exactly its flow files. Slack is at the slow corner in
-functional mode with placement parasitics and ideal clocks. Area is the
-standard-cell area at synthesis for a synthesis run and the placed design
-area, macros included, for a placed one. No run has reached routing, so no
-DRC count exists yet.
+made from exactly its flow files, as ``flow-3`` was from those of b151354.
+Slack is at the slow corner in functional mode with placement parasitics
+and ideal clocks, except in ``flow-3``, which has the built clock tree and
+global-route parasitics and gives the worse hold slack of SS and FF. Area
+is the standard-cell area at synthesis for a synthesis run and the design
+area, macros included, for a placed one. No run has reached detailed
+routing, so no DRC count exists yet.
 
 ==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC    Area (um2)     Commit
@@ -25,6 +27,8 @@ flow-1          placement        -1,052.3    -30,853.2  +12.3     not run     no
 flow-trial-4    placement, CI    not timed   not timed  not       not run     not    as flow-2      4c6bd78+
                                                         timed                 run
 flow-2          placement        +41.9       0          +11.5     0           not    22,073         4c6bd78+
+                                                                              run
+flow-3          global route     -77.0       -749.1     -25.4     0           not    23,702         b151354
                                                                               run
 ==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
 
@@ -45,3 +49,8 @@ Records
 ``flow-2.rst``
    The placed design at 48% that the clock tree will start from, with its
    picture, timing, congestion and early sign-off.
+
+``flow-3.rst``
+   The clock tree with the early macro branch, its repair at both corners,
+   and the global route, which had no overflow but left setup and scan
+   hold failures.
