@@ -21,7 +21,9 @@ overflow column of the west field.*
 The RTL, the testbench, the reference model, the constraints and the flow
 through placement are complete at full size, with `CHECKPOINTS` set to 16 by
 the first synthesis. The placed design meets setup at the slow corner with
-ideal clocks. The block is **not signed off**: the clock tree, routing, GDS
+ideal clocks. A first clock tree with the early macro branch and a global
+route (run `flow-3`) have been made: global route has no overflow, but setup
+and hold are not yet met there. The block is **not signed off**: the clock tree, routing, GDS
 and a whole `signoff run signoff/itp.toml` have not been made yet, so only
 `--only lock,design,bench,mutants` and `--early` have been run. Open items
 stand in [signoff/pending](signoff/pending). The block is one flat level, so
@@ -43,7 +45,8 @@ its sign-off timing is flat timing.
 | SLVT share | at most 28% of cells | 6,367 of 65,393 (9.7%) | `flow-2`, 4e9b3d4 (`make vt-mix`) |
 | scan | 8 chains | 8 chains of 1,710 to 1,711 flip-flops, stitched by location | `flow-2`, f32bba9 |
 | mutants | sign-off bars | 30 of 30, control 19 of 20 | `signoff run --only lock,design,bench,mutants`, e52257d |
-| routing, IR drop, DRC, LVS, FF timing, power | sign-off | not run | |
+| clock tree, first pass | macros about 50 ps ahead of their launching flops at FF, within 20 ps | 34.9 ps ahead, 19.9 ps spread at global route; setup -77.0 ps at SS and hold -25.4 ps at FF, mostly scan paths (open) | `flow-3`, b151354 |
+| detailed routing, IR drop, DRC, LVS, extracted timing, power | sign-off | not run | |
 
 Known weaknesses, found by the runs and by reasoning:
 
@@ -63,6 +66,11 @@ Known weaknesses, found by the runs and by reasoning:
   register cleared in the same cycle as an update is checked loosely.
 * The macro Liberty views are typical only, so every slack on a macro path
   is an estimate.
+* Scan chains are stitched by location, so neighbouring flip-flops sit under
+  different clock gates with 56 to 99 ps of skew between them. Hold repair
+  after the tree put 12,223 of its 13,387 buffers on scan inputs (`flow-3`).
+* The checkpoint restore into the history state is the worst setup path at
+  placement and at global route.
 * `make ci` took 35.6 minutes in a clean clone at d65222d, with other runs
   sharing the machine, against an aim of 20. Synthesis and global placement
   each use about 1.5 cores, and CI checks the legalized placement because
@@ -81,6 +89,7 @@ tool.
 | `make bench` | the testbench's 12 runs through `signoff` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database in `build/flow` |
 | `make flow-check` | the placed design against its constraints, floorplan and scan targets |
+| `make cts`, `make grt` | the clock tree and global route, on a copy of the placed design in `build/flow-cts` |
 | `make function` | the bench and the mutants through `signoff` |
 | `make vt-mix` | the SLVT share of the placed design |
 
