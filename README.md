@@ -23,9 +23,9 @@ through placement are complete at full size, with `CHECKPOINTS` set to 16 by
 the first synthesis. The placed design meets setup at the slow corner with
 ideal clocks. A first clock tree with the early macro branch and a global
 route (run `flow-3`) have been made: global route has no overflow, but setup
-and hold are not yet met there. The block is **not signed off**: the clock tree, routing, GDS
-and a whole `signoff run signoff/itp.toml` have not been made yet, so only
-`--only lock,design,bench,mutants` and `--early` have been run. Open items
+and hold are not yet met there. The block is **not signed off**: detailed
+routing, GDS and a whole `signoff run signoff/itp.toml` have not been made
+yet, so only `--only lock,design,bench,mutants` and `--early` have been run. Open items
 stand in [signoff/pending](signoff/pending). The block is one flat level, so
 its sign-off timing is flat timing.
 
