@@ -3,7 +3,7 @@
 SIGNOFF_CORES ?= 4
 PYTHON ?= python3
 
-.PHONY: bench function model-test vt-mix vt-mix-test ci ci-function ci-flow-job
+.PHONY: bench function model-test fourstate vt-mix vt-mix-test ci ci-function ci-flow-job
 
 # Run the testbench through sign-off
 bench:
@@ -20,6 +20,12 @@ model-test:
 	@echo "checks: reference model and macro pins"
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) tests/test_macro_pins.py
+
+# Run the RTL from unknown flip-flops and check no control output stays unknown
+fourstate:
+	@echo "checks: four-state start-up simulation"
+	$(PYTHON) scripts/fourstate_sim.py
+	$(PYTHON) -m pytest -q tests/test_fourstate.py
 
 # Hold the placed design to the SLVT share of the requirements
 SLVT_LIMIT_PCT ?= 28
@@ -47,7 +53,7 @@ ci:
 	cat build/ci-function.log; \
 	echo "ci: flow exit $$flow_status, function checks exit $$function_status"; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
-	$(MAKE) --no-print-directory model-test vt-mix vt-mix-test flow-test
+	$(MAKE) --no-print-directory model-test fourstate vt-mix vt-mix-test flow-test
 
 ci-function:
 	$(MAKE) --no-print-directory function SIGNOFF_CORES=4
