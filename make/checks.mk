@@ -2,8 +2,9 @@
 
 SIGNOFF_CORES ?= 4
 PYTHON ?= python3
+PLACED_DB ?= build/flow/results/asap7/itp/base/3_place.odb
 
-.PHONY: bench function model-test fourstate vt-mix vt-mix-test ci ci-function ci-flow-job
+.PHONY: bench function model-test fourstate scan-sim scan-sim-test vt-mix vt-mix-test ci ci-function ci-flow-job
 
 # Run the testbench through sign-off
 bench:
@@ -27,9 +28,18 @@ fourstate:
 	$(PYTHON) scripts/fourstate_sim.py
 	$(PYTHON) -m pytest -q tests/test_fourstate.py
 
+# Shift a pattern through every scan chain of the placed netlist
+scan-sim:
+	@echo "checks: scan shift simulation of $(PLACED_DB)"
+	$(PYTHON) scripts/scan_shift_sim.py --odb $(PLACED_DB) --work build/scan
+
+# See the scan simulation fail on a chain with an open scan input
+scan-sim-test:
+	@echo "checks: scan shift simulation of a broken chain, which must fail"
+	! $(PYTHON) scripts/scan_shift_sim.py --odb $(PLACED_DB) --damage tests/cases/broken_chain.tcl --work build/scan-broken
+
 # Hold the placed design to the SLVT share of the requirements
 SLVT_LIMIT_PCT ?= 28
-PLACED_DB ?= build/flow/results/asap7/itp/base/3_place.odb
 
 vt-mix:
 	@echo "checks: Vt mix of $(PLACED_DB)"
