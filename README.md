@@ -45,7 +45,7 @@ its sign-off timing is flat timing.
 | SLVT share | at most 28% of cells | 6,367 of 65,393 (9.7%) | `flow-2`, 4e9b3d4 (`make vt-mix`) |
 | scan | 8 chains | 8 chains of 1,710 to 1,711 flip-flops, stitched by location | `flow-2`, f32bba9 |
 | four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate`, 547a8bb |
-| scan shift | every chain shifts at 100 MHz | 8 chains of 1,710 and 1,711 flip-flops shift a random pattern (Icarus, placed netlist); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-2`, this README's commit |
+| scan shift | every chain shifts at 100 MHz | 8 chains of 1,710 and 1,711 flip-flops shift a random pattern (Icarus, placed netlist); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-2`, e3139a6 |
 | mutants | sign-off bars | 30 of 30, control 19 of 20 | `signoff run --only lock,design,bench,mutants`, e52257d |
 | clock tree, first pass | macros about 50 ps ahead of their launching flops at FF, within 20 ps | 34.9 ps ahead, 19.9 ps spread at global route; setup -77.0 ps at SS and hold -25.4 ps at FF, mostly scan paths (open) | `flow-3`, b151354 |
 | detailed routing, IR drop, DRC, LVS, extracted timing, power | sign-off | not run | |
