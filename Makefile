@@ -97,47 +97,129 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(STAMPS)
 
 # ----------------------------------------------------------------------------
-# Clock tree and global route
+# Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 
-# These stages run in a folder of their own on a copy of the placed design,
-# so that FLOW_WORK stays the reference that CI builds
-CTS_WORK ?= build/flow-cts
-CTS_RESULTS := $(CTS_WORK)/results/asap7/itp/base
-CTS_LOGS := $(CTS_WORK)/logs/asap7/itp/base
-CTS_INPUTS := $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
+# Each stage reads the database of the one before from RESULTS. Its settings
+# are in flow/backend.mk, and a change in them or in a hook reruns it.
+LOGS := $(FLOW_WORK)/logs/asap7/itp/base
+CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
 	flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc
+GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl
+ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk
+FINAL_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/final_report.tcl flow/report_tree.tcl
 
-ORFS_CTS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
-	WORK_HOME=$(abspath $(CTS_WORK)) \
+ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts grt
+.PHONY: cts grt route final gds
 
-cts: $(CTS_RESULTS)/4_cts.odb
-grt: $(CTS_RESULTS)/5_1_grt.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
-$(CTS_WORK)/stamps/cts: $(RESULTS)/3_place.odb FORCE
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 	@python3 flow/stamp.py $@ $(CTS_INPUTS)
+$(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
+	@python3 flow/stamp.py $@ $(GRT_INPUTS)
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	@python3 flow/stamp.py $@ $(ROUTE_INPUTS)
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	@python3 flow/stamp.py $@ $(FINAL_INPUTS)
 
 # Clock tree, macro branch and repair at both corners
-$(CTS_RESULTS)/4_cts.odb: $(CTS_WORK)/stamps/cts
-	@echo "flow: clock tree in $(CTS_WORK)"
-	mkdir -p $(CTS_RESULTS)
-	cp $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(CTS_RESULTS)/
-	$(call ORFS_CTS,cts) do-4_1_cts do-4_cts
-	grep -E '^(cts|tree|timing):' $(CTS_LOGS)/4_1_cts.log
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	@echo "flow: clock tree"
+	$(ORFS_BACKEND) do-4_1_cts do-4_cts
+	grep -E '^(cts|tree|timing):' $(LOGS)/4_1_cts.log
 
-# Global route, then its congestion table
-$(CTS_RESULTS)/5_1_grt.odb: $(CTS_RESULTS)/4_cts.odb flow/grt.mk
-	@echo "flow: global route in $(CTS_WORK)"
-	$(call ORFS_CTS,grt) do-5_1_grt
-	grep -E '^(tree|timing):' $(CTS_LOGS)/5_1_grt.log
-	grep -A 13 'GRT-0096' $(CTS_LOGS)/5_1_grt.log
+# Global route, repair on its parasitics, then the congestion table
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	@echo "flow: global route"
+	$(ORFS_BACKEND) do-5_1_grt
+	grep -E '^(tree|timing):' $(LOGS)/5_1_grt.log
+	grep -A 13 'GRT-0096' $(LOGS)/5_1_grt.log | tail -n 14
+
+# Detailed route and filler cells
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	@echo "flow: detailed route"
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	grep -E 'DRT-0199|Number of violations' $(LOGS)/5_2_route.log | tail -n 2
+
+# Metal fill, extraction and the final report
+$(RESULTS)/6_final.odb: $(STAMPS)/final
+	@echo "flow: fill and final report"
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	grep -E '^(tree|timing):' $(LOGS)/6_report.log
+
+# GDS with the platform's layer map
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	@echo "flow: GDS"
+	$(ORFS_BACKEND) do-gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+ROUTED_DB := $(RESULTS)/6_final.odb
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-run routed-check routed-check-test tree-check tree-check-test
+
+# Run the sign-off command on the routed design, and record its figures
+signoff-run: $(RESULTS)/6_final.gds
+	@echo "signoff: whole run on $(ROUTED_DB)"
+	signoff run signoff/itp.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/itp
+
+# Hold the routed design to the outline, keep-out and layers
+routed-check: $(ROUTED_DB)
+	@echo "checks: outline, keep-out and layers of $(ROUTED_DB)"
+	python3 scripts/check_floorplan.py --routed $<
+
+# See the routed check fail on a signal wire in the keep-out
+routed-check-test: $(ROUTED_DB)
+	@echo "checks: routed design with a wire in the keep-out, which must fail"
+	mkdir -p build/routed-check-test
+	printf 'read_db %s\nsource tests/cases/wire_in_keepout.tcl\nwrite_db %s\n' $< build/routed-check-test/damaged.odb \
+		> build/routed-check-test/damage.tcl
+	openroad -exit -no_init -no_splash build/routed-check-test/damage.tcl
+	! python3 scripts/check_floorplan.py --routed build/routed-check-test/damaged.odb
+
+# Measure insertion delay and skew, and hold the macro branch to the plan
+MACRO_OFFSET_PS ?= 30 70
+MACRO_SPREAD_PS ?= 20
+
+tree-check: $(ROUTED_DB)
+	@echo "checks: clock tree of $(ROUTED_DB)"
+	ITP_ROUTED=$(abspath $<) ITP_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+		ITP_MACRO_OFFSET_PS="$(MACRO_OFFSET_PS)" ITP_MACRO_SPREAD_PS="$(MACRO_SPREAD_PS)" \
+		$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/check_tree.tcl RUN_LOG_NAME_STEM=check_tree
+
+# See the tree check fail on a macro spread that no tree meets
+tree-check-test: $(ROUTED_DB)
+	@echo "checks: clock tree against a 0.1 ps macro spread, which must fail"
+	! $(MAKE) --no-print-directory tree-check MACRO_SPREAD_PS=0.1
+
+# Rebuild to GDS, run the sign-off command, then the project's own checks
+# on the placed and routed designs. Every check runs, and any failure fails
+# the target at the end.
+SIGNOFF_CHECKS := signoff-run flow-check flow-test routed-check routed-check-test tree-check tree-check-test \
+	fourstate vt-mix vt-mix-test scan-sim scan-sim-test
+
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check PLACED_DB=$(ROUTED_DB) || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	echo "signoff: own checks and sign-off run finished, exit $$status"; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Macro models

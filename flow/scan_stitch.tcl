@@ -100,9 +100,36 @@ foreach inst [$block getInsts] {
 set total [expr {[llength $core_flops] + [llength $reg_flops]}]
 puts "scan: [llength $core_flops] flops on clk, [llength $reg_flops] on reg_clk"
 
+# Order the clk flops by clock-gate group, so that neighbours in a chain share
+# a gated branch of the tree. A chain crossing between a gated and a free
+# branch needs hold buffers for the skew between them.
+set groups {}
+foreach inst $core_flops {
+  dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set group_keys {}
+dict for {name insts} $groups {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set count [llength $insts]
+  set band [expr {$y / $count / (10 * [$block getDbUnitsPerMicron])}]
+  set along [expr {$band % 2 ? -$x / $count : $x / $count}]
+  lappend group_keys [list $band $along $name]
+}
+set core_flops {}
+foreach key [lsort -integer -index 0 [lsort -integer -index 1 $group_keys]] {
+  set name [lindex $key 2]
+  lappend core_flops {*}[by_location [dict get $groups $name]]
+}
+puts "scan: [dict size $groups] clock groups on clk"
+
 # Cut the clk flops into chains of nearly equal length; the last chain ends
 # with the reg_clk flops, so it takes fewer clk flops
-set core_flops [by_location $core_flops]
 set reg_flops [by_location $reg_flops]
 set chains {}
 set start 0

@@ -96,10 +96,54 @@ def reaches_port(net, name):
     return False
 
 
+def signal_wire_shapes(block):
+    """Yield the layer name and box (database units) of each signal wire segment and via."""
+    decoder_type = odb.dbWireDecoder
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder = decoder_type()
+        decoder.begin(wire)
+        layer = None
+        point = None
+        points = {}
+        while True:
+            opcode = decoder.next()
+            if opcode == decoder_type.END_DECODE:
+                break
+            if opcode in (decoder_type.PATH, decoder_type.SHORT, decoder_type.VWIRE):
+                layer = decoder.getLayer()
+                point = None
+            elif opcode == decoder_type.JUNCTION:
+                layer = decoder.getLayer()
+                point = points[decoder.getJunctionValue()]
+            elif opcode in (decoder_type.POINT, decoder_type.POINT_EXT):
+                xy = tuple((decoder.getPoint() if opcode == decoder_type.POINT else decoder.getPoint_ext())[:2])
+                points[decoder.getJunctionId()] = xy
+                if point is not None:
+                    yield layer.getName(), [min(point[0], xy[0]), min(point[1], xy[1]),
+                                            max(point[0], xy[0]), max(point[1], xy[1])]
+                point = xy
+            elif opcode in (decoder_type.VIA, decoder_type.TECH_VIA):
+                via = decoder.getVia() if opcode == decoder_type.VIA else decoder.getTechVia()
+                for name in (via.getBottomLayer().getName(), via.getTopLayer().getName()):
+                    yield name, [point[0], point[1], point[0], point[1]]
+                layer = decoder.getLayer()
+            elif opcode == decoder_type.RECT:
+                dx1, dy1, dx2, dy2 = decoder.getRect()
+                yield layer.getName(), [point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2]
+
+
 def main():
     args = os.environ.get("ITP_CHECK_ARGS", "").split("\0") if "ITP_CHECK_ARGS" in os.environ else sys.argv[1:]
+    routed = bool(args) and args[0] == "--routed"
+    if routed:
+        args = args[1:]
     if len(args) != 1:
-        sys.exit("usage: check_floorplan.py PLACED.odb")
+        sys.exit("usage: check_floorplan.py [--routed] DATABASE.odb")
     db = odb.dbDatabase.create()
     if odb.read_db(db, args[0]) is None:
         sys.exit(f"check_floorplan: can't read {args[0]}")
@@ -128,8 +172,13 @@ def main():
     core_area = um(core.dx()) * um(core.dy())
     used = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in insts)
     utilization = 100.0 * used / core_area
-    check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-          f"core utilization {utilization:.1f}%, {UTILIZATION[0]} to {UTILIZATION[1]}% wanted")
+    if routed:
+        # Fillers, the clock tree and repair buffers fill the routed core, so
+        # the utilization target is held on the placed design alone
+        print(f"  core utilization {utilization:.1f}% with fillers, not judged on a routed design")
+    else:
+        check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+              f"core utilization {utilization:.1f}%, {UTILIZATION[0]} to {UTILIZATION[1]}% wanted")
 
     print("keep-out")
     centre = (die_box[0] + KEEPOUT_OFFSET, (die_box[1] + die_box[3]) / 2.0)
@@ -256,16 +305,19 @@ def main():
     check(lengths and max(lengths) - min(lengths) <= 1, f"chain lengths within one ({min(lengths)} to {max(lengths)})")
     print("routing layers")
     high = 0
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        for shape in wire.getShapes() if hasattr(wire, "getShapes") else []:
-            if shape.getTechLayer() and int(shape.getTechLayer().getName()[1:]) > int(TOP_SIGNAL_LAYER[1:]):
-                high += 1
+    in_keepout = 0
+    shapes = 0
+    for layer, box in signal_wire_shapes(block):
+        shapes += 1
+        if int(layer[1:]) > int(TOP_SIGNAL_LAYER[1:]):
+            high += 1
+        if layer in ("M1", "M2", "M3", "M4") and overlaps([um(v) for v in box], keepout):
+            in_keepout += 1
+    print(f"  {shapes} signal wire segments and vias read")
+    if routed:
+        check(shapes > 0, "signal wires read from the routed design")
     check(high == 0, f"no signal wire above {TOP_SIGNAL_LAYER} ({high} found)")
+    check(in_keepout == 0, f"no signal wire on M1 to M4 in the keep-out ({in_keepout} found)")
     supply_layers = {w.getTechLayer().getName() for n in block.getNets() if n.getSigType() in ("POWER", "GROUND")
                      for s in n.getSWires() for w in s.getWires() if not w.isVia()}
     check({"M1", "M2", "M5", "M6", "M7", "M8", "M9"} <= supply_layers, f"supply straps on {sorted(supply_layers)}")

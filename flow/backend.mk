@@ -1,4 +1,4 @@
-# ITP clock tree and global route settings
+# ITP settings from the clock tree to GDS
 
 include $(dir $(DESIGN_CONFIG))config.mk
 
@@ -19,5 +19,8 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
-# Global route
+# Global route, with setup and hold repaired again on its parasitics
 export POST_GLOBAL_ROUTE_TCL = $(ITP_FLOW)/report_tree.tcl
+
+# Final report on the extracted parasitics of each corner
+export POST_FINAL_REPORT_TCL = $(ITP_FLOW)/final_report.tcl
