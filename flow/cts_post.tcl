@@ -15,7 +15,7 @@ proc add_clock_buffer {name master_name driver_net loads x y} {
   set micron [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
