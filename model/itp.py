@@ -1,7 +1,7 @@
 # ITP reference model
 
 import copy
-from collections import deque
+from collections import deque, namedtuple
 from dataclasses import dataclass, field
 
 # Sizes
@@ -28,6 +28,9 @@ SPILL_THRESHOLD = 16
 PROVIDER_NONE = 0
 PROVIDER_MAIN = 1
 PROVIDER_OVF = 2
+
+# A repair naming this index frees every checkpoint that no accepted update has claimed
+SQUASH = 31
 
 # Register addresses
 CONTROL = 0x000
@@ -112,6 +115,15 @@ def rotate_left(value, width):
     return ((value << 1) | (value >> (width - 1))) & mask(width)
 
 
+# Overflow way chosen when both ways hit
+def candidate_way(counter0, counter1):
+    return int(counter1 > counter0)
+
+
+# A word written to a main tag, main target or overflow macro
+Write = namedtuple("Write", "kind set_index way word allocation")
+
+
 @dataclass(frozen=True)
 class Snapshot:
     pointer: int = 0
@@ -163,12 +175,19 @@ class Record:
     record_valid: int = 0
     main_set: int = 0
     ovf_set: int = 0
+    main_tag: int = 0
+    ovf_tag: int = 0
+    indices: tuple = (0, 0, 0)
     main_hit: int = 0
     hit_way: int = 0
     provider: int = PROVIDER_NONE
     pick: int = 0
     predicted_hit: int = 0
     ovf_hit: int = 0
+    entry_hit: int = 0
+    entry_way: int = 0
+    counters_valid: int = 0
+    ovf_found: int = 0
     ovf_way: int = 0
     counters: list = field(default_factory=lambda: [[0] * SLOTS for _ in range(SELECTOR_TABLES)])
     tag_word: int = 0
@@ -180,19 +199,56 @@ class Record:
     ovf_counter: list = field(default_factory=lambda: [0] * OVF_WAYS)
 
     def patch(self, write):
-        kind, set_index, way, word = write
-        if kind == "tag" and set_index == self.main_set:
-            self.way_valid[way] = get(word, VALID)
-            self.way_useful[way] = int(get(word, USEFUL) != 0)
-            if self.main_hit and way == self.hit_way:
-                self.tag_word = word
-        elif kind == "target" and self.main_hit and set_index == self.main_set and way == self.hit_way:
-            self.target_word = word
-        elif kind == "overflow" and set_index == self.ovf_set:
-            self.ovf_valid[way] = get(word, VALID)
-            self.ovf_counter[way] = get(word, OVF_COUNTER)
-            if self.ovf_hit and way == self.ovf_way:
-                self.ovf_word = word
+        if write.kind == "tag" and write.set_index == self.main_set:
+            self._patch_tag(write)
+        elif write.kind == "target" and write.set_index == self.main_set:
+            if self.entry_hit and write.way == self.entry_way:
+                self.target_word = write.word
+        elif write.kind == "overflow" and write.set_index == self.ovf_set:
+            self._patch_overflow(write)
+
+    def _patch_tag(self, write):
+        way, word = write.way, write.word
+        self.way_valid[way] = get(word, VALID)
+        self.way_useful[way] = int(get(word, USEFUL) != 0)
+        same_entry = self.entry_hit and way == self.entry_way
+
+        # Follow an allocation of this tag, or lose the entry to another tag
+        # Counters stay valid only for a slot written into the entry that the lookup found.
+        if write.allocation and get(word, VALID) and get(word, MAIN_TAG) == self.main_tag:
+            self.counters_valid = int(self.counters_valid and same_entry)
+            self.entry_hit = 1
+            self.entry_way = way
+            self.tag_word = word
+        elif write.allocation and same_entry:
+            self.entry_hit = 0
+            self.counters_valid = 0
+        elif same_entry:
+            self.tag_word = word
+
+    def _patch_overflow(self, write):
+        way, word = write.way, write.word
+        self.ovf_valid[way] = get(word, VALID)
+        self.ovf_counter[way] = get(word, OVF_COUNTER)
+        same_candidate = self.ovf_found and way == self.ovf_way
+
+        # Follow a spill of this tag unless the candidate in the other way wins as at lookup
+        if write.allocation and get(word, VALID) and get(word, OVF_TAG) == self.ovf_tag:
+            if self.ovf_found and not same_candidate:
+                levels = {way: get(word, OVF_COUNTER), self.ovf_way: get(self.ovf_word, OVF_COUNTER)}
+                if candidate_way(levels[0], levels[1]) == self.ovf_way:
+                    return
+            self.ovf_found = 1
+            self.ovf_way = way
+            self.ovf_word = word
+        elif write.allocation and same_candidate:
+            self.ovf_found = 0
+        elif same_candidate:
+            self.ovf_word = word
+
+    def patch_counter(self, table, row, way, slot, level):
+        if self.indices[table] == row and way == self.entry_way:
+            self.counters[table][slot] = level
 
 
 @dataclass
@@ -211,6 +267,7 @@ class Lookup:
     offset: int = 0
     confidence: int = 0
     pick_sum: int = 0
+    ovf_way: int = 0
     ovf_count: int = 0
     record: Record = None
 
@@ -276,6 +333,7 @@ class Itp:
         self.checkpoints = [Checkpoint() for _ in range(self.checkpoints_count)]
         self.head = 0
         self.count = 0
+        self.claimed = 0
         self.pipeline = {stage: None for stage in range(1, LATENCY)}
         self.output = None
         self.queue = deque()
@@ -393,28 +451,45 @@ class Itp:
             if job is not None and job.stage == 4:
                 writes.extend(job.allocation)
             if l1 is None:
-                busy_macros = {(kind, way) for kind, _, way, _ in writes}
+                busy_macros = {(write.kind, write.way) for write in writes}
                 for entry in self.buffer:
                     if (entry.kind, entry.way) not in busy_macros:
                         self.buffer.remove(entry)
-                        writes.append((entry.kind, entry.set_index, entry.way, entry.word))
+                        writes.append(Write(entry.kind, entry.set_index, entry.way, entry.word, False))
                         break
             for write in writes:
                 self._table_write(write)
 
-        # Repair first
+        # Claim the checkpoints that an accepted update will free
+        # The claim counts from the cycle of acceptance, so it holds against a squash at this edge.
+        if update_accept:
+            index = value("update_meta") & 0x1F
+            if self.live(index):
+                self.claimed = max(self.claimed, self._offset(index) + 1)
+
+        # Repair or squash first
         repair_index = self.repair_q
-        repair_ok = repair_index is not None and self.live(repair_index)
-        if repair_ok:
+        restored = None
+        if repair_index == SQUASH:
+            if self.count > self.claimed:
+                oldest = (self.head + self.claimed) % self.checkpoints_count
+                # A lookup in L1 takes the current history as its snapshot, so there is nothing to restore.
+                if l1 is None or l1.index != oldest:
+                    restored = self.checkpoints[oldest].snapshot
+                self.count = self.claimed
+        elif repair_index is not None and self.live(repair_index):
             restored = self.checkpoints[repair_index].snapshot
             self.count = self._offset(repair_index) + 1
+            self.claimed = min(self.claimed, self.count)
 
         # Step the update unit, then take the next update and free its checkpoints
         hit_increment = 0
         mispredict_increment = 0
+        counter_writes = []
         if job is not None:
             if job.stage == 2:
                 self._apply_update(job)
+                counter_writes = job.counter_writes
             if job.stage == 4 or (job.stage == 2 and not job.allocation):
                 self.job = None
             else:
@@ -431,7 +506,9 @@ class Itp:
             train = int(alive and record.record_valid and self.enable)
             self.job = UpdateJob(entry, index, train, record, snapshot, stage=1)
             if alive:
-                self.count -= self._offset(index) + 1
+                freed = self._offset(index) + 1
+                self.count -= freed
+                self.claimed = max(0, self.claimed - freed)
                 self.head = (index + 1) % self.checkpoints_count
 
         # Allocate a checkpoint for the accepted lookup
@@ -459,9 +536,12 @@ class Itp:
         for write in writes:
             for record in copies:
                 record.patch(write)
+        for write in counter_writes:
+            for record in copies:
+                record.patch_counter(*write)
 
         # Step the history: restore, then push on top
-        if repair_ok:
+        if restored is not None:
             self.history.restore(restored)
         if self.push_q is not None:
             self.history.push(*self.push_q)
@@ -518,9 +598,8 @@ class Itp:
             self.selector[table][set_index] = 0
 
     def _table_write(self, write):
-        kind, set_index, way, word = write
-        memory = {"tag": self.main_tag, "target": self.main_target, "overflow": self.overflow}[kind]
-        memory[way][set_index] = word
+        memory = {"tag": self.main_tag, "target": self.main_target, "overflow": self.overflow}[write.kind]
+        memory[write.way][write.set_index] = write.word
 
     # L1 to L4: hashes, macro reads, select
     # The prediction uses the words as the macros return them for L1. Later writes change only the
@@ -533,7 +612,8 @@ class Itp:
         ovf_set = ovf_set_hash(pc)
         ovf_tag = ovf_tag_hash(pc)
         signature = snapshot.signature()
-        rows = [self.selector[table][index] for table, index in enumerate(snapshot.indices(main_set))]
+        indices = snapshot.indices(main_set)
+        rows = [self.selector[table][index] for table, index in enumerate(indices)]
         tag_words = [self.main_tag[way][main_set] for way in range(MAIN_WAYS)]
         target_words = [self.main_target[way][main_set] for way in range(MAIN_WAYS)]
         ovf_words = [self.overflow[way][ovf_set] for way in range(OVF_WAYS)]
@@ -561,7 +641,7 @@ class Itp:
         ovf_hits = [get(word, VALID) and get(word, OVF_TAG) == ovf_tag for word in ovf_words]
         ovf_way = 0
         if ovf_hits[0] and ovf_hits[1]:
-            ovf_way = int(get(ovf_words[1], OVF_COUNTER) > get(ovf_words[0], OVF_COUNTER))
+            ovf_way = candidate_way(get(ovf_words[0], OVF_COUNTER), get(ovf_words[1], OVF_COUNTER))
         elif ovf_hits[1]:
             ovf_way = 1
         ovf_hit = int(ovf_hits[0] or ovf_hits[1])
@@ -582,6 +662,7 @@ class Itp:
         else:
             provider = PROVIDER_NONE
         if ovf_hit:
+            lookup.ovf_way = ovf_way
             lookup.ovf_count = get(ovf_words[ovf_way], OVF_COUNTER)
 
         lookup.snapshot = snapshot
@@ -590,11 +671,18 @@ class Itp:
             record_valid=1,
             main_set=main_set,
             ovf_set=ovf_set,
+            main_tag=main_tag,
+            ovf_tag=ovf_tag,
+            indices=indices,
             main_hit=int(hit_way is not None),
             hit_way=way,
             provider=provider,
             pick=pick,
             ovf_hit=ovf_hit,
+            entry_hit=int(hit_way is not None),
+            entry_way=way,
+            counters_valid=int(hit_way is not None),
+            ovf_found=ovf_hit,
             ovf_way=ovf_way,
             counters=counters,
             tag_word=tag_words[way],
@@ -622,7 +710,7 @@ class Itp:
         if record.main_hit:
             meta |= record.hit_way << 8 | record.pick << 10 | lookup.pick_sum << 13 | 1 << 31
         if record.ovf_hit:
-            meta |= record.ovf_way << 12 | lookup.ovf_count << 19
+            meta |= lookup.ovf_way << 12 | lookup.ovf_count << 19
         return {
             "predict_hit": hit,
             "predict_target": (region.region << OFFSET_BITS | lookup.offset) if hit else 0,
@@ -648,7 +736,7 @@ class Itp:
         indices = job.snapshot.indices(main_set)
         region = entry.target >> OFFSET_BITS
         offset = entry.target & mask(OFFSET_BITS)
-        way = record.hit_way
+        way = record.entry_way
 
         # Search the region table
         pointer = None
@@ -666,7 +754,7 @@ class Itp:
             ovf_word = record.ovf_word
 
         # Judge the main entry and the overflow candidate
-        main_current = record.main_hit and get(tag_word, VALID) and get(tag_word, MAIN_TAG) == main_tag
+        main_current = record.entry_hit and get(tag_word, VALID) and get(tag_word, MAIN_TAG) == main_tag
         match = None
         if main_current and pointer is not None:
             for slot in range(SLOTS):
@@ -675,18 +763,20 @@ class Itp:
                         and get(slot_bits, SLOT_OFFSET) == offset):
                     match = slot
                     break
-        ovf_current = record.ovf_hit and get(ovf_word, VALID) and get(ovf_word, OVF_TAG) == ovf_tag
+        ovf_current = record.ovf_found and get(ovf_word, VALID) and get(ovf_word, OVF_TAG) == ovf_tag
         ovf_correct = (ovf_current and pointer is not None and get(ovf_word, OVF_POINTER) == pointer
                        and get(ovf_word, OVF_OFFSET) == offset)
-        pick_right = record.provider == PROVIDER_MAIN and main_current and match == record.pick
+        own_counters = (record.provider == PROVIDER_MAIN and main_current and record.entry_way == record.hit_way
+                        and record.counters_valid)
+        pick_right = own_counters and match == record.pick
 
-        # Train the counters from the lookup's own values
+        # Train the counters from the patched copies
         # Every counter of a trained slot is written, saturated or not, because the mask is per slot.
         counters = {}
-        if match is not None:
+        if own_counters and match is not None:
             for table in range(SELECTOR_TABLES):
                 counters[(table, way, match)] = min(COUNTER_MAX, record.counters[table][match] + 1)
-        if record.provider == PROVIDER_MAIN and main_current and match != record.pick:
+        if own_counters and match != record.pick:
             for table in range(SELECTOR_TABLES):
                 counters[(table, way, record.pick)] = max(0, record.counters[table][record.pick] - 1)
 
@@ -707,7 +797,10 @@ class Itp:
         # Choose what to allocate
         plan = None
         if entry.mispredict and match is None:
-            sums = [sum(record.counters[table][slot] for table in range(SELECTOR_TABLES)) for slot in range(SLOTS)]
+            # Take every sum as 0 without valid counters, so the victim is the lowest invalid slot or slot 0.
+            sums = [0] * SLOTS
+            if own_counters:
+                sums = [sum(record.counters[table][slot] for table in range(SELECTOR_TABLES)) for slot in range(SLOTS)]
             if main_current:
                 slot_valid = get(tag_word, SLOT_VALID)
                 invalid = [slot for slot in range(SLOTS) if not slot_valid >> slot & 1]
@@ -733,7 +826,7 @@ class Itp:
             new_tag = put(new_tag, USEFUL, get(new_tag, USEFUL) & ~(1 << victim))
             new_tag = put(new_tag, signature_place(victim), signature)
             new_target = put(record.target_word, slot_place(victim), slot_word(pointer, offset))
-            allocation = [("tag", main_set, way, new_tag), ("target", main_set, way, new_target)]
+            allocation = [Write("tag", main_set, way, new_tag, True), Write("target", main_set, way, new_target, True)]
             for table in range(SELECTOR_TABLES):
                 counters[(table, way, victim)] = NEW_COUNTER
         elif plan == "way":
@@ -744,7 +837,8 @@ class Itp:
             else:
                 new_way = main_tag & 3
             new_tag = put(put(put(put(0, VALID, 1), MAIN_TAG, main_tag), SLOT_VALID, 1), signature_place(0), signature)
-            allocation = [("tag", main_set, new_way, new_tag), ("target", main_set, new_way, slot_word(pointer, offset))]
+            allocation = [Write("tag", main_set, new_way, new_tag, True),
+                          Write("target", main_set, new_way, slot_word(pointer, offset), True)]
             for table in range(SELECTOR_TABLES):
                 counters[(table, new_way, 0)] = NEW_COUNTER
         elif plan == "spill":
@@ -753,10 +847,10 @@ class Itp:
             else:
                 new_way = int(record.ovf_counter[1] < record.ovf_counter[0])
             new_word = put(put(put(put(put(0, VALID, 1), OVF_TAG, ovf_tag), OVF_POINTER, pointer), OVF_OFFSET, offset), OVF_COUNTER, 1)
-            allocation = [("overflow", ovf_set, new_way, new_word)]
+            allocation = [Write("overflow", ovf_set, new_way, new_word, True)]
 
         # Leave out maintenance that the allocation overwrites
-        allocated = {(kind, set_index, way) for kind, set_index, way, _ in allocation}
+        allocated = {(write.kind, write.set_index, write.way) for write in allocation}
         job.maintenance = [item for item in maintenance if (item.kind, item.set_index, item.way) not in allocated]
         job.allocation = allocation
         job.counter_writes = [(table, indices[table], slot_way, slot, level) for (table, slot_way, slot), level in counters.items()]
@@ -789,7 +883,7 @@ class Itp:
             elif write[0] == "allocate":
                 self.regions[write[1]] = RegionEntry(1, write[2], 0)
 
-        allocated = {(kind, set_index, way) for kind, set_index, way, _ in job.allocation}
+        allocated = {(write.kind, write.set_index, write.way) for write in job.allocation}
         self.buffer = [entry for entry in self.buffer if (entry.kind, entry.set_index, entry.way) not in allocated]
 
         for item in job.maintenance:

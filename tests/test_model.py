@@ -463,3 +463,495 @@ def test_registers():
     bench.lookup(0xC)
     bench.idle(6)
     assert bench.predictions()[-1]["predict_hit"] == 0
+
+
+def squash(**inputs):
+    return dict(history_repair_valid=1, history_repair_checkpoint=31, **inputs)
+
+
+def push(taken, path):
+    return dict(history_push_valid=1, history_push_taken=taken, history_push_path=path)
+
+
+def counters_at(model, pc, snapshot, way, slot):
+    rows = snapshot.indices(itp.main_set_hash(pc))
+    return [get(model.selector[table][row], itp.counter_place(way, slot)) for table, row in enumerate(rows)]
+
+
+def ways_with_tag(model, pc):
+    set_index = itp.main_set_hash(pc)
+    return [way for way in range(itp.MAIN_WAYS)
+            if get(model.main_tag[way][set_index], itp.VALID)
+            and get(model.main_tag[way][set_index], itp.MAIN_TAG) == itp.main_tag_hash(pc)]
+
+
+def same_set(pc, number):
+    """A PC in the main set of pc with another tag."""
+    other = pc + number * (1 << 10 | 1 << 18)
+    assert itp.main_set_hash(other) == itp.main_set_hash(pc)
+    assert itp.main_tag_hash(other) != itp.main_tag_hash(pc)
+    return other
+
+
+def test_squash_frees_and_restores():
+    print("checking a squash after reset: checkpoint 0 freed, history restored, push on top")
+    bench = Bench()
+    bench.start()
+    expected = itp.History()
+    expected.push(1, 1)
+    bench.step(**push(1, 1))
+    bench.lookup(0x100)
+    bench.step(**push(0, 3))
+    bench.step(**push(1, 2))
+    bench.idle(1)
+    assert bench.model.live_count() == 1
+    expected.push(0, 2)
+    bench.step(**squash(**push(0, 2)))
+    assert bench.model.live_count() == 1
+    bench.step()
+    print(f"  live checkpoints after the squash: {bench.model.live_count()}")
+    assert bench.model.live_count() == 0
+    assert bench.model.history.snapshot() == expected.snapshot()
+
+    print("  the next lookup takes checkpoint 0 again")
+    bench.lookup(0x200)
+    bench.idle(6)
+    assert [outputs["predict_meta"] & 0x1F for outputs in bench.predictions()] == [0, 0]
+    assert bench.model.live_count() == 1
+
+
+def test_squash_unblocks_full_checkpoints():
+    print("checking that a squash of sixteen wrong-path lookups brings lookup_ready back")
+    bench = Bench(16)
+    bench.start()
+    for number in range(16):
+        bench.lookup(0x1000 + 4 * number)
+    outputs = bench.step(lookup_valid=1, lookup_pc=0x2000, **squash())
+    assert not outputs["lookup_ready"]
+    ready = [bench.step(lookup_valid=1, lookup_pc=0x2000)["lookup_ready"] for _ in range(2)]
+    print(f"  lookup_ready in the two cycles after the squash: {ready}")
+    assert ready == [0, 1]
+    bench.idle(8)
+    indices = [outputs["predict_meta"] & 0x1F for outputs in bench.predictions()]
+    print(f"  predictions for checkpoints {indices}")
+    assert indices == list(range(16)) + [0]
+    assert bench.model.live_count() == 1
+
+
+def test_squash_of_lookup_in_l1():
+    print("checking a squash whose oldest freed checkpoint is the lookup of the same cycle")
+    bench = Bench()
+    bench.start()
+    expected = itp.History()
+    for taken, path in [(1, 1), (1, 2), (0, 3)]:
+        bench.step(**push(taken, path))
+        expected.push(taken, path)
+    bench.lookup(0x300, **squash(**push(1, 0)))
+    expected.push(1, 0)
+    bench.lookup(0x400)
+    print(f"  live checkpoints: {bench.model.live_count()}")
+    assert bench.model.live_count() == 1
+    bench.idle(7)
+    indices = [outputs["predict_meta"] & 0x1F for outputs in bench.predictions()]
+    assert indices == [0, 0]
+    print("  the history is left as it was, with the push applied")
+    assert bench.model.history.snapshot() == expected.snapshot()
+    assert bench.model.checkpoints[0].snapshot == expected.snapshot()
+
+
+def test_squash_keeps_claimed_checkpoints():
+    print("checking that checkpoints claimed by accepted updates survive a squash")
+    bench = Bench()
+    bench.start()
+    pcs = [0x100, 0x200, 0x300, 0x400]
+    target = 0x66_0000_0040
+    install_main(bench.model, pcs[1], [target])
+    start = itp.Snapshot()
+    expected = itp.History()
+    expected.push(1, 3)
+    bench.lookup(pcs[0])
+    bench.lookup(pcs[1], **push(1, 3))
+    bench.lookup(pcs[2], **push(0, 1))
+    bench.lookup(pcs[3])
+    bench.idle(6)
+    metas = [outputs["predict_meta"] for outputs in bench.predictions()]
+    bench.update(pcs[0], 0x10, metas[0])
+    bench.update(pcs[1], target, metas[1])
+    bench.step(**squash())
+    assert bench.model.live_count() == 3 and len(bench.model.queue) == 1
+    bench.step()
+    print(f"  after the squash: {bench.model.live_count()} live, {len(bench.model.queue)} queued")
+    assert bench.model.live_count() == 1 and len(bench.model.queue) == 1
+    assert bench.model.history.snapshot() == expected.snapshot()
+
+    bench.idle(4)
+    levels = counters_at(bench.model, pcs[1], start, 0, 0)
+    print(f"  the claimed update trained its slot to {levels}, live checkpoints {bench.model.live_count()}")
+    assert levels == [6, 6, 6]
+    assert bench.model.live_count() == 0
+    bench.lookup(0x500)
+    bench.idle(6)
+    assert bench.predictions()[-1]["predict_meta"] & 0x1F == 2
+
+
+def test_repair_cut_off():
+    print("checking that a repair squashes the lookup of its own cycle and not the next")
+    bench = Bench()
+    bench.start()
+    pc = 0x800
+    set_index = itp.main_set_hash(pc)
+    pushes = [(1, 1), (0, 2), (1, 3), (1, 1)]
+    repair_push = (0, 1)
+
+    # Give slot 1 the signature of the restored history and slot 0 that of the history without the repair
+    restored = itp.History()
+    restored.push(*repair_push)
+    kept = itp.History()
+    for taken, path in pushes + [repair_push]:
+        kept.push(taken, path)
+    assert restored.snapshot().signature() != kept.snapshot().signature()
+    targets = [0x71_0000_0100, 0x71_0000_0200]
+    install_main(bench.model, pc, targets)
+    word = bench.model.main_tag[0][set_index]
+    word = put(word, itp.signature_place(0), kept.snapshot().signature())
+    word = put(word, itp.signature_place(1), restored.snapshot().signature())
+    bench.model.main_tag[0][set_index] = word
+    for table, row in enumerate(restored.snapshot().indices(set_index)):
+        for slot in range(2):
+            bench.model.selector[table][row] = put(bench.model.selector[table][row], itp.counter_place(0, slot), 5)
+
+    bench.lookup(0x40)
+    for taken, path in pushes:
+        bench.step(**push(taken, path))
+    bench.idle(3)
+    first = bench.predictions()[0]["predict_meta"]
+    bench.lookup(0x44, history_repair_valid=1, history_repair_checkpoint=first & 0x1F, **push(*repair_push))
+    assert bench.model.live_count() == 2
+    bench.lookup(pc)
+    print(f"  live checkpoints after the repair edge: {bench.model.live_count()}")
+    assert bench.model.live_count() == 2
+    bench.idle(6)
+    squashed, kept_lookup = bench.predictions()[1:]
+    assert squashed["predict_meta"] & 0x1F == kept_lookup["predict_meta"] & 0x1F == 1
+    print(f"  prediction of the lookup after the repair: {kept_lookup['predict_target']:#x}")
+    assert kept_lookup["predict_hit"] and kept_lookup["predict_target"] == targets[1]
+
+    bench.update(0x40, 0x10, first)
+    bench.update(pc, targets[1], kept_lookup["predict_meta"])
+    bench.idle(6)
+    levels = counters_at(bench.model, pc, restored.snapshot(), 0, 1)
+    print(f"  its update trained slot 1 to {levels}")
+    assert levels == [6, 6, 6]
+    assert get(bench.model.main_tag[0][set_index], itp.USEFUL) == 0b0010
+    assert bench.model.live_count() == 0
+
+
+def flush_case(queued, buffered):
+    """Flush with P's lookup live, its update queued or sent later, or its useful bit in the buffer."""
+    bench = Bench()
+    bench.start()
+    pc, old_target, new_target = 0x4C0, 0x31_0000_0040, 0x31_0000_0080
+    install_main(bench.model, pc, [old_target])
+    misses = [0x9000, 0x9100]
+    plan = misses + [pc] if queued else [pc]
+    for lookup_pc in plan:
+        bench.lookup(lookup_pc)
+    cycle = len(plan)
+    metas = {}
+    updates = []
+    for lookup_pc in plan:
+        target = 0x44_0000_0000 + lookup_pc if lookup_pc != pc else (old_target if buffered else new_target)
+        updates.append((lookup_pc, target, int(lookup_pc != pc or not buffered)))
+
+    # Keep a lookup in every cycle, send the updates, then write the flush
+    sent = []
+    while True:
+        inputs = dict(lookup_valid=1, lookup_pc=0xA000 + 4 * cycle)
+        if len(metas) == len(plan) and len(sent) < len(updates) and (queued or buffered):
+            lookup_pc, target, mispredict = updates[len(sent)]
+            inputs.update(update_valid=1, update_pc=lookup_pc, update_target=target,
+                          update_meta=metas[lookup_pc], update_mispredict=mispredict)
+            sent.append(lookup_pc)
+        outputs = bench.step(**inputs)
+        if outputs["predict_valid"] and len(metas) < len(plan):
+            metas[plan[len(metas)]] = outputs["predict_meta"]
+        cycle += 1
+        if buffered and bench.model.buffer:
+            break
+        if not buffered and len(metas) == len(plan) and (len(sent) == len(updates) or not queued):
+            break
+    if queued:
+        assert len(bench.model.queue) >= 1
+    if buffered:
+        assert [(entry.kind, entry.set_index) for entry in bench.model.buffer] == [("tag", itp.main_set_hash(pc))]
+    bench.model.access(1, itp.CONTROL, 0x3)
+    assert bench.step(lookup_valid=1, lookup_pc=0xB000)["access_valid"]
+    while not bench.step()["lookup_ready"]:
+        pass
+    queue_at_walk_end = [entry.pc for entry in bench.model.queue]
+
+    # Send P's update after the walk
+    if not (queued or buffered):
+        bench.update(pc, new_target, metas[pc], mispredict=1)
+    bench.idle(12)
+    low = [outputs["cycle"] for outputs in bench.outputs[-12:] if not outputs["lookup_ready"]]
+    bench.lookup(pc)
+    bench.idle(6)
+    return bench, queue_at_walk_end, low
+
+
+def test_flush_with_lookups_in_flight():
+    for queued, buffered in ((0, 0), (1, 0), (0, 1)):
+        label = "queued before" if queued else "in the buffer at" if buffered else "sent after"
+        print(f"checking a flush under traffic with P's update {label} the flush")
+        bench, queue_at_walk_end, low = flush_case(queued, buffered)
+        if queued:
+            print(f"  updates of {[hex(pc) for pc in queue_at_walk_end]} still queued when the walk ended")
+            assert queue_at_walk_end[-1] == 0x4C0
+        print(f"  lookup_ready low after the walk in {low}, next lookup of P hit {bench.predictions()[-1]['predict_hit']}")
+        assert low == []
+        assert all(word == 0 for way in bench.model.main_tag for word in way)
+        assert all(word == 0 for way in bench.model.overflow for word in way)
+        assert bench.predictions()[-1]["predict_hit"] == 0
+        assert bench.model.buffer == [] and len(bench.model.queue) == 0
+
+
+def test_counter_writes_patch_records():
+    print("checking that two lookups of one branch that read 3 leave its counters at 5")
+    start = itp.Snapshot()
+    pc, target = 0x5C, 0x12_0000_0300
+    bench = Bench()
+    bench.start()
+    install_main(bench.model, pc, [target], counter=3)
+    bench.lookup(pc)
+    bench.lookup(pc)
+    bench.idle(6)
+    first, second = [outputs["predict_meta"] for outputs in bench.predictions()]
+    bench.update(pc, target, first)
+    bench.update(pc, target, second)
+    bench.idle(8)
+    levels = counters_at(bench.model, pc, start, 0, 0)
+    print(f"  counters after both updates: {levels}")
+    assert levels == [5, 5, 5]
+
+    print("checking the same when the second lookup's L1 meets the first counter write")
+    bench = Bench()
+    bench.start()
+    install_main(bench.model, pc, [target], counter=3)
+    bench.lookup(pc)
+    bench.idle(6)
+    first = bench.predictions()[0]["predict_meta"]
+    bench.update(pc, target, first)
+    bench.step()
+    bench.lookup(pc)
+    assert bench.model.job.stage == 2, "the second lookup must be in L1 in the first update's U2"
+    bench.step()
+    assert counters_at(bench.model, pc, start, 0, 0) == [4, 4, 4]
+    bench.idle(5)
+    second = bench.predictions()[1]["predict_meta"]
+    bench.update(pc, target, second)
+    bench.idle(6)
+    levels = counters_at(bench.model, pc, start, 0, 0)
+    print(f"  counters after both updates: {levels}")
+    assert levels == [5, 5, 5]
+
+
+def test_two_misses_in_flight():
+    for same_target in (False, True):
+        label = "the same target" if same_target else "two targets"
+        print(f"checking two misses of one branch in flight with {label}")
+        start = itp.Snapshot()
+        pc = 0x6C
+        targets = [0x13_0000_0100, 0x13_0000_0100 if same_target else 0x13_0000_0200]
+        bench = Bench()
+        bench.start()
+        bench.lookup(pc)
+        bench.lookup(pc)
+        bench.idle(6)
+        metas = [outputs["predict_meta"] for outputs in bench.predictions()]
+        assert not any(outputs["predict_hit"] for outputs in bench.predictions())
+        bench.update(pc, targets[0], metas[0], mispredict=1)
+        bench.update(pc, targets[1], metas[1], mispredict=1)
+        bench.idle(12)
+        ways = ways_with_tag(bench.model, pc)
+        bubbles = [outputs["cycle"] for outputs in bench.outputs if not outputs["lookup_ready"]]
+        print(f"  ways with the tag: {ways}, lookup_ready low in {bubbles}")
+        assert ways == [0]
+        slot_valid = get(bench.model.main_tag[0][itp.main_set_hash(pc)], itp.SLOT_VALID)
+        if same_target:
+            assert slot_valid == 0b0001 and len(bubbles) == 1
+        else:
+            assert slot_valid == 0b0011 and len(bubbles) == 2
+            assert counters_at(bench.model, pc, start, 0, 1) == [2, 2, 2]
+        assert counters_at(bench.model, pc, start, 0, 0) == [2, 2, 2]
+
+        bench.lookup(pc)
+        bench.idle(6)
+        assert bench.predictions()[-1]["predict_hit"]
+
+
+def test_second_spill_is_skipped():
+    print("checking that a second spill of one target in flight is skipped")
+    pc = 0x7C
+    spill_target = 0x14_0000_0900
+    bench = Bench()
+    bench.start()
+    install_main(bench.model, pc, [0x14_0000_0100 * (slot + 1) for slot in range(4)], counter=7)
+    bench.lookup(pc)
+    bench.lookup(pc)
+    bench.idle(6)
+    metas = [outputs["predict_meta"] for outputs in bench.predictions()]
+    bench.update(pc, spill_target, metas[0], mispredict=1)
+    bench.update(pc, spill_target, metas[1], mispredict=1)
+    bench.idle(12)
+    set_index = itp.ovf_set_hash(pc)
+    words = [bench.model.overflow[way][set_index] for way in range(itp.OVF_WAYS)]
+    ways = [way for way, word in enumerate(words) if get(word, itp.VALID) and get(word, itp.OVF_TAG) == itp.ovf_tag_hash(pc)]
+    bubbles = [outputs["cycle"] for outputs in bench.outputs if not outputs["lookup_ready"]]
+    print(f"  overflow ways with the tag: {ways}, lookup_ready low in {bubbles}")
+    assert ways == [0] and len(bubbles) == 1
+    assert get(words[0], itp.OVF_COUNTER) == 2
+
+
+def test_buffered_write_under_allocation():
+    print("checking that A's buffered useful bit does not land over B's new entry in the same way")
+    bench = Bench()
+    bench.start()
+    pc_a = 0x4
+    others = [same_set(pc_a, number) for number in (1, 2, 3)]
+    pc_b = same_set(pc_a, 4)
+    target_a, target_b = 0x15_0000_0100, 0x15_0000_0200
+    set_index = itp.main_set_hash(pc_a)
+    install_main(bench.model, pc_a, [target_a], way=0)
+    for way, pc in enumerate(others, start=1):
+        install_main(bench.model, pc, [0x15_0000_0300 + way], way=way)
+        bench.model.main_tag[way][set_index] = put(bench.model.main_tag[way][set_index], itp.USEFUL, 1)
+
+    # Keep a lookup in every cycle until B's allocation is decided
+    metas = {}
+    plan = [pc_a, pc_b]
+    cycle = 0
+    buffered_at_decision = None
+    while bench.model.job is None or bench.model.job.entry.pc != pc_b or bench.model.job.stage < 3:
+        inputs = dict(lookup_valid=1, lookup_pc=plan[cycle] if cycle < 2 else 0xC000 + 4 * cycle)
+        if cycle == 8:
+            inputs.update(update_valid=1, update_pc=pc_a, update_target=target_a, update_meta=metas[pc_a])
+        if cycle == 9:
+            inputs.update(update_valid=1, update_pc=pc_b, update_target=target_b, update_meta=metas[pc_b],
+                          update_mispredict=1)
+        job = bench.model.job
+        if job is not None and job.entry.pc == pc_b and job.stage == 2:
+            buffered_at_decision = [(entry.kind, entry.set_index, entry.way) for entry in bench.model.buffer]
+        outputs = bench.step(**inputs)
+        if outputs["predict_valid"] and cycle - 6 < 2:
+            metas[plan[cycle - 6]] = outputs["predict_meta"]
+        cycle += 1
+    print(f"  buffer when B's allocation was decided: {buffered_at_decision}")
+    assert buffered_at_decision == [("tag", set_index, 0)]
+
+    bench.idle(10)
+    bench.lookup(pc_a)
+    bench.lookup(pc_b)
+    bench.idle(6)
+    result_a, result_b = bench.predictions()[-2:]
+    print(f"  A hit {result_a['predict_hit']}, B hit {result_b['predict_hit']} with {result_b['predict_target']:#x}")
+    assert ways_with_tag(bench.model, pc_b) == [0] and ways_with_tag(bench.model, pc_a) == []
+    assert not result_a["predict_hit"]
+    assert result_b["predict_hit"] and result_b["predict_target"] == target_b
+
+
+def test_buffered_write_during_next_update():
+    for delay in range(4):
+        print(f"checking a useful-bit write landing {delay} cycles after the next update of its word is taken")
+        bench = Bench()
+        bench.start()
+        pc, old_target, new_target = 0x8C, 0x16_0000_0100, 0x16_0000_0200
+        set_index = itp.main_set_hash(pc)
+        install_main(bench.model, pc, [old_target])
+
+        # Keep a lookup in every cycle but one, so that the buffered entry lands in a chosen cycle
+        # The second update is taken in cycle 12, and a write lands in the cycle after a free lookup slot.
+        metas = []
+        second_start = None
+        landed = None
+        for cycle in range(40):
+            inputs = {}
+            if cycle < 2:
+                inputs = dict(lookup_valid=1, lookup_pc=pc)
+            elif cycle != 11 + delay:
+                inputs = dict(lookup_valid=1, lookup_pc=0xD000 + 4 * cycle)
+            if cycle == 8:
+                inputs.update(update_valid=1, update_pc=pc, update_target=old_target, update_meta=metas[0])
+            if cycle == 9:
+                inputs.update(update_valid=1, update_pc=pc, update_target=new_target, update_meta=metas[1],
+                              update_mispredict=1)
+            outputs = bench.step(**inputs)
+            if outputs["predict_valid"] and len(metas) < 2:
+                metas.append(outputs["predict_meta"])
+            job = bench.model.job
+            if second_start is None and job is not None and job.entry.mispredict:
+                second_start = cycle
+            word = bench.model.main_tag[0][set_index]
+            if landed is None and get(word, itp.USEFUL) and get(word, itp.SLOT_VALID) == 0b0001:
+                landed = cycle
+        print(f"  second update taken in {second_start}, buffered write landed in {landed}")
+        assert second_start == 12
+        if delay < 3:
+            assert landed == second_start + delay
+        else:
+            assert landed is None
+        word = bench.model.main_tag[0][set_index]
+        print(f"  slot_valid {get(word, itp.SLOT_VALID):04b}, useful {get(word, itp.USEFUL):04b}")
+        assert get(word, itp.SLOT_VALID) == 0b0011 and get(word, itp.USEFUL) == 0b0001
+
+
+def test_spill_behind_stronger_candidate():
+    print("checking that a spill of the same tag does not displace a stronger candidate in the other way")
+    pc = 0x9C
+    old_target, new_target = 0x17_0000_0100, 0x17_0000_0900
+    bench = Bench()
+    bench.start()
+    install_main(bench.model, pc, [0x17_0000_0200 * (slot + 1) for slot in range(4)], counter=7)
+    install_overflow(bench.model, pc, old_target, way=0, counter=3)
+    bench.lookup(pc)
+    bench.lookup(pc)
+    bench.idle(6)
+    metas = [outputs["predict_meta"] for outputs in bench.predictions()]
+    bench.update(pc, new_target, metas[0], mispredict=1)
+    bench.update(pc, new_target, metas[1], mispredict=1)
+    bench.idle(14)
+    set_index = itp.ovf_set_hash(pc)
+    levels = [get(bench.model.overflow[way][set_index], itp.OVF_COUNTER) for way in range(itp.OVF_WAYS)]
+    print(f"  overflow counters after both updates: {levels}")
+    assert levels == [1, 1]
+    offset = get(bench.model.overflow[1][set_index], itp.OVF_OFFSET)
+    assert offset == new_target & itp.mask(22)
+
+
+def test_refound_entry_has_no_counters():
+    print("checking that an entry lost and allocated again at the same way has no valid counters")
+    start = itp.Snapshot()
+    pc_p = 0x4
+    pc_q = same_set(pc_p, 4)
+    target_p, target_q = 0x18_0000_0100, 0x18_0000_0200
+    set_index = itp.main_set_hash(pc_p)
+    bench = Bench()
+    bench.start()
+    install_main(bench.model, pc_p, [target_p], way=0, counter=5)
+    for way in (1, 2, 3):
+        install_main(bench.model, same_set(pc_p, way), [0x18_0000_0300 + way], way=way)
+        bench.model.main_tag[way][set_index] = put(bench.model.main_tag[way][set_index], itp.USEFUL, 1)
+    for pc in (pc_q, pc_p, pc_p):
+        bench.lookup(pc)
+    bench.idle(6)
+    meta_q, meta_first, meta_second = [outputs["predict_meta"] for outputs in bench.predictions()]
+    assert meta_first & 1 << 31 and meta_second & 1 << 31
+    bench.update(pc_q, target_q, meta_q, mispredict=1)
+    bench.update(pc_p, target_p, meta_first, mispredict=1)
+    bench.update(pc_p, target_p, meta_second)
+    bench.idle(16)
+    word = bench.model.main_tag[0][set_index]
+    levels = counters_at(bench.model, pc_p, start, 0, 0)
+    print(f"  way 0 holds the tag of P again, counters {levels}, useful {get(word, itp.USEFUL):04b}")
+    assert ways_with_tag(bench.model, pc_p) == [0]
+    assert levels == [2, 2, 2] and get(word, itp.USEFUL) == 0
