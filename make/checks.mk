@@ -13,8 +13,8 @@ bench:
 
 # Run the testbench, coverage and mutants through sign-off
 function:
-	@echo "checks: lock, design, bench and mutants"
-	signoff run signoff/itp.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	@echo "checks: lock, design, bench, coverage and mutants"
+	signoff run signoff/itp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # Test the reference model and the macro models
 model-test:
