@@ -65,11 +65,14 @@ module itp
   logic [SET_WIDTH-1:0] l3_ovf_set;
   logic [OVF_TAG_WIDTH-1:0] l3_ovf_tag;
   logic [SIGNATURE_WIDTH-1:0] l3_signature;
+  logic [2:0][SET_WIDTH-1:0] l3_rows;
 
   // History
   snapshot_t history_state;
   logic repair_valid_q;
+  logic squash_q;
   logic [CHECKPOINT_WIDTH-1:0] repair_index_q;
+  logic [CHECKPOINT_WIDTH-1:0] squash_index;
   snapshot_t restore_snapshot;
   logic restore_ok;
 
@@ -101,6 +104,8 @@ module itp
   logic [3:0][3:0] l4_slot_valid;
   logic [3:0][3:0] l4_signature_match;
   logic [3:0][3:0][SUM_WIDTH-1:0] l4_sum;
+  logic [3:0] l4_entry_hit;
+  logic [3:0] l4_counters_valid;
   logic [3:0][2:0][3:0][3:0] l4_counters;
   slot_copy_t [3:0][3:0] l4_slot;
   tag_copy_t [3:0] l4_tag_copy;
@@ -115,6 +120,7 @@ module itp
   logic [1:0] l5_confidence;
   logic [SUM_WIDTH-1:0] l5_pick_sum;
   logic [1:0] l5_ovf_counter;
+  logic l5_ovf_way;
   record_t l5_record;
 
   // Region table
@@ -147,6 +153,7 @@ module itp
   logic checkpoint_read_live;
 
   // Update and registers
+  logic update_accept;
   logic update_ready_q;
   logic update_idle;
   logic hit_increment;
@@ -189,6 +196,9 @@ module itp
   // Scan chains are stitched by the flow
   assign scan_out = 8'd0;
 
+  // Claim checkpoints for accepted updates
+  assign update_accept = update_valid & update_ready_q;
+
   // Lookup front end
   itp_lookup u_lookup (
     .clk(clk),
@@ -215,7 +225,8 @@ module itp
     .l3_main_tag(l3_main_tag),
     .l3_ovf_set(l3_ovf_set),
     .l3_ovf_tag(l3_ovf_tag),
-    .l3_signature(l3_signature)
+    .l3_signature(l3_signature),
+    .l3_rows(l3_rows)
   );
 
   // History
@@ -230,8 +241,10 @@ module itp
     .history_repair_checkpoint(history_repair_checkpoint),
     .restore_snapshot(restore_snapshot),
     .restore_ok(restore_ok),
+    .squash_index(squash_index),
     .history_state(history_state),
     .repair_valid_q(repair_valid_q),
+    .squash_q(squash_q),
     .repair_index_q(repair_index_q)
   );
 
@@ -295,6 +308,7 @@ module itp
     .l3_main_set(l3_main_set),
     .l3_main_tag(l3_main_tag),
     .l3_signature(l3_signature),
+    .l3_rows(l3_rows),
     .l3_tag_word(l3_tag_word[0]),
     .l3_target_word(l3_target_word[0]),
     .l3_counter_row(l3_counter_row),
@@ -304,6 +318,8 @@ module itp
     .l4_slot_valid(l4_slot_valid[0]),
     .l4_signature_match(l4_signature_match[0]),
     .l4_sum(l4_sum[0]),
+    .l4_entry_hit(l4_entry_hit[0]),
+    .l4_counters_valid(l4_counters_valid[0]),
     .l4_counters(l4_counters[0]),
     .l4_slot(l4_slot[0]),
     .l4_tag_copy(l4_tag_copy[0]),
@@ -317,6 +333,7 @@ module itp
     .l3_main_set(l3_main_set),
     .l3_main_tag(l3_main_tag),
     .l3_signature(l3_signature),
+    .l3_rows(l3_rows),
     .l3_tag_word(l3_tag_word[1]),
     .l3_target_word(l3_target_word[1]),
     .l3_counter_row(l3_counter_row),
@@ -326,6 +343,8 @@ module itp
     .l4_slot_valid(l4_slot_valid[1]),
     .l4_signature_match(l4_signature_match[1]),
     .l4_sum(l4_sum[1]),
+    .l4_entry_hit(l4_entry_hit[1]),
+    .l4_counters_valid(l4_counters_valid[1]),
     .l4_counters(l4_counters[1]),
     .l4_slot(l4_slot[1]),
     .l4_tag_copy(l4_tag_copy[1]),
@@ -339,6 +358,7 @@ module itp
     .l3_main_set(l3_main_set),
     .l3_main_tag(l3_main_tag),
     .l3_signature(l3_signature),
+    .l3_rows(l3_rows),
     .l3_tag_word(l3_tag_word[2]),
     .l3_target_word(l3_target_word[2]),
     .l3_counter_row(l3_counter_row),
@@ -348,6 +368,8 @@ module itp
     .l4_slot_valid(l4_slot_valid[2]),
     .l4_signature_match(l4_signature_match[2]),
     .l4_sum(l4_sum[2]),
+    .l4_entry_hit(l4_entry_hit[2]),
+    .l4_counters_valid(l4_counters_valid[2]),
     .l4_counters(l4_counters[2]),
     .l4_slot(l4_slot[2]),
     .l4_tag_copy(l4_tag_copy[2]),
@@ -361,6 +383,7 @@ module itp
     .l3_main_set(l3_main_set),
     .l3_main_tag(l3_main_tag),
     .l3_signature(l3_signature),
+    .l3_rows(l3_rows),
     .l3_tag_word(l3_tag_word[3]),
     .l3_target_word(l3_target_word[3]),
     .l3_counter_row(l3_counter_row),
@@ -370,6 +393,8 @@ module itp
     .l4_slot_valid(l4_slot_valid[3]),
     .l4_signature_match(l4_signature_match[3]),
     .l4_sum(l4_sum[3]),
+    .l4_entry_hit(l4_entry_hit[3]),
+    .l4_counters_valid(l4_counters_valid[3]),
     .l4_counters(l4_counters[3]),
     .l4_slot(l4_slot[3]),
     .l4_tag_copy(l4_tag_copy[3]),
@@ -384,6 +409,8 @@ module itp
     .l3_valid(l3_valid),
     .l3_index(l3_index),
     .l3_main_set(l3_main_set),
+    .l3_main_tag(l3_main_tag),
+    .l3_rows(l3_rows),
     .l3_ovf_set(l3_ovf_set),
     .l3_ovf_tag(l3_ovf_tag),
     .l3_signature(l3_signature),
@@ -392,6 +419,8 @@ module itp
     .l4_slot_valid(l4_slot_valid),
     .l4_signature_match(l4_signature_match),
     .l4_sum(l4_sum),
+    .l4_entry_hit(l4_entry_hit),
+    .l4_counters_valid(l4_counters_valid),
     .l4_counters(l4_counters),
     .l4_slot(l4_slot),
     .l4_tag_copy(l4_tag_copy),
@@ -406,6 +435,7 @@ module itp
     .l5_confidence(l5_confidence),
     .l5_pick_sum(l5_pick_sum),
     .l5_ovf_counter(l5_ovf_counter),
+    .l5_ovf_way(l5_ovf_way),
     .l5_record(l5_record)
   );
 
@@ -421,6 +451,7 @@ module itp
     .l5_confidence(l5_confidence),
     .l5_pick_sum(l5_pick_sum),
     .l5_ovf_counter(l5_ovf_counter),
+    .l5_ovf_way(l5_ovf_way),
     .l5_record(l5_record),
     .enable(enable),
     .region_read_pointer(region_read_pointer),
@@ -446,7 +477,10 @@ module itp
     .l1_index(l1_index),
     .l1_snapshot(l1_snapshot),
     .repair_valid_q(repair_valid_q),
+    .squash_q(squash_q),
     .repair_index_q(repair_index_q),
+    .claim_valid(update_accept),
+    .claim_index(update_meta[CHECKPOINT_WIDTH-1:0]),
     .record_write(record_write),
     .record_write_index(record_write_index),
     .record_write_data(record_write_data),
@@ -460,6 +494,7 @@ module itp
     .full_next(full_next),
     .restore_snapshot(restore_snapshot),
     .restore_ok(restore_ok),
+    .squash_index(squash_index),
     .checkpoint_read_record(checkpoint_read_record),
     .checkpoint_read_snapshot(checkpoint_read_snapshot),
     .checkpoint_read_live(checkpoint_read_live)

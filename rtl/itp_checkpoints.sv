@@ -15,9 +15,12 @@ module itp_checkpoints
   input  logic [CHECKPOINT_WIDTH-1:0] l1_index,
   input  snapshot_t l1_snapshot,
 
-  // Repair
+  // Repair, squash and claims by accepted updates
   input  logic repair_valid_q,
+  input  logic squash_q,
   input  logic [CHECKPOINT_WIDTH-1:0] repair_index_q,
+  input  logic claim_valid,
+  input  logic [CHECKPOINT_WIDTH-1:0] claim_index,
 
   // Record write at the end of L5
   input  logic record_write,
@@ -38,6 +41,7 @@ module itp_checkpoints
   output logic full_next,
   output snapshot_t restore_snapshot,
   output logic restore_ok,
+  output logic [CHECKPOINT_WIDTH-1:0] squash_index,
   output record_t checkpoint_read_record,
   output snapshot_t checkpoint_read_snapshot,
   output logic checkpoint_read_live
@@ -73,20 +77,51 @@ module itp_checkpoints
   logic [CHECKPOINT_WIDTH-1:0] tail_q;
   logic [CHECKPOINT_WIDTH-1:0] count_q;
   logic [CHECKPOINTS-1:0] live_q;
+  logic [CHECKPOINTS-1:0] claimed_q;
+  logic [CHECKPOINT_WIDTH-1:0] claim_last_q;
   logic [INDEX_SPACE-1:0] live_space;
+  logic [INDEX_SPACE-1:0] claimed_space;
+  logic claim_any;
 
   assign live_space = INDEX_SPACE'(live_q);
+  assign claimed_space = INDEX_SPACE'(claimed_q);
+  assign claim_any = |claimed_q;
 
-  // Apply the repair
+  // Give the squash its first entry
+  // Claimed entries are the oldest, so a squash frees from the entry after
+  // the youngest claim, or from the head when nothing is claimed. The history
+  // unit captures this index with the squash and restores from it, so a claim
+  // made at the same edge is counted too.
+  logic claim_ok;
+
+  assign claim_ok = claim_valid && live_space[claim_index];
+  assign squash_index = claim_ok ? next_index(claim_index) : claim_any ? next_index(claim_last_q) : head_q;
+
+  // Cut the queue for a repair or a squash
+  // A squash with claims cuts after the youngest claim, as a repair of that
+  // entry would, and a squash without claims frees every entry.
+  logic repair_ok;
+  logic cut_valid;
+  logic cut_all;
+  logic [CHECKPOINT_WIDTH-1:0] cut_index;
   logic [CHECKPOINT_WIDTH-1:0] tail_repaired;
+  logic squash_restore_ok;
 
-  assign restore_ok = repair_valid_q && live_space[repair_index_q];
-  assign tail_repaired = restore_ok ? next_index(repair_index_q) : tail_q;
+  assign repair_ok = repair_valid_q && !squash_q && live_space[repair_index_q];
+  assign cut_index = squash_q ? claim_last_q : repair_index_q;
+  assign cut_valid = repair_ok || (squash_q && claim_any);
+  assign cut_all = squash_q && !claim_any;
+  assign tail_repaired = cut_all ? head_q : cut_valid ? next_index(cut_index) : tail_q;
+
+  // Restore from the oldest entry that the squash frees, unless its lookup is in L1 and has no snapshot yet
+  assign squash_restore_ok = !claimed_space[repair_index_q] && !(l1_valid && l1_index == repair_index_q);
+  assign restore_ok = repair_valid_q && live_space[repair_index_q] && (!squash_q || squash_restore_ok);
 
   // Free after the repair
   logic free_ok;
 
-  assign checkpoint_read_live = live_space[checkpoint_read_index] && !(restore_ok && younger(checkpoint_read_index, repair_index_q, tail_q));
+  assign checkpoint_read_live = live_space[checkpoint_read_index] && !cut_all
+    && !(cut_valid && younger(checkpoint_read_index, cut_index, tail_q));
   assign free_ok = checkpoint_free && checkpoint_read_live;
 
   // Count the entries left
@@ -95,11 +130,11 @@ module itp_checkpoints
   logic [CHECKPOINT_WIDTH-1:0] count_freed;
 
   always_comb begin
-    case ({restore_ok, free_ok})
-      2'b11: count_freed = distance(checkpoint_read_index, repair_index_q);
-      2'b10: count_freed = distance(head_q, repair_index_q) + 1'b1;
+    case ({cut_valid, free_ok})
+      2'b11: count_freed = distance(checkpoint_read_index, cut_index);
+      2'b10: count_freed = distance(head_q, cut_index) + 1'b1;
       2'b01: count_freed = distance(next_index(checkpoint_read_index), tail_q);
-      default: count_freed = count_q;
+      default: count_freed = cut_all ? '0 : count_q;
     endcase
   end
 
@@ -110,12 +145,18 @@ module itp_checkpoints
 
   // Clear the entries that the repair and the free release
   logic [CHECKPOINTS-1:0] live_kept;
+  logic [CHECKPOINTS-1:0] live_next;
+  logic [CHECKPOINTS-1:0] claim_new;
 
   for (genvar entry = 0; entry < CHECKPOINTS; entry++) begin : g_live
     localparam logic [CHECKPOINT_WIDTH-1:0] INDEX = CHECKPOINT_WIDTH'(entry);
 
-    assign live_kept[entry] = live_q[entry] && !(restore_ok && younger(INDEX, repair_index_q, tail_q)) && !(free_ok && between(INDEX, head_q, checkpoint_read_index));
+    assign live_kept[entry] = live_q[entry] && !cut_all && !(cut_valid && younger(INDEX, cut_index, tail_q))
+      && !(free_ok && between(INDEX, head_q, checkpoint_read_index));
+    assign claim_new[entry] = claim_ok && claim_index == INDEX;
   end
+
+  assign live_next = lookup_accept ? live_kept | (CHECKPOINTS'(1) << tail_repaired) : live_kept;
 
   // Update the queue
   always_ff @(posedge clk) begin
@@ -124,6 +165,8 @@ module itp_checkpoints
       tail_q <= '0;
       count_q <= '0;
       live_q <= '0;
+      claimed_q <= '0;
+      claim_last_q <= '0;
     end else begin
       if (free_ok) begin
         head_q <= next_index(checkpoint_read_index);
@@ -131,11 +174,14 @@ module itp_checkpoints
       if (lookup_accept) begin
         tail_q <= next_index(tail_repaired);
         count_q <= count_freed + 1'b1;
-        live_q <= live_kept | (CHECKPOINTS'(1) << tail_repaired);
       end else begin
         tail_q <= tail_repaired;
         count_q <= count_freed;
-        live_q <= live_kept;
+      end
+      live_q <= live_next;
+      claimed_q <= (claimed_q | claim_new) & live_kept;
+      if (claim_ok) begin
+        claim_last_q <= claim_index;
       end
     end
   end
@@ -163,16 +209,21 @@ module itp_checkpoints
   assign written_patched = patch_record(record_written, patch);
 
   // Detect any table write
-  assign patch_any = patch.alloc_tag_valid || patch.alloc_target_valid || patch.alloc_ovf_valid || patch.maint_tag_valid || patch.maint_ovf_valid;
+  assign patch_any = patch_active(patch);
 
   // Split the record
-  // The predicted fields follow record_valid in record_t and the table copies
-  // come last, so each part is a slice. Only the copies take patches.
-  localparam int COPY_BITS = $bits(record_write_data.tag_word) + $bits(record_write_data.target_word)
-                           + $bits(record_write_data.way_valid) + $bits(record_write_data.way_useful)
-                           + $bits(record_write_data.ovf_word) + $bits(record_write_data.ovf_valid)
-                           + $bits(record_write_data.ovf_counter);
-  localparam int PREDICTED_BITS = $bits(record_t) - 1 - COPY_BITS;
+  // The row indices lead record_t and are not stored, because each entry
+  // derives them from its snapshot and main_set. The fields fixed at L5 come
+  // next, and the entry state and table copies last, so each part is a slice.
+  localparam int ROW_BITS = $bits(record_write_data.rows);
+  localparam int STATE_BITS = $bits(record_write_data.entry_hit) + $bits(record_write_data.entry_way)
+                            + $bits(record_write_data.counters_valid) + $bits(record_write_data.ovf_found)
+                            + $bits(record_write_data.ovf_way) + $bits(record_write_data.counters)
+                            + $bits(record_write_data.tag_word) + $bits(record_write_data.target_word)
+                            + $bits(record_write_data.way_valid) + $bits(record_write_data.way_useful)
+                            + $bits(record_write_data.ovf_word) + $bits(record_write_data.ovf_valid)
+                            + $bits(record_write_data.ovf_counter);
+  localparam int PREDICTED_BITS = $bits(record_t) - 1 - ROW_BITS - STATE_BITS;
 
   // Build the entries
   snapshot_t snapshots [LEAVES];
@@ -185,10 +236,12 @@ module itp_checkpoints
       snapshot_t snapshot_q;
       logic record_select;
       logic predicted_clk;
-      logic copy_clk;
+      logic state_clk;
       logic record_valid_q;
       logic [PREDICTED_BITS-1:0] predicted_q;
-      logic [COPY_BITS-1:0] copies_q;
+      logic [STATE_BITS-1:0] state_q;
+      logic [SET_WIDTH-1:0] main_set;
+      logic [2:0][SET_WIDTH-1:0] rows;
       record_t record_q;
 
       // Write the snapshot at the end of L1
@@ -205,7 +258,7 @@ module itp_checkpoints
         snapshot_q <= l1_snapshot;
       end
 
-      // Write the predicted fields at the end of L5
+      // Write the fixed fields at the end of L5
       assign record_select = record_write && record_write_index == CHECKPOINT_WIDTH'(entry);
 
       itp_clock_gate u_record_gate (
@@ -216,7 +269,7 @@ module itp_checkpoints
       );
 
       always_ff @(posedge predicted_clk) begin
-        predicted_q <= record_written[COPY_BITS +: PREDICTED_BITS];
+        predicted_q <= record_written[STATE_BITS +: PREDICTED_BITS];
       end
 
       // Set or clear the valid bit
@@ -228,19 +281,25 @@ module itp_checkpoints
         end
       end
 
-      // Patch the table copies at every table write
-      itp_clock_gate u_copy_gate (
+      // Patch the entry state and table copies at every table write
+      itp_clock_gate u_state_gate (
         .clk(clk),
         .enable(record_select || patch_any),
         .scan_en(scan_en),
-        .gated_clk(copy_clk)
+        .gated_clk(state_clk)
       );
 
-      always_ff @(posedge copy_clk) begin
-        copies_q <= COPY_BITS'(record_select ? written_patched : patch_record(record_q, patch));
+      always_ff @(posedge state_clk) begin
+        state_q <= STATE_BITS'(record_select ? written_patched : patch_record(record_q, patch));
       end
 
-      assign record_q = {record_valid_q, predicted_q, copies_q};
+      // Derive the selector rows from the snapshot, as the lookup's hashes did
+      assign main_set = predicted_q[PREDICTED_BITS-1 -: SET_WIDTH];
+      assign rows[0] = index0_hash(main_set, snapshot_q);
+      assign rows[1] = index1_hash(main_set, snapshot_q);
+      assign rows[2] = index2_hash(main_set, snapshot_q);
+
+      assign record_q = {record_valid_q, rows, predicted_q, state_q};
       assign snapshots[entry] = snapshot_q;
       assign records[entry] = record_q;
     end else begin : g_pad

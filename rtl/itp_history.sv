@@ -13,8 +13,10 @@ module itp_history
   input  logic [CHECKPOINT_WIDTH-1:0] history_repair_checkpoint,
   input  snapshot_t restore_snapshot,
   input  logic restore_ok,
+  input  logic [CHECKPOINT_WIDTH-1:0] squash_index,
   output snapshot_t history_state,
   output logic repair_valid_q,
+  output logic squash_q,
   output logic [CHECKPOINT_WIDTH-1:0] repair_index_q
 );
 
@@ -50,20 +52,28 @@ module itp_history
   logic [WORDS-1:0] word_clk;
 
   // Capture push and repair at the south edge
+  // A squash is captured with the first entry that it frees in place of its
+  // index, so that the restore read is selected straight from a flip-flop.
+  logic squash;
+
+  assign squash = history_repair_checkpoint == SQUASH_INDEX;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       push_valid_q <= 1'b0;
       repair_valid_q <= 1'b0;
+      squash_q <= 1'b0;
     end else begin
       push_valid_q <= history_push_valid;
       repair_valid_q <= history_repair_valid;
+      squash_q <= history_repair_valid && squash;
     end
   end
 
   always_ff @(posedge clk) begin
     push_taken_q <= history_push_taken;
     push_path_q <= history_push_path;
-    repair_checkpoint_q <= history_repair_checkpoint;
+    repair_checkpoint_q <= squash ? squash_index : history_repair_checkpoint;
   end
 
   assign repair_index_q = repair_checkpoint_q;

@@ -27,7 +27,8 @@ module itp_lookup
   output logic [MAIN_TAG_WIDTH-1:0] l3_main_tag,
   output logic [SET_WIDTH-1:0] l3_ovf_set,
   output logic [OVF_TAG_WIDTH-1:0] l3_ovf_tag,
-  output logic [SIGNATURE_WIDTH-1:0] l3_signature
+  output logic [SIGNATURE_WIDTH-1:0] l3_signature,
+  output logic [2:0][SET_WIDTH-1:0] l3_rows
 );
 
   // Lookup metadata carried from L1 to L3
@@ -38,6 +39,7 @@ module itp_lookup
     logic [SET_WIDTH-1:0] ovf_set;
     logic [OVF_TAG_WIDTH-1:0] ovf_tag;
     logic [SIGNATURE_WIDTH-1:0] signature;
+    logic [2:0][SET_WIDTH-1:0] rows;
   } lookup_info_t;
 
   logic l0_clk;
@@ -96,6 +98,7 @@ module itp_lookup
   assign l1_info.ovf_set = l1_ovf_set;
   assign l1_info.ovf_tag = ovf_tag_hash(pc_q);
   assign l1_info.signature = signature_hash(history_state);
+  assign l1_info.rows = {l1_index2, l1_index1, l1_index0};
 
   // Carry the metadata through L2 to L3
   itp_clock_gate u_l2_gate (
@@ -128,5 +131,6 @@ module itp_lookup
   assign l3_ovf_set = l3_info_q.ovf_set;
   assign l3_ovf_tag = l3_info_q.ovf_tag;
   assign l3_signature = l3_info_q.signature;
+  assign l3_rows = l3_info_q.rows;
 
 endmodule

@@ -287,7 +287,7 @@ module itp_maintenance_buffer
     tag_word = '0;
     ovf_word = '0;
     for (int slot = 0; slot < MAINTENANCE_DEPTH; slot++) begin
-      tag_match[slot] = valid_q[slot] && main_set_match_q[slot] && way_q[slot] == record.hit_way;
+      tag_match[slot] = valid_q[slot] && main_set_match_q[slot] && way_q[slot] == record.entry_way;
       ovf_match[slot] = valid_q[slot] && ovf_set_match_q[slot] && way_q[slot][0] == record.ovf_way;
       tag_word |= tag_match[slot] ? data_q[slot] : '0;
       ovf_word |= ovf_match[slot] ? data_q[slot] : '0;

@@ -15,6 +15,7 @@ module itp_result
   input  logic [1:0] l5_confidence,
   input  logic [SUM_WIDTH-1:0] l5_pick_sum,
   input  logic [1:0] l5_ovf_counter,
+  input  logic l5_ovf_way,
   input  record_t l5_record,
 
   // Control
@@ -62,7 +63,7 @@ module itp_result
     l5_signature,
     l5_ovf_counter,
     l5_pick_sum,
-    l5_record.ovf_way,
+    l5_ovf_way,
     l5_record.pick,
     l5_record.hit_way,
     l5_record.provider,

@@ -11,6 +11,8 @@ module itp_select
   input  logic l3_valid,
   input  logic [CHECKPOINT_WIDTH-1:0] l3_index,
   input  logic [SET_WIDTH-1:0] l3_main_set,
+  input  logic [MAIN_TAG_WIDTH-1:0] l3_main_tag,
+  input  logic [2:0][SET_WIDTH-1:0] l3_rows,
   input  logic [SET_WIDTH-1:0] l3_ovf_set,
   input  logic [OVF_TAG_WIDTH-1:0] l3_ovf_tag,
   input  logic [SIGNATURE_WIDTH-1:0] l3_signature,
@@ -23,6 +25,8 @@ module itp_select
   input  logic [3:0][3:0] l4_slot_valid,
   input  logic [3:0][3:0] l4_signature_match,
   input  logic [3:0][3:0][SUM_WIDTH-1:0] l4_sum,
+  input  logic [3:0] l4_entry_hit,
+  input  logic [3:0] l4_counters_valid,
   input  logic [3:0][2:0][3:0][3:0] l4_counters,
   input  slot_copy_t [3:0][3:0] l4_slot,
   input  tag_copy_t [3:0] l4_tag_copy,
@@ -41,28 +45,26 @@ module itp_select
   output logic [1:0] l5_confidence,
   output logic [SUM_WIDTH-1:0] l5_pick_sum,
   output logic [1:0] l5_ovf_counter,
+  output logic l5_ovf_way,
   output record_t l5_record
 );
 
   // Keep the previous edge's writes
-  logic [4:0] patch_valid_q;
   patch_t patch_data_q;
-  logic patch_any;
+  logic patch_valid_q;
   logic patch_clk;
-
-  assign patch_any = patch.alloc_tag_valid || patch.alloc_target_valid || patch.alloc_ovf_valid || patch.maint_tag_valid || patch.maint_ovf_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      patch_valid_q <= '0;
+      patch_valid_q <= 1'b0;
     end else begin
-      patch_valid_q <= {patch.alloc_tag_valid, patch.alloc_target_valid, patch.alloc_ovf_valid, patch.maint_tag_valid, patch.maint_ovf_valid};
+      patch_valid_q <= patch_active(patch);
     end
   end
 
   itp_clock_gate u_patch_gate (
     .clk(clk),
-    .enable(patch_any),
+    .enable(patch_active(patch)),
     .scan_en(scan_en),
     .gated_clk(patch_clk)
   );
@@ -71,33 +73,65 @@ module itp_select
     patch_data_q <= patch;
   end
 
-  always_comb begin
-    patch_q = patch_data_q;
-    {patch_q.alloc_tag_valid, patch_q.alloc_target_valid, patch_q.alloc_ovf_valid, patch_q.maint_tag_valid, patch_q.maint_ovf_valid} = patch_valid_q;
+  // Keep the last counter write for two edges
+  // A counter write at the edge of a lookup's L1 read is missed by the read,
+  // which returns the old row, so L3 applies the counter writes of both edges
+  // before. Counter writes are at least three edges apart, so one register
+  // holds them.
+  logic [1:0] counter_age_q;
+  logic counter_clk;
+  logic [1:0] counter_way_q;
+  logic [3:0] counter_slots_q;
+  logic [2:0][SET_WIDTH-1:0] counter_rows_q;
+  logic [2:0][3:0][3:0] counter_values_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      counter_age_q <= 2'd0;
+    end else if (patch.counter_valid) begin
+      counter_age_q <= 2'd1;
+    end else if (counter_age_q == 2'd1) begin
+      counter_age_q <= 2'd2;
+    end else begin
+      counter_age_q <= 2'd0;
+    end
   end
 
-  // Match the overflow ways and patch their copies
+  itp_clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(patch.counter_valid),
+    .scan_en(scan_en),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    counter_way_q <= patch.counter_way;
+    counter_slots_q <= patch.counter_slots;
+    counter_rows_q <= patch.counter_rows;
+    counter_values_q <= patch.counter_values;
+  end
+
+  // Drop the kept writes in a cycle after an edge without any
+  always_comb begin
+    patch_q = patch_data_q;
+    patch_q.alloc_tag_valid = patch_valid_q && patch_data_q.alloc_tag_valid;
+    patch_q.alloc_ovf_valid = patch_valid_q && patch_data_q.alloc_ovf_valid;
+    patch_q.maint_tag_valid = patch_valid_q && patch_data_q.maint_tag_valid;
+    patch_q.maint_ovf_valid = patch_valid_q && patch_data_q.maint_ovf_valid;
+    patch_q.counter_valid = counter_age_q != 2'd0;
+    patch_q.counter_way = counter_way_q;
+    patch_q.counter_slots = counter_slots_q;
+    patch_q.counter_rows = counter_rows_q;
+    patch_q.counter_values = counter_values_q;
+  end
+
+  // Match the overflow ways
   ovf_word_t [1:0] ovf_word;
   logic [1:0] ovf_match;
-  ovf_copy_t [1:0] ovf_patched;
 
   for (genvar way = 0; way < 2; way++) begin : g_ovf
-    record_t ovf_read;
-    record_t ovf_read_patched;
-
     assign ovf_word[way] = l3_ovf_word[way];
     assign ovf_match[way] = ovf_word[way].valid && ovf_word[way].tag == l3_ovf_tag;
-
-    always_comb begin
-      ovf_read = '0;
-      ovf_read.ovf_set = l3_ovf_set;
-      ovf_read.ovf_hit = 1'b1;
-      ovf_read.ovf_way = 1'(way);
-      ovf_read.ovf_word = ovf_copy(ovf_word[way]);
-      ovf_read_patched = patch_record(ovf_read, patch_q);
-    end
-
-    assign ovf_patched[way] = ovf_read_patched.ovf_word;
   end
 
   // Pick the overflow candidate, way 0 on a tie
@@ -105,19 +139,20 @@ module itp_select
 
   assign ovf_take_way1 = ovf_match[1] && !(ovf_match[0] && ovf_word[0].counter >= ovf_word[1].counter);
 
-  // Patch the candidate with this edge's writes
+  // Patch the candidate with the previous edge's writes, then this edge's
   record_t ovf_record;
   record_t ovf_record_next;
 
   always_comb begin
     ovf_record = '0;
     ovf_record.ovf_set = l3_ovf_set;
-    ovf_record.ovf_hit = |ovf_match;
+    ovf_record.ovf_tag = l3_ovf_tag;
+    ovf_record.ovf_found = |ovf_match;
     ovf_record.ovf_way = ovf_take_way1;
-    ovf_record.ovf_word = ovf_take_way1 ? ovf_patched[1] : ovf_patched[0];
-    ovf_record.ovf_valid = {ovf_patched[1].valid, ovf_patched[0].valid};
-    ovf_record.ovf_counter = {ovf_patched[1].counter, ovf_patched[0].counter};
-    ovf_record_next = patch_record(ovf_record, patch);
+    ovf_record.ovf_word = ovf_copy(ovf_word[ovf_take_way1]);
+    ovf_record.ovf_valid = {ovf_word[1].valid, ovf_word[0].valid};
+    ovf_record.ovf_counter = {ovf_word[1].counter, ovf_word[0].counter};
+    ovf_record_next = patch_record(patch_record(ovf_record, patch_q), patch);
   end
 
   // Register into L4
@@ -125,13 +160,18 @@ module itp_select
   logic l4_clk;
   logic [CHECKPOINT_WIDTH-1:0] l4_index;
   logic [SET_WIDTH-1:0] l4_main_set;
+  logic [MAIN_TAG_WIDTH-1:0] l4_main_tag;
+  logic [2:0][SET_WIDTH-1:0] l4_rows;
   logic [SET_WIDTH-1:0] l4_ovf_set;
+  logic [OVF_TAG_WIDTH-1:0] l4_ovf_tag;
   logic [SIGNATURE_WIDTH-1:0] l4_signature;
   logic l4_ovf_hit;
   logic l4_ovf_way;
   logic [POINTER_WIDTH-1:0] l4_ovf_pointer;
   logic [OFFSET_WIDTH-1:0] l4_ovf_offset;
   logic [1:0] l4_ovf_counter;
+  logic l4_ovf_found;
+  logic l4_ovf_found_way;
   ovf_copy_t l4_ovf_copy;
   logic [1:0] l4_ovf_valid;
   logic [1:0][1:0] l4_ovf_counters;
@@ -154,13 +194,18 @@ module itp_select
   always_ff @(posedge l4_clk) begin
     l4_index <= l3_index;
     l4_main_set <= l3_main_set;
+    l4_main_tag <= l3_main_tag;
+    l4_rows <= l3_rows;
     l4_ovf_set <= l3_ovf_set;
+    l4_ovf_tag <= l3_ovf_tag;
     l4_signature <= l3_signature;
     l4_ovf_hit <= |ovf_match;
     l4_ovf_way <= ovf_take_way1;
     l4_ovf_pointer <= ovf_word[ovf_take_way1].region;
     l4_ovf_offset <= ovf_word[ovf_take_way1].offset;
     l4_ovf_counter <= ovf_word[ovf_take_way1].counter;
+    l4_ovf_found <= ovf_record_next.ovf_found;
+    l4_ovf_found_way <= ovf_record_next.ovf_way;
     l4_ovf_copy <= ovf_record_next.ovf_word;
     l4_ovf_valid <= ovf_record_next.ovf_valid;
     l4_ovf_counters <= ovf_record_next.ovf_counter;
@@ -292,23 +337,52 @@ module itp_select
     assign way_useful[way] = |l4_tag_copy[way].useful;
   end
 
+  // Find the entry as patched since the read
+  // Normally this is the hit way. It differs when a write in L2 or L3 replaced
+  // the hit way or allocated this lookup's tag.
+  logic entry_hit;
+  logic [1:0] entry_way;
+
+  assign entry_hit = |l4_entry_hit;
+
+  always_comb begin
+    if (l4_entry_hit[0]) begin
+      entry_way = 2'd0;
+    end else if (l4_entry_hit[1]) begin
+      entry_way = 2'd1;
+    end else if (l4_entry_hit[2]) begin
+      entry_way = 2'd2;
+    end else if (l4_entry_hit[3]) begin
+      entry_way = 2'd3;
+    end else begin
+      entry_way = 2'd0;
+    end
+  end
+
   // Assemble the record and patch it
   record_t record;
   record_t record_next;
 
   always_comb begin
     record = '0;
+    record.rows = l4_rows;
     record.main_set = l4_main_set;
     record.ovf_set = l4_ovf_set;
+    record.main_tag = l4_main_tag;
+    record.ovf_tag = l4_ovf_tag;
     record.main_hit = main_hit;
     record.hit_way = hit_way;
     record.provider = provider;
     record.pick = pick & {2{main_hit}};
     record.ovf_hit = l4_ovf_hit;
-    record.ovf_way = l4_ovf_way;
-    record.counters = l4_counters[hit_way];
-    record.tag_word = l4_tag_copy[hit_way];
-    record.target_word = l4_target_copy[hit_way];
+    record.entry_hit = entry_hit;
+    record.entry_way = entry_way;
+    record.counters_valid = l4_counters_valid[entry_way];
+    record.ovf_found = l4_ovf_found;
+    record.ovf_way = l4_ovf_found_way;
+    record.counters = l4_counters[entry_way];
+    record.tag_word = l4_tag_copy[entry_way];
+    record.target_word = l4_target_copy[entry_way];
     record.way_valid = way_valid;
     record.way_useful = way_useful;
     record.ovf_word = l4_ovf_copy;
@@ -343,6 +417,7 @@ module itp_select
     l5_confidence <= confidence;
     l5_pick_sum <= main_hit ? pick_sum : '0;
     l5_ovf_counter <= l4_ovf_hit ? l4_ovf_counter : '0;
+    l5_ovf_way <= l4_ovf_way;
     l5_record <= record_next;
   end
 

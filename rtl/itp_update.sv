@@ -218,8 +218,13 @@ module itp_update
   end
 
   // U1: main entry and slot match
+  // The entry state follows allocations since the lookup. Counters are
+  // trained only while they belong to the entry, and the pick only while the
+  // entry is still at the predicted way.
   tag_copy_t entry;
   logic main_current;
+  logic counters_current;
+  logic pick_current;
   logic [3:0] slot_match;
   logic [3:0] match_first;
   logic [3:0] pick_slot;
@@ -227,7 +232,9 @@ module itp_update
   logic main_pick_right;
 
   assign entry = pending_record.tag_word;
-  assign main_current = train && pending_record.main_hit && entry.valid && entry.tag == main_tag;
+  assign main_current = train && pending_record.entry_hit && entry.valid && entry.tag == main_tag;
+  assign counters_current = main_current && work_record_q.counters_valid;
+  assign pick_current = counters_current && work_record_q.entry_way == work_record_q.hit_way;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot_match
     assign slot_match[slot] = main_current && entry.slot_valid[slot] && work_region_hit_q
@@ -238,7 +245,7 @@ module itp_update
   assign match_first = slot_match & ~(slot_match - 4'd1);
   assign pick_slot = 4'b0001 << work_record_q.pick;
   assign provider_main = work_record_q.provider == PROVIDER_MAIN;
-  assign main_pick_right = provider_main && |(match_first & pick_slot);
+  assign main_pick_right = provider_main && pick_current && |(match_first & pick_slot);
 
   // U1: overflow candidate
   ovf_copy_t candidate;
@@ -247,7 +254,7 @@ module itp_update
   logic ovf_right;
 
   assign candidate = pending_record.ovf_word;
-  assign ovf_current = train && pending_record.ovf_hit && candidate.valid && candidate.tag == ovf_tag;
+  assign ovf_current = train && pending_record.ovf_found && candidate.valid && candidate.tag == ovf_tag;
   assign ovf_target_correct = work_region_hit_q && candidate.region == work_region_index_q && candidate.offset == target_offset;
   assign ovf_right = ovf_current && ovf_target_correct;
 
@@ -262,10 +269,11 @@ module itp_update
   logic [1:0] new_way;
   logic spill_way;
 
+  // Take every sum as 0 without valid counters
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot_sum
-    assign slot_sum[slot] = SUM_WIDTH'(work_record_q.counters[0][slot])
+    assign slot_sum[slot] = work_record_q.counters_valid ? SUM_WIDTH'(work_record_q.counters[0][slot])
       + SUM_WIDTH'(work_record_q.counters[1][slot])
-      + SUM_WIDTH'(work_record_q.counters[2][slot]);
+      + SUM_WIDTH'(work_record_q.counters[2][slot]) : '0;
   end
 
   itp_victim u_victim (
@@ -349,8 +357,8 @@ module itp_update
   always_ff @(posedge stage_clk) begin
     stage_entry_q <= entry;
     stage_ovf_word_q <= ovf_word_new;
-    stage_match_first_q <= match_first;
-    stage_counter_down_q <= (provider_main && main_current) ? pick_slot & ~match_first : 4'b0000;
+    stage_match_first_q <= counters_current ? match_first : 4'b0000;
+    stage_counter_down_q <= (provider_main && pick_current) ? pick_slot & ~match_first : 4'b0000;
     stage_slot_alloc_q <= slot_alloc;
     stage_way_alloc_q <= way_alloc;
     stage_spill_alloc_q <= spill_alloc;
@@ -359,7 +367,7 @@ module itp_update
     stage_ovf_changed_q <= ovf_current && ovf_counter_new != candidate.counter
       && !(spill_alloc && spill_way == work_record_q.ovf_way);
     stage_useful_set_q <= useful_set;
-    stage_alloc_way_q <= main_current ? work_record_q.hit_way : new_way;
+    stage_alloc_way_q <= main_current ? work_record_q.entry_way : new_way;
     stage_written_slot_q <= main_current ? victim : 2'd0;
     stage_spill_way_q <= spill_way;
     stage_region_alloc_q <= (slot_alloc || way_alloc || spill_alloc) && !work_region_hit_q;
@@ -490,7 +498,7 @@ module itp_update
     .remove_ovf      (u2_q && stage_spill_alloc_q),
     .remove_ovf_way  (stage_spill_way_q),
     .new_tag         (u2_q && stage_tag_changed_q),
-    .new_tag_way     (work_record_q.hit_way),
+    .new_tag_way     (work_record_q.entry_way),
     .new_tag_word    (tag_word_new),
     .new_ovf         (u2_q && stage_ovf_changed_q),
     .new_ovf_way     (work_record_q.ovf_way),
@@ -536,9 +544,6 @@ module itp_update
     patch.alloc_tag_set = main_set;
     patch.alloc_tag_way = stage_alloc_way_q;
     patch.alloc_tag_word = tag_word_new;
-    patch.alloc_target_valid = alloc_tag_q;
-    patch.alloc_target_set = main_set;
-    patch.alloc_target_way = stage_alloc_way_q;
     patch.alloc_target_word = target_word_new;
     patch.alloc_ovf_valid = alloc_ovf_q;
     patch.alloc_ovf_set = ovf_set;
@@ -552,6 +557,11 @@ module itp_update
     patch.maint_ovf_set = maint_set;
     patch.maint_ovf_way = maint_way[0];
     patch.maint_ovf_word = maint_data[$bits(ovf_copy_t)-1:0];
+    patch.counter_valid = u2_q && |counter_slot_write;
+    patch.counter_way = stage_alloc_way_q;
+    patch.counter_slots = counter_slot_write;
+    patch.counter_rows = counter_index;
+    patch.counter_values = counter_value;
   end
 
   // Step flip-flops, ready flip-flops and the round-robin pointer

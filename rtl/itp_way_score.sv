@@ -13,13 +13,14 @@ module itp_way_score
   input  logic [SET_WIDTH-1:0] l3_main_set,
   input  logic [MAIN_TAG_WIDTH-1:0] l3_main_tag,
   input  logic [SIGNATURE_WIDTH-1:0] l3_signature,
+  input  logic [2:0][SET_WIDTH-1:0] l3_rows,
 
   // L3 table words
   input  logic [63:0] l3_tag_word,
   input  logic [127:0] l3_target_word,
   input  logic [63:0] l3_counter_row [3],
 
-  // Table writes of this edge and the edge before
+  // Table writes of this edge and the edge before, with the counter write of the two edges before
   input  patch_t patch,
   input  patch_t patch_q,
 
@@ -28,6 +29,8 @@ module itp_way_score
   output logic [3:0] l4_slot_valid,
   output logic [3:0] l4_signature_match,
   output logic [3:0][SUM_WIDTH-1:0] l4_sum,
+  output logic l4_entry_hit,
+  output logic l4_counters_valid,
   output logic [2:0][3:0][3:0] l4_counters,
   output slot_copy_t [3:0] l4_slot,
   output tag_copy_t l4_tag_copy,
@@ -63,20 +66,20 @@ module itp_way_score
   end
 
   // Form the patched copies
-  // Apply the previous edge's writes first, because the capture flip-flops
-  // hold the word as it was read before those writes. The copy is marked as
-  // a hit in this way so that patch_record takes every write to the way.
-  record_t read_copy;
-  record_t copy_next;
+  // Apply the earlier writes first, because the capture flip-flops hold the
+  // words as they were read before those writes. Only writes to this way are
+  // taken, so that the copy keeps this way's words.
+  way_copy_t read_copy;
+  way_copy_t copy_next;
 
   always_comb begin
-    read_copy = '0;
-    read_copy.main_set = l3_main_set;
-    read_copy.main_hit = 1'b1;
-    read_copy.hit_way = 2'(WAY);
+    read_copy.entry_hit = way_hit;
+    read_copy.counters_valid = way_hit;
+    read_copy.counters = counters;
     read_copy.tag_word = tag_copy(tag_word);
     read_copy.target_word = slot;
-    copy_next = patch_record(patch_record(read_copy, patch_q), patch);
+    copy_next = patch_way(patch_way(read_copy, 2'(WAY), l3_main_set, l3_main_tag, l3_rows, patch_q),
+                          2'(WAY), l3_main_set, l3_main_tag, l3_rows, patch);
   end
 
   // Register into L4
@@ -94,7 +97,9 @@ module itp_way_score
     l4_slot_valid <= tag_word.slot_valid;
     l4_signature_match <= signature_match;
     l4_sum <= sum;
-    l4_counters <= counters;
+    l4_entry_hit <= copy_next.entry_hit;
+    l4_counters_valid <= copy_next.counters_valid;
+    l4_counters <= copy_next.counters;
     l4_slot <= slot;
     l4_tag_copy <= copy_next.tag_word;
     l4_target_copy <= copy_next.target_word;
