@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed once before any design work, against the requirements
-and the locked limits, by reviewers who had no part in it. Each finding below
-came with a failing case. The plan and this specification carry every fix.
+and the locked limits, by reviewers who had no part in it. Findings R10 to R15
+were found later, by working cases through the plan's checkpoints and
+records. Each finding below came with a failing case. The plan and this
+specification carry every fix.
 The last column names the test or run that covers the finding, and the README
 says which of those have run and with what result.
 
@@ -99,3 +101,67 @@ says which of those have run and with what result.
        is held by the project's own count against 47,000, recorded for each
        synthesis in ``runs/``.
      - Cell count of each synthesis in ``runs/``.
+   * - R10
+     - A trap or a mispredicted conditional branch leaves 16 wrong-path
+       lookups in the checkpoints, none younger than a live checkpoint that a
+       repair could name. No update comes for them, so they stay live and
+       ``lookup_ready`` stays low for good.
+     - high
+     - A repair with index 31, a squash, frees every checkpoint that no
+       accepted update has claimed and restores the history from the oldest
+       one that it frees. The core presents it with no update outstanding
+       (:doc:`interface`, Squash).
+     - Bench run ``test=repair``: ``lookup_ready`` returns two cycles after a
+       squash of full checkpoints, and claimed checkpoints are kept and train.
+   * - R11
+     - A repair in cycle ``r`` meets a lookup accepted in ``r`` that is still in
+       L0. If that lookup had no checkpoint yet, it would escape the repair and
+       hold a wrong-path checkpoint.
+     - medium, plan kept
+     - None needed. Every accepted lookup takes its checkpoint at the edge that
+       ends its acceptance cycle, so the repair frees it with the rest, and a
+       lookup accepted in ``r + 1`` sees the restored history. The interface
+       states that fetch presents no old-path lookup after ``r``.
+     - Bench run ``test=repair``: the lookup of the repair's cycle is freed and
+       its index reused, and the lookup of the next cycle hits and trains.
+   * - R12
+     - P is trained to hit and looked up again. A flush clears the tables
+       while P's record is live, then P's update arrives as a mispredict and
+       rewrites a word from its old copy, so an entry that the flush removed
+       comes back.
+     - medium, plan kept
+     - None needed. The walk waits for the update unit to be idle, its first
+       edge marks every record not valid, in the pipeline too, and empties the
+       maintenance buffer, so such updates only free and count.
+     - Bench run ``test=flush``: under traffic, with P's update queued before
+       the flush and with a maintenance entry waiting.
+   * - R13
+     - Two lookups of one branch read counters of 3 and both pick right. Each
+       update trains from its own copy, so both write 4 and one training is
+       lost.
+     - medium
+     - Every counter write patches the counter copies of the same row and
+       entry way in records, in L3 to L5 and in the L2 capture, so the second
+       update writes 5. Each record derives its rows from its snapshot and
+       ``main_set``. Counters found after the lookup are marked not valid and
+       are not trained.
+     - Bench run ``test=directed``: two hits of one entry in flight.
+   * - R14
+     - A's useful bit waits in the maintenance buffer under a lookup every
+       cycle. B allocates the same set and way, and the buffered word then
+       lands over B's new entry.
+     - medium, plan kept
+     - None needed. An allocation write removes any buffered entry for its
+       word, and every write patches the update unit's working copy.
+     - Bench run ``test=directed``: after idle cycles A misses and B hits with
+       its own target.
+   * - R15
+     - Two lookups of P miss before either retires. Each update sees no entry
+       in its record and allocates a way, so the set holds P's tag twice.
+     - medium
+     - Each record keeps its main and overflow tags and an entry state that
+       follows allocation and spill writes, and a way is allocated only when
+       there is no current entry. A spill is skipped when the candidate is
+       current and correct.
+     - Bench run ``test=directed``: two misses of P in flight leave one way
+       with P's tag.

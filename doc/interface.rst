@@ -91,7 +91,7 @@ Ports
      - in
      - 5
      - south
-     - the checkpoint, from ``predict_meta[4:0]``
+     - the checkpoint, from ``predict_meta[4:0]``, or 31 for a squash
    * - ``update_valid``
      - in
      - 1
@@ -203,8 +203,9 @@ is no back-pressure on ``predict_*``.
 
 Fetch presents a lookup only for an indirect branch that it has found. Every
 accepted lookup must end in exactly one update from retire, or be squashed by
-a repair of an older checkpoint. A prediction counts as unresolved from its
-acceptance until its update is taken from the queue or it is squashed, so the
+a repair of an older checkpoint or by a squash. A prediction counts as
+unresolved from its acceptance until its update is taken from the queue or it
+is squashed, so the
 ITP accepts one lookup a cycle while fewer than ``CHECKPOINTS`` predictions
 are unresolved. With the planned ``CHECKPOINTS`` of 20 that is the 20 of the
 requirements.
@@ -257,7 +258,36 @@ domain is in reset.
 
 The branch unit repairs with the index from ``predict_meta[4:0]`` of the
 mispredicted branch, and then pushes that branch's own outcome. Between a
-lookup and a repair to its checkpoint at most 255 pushes may be made.
+lookup and a repair to its checkpoint at most 255 pushes may be made. After a
+repair presented in cycle ``r``, fetch must present no lookup of the old path.
+
+Squash
+------
+
+A mispredicted conditional branch or a trap can leave wrong-path lookups with
+no older live checkpoint to repair. You free them with a squash, a repair whose
+``history_repair_checkpoint`` is 31. A squash presented in cycle ``r`` acts at the
+same edge as a repair, the one that ends cycle ``r + 1``. It frees every live
+checkpoint that is not claimed, including those of lookups accepted in cycle
+``r`` or earlier.
+
+A checkpoint is claimed from the cycle in which an update that names it is
+accepted while it is live. Retire sends updates in program order, so the
+claimed checkpoints are the oldest ones, and they stay live until their
+updates free them.
+
+The squash restores the history from the snapshot of the oldest checkpoint
+that it frees. When it frees nothing, or when that checkpoint belongs to the
+lookup accepted in cycle ``r``, the history is left as it is, because that
+lookup's snapshot is the current state. A push in the same cycle is applied on
+top, as for a repair.
+
+The core must keep these rules for a squash presented in cycle ``r``:
+
+* It presents no update in cycle ``r``, and no retired branch has an update
+  that is still waiting to be presented.
+* It sends no update for a squashed lookup.
+* Fetch presents no lookup of the old path after cycle ``r``.
 
 Update
 ------
@@ -387,7 +417,17 @@ Requests that meet
    * - two updates of one entry
      - Each rewrites the words as patched by the other's writes and by pending
        maintenance data, so neither undoes the other's useful bits or slots.
-       Counter training of the second is from its own lookup's counters.
+       The second trains the counters that its lookup read as the first left
+       them, so two lookups that read 3 give 5.
+   * - two misses of one branch in flight
+     - The first update allocates a way. The second finds that way through
+       its record and writes its target into a slot of it, unless the target
+       is already there, so no set holds one tag twice. Its counters were not
+       read from that way, so it changes only the counters of a slot that it
+       writes. A second spill of the same target is skipped.
+   * - lookup reading a way that an update then reallocates
+     - The record loses the entry, and its update treats the lookup as a
+       miss.
    * - push and repair, same cycle
      - The push is applied on top of the restored state.
    * - repair and lookups in flight
@@ -397,7 +437,24 @@ Requests that meet
    * - repair, update and lookup at one edge
      - Repair first, then the update's free, then the lookup's allocation.
    * - repair naming a free checkpoint
-     - Ignored. A push in the same cycle is applied to the current state.
+     - Ignored, for 24 to 30 as for a checkpoint that is not live. A push in
+       the same cycle is applied to the current state.
+   * - squash and updates
+     - Checkpoints named by updates accepted in cycle ``r`` or earlier stay
+       live, and those updates train as usual. An update accepted in cycle
+       ``r + 1`` does not claim in time: it is judged after the squash, so a
+       checkpoint that the squash freed counts as free for it.
+   * - squash and lookups
+     - Lookups accepted in cycle ``r`` or earlier without a claim are freed.
+       Their predictions are still presented, and their indices are reused. A
+       lookup accepted in cycle ``r + 1`` takes the first free index after the
+       claimed checkpoints and sees the restored history. ``lookup_ready``
+       rises in cycle ``r + 2`` when the checkpoints were full.
+   * - squash and push, same cycle
+     - The push is applied on top of the restored state, or of the current
+       state when nothing is restored.
+   * - squash with nothing to free
+     - Nothing is restored or freed.
    * - update naming a checkpoint other than the oldest
      - The checkpoints from the oldest through the named one are freed, and
        the update trains from the named one's record.

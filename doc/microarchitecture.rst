@@ -80,13 +80,16 @@ Lookup (``u_lookup``):
   ``l1_main_set``, ``l1_index0``, ``l1_index1``, ``l1_index2``,
   ``l1_ovf_set``; ``l2_valid`` (the L2 capture enable); in the L3 cycle
   ``l3_valid``, ``l3_index``, ``l3_main_set``, ``l3_main_tag``,
-  ``l3_ovf_set``, ``l3_ovf_tag``, ``l3_signature``.
+  ``l3_ovf_set``, ``l3_ovf_tag``, ``l3_signature``, ``l3_rows`` (the three
+  selector rows).
 
 History (``u_history``):
 
 * In: the ``history_*`` ports, ``restore_snapshot`` and ``restore_ok`` (from
-  ``u_checkpoints``, combinational from ``repair_index_q``).
-* Out: ``history_state``, ``repair_valid_q``, ``repair_index_q``.
+  ``u_checkpoints``, combinational from ``repair_index_q``), ``squash_index``
+  (from ``u_checkpoints``: the first entry that a squash would free).
+* Out: ``history_state``, ``repair_valid_q``, ``squash_q``,
+  ``repair_index_q`` (for a squash, the captured ``squash_index``).
 
 Tables (``u_main_table``, ``u_selector_tables``, ``u_overflow_table``):
 
@@ -113,14 +116,19 @@ Prediction (``u_way_score*``, ``u_select``, ``u_result``):
 * Out: ``region_read_pointer`` (L5), ``record_write``, ``record_write_index``,
   ``record_write_data`` (``record_t``, at the end of L5), the ``predict_*``
   ports.
-* The L3 copies are formed from the capture flip-flops with the previous
-  edge's ``patch`` applied, and every copy register loads through
-  ``patch_record`` with the current edge's ``patch``.
+* The L3 copies are formed from the capture flip-flops with ``patch_q``
+  applied (from ``u_select``: the previous edge's word writes, and the counter
+  write of either of the two edges before). Each ``u_way_score*`` applies only
+  the writes to its own way (``patch_way``) and gives ``l4_entry_hit`` and
+  ``l4_counters_valid``. Every record register loads through ``patch_record``
+  with the current edge's ``patch``.
 
 Checkpoints (``u_checkpoints``):
 
 * In: ``lookup_accept``, ``l1_valid``, ``l1_index``, ``l1_snapshot``,
-  ``repair_valid_q``, ``repair_index_q``, the record write from
+  ``repair_valid_q``, ``squash_q``, ``repair_index_q``, ``claim_valid`` and
+  ``claim_index`` (an update accepted at the port and its
+  ``update_meta[4:0]``), the record write from
   ``u_result``, ``patch``, ``walk_active`` and ``walk_first`` (the first walk
   cycle, at whose edge every ``record_valid`` clears; a record written during
   a walk is written not valid), and the free request and record read index
@@ -128,7 +136,7 @@ Checkpoints (``u_checkpoints``):
 * Out: ``alloc_index``, ``live_count`` (at the start of the cycle),
   ``full_next`` (``CHECKPOINTS`` entries will be live at the start of the next
   cycle, after this edge's repair, free and allocation), ``restore_snapshot``,
-  ``restore_ok``, and for ``checkpoint_read_index`` (from ``u_update``, in
+  ``restore_ok``, ``squash_index``, and for ``checkpoint_read_index`` (from ``u_update``, in
   U0) the combinational ``checkpoint_read_record``,
   ``checkpoint_read_snapshot`` and ``checkpoint_read_live``. In U0
   ``u_update`` raises ``checkpoint_free`` with the same index, which frees

@@ -37,7 +37,7 @@ the upper 25 bits of the target, and a 22-bit offset. The predicted target is
 Every accepted lookup takes a checkpoint. The checkpoint keeps the history
 state that the lookup's hashes used, so that the branch unit can restore it on
 a repair, and the prediction record, so that the update from retire can rewrite
-table words without reading them again.
+table words and train counters without reading them again.
 
 Sizes
 -----
@@ -205,9 +205,9 @@ The provider is the main table when a way hits, else the overflow table when it
 has a candidate, else none. The choice between the two is kept in its own small
 block of logic (``itp_select``), because a later stepping may change it.
 
-The prediction is made from the words as the macros returned them. Writes
-that land after the read patch only the record's copies (see Table writes and
-patching), never a prediction in flight.
+The prediction is made from the words and counters as the macros returned
+them. Writes that land after the read patch only the record's entry state and
+copies (see Table writes and patching), never a prediction in flight.
 
 The target is the region of the provider's pointer joined with its offset. The
 prediction is a hit when the provider is not none, the region entry that the
@@ -289,18 +289,34 @@ An entry is live from its allocation until it is freed:
   the head. An update that names a free entry frees nothing.
 * A repair that names live entry ``c`` restores the history from ``c`` and frees
   every entry younger than ``c``. Entry ``c`` itself stays live. A repair that
-  names a free entry is ignored: nothing is restored or freed, and a push in the
-  same cycle is applied to the current state.
+  names a free entry (24 to 30, or an entry that is not live) is ignored:
+  nothing is restored or freed, and a push in the same cycle is applied to the
+  current state.
+* A squash, a repair with index 31, frees every live entry that is not
+  claimed.
 
-When a repair, an update and a lookup act at one edge, the repair is applied
-first, then the update's free (judged against the entries left by the repair),
-then the lookup's allocation.
+An entry is claimed from the edge that ends the cycle in which an update naming
+it is accepted at the port while it is live, until it is freed. Retire sends
+updates in program order, so the claimed entries are always the oldest ones.
+
+A repair or a squash presented in cycle ``r`` acts at the edge that ends cycle
+``r + 1``, and lookups accepted in cycle ``r`` or earlier are subject to it. A
+squash restores the history from the snapshot of the oldest entry that it
+frees. When it frees nothing, or when that entry belongs to the lookup accepted
+in cycle ``r`` (whose snapshot is being written in cycle ``r + 1`` and equals the
+current state), the history is left as it is. A push in the same cycle is
+applied on top, as for a repair.
+
+When a repair or squash, an update and a lookup act at one edge, the repair is
+applied first, then the update's free (judged against the entries left by the
+repair), then the lookup's allocation.
 
 The prediction record
 ---------------------
 
 The record of a checkpoint holds what the update needs. Its predicted fields
-never change after L5. Its table copies are kept equal to the words that the
+never change after L5. Its entry state follows the writes that land after the
+lookup, and its table copies are kept equal to the words and counters that the
 tables hold, or will hold once pending maintenance writes land (see below).
 
 .. list-table::
@@ -315,6 +331,12 @@ tables hold, or will hold once pending maintenance writes land (see below).
    * - ``main_set``, ``ovf_set``
      - 8, 8
      - hashes, kept for patching
+   * - ``main_tag``, ``ovf_tag``
+     - 12, 16
+     - hashes, kept for patching
+   * - ``index0``, ``index1``, ``index2``
+     - 8, 8, 8
+     - selector rows, derived from the snapshot and ``main_set`` (not stored)
    * - ``main_hit``, ``hit_way``
      - 1, 2
      - predicted
@@ -324,19 +346,28 @@ tables hold, or will hold once pending maintenance writes land (see below).
    * - ``predicted_hit``
      - 1
      - predicted
-   * - ``ovf_hit``, ``ovf_way``
+   * - ``ovf_hit``
+     - 1
+     - predicted
+   * - ``entry_hit``, ``entry_way``
+     - 1, 2
+     - state: the way that holds the lookup's main tag
+   * - ``counters_valid``
+     - 1
+     - state: ``counters`` belong to that entry
+   * - ``ovf_found``, ``ovf_way``
      - 1, 1
-     - predicted (the overflow candidate)
+     - state: the overflow candidate
    * - ``counters``
      - 48
-     - the 12 counters of the hit way (table ``k``, slot ``s`` at bits
-       ``16k+4s+3:16k+4s``), as read
+     - copy: the 12 counters of the entry's way in the lookup's rows (table
+       ``k``, slot ``s`` at bits ``16k+4s+3:16k+4s``)
    * - ``tag_word``
      - 61
-     - copy of the hit way's tag word
+     - copy of the entry's tag word
    * - ``target_word``
      - 112
-     - copy of the hit way's four slots
+     - copy of the entry's four slots
    * - ``way_valid``, ``way_useful``
      - 4, 4
      - copy: each way's ``valid`` bit, and whether any of its ``useful`` bits is
@@ -348,7 +379,12 @@ tables hold, or will hold once pending maintenance writes land (see below).
      - 2, 4
      - copy: each overflow way's ``valid`` bit and counter
 
-With the 59-bit snapshot an entry holds 368 bits.
+At L5 the entry state is loaded from the lookup's own result: ``entry_hit`` and
+``entry_way`` from the main hit and hit way, ``counters_valid`` with
+``entry_hit``, and ``ovf_found`` and ``ovf_way`` from the overflow candidate,
+each as changed by the writes that landed since the read. The copies are those
+of the entry's way and of the candidate. With the 59-bit snapshot an entry
+holds 401 bits, and a claim bit beside its live bit.
 
 Table writes and patching
 -------------------------
@@ -365,20 +401,47 @@ The update unit writes the single-port macros in two ways:
 
 Selector counters are written through the write port of the 1R1W macros and
 take no lookup cycle. A read and a write of the same row at one edge read the
-old row. Counter copies in records are not patched, so an update trains from
-the counters as its own lookup read them.
+old row.
 
-Every word that is written to a main tag, main target or overflow macro patches
-all copies of that word at the edge of the write: the table copies of every
-live record, the record being carried through L3 to L5, and the update unit's
-working copy. A copy matches when its set and way equal the written set and
-way (for ``tag_word`` and ``target_word`` only in a record with ``main_hit``,
-for ``ovf_word`` only with ``ovf_hit``). ``way_valid``, ``way_useful``,
-``ovf_valid`` and ``ovf_counter`` are patched for the written way whenever the
-set matches. A copy that is loaded at the edge of a write is loaded already
-patched. The data captured in L2 is patched once more in L3 by the write of
-the edge before, because a lookup that read a macro in the cycle before a write
-to it captures the old word.
+Every write patches all copies of what it writes at the edge of the write: the
+records of live checkpoints, the record being carried through L3 to L5, and the
+update unit's working copy. A copy that is loaded at the edge of a write is
+loaded already patched. The words and counters captured in L2 miss the writes
+of the edge of the read and of the edge after it, so L3 applies both. (The
+single-port macros are never written at the edge of a read.)
+
+A main tag word written to set ``s`` and way ``w`` patches every copy whose
+``main_set`` is ``s``:
+
+* ``way_valid`` and ``way_useful`` of way ``w`` are rewritten.
+* A maintenance write reloads ``tag_word`` when ``entry_way`` is ``w`` with
+  ``entry_hit`` set. It never changes a tag, so the entry state stays.
+* An allocation write of a valid word whose tag equals the record's
+  ``main_tag`` makes way ``w`` the entry: ``entry_hit`` is set, ``entry_way``
+  becomes ``w``, and ``tag_word`` and ``target_word`` are loaded with the words
+  written. ``counters_valid`` stays set only when the entry was already at way
+  ``w`` with valid counters (a slot replacement in its own entry), and is
+  cleared otherwise.
+* An allocation write of any other word to the entry's way loses the entry:
+  ``entry_hit`` and ``counters_valid`` are cleared.
+
+An overflow word written to set ``s`` and way ``v`` patches every copy whose
+``ovf_set`` is ``s``:
+
+* ``ovf_valid`` and ``ovf_counter`` of way ``v`` are rewritten.
+* A maintenance write reloads ``ovf_word`` when ``ovf_way`` is ``v`` with
+  ``ovf_found`` set.
+* A spill of a valid word whose tag equals the record's ``ovf_tag`` makes way
+  ``v`` the candidate (``ovf_found`` set, ``ovf_way`` = ``v``, ``ovf_word``
+  loaded), unless the candidate is found in the other way with a higher
+  counter, way 0 winning a tie as at a lookup. That counter is taken after a
+  maintenance write of the same edge.
+* A spill of any other word to the candidate's way loses the candidate
+  (``ovf_found`` cleared).
+
+A counter write to table ``k``, row ``i`` and way ``w`` changes the counters
+of the slots in its mask. In every copy whose ``index_k`` is ``i`` and whose
+``entry_way`` is ``w``, the same slots of table ``k`` take the written values.
 
 Maintenance buffer
 ------------------
@@ -440,21 +503,28 @@ Otherwise the update works as follows. ``target`` is ``update_target``,
 
 #. Region search: ``P`` is the lowest valid region entry whose region equals
    ``R``, if any.
-#. Main state: the main entry is current when ``main_hit`` is set and the
-   ``tag_word`` copy is valid with ``tag == main_tag``. The matching slot ``m``
-   is the lowest valid slot of a current entry whose pointer is ``P`` and whose
-   offset is ``O`` (none if ``P`` does not exist).
-#. Overflow state: the overflow candidate is current when ``ovf_hit`` is set
+#. Main state: the main entry is current when ``entry_hit`` is set and the
+   ``tag_word`` copy is valid with ``tag == main_tag`` (the second always holds
+   with the first). Its counters are current when the entry is current and
+   ``counters_valid`` is set. The matching slot ``m`` is the lowest valid slot
+   of a current entry whose pointer is ``P`` and whose offset is ``O`` (none if
+   ``P`` does not exist).
+#. Overflow state: the overflow candidate is current when ``ovf_found`` is set
    and the ``ovf_word`` copy is valid with ``tag == ovf_tag``. It is correct
    when its pointer is ``P`` and its offset ``O``.
-#. Main pick right: ``provider`` is main, the entry is current and ``m`` equals
-   ``pick``.
+#. Main pick right: ``provider`` is main, the counters are current,
+   ``entry_way`` equals ``hit_way``, and ``m`` equals ``pick``.
 #. Counters, each saturating:
 
-   * slot ``m``, where it exists: each of its three counters up by 1
-   * the pick, where ``provider`` is main, the entry is current and ``m`` is
-     not the pick: each of its counters down by 1
+   * slot ``m``, where it exists and the counters are current: each of its
+     three counters up by 1
+   * the pick, where ``provider`` is main, the counters are current,
+     ``entry_way`` equals ``hit_way`` and ``m`` is not the pick: each of its
+     counters down by 1
    * a slot written by this update: each of its counters set to 2
+
+   Without current counters an update therefore changes only the counters of
+   a slot that it writes.
 
 #. Useful bits: on a main pick that is right while the overflow candidate is
    not current and correct, ``useful[pick]`` is set, and so is the useful bit
@@ -465,6 +535,7 @@ Otherwise the update works as follows. ``target`` is ``update_target``,
 
    * With a current main entry, the victim is its lowest invalid slot, else
      the valid slot with the lowest counter sum, the lower slot winning a tie.
+     Without valid counters every sum is taken as 0, so the victim is slot 0.
      When the victim is valid and its sum is 16 or more (the spill threshold),
      the target spills to the overflow table. Otherwise the victim slot is
      written: pointer, offset, ``slot_valid`` set, signature from the
@@ -473,8 +544,12 @@ Otherwise the update works as follows. ``target`` is ``update_target``,
      ``way_valid`` is clear, else the lowest way with ``way_useful`` clear, else
      way ``main_tag[1:0]``. Its tag word becomes ``valid``, ``main_tag``,
      ``slot_valid = 0001``, ``signature[0]`` from the snapshot, and all else 0.
-     Its target word holds the target in slot 0 and zeros elsewhere.
-   * A spill is skipped when the overflow candidate is current and correct.
+     Its target word holds the target in slot 0 and zeros elsewhere. Because
+     the entry state follows allocations, a second miss of the same branch in
+     flight finds this way and trains or replaces a slot in it, so a set never
+     holds two ways with one tag.
+   * A spill is skipped when the overflow candidate is current and correct, so
+     a second spill of one target in flight is skipped too.
      Otherwise it writes overflow way: the lowest way whose ``ovf_valid`` is
      clear, else the way with the lower counter, way 0 winning a tie. The new
      word is ``valid``, ``ovf_tag``, pointer, offset and counter 1.
