@@ -36,6 +36,21 @@ package itp_model_pkg;
     logic [31:0] meta;
   } prediction_t;
 
+  // Entry state and counter copy that writes patch after the lookup
+  typedef struct {
+    logic [7:0] main_set;
+    logic [11:0] main_tag;
+    logic [7:0] ovf_set;
+    logic [15:0] ovf_tag;
+    logic [7:0] index [3];
+    bit entry_hit;
+    int entry_way;
+    bit counters_valid;
+    logic [47:0] counters;
+    bit ovf_found;
+    int ovf_way;
+  } copy_t;
+
   typedef struct {
     bit valid;
     bit flushed;
@@ -48,6 +63,8 @@ package itp_model_pkg;
     logic [15:0] ovf_tag;
     logic [9:0] signature;
     logic [63:0] counter_row [3];
+    logic [63:0] counter_copy [3];
+    copy_t copy;
     bit main_hit;
     int hit_way;
     int pick;
@@ -59,7 +76,6 @@ package itp_model_pkg;
     int provider;
     logic [5:0] pointer;
     logic [21:0] offset;
-    logic [47:0] counters;
   } lookup_t;
 
   typedef struct {
@@ -71,7 +87,7 @@ package itp_model_pkg;
     bit predicted_hit;
     bit ovf_hit;
     int ovf_way;
-    logic [47:0] counters;
+    copy_t copy;
     snapshot_t snapshot;
   } checkpoint_t;
 
@@ -116,6 +132,7 @@ package itp_model_pkg;
     int head;
     int live;
     checkpoint_t entry [24];
+    bit claimed [24];
 
     // Lookup pipeline, stage n holds the lookup in Ln during this cycle
     lookup_t stage [7];
@@ -179,6 +196,11 @@ package itp_model_pkg;
     int round_robin_takes;
     int spare_takes;
     int spills;
+    int squashes;
+    int squash_frees;
+    int relocations;
+    int counter_patches;
+    int blind_victims;
 
     function new();
       for (int w = 0; w < 4; w++) begin
@@ -208,6 +230,11 @@ package itp_model_pkg;
       round_robin_takes = 0;
       spare_takes = 0;
       spills = 0;
+      squashes = 0;
+      squash_frees = 0;
+      relocations = 0;
+      counter_patches = 0;
+      blind_victims = 0;
       dropped = 0;
       merged = 0;
       last_allocated = 0;
@@ -233,7 +260,10 @@ package itp_model_pkg;
       repair_index_q = 0;
       head = 0;
       live = 0;
-      for (int i = 0; i < 24; i++) entry[i] = '{default: 0};
+      for (int i = 0; i < 24; i++) begin
+        entry[i] = '{default: 0};
+        claimed[i] = 0;
+      end
       for (int i = 0; i < 7; i++) stage[i] = '{default: 0};
       out = '0;
       queue.delete();
@@ -322,6 +352,102 @@ package itp_model_pkg;
       return ovf_table[way][set];
     endfunction
 
+    // Entry state after an allocation write of a main tag word
+    function copy_t main_written(copy_t copy, int set, int way, tag_copy_t word);
+      if (copy.main_set != 8'(set)) return copy;
+      if (word.valid && word.tag == copy.main_tag) begin
+        copy.counters_valid = copy.counters_valid && copy.entry_hit && copy.entry_way == way;
+        if (!(copy.entry_hit && copy.entry_way == way)) relocations++;
+        copy.entry_hit = 1;
+        copy.entry_way = way;
+      end else if (copy.entry_hit && copy.entry_way == way) begin
+        copy.entry_hit = 0;
+        copy.counters_valid = 0;
+      end
+      return copy;
+    endfunction
+
+    // Candidate after a spill write, which always carries counter 1
+    function copy_t ovf_written(copy_t copy, int set, int way, ovf_copy_t word);
+      if (copy.ovf_set != 8'(set)) return copy;
+      if (word.valid && word.tag == copy.ovf_tag) begin
+        bit keep = 0;
+        if (copy.ovf_found && copy.ovf_way != way) begin
+          ovf_copy_t other = ovf_table[copy.ovf_way][set];
+          keep = other.counter > word.counter || (other.counter == word.counter && copy.ovf_way == 0);
+        end
+        if (!keep) begin
+          copy.ovf_found = 1;
+          copy.ovf_way = way;
+        end
+      end else if (copy.ovf_found && copy.ovf_way == way) begin
+        copy.ovf_found = 0;
+      end
+      return copy;
+    endfunction
+
+    // Counter copy after a selector write of one table
+    function copy_t counters_written(copy_t copy, int table_index, logic [7:0] row, logic [63:0] data, logic [63:0] mask);
+      if (copy.index[table_index] != row) return copy;
+      for (int s = 0; s < 4; s++) begin
+        if (mask[16*copy.entry_way + 4*s +: 4] != 0) begin
+          if (copy.counters_valid && copy.counters[16*table_index + 4*s +: 4] != data[16*copy.entry_way + 4*s +: 4]) counter_patches++;
+          copy.counters[16*table_index + 4*s +: 4] = data[16*copy.entry_way + 4*s +: 4];
+        end
+      end
+      return copy;
+    endfunction
+
+    // Every copy that a write reaches: lookups in L2 to L5, records and the update's working copy
+    function void patch_main(int set, int way, tag_copy_t word);
+      for (int i = 2; i < 7; i++) if (stage[i].valid) stage[i].copy = main_written(stage[i].copy, set, way, word);
+      for (int i = 0; i < 24; i++) entry[i].copy = main_written(entry[i].copy, set, way, word);
+      work_record.copy = main_written(work_record.copy, set, way, word);
+    endfunction
+
+    function void patch_ovf(int set, int way, ovf_copy_t word);
+      for (int i = 2; i < 7; i++) if (stage[i].valid) stage[i].copy = ovf_written(stage[i].copy, set, way, word);
+      for (int i = 0; i < 24; i++) entry[i].copy = ovf_written(entry[i].copy, set, way, word);
+      work_record.copy = ovf_written(work_record.copy, set, way, word);
+    endfunction
+
+    // A lookup in L1 reads the old row at the edge of the write, so its raw rows take the write
+    function void patch_counters(int table_index, logic [7:0] row, logic [63:0] data, logic [63:0] mask);
+      if (stage[1].valid && stage[1].copy.index[table_index] == row) begin
+        stage[1].counter_copy[table_index] = (stage[1].counter_copy[table_index] & ~mask) | (data & mask);
+      end
+      for (int i = 2; i < 7; i++) if (stage[i].valid) stage[i].copy = counters_written(stage[i].copy, table_index, row, data, mask);
+      for (int i = 0; i < 24; i++) entry[i].copy = counters_written(entry[i].copy, table_index, row, data, mask);
+      work_record.copy = counters_written(work_record.copy, table_index, row, data, mask);
+    endfunction
+
+    // Stop on an entry state that disagrees with the tables, which would be a model fault
+    function void check_entry_state(copy_t copy, logic [7:0] main_set, logic [11:0] main_tag, logic [7:0] ovf_set, logic [15:0] ovf_tag);
+      bit main_ok;
+      bit ovf_ok = 1;
+      if (copy.main_set != main_set || copy.main_tag != main_tag || copy.ovf_set != ovf_set || copy.ovf_tag != ovf_tag) return;
+      if (copy.entry_hit) begin
+        tag_copy_t word = effective_tag(copy.entry_way, main_set);
+        main_ok = word.valid && word.tag == main_tag;
+      end else begin
+        main_ok = 1;
+        for (int w = 0; w < 4; w++) begin
+          tag_copy_t word = effective_tag(w, main_set);
+          if (word.valid && word.tag == main_tag && word.slot_valid != 0) main_ok = 0;
+        end
+      end
+      if (copy.ovf_found) begin
+        ovf_copy_t word = effective_ovf(copy.ovf_way, ovf_set);
+        ovf_ok = word.valid && word.tag == ovf_tag;
+      end
+      if (!main_ok || !ovf_ok) begin
+        $error("model: record entry state (main %0d way %0d, overflow %0d way %0d) disagrees with the tables",
+               copy.entry_hit, copy.entry_way, copy.ovf_found, copy.ovf_way);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
     function int counter_of(logic [63:0] row, int way, int slot);
       return int'(row[16*way + 4*slot +: 4]);
     endfunction
@@ -334,7 +460,7 @@ package itp_model_pkg;
       lookup.pick = 0;
       lookup.pick_sum = 0;
       lookup.pick_score = 0;
-      lookup.counters = '0;
+      lookup.copy.counters = '0;
       for (int w = 3; w >= 0; w--) begin
         tag_copy_t word = tag_table[w][lookup.main_set];
         if (word.valid && word.tag == lookup.main_tag && word.slot_valid != 0) begin
@@ -361,10 +487,13 @@ package itp_model_pkg;
         end
         for (int k = 0; k < 3; k++) begin
           for (int s = 0; s < 4; s++) begin
-            lookup.counters[16*k + 4*s +: 4] = lookup.counter_row[k][16*lookup.hit_way + 4*s +: 4];
+            lookup.copy.counters[16*k + 4*s +: 4] = lookup.counter_copy[k][16*lookup.hit_way + 4*s +: 4];
           end
         end
       end
+      lookup.copy.entry_hit = lookup.main_hit;
+      lookup.copy.entry_way = lookup.hit_way;
+      lookup.copy.counters_valid = lookup.main_hit;
 
       lookup.ovf_hit = 0;
       lookup.ovf_way = 0;
@@ -379,6 +508,9 @@ package itp_model_pkg;
           lookup.ovf_hit = 1;
         end
       end
+
+      lookup.copy.ovf_found = lookup.ovf_hit;
+      lookup.copy.ovf_way = lookup.ovf_way;
 
       if (lookup.main_hit) begin
         slot_copy_t slot = target_table[lookup.hit_way][lookup.main_set][lookup.pick];
@@ -458,6 +590,9 @@ package itp_model_pkg;
       int written_slot = -1;
       bit spill = 0;
       int new_pointer;
+      int entry_way;
+      bit counters_valid;
+      int candidate_way;
 
       work_index[0] = index0_hash(main_set, snapshot);
       work_index[1] = index1_hash(main_set, snapshot);
@@ -476,30 +611,35 @@ package itp_model_pkg;
         if (region_valid[i] && region_value[i] == region) pointer = i;
       end
 
-      // Main and overflow state
-      tag_word = effective_tag(work_record.hit_way, main_set);
-      for (int s = 0; s < 4; s++) target_word[s] = target_table[work_record.hit_way][main_set][s];
-      main_current = work_record.main_hit && tag_word.valid && tag_word.tag == main_tag;
+      // Main and overflow state from the record's entry state
+      entry_way = work_record.copy.entry_way;
+      counters_valid = work_record.copy.counters_valid && work_record.copy.entry_hit;
+      tag_word = effective_tag(entry_way, main_set);
+      for (int s = 0; s < 4; s++) target_word[s] = target_table[entry_way][main_set][s];
+      main_current = work_record.copy.entry_hit;
+      check_entry_state(work_record.copy, main_set, main_tag, ovf_set, ovf_tag);
       if (main_current && pointer >= 0) begin
         for (int s = 3; s >= 0; s--) begin
           if (tag_word.slot_valid[s] && int'(target_word[s].region) == pointer && target_word[s].offset == offset) match = s;
         end
       end
-      ovf_word = effective_ovf(work_record.ovf_way, ovf_set);
-      ovf_current = work_record.ovf_hit && ovf_word.valid && ovf_word.tag == ovf_tag;
+      candidate_way = work_record.copy.ovf_way;
+      ovf_word = effective_ovf(candidate_way, ovf_set);
+      ovf_current = work_record.copy.ovf_found;
       ovf_correct = ovf_current && pointer >= 0 && int'(ovf_word.region) == pointer && ovf_word.offset == offset;
-      main_right = work_record.provider == PROVIDER_MAIN && main_current && match == work_record.pick;
+      main_right = work_record.provider == PROVIDER_MAIN && main_current && entry_way == work_record.hit_way && counters_valid &&
+                   match == work_record.pick;
 
-      // Counters
-      trained = work_record.counters;
+      // Counters, trained only from a copy that is valid
+      trained = work_record.copy.counters;
       mask = '0;
-      if (match >= 0) begin
+      if (match >= 0 && counters_valid) begin
         for (int k = 0; k < 3; k++) begin
           if (trained[16*k + 4*match +: 4] != 4'd15) trained[16*k + 4*match +: 4] += 1;
           mask[16*k + 4*match +: 4] = 4'hF;
         end
       end
-      if (work_record.provider == PROVIDER_MAIN && main_current && match != work_record.pick) begin
+      if (work_record.provider == PROVIDER_MAIN && counters_valid && match != work_record.pick) begin
         for (int k = 0; k < 3; k++) begin
           if (trained[16*k + 4*work_record.pick +: 4] != 4'd0) trained[16*k + 4*work_record.pick +: 4] -= 1;
           mask[16*k + 4*work_record.pick +: 4] = 4'hF;
@@ -515,9 +655,12 @@ package itp_model_pkg;
             if (!tag_word.slot_valid[s]) victim = s;
           end
           if (victim < 0) begin
+            if (!counters_valid) blind_victims++;
             for (int s = 0; s < 4; s++) begin
               int sum = 0;
-              for (int k = 0; k < 3; k++) sum += int'(work_record.counters[16*k + 4*s +: 4]);
+              if (counters_valid) begin
+                for (int k = 0; k < 3; k++) sum += int'(work_record.copy.counters[16*k + 4*s +: 4]);
+              end
               if (sum < victim_sum) begin
                 victim = s;
                 victim_sum = sum;
@@ -528,7 +671,7 @@ package itp_model_pkg;
             spill = 1;
           end else begin
             main_alloc = 1;
-            written_way = work_record.hit_way;
+            written_way = entry_way;
             written_slot = victim;
           end
         end else begin
@@ -581,7 +724,7 @@ package itp_model_pkg;
       if (main_alloc) begin
         alloc_way = written_way;
         alloc_set = main_set;
-        if (written_way == work_record.hit_way && main_current) begin
+        if (written_way == entry_way && main_current) begin
           alloc_tag = tag_word;
           for (int s = 0; s < 4; s++) alloc_target[s] = target_word[s];
         end else begin
@@ -605,29 +748,15 @@ package itp_model_pkg;
         spill_word.counter = 2'd1;
       end
 
-      // Written slot counters
-      if (written_slot >= 0) begin
-        if (written_way == work_record.hit_way) begin
-          for (int k = 0; k < 3; k++) begin
-            trained[16*k + 4*written_slot +: 4] = 4'(WRITTEN_COUNTER);
-            mask[16*k + 4*written_slot +: 4] = 4'hF;
-          end
-        end
-      end
+      // Trained counters in the entry's way, then the written slot
       for (int k = 0; k < 3; k++) begin
         counter_data[k] = '0;
         counter_mask[k] = '0;
-        if (work_record.main_hit) begin
-          for (int s = 0; s < 4; s++) begin
-            counter_data[k][16*work_record.hit_way + 4*s +: 4] = trained[16*k + 4*s +: 4];
-            counter_mask[k][16*work_record.hit_way + 4*s +: 4] = mask[16*k + 4*s +: 4];
-          end
+        for (int s = 0; s < 4; s++) begin
+          counter_data[k][16*entry_way + 4*s +: 4] = trained[16*k + 4*s +: 4];
+          counter_mask[k][16*entry_way + 4*s +: 4] = mask[16*k + 4*s +: 4];
         end
-        if (written_slot >= 0 && written_way != work_record.hit_way) begin
-          counter_data[k][16*written_way + 4*written_slot +: 4] = 4'(WRITTEN_COUNTER);
-          counter_mask[k][16*written_way + 4*written_slot +: 4] = 4'hF;
-        end
-        if (written_slot >= 0 && written_way == work_record.hit_way && !work_record.main_hit) begin
+        if (written_slot >= 0) begin
           counter_data[k][16*written_way + 4*written_slot +: 4] = 4'(WRITTEN_COUNTER);
           counter_mask[k][16*written_way + 4*written_slot +: 4] = 4'hF;
         end
@@ -638,7 +767,7 @@ package itp_model_pkg;
       if (main_right && !ovf_correct) begin
         if (!tag_word.useful[work_record.pick]) begin
           tag_maintenance = 1;
-          maintenance_way = work_record.hit_way;
+          maintenance_way = entry_way;
           maintenance_set = main_set;
           maintenance_tag = tag_word;
           maintenance_tag.useful[work_record.pick] = 1;
@@ -652,9 +781,9 @@ package itp_model_pkg;
         ovf_copy_t word = ovf_word;
         if (ovf_correct && word.counter != 2'd3) word.counter += 1;
         if (!ovf_correct && word.counter != 2'd0) word.counter -= 1;
-        if (word != ovf_word && !(ovf_alloc && spill_way == work_record.ovf_way)) begin
+        if (word != ovf_word && !(ovf_alloc && spill_way == candidate_way)) begin
           ovf_maintenance = 1;
-          maintenance_ovf_way = work_record.ovf_way;
+          maintenance_ovf_way = candidate_way;
           maintenance_ovf_set = ovf_set;
           maintenance_ovf = word;
         end
@@ -767,9 +896,17 @@ package itp_model_pkg;
         stage[1].ovf_set = ovf_set_hash(stage[1].pc);
         stage[1].ovf_tag = ovf_tag_hash(stage[1].pc);
         stage[1].signature = signature_hash(state);
-        stage[1].counter_row[0] = counter_table[0][index0_hash(stage[1].main_set, state)];
-        stage[1].counter_row[1] = counter_table[1][index1_hash(stage[1].main_set, state)];
-        stage[1].counter_row[2] = counter_table[2][index2_hash(stage[1].main_set, state)];
+        stage[1].copy.main_set = stage[1].main_set;
+        stage[1].copy.main_tag = stage[1].main_tag;
+        stage[1].copy.ovf_set = stage[1].ovf_set;
+        stage[1].copy.ovf_tag = stage[1].ovf_tag;
+        stage[1].copy.index[0] = index0_hash(stage[1].main_set, state);
+        stage[1].copy.index[1] = index1_hash(stage[1].main_set, state);
+        stage[1].copy.index[2] = index2_hash(stage[1].main_set, state);
+        for (int k = 0; k < 3; k++) begin
+          stage[1].counter_row[k] = counter_table[k][stage[1].copy.index[k]];
+          stage[1].counter_copy[k] = stage[1].counter_row[k];
+        end
       end
 
       // L5 region read
@@ -795,6 +932,7 @@ package itp_model_pkg;
         if (main_alloc) begin
           tag_table[alloc_way][alloc_set] = alloc_tag;
           for (int s = 0; s < 4; s++) target_table[alloc_way][alloc_set][s] = alloc_target[s];
+          patch_main(alloc_set, alloc_way, alloc_tag);
         end
         if (ovf_alloc) begin
           ovf_table[spill_way][spill_set] = spill_word;
@@ -813,10 +951,14 @@ package itp_model_pkg;
         end
       end
 
+      // Spill patches compare with the other way's counter after this edge's maintenance write
+      if (update_step == 4 && ovf_alloc) patch_ovf(spill_set, spill_way, spill_word);
+
       // Selector counter writes
       if (update_step == 2 && train && counter_write) begin
         for (int k = 0; k < 3; k++) begin
           counter_table[k][work_index[k]] = (counter_table[k][work_index[k]] & ~counter_mask[k]) | (counter_data[k] & counter_mask[k]);
+          patch_counters(k, work_index[k], counter_data[k], counter_mask[k]);
         end
       end
 
@@ -861,12 +1003,31 @@ package itp_model_pkg;
         round_robin = 0;
       end
 
+      // Squash of every unclaimed checkpoint, restoring the oldest one freed
+      // A lookup in L1 writes its snapshot only at this edge, and that snapshot is the current state.
+      if (repair_q && repair_index_q == 31) begin
+        int kept = 0;
+        squashes++;
+        for (int age = 0; age < live; age++) begin
+          if (claimed[(head + age) % checkpoints]) kept = age + 1;
+        end
+        if (kept < live) begin
+          int oldest = (head + kept) % checkpoints;
+          squash_frees += live - kept;
+          if (!(stage[1].valid && stage[1].checkpoint == oldest)) state = entry[oldest].snapshot;
+          live = kept;
+        end
+      end
+
       // Repair, then push on top
       if (repair_q && is_live(repair_index_q)) begin
         state = entry[repair_index_q].snapshot;
         live = age_of(repair_index_q) + 1;
       end
       if (push_q) push_history(push_taken_q, push_path_q);
+
+      // Claim of an update accepted in this cycle, too late for a squash at the same edge
+      if (accept_update && is_live(int'(in.update_meta[4:0]))) claimed[in.update_meta[4:0]] = 1;
 
       // Update U0: free and count
       if (u0) begin
@@ -888,6 +1049,7 @@ package itp_model_pkg;
       // Lookup allocation
       if (accept_lookup) begin
         last_allocated = next_checkpoint();
+        claimed[last_allocated] = 0;
         live++;
       end
 
@@ -902,7 +1064,7 @@ package itp_model_pkg;
         entry[l5.checkpoint].predicted_hit = predicted_hit;
         entry[l5.checkpoint].ovf_hit = l5.ovf_hit;
         entry[l5.checkpoint].ovf_way = l5.ovf_way;
-        entry[l5.checkpoint].counters = l5.counters;
+        entry[l5.checkpoint].copy = stage[5].copy;
       end
 
       // South-edge registers

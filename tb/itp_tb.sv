@@ -10,6 +10,7 @@ module itp_tb;
   localparam int SITES = 320;
   localparam int REGIONS = 40;
   localparam longint WATCHDOG_CYCLES = 40000;
+  localparam logic [4:0] SQUASH_INDEX = 5'd31;
 
   // Clocks
   real period_ns;
@@ -187,6 +188,8 @@ module itp_tb;
   int prediction_order [$];
   longint accept_cycles [$];
   flight_t last_prediction = '{default: 0};
+  prediction_t prediction_of [int];
+  int checkpoint_of [int];
   int next_id = 0;
   int loop_first = 0;
   int loop_length = 0;
@@ -296,6 +299,7 @@ module itp_tb;
     end
     if (prediction_order.size() == 0) return;
     id = prediction_order.pop_front();
+    prediction_of[id] = model.out;
     index = find_flight(id);
     if (index < 0) return;
     inflight[index].predicted = 1;
@@ -476,6 +480,7 @@ module itp_tb;
       flight.id = next_id++;
       flight.checkpoint = model.last_allocated;
       flight.repair_at = -1;
+      checkpoint_of[flight.id] = flight.checkpoint;
       if (direct_lookup) begin
         direct_lookup = 0;
         flight.pc = direct_pc;
@@ -505,8 +510,11 @@ module itp_tb;
       end
     end
 
-    // Repair squashes the younger lookups
-    if (in.repair_valid) begin
+    // Squash or repair of the younger lookups
+    if (in.repair_valid && in.repair_checkpoint == SQUASH_INDEX) begin
+      squashed += inflight.size();
+      inflight.delete();
+    end else if (in.repair_valid) begin
       for (int i = 0; i < inflight.size(); i++) begin
         if (inflight[i].checkpoint == int'(in.repair_checkpoint)) begin
           squashed += inflight.size() - 1 - i;
@@ -797,6 +805,8 @@ module itp_tb;
     drain();
     $display("[%0d] %s done: %0d lookups, %0d repairs, %0d squashed, %0d allocation writes, %0d spills, %0d maintenance drops",
              cycle, test_name, next_id, repairs_made, squashed, model.allocation_writes, model.spills, model.dropped);
+    $display("[%0d] %0d squashes freed %0d checkpoints, %0d copies moved to a new way, %0d counter copies patched, %0d victims without valid counters",
+             cycle, model.squashes, model.squash_frees, model.relocations, model.counter_patches, model.blind_victims);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1075,6 +1085,252 @@ module itp_tb;
 
     traffic_on(80, 50, 40, 10, 30);
     ticks(1000);
+    drain();
+
+    // Repair cut-off
+    repair_cut_off(0);
+    repair_cut_off(3);
+
+    // Squash
+    squash_all_wrong();
+    squash_keeps_claimed();
+    squash_own_cycle();
+    squash_with_push();
+    repair_other_indices();
+  endtask
+
+  // Wait for one lookup's prediction
+  task automatic wait_prediction(int id);
+    int guard = 0;
+    while (!prediction_of.exists(id)) begin
+      tick();
+      guard++;
+      if (guard > 200) fail($sformatf("no prediction for lookup %0d", id));
+    end
+  endtask
+
+  // Live checkpoints from STATUS
+  task automatic read_live(output int live);
+    logic [31:0] value;
+    read_register(12'h004, value);
+    live = int'(value[4:0]);
+  endtask
+
+  // lookup_ready as seen
+  function automatic logic lookup_ready_seen();
+    return model_only ? model.lookup_ready_q : lookup_ready;
+  endfunction
+
+  // Present a lookup in the next cycle
+  function automatic int present_lookup(logic [46:0] pc, logic [46:0] actual);
+    direct_pc = pc;
+    direct_actual = actual;
+    direct_lookup = 1;
+    return next_id;
+  endfunction
+
+  // Repair restores the history one push short of P's training, and its own push completes it
+  task automatic repair_cut_off(int wrong_lookups);
+    logic [46:0] pc = pc_in_set(empty_set(8'h00));
+    logic [46:0] target = random_target(region_pool[20]);
+    logic [46:0] branch_pc = pc_in_set(empty_set(main_set_hash(pc)));
+    int pattern = 16'($urandom);
+    int expected_sum;
+    logic [9:0] expected_signature;
+    int branch;
+    int wrong;
+    int next;
+    int live;
+    prediction_t predicted;
+
+    // Train P
+    drain();
+    push_pattern(pattern, 260);
+    visit(pc, target);
+    visit(pc, target);
+    expected_sum = int'(last_prediction.meta[18:13]) + 3;
+    expected_signature = last_prediction.meta[30:21];
+    if (!last_prediction.hit || last_prediction.predicted_target != target) fail("repair cut-off: P was not trained to hit");
+
+    // Branch, then the wrong path
+    push_pattern(pattern, 259);
+    held_lookup(branch_pc, random_target(region_pool[21]));
+    branch = next_id - 1;
+    wait_prediction(branch);
+    random_push();
+    for (int j = 0; j < wrong_lookups; j++) begin
+      held_lookup(pc_in_set(empty_set(8'h00)), random_target(region_pool[21]));
+      random_push();
+    end
+    ticks(2);
+
+    // Repair with a lookup and a push
+    direct_repair_checkpoint = checkpoint_of[branch];
+    direct_repair = 1;
+    direct_taken = (pattern >> 3) & 1;
+    direct_path = 2'(pattern >> 3);
+    direct_push = 1;
+    wrong = present_lookup(pc_in_set(empty_set(8'h00)), random_target(region_pool[21]));
+    tick();
+    if (direct_lookup) fail("repair cut-off: the lookup in the repair's cycle was refused");
+
+    // Count falls to the branch alone
+    if (wrong_lookups > 0) begin
+      read_live(live);
+      if (live != 1) fail($sformatf("repair cut-off: %0d checkpoints live after the repair instead of the branch's alone", live));
+      $display("[%0d] repair cut-off: %0d wrong-path lookups squashed, 1 checkpoint live", cycle, wrong_lookups + 1);
+    end
+
+    // P on the right path
+    next = present_lookup(pc, target);
+    tick();
+    if (direct_lookup) fail("repair cut-off: P was refused after the repair");
+    if (checkpoint_of[next] != (checkpoint_of[branch] + 1) % model.checkpoints) fail("repair cut-off: P did not take the checkpoint after the branch");
+    if (wrong_lookups == 0 && checkpoint_of[next] != checkpoint_of[wrong]) fail("repair cut-off: P did not reuse the squashed lookup's checkpoint");
+    wait_prediction(next);
+    predicted = prediction_of[next];
+    if (!predicted.hit || predicted.target != target || int'(predicted.meta[18:13]) != expected_sum || predicted.meta[30:21] != expected_signature) begin
+      fail($sformatf("repair cut-off: P predicted hit %0d target %h sum %0d signature %h, expected %h, %0d and %h",
+                     predicted.hit, predicted.target, predicted.meta[18:13], predicted.meta[30:21], target, expected_sum, expected_signature));
+    end
+
+    // Read P's trained counters
+    drain();
+    visit(pc, target);
+    if (int'(last_prediction.meta[18:13]) != expected_sum + 3) fail($sformatf("repair cut-off: P's update did not train, sum %0d instead of %0d", last_prediction.meta[18:13], expected_sum + 3));
+    $display("[%0d] repair cut-off: lookup of the repair's cycle squashed, P on checkpoint %0d predicted and trained", cycle, checkpoint_of[next]);
+  endtask
+
+  // Fill every checkpoint with wrong-path lookups
+  task automatic fill_wrong_path(output int oldest);
+    oldest = next_id;
+    traffic_on(100, 50, 0);
+    send_updates = 0;
+    ticks(model.checkpoints + 8);
+    traffic = 0;
+    holding = 0;
+    while (!inflight[inflight.size() - 1].predicted) tick();
+    ticks(2);
+  endtask
+
+  // Squash of full checkpoints
+  task automatic squash_all_wrong();
+    int oldest;
+    int next;
+    int live;
+    drain();
+    fill_wrong_path(oldest);
+    if (lookup_ready_seen() !== 1'b0) fail("squash: lookup_ready is high with every checkpoint taken");
+    direct_repair_checkpoint = SQUASH_INDEX;
+    direct_repair = 1;
+    tick();
+    ticks(2);
+    if (lookup_ready_seen() !== 1'b1) fail($sformatf("squash: lookup_ready is low two cycles after a squash of %0d wrong-path lookups", model.checkpoints));
+    read_live(live);
+    if (live != 0) fail($sformatf("squash: %0d checkpoints live after a squash with no update claimed", live));
+    next = present_lookup(site_pc[3], site_target[3][0]);
+    tick();
+    wait_prediction(next);
+    if (checkpoint_of[next] != checkpoint_of[oldest]) fail($sformatf("squash: next lookup took checkpoint %0d, the oldest freed was %0d", checkpoint_of[next], checkpoint_of[oldest]));
+    if (prediction_of[next].meta[30:21] != prediction_of[oldest].meta[30:21]) fail("squash: history was not restored from the oldest freed checkpoint");
+    $display("[%0d] squash: %0d wrong-path checkpoints freed, history restored from checkpoint %0d", cycle, model.checkpoints, checkpoint_of[oldest]);
+    drain();
+  endtask
+
+  // Claimed checkpoints survive a squash
+  task automatic squash_keeps_claimed();
+    int next;
+    int first_wrong;
+    logic [46:0] claimed_pc [3];
+    logic [46:0] claimed_target [3];
+    for (int j = 0; j < 3; j++) begin
+      claimed_pc[j] = pc_in_set(empty_set(8'h00));
+      claimed_target[j] = random_target(region_pool[22]);
+      held_lookup(claimed_pc[j], claimed_target[j]);
+      random_push();
+    end
+    first_wrong = next_id;
+    for (int j = 0; j < 5; j++) begin
+      held_lookup(pc_in_set(empty_set(8'h00)), random_target(region_pool[22]));
+      random_push();
+    end
+    while (!inflight[inflight.size() - 1].predicted) tick();
+    foreach (inflight[i]) inflight[i].due = i < 3 ? cycle : cycle + 100000;
+    send_updates = 1;
+    while (inflight[0].id != first_wrong) tick();
+    send_updates = 0;
+    if (model.live < 6) fail("squash: no claimed checkpoint was live at the squash");
+    direct_repair_checkpoint = SQUASH_INDEX;
+    direct_repair = 1;
+    tick();
+    next = present_lookup(site_pc[4], site_target[4][0]);
+    tick();
+    wait_prediction(next);
+    if (checkpoint_of[next] != checkpoint_of[first_wrong]) fail($sformatf("squash: next lookup took checkpoint %0d, the oldest wrong-path one was %0d", checkpoint_of[next], checkpoint_of[first_wrong]));
+    if (prediction_of[next].meta[30:21] != prediction_of[first_wrong].meta[30:21]) fail("squash: history was not restored from the oldest wrong-path checkpoint");
+    drain();
+    for (int j = 0; j < 3; j++) begin
+      visit(claimed_pc[j], claimed_target[j]);
+      if (!last_prediction.hit || last_prediction.predicted_target != claimed_target[j]) fail($sformatf("squash: the update claimed before the squash, number %0d, did not train", j));
+    end
+    $display("[%0d] squash: claimed checkpoints kept and trained, 5 wrong-path ones freed", cycle);
+  endtask
+
+  // Squash of the lookup in L1
+  task automatic squash_own_cycle();
+    int next;
+    int wrong;
+    for (int j = 0; j < 3; j++) random_push();
+    ticks(2);
+    direct_repair_checkpoint = SQUASH_INDEX;
+    direct_repair = 1;
+    wrong = present_lookup(pc_in_set(empty_set(8'h00)), random_target(region_pool[22]));
+    tick();
+    next = present_lookup(site_pc[5], site_target[5][0]);
+    tick();
+    wait_prediction(next);
+    if (checkpoint_of[next] != checkpoint_of[wrong]) fail("squash: the lookup after the squash did not reuse the squashed lookup's checkpoint");
+    if (prediction_of[next].meta[30:21] != prediction_of[wrong].meta[30:21]) fail("squash: history changed although the oldest checkpoint freed was the lookup of the squash's cycle");
+    $display("[%0d] squash: lookup of the squash's cycle freed, history left as it was", cycle);
+    drain();
+  endtask
+
+  // Squashes with a push on top
+  task automatic squash_with_push();
+    int oldest;
+    direct_repair_checkpoint = SQUASH_INDEX;
+    direct_repair = 1;
+    direct_taken = 1;
+    direct_path = 2'b10;
+    direct_push = 1;
+    tick();
+    visit(site_pc[6], site_target[6][0]);
+    fill_wrong_path(oldest);
+    direct_repair_checkpoint = SQUASH_INDEX;
+    direct_repair = 1;
+    direct_taken = 0;
+    direct_path = 2'b01;
+    direct_push = 1;
+    tick();
+    ticks(2);
+    visit(site_pc[6], site_target[6][0]);
+    $display("[%0d] squash: squashes with a push on top, with and without checkpoints to free", cycle);
+  endtask
+
+  // Repairs of indices past CONFIG
+  task automatic repair_other_indices();
+    int live;
+    for (int j = 0; j < 3; j++) held_lookup(site_pc[7 + j], site_target[7 + j][0]);
+    for (int index = model.checkpoints; index < 31; index++) begin
+      direct_repair_checkpoint = index;
+      direct_repair = 1;
+      tick();
+    end
+    ticks(2);
+    read_live(live);
+    if (live != 3) fail($sformatf("squash: %0d checkpoints live after repairs naming indices %0d to 30, expected 3", live, model.checkpoints));
+    $display("[%0d] squash: repairs naming indices %0d to 30 ignored", cycle, model.checkpoints);
+    drain();
   endtask
 
   task automatic test_history();
@@ -1234,6 +1490,140 @@ module itp_tb;
     return -1;
   endfunction
 
+  // P trained to hit in a set of its own
+  task automatic train_hit(output logic [46:0] pc, output logic [46:0] target);
+    pc = pc_in_set(empty_set(8'h00));
+    target = random_target(region_pool[23]);
+    visit(pc, target);
+    visit(pc, target);
+    if (!last_prediction.hit || last_prediction.predicted_target != target) fail("flush: P was not trained to hit");
+  endtask
+
+  // P looked up again, its update held
+  task automatic live_record(logic [46:0] pc, output logic [46:0] new_target, output int id);
+    new_target = random_target(region_pool[24]);
+    held_lookup(pc, new_target);
+    id = next_id - 1;
+    wait_prediction(id);
+    if (!prediction_of[id].hit) fail("flush: P's live record is not a hit");
+  endtask
+
+  // P must find no way after a flush
+  task automatic check_flushed(logic [46:0] pc, logic [46:0] target, string what);
+    visit(pc, target);
+    if (last_prediction.meta[31] || last_prediction.meta[7:6] != PROVIDER_NONE) begin
+      fail($sformatf("flush: %s, and P's next lookup found way %0d with provider %0d", what, last_prediction.meta[9:8], last_prediction.meta[7:6]));
+    end
+  endtask
+
+  // Flush with P's record live
+  task automatic flush_after_update();
+    logic [46:0] pc;
+    logic [46:0] target;
+    logic [46:0] new_target;
+    int id;
+    drain();
+    train_hit(pc, target);
+    live_record(pc, new_target, id);
+    inflight[find_flight(id)].due = cycle + 100000;
+    traffic_on(60, 40, 0, 10, 20);
+    ticks(10 + $urandom % 20);
+    write_register(12'h000, 32'h3);
+    while (model.core_busy()) tick();
+    ticks(20);
+    inflight[find_flight(id)].due = cycle;
+    drain();
+    check_flushed(pc, new_target, "P's update after the walk trained");
+    $display("[%0d] flush: update of a record made before the flush freed and counted only", cycle);
+  endtask
+
+  // Flush with P's update queued
+  task automatic flush_queued_update();
+    logic [46:0] pc;
+    logic [46:0] target;
+    logic [46:0] new_target;
+    logic [46:0] fresh_pc [6];
+    int id;
+    int guard = 0;
+    bit queued_at_flush = 0;
+    bit requested = 0;
+    int done;
+    drain();
+    train_hit(pc, target);
+    for (int j = 0; j < 6; j++) begin
+      fresh_pc[j] = pc_in_set(empty_set(8'h00));
+      held_lookup(fresh_pc[j], random_target(region_pool[25]));
+    end
+    live_record(pc, new_target, id);
+    foreach (inflight[i]) inflight[i].due = cycle;
+    send_updates = 1;
+    done = registers_done;
+    while (!requested || registers_done == done || model.core_busy()) begin
+      if (!requested && find_flight(id) < 0) begin
+        register_ops.push_back('{write: 1, address: 12'h000, data: 32'h3, abandon_after: 0});
+        requested = 1;
+      end
+      if (requested && registers_done == done && flush_seen && !model.walk_active) begin
+        foreach (model.queue[i]) if (model.queue[i].meta == prediction_of[id].meta) queued_at_flush = 1;
+      end
+      tick();
+      guard++;
+      if (guard > 600) fail("flush: the flush walk did not end");
+    end
+    if (!queued_at_flush) fail("flush: P's update was not queued when the flush was written");
+    drain();
+    check_flushed(pc, new_target, "P's update queued before the flush trained");
+    for (int j = 0; j < 6; j++) check_flushed(fresh_pc[j], random_target(region_pool[25]), "an allocating update queued before the flush survived the walk");
+    $display("[%0d] flush: updates queued before the flush freed and counted only", cycle);
+  endtask
+
+  // Flush with maintenance entries waiting
+  task automatic flush_buffered_entries();
+    logic [46:0] useful_pc [4];
+    logic [46:0] useful_target [4];
+    flight_t anchor;
+    int waiting = 0;
+    bit walk_started = 0;
+    int done;
+    logic [31:0] value;
+    drain();
+    for (int j = 0; j < 4; j++) begin
+      useful_pc[j] = pc_in_set(empty_set(8'h00));
+      useful_target[j] = random_target(region_pool[26]);
+      visit(useful_pc[j], useful_target[j]);
+    end
+    while (model.buffer.size() > 0) tick();
+    for (int j = 0; j < 4; j++) held_lookup(useful_pc[j], useful_target[j]);
+    held_lookup(site_pc[131], site_target[131][0]);
+    anchor = inflight[inflight.size() - 1];
+    while (!inflight[inflight.size() - 1].predicted) tick();
+
+    // Take the useful updates under fillers and flush
+    foreach (inflight[i]) inflight[i].due = i < inflight.size() - 1 ? cycle : cycle + 100000;
+    traffic_on(100, 0, 0, 100000, 100000);
+    done = registers_done;
+    for (int step = 1; registers_done == done; step++) begin
+      if (step % 6 == 0) begin
+        direct_repair_checkpoint = anchor.checkpoint;
+        direct_repair = 1;
+      end
+      if (step == 12) register_ops.push_back('{write: 1, address: 12'h000, data: 32'h3, abandon_after: 0});
+      if (model.walk_active) walk_started = 1;
+      if (!walk_started) waiting = model.buffer.size();
+      tick();
+      if (step > 400) fail("flush: the flush under fillers was not acknowledged");
+    end
+    traffic = 0;
+    holding = 0;
+    if (waiting == 0) fail("flush: no maintenance entry was waiting when the walk started");
+    while (model.core_busy()) tick();
+    read_register(12'h004, value);
+    if (value[14:12] != 0) fail($sformatf("flush: %0d maintenance entries left after the walk", value[14:12]));
+    drain();
+    for (int j = 0; j < 4; j++) check_flushed(useful_pc[j], useful_target[j], "a useful-bit entry from before the flush was written after the walk");
+    $display("[%0d] flush: %0d maintenance entries waiting at the walk's start were dropped", cycle, waiting);
+  endtask
+
   task automatic test_flush();
     logic [31:0] value;
     traffic_on(20, 40, 10);
@@ -1251,6 +1641,11 @@ module itp_tb;
     read_register(12'h004, value);
     traffic_on(40, 40, 10);
     ticks(500);
+
+    // Records live at a flush
+    flush_after_update();
+    flush_queued_update();
+    flush_buffered_entries();
   endtask
 
   task automatic test_core_reset();
@@ -1505,9 +1900,8 @@ module itp_tb;
     return set;
   endfunction
 
-  // Saturate the four slots in turn, which leaves every sum at 16 or more, then spill a fifth target
-  task automatic spill_fifth(logic [46:0] pc, logic [46:0] targets [5]);
-    int spills = model.spills;
+  // Saturate the four slots in turn, which leaves every sum at 16 or more
+  task automatic saturate_slots(logic [46:0] pc, logic [46:0] targets [5]);
     for (int s = 0; s < 4; s++) begin
       int visits = 0;
       do begin
@@ -1517,6 +1911,12 @@ module itp_tb;
       end while (!(last_prediction.hit && last_prediction.predicted_target == targets[s] && last_prediction.meta[18:13] == 45));
       $display("[%0d] slot %0d of way %0d saturated after %0d visits", cycle, s, last_prediction.meta[9:8], visits);
     end
+  endtask
+
+  // Spill a fifth target over four saturated slots
+  task automatic spill_fifth(logic [46:0] pc, logic [46:0] targets [5]);
+    int spills = model.spills;
+    saturate_slots(pc, targets);
     visit(pc, targets[4]);
     if (model.spills != spills + 1) fail($sformatf("the fifth target of %h did not spill", pc));
   endtask
@@ -1618,6 +2018,212 @@ module itp_tb;
       for (int v = 0; v < 2; v++) check_candidate(pair_pc[v], slot_target[v], v, 2);
       $display("[%0d] both counters of overflow set %h raised behind %0d useful-bit entries", cycle, shared_set, useful_entries);
     end
+  endtask
+
+  // New tag in a set
+  function automatic logic [46:0] new_tag_in_set(logic [7:0] set, logic [46:0] taken [$]);
+    logic [46:0] pc;
+    bit clash;
+    do begin
+      pc = pc_in_set(set);
+      clash = 0;
+      foreach (taken[i]) if (main_tag_hash(pc) == main_tag_hash(taken[i])) clash = 1;
+    end while (clash);
+    return pc;
+  endfunction
+
+  // A in way 0 with its useful bits clear, three useful tags in ways 1 to 3
+  task automatic fill_useful_ways(logic [7:0] set, output logic [46:0] a_pc, output logic [46:0] a_target, ref logic [46:0] taken [$]);
+    logic [46:0] pc;
+    logic [46:0] target;
+    taken.delete();
+    a_pc = new_tag_in_set(set, taken);
+    a_target = random_target(region_pool[27]);
+    taken.push_back(a_pc);
+    visit(a_pc, a_target);
+    for (int j = 0; j < 3; j++) begin
+      pc = new_tag_in_set(set, taken);
+      target = random_target(region_pool[27]);
+      taken.push_back(pc);
+      visit(pc, target);
+      visit(pc, target);
+    end
+    if (model.tag_table[0][set].tag != main_tag_hash(a_pc) || model.tag_table[0][set].useful != 0) fail("A did not take way 0 with its useful bits clear");
+  endtask
+
+  // Buffered useful bit over a new entry
+  task automatic buffered_write_over_new_entry();
+    logic [7:0] set = empty_set(8'h00);
+    logic [46:0] taken [$];
+    logic [46:0] a_pc;
+    logic [46:0] a_target;
+    logic [46:0] b_pc;
+    logic [46:0] b_target = random_target(region_pool[28]);
+    fill_useful_ways(set, a_pc, a_target, taken);
+    b_pc = new_tag_in_set(set, taken);
+    held_lookup(a_pc, a_target);
+    held_lookup(b_pc, b_target);
+    take_held_updates();
+    if (most_buffered == 0) fail("buffered write: A's useful-bit entry never waited in the buffer");
+    drain();
+    visit(b_pc, b_target);
+    if (!last_prediction.hit || last_prediction.predicted_target != b_target || last_prediction.meta[9:8] != 0) fail("buffered write: B does not hit in way 0 with its own target");
+    visit(a_pc, a_target);
+    if (last_prediction.meta[31]) fail($sformatf("buffered write: A's useful-bit entry was written over B's new entry, A hits in way %0d", last_prediction.meta[9:8]));
+    $display("[%0d] buffered write: the allocation of B removed A's waiting useful-bit entry", cycle);
+  endtask
+
+  // Useful-bit write during A's next update
+  task automatic maintenance_during_update(int fillers);
+    logic [7:0] set = empty_set(8'h00);
+    logic [46:0] taken [$];
+    logic [46:0] a_pc;
+    logic [46:0] a_target;
+    logic [46:0] d_pc;
+    fill_useful_ways(set, a_pc, a_target, taken);
+    held_lookup(a_pc, a_target);
+    held_lookup(a_pc, random_target(region_pool[28]));
+    while (!inflight[inflight.size() - 1].predicted) tick();
+    foreach (inflight[i]) inflight[i].due = cycle;
+    send_updates = 1;
+    while (inflight.size() > 0) tick();
+    send_updates = 0;
+    for (int j = 0; j < fillers; j++) held_lookup(pc_in_set(empty_set(set)), random_target(region_pool[28]));
+    drain();
+
+    // New tag must pass over way 0
+    do d_pc = new_tag_in_set(set, taken); while (main_tag_hash(d_pc)[1:0] == 2'd0);
+    visit(d_pc, random_target(region_pool[28]));
+    visit(a_pc, a_target);
+    if (!last_prediction.meta[31] || last_prediction.meta[9:8] != 0) fail($sformatf("maintenance during update, %0d fillers: A's useful bit was lost and a new tag took way 0", fillers));
+    $display("[%0d] maintenance during update: A's useful bit kept by its slot write, %0d fillers", cycle, fillers);
+  endtask
+
+  // Two lookups of P in flight read the same counters.
+  // A negative offset holds both before either update, else the second comes that many cycles after the first update.
+  task automatic counters_in_flight(int offset);
+    logic [46:0] pc = pc_in_set(empty_set(8'h00));
+    logic [46:0] target = random_target(region_pool[29]);
+    int first;
+    int second;
+    visit(pc, target);
+    visit(pc, target);
+    if (!last_prediction.hit || last_prediction.meta[18:13] != 6) fail("counters: P did not read counters of 2 after its allocation");
+    held_lookup(pc, target);
+    first = next_id - 1;
+    wait_prediction(first);
+    if (offset < 0) begin
+      held_lookup(pc, target);
+      second = next_id - 1;
+    end else begin
+      direct_update = 0;
+      for (int c = 0; c <= offset; c++) begin
+        if (c == offset) second = present_lookup(pc, target);
+        tick();
+      end
+      if (direct_update >= 0 || direct_lookup) fail("counters: the update or the second lookup was refused");
+    end
+    wait_prediction(second);
+    drain();
+    visit(pc, target);
+    if (last_prediction.meta[18:13] != 15) begin
+      fail($sformatf("counters: two lookups of P in flight, offset %0d, left a sum of %0d instead of 15 (each counter 3 raised twice)", offset, last_prediction.meta[18:13]));
+    end
+    $display("[%0d] counters: both trainings counted, second lookup at offset %0d", cycle, offset);
+  endtask
+
+  // Two misses of P in flight
+  task automatic misses_in_flight();
+    logic [7:0] set = empty_set(8'h00);
+    logic [46:0] taken [$];
+    logic [46:0] pc = pc_in_set(set);
+    logic [46:0] target [2];
+    logic [46:0] other_pc [3];
+    logic [46:0] other_target [3];
+    int id [2];
+    taken.push_back(pc);
+    for (int j = 0; j < 2; j++) begin
+      target[j] = random_target(region_pool[30]);
+      push_pattern(16'($urandom), 260);
+      held_lookup(pc, target[j]);
+      id[j] = next_id - 1;
+    end
+    for (int j = 0; j < 2; j++) begin
+      wait_prediction(id[j]);
+      if (prediction_of[id[j]].meta[31]) fail("misses in flight: P hit before its first update");
+    end
+    drain();
+
+    // Fill the other three ways
+    for (int j = 0; j < 3; j++) begin
+      other_pc[j] = new_tag_in_set(set, taken);
+      other_target[j] = random_target(region_pool[30]);
+      taken.push_back(other_pc[j]);
+      visit(other_pc[j], other_target[j]);
+      visit(other_pc[j], other_target[j]);
+    end
+    visit(pc, target[0]);
+    if (!last_prediction.meta[31] || last_prediction.meta[9:8] != 0) fail($sformatf("misses in flight: P was allocated twice, it hits %0d in way %0d after three other tags", last_prediction.meta[31], last_prediction.meta[9:8]));
+    for (int j = 0; j < 3; j++) begin
+      visit(other_pc[j], other_target[j]);
+      if (!last_prediction.hit || last_prediction.predicted_target != other_target[j] || last_prediction.meta[9:8] != 2'(j + 1)) fail($sformatf("misses in flight: tag %0d is not in way %0d", j, j + 1));
+    end
+    $display("[%0d] misses in flight: two misses of P wrote one way, the set holds four tags", cycle);
+  endtask
+
+  // Two misses of P with one target
+  task automatic misses_same_target();
+    logic [46:0] pc = pc_in_set(empty_set(8'h00));
+    logic [46:0] target = random_target(region_pool[30]);
+    held_lookup(pc, target);
+    held_lookup(pc, target);
+    while (!inflight[inflight.size() - 1].predicted) tick();
+    drain();
+    visit(pc, target);
+    if (!last_prediction.hit || last_prediction.predicted_target != target || last_prediction.meta[18:13] != 6) begin
+      fail($sformatf("misses with one target: P reads a sum of %0d instead of 6, the second update changed counters it had not read", last_prediction.meta[18:13]));
+    end
+    $display("[%0d] misses with one target: no counter change from the second update", cycle);
+  endtask
+
+  // Two spills of one target in flight
+  task automatic spills_in_flight();
+    logic [46:0] pc = pc_in_sets(empty_set(8'h00), empty_ovf_set());
+    logic [46:0] targets [5];
+    logic [46:0] alias_pc = alias_of(pc);
+    int spills;
+    for (int t = 0; t < 5; t++) targets[t] = random_target(region_pool[31]);
+    saturate_slots(pc, targets);
+    spills = model.spills;
+    held_lookup(pc, targets[4]);
+    held_lookup(pc, targets[4]);
+    while (!inflight[inflight.size() - 1].predicted) tick();
+    drain();
+    visit(alias_pc, targets[4]);
+    if (!last_prediction.hit || last_prediction.meta[7:6] != PROVIDER_OVF || last_prediction.predicted_target != targets[4] || last_prediction.meta[20:19] != 2) begin
+      fail($sformatf("spills in flight: overflow candidate has provider %0d, counter %0d after two spills of one target, expected counter 2 in one way",
+                     last_prediction.meta[7:6], last_prediction.meta[20:19]));
+    end
+    $display("[%0d] spills in flight: second spill skipped, candidate counter raised, %0d spills", cycle, model.spills - spills);
+  endtask
+
+  // Five misses of P in flight
+  task automatic misses_fill_entry();
+    logic [46:0] pc = pc_in_sets(empty_set(8'h00), empty_ovf_set());
+    logic [46:0] target [5];
+    for (int j = 0; j < 5; j++) begin
+      target[j] = random_target(region_pool[32]);
+      held_lookup(pc, target[j]);
+    end
+    while (!inflight[inflight.size() - 1].predicted) tick();
+    drain();
+    visit(pc, target[4]);
+    if (!last_prediction.hit || last_prediction.predicted_target != target[4] || last_prediction.meta[11:10] != 0) begin
+      fail($sformatf("misses filling an entry: P predicts %h from slot %0d, expected the fifth target in slot 0", last_prediction.predicted_target, last_prediction.meta[11:10]));
+    end
+    visit(alias_of(pc), target[4]);
+    if (last_prediction.meta[7:6] != PROVIDER_NONE) fail("misses filling an entry: the fifth target spilled although its victim's sum counts as 0");
+    $display("[%0d] misses filling an entry: fifth target written over slot 0 without a spill", cycle);
   endtask
 
   task automatic test_directed();
@@ -1726,6 +2332,19 @@ module itp_tb;
 
     train_from_every_checkpoint();
     spill_pair();
+
+    // Buffered maintenance writes
+    buffered_write_over_new_entry();
+    for (int fillers = 0; fillers < 5; fillers++) maintenance_during_update(fillers);
+
+    // Counter copies in flight
+    for (int offset = -1; offset < 4; offset++) counters_in_flight(offset);
+
+    // Entry state in flight
+    misses_same_target();
+    misses_in_flight();
+    misses_fill_entry();
+    spills_in_flight();
   endtask
 
   task automatic run_test();
