@@ -271,8 +271,10 @@ same edge as a repair, the one that ends cycle ``r + 1``. It frees every live
 checkpoint that is not claimed, including those of lookups accepted in cycle
 ``r`` or earlier.
 
-A checkpoint is claimed from the cycle in which an update that names it is
-accepted while it is live. Retire sends updates in program order, so the
+A checkpoint is claimed from the edge that ends the cycle in which an update
+that names it is accepted while it is live, so an update accepted in cycle
+``r + 1`` does not protect its checkpoint from a squash presented in cycle
+``r``. Retire sends updates in program order, so the
 claimed checkpoints are the oldest ones, and they stay live until their
 updates free them.
 
@@ -286,6 +288,10 @@ The core must keep these rules for a squash presented in cycle ``r``:
 
 * It presents no update in cycle ``r``, and no retired branch has an update
   that is still waiting to be presented.
+* Every lookup older than the squashed ones has had its update accepted.
+  Where an older lookup is still unresolved, the core repairs the youngest
+  such lookup's checkpoint instead, because a squash would free it and its
+  later update would name a free or reused checkpoint.
 * It sends no update for a squashed lookup.
 * Fetch presents no lookup of the old path after cycle ``r``.
 

@@ -460,13 +460,6 @@ class Itp:
             for write in writes:
                 self._table_write(write)
 
-        # Claim the checkpoints that an accepted update will free
-        # The claim counts from the cycle of acceptance, so it holds against a squash at this edge.
-        if update_accept:
-            index = value("update_meta") & 0x1F
-            if self.live(index):
-                self.claimed = max(self.claimed, self._offset(index) + 1)
-
         # Repair or squash first
         repair_index = self.repair_q
         restored = None
@@ -481,6 +474,14 @@ class Itp:
             restored = self.checkpoints[repair_index].snapshot
             self.count = self._offset(repair_index) + 1
             self.claimed = min(self.claimed, self.count)
+
+        # Claim the checkpoints that an accepted update will free
+        # The claim counts from the edge that ends its acceptance cycle, so it
+        # does not hold against a squash that acts at this edge.
+        if update_accept:
+            index = value("update_meta") & 0x1F
+            if self.live(index):
+                self.claimed = max(self.claimed, self._offset(index) + 1)
 
         # Step the update unit, then take the next update and free its checkpoints
         hit_increment = 0
