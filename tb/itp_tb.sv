@@ -1093,7 +1093,10 @@ module itp_tb;
 
     // Squash
     squash_all_wrong();
-    squash_keeps_claimed();
+    for (int round = 0; round < model.checkpoints; round++) begin
+      while (model.head != (round + model.checkpoints - 3) % model.checkpoints) visit(site_pc[7], site_target[7][0]);
+      squash_keeps_claimed(round[0]);
+    end
     squash_own_cycle();
     squash_with_push();
     repair_other_indices();
@@ -1238,7 +1241,7 @@ module itp_tb;
   endtask
 
   // Claimed checkpoints survive a squash
-  task automatic squash_keeps_claimed();
+  task automatic squash_keeps_claimed(bit free_update);
     int next;
     int first_wrong;
     logic [46:0] claimed_pc [3];
@@ -1259,6 +1262,14 @@ module itp_tb;
     send_updates = 1;
     while (inflight[0].id != first_wrong) tick();
     send_updates = 0;
+
+    // An update naming a free checkpoint claims nothing
+    if (free_update) begin
+      raw_meta = {27'($urandom), 5'((model.head + model.live + (model.checkpoints - model.live) / 2) % model.checkpoints)};
+      raw_update = 1;
+      tick();
+      if (raw_update) fail("squash: the update naming a free checkpoint was refused");
+    end
     if (model.live < 6) fail("squash: no claimed checkpoint was live at the squash");
     direct_repair_checkpoint = SQUASH_INDEX;
     direct_repair = 1;
@@ -2101,14 +2112,15 @@ module itp_tb;
 
   // Two lookups of P in flight read the same counters.
   // A negative offset holds both before either update, else the second comes that many cycles after the first update.
-  task automatic counters_in_flight(int offset);
+  task automatic counters_in_flight(int offset, int way);
     logic [46:0] pc = pc_in_set(empty_set(8'h00));
     logic [46:0] target = random_target(region_pool[29]);
     int first;
     int second;
+    occupy_ways(pc, way);
     visit(pc, target);
     visit(pc, target);
-    if (!last_prediction.hit || last_prediction.meta[18:13] != 6) fail("counters: P did not read counters of 2 after its allocation");
+    if (!last_prediction.hit || last_prediction.meta[18:13] != 6 || last_prediction.meta[9:8] != 2'(way)) fail($sformatf("counters: P did not read counters of 2 in way %0d after its allocation", way));
     held_lookup(pc, target);
     first = next_id - 1;
     wait_prediction(first);
@@ -2127,9 +2139,70 @@ module itp_tb;
     drain();
     visit(pc, target);
     if (last_prediction.meta[18:13] != 15) begin
-      fail($sformatf("counters: two lookups of P in flight, offset %0d, left a sum of %0d instead of 15 (each counter 3 raised twice)", offset, last_prediction.meta[18:13]));
+      fail($sformatf("counters: two lookups of P in flight, way %0d, offset %0d, left a sum of %0d instead of 15 (each counter 3 raised twice)", way, offset, last_prediction.meta[18:13]));
     end
-    $display("[%0d] counters: both trainings counted, second lookup at offset %0d", cycle, offset);
+    $display("[%0d] counters: both trainings counted, way %0d, second lookup at offset %0d", cycle, way, offset);
+  endtask
+
+  // R in way 0 trains its counters in P's rows while P's lookup is in flight, and P's copy must keep its own way's counters
+  task automatic counters_beside(int offset, int way);
+    logic [46:0] set_pc = pc_in_set(empty_set(8'h00));
+    logic [46:0] taken [$];
+    logic [46:0] other_pc = new_tag_in_set(main_set_hash(set_pc), taken);
+    logic [46:0] other_target = random_target(region_pool[29]);
+    logic [46:0] pc;
+    logic [46:0] target = random_target(region_pool[29]);
+    int lookup;
+    taken.push_back(other_pc);
+    for (int j = 0; j < 4; j++) visit(other_pc, other_target);
+    if (last_prediction.meta[9:8] != 0 || last_prediction.meta[18:13] != 12) fail("counters beside: R did not train to 5 in way 0");
+    for (int w = 1; w < way; w++) begin
+      pc = new_tag_in_set(main_set_hash(set_pc), taken);
+      taken.push_back(pc);
+      visit(pc, random_target(region_pool[29]));
+    end
+    pc = new_tag_in_set(main_set_hash(set_pc), taken);
+    visit(pc, target);
+    visit(pc, target);
+    if (last_prediction.meta[9:8] != 2'(way) || last_prediction.meta[18:13] != 6) fail($sformatf("counters beside: P did not read counters of 2 in way %0d", way));
+
+    // R's update, with P's lookup before it or offset cycles after it
+    held_lookup(other_pc, other_target);
+    wait_prediction(next_id - 1);
+    if (offset < 0) begin
+      held_lookup(pc, target);
+      lookup = next_id - 1;
+    end else begin
+      direct_update = 0;
+      for (int c = 0; c <= offset; c++) begin
+        if (c == offset) lookup = present_lookup(pc, target);
+        tick();
+      end
+      if (direct_update >= 0 || direct_lookup) fail("counters beside: R's update or P's lookup was refused");
+    end
+    wait_prediction(lookup);
+    drain();
+    visit(pc, target);
+    if (last_prediction.meta[18:13] != 12) fail($sformatf("counters beside: P in way %0d, offset %0d, reads a sum of %0d instead of 12 after R's write in way 0", way, offset, last_prediction.meta[18:13]));
+    $display("[%0d] counters beside: R's write in way 0 left P's copy in way %0d alone, offset %0d", cycle, way, offset);
+  endtask
+
+  // Two hits of P in flight with the second record at every checkpoint
+  task automatic counters_every_checkpoint();
+    for (int round = 0; round < model.checkpoints; round++) begin
+      logic [46:0] pc = pc_in_set(empty_set(8'h00));
+      logic [46:0] target = random_target(region_pool[29]);
+      visit(pc, target);
+      visit(pc, target);
+      while (model.head != round) visit(site_pc[7], site_target[7][0]);
+      held_lookup(pc, target);
+      held_lookup(pc, target);
+      while (!inflight[inflight.size() - 1].predicted) tick();
+      drain();
+      visit(pc, target);
+      if (last_prediction.meta[18:13] != 15) fail($sformatf("counters: second record at checkpoint %0d trained to a sum of %0d instead of 15", (round + 1) % model.checkpoints, last_prediction.meta[18:13]));
+    end
+    $display("[%0d] counters: two hits in flight trained from every checkpoint", cycle);
   endtask
 
   // Two misses of P in flight
@@ -2338,7 +2411,13 @@ module itp_tb;
     for (int fillers = 0; fillers < 5; fillers++) maintenance_during_update(fillers);
 
     // Counter copies in flight
-    for (int offset = -1; offset < 4; offset++) counters_in_flight(offset);
+    for (int way = 0; way < 4; way++) begin
+      for (int offset = -1; offset < 4; offset++) counters_in_flight(offset, way);
+    end
+    for (int way = 1; way < 4; way++) begin
+      for (int offset = -1; offset < 3; offset++) counters_beside(offset, way);
+    end
+    counters_every_checkpoint();
 
     // Entry state in flight
     misses_same_target();
