@@ -9,7 +9,7 @@ module itp_tb;
 
   localparam int SITES = 320;
   localparam int REGIONS = 40;
-  localparam longint WATCHDOG_CYCLES = 40000;
+  localparam longint WATCHDOG_CYCLES = 60000;
   localparam logic [4:0] SQUASH_INDEX = 5'd31;
 
   // Clocks
@@ -2187,22 +2187,51 @@ module itp_tb;
     $display("[%0d] counters beside: R's write in way 0 left P's copy in way %0d alone, offset %0d", cycle, way, offset);
   endtask
 
-  // Two hits of P in flight with the second record at every checkpoint
+  // Two hits of P in flight with the second record at every checkpoint, in slot index mod 4
   task automatic counters_every_checkpoint();
     for (int round = 0; round < model.checkpoints; round++) begin
       logic [46:0] pc = pc_in_set(empty_set(8'h00));
       logic [46:0] target = random_target(region_pool[29]);
+      int slot = (round + 1) % 4;
+
+      // Fill the slots below, then train the target's slot to 3
+      for (int j = 0; j < slot; j++) visit(pc, random_target(region_pool[29]));
       visit(pc, target);
       visit(pc, target);
       while (model.head != round) visit(site_pc[7], site_target[7][0]);
       held_lookup(pc, target);
       held_lookup(pc, target);
       while (!inflight[inflight.size() - 1].predicted) tick();
+      if (last_prediction.meta[11:10] != 2'(slot) || last_prediction.meta[18:13] != 9) fail($sformatf("counters: slot %0d was not picked with a sum of 9", slot));
       drain();
       visit(pc, target);
-      if (last_prediction.meta[18:13] != 15) fail($sformatf("counters: second record at checkpoint %0d trained to a sum of %0d instead of 15", (round + 1) % model.checkpoints, last_prediction.meta[18:13]));
+      if (last_prediction.meta[18:13] != 15) fail($sformatf("counters: second record at checkpoint %0d trained slot %0d to a sum of %0d instead of 15", (round + 1) % model.checkpoints, slot, last_prediction.meta[18:13]));
     end
     $display("[%0d] counters: two hits in flight trained from every checkpoint", cycle);
+  endtask
+
+  // A spill beside the candidate of a record, with the record at every checkpoint
+  task automatic spills_every_checkpoint();
+    for (int round = 0; round < model.checkpoints; round++) begin
+      logic [46:0] pc = pc_in_sets(empty_set(8'h00), empty_ovf_set());
+      logic [46:0] targets [5];
+      logic [46:0] new_target = random_target(region_pool[31]);
+      for (int t = 0; t < 5; t++) targets[t] = random_target(region_pool[31]);
+
+      // Candidate in way 0 with counter 2, way 1 free
+      saturate_slots(pc, targets);
+      visit(pc, targets[4]);
+      visit(pc, targets[4]);
+      while (model.head != (round + model.checkpoints - 1) % model.checkpoints) visit(site_pc[7], site_target[7][0]);
+
+      // The first update spills into way 1 beside the second record's candidate
+      held_lookup(pc, new_target);
+      held_lookup(pc, new_target);
+      while (!inflight[inflight.size() - 1].predicted) tick();
+      if (last_prediction.meta[12] != 0 || last_prediction.meta[20:19] != 2) fail("spills: the candidate is not in way 0 with counter 2");
+      drain();
+    end
+    $display("[%0d] spills: spill beside a candidate seen from every checkpoint", cycle);
   endtask
 
   // Two misses of P in flight
@@ -2424,6 +2453,7 @@ module itp_tb;
     misses_in_flight();
     misses_fill_entry();
     spills_in_flight();
+    spills_every_checkpoint();
   endtask
 
   task automatic run_test();
