@@ -148,6 +148,7 @@ module itp
   logic full_next;
   logic checkpoint_free;
   logic [CHECKPOINT_WIDTH-1:0] checkpoint_read_index;
+  logic [CHECKPOINTS-1:0] checkpoint_read_select;
   record_t checkpoint_read_record;
   snapshot_t checkpoint_read_snapshot;
   logic checkpoint_read_live;
@@ -489,6 +490,7 @@ module itp
     .walk_first(walk_first),
     .checkpoint_free(checkpoint_free),
     .checkpoint_read_index(checkpoint_read_index),
+    .checkpoint_read_select(checkpoint_read_select),
     .alloc_index(alloc_index),
     .live_count(live_count),
     .full_next(full_next),
@@ -523,7 +525,7 @@ module itp
   );
 
   // Update unit
-  itp_update u_update (
+  itp_update #(.CHECKPOINTS(CHECKPOINTS)) u_update (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
@@ -539,6 +541,7 @@ module itp
     .walk_pending(walk_pending),
     .ready_block_next(ready_block_next),
     .checkpoint_read_index(checkpoint_read_index),
+    .checkpoint_read_select(checkpoint_read_select),
     .checkpoint_free(checkpoint_free),
     .checkpoint_read_record(checkpoint_read_record),
     .checkpoint_read_snapshot(checkpoint_read_snapshot),

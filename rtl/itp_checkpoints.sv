@@ -35,6 +35,7 @@ module itp_checkpoints
   // Update unit
   input  logic checkpoint_free,
   input  logic [CHECKPOINT_WIDTH-1:0] checkpoint_read_index,
+  input  logic [CHECKPOINTS-1:0] checkpoint_read_select,
 
   output logic [CHECKPOINT_WIDTH-1:0] alloc_index,
   output logic [CHECKPOINT_WIDTH-1:0] live_count,
@@ -195,8 +196,6 @@ module itp_checkpoints
 
   // Mark records written in a walk not valid
   record_t record_written;
-  record_t written_patched;
-  logic patch_any;
 
   always_comb begin
     record_written = record_write_data;
@@ -205,11 +204,47 @@ module itp_checkpoints
     end
   end
 
-  // Patch the written record once for all entries
-  assign written_patched = patch_record(record_written, patch);
+  // Register the table writes
+  // The entries take each write one edge late, to keep the patch bus off their
+  // inputs, and the read for the update unit adds the write still held. A
+  // write applied twice changes nothing, so the record written at L5, which
+  // holds every write up to the edge before, needs no patch of its own.
+  logic patch_any;
+  logic patch_active_q;
+  logic patch_clk;
+  patch_t patch_data_q;
+  patch_t patch_q;
 
-  // Detect any table write
   assign patch_any = patch_active(patch);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      patch_active_q <= 1'b0;
+    end else begin
+      patch_active_q <= patch_any;
+    end
+  end
+
+  itp_clock_gate u_patch_gate (
+    .clk(clk),
+    .enable(patch_any),
+    .scan_en(scan_en),
+    .gated_clk(patch_clk)
+  );
+
+  always_ff @(posedge patch_clk) begin
+    patch_data_q <= patch;
+  end
+
+  // Drop the kept writes after an edge without any
+  always_comb begin
+    patch_q = patch_data_q;
+    patch_q.alloc_tag_valid = patch_active_q && patch_data_q.alloc_tag_valid;
+    patch_q.alloc_ovf_valid = patch_active_q && patch_data_q.alloc_ovf_valid;
+    patch_q.maint_tag_valid = patch_active_q && patch_data_q.maint_tag_valid;
+    patch_q.maint_ovf_valid = patch_active_q && patch_data_q.maint_ovf_valid;
+    patch_q.counter_valid = patch_active_q && patch_data_q.counter_valid;
+  end
 
   // Split the record
   // The row indices lead record_t and are not stored, because each entry
@@ -281,16 +316,16 @@ module itp_checkpoints
         end
       end
 
-      // Patch the entry state and table copies at every table write
+      // Patch the entry state and table copies a cycle after every table write
       itp_clock_gate u_state_gate (
         .clk(clk),
-        .enable(record_select || patch_any),
+        .enable(record_select || patch_active_q),
         .scan_en(scan_en),
         .gated_clk(state_clk)
       );
 
       always_ff @(posedge state_clk) begin
-        state_q <= STATE_BITS'(record_select ? written_patched : patch_record(record_q, patch));
+        state_q <= STATE_BITS'(record_select ? record_written : patch_record(record_q, patch_q));
       end
 
       // Derive the selector rows from the snapshot, as the lookup's hashes did
@@ -331,15 +366,21 @@ module itp_checkpoints
   localparam int ENTRY_BITS = $bits(snapshot_t) + $bits(record_t);
 
   logic [NODES-1:0][ENTRY_BITS-1:0] read_tree;
+  record_t read_record;
 
   for (genvar node = 0; node < NODES; node++) begin : g_read
-    if (node >= LEAVES - 1) begin : g_leaf
-      assign read_tree[node] = checkpoint_read_index == CHECKPOINT_WIDTH'(node - LEAVES + 1) ? {snapshots[node-LEAVES+1], records[node-LEAVES+1]} : '0;
+    if (node >= LEAVES - 1 + CHECKPOINTS) begin : g_pad
+      assign read_tree[node] = '0;
+    end else if (node >= LEAVES - 1) begin : g_leaf
+      assign read_tree[node] = checkpoint_read_select[node-LEAVES+1] ? {snapshots[node-LEAVES+1], records[node-LEAVES+1]} : '0;
     end else begin : g_or
       assign read_tree[node] = read_tree[2*node+1] | read_tree[2*node+2];
     end
   end
 
-  assign {checkpoint_read_snapshot, checkpoint_read_record} = read_tree[0];
+  assign {checkpoint_read_snapshot, read_record} = read_tree[0];
+
+  // Add the writes that the entries have not taken yet
+  assign checkpoint_read_record = patch_record(read_record, patch_q);
 
 endmodule

@@ -2,7 +2,9 @@
 
 module itp_update
   import itp_pkg::*;
-(
+#(
+  parameter int CHECKPOINTS = 16
+) (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
@@ -21,6 +23,7 @@ module itp_update
   input  logic walk_pending,
   input  logic ready_block_next,
   output logic [CHECKPOINT_WIDTH-1:0] checkpoint_read_index,
+  output logic [CHECKPOINTS-1:0] checkpoint_read_select,
   output logic checkpoint_free,
   input  record_t checkpoint_read_record,
   input  snapshot_t checkpoint_read_snapshot,
@@ -99,11 +102,12 @@ module itp_update
   logic [PC_WIDTH-1:0] head_target;
   logic head_mispredict;
   logic [CHECKPOINT_WIDTH-1:0] head_index;
+  logic [CHECKPOINTS-1:0] head_select;
   logic [REGION_WIDTH-1:0] head_region;
 
   assign update_accept = update_valid && update_ready_q;
 
-  itp_update_queue u_queue (
+  itp_update_queue #(.CHECKPOINTS(CHECKPOINTS)) u_queue (
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
@@ -117,6 +121,7 @@ module itp_update
     .head_target     (head_target),
     .head_mispredict (head_mispredict),
     .head_index_q    (head_index),
+    .head_select_q   (head_select),
     .head_region_q   (head_region),
     .count_q         (queue_count),
     .room_next       (queue_room_next)
@@ -127,6 +132,7 @@ module itp_update
   assign take = queue_count != 4'd0 && update_idle && !walk_active && !walk_pending;
 
   assign checkpoint_read_index = head_index;
+  assign checkpoint_read_select = head_select;
   assign checkpoint_free = take;
 
   // Count a hit only from a live checkpoint, because a free one holds the record of an older prediction.
@@ -155,7 +161,7 @@ module itp_update
   // Search the region table in U0. Regions change only at U2 and in a walk, so the result still holds in U1.
   assign region_search_value = head_region;
 
-  // Load the record unpatched, to keep the read path short. The buffer holds the maintenance write of this edge
+  // Load the record without this edge's writes, to keep the read path short. The buffer holds the maintenance write of this edge
   // for U1, and no allocation write can fall on it, because U0 follows U4 of the previous update by a cycle at least.
   always_ff @(posedge work_clk) begin
     work_record_q <= checkpoint_read_record;

@@ -2,7 +2,9 @@
 
 module itp_update_queue
   import itp_pkg::*;
-(
+#(
+  parameter int CHECKPOINTS = 16
+) (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
@@ -16,6 +18,7 @@ module itp_update_queue
   output logic [PC_WIDTH-1:0] head_target,
   output logic head_mispredict,
   output logic [CHECKPOINT_WIDTH-1:0] head_index_q,
+  output logic [CHECKPOINTS-1:0] head_select_q,
   output logic [REGION_WIDTH-1:0] head_region_q,
   output logic [3:0] count_q,
   output logic room_next
@@ -57,12 +60,20 @@ module itp_update_queue
   assign next_head = head_q + 3'd1;
 
   // Keep the head's checkpoint index and target region in their own flip-flops, because they start the U0 paths
+  // The index is also kept one-hot for the checkpoint read, which has no time for a decode. An index past the
+  // last checkpoint selects nothing.
+  logic [CHECKPOINT_WIDTH-1:0] next_index;
+
+  assign next_index = entry_data[next_head][CHECKPOINT_WIDTH-1:0];
+
   always_ff @(posedge clk) begin
     if (push && (count_q == 4'd0 || (count_q == 4'd1 && pop))) begin
       head_index_q <= push_index;
+      head_select_q <= CHECKPOINTS'(1) << push_index;
       head_region_q <= push_target[PC_WIDTH-1:OFFSET_WIDTH];
     end else if (pop) begin
-      head_index_q <= entry_data[next_head][CHECKPOINT_WIDTH-1:0];
+      head_index_q <= next_index;
+      head_select_q <= CHECKPOINTS'(1) << next_index;
       head_region_q <= entry_data[next_head][CHECKPOINT_WIDTH+1+OFFSET_WIDTH +: REGION_WIDTH];
     end
   end
