@@ -100,6 +100,8 @@ flow-clean:
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 
+ROUTED_DB := $(RESULTS)/6_final.odb
+
 # Each stage reads the database of the one before from RESULTS. Its settings
 # are in flow/backend.mk, and a change in them or in a hook reruns it.
 LOGS := $(FLOW_WORK)/logs/asap7/itp/base
@@ -117,7 +119,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route final gds route-image
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
@@ -164,11 +166,38 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	@echo "flow: GDS"
 	$(ORFS_BACKEND) do-gds
 
+# Picture of the routed design
+route-image: $(ROUTED_DB)
+	ITP_ROUTED=$(abspath $<) ITP_IMAGE=$(CURDIR)/runs/route.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -threads 1 -exit flow/route_image.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, abstract LEF, netlist, SDC, SPEF and a Liberty timing model for each
+# corner. Each corner is written in a session of its own, because with both
+# loaded the fast model takes the slow corner's clock-to-output.
+VIEWS := build/views
+
+.PHONY: views
+
+views: $(RESULTS)/6_final.gds
+	@echo "views: writing the hand-off views to $(VIEWS)"
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		ITP_ROUTED=$(abspath $(ROUTED_DB)) ITP_SPEF=$(abspath $(RESULTS)/6_final.spef) ITP_VIEWS=$(abspath $(VIEWS)) \
+			$(ORFS_BACKEND) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			|| exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/itp.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/itp.spef
+	ls -l $(VIEWS)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-ROUTED_DB := $(RESULTS)/6_final.odb
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff signoff-run routed-check routed-check-test tree-check tree-check-test

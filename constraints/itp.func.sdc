@@ -18,8 +18,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Drivers and loads on every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drivers and loads on every port. The hand-off views leave the drivers to
+# the parent, because a timing model counts the clock port's driver into
+# every arc.
+if {![info exists ::itp_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Variation

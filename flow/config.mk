@@ -22,6 +22,10 @@ export CORNER = WC
 export ASAP7_USE_VT ?= LVT SLVT
 export SYNTH_HIERARCHICAL = 0
 
+# Leave adders to ABC. The platform's adder map builds the 32-bit count
+# registers' increment as a ripple of half adders, 1.1 ns at SS.
+export ADDER_MAP_FILE =
+
 # Checkpoint count, chosen by trial synthesis against the 47,000-cell estimate
 export CHECKPOINTS ?= 16
 export VERILOG_TOP_PARAMS = CHECKPOINTS $(CHECKPOINTS)
