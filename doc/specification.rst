@@ -696,15 +696,16 @@ and straps on M5 to M9, fed from the parent's grid at the M9 straps. The
 static drop is held to 2% of the supply on each rail, with each 256x64 macro
 taken at 3 mW, each 256x128 at 5 mW and each 1R1W macro at 4 mW.
 
-The outline is derived from the first synthesis at 16 checkpoints, which
-gave 9,328 um2 of standard cells. With every flip-flop swapped for its scan
-twin the cells take 10,240 um2, and the 16 macros take 11,517 um2 (6 x 702,
-4 x 1,404 and 6 x 281 um2). At 48% the core must hold 45,326 um2. With a
-2.16 um margin between die and core and the die height rounded up to whole
-steps of five rows (1.35 um), the die is 276.48 by 172.80 um and the core
-272.16 by 168.48 um (45,854 um2). The keep-out then spans 51.0 to 69.0 um in
-x and 77.4 to 95.4 um in y. The run records in ``runs/`` give the figures of
-each placement.
+The outline is derived from the synthesis of the frozen RTL at 16
+checkpoints, which gave 76,831 cells and 10,419 um2 of standard cells. With
+every flip-flop swapped for its scan twin the cells take 11,736 um2, and the
+16 macros take 11,517 um2 (6 x 702, 4 x 1,404 and 6 x 281 um2). At 48% the
+core must hold 48,442 um2. With a 2.16 um margin between die and core and the
+die height rounded up to whole steps of five rows (1.35 um), the die is 285.12
+by 178.20 um and the core 280.80 by 173.88 um (48,825 um2). The keep-out then
+spans 51.0 to 69.0 um in x and 80.1 to 98.1 um in y. The first synthesis, of
+the trial RTL, gave 67,119 cells and a die of 276.48 by 172.80 um. The run
+records in ``runs/`` give the figures of each placement.
 
 Each macro column is the height of its tallest stack: a way (a 42 um tag
 macro above an 84 um target macro, with 2 um halos) is about 134 um tall, which
