@@ -2187,12 +2187,16 @@ module itp_tb;
     $display("[%0d] counters beside: R's write in way 0 left P's copy in way %0d alone, offset %0d", cycle, way, offset);
   endtask
 
-  // Two hits of P in flight with the second record at every checkpoint, in slot index mod 4
-  task automatic counters_every_checkpoint();
+  // Two hits of P in flight with the second record at every checkpoint, in slot index mod 4.
+  // Send the second update gap cycles after the first is taken. At gap 0 it starts in the cycle after the edge of
+  // the first's counter write, and at gap 3 a cycle later, so it trains from a record patched an edge before.
+  task automatic counters_every_checkpoint(int gap);
     for (int round = 0; round < model.checkpoints; round++) begin
       logic [46:0] pc = pc_in_set(empty_set(8'h00));
       logic [46:0] target = random_target(region_pool[29]);
       int slot = (round + 1) % 4;
+      int second;
+      int guard = 0;
 
       // Fill the slots below, then train the target's slot to 3
       for (int j = 0; j < slot; j++) visit(pc, random_target(region_pool[29]));
@@ -2202,12 +2206,25 @@ module itp_tb;
       held_lookup(pc, target);
       held_lookup(pc, target);
       while (!inflight[inflight.size() - 1].predicted) tick();
+      second = int'(last_prediction.meta[4:0]);
+      if (second != (round + 1) % model.checkpoints) fail($sformatf("counters: second record at checkpoint %0d instead of %0d", second, (round + 1) % model.checkpoints));
       if (last_prediction.meta[11:10] != 2'(slot) || last_prediction.meta[18:13] != 9) fail($sformatf("counters: slot %0d was not picked with a sum of 9", slot));
+
+      // Send the first update alone, then the second after the gap
+      direct_update = 0;
+      while (direct_update >= 0) begin
+        tick();
+        guard++;
+        if (guard > 50) fail("counters: the first update was refused");
+      end
+      ticks(gap);
       drain();
       visit(pc, target);
-      if (last_prediction.meta[18:13] != 15) fail($sformatf("counters: second record at checkpoint %0d trained slot %0d to a sum of %0d instead of 15", (round + 1) % model.checkpoints, slot, last_prediction.meta[18:13]));
+      if (last_prediction.meta[18:13] != 15) begin
+        fail($sformatf("counters: second record at checkpoint %0d, gap %0d, trained slot %0d to a sum of %0d instead of 15", second, gap, slot, last_prediction.meta[18:13]));
+      end
     end
-    $display("[%0d] counters: two hits in flight trained from every checkpoint", cycle);
+    $display("[%0d] counters: two hits in flight trained from every checkpoint, second update %0d cycles after the first", cycle, gap);
   endtask
 
   // A spill beside the candidate of a record, with the record at every checkpoint
@@ -2446,7 +2463,8 @@ module itp_tb;
     for (int way = 1; way < 4; way++) begin
       for (int offset = -1; offset < 3; offset++) counters_beside(offset, way);
     end
-    counters_every_checkpoint();
+    counters_every_checkpoint(0);
+    counters_every_checkpoint(3);
 
     // Entry state in flight
     misses_same_target();
