@@ -9,8 +9,10 @@ Slack is at the slow corner in functional mode with placement parasitics
 and ideal clocks, except in ``flow-3``, which has the built clock tree and
 global-route parasitics and gives the worse hold slack of SS and FF. Area
 is the standard-cell area at synthesis for a synthesis run and the design
-area, macros included, for a placed one. No run has reached detailed
-routing, so no DRC count exists yet.
+area, macros included, for a placed one. ``flow-4`` to ``flow-6`` give the
+worse of SS and FF at global route, after the tree and its repair. The
+DRC count of ``flow-4`` is the router's violation count after its first
+pass; no run has yet reached a GDS.
 
 ==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC    Area (um2)     Commit
@@ -29,6 +31,12 @@ flow-trial-4    placement, CI    not timed   not timed  not       not run     no
 flow-2          placement        +41.9       0          +11.5     0           not    22,073         4c6bd78+
                                                                               run
 flow-3          global route     -77.0       -749.1     -25.4     0           not    23,702         b151354
+                                                                              run
+flow-4          detailed route,  +1.1        0          +8.5      0           39,386 22,907         dd3584d
+                stopped
+flow-5          global route,    -72.0       -93,568    not       not         not    not            7e0f09f
+                stopped                                 reached   reached     run    reached
+flow-6          global route     +5.0        0          +8.9      0           not    24,518         f424b2d
                                                                               run
 ==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
 
@@ -54,3 +62,15 @@ Records
    The clock tree with the early macro branch, its repair at both corners,
    and the global route, which had no overflow but left setup and scan
    hold failures.
+
+``flow-4.rst``
+   ``make signoff`` from a clean checkout: scan chains stitched by clock
+   group, the tree and global route clean, and a detailed route that did
+   not converge, so no GDS and no whole sign-off run.
+
+``flow-5.rst``
+   The RTL with the squash and record tracking, whose global route stalled
+   at -72 ps, and the paths that called for the last RTL changes.
+
+``flow-6.rst``
+   The frozen RTL through global route.
