@@ -5,8 +5,8 @@ You place one ITP in each core, between fetch to the north and the branch
 unit and retire to the south. The block is one flat level and is handed
 over as a hard macro with its LEF, Liberty views for the slow and fast
 corners, the routed netlist, SPEF and GDS. Those views come from the routed
-database, which has not been built yet, so this page gives only what the
-core around the block must provide. The port list and the transfer rules
+database (``make views``), which has not been built yet, so this page gives
+only what the core around the block must provide. The port list and the transfer rules
 are in :doc:`interface`.
 
 Clocks and resets
@@ -29,7 +29,8 @@ Duties of the core
 ------------------
 
 * Present a lookup only for an indirect branch, and end every accepted lookup
-  in exactly one update or a squash by a repair of an older checkpoint.
+  in exactly one update, or squash it by a repair of an older checkpoint or
+  by a squash (repair index 31) under the rules of :doc:`interface`, Squash.
 * Return ``predict_meta`` unchanged as ``update_meta``, send updates in
   program order, and never before the prediction has been presented.
 * Make fewer than 256 history pushes between a lookup and a repair to its
@@ -52,7 +53,11 @@ Power
 The grid has M1 and M2 rails and straps on M5 to M9. The parent's grid feeds
 the block through the M9 straps, which carry only power; signals stay on M1
 to M7. The block's own static drop is held to 2% of the supply on each rail,
-so the parent's budget must allow for it on top of its own.
+so the parent's budget must allow for it on top of its own. The block's drop
+is judged with the parent's grid landing on every M9 strap of each supply at
+four points 43.2 um apart, starting 21.6 um above the core's south edge
+(``scripts/power_sources.py`` lists them). Your grid must feed the straps at
+least that densely.
 
 Keep-out
 --------
