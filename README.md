@@ -12,9 +12,10 @@ function, pipeline, memories, clocks and floorplan are in
 
 ![Placed ITP](runs/place.png)
 
-*Placement density of run `flow-2` (see [runs/](runs/README.rst)): the macro
-fields west and east of the logic spine, with the keep-out splitting the
-overflow column of the west field.*
+*Placement density of run `flow-6`, the frozen RTL (see [runs/](runs/README.rst)):
+the macro fields west and east of the logic spine, with the keep-out
+splitting the overflow column of the west field. No routed picture exists
+yet.*
 
 ## Status
 
