@@ -109,11 +109,22 @@ design were not made in this run. The figures above come from the two
 route logs; the router writes its violation map only every fifth pass, so
 where the violations lie is not known yet.
 
-The count after the first pass is high for a design that global route
-placed at 23% usage with no overflow. The likely causes, to be confirmed
-with a violation map written after the first pass, are the pin access of
-the dense capture flip-flops along the macros' pin edges and the cells
-packed at the placement density of 0.62 on M2.
+A third run of the first pass alone (``DETAILED_ROUTE_END_ITERATION=0``,
+12 threads, 55 minutes) wrote the violation map, 32,905 markers, which a
+scratch script binned into 20 um tiles against the global-route database::
+
+   by type [('Lef58EolKeepOut', 10000), ('Recheck', 8387), ('Short', 5885), ('Metal Spacing', 4232), ...]
+   within 5 um of a macro: 3758 (11%)
+   densest 20 um tiles (x, y): 100 60: 1231, 100 80: 1213, 120 60: 1082, 100 100: 1027, ...
+   cells in those tiles: [1549, 1553, 1581, 1654, 1738, ...] median tile 487
+
+The violations lie in the logic spine between the macro fields (x from 100
+to 160 um), not at the macro pin edges. Those tiles hold 1,500 to 1,700
+cells each, against a median of 487, because global placement packs the
+spine to the target density of 0.62 while the macro fields take the rest of
+the core. The next pass has to give the spine's cells room for M2 pin
+access, for example by a lower placement density there or padding around
+each cell, and judge it by this map after the first pass.
 
 Sign-off checks on the global-route database
 --------------------------------------------
