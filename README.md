@@ -83,8 +83,9 @@ These were found by the runs and by reasoning:
   frozen RTL is 76,831 cells, 63% over the estimate at the smallest accepted
   `CHECKPOINTS`.
 * Detailed route of the trial netlist did not converge in two attempts
-  (`flow-4`), and the frozen RTL has not been routed. Where the first pass's
-  39,386 violations lie is not yet known.
+  (`flow-4`), and the frozen RTL has not been routed. The first pass leaves
+  its violations in the logic spine, whose 20 um tiles hold three times the
+  median cell count, so the spine needs more room for M2 pin access.
 * The macro clock branch is balanced on placement estimates. After global
   route the macros spread over 43.5 ps at FF and led their flip-flops by
   only 32.1 ps (`flow-4`), against 20 ps and about 50 ps in the plan.
