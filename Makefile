@@ -107,7 +107,7 @@ ROUTED_DB := $(RESULTS)/6_final.odb
 LOGS := $(FLOW_WORK)/logs/asap7/itp/base
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
 	flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc
-GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl
+GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt_pre.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk
 FINAL_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/final_report.tcl flow/report_tree.tcl
 

@@ -20,6 +20,7 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # Global route, with setup and hold repaired again on its parasitics
+export PRE_GLOBAL_ROUTE_TCL = $(ITP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ITP_FLOW)/report_tree.tcl
 
 # Final report on the extracted parasitics of each corner

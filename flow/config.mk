@@ -53,8 +53,15 @@ export MACRO_PLACEMENT_TCL = $(ITP_FLOW)/macros.tcl
 # Power grid
 export PDN_TCL = $(ITP_FLOW)/pdn.tcl
 
-# Placement, pins and scan chains
-export PLACE_DENSITY = 0.62
+# Placement, pins and scan chains. At a density of 0.62 the placer packed the
+# logic into a spine whose 20 um tiles held 1,500 to 1,700 cells (median 487),
+# and detailed route left 39,386 violations there, mostly M2 end-of-line
+# spacing and shorts at pin access (run flow-4). A lower density spreads the
+# spine into the free area beside the macro fields, and a site of padding on
+# each side of every cell leaves M2 room to reach its pins.
+export PLACE_DENSITY = 0.50
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # Place for timing alone. The routability loop took global placement from 5.5
 # to 11 minutes at full size while its congestion estimate stayed near 1.06.

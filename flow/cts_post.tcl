@@ -104,6 +104,50 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the leaves. The field buffers reach their leaves over wires of
+# different lengths, and the two fields sit at different distances from
+# the root, which left the macros 21.3 ps apart at the fast corner after
+# global route in run flow-6 against the plan's 20 ps. Each round slows
+# the leaves that arrive more than 4 ps before the latest macro: a smaller
+# leaf first, then one more buffer in series ahead of the smallest.
+set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set trims 0
+for {set round 0} {$round < 10} {incr round} {
+  lassign [arrival_spread $macro_pins fast] earliest mean latest
+  puts [format "cts: macro spread at fast %.1f ps in balancing round %d" [expr {$latest - $earliest}] $round]
+  if {$latest - $earliest <= 8.0} {
+    break
+  }
+  set changed 0
+  foreach pin $macro_pins {
+    set lag [expr {$latest - [clock_arrival $pin fast]}]
+    if {$lag <= 4.0} {
+      continue
+    }
+    set iterm [[$block findInst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    set size [lsearch -exact $leaf_sizes [[$leaf getMaster] getName]]
+    if {$size > 0} {
+      $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size - 1}]]]
+    } elseif {$lag > 8.0} {
+      set input [$leaf findITerm A]
+      lassign [$leaf getLocation] x y
+      add_clock_buffer clk_macro_trim_$trims BUFx2_ASAP7_75t_L [$input getNet] [list $input] \
+        [expr {double($x) / $micron}] [expr {double($y) / $micron}]
+      incr trims
+    } else {
+      continue
+    }
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $trims trim buffers on the macro leaves"
+
 # Delay the branch root until the macros lead the flops that launch into
 # them by about 50 ps at the fast corner. The offset is what keeps the
 # macros' 50 ps hold time without a delay chain on each of their inputs.
