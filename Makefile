@@ -104,11 +104,19 @@ ROUTED_DB := $(RESULTS)/6_final.odb
 
 # Each stage reads the database of the one before from RESULTS. Its settings
 # are in flow/backend.mk, and a change in them or in a hook reruns it.
+# Detailed route. Its first pass leaves tens of thousands of violations
+# (39,386 in run flow-4, 33,143 in flow-7), mostly M2 end-of-line keep-outs,
+# and a later pass did not finish in the time of a session (flow-4). The
+# first full pass therefore stops after the router's first pass and takes its
+# violations on to fill, GDS and sign-off's DRC. Give a larger number on the
+# command line to let the router go on.
+DETAILED_ROUTE_END_ITERATION ?= 0
+
 LOGS := $(FLOW_WORK)/logs/asap7/itp/base
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
 	flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt_pre.tcl
-ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk
+ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
 FINAL_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/final_report.tcl flow/report_tree.tcl
 
 ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
@@ -152,7 +160,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 # Detailed route and filler cells
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	@echo "flow: detailed route"
-	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_BACKEND) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -E 'DRT-0199|Number of violations' $(LOGS)/5_2_route.log | tail -n 2
 
 # Metal fill, extraction and the final report
