@@ -216,9 +216,13 @@ signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/itp.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/itp
 
 # Hold the routed design to the outline, keep-out and layers
+# Python with the klayout module, for the GDS checks
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
 routed-check: $(ROUTED_DB)
-	@echo "checks: outline, keep-out and layers of $(ROUTED_DB)"
+	@echo "checks: outline, keep-out and layers of $(ROUTED_DB) and its GDS"
 	python3 scripts/check_floorplan.py --routed $<
+	$(KLAYOUT_PYTHON) scripts/check_gds_keepout.py $(RESULTS)/6_final.gds
 
 # See the routed check fail on a signal wire in the keep-out
 routed-check-test: $(ROUTED_DB)
@@ -228,6 +232,9 @@ routed-check-test: $(ROUTED_DB)
 		> build/routed-check-test/damage.tcl
 	openroad -exit -no_init -no_splash build/routed-check-test/damage.tcl
 	! python3 scripts/check_floorplan.py --routed build/routed-check-test/damaged.odb
+	@echo "checks: GDS with an M3 shape in the keep-out, which must fail"
+	$(KLAYOUT_PYTHON) tests/cases/gds_shape_in_keepout.py $(RESULTS)/6_final.gds build/routed-check-test/damaged.gds
+	! $(KLAYOUT_PYTHON) scripts/check_gds_keepout.py build/routed-check-test/damaged.gds
 
 # Measure insertion delay and skew, and hold the macro branch to the plan
 MACRO_OFFSET_PS ?= 30 70

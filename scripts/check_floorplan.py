@@ -9,8 +9,10 @@ import sys
 try:
     import odb
 except ImportError:
-    # Rerun inside OpenROAD, whose Python has the database module
-    os.environ["ITP_CHECK_ARGS"] = "\0".join(sys.argv[1:])
+    # Rerun inside OpenROAD, whose Python has the database module. The
+    # arguments pass in the environment, which cannot hold a null byte, so
+    # they are joined with the unit separator.
+    os.environ["ITP_CHECK_ARGS"] = "\x1f".join(sys.argv[1:])
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__)])
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -133,12 +135,15 @@ def signal_wire_shapes(block):
                     yield name, [point[0], point[1], point[0], point[1]]
                 layer = decoder.getLayer()
             elif opcode == decoder_type.RECT:
-                dx1, dy1, dx2, dy2 = decoder.getRect()
-                yield layer.getName(), [point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2]
+                # The Python binding cannot return a patch's offsets, so only
+                # the point that carries the patch is checked here; every
+                # drawn shape, patches included, is checked on the GDS by
+                # check_gds_keepout.py
+                yield layer.getName(), [point[0], point[1], point[0], point[1]]
 
 
 def main():
-    args = os.environ.get("ITP_CHECK_ARGS", "").split("\0") if "ITP_CHECK_ARGS" in os.environ else sys.argv[1:]
+    args = os.environ.get("ITP_CHECK_ARGS", "").split("\x1f") if "ITP_CHECK_ARGS" in os.environ else sys.argv[1:]
     routed = bool(args) and args[0] == "--routed"
     if routed:
         args = args[1:]
@@ -313,6 +318,8 @@ def main():
             high += 1
         if layer in ("M1", "M2", "M3", "M4") and overlaps([um(v) for v in box], keepout):
             in_keepout += 1
+            if in_keepout <= 5:
+                print(f"  in the keep-out: {layer} " + " ".join(f"{um(v):.3f}" for v in box))
     print(f"  {shapes} signal wire segments and vias read")
     if routed:
         check(shapes > 0, "signal wires read from the routed design")
