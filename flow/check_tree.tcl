@@ -34,8 +34,20 @@ foreach clock {clk reg_clk} {
 
 # Report the skew of the registers that the ports reach
 puts "port registers"
-set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
-  [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+# The functional ports only: scan_en and the resets reach every flip-flop,
+# and the scan ports every chain end, so they would make every register a
+# port register
+proc functional_ports {ports} {
+  set kept {}
+  foreach port $ports {
+    if {![regexp {^(scan_|rst_n$|reg_rst_n$)} [get_full_name $port]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+set port_cells [concat [get_fanout -from [functional_ports [all_inputs -no_clocks]] -endpoints_only -only_cells] \
+  [get_fanin -to [functional_ports [all_outputs]] -startpoints_only -only_cells]]
 set port_pins {}
 foreach pin [get_pins -quiet -of_objects $port_cells -filter "is_register_clock==1"] {
   dict set port_pins [get_full_name $pin] 1
