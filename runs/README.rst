@@ -10,35 +10,39 @@ and ideal clocks, except in ``flow-3``, which has the built clock tree and
 global-route parasitics and gives the worse hold slack of SS and FF. Area
 is the standard-cell area at synthesis for a synthesis run and the design
 area, macros included, for a placed one. ``flow-4`` to ``flow-6`` give the
-worse of SS and FF at global route, after the tree and its repair. The
-DRC count of ``flow-4`` is the router's violation count after its first
-pass; no run has yet reached a GDS.
+worse of SS and FF at global route, after the tree and its repair, and
+``flow-7`` the worse of SS and FF on the extracted parasitics of its final
+report. The DRC counts of ``flow-4`` and ``flow-7`` are the router's
+violation count after its first pass. ``flow-7`` is the first run to reach
+a GDS and a whole sign-off run.
 
-==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
-Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC    Area (um2)     Commit
+==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
+Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
                                                         (ps)
-==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
-flow-trial-1    synthesis        not timed   not timed  not       not run     not    9,244          e67da0c+
+==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
+flow-trial-1    synthesis        not timed   not timed  not       not run     not     9,244          e67da0c+
                                                         timed                 run
-flow-trial-2    synthesis        not timed   not timed  not       not run     not    10,230         e67da0c+
+flow-trial-2    synthesis        not timed   not timed  not       not run     not     10,230         e67da0c+
                                                         timed                 run
-flow-trial-3    synthesis        not timed   not timed  not       not run     not    11,391         e67da0c+
+flow-trial-3    synthesis        not timed   not timed  not       not run     not     11,391         e67da0c+
                                                         timed                 run
-flow-1          placement        -1,052.3    -30,853.2  +12.3     not run     not    21,998         8cfe2c3+
+flow-1          placement        -1,052.3    -30,853.2  +12.3     not run     not     21,998         8cfe2c3+
                                                                               run
-flow-trial-4    placement, CI    not timed   not timed  not       not run     not    as flow-2      4c6bd78+
+flow-trial-4    placement, CI    not timed   not timed  not       not run     not     as flow-2      4c6bd78+
                                                         timed                 run
-flow-2          placement        +41.9       0          +11.5     0           not    22,073         4c6bd78+
+flow-2          placement        +41.9       0          +11.5     0           not     22,073         4c6bd78+
                                                                               run
-flow-3          global route     -77.0       -749.1     -25.4     0           not    23,702         b151354
+flow-3          global route     -77.0       -749.1     -25.4     0           not     23,702         b151354
                                                                               run
-flow-4          detailed route,  +1.1        0          +8.5      0           39,386 22,907         dd3584d
+flow-4          detailed route,  +1.1        0          +8.5      0           39,386  22,907         dd3584d
                 stopped
-flow-5          global route,    -72.0       -93,568    not       not         not    not            7e0f09f
-                stopped                                 reached   reached     run    reached
-flow-6          global route     +5.0        0          +8.9      0           not    24,518         f424b2d
+flow-5          global route,    -72.0       -93,568    not       not         not     not            7e0f09f
+                stopped                                 reached   reached     run     reached
+flow-6          global route     +5.0        0          +8.9      0           not     24,518         f424b2d
                                                                               run
-==============  ===============  ==========  =========  ========  ==========  =====  =============  ==========
+flow-7          GDS, whole       -46.3       -674.6     -8.3      0           33,143  24,771         0ba28e1
+                sign-off run
+==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
 -------
@@ -74,3 +78,10 @@ Records
 
 ``flow-6.rst``
    The frozen RTL through global route.
+
+``flow-7.rst``
+   The frozen RTL from an empty build folder to GDS, with the placement
+   spread for pin access, the macro leaves trimmed, the clock detours that
+   global route makes, the first detailed-route pass, the whole sign-off run
+   (``runs/signoff.csv``, summary in ``flow-7-signoff.txt``) and the own
+   checks on the routed design. ``route.png`` is its routed layout.

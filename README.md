@@ -10,52 +10,72 @@ function, pipeline, memories, clocks and floorplan are in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Placed ITP](runs/place.png)
+![Routed ITP](runs/route.png)
 
-*Placement density of run `flow-6`, the frozen RTL (see [runs/](runs/README.rst)):
-the macro fields west and east of the logic spine, with the keep-out
-splitting the overflow column of the west field. No routed picture exists
-yet.*
+*Routed layout of run `flow-7`, the frozen RTL after the router's first pass,
+which still leaves 33,143 violations (see [runs/flow-7.rst](runs/flow-7.rst)).
+The macro fields stand west and east of the logic, and the keep-out splits
+the overflow column of the west field. Its placement density is in
+[runs/place.png](runs/place.png).*
 
 ## Status
 
-The block is **not signed off**, and the whole `signoff run
-signoff/itp.toml` has not been made yet. `make signoff` was started from a
-clean checkout on the trial netlist (67,119 cells at 16 checkpoints, run
-`flow-4`). It met setup and hold at both corners after the clock tree and
-after global route, but detailed route did not converge: its first pass left
-39,386 violations, and the second pass was stopped. Fill, GDS, the sign-off
-run and the own checks of the routed design were therefore not made. The
-logic checks that need no routing were run on the global-route database
-instead (see [runs/flow-4.rst](runs/flow-4.rst)). Open items stand in
-[signoff/pending](signoff/pending). The block is one flat level, so its
-sign-off timing is already flat timing.
+The block is **not signed off**. Run `flow-7` took the frozen RTL from an
+empty build folder through the whole flow to GDS, and the whole `signoff run
+signoff/itp.toml --record` on it ended SIGNOFF FAIL: 20 checks pass, and
+crossings, routing, drc, lvs, slack, clocks, electrical and ir fail. Its
+figures are in [runs/signoff.csv](runs/signoff.csv) and its summary in
+[runs/flow-7-signoff.txt](runs/flow-7-signoff.txt). The causes, found so far:
 
-The RTL is frozen at 62e6889 (see RTL freeze below). It adds the squash and
-the tracking of entries and counters in prediction records (design review
-R10 to R15) and the timing fixes that run `flow-5` called for. It has been
-taken through global route (run `flow-6`), but not yet routed in detail.
+* Detailed route stops after its first pass, which leaves 33,143 violations
+  (mostly M2 end-of-line keep-outs), because `flow-4`'s second pass did not
+  finish in a session. Routing, DRC and LVS (1,652 shorts) fail on them.
+  Spreading the placement cut the count by 16% (39,386 in `flow-4`); the
+  violations now lie over the whole logic area, not where the cells are
+  densest, so their cause is still open.
+* Global route detours clock nets around the west macro field (one leaf net
+  of 110 um spread is routed over 537 um), so the macros spread over 96.3 ps
+  at FF against the plan's 20 ps, clock slew reaches 241.5 ps on the region
+  table, and setup (-46.3 ps at SS) and hold (-8.3 ps at FF) miss.
+* In shift mode `clk` and `reg_clk` are one clock, and the flow repairs
+  hold in functional mode only, so the paths between the two trees miss
+  hold by up to 356.8 ps.
+* Static drop is 4.55% on VDD against 2%, at the east field's register
+  files.
+* The crossing that ends the register-port chain named the wrong flip-flop
+  for this layout. It is fixed, and `--only crossings` now passes.
+
+Open items stand in [signoff/pending](signoff/pending). The block is one
+flat level, so its sign-off timing is already flat timing. `make signoff`
+has not been run whole on the frozen RTL: `flow-7` ran its stages and
+checks one by one with the committed flow files (see the record). The
+trial netlist's clean-checkout run is `flow-4`.
+
+The RTL is frozen at 62e6889 (see RTL freeze below).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | trial netlist: +1.1 ps at SS, TNS 0, built tree, global-route parasitics, both corners loaded; frozen RTL: +5.0 ps at SS, TNS 0, in the same conditions | `flow-4`, dd3584d; `flow-6`, f424b2d |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing ones in either run | `flow-4`, `flow-6` |
-| hold | SS and FF, 8 ps uncertainty | trial netlist: +16.0 ps at SS, +8.5 ps at FF with 2,325 hold buffers (13,387 in `flow-3`); frozen RTL: +9.8 ps at SS, +8.9 ps at FF with 3,859 hold buffers | `flow-4`, dd3584d; `flow-6`, f424b2d |
-| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | `signoff run --only lock,design,bench`, d1cacec |
+| core clock | 850 MHz (1,176 ps), setup at SS | frozen RTL, extracted: -46.3 ps at SS on 44 endpoints (open); at global route +5.0 ps in `flow-6` | whole sign-off run on `flow-7`, 0ba28e1; `flow-6`, f424b2d |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing setup paths; `reg_clk` port skew 0.8 ps at SS | the same run |
+| hold | SS and FF, 8 ps uncertainty | func: -1.5 ps at SS, -8.3 ps at FF on 63 endpoints, with 3,633 hold buffers; shift: -356.8 ps at SS on 102 endpoints and 34 `reg_rdata` outputs (open) | the same run |
+| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | the same run |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | the same run |
 | history push and restore | one cycle | one cycle, compared every cycle by the testbench | the same run |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 | 76,831 synthesized, 63% over (open) | `flow-6`, f424b2d |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% placed | `flow-6`, f424b2d |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row or M1 to M4 shape; routed wires not yet checked | `make flow-check` on `flow-6`, f424b2d |
+| cells | about 47,000 | 76,815 synthesized (sign-off's count; 76,831 by the flow's report), 63% over (open); 84,988 standard cells routed | the same run; `make vt-mix` on `flow-7` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 51% routed | `flow-7`, f721164 |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-7`, 45285c0 |
 | pins | north, south and west, none east | every pin on its side | the same check |
-| SLVT share | at most 28% of cells | 5,941 of 74,742 (7.9%) placed | `make vt-mix` on `flow-6`, f424b2d |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 179 clock groups | `flow-6`, f424b2d |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate`, f424b2d |
-| scan shift | every chain shifts at 100 MHz | 8 chains of 1,856 and 1,857 flip-flops shift a random pattern (Icarus, placed netlist); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-6`, f424b2d |
-| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | 62e6889, d1cacec |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | trial netlist at global route: 32.1 ps ahead, 43.5 ps spread (open); frozen RTL at global route: 45.3 ps ahead, 21.3 ps spread (just over), with `clk` skew of 195 ps at FF (open) | `flow-4`, `flow-6` |
-| detailed route, GDS, DRC, LVS, antennas, IR drop, power, extracted timing | sign-off | not made: detailed route of `flow-4` did not converge (39,386 violations after its first pass, open) | `flow-4`, dd3584d |
+| SLVT share | at most 28% of cells | 6,855 of 84,988 (8.1%) routed | `make vt-mix` on `flow-7` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups | `flow-7`, f721164 |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate`, 0ba28e1 |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-7` |
+| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-7`, 0ba28e1 |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 18.0 ps ahead, 96.3 ps spread (open; 9.3 ps after the tree, before global route's detours); `clk` skew 161.8 ps at FF, port registers 45.5 ps; clock slew 241.5 ps on 97 region-table flip-flops (open) | `make tree-check` on `flow-7`; whole sign-off run |
+| detailed route, DRC, LVS | sign-off | first pass only: 33,143 violations; DRC fails on 13 rules in 105 sampled windows; LVS finds 1,652 shorts (open) | `flow-7`, 0ba28e1 |
+| IR drop | 2% | 4.55% on VDD, 3.68% on VSS, at the east field's register files (open) | whole sign-off run on `flow-7` |
+| power | reported | 135.4 mW at the signed-off period | the same run |
+| antennas | sign-off | N/A: the kit has no antenna rules | the same run |
 
 ## RTL freeze
 
@@ -82,13 +102,22 @@ These were found by the runs and by reasoning:
   holds its tags, its entry state and the compares that move them. The
   frozen RTL is 76,831 cells, 63% over the estimate at the smallest accepted
   `CHECKPOINTS`.
-* Detailed route of the trial netlist did not converge in two attempts
-  (`flow-4`), and the frozen RTL has not been routed. The first pass leaves
-  its violations in the logic spine, whose 20 um tiles hold three times the
-  median cell count, so the spine needs more room for M2 pin access.
-* The macro clock branch is balanced on placement estimates. After global
-  route the macros spread over 43.5 ps at FF and led their flip-flops by
-  only 32.1 ps (`flow-4`), against 20 ps and about 50 ps in the plan.
+* Detailed route does not converge in a session. Its first pass leaves
+  33,143 violations on the frozen RTL (`flow-7`), mostly M2 end-of-line
+  keep-outs, spread over the whole logic area after the placement was
+  spread and padded, so cell density alone does not explain them. The flow
+  stops after that pass, and routing, DRC and LVS fail.
+* Global route detours clock nets around the west macro field, whose
+  macros block M1 to M4, instead of crossing it on M6. The tree is balanced
+  on placement estimates, so the detours reach the routed design: the macro
+  branch, 9.3 ps apart after the tree, spreads over 96.3 ps at FF and leads
+  its flip-flops by only 18.0 ps, the region table's clock slew reaches
+  241.5 ps, and setup and hold miss. Routing the clock on M5 to M7 alone
+  made it worse in a trial.
+* Hold in shift mode is not repaired: the flow times functional mode, in
+  which `clk` and `reg_clk` are asynchronous, while in shift mode they are
+  one clock.
+* The power grid drops 4.55% at the east field's register files against 2%.
 * The history restore is the first path that global route breaks (-333 ps
   before repair in `flow-5`); the repair has so far recovered it.
 * The update unit takes one update every three cycles (five when it
@@ -116,7 +145,7 @@ These were found by the runs and by reasoning:
   register cleared in the same cycle as an update is checked loosely.
 * The macro Liberty views are typical only, so every slack on a macro path
   is an estimate.
-* `make ci` took 30 minutes on the last landing, against an aim of 20.
+* `make ci` took 33 minutes (1,960 s) on the last landing, against an aim of 20.
 
 ## Use
 
