@@ -13,8 +13,11 @@ FLOW_WORK ?= build/flow
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ASAP7_USE_VT ?= LVT SLVT
 
-# The platform sets its own list, so pass the whole of it on the command line
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform sets its own list, so pass the whole of it on the command line.
+# AO221 is left out because detailed route cannot reach its pins cleanly: in
+# run flow-7, 2.4% of the cells (AO221x1 in LVT and SLVT) lay under 22.8% of
+# the router's M2 markers, about two markers a cell.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AO221*
 
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -27,7 +30,8 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 RESULTS := $(FLOW_WORK)/results/asap7/itp/base
 STAMPS := $(FLOW_WORK)/stamps
 
-SYNTH_INPUTS := $(RTL_FILES) constraints/itp.func.sdc flow/config.mk $(if $(CHECKPOINTS),CHECKPOINTS=$(CHECKPOINTS))
+SYNTH_INPUTS := $(RTL_FILES) constraints/itp.func.sdc flow/config.mk $(if $(CHECKPOINTS),CHECKPOINTS=$(CHECKPOINTS)) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v constraints/itp.func.sdc flow/config.mk flow/rc.tcl \
 	flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/rc.tcl flow/pins.tcl flow/scan_stitch.tcl flow/detail_place.tcl
