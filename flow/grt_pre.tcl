@@ -3,6 +3,17 @@
 # The floorplan set the platform's 0.25 on every layer. Detailed route of
 # run flow-4 failed at M2 pin access, so global route keeps more of M2 and
 # some of M3 free for it, and takes the long wires up to M4 and above.
+#
+# Over the macro fields M1 to M4 are blocked, so every net from the logic to
+# a macro column behind another crosses it on M6, the only horizontal layer
+# left. With 0.25 of M6 held back, global route sent clock nets round the
+# west field's columns: in run flow-7 one leaf net of the free clock ran over
+# 536.9 um for a 68 by 41 um spread, and the flip-flops' arrival spread over
+# about 420 ps at FF before repair. With 0.05 on M6, a global route of the
+# same tree routed that net over 151.6 um and spread the flip-flops over
+# 95.7 ps.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M7 0.25
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.25
