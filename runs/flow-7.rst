@@ -122,8 +122,19 @@ changed the clock's routing layers from M4 to M7:
   congestion (GRT-0273) and was stopped unfinished to free the cores for
   detailed route.
 
-The cause is therefore open. The skew is repaired by hold buffers, but the
-macro spread breaks the plan's 20 ps (design review R1).
+Global route's congestion reports (``congestion-5.rpt``, 316 lines) show
+where it ripped nets up: horizontal overflow by one track in 0.57 um cells
+at x 78 to 92 um, just east of the west field, on nets to the field's
+macros (``u_tag_way0.read_data``, ``u_table0_bank0.write_address``) beside
+the clock nets. Over the macro columns M1 to M4 are blocked, so every net
+to a column behind another crosses it on M6, the only horizontal layer
+left, of which the floorplan's adjustment held back 25%. A third trial
+held back 5% of M6 and left the other layers as in this run: the net
+above came down to 151.6 um, the flip-flops spread over 95.7 ps at FF
+(about 420 ps with 0.25) and the macros over 53.3 ps, with setup at
+-90.0 ps and hold at -25.1 ps before any repair. bb89b5f takes that
+setting for the next run. The macro spread still breaks the plan's 20 ps
+(design review R1).
 
 Detailed route
 --------------
@@ -149,7 +160,27 @@ the macro fields 70 to 200. The violations are no longer gathered where
 the cells are densest: they are spread over the whole logic area, and the
 same three kinds lead as in ``flow-4`` (M2 end-of-line keep-outs, rechecks
 and shorts). So the spread and padding cut the count by 16% but did not
-change its nature, and what makes M2 pin access fail is not yet known.
+change its nature.
+
+A tally of the M2 markers by the cell whose row and span hold each one (an
+OpenROAD Python session on ``5_route.odb`` and the report) points at a few
+masters:
+
+==========================  ==============  ==============  ==============
+Master                      M2 markers      Cells           Markers a cell
+==========================  ==============  ==============  ==============
+``SDFHx1`` (scan flops)     3,189 (18.2%)   14,849 (17.4%)  0.21
+``OA211x2`` (LVT)           2,974 (17.0%)   7,285 (8.6%)    0.41
+``AO221x1`` (LVT)           2,036 (11.6%)   966 (1.1%)      2.11
+``AO221x1`` (SLVT)          1,963 (11.2%)   1,110 (1.3%)    1.77
+``AO21x1`` (LVT)            1,144 (6.5%)    5,775 (6.8%)    0.20
+no cell under the marker    2,170 (12.4%)
+all M2 markers              17,516
+==========================  ==============  ==============  ==============
+
+Of the 8,685 M2 end-of-line keep-outs alone, ``AO221x1`` holds 34.5%.
+Its pins are not reached cleanly, ten times as often as the average cell,
+so d33c870 leaves ``AO221*`` out of synthesis and repair for the next run.
 
 Fill, extraction and GDS
 ------------------------
