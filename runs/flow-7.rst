@@ -250,6 +250,10 @@ Own checks on the routed design
 =============================  ============================================
 Check                          Result
 =============================  ============================================
+``make flow-check``             PASS on the placed design (before 45285c0)
+``test_check_floorplan.py``    7 damaged copies of the placed design, each
+                               failing as it must (the ``flow-test`` case
+                               list, run directly)
 ``make routed-check``          PASS after two fixes to the check (45285c0):
                                no signal wire above M7, none on M1 to M4 in
                                the keep-out, in the database and in the GDS
