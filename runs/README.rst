@@ -11,8 +11,8 @@ global-route parasitics and gives the worse hold slack of SS and FF. Area
 is the standard-cell area at synthesis for a synthesis run and the design
 area, macros included, for a placed one. ``flow-4`` to ``flow-6`` give the
 worse of SS and FF at global route, after the tree and its repair, and
-``flow-7`` the worse of SS and FF on the extracted parasitics of its final
-report. The DRC counts of ``flow-4`` and ``flow-7`` are the router's
+``flow-7`` and ``flow-8`` the worse of SS and FF on the extracted parasitics of
+their final reports. The DRC counts of ``flow-4``, ``flow-7`` and ``flow-8`` are the router's
 violation count after its first pass. ``flow-7`` is the first run to reach
 a GDS and a whole sign-off run.
 
@@ -41,6 +41,8 @@ flow-5          global route,    -72.0       -93,568    not       not         no
 flow-6          global route     +5.0        0          +8.9      0           not     24,518         f424b2d
                                                                               run
 flow-7          GDS, whole       -46.3       -674.6     -8.3      0           33,143  24,771         0ba28e1
+                sign-off run
+flow-8          GDS, whole       -48.5       -113.3     -7.1      0           27,271  24,692         bb89b5f
                 sign-off run
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
@@ -84,4 +86,11 @@ Records
    spread for pin access, the macro leaves trimmed, the clock detours that
    global route makes, the first detailed-route pass, the whole sign-off run
    (``runs/signoff.csv``, summary in ``flow-7-signoff.txt``) and the own
-   checks on the routed design. ``route.png`` is its routed layout.
+   checks on the routed design.
+
+``flow-8.rst``
+   The frozen RTL without ``AO221`` and with M6 left to the clock in global
+   route: the macro branch within the plan, 18% fewer route violations, its
+   whole sign-off run (``runs/signoff.csv`` now holds its figures, summary in
+   ``flow-8-signoff.txt``) and own checks. ``route.png`` is its routed
+   layout. ``route.png`` is its routed layout.

@@ -216,8 +216,9 @@ electrical failed. ``runs/flow-7-signoff.txt`` holds its summary lines.
 Check                   Result and cause
 ======================  ==============================================================
 crossings               FAIL: chain 7 now ends on ``u_reg_port.access_addr[7]``, which
-                        the static entry for ``scan_out`` did not name. Fixed in
-                        9c813e0; ``--only crossings`` then passes (6 of 6)
+                        the static entry for ``scan_out`` did not name. 9c813e0
+                        named it, and ``--only crossings`` then passed (6 of 6);
+                        ``flow-8`` ends the chain elsewhere (see its record)
 routing, drc, lvs       FAIL: the router's violations. The deck ran on 105 of 522
                         windows and found M4 bends and spacing, V4 and V5 spacing
                         and more; LVS finds 1,652 shorts, VDD to VSS among them

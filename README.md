@@ -12,69 +12,77 @@ function, pipeline, memories, clocks and floorplan are in
 
 ![Routed ITP](runs/route.png)
 
-*Routed layout of run `flow-7`, the frozen RTL after the router's first pass,
-which still leaves 33,143 violations (see [runs/flow-7.rst](runs/flow-7.rst)).
+*Routed layout of run `flow-8`, the frozen RTL after the router's first pass,
+which still leaves 27,271 violations (see [runs/flow-8.rst](runs/flow-8.rst)).
 The macro fields stand west and east of the logic, and the keep-out splits
 the overflow column of the west field. Its placement density is in
 [runs/place.png](runs/place.png).*
 
 ## Status
 
-The block is **not signed off**. Run `flow-7` took the frozen RTL from an
-empty build folder through the whole flow to GDS, and the whole `signoff run
-signoff/itp.toml --record` on it ended SIGNOFF FAIL: 20 checks pass, and
-crossings, routing, drc, lvs, slack, clocks, electrical and ir fail. Its
-figures are in [runs/signoff.csv](runs/signoff.csv) and its summary in
-[runs/flow-7-signoff.txt](runs/flow-7-signoff.txt). The causes, found so far:
+The block is **not signed off**. Runs `flow-7` and `flow-8` took the frozen
+RTL from an empty build folder through the whole flow to GDS, and ran the
+whole `signoff run signoff/itp.toml --record` on each. `flow-8` is the
+current design: it leaves the AO221 cells out (d33c870) and holds back less
+of M6 in global route (bb89b5f). Its run ended SIGNOFF FAIL: 19 checks pass,
+crossings fails, and routing, drc, lvs, slack, clocks, electrical and ir fail
+and stand open in [signoff/pending](signoff/pending). Its figures are in
+[runs/signoff.csv](runs/signoff.csv) and its summary in
+[runs/flow-8-signoff.txt](runs/flow-8-signoff.txt). The causes found so far:
 
-* Detailed route stops after its first pass, which leaves 33,143 violations
-  (mostly M2 end-of-line keep-outs), because `flow-4`'s second pass did not
-  finish in a session. Routing, DRC and LVS (1,652 shorts) fail on them.
-  Spreading the placement cut the count by 16% (39,386 in `flow-4`); the
-  violations now lie over the whole logic area, not where the cells are
-  densest, so their cause is still open.
-* Global route detours clock nets around the west macro field (one leaf net
-  of 110 um spread is routed over 537 um), so the macros spread over 96.3 ps
-  at FF against the plan's 20 ps, clock slew reaches 241.5 ps on the region
-  table, and setup (-46.3 ps at SS) and hold (-8.3 ps at FF) miss.
-* In shift mode `clk` and `reg_clk` are one clock, and the flow repairs
-  hold in functional mode only, so the paths between the two trees miss
-  hold by up to 356.8 ps.
-* Static drop is 4.55% on VDD against 2%, at the east field's register
+* Detailed route stops after its first pass, which leaves 27,271 violations
+  in `flow-8` (33,143 in `flow-7`, 39,386 in `flow-4`), mostly M2 end-of-line
+  keep-outs; `flow-4`'s second pass did not finish in a session. Routing,
+  DRC and LVS (1,564 shorts) fail on them. A tally of the markers by cell
+  found `AO221x1` under ten times its share, and leaving it out cut the
+  count by 18%; `OA211x2` and `OA22x2` now lie under about 2.5 times theirs.
+* Global route had detoured clock nets round the west macro field, since M6
+  is the only horizontal layer over the macro columns. With 5% of M6 held
+  back in place of 25%, the macro branch meets the plan in `flow-8` (15.6 ps
+  apart and 49.8 ps ahead at FF, `make tree-check` passes), but 135
+  flip-flops still see clock slew of up to 206.0 ps against 60 ps.
+* Setup misses by 48.5 ps at SS on 5 endpoints, and functional hold by up to
+  7.1 ps on 7; nothing repairs timing after detailed route yet.
+* In shift mode `clk` and `reg_clk` are one clock, and the flow repairs hold
+  in functional mode only, so the paths between the two trees miss hold by
+  up to 333.2 ps.
+* Static drop is 4.54% on VDD against 2%, at the east field's register
   files.
-* The crossing that ends the register-port chain named the wrong flip-flop
-  for this layout. It is fixed, and `--only crossings` now passes.
+* The scan stitch takes the last register-port flip-flop of chain 7 from the
+  placement, and the crossing entry for `scan_out` must name it: `flow-7`
+  ended on `access_addr[7]` and `flow-8` on `reg_rdata[6]`. The entry now
+  names `reg_rdata` and `--only crossings` passes on `flow-8`.
 
-Open items stand in [signoff/pending](signoff/pending). The block is one
-flat level, so its sign-off timing is already flat timing. `make signoff`
-has not been run whole on the frozen RTL: `flow-7` ran its stages and
-checks one by one with the committed flow files (see the record). The
-trial netlist's clean-checkout run is `flow-4`.
+The block is one flat level, so its sign-off timing is already flat timing.
+`make signoff` has not run whole on the frozen RTL: `flow-7` and `flow-8`
+ran its stages, the whole sign-off run and its own checks one by one with
+the committed flow files (see their records). The trial netlist's
+clean-checkout run is `flow-4`.
 
 The RTL is frozen at 62e6889 (see RTL freeze below).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | frozen RTL, extracted: -46.3 ps at SS on 44 endpoints (open); at global route +5.0 ps in `flow-6` | whole sign-off run on `flow-7`, 0ba28e1; `flow-6`, f424b2d |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing setup paths; `reg_clk` port skew 0.8 ps at SS | the same run |
-| hold | SS and FF, 8 ps uncertainty | func: -1.5 ps at SS, -8.3 ps at FF on 63 endpoints, with 3,633 hold buffers; shift: -356.8 ps at SS on 102 endpoints and 34 `reg_rdata` outputs (open) | the same run |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: -48.5 ps at SS on 5 endpoints (open); -4.6 ps at global route | whole sign-off run on `flow-8`, bb89b5f |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing setup paths; `reg_clk` port skew 3.8 ps at FF | the same run; `make tree-check` |
+| hold | SS and FF, 8 ps uncertainty | func: -2.7 ps at SS on 1 endpoint, -7.1 ps at FF on 6, with 3,158 hold buffers; shift: -333.2 ps at SS on 102 endpoints and 34 `reg_rdata` outputs (open) | whole sign-off run on `flow-8` |
 | lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | the same run |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | the same run |
 | history push and restore | one cycle | one cycle, compared every cycle by the testbench | the same run |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 | 76,815 synthesized (sign-off's count; 76,831 by the flow's report), 63% over (open); 84,988 standard cells routed | the same run; `make vt-mix` on `flow-7` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 51% routed | `flow-7`, f721164 |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-7`, 45285c0 |
+| cells | about 47,000 | 78,587 synthesized without AO221 (78,571 by sign-off's count), 67% over (open); 76,831 with it; 85,816 standard cells routed | `flow-8`, bb89b5f; `flow-6` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 51% routed | `flow-8`, bb89b5f |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-8` |
 | pins | north, south and west, none east | every pin on its side | the same check |
-| SLVT share | at most 28% of cells | 6,855 of 84,988 (8.1%) routed | `make vt-mix` on `flow-7` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups | `flow-7`, f721164 |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate`, 0ba28e1 |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-7` |
-| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-7`, 0ba28e1 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 18.0 ps ahead, 96.3 ps spread (open; 9.3 ps after the tree, before global route's detours); `clk` skew 161.8 ps at FF, port registers 45.5 ps; clock slew 241.5 ps on 97 region-table flip-flops (open) | `make tree-check` on `flow-7`; whole sign-off run |
-| detailed route, DRC, LVS | sign-off | first pass only: 33,143 violations; DRC fails on 13 rules in 105 sampled windows; LVS finds 1,652 shorts (open) | `flow-7`, 0ba28e1 |
-| IR drop | 2% | 4.55% on VDD, 3.68% on VSS, at the east field's register files (open) | whole sign-off run on `flow-7` |
-| power | reported | 135.4 mW at the signed-off period | the same run |
+| SLVT share | at most 28% of cells | 5,105 of 85,816 (5.9%) routed | `make vt-mix` on `flow-8` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups | `flow-8`, bb89b5f |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate`, 0ba28e1 (the RTL is unchanged since) |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-8` |
+| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-8`, bb89b5f |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 49.8 ps ahead, 15.6 ps spread; `clk` skew 109.0 ps at FF, port registers 42.6 ps; clock slew up to 206.0 ps on 135 flip-flops (open) | `make tree-check` on `flow-8`; whole sign-off run |
+| detailed route, DRC, LVS | sign-off | first pass only: 27,271 violations; DRC fails on 12 rules in the sampled windows; LVS finds 1,564 shorts (open) | `flow-8`, bb89b5f |
+| IR drop | 2% | 4.54% on VDD, 3.66% on VSS, at the east field's register files (open) | whole sign-off run on `flow-8` |
+| power | reported | 134.6 mW at the signed-off period | the same run |
 | antennas | sign-off | N/A: the kit has no antenna rules | the same run |
 
 ## RTL freeze
@@ -88,6 +96,7 @@ named in the commit message. At the freeze:
 | `CHECKPOINTS` | 16 (planned 20, accepted 16 to 24) | `runs/synthesis_sizing.rst`, e67da0c |
 | cells after synthesis | 76,831, 63% over the 47,000 estimate | `flow-6`, f424b2d |
 | standard-cell area | 10,419 um2, 11,736 um2 with scan flip-flops | `flow-6`, f424b2d |
+| cells and area with `AO221` left out | 78,587 cells, 11,783 um2 with scan flip-flops, the same die at 48% | `flow-8`, bb89b5f |
 | outline at 48% | die 285.12 x 178.20 um, core 280.80 x 173.88 um (2.16 um margin) | `flow-6`, f424b2d |
 | keep-out | 51.0 to 69.0 by 80.1 to 98.1 um | `flow-6`, f424b2d |
 | coverage | 99.8% of lines, 99.7% of branches | `signoff run --only ...,coverage,mutants`, 62e6889 |
@@ -101,23 +110,27 @@ These were found by the runs and by reasoning:
   patched by every table and counter write, and since R13 and R15 it also
   holds its tags, its entry state and the compares that move them. The
   frozen RTL is 76,831 cells, 63% over the estimate at the smallest accepted
-  `CHECKPOINTS`.
+  `CHECKPOINTS`, and 78,587 (67% over) without AO221.
 * Detailed route does not converge in a session. Its first pass leaves
-  33,143 violations on the frozen RTL (`flow-7`), mostly M2 end-of-line
-  keep-outs, spread over the whole logic area after the placement was
-  spread and padded, so cell density alone does not explain them. The flow
-  stops after that pass, and routing, DRC and LVS fail.
-* Global route detours clock nets around the west macro field, whose
-  macros block M1 to M4, instead of crossing it on M6. The tree is balanced
-  on placement estimates, so the detours reach the routed design: the macro
-  branch, 9.3 ps apart after the tree, spreads over 96.3 ps at FF and leads
-  its flip-flops by only 18.0 ps, the region table's clock slew reaches
-  241.5 ps, and setup and hold miss. Routing the clock on M5 to M7 alone
-  made it worse in a trial.
+  27,271 violations in `flow-8`, mostly M2 end-of-line keep-outs over the
+  whole logic area. Some cells' pins are hard to reach: `AO221x1` is left
+  out for that, and `OA211x2` and `OA22x2` still draw about 2.5 times their
+  share of markers. The flow stops after the first pass, and routing, DRC
+  and LVS fail.
+* The clock tree is balanced on placement estimates. Global route used to
+  detour clock nets round the west macro field (`flow-7`). With more of M6
+  left to it the macro branch meets the plan (`flow-8`), but 135 flip-flops
+  of the checkpoints' gated clocks see up to 206.0 ps of clock slew.
+* Nothing repairs timing after detailed route: setup misses by 48.5 ps on
+  5 endpoints and hold by up to 7.1 ps on 7 in `flow-8`.
 * Hold in shift mode is not repaired: the flow times functional mode, in
   which `clk` and `reg_clk` are asynchronous, while in shift mode they are
   one clock.
-* The power grid drops 4.55% at the east field's register files against 2%.
+* The power grid drops 4.54% at the east field's register files against 2%.
+* The scan stitch picks the last flip-flop of the register-port chain from
+  the placement, so the `scan_out` crossing entry must follow each layout.
+* Four scan ports (`scan_in[0]`, `scan_in[1]`, `scan_out[0]`, `scan_out[7]`)
+  meet logic with no buffer (`flow-8`).
 * The history restore is the first path that global route breaks (-333 ps
   before repair in `flow-5`); the repair has so far recovered it.
 * The update unit takes one update every three cycles (five when it
