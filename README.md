@@ -15,8 +15,8 @@ function, pipeline, memories, clocks and floorplan are in
 *Routed layout of run `flow-8`, the frozen RTL after the router's first pass,
 which still leaves 27,271 violations (see [runs/flow-8.rst](runs/flow-8.rst)).
 The macro fields stand west and east of the logic, and the keep-out splits
-the overflow column of the west field. Its placement density is in
-[runs/place.png](runs/place.png).*
+the overflow column of the west field. The placement density of `flow-7`,
+whose placement settings `flow-8` shares, is in [runs/place.png](runs/place.png).*
 
 ## Status
 
