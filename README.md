@@ -175,7 +175,7 @@ tool.
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlist, SDC, SPEF and a Liberty model for each corner |
 | `make bench`, `make function` | the testbench's 12 runs, and with coverage and mutants, through `signoff` |
 | `make flow-check`, `make flow-test` | the placed design against its constraints, floorplan and scan targets, and the check's bad-input cases |
-| `make routed-check`, `make routed-check-test` | the routed design's outline, keep-out (no wire on M1 to M4) and layers, and a wire in the keep-out that must fail |
+| `make routed-check`, `make routed-check-test` | the routed design's outline, keep-out (no wire on M1 to M4 in the database, no M1 to M4 shape in the GDS) and layers, and damaged copies (a wire in the database, a rectangle in the GDS) that must fail |
 | `make tree-check`, `make tree-check-test` | insertion delay, skew, port-register skew and the macro branch on extracted parasitics, and a limit that must fail |
 | `make vt-mix`, `make vt-mix-test` | the SLVT share, and a limit that must fail |
 | `make fourstate` | the RTL in Icarus from unknown flip-flops, and its bad-input test |
