@@ -118,10 +118,12 @@ DETAILED_ROUTE_END_ITERATION ?= 0
 
 LOGS := $(FLOW_WORK)/logs/asap7/itp/base
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
-	flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc
+	flow/cts_shift.tcl flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc constraints/itp.shift.sdc
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt_pre.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
-FINAL_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/final_report.tcl flow/report_tree.tcl
+ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/report_tree.tcl \
+	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
+FINAL_INPUTS := $(RESULTS)/5_4_eco.odb flow/backend.mk flow/final_report.tcl flow/report_tree.tcl
 
 ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
@@ -131,11 +133,12 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts grt route final gds route-image
+.PHONY: cts grt route eco final gds route-image
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -145,14 +148,19 @@ $(STAMPS)/grt: $(RESULTS)/4_cts.odb FORCE
 	@python3 flow/stamp.py $@ $(GRT_INPUTS)
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
 	@python3 flow/stamp.py $@ $(ROUTE_INPUTS)
-$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
+	@python3 flow/stamp.py $@ $(ECO_INPUTS)
+$(STAMPS)/final: $(RESULTS)/5_4_eco.odb FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS)
 
-# Clock tree, macro branch and repair at both corners
+# Clock tree, macro branch and repair at both corners, then hold repair in
+# shift mode, written back to the tree step's database
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	@echo "flow: clock tree"
 	$(ORFS_BACKEND) do-4_1_cts do-4_cts
 	grep -E '^(cts|tree|timing):' $(LOGS)/4_1_cts.log
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/cts_shift.tcl RUN_LOG_NAME_STEM=4_2_shift
+	grep -E '^shift:' $(LOGS)/4_2_shift.log
 
 # Global route, repair on its parasitics, then the congestion table
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
@@ -167,10 +175,22 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(ORFS_BACKEND) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	grep -E 'DRT-0199|Number of violations' $(LOGS)/5_2_route.log | tail -n 2
 
-# Metal fill, extraction and the final report
+# Setup, hold, slew and capacitance repair on the extracted routed design,
+# with the changed nets routed again
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
+	@echo "flow: repair after detailed route"
+	$(ORFS_BACKEND) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -E '^(eco|tree|timing):' $(LOGS)/5_4_eco.log
+
+# Extraction and the final report. The platform has no metal fill rules, so
+# the stock fill step would only copy the database: the repaired database
+# takes its place.
 $(RESULTS)/6_final.odb: $(STAMPS)/final
-	@echo "flow: fill and final report"
-	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@echo "flow: final report"
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS_BACKEND) do-6_final.sdc do-6_report
 	grep -E '^(tree|timing):' $(LOGS)/6_report.log
 
 # GDS with the platform's layer map

@@ -28,6 +28,77 @@ proc add_clock_buffer {name master_name driver_net loads x y} {
   return $net
 }
 
+# Repeat the clock nets that span too far for one driver. The tree builder
+# left one level of each checkpoint entry's gated clock driving 12 to 20
+# leaf buffers over up to 220 um, and run flow-8 had 0.31 ns of slew at those
+# leaves and up to 206 ps at the flip-flops against the 60 ps limit. Each
+# such net with three loads or more is cut in two along the longer side of
+# its box, and each half gets a buffer at most half the span limit from the
+# driver, until every net fits. The tree's two-load trunks are left alone.
+set ::span_limit 80.0
+set ::split_count 0
+proc clock_span {x y loads} {
+  set xs [list $x]
+  set ys [list $y]
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    lappend xs [expr {$load_x / $::itp_micron}]
+    lappend ys [expr {$load_y / $::itp_micron}]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc split_clock_net {net x y loads} {
+  if {[clock_span $x $y $loads] <= $::span_limit} {
+    return
+  }
+
+  # Halve the loads along the longer side of their box
+  set keyed {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found load_x load_y
+    lappend keyed [list [expr {$load_x / $::itp_micron}] [expr {$load_y / $::itp_micron}] $load]
+  }
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed [lsort -real -index $axis $keyed]
+  set halves [list $keyed]
+  if {[llength $keyed] > 1} {
+    set middle [expr {[llength $keyed] / 2}]
+    set halves [list [lrange $keyed 0 [expr {$middle - 1}]] [lrange $keyed $middle end]]
+  }
+
+  # Drive each half from a buffer toward its centre
+  foreach half $halves {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 0}]] / [llength $half]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap item $half {lindex $item 1}]] / [llength $half]}]
+    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    set reach [expr {$distance > $::span_limit / 2 ? $::span_limit / 2 / $distance : 1.0}]
+    set buffer_x [expr {$x + ($centre_x - $x) * $reach}]
+    set buffer_y [expr {$y + ($centre_y - $y) * $reach}]
+    set half_loads [lmap item $half {lindex $item 2}]
+    set half_net [add_clock_buffer clk_split_$::split_count BUFx12_ASAP7_75t_L $net $half_loads $buffer_x $buffer_y]
+    incr ::split_count
+    split_clock_net $half_net $buffer_x $buffer_y $half_loads
+  }
+}
+set ::itp_micron [expr {double($micron)}]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] < 3} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  split_clock_net $net [expr {$x / $::itp_micron}] [expr {$y / $::itp_micron}] $loads
+}
+puts "cts: $::split_count buffers split the clock nets longer than $::span_limit um"
+
 # Collect the macro clock pins, which the tree left unconnected
 set macro_iterms {}
 foreach inst [$block getInsts] {
@@ -175,6 +246,55 @@ while 1 {
 }
 if {$offset < $target - 20.0 || $offset > $target + 20.0} {
   error [format "cts: macro offset %.1f ps is too far from %.0f ps" $offset $target]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Align the register port's tree with the core tree. In shift mode both
+# clock ports carry one tester clock, and reg_clk's own short tree (about
+# 60 ps at SS) launched 0.33 ns ahead of the clk flip-flops that take its
+# data: run flow-8 missed shift-mode hold by 333 ps on 102 endpoints and
+# output hold on reg_rdata by 249 ps. A chain of buffers at the reg_clk
+# root brings its mean register arrival to within 10 ps of clk's at the
+# slow corner. Functional mode loses nothing: the crossings are bounded
+# with -ignore_clock_latency, and the reg_* budgets follow the mean arrival.
+set reg_port_net [$block findNet reg_clk]
+set reg_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+set reg_x [expr {[$core_box xMin] / double($micron) + 4.0}]
+set reg_y [expr {([$reg_box yMin] + [$reg_box yMax]) / 2.0 / $micron}]
+set core_pins [flop_clock_pins clk]
+set reg_pins [flop_clock_pins reg_clk]
+set reg_delays 0
+set step 0.0
+while 1 {
+  set core_mean [lindex [arrival_spread $core_pins slow] 1]
+  set reg_mean [lindex [arrival_spread $reg_pins slow] 1]
+  set lag [expr {$core_mean - $reg_mean}]
+  puts [format "cts: reg_clk %.1f ps ahead of clk at slow with %d delay buffers" $lag $reg_delays]
+  if {$lag <= 10.0 || $reg_delays >= 40} {
+    break
+  }
+
+  # One buffer first, to measure its delay, then as many as the rest needs
+  set count 1
+  if {$step > 0.0} {
+    set count [expr {max(1, int(($lag - 5.0) / $step))}]
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set loads [$reg_port_net getITerms]
+    add_clock_buffer reg_clk_delay_$reg_delays BUFx4_ASAP7_75t_L $reg_port_net $loads $reg_x $reg_y
+    incr reg_delays
+  }
+  estimate_parasitics -placement
+  if {$step == 0.0} {
+    set step [expr {$lag - ($core_mean - [lindex [arrival_spread $reg_pins slow] 1])}]
+    if {$step <= 1.0} {
+      error [format "cts: a reg_clk delay buffer adds only %.1f ps" $step]
+    }
+  }
+}
+if {$lag > 25.0 || $lag < -25.0} {
+  error [format "cts: reg_clk is %.1f ps off clk at slow after alignment" $lag]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -129,8 +129,16 @@ foreach key [lsort -integer -index 0 [lsort -integer -index 1 $group_keys]] {
 puts "scan: [dict size $groups] clock groups on clk"
 
 # Cut the clk flops into chains of nearly equal length; the last chain ends
-# with the reg_clk flops, so it takes fewer clk flops
+# with the reg_clk flops, so it takes fewer clk flops. The last of them is
+# always a read-data register, whichever the placement puts last, so that
+# the static crossing into scan_out names the same registers in every
+# layout (flow-7 ended on access_addr[7], flow-8 on reg_rdata[6]).
 set reg_flops [by_location $reg_flops]
+set last_read [lindex [lsearch -all -glob [lmap inst $reg_flops {$inst getName}] u_reg_port.reg_rdata*] end]
+if {$last_read eq ""} {
+  error "scan: no read-data register on reg_clk to end the last chain"
+}
+set reg_flops [concat [lreplace $reg_flops $last_read $last_read] [list [lindex $reg_flops $last_read]]]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -168,9 +176,46 @@ foreach flops $chains {
   incr index
 }
 
+# Put a buffer next to a scan port that has none. Port buffering runs before
+# global placement, while the scan inputs have no load and the scan outputs
+# are tied, and run flow-8 left scan_in[0], scan_in[1], scan_out[0] and
+# scan_out[7] meeting logic directly.
+proc port_buffer {port name} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set core [$block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $micron), [$core xMax] - 4 * $micron)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $micron), [$core yMax] - 2 * $micron)}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  set outer [$bterm getNet]
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "scan: buffer $name added at $port"
+}
+
 # Stitch each chain from scan_in to scan_out
 set index 0
 foreach flops $chains {
+  set port_net [[$block findBTerm scan_in\[$index\]] getNet]
+  if {[input_net scan_in\[$index\]] eq $port_net} {
+    port_buffer scan_in\[$index\] scan_in_buffer_$index
+  }
   set previous [input_net scan_in\[$index\]]
   foreach inst $flops {
     if {$inst ne $latch} {
@@ -179,7 +224,11 @@ foreach flops $chains {
     set previous [output_net $inst [expr {$inst eq $latch ? "Q" : "QN"}]]
   }
   drive_output scan_out\[$index\] $previous
-  puts "scan: chain $index has [llength $flops] cells"
+  set driver [[[$block findBTerm scan_out\[$index\]] getNet] getFirstOutput]
+  if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]] || [llength [[$driver getNet] getITerms]] != 1} {
+    port_buffer scan_out\[$index\] scan_out_buffer_$index
+  }
+  puts "scan: chain $index has [llength $flops] cells, ending on [[lindex $flops end] getName]"
   incr index
 }
 

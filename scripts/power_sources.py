@@ -11,8 +11,11 @@ except ImportError:
     os.environ["ITP_SOURCES_ARGS"] = "\0".join(sys.argv[1:])
     os.execvp("openroad", ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__)])
 
-# The parent's grid is taken to land on every M9 strap at four points,
-# 43.2 um apart, starting half a pitch above the core's south edge
+# The parent's grid is taken to land on the M9 straps every 21.6 um across
+# them, starting at each net's first strap, and at four points 43.2 um apart
+# along them, starting half a pitch above the core's south edge. The block's
+# straps may be denser than the landings.
+LANDING_PITCH_ACROSS = 21.6
 LANDING_PITCH = 43.2
 LANDINGS = 4
 
@@ -39,7 +42,14 @@ def main():
                          if not wire.isVia() and wire.getTechLayer().getName() == "M9")
         if not centres:
             sys.exit(f"power_sources: {name} has no M9 strap")
-        points = [f'["M9", {x:.3f}, {y:.3f}]' for x in centres for y in heights]
+        landings = []
+        x = centres[0]
+        while x <= centres[-1] + 1e-6:
+            if not any(abs(x - centre) < 1e-3 for centre in centres):
+                sys.exit(f"power_sources: no {name} strap on M9 at x = {x:.3f}")
+            landings.append(x)
+            x += LANDING_PITCH_ACROSS
+        points = [f'["M9", {x:.3f}, {y:.3f}]' for x in landings for y in heights]
         print(f"sources.{name} = [")
         for index in range(0, len(points), 4):
             print("  " + ", ".join(points[index:index + 4]) + ",")
