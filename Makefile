@@ -108,13 +108,11 @@ ROUTED_DB := $(RESULTS)/6_final.odb
 
 # Each stage reads the database of the one before from RESULTS. Its settings
 # are in flow/backend.mk, and a change in them or in a hook reruns it.
-# Detailed route. Its first pass leaves tens of thousands of violations
-# (39,386 in run flow-4, 33,143 in flow-7), mostly M2 end-of-line keep-outs,
-# and a later pass did not finish in the time of a session (flow-4). The
-# first full pass therefore stops after the router's first pass and takes its
-# violations on to fill, GDS and sign-off's DRC. Give a larger number on the
-# command line to let the router go on.
-DETAILED_ROUTE_END_ITERATION ?= 0
+# Detailed route runs until it is clean or stops at the router's own limit
+# of 64 passes. Its first pass leaves tens of thousands of violations (27,271
+# in run flow-8), and the second pass took flow-8 to 3,132 in 38 minutes.
+# Give 0 on the command line to stop after the first pass.
+DETAILED_ROUTE_END_ITERATION ?= 64
 
 LOGS := $(FLOW_WORK)/logs/asap7/itp/base
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
