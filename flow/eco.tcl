@@ -1,6 +1,7 @@
 # Timing and electrical repair on the routed design
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ITP_FLOW)/clock_arrival.tcl
 load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
@@ -34,6 +35,100 @@ foreach net [$block getNets] {
 # Repair on the extracted wires
 remove_fillers
 global_route -start_incremental
+
+# Balance the macro branch again. Global route moved the field nets of run
+# flow-9 off the layers that the tree was balanced on, and the macros spread
+# over 57.8 ps at FF against the plan's 20.
+# Place a buffer between a net and some of its loads
+proc eco_buffer {name master_name driver_net loads x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set macro_pins [macro_clock_pins]
+set launch_pins [macro_launch_pins]
+
+# Slow the leaves that arrive early. Each round puts BUFx2 trims ahead of
+# the leaf of every macro more than 6 ps before the latest, about one for
+# each 12 ps it leads.
+set trims 0
+for {set round 0} {$round < 6} {incr round} {
+  lassign [arrival_spread $macro_pins fast] earliest mean latest
+  puts [format "eco: macro spread at fast %.1f ps in balancing round %d" [expr {$latest - $earliest}] $round]
+  if {$latest - $earliest <= 12.0} {
+    break
+  }
+  foreach pin $macro_pins {
+    set lag [expr {$latest - [clock_arrival $pin fast]}]
+    if {$lag <= 6.0} {
+      continue
+    }
+    set iterm [[$block findInst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [$leaf getLocation] x y
+    set count [expr {max(1, int($lag / 12.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set input [$leaf findITerm A]
+      eco_buffer clk_macro_eco_trim_$trims BUFx2_ASAP7_75t_L [$input getNet] [list $input] $x $y
+      incr trims
+    }
+  }
+}
+puts "eco: $trims trim buffers on the macro leaves"
+
+# Bring the branch back to about 50 ps ahead of its launching flops, by
+# taking delay buffers out of the root's chain or adding them
+set clock_net [$block findNet clk]
+set root [$block findInst clk_macro_root]
+for {set step 0} {$step < 10} {incr step} {
+  set macro_mean [lindex [arrival_spread $macro_pins fast] 1]
+  set launch_mean [lindex [arrival_spread $launch_pins fast] 1]
+  set offset [expr {$launch_mean - $macro_mean}]
+  puts [format "eco: macro offset at fast %.1f ps" $offset]
+  if {$offset >= 40.0 && $offset <= 60.0} {
+    break
+  }
+  set first NULL
+  foreach iterm [$clock_net getITerms] {
+    if {[string match clk_macro_delay_* [[$iterm getInst] getName]]} {
+      set first [$iterm getInst]
+    }
+  }
+  if {$offset < 40.0} {
+    if {$first eq "NULL"} {
+      break
+    }
+    set next_net [[$first findITerm Y] getNet]
+    foreach iterm [$next_net getITerms] {
+      if {[$iterm getInst] ne $first} {
+        $iterm disconnect
+        $iterm connect $clock_net
+      }
+    }
+    puts "eco: [$first getName] taken out of the macro root's chain"
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $next_net
+  } else {
+    lassign [$root getLocation] x y
+    set loads [list [$root findITerm A]]
+    if {$first ne "NULL"} {
+      set loads [list [$first findITerm A]]
+    }
+    eco_buffer clk_macro_eco_delay_$step BUFx4_ASAP7_75t_L $clock_net $loads $x $y
+  }
+}
+
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -154,3 +154,25 @@ Check                          Result
 
 ``make fourstate`` reads the RTL only, which is unchanged since ``flow-7``,
 where it passed. ``route.png`` now shows this run.
+
+Later detailed-route passes
+---------------------------
+
+The router was run again on ``flow-8``'s global route (bb89b5f, 12
+threads), with no limit on its passes, to see whether this placement
+converges. It was stopped in its third pass to free memory for ``flow-9``.
+
+=====  ===========  ==========  ================
+Pass   Violations   Minutes     Peak memory (GB)
+=====  ===========  ==========  ================
+0      27,271       26          35.7
+1      3,132        38          38.5
+2      2,071 at     11 for 60%  38.5
+       60%
+=====  ===========  ==========  ================
+
+The second pass left 873 M2 end-of-line keep-outs, 439 M3 spacing and 430
+M2 recheck markers, a tenth of the first pass's. The router therefore makes
+steady progress on this placement, though it was not seen to finish, and
+the flow now lets it run to its own end (c592a23).
+The pass figures are from the router's log (``DRT-0199``).
