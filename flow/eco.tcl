@@ -34,6 +34,8 @@ foreach net [$block getNets] {
 
 # Repair on the extracted wires
 remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(ITP_FLOW)/grt_pre.tcl
 global_route -start_incremental
 
 # Balance the macro branch again. Global route moved the field nets of run
