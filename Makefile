@@ -119,7 +119,7 @@ CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre
 	flow/cts_shift.tcl flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc constraints/itp.shift.sdc
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt_pre.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
-ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/report_tree.tcl \
+ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/eco_route.tcl flow/report_tree.tcl \
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
 FINAL_INPUTS := $(RESULTS)/5_4_eco.odb flow/backend.mk flow/final_report.tcl flow/report_tree.tcl
 
@@ -180,6 +180,9 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	$(ORFS_BACKEND) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -E '^(eco|tree|timing):' $(LOGS)/5_4_eco.log
+	$(ORFS_BACKEND) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	grep -E 'DRT-0199|Number of violations' $(LOGS)/5_5_eco_route.log | tail -n 2
 
 # Extraction and the final report. The platform has no metal fill rules, so
 # the stock fill step would only copy the database: the repaired database

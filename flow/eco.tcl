@@ -181,23 +181,8 @@ dict for {name net} $touched {
 }
 puts "eco: $changed new or changed cells, [dict size $touched] nets to route again"
 
-# Route the changed nets, then fill the rows again
+# Route the changed nets globally, and leave the detailed route to a session
+# of its own: with the extracted parasitics of both corners loaded, the
+# router ran out of the machine's 47 GB in run flow-9
 global_route -end_incremental
-set route_args [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-detailed_route {*}$route_args
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Report on the new extraction
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_after.spef
-}
-puts "eco: after repair"
-source $::env(ITP_FLOW)/report_tree.tcl
-report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
