@@ -121,7 +121,14 @@ GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
 ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/eco_route.tcl flow/report_tree.tcl \
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
-FINAL_INPUTS := $(RESULTS)/5_4_eco.odb flow/backend.mk flow/final_report.tcl flow/report_tree.tcl
+
+# The repair stage after route is left out by default. Its detailed route
+# of the changed nets reroutes the whole block over the kept wires: in run
+# flow-9 it reached 1.7 million markers and the machine's 47 GB at 30% of
+# its first pass. Set ECO=1 to run it.
+ECO ?= 0
+FINAL_DB := $(if $(filter 1,$(ECO)),$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_route.odb)
+FINAL_INPUTS := $(FINAL_DB) flow/backend.mk flow/final_report.tcl flow/report_tree.tcl ECO=$(ECO)
 
 ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
@@ -148,7 +155,7 @@ $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
 	@python3 flow/stamp.py $@ $(ROUTE_INPUTS)
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	@python3 flow/stamp.py $@ $(ECO_INPUTS)
-$(STAMPS)/final: $(RESULTS)/5_4_eco.odb FORCE
+$(STAMPS)/final: $(FINAL_DB) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS)
 
 # Clock tree, macro branch and repair at both corners, then hold repair in
@@ -185,11 +192,11 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
 	grep -E 'DRT-0199|Number of violations' $(LOGS)/5_5_eco_route.log | tail -n 2
 
 # Extraction and the final report. The platform has no metal fill rules, so
-# the stock fill step would only copy the database: the repaired database
-# takes its place.
+# the stock fill step would only copy the database: the routed or repaired
+# database takes its place.
 $(RESULTS)/6_final.odb: $(STAMPS)/final
 	@echo "flow: final report"
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(FINAL_DB) $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS_BACKEND) do-6_final.sdc do-6_report
 	grep -E '^(tree|timing):' $(LOGS)/6_report.log
