@@ -13,8 +13,10 @@ area, macros included, for a placed one. ``flow-4`` to ``flow-6`` give the
 worse of SS and FF at global route, after the tree and its repair, and
 ``flow-7`` and ``flow-8`` the worse of SS and FF on the extracted parasitics of
 their final reports. The DRC counts of ``flow-4``, ``flow-7`` and ``flow-8`` are the router's
-violation count after its first pass. ``flow-7`` is the first run to reach
-a GDS and a whole sign-off run.
+violation count after its first pass, and that of ``flow-9`` after its last.
+``flow-7`` is the first run to reach a GDS and a whole sign-off run, and
+``flow-9`` the first to route clean. Its commit is the one that its final
+report, GDS and sign-off ran at (see its record).
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -44,6 +46,9 @@ flow-7          GDS, whole       -46.3       -674.6     -8.3      0           33
                 sign-off run
 flow-8          GDS, whole       -48.5       -113.3     -7.1      0           27,271  24,692         bb89b5f
                 sign-off run
+flow-9          GDS, whole       -58.8       -1,127.9   -10.6     0           0       24,865         f31f03b
+                sign-off run,
+                clean checkout
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -91,6 +96,13 @@ Records
 ``flow-8.rst``
    The frozen RTL without ``AO221`` and with M6 left to the clock in global
    route: the macro branch within the plan, 18% fewer route violations, its
-   whole sign-off run (``runs/signoff.csv`` now holds its figures, summary in
-   ``flow-8-signoff.txt``) and own checks. ``route.png`` is its routed
-   layout. ``route.png`` is its routed layout.
+   whole sign-off run (summary in ``flow-8-signoff.txt``) and own checks,
+   and later passes of its detailed route.
+
+``flow-9.rst``
+   ``make signoff`` from a clean checkout with the shift, clock, power and
+   scan fixes: detailed route to no violation, routing, DRC, LVS and IR
+   passing, the repair stage after route and why it is left out, the whole
+   sign-off run (``runs/signoff.csv`` holds its figures, summary in
+   ``flow-9-signoff.txt``) and own checks. ``route.png`` is its routed
+   layout.

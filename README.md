@@ -12,77 +12,71 @@ function, pipeline, memories, clocks and floorplan are in
 
 ![Routed ITP](runs/route.png)
 
-*Routed layout of run `flow-8`, the frozen RTL after the router's first pass,
-which still leaves 27,271 violations (see [runs/flow-8.rst](runs/flow-8.rst)).
-The macro fields stand west and east of the logic, and the keep-out splits
-the overflow column of the west field. The placement density of `flow-7`,
-whose placement settings `flow-8` shares, is in [runs/place.png](runs/place.png).*
+*Routed layout of run `flow-9`, the frozen RTL routed clean (see
+[runs/flow-9.rst](runs/flow-9.rst)). The macro fields stand west and east
+of the logic, and the keep-out splits the overflow column of the west
+field. The placement density of `flow-7`, whose placement settings the
+later runs share, is in [runs/place.png](runs/place.png).*
 
 ## Status
 
-The block is **not signed off**. Runs `flow-7` and `flow-8` took the frozen
-RTL from an empty build folder through the whole flow to GDS, and ran the
-whole `signoff run signoff/itp.toml --record` on each. `flow-8` is the
-current design: it leaves the AO221 cells out (d33c870) and holds back less
-of M6 in global route (bb89b5f). Its run ended SIGNOFF FAIL: 19 checks pass,
-crossings fails, and routing, drc, lvs, slack, clocks, electrical and ir fail
-and stand open in [signoff/pending](signoff/pending). Its figures are in
+The block is **not signed off**. Run `flow-9` made `make signoff` from a
+clean clone with an empty build folder (see its record for the commits).
+Detailed route now runs to its end and left no violation, and the whole
+`signoff run signoff/itp.toml --record` passes routing, DRC, LVS and IR
+drop for the first time. It ended SIGNOFF FAIL with 20 checks passed,
+because four rows of [signoff/pending](signoff/pending) no longer matched a
+failure. With those rows removed (f52ec78), the run was repeated on the
+same build: SIGNOFF OPEN, 24 checks passed, and slack, clocks and electrical open. Its figures are in
 [runs/signoff.csv](runs/signoff.csv) and its summary in
-[runs/flow-8-signoff.txt](runs/flow-8-signoff.txt). The causes found so far:
+[runs/flow-9-signoff.txt](runs/flow-9-signoff.txt). Slack, clocks and
+electrical stay open:
 
-* Detailed route stops after its first pass, which leaves 27,271 violations
-  in `flow-8` (33,143 in `flow-7`, 39,386 in `flow-4`), mostly M2 end-of-line
-  keep-outs; `flow-4`'s second pass did not finish in a session. Routing,
-  DRC and LVS (1,564 shorts) fail on them. A tally of the markers by cell
-  found `AO221x1` under ten times its share, and leaving it out cut the
-  count by 18%; `OA211x2` and `OA22x2` now lie under about 2.5 times theirs.
-* Global route had detoured clock nets round the west macro field, since M6
-  is the only horizontal layer over the macro columns. With 5% of M6 held
-  back in place of 25%, the macro branch meets the plan in `flow-8` (15.6 ps
-  apart and 49.8 ps ahead at FF, `make tree-check` passes), but 135
-  flip-flops still see clock slew of up to 206.0 ps against 60 ps.
-* Setup misses by 48.5 ps at SS on 5 endpoints, and functional hold by up to
-  7.1 ps on 7; nothing repairs timing after detailed route yet.
-* In shift mode `clk` and `reg_clk` are one clock, and the flow repairs hold
-  in functional mode only, so the paths between the two trees miss hold by
-  up to 333.2 ps.
-* Static drop is 4.54% on VDD against 2%, at the east field's register
-  files.
-* The scan stitch takes the last register-port flip-flop of chain 7 from the
-  placement, and the crossing entry for `scan_out` must name it: `flow-7`
-  ended on `access_addr[7]` and `flow-8` on `reg_rdata[6]`. The entry now
-  names `reg_rdata` and `--only crossings` passes on `flow-8`.
+* Setup misses by 58.8 ps at SS on 73 endpoints, and hold by 10.6 ps on one
+  scan input and 2.0 ps on four endpoints. The repair stage after route
+  (`make eco`, `ECO=1`) met both on its estimates and balanced the macro
+  branch again, but its detailed route of the changed nets reroutes the
+  whole block over the kept wires and ran out of memory (46 GB), so the
+  flow leaves it out and nothing repairs timing after route.
+* Clock slew reaches 107.0 ps against 60 ps on 108 flip-flops (206.0 ps on
+  135 in `flow-8`). Cutting the clock nets longer than 80 um in two helped,
+  but raised `clk` skew to 217.1 ps at SS, and two port registers are
+  84.0 ps from the mean against 58.8 ps.
+* 125 pins exceed the slew limit at SS, with no repair after route.
+* Global route spread the macro branch to 46.7 ps at FF against the plan's
+  20 ps, over the macro columns where the denser M5 and M7 straps stand.
+
+Fixed since `flow-8`: shift-mode hold (-333 ps) by aligning the `reg_clk`
+tree with `clk`'s and repairing hold with the shift constraints, static
+drop (4.54% to 1.99%) by a denser grid above M4, the four unbuffered scan
+ports, and chain 7's end, which is now always a read-data register.
 
 The block is one flat level, so its sign-off timing is already flat timing.
-`make signoff` has not run whole on the frozen RTL: `flow-7` and `flow-8`
-ran its stages, the whole sign-off run and its own checks one by one with
-the committed flow files (see their records). The trial netlist's
-clean-checkout run is `flow-4`.
 
 The RTL is frozen at 62e6889 (see RTL freeze below).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: -48.5 ps at SS on 5 endpoints (open); -4.6 ps at global route | whole sign-off run on `flow-8`, bb89b5f |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing setup paths; `reg_clk` port skew 3.8 ps at FF | the same run; `make tree-check` |
-| hold | SS and FF, 8 ps uncertainty | func: -2.7 ps at SS on 1 endpoint, -7.1 ps at FF on 6, with 3,158 hold buffers; shift: -333.2 ps at SS on 102 endpoints and 34 `reg_rdata` outputs (open) | whole sign-off run on `flow-8` |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: -58.8 ps at SS on 73 endpoints, with no repair after route (open); -0.2 ps at global route | whole sign-off run on `flow-9`, f31f03b |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing setup paths; `reg_clk` port skew 2.4 ps at SS, its tree aligned with `clk`'s (452.3 against 442.8 ps mean at SS) | the same run; `make tree-check` |
+| hold | SS and FF, 8 ps uncertainty | func: -10.6 ps at SS on 1 endpoint (`scan_in[0]`), -2.0 ps at FF on 4, with 3,684 hold buffers; shift: -10.3 ps at SS on 1, output hold met (open; -333.2 and -249.0 ps in `flow-8`) | whole sign-off run on `flow-9` |
 | lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | the same run |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | the same run |
 | history push and restore | one cycle | one cycle, compared every cycle by the testbench | the same run |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 | 78,587 synthesized without AO221 (78,571 by sign-off's count), 67% over (open); 76,831 with it; 85,816 standard cells routed | `flow-8`, bb89b5f; `flow-6` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 51% routed | `flow-8`, bb89b5f |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-8` |
+| cells | about 47,000 | 78,587 synthesized without AO221 (71,092 by sign-off's count, buffers and ties aside), 67% over (open); 76,831 with it | `flow-9`, f31f03b (the same netlist as `flow-8`); `flow-6` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 51% routed | `flow-9` |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-9` |
 | pins | north, south and west, none east | every pin on its side | the same check |
-| SLVT share | at most 28% of cells | 5,105 of 85,816 (5.9%) routed | `make vt-mix` on `flow-8` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups | `flow-8`, bb89b5f |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate`, 0ba28e1 (the RTL is unchanged since) |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-8` |
-| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-8`, bb89b5f |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 49.8 ps ahead, 15.6 ps spread; `clk` skew 109.0 ps at FF, port registers 42.6 ps; clock slew up to 206.0 ps on 135 flip-flops (open) | `make tree-check` on `flow-8`; whole sign-off run |
-| detailed route, DRC, LVS | sign-off | first pass only: 27,271 violations; DRC fails on 12 rules in the sampled windows; LVS finds 1,564 shorts (open) | `flow-8`, bb89b5f |
-| IR drop | 2% | 4.54% on VDD, 3.66% on VSS, at the east field's register files (open) | whole sign-off run on `flow-8` |
-| power | reported | 134.6 mW at the signed-off period | the same run |
+| SLVT share | at most 28% of cells | 5,106 of 86,954 (5.9%) routed | `make vt-mix` on `flow-9` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups, every scan port buffered, chain 7 ending on `reg_rdata[6]` | `flow-9` |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate` in `flow-9`'s `make signoff` |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` in `flow-9`'s `make signoff` |
+| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-9`, f31f03b |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 38.7 ps ahead, 46.7 ps spread (open); `clk` skew 138.3 ps at FF, 217.1 ps at SS; port registers 50.2 ps at FF, 84.0 ps at SS on two (open); clock slew up to 107.0 ps on 108 flip-flops (open) | `make tree-check` on `flow-9`; whole sign-off run |
+| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (2 h 1 min); routing, DRC (258 rules) and LVS (no short, no open) pass | `flow-9`, whole sign-off run |
+| IR drop | 2% | 1.99% on VDD, 1.45% on VSS, at the east field's register files | whole sign-off run on `flow-9` |
+| power | reported | 135.6 mW at the signed-off period | the same run |
 | antennas | sign-off | N/A: the kit has no antenna rules | the same run |
 
 ## RTL freeze
@@ -98,7 +92,7 @@ named in the commit message. At the freeze:
 | standard-cell area | 10,419 um2, 11,736 um2 with scan flip-flops | `flow-6`, f424b2d |
 | cells and area with `AO221` left out | 78,587 cells, 11,783 um2 with scan flip-flops, the same die at 48% | `flow-8`, bb89b5f |
 | outline at 48% | die 285.12 x 178.20 um, core 280.80 x 173.88 um (2.16 um margin) | `flow-6`, f424b2d |
-| keep-out | 51.0 to 69.0 by 80.1 to 98.1 um | `flow-6`, f424b2d |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-9` |
 | coverage | 99.8% of lines, 99.7% of branches | `signoff run --only ...,coverage,mutants`, 62e6889 |
 | mutants | 30 of 30, control 18 of 20 (two survivors, listed below) | `signoff run --only lock,design,bench,mutants`, d1cacec |
 
@@ -111,26 +105,27 @@ These were found by the runs and by reasoning:
   holds its tags, its entry state and the compares that move them. The
   frozen RTL is 76,831 cells, 63% over the estimate at the smallest accepted
   `CHECKPOINTS`, and 78,587 (67% over) without AO221.
-* Detailed route does not converge in a session. Its first pass leaves
-  27,271 violations in `flow-8`, mostly M2 end-of-line keep-outs over the
-  whole logic area. Some cells' pins are hard to reach: `AO221x1` is left
-  out for that, and `OA211x2` and `OA22x2` still draw about 2.5 times their
-  share of markers. The flow stops after the first pass, and routing, DRC
-  and LVS fail.
-* The clock tree is balanced on placement estimates. Global route used to
-  detour clock nets round the west macro field (`flow-7`). With more of M6
-  left to it the macro branch meets the plan (`flow-8`), but 135 flip-flops
-  of the checkpoints' gated clocks see up to 206.0 ps of clock slew.
-* Nothing repairs timing after detailed route: setup misses by 48.5 ps on
-  5 endpoints and hold by up to 7.1 ps on 7 in `flow-8`.
-* Hold in shift mode is not repaired: the flow times functional mode, in
-  which `clk` and `reg_clk` are asynchronous, while in shift mode they are
-  one clock.
-* The power grid drops 4.54% at the east field's register files against 2%.
-* The scan stitch picks the last flip-flop of the register-port chain from
-  the placement, so the `scan_out` crossing entry must follow each layout.
-* Four scan ports (`scan_in[0]`, `scan_in[1]`, `scan_out[0]`, `scan_out[7]`)
-  meet logic with no buffer (`flow-8`).
+* Nothing repairs timing after detailed route. The repair stage (`make
+  eco`, `ECO=1`) repairs and balances on the extracted wires, but its
+  detailed route of the changed nets reroutes the whole block over the kept
+  wires, and in `flow-9` it ran out of the machine's 47 GB. So setup misses
+  by 58.8 ps on 73 endpoints, hold by up to 10.6 ps on 5, and 125 pins by
+  slew.
+* The router needs most of the machine: detailed route peaked at 43.0 GB of
+  47 and took 2 hours in `flow-9`, so no other large job can run beside it.
+* The macro branch is balanced on placement estimates, and global route
+  moves its field nets: 7.9 ps apart after the tree, 57.8 ps at global
+  route and 46.7 ps routed in `flow-9`, against 20 ps.
+* Cutting the clock nets longer than 80 um took the clock slew from 206.0 ps
+  on 135 flip-flops to 107.0 ps on 108 (the worst now on `u_lookup`'s
+  `l2_info_q`), but gives the far leaves more levels: `clk` skew rose to
+  217.1 ps at SS, and two port registers lie 84.0 ps from the mean against
+  58.8 ps.
+* The router's first pass found 2,830 M3 spacing markers in `flow-9`
+  against 1,407 in `flow-8`. By reasoning the cause is the M5 straps at
+  2.7 um, which brought the drop under 2% but double the M2 to M5 via
+  stacks with their M3 pads; this was not measured alone. The VDD drop
+  (1.99%) is at its limit.
 * The history restore is the first path that global route breaks (-333 ps
   before repair in `flow-5`); the repair has so far recovered it.
 * The update unit takes one update every three cycles (five when it
@@ -171,7 +166,7 @@ tool.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through global placement with its checks and `signoff run --early`, then the model and macro tests |
 | `make signoff` | everything from a clean checkout: synthesis to GDS, `signoff run signoff/itp.toml --record`, then the project's own checks below, each run even when one before it fails (several hours) |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stages, each saved as a database in `build/flow` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each saved as a database in `build/flow`; `eco` repairs slew, setup and hold on the extracted routed design and routes the changed nets again, and `final` reads its result only with `ECO=1`, because that route ran out of memory in `flow-9` |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlist, SDC, SPEF and a Liberty model for each corner |
 | `make bench`, `make function` | the testbench's 12 runs, and with coverage and mutants, through `signoff` |
 | `make flow-check`, `make flow-test` | the placed design against its constraints, floorplan and scan targets, and the check's bad-input cases |
