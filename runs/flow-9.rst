@@ -20,35 +20,27 @@ Synthesis gave the same netlist as ``flow-8`` (78,587 cells, byte for byte).
 What changed since flow-8
 -------------------------
 
-=============================  ================================================
-Cause in ``flow-8``             Change
-=============================  ================================================
-Shift hold -333 ps and          ``cts_post.tcl`` puts a chain of BUFx4 at the
-output hold -249 ps, because    ``reg_clk`` root until its mean register arrival
-``reg_clk``'s tree (60 ps)      is within 10 ps of ``clk``'s at SS.
-launched 0.33 ns ahead of
-``clk``'s in shift mode
-Nothing repaired shift mode     ``cts_shift.tcl`` repairs hold with the shift
-                                constraints after the tree.
-Clock slew 206 ps on 135        ``cts_post.tcl`` cuts every clock net with three
-flip-flops: one level of the    loads or more whose box exceeds 80 um in two,
-checkpoints' gated clocks       with a buffer toward each half, until it fits.
-drove 20 leaves over 190 um
-Static drop 4.54% at the east   ``pdn.tcl``: M5 at 2.7 um, M7 at 5.4 um, M8 and
-register files                  M9 2 um wide at 10.8 um, M5 at 1.08 um over the
-                                macros. Rebuilt on ``flow-8``'s routed design,
-                                ``signoff --only ir`` read 1.99% on VDD and
-                                1.44% on VSS (2.22% without the macro straps).
-Four scan ports with no buffer  ``scan_stitch.tcl`` buffers each scan port that
-                                has none.
-Chain 7's end followed the      Chain 7 always ends on a read-data register.
-placement
-No repair after route           ``eco.tcl``, the new ``eco`` stage: slew, setup
-                                and hold repair on the extracted wires, the
-                                macro branch balanced again, changed nets
-                                routed again.
-Route stopped after one pass    The router runs to its end.
-=============================  ================================================
+* Shift hold missed by 333 ps and output hold by 249 ps in ``flow-8``,
+  because ``reg_clk``'s own tree (60 ps) launched 0.33 ns ahead of
+  ``clk``'s in shift mode. ``cts_post.tcl`` now puts a chain of BUFx4 at the
+  ``reg_clk`` root until its mean register arrival is within 10 ps of
+  ``clk``'s at SS, and ``cts_shift.tcl`` repairs hold with the shift
+  constraints after the tree.
+* Clock slew reached 206 ps on 135 flip-flops, where one level of the
+  checkpoints' gated clocks drove 20 leaves over 190 um. ``cts_post.tcl``
+  cuts every clock net with three loads or more whose box exceeds 80 um in
+  two, with a buffer toward each half, until it fits.
+* Static drop was 4.54% at the east register files. ``pdn.tcl`` now has M5
+  at 2.7 um, M7 at 5.4 um, M8 and M9 2 um wide at 10.8 um, and M5 at
+  1.08 um over the macros. Rebuilt on ``flow-8``'s routed design, this grid
+  read 1.99% on VDD and 1.44% on VSS in ``signoff --only ir`` (2.22% on VDD
+  without the macro straps).
+* Four scan ports had no buffer. ``scan_stitch.tcl`` buffers each scan port
+  that has none, and chain 7 now always ends on a read-data register.
+* Nothing repaired timing after route. ``eco.tcl`` is the new ``eco``
+  stage: slew, setup and hold repair on the extracted wires, the macro
+  branch balanced again, and the changed nets routed again.
+* Detailed route stopped after its first pass. It now runs to its end.
 
 Clock tree and shift mode
 -------------------------
