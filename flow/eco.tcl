@@ -131,6 +131,65 @@ for {set step 0} {$step < 10} {incr step} {
   }
 }
 
+# Give the far loads of a clock net a buffer of their own where the routed
+# wire slows their edge. In run flow-9, 108 flip-flops saw more than the
+# 60 ps clock slew limit at TT, on leaf nets of 13 to 19 loads and 40 to
+# 80 um (under the tree's span limit) that the router took over 20 um of M2
+# and M3. The driver's edge was 37 ps and the far flip-flops' up to 112 ps
+# at SS. Loads over 50 ps at SS are grouped by place, within 12 um of the
+# group's first load, and each group gets a BUFx4 at its centre.
+set slew_cuts 0
+set slew_loads 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set slew [expr {[sta::time_ui_sta [get_property $pin slew_max]] * 1e12}]
+    if {$slew > 50.0} {
+      lappend far $iterm
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [[[lindex $far 0] getInst] getLocation] x0 y0
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) <= 12.0 * [$block getDbUnitsPerMicron]} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set sx 0
+    set sy 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $group]
+    eco_buffer clk_slew_eco_$slew_cuts BUFx4_ASAP7_75t_L $net $group [expr {$sx / $n}] [expr {$sy / $n}]
+    incr slew_cuts
+    incr slew_loads $n
+  }
+}
+puts "eco: $slew_cuts clock buffers for $slew_loads loads over 50 ps of clock slew at SS"
+
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
