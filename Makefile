@@ -119,14 +119,14 @@ CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre
 	flow/cts_shift.tcl flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc constraints/itp.shift.sdc
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt_pre.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
-ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/eco_route.tcl flow/report_tree.tcl \
+ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/clock_arrival.tcl flow/report_tree.tcl \
+	flow/grt_pre.tcl
+ECO_ROUTE_INPUTS := $(RESULTS)/5_4_eco_grt.odb flow/backend.mk flow/eco_route.tcl \
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
 
-# The repair stage after route is left out by default. Its detailed route
-# of the changed nets reroutes the whole block over the kept wires: in run
-# flow-9 it reached 1.7 million markers and the machine's 47 GB at 30% of
-# its first pass. Set ECO=1 to run it.
-ECO ?= 0
+# The repair stage after route, and its detailed route of the whole block
+# from the guides. Set ECO=0 to take the routed database as it is.
+ECO ?= 1
 FINAL_DB := $(if $(filter 1,$(ECO)),$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_route.odb)
 FINAL_INPUTS := $(FINAL_DB) flow/backend.mk flow/final_report.tcl flow/report_tree.tcl ECO=$(ECO)
 
@@ -155,6 +155,8 @@ $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
 	@python3 flow/stamp.py $@ $(ROUTE_INPUTS)
 $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	@python3 flow/stamp.py $@ $(ECO_INPUTS)
+$(STAMPS)/eco_route: $(RESULTS)/5_4_eco_grt.odb FORCE
+	@python3 flow/stamp.py $@ $(ECO_ROUTE_INPUTS)
 $(STAMPS)/final: $(FINAL_DB) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS)
 
@@ -181,14 +183,18 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 	grep -E 'DRT-0199|Number of violations' $(LOGS)/5_2_route.log | tail -n 2
 
 # Setup, hold, slew and capacitance repair on the extracted routed design,
-# with the changed nets routed again
-$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco
+# clock slew and the macro branch, with the changed nets routed globally
+$(RESULTS)/5_4_eco_grt.odb: $(STAMPS)/eco
 	@echo "flow: repair after detailed route"
-	$(ORFS_BACKEND) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
-		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	grep -E '^(eco|tree|timing):' $(LOGS)/5_4_eco.log
+
+# Detailed route of the repaired design, in a session of its own
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco_route
+	@echo "flow: detailed route of the repaired design"
 	$(ORFS_BACKEND) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	grep -E '^eco:' $(LOGS)/5_5_eco_route.log
 	grep -E 'DRT-0199|Number of violations' $(LOGS)/5_5_eco_route.log | tail -n 2
 
 # Extraction and the final report. The platform has no metal fill rules, so
