@@ -123,11 +123,13 @@ ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/clock_arr
 	flow/grt_pre.tcl
 ECO_ROUTE_INPUTS := $(RESULTS)/5_4_eco_grt.odb flow/backend.mk flow/eco_route.tcl \
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
+ECO_VT_INPUTS := $(RESULTS)/5_4_eco.odb flow/backend.mk flow/eco_vt.tcl flow/clock_arrival.tcl flow/report_tree.tcl
 
-# The repair stage after route, and its detailed route of the whole block
-# from the guides. Set ECO=0 to take the routed database as it is.
+# The repair stage after route, its detailed route of the whole block from
+# the guides, and the last repair by threshold-voltage swaps, which moves
+# no wire. Set ECO=0 to take the routed database as it is.
 ECO ?= 1
-FINAL_DB := $(if $(filter 1,$(ECO)),$(RESULTS)/5_4_eco.odb,$(RESULTS)/5_route.odb)
+FINAL_DB := $(if $(filter 1,$(ECO)),$(RESULTS)/5_6_eco_vt.odb,$(RESULTS)/5_route.odb)
 FINAL_INPUTS := $(FINAL_DB) flow/backend.mk flow/final_report.tcl flow/report_tree.tcl ECO=$(ECO)
 
 ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
@@ -143,7 +145,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-eco: $(RESULTS)/5_4_eco.odb
+eco: $(RESULTS)/5_6_eco_vt.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -157,6 +159,8 @@ $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	@python3 flow/stamp.py $@ $(ECO_INPUTS)
 $(STAMPS)/eco_route: $(RESULTS)/5_4_eco_grt.odb FORCE
 	@python3 flow/stamp.py $@ $(ECO_ROUTE_INPUTS)
+$(STAMPS)/eco_vt: $(RESULTS)/5_4_eco.odb FORCE
+	@python3 flow/stamp.py $@ $(ECO_VT_INPUTS)
 $(STAMPS)/final: $(FINAL_DB) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS)
 
@@ -196,6 +200,14 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco_route
 		run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	grep -E '^eco:' $(LOGS)/5_5_eco_route.log
 	grep -E 'DRT-0199|Number of violations' $(LOGS)/5_5_eco_route.log | tail -n 2
+
+# Setup and hold repair by threshold-voltage swaps on the extracted wires.
+# The step fails if any instance moves or changes more than its threshold
+# voltage.
+$(RESULTS)/5_6_eco_vt.odb: $(STAMPS)/eco_vt
+	@echo "flow: threshold-voltage swaps on the routed design"
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt
+	grep -E '^(eco_vt|tree|timing):' $(LOGS)/5_6_eco_vt.log
 
 # Extraction and the final report. The platform has no metal fill rules, so
 # the stock fill step would only copy the database: the routed or repaired

@@ -1,0 +1,150 @@
+# Last timing repair on the routed design, by threshold-voltage swaps only
+#
+# Each cell's LVT and SLVT views in the platform's LEF have the same size
+# and the same pin shapes; only the implant layers of the obstructions
+# differ. A swap between them leaves every wire where it was valid, so this
+# step changes no placement and no route. Setup is repaired by LVT to SLVT
+# swaps, and hold by SLVT to LVT swaps on the failing paths where the swapped
+# cell keeps setup slack. The step ends with a check that no instance moved,
+# changed its cell other than in threshold voltage, or changed a connection.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ITP_FLOW)/clock_arrival.tcl
+load_design 5_4_eco.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/5_6_eco_vt.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_6_eco_vt.spef
+}
+puts "eco_vt: before the swaps"
+source $::env(ITP_FLOW)/report_tree.tcl
+
+# The cell without its threshold-voltage suffix
+proc cell_base {name} {
+  regsub {_ASAP7_75t_(L|SL)$} $name {} base
+  return $base
+}
+
+proc snapshot {} {
+  set shot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set shot [$inst getName] [list [cell_base [[$inst getMaster] getName]] \
+      [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $shot
+}
+set before [snapshot]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set net_count [llength [$block getNets]]
+
+# Setup: swaps to SLVT on the failing paths, with 5 ps of margin
+repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+
+# Hold: swap SLVT cells on each failing path to LVT, where the cell's output
+# keeps at least 30 ps of setup slack
+proc lvt_cell {lib_cell_name} {
+  set name [regsub {_SL$} $lib_cell_name {_L}]
+  set cells [get_lib_cells -quiet */$name]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  return [lindex $cells 0]
+}
+set hold_swaps 0
+for {set round 0} {$round < 5} {incr round} {
+  set swapped 0
+  set cells {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$pin instance]
+      if {$inst eq "NULL" || ![string match *_SL [get_property $inst ref_name]]} {
+        continue
+      }
+      if {[get_property $pin slack_max] < 30.0} {
+        continue
+      }
+      dict set cells [get_full_name $inst] $inst
+    }
+  }
+  dict for {name inst} $cells {
+    set lvt [lvt_cell [get_property $inst ref_name]]
+    if {$lvt ne ""} {
+      replace_cell $inst $lvt
+      incr swapped
+    }
+  }
+  incr hold_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "eco_vt: $hold_swaps cells swapped to LVT for hold"
+
+# Count the swaps and check that nothing else changed
+set after [snapshot]
+if {[llength [$block getNets]] != $net_count || [dict size $after] != [dict size $before]} {
+  error "eco_vt: the swaps added or removed instances or nets"
+}
+dict for {name state} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne $state} {
+    error "eco_vt: $name moved, changed cell or changed a connection"
+  }
+}
+# Size and pin shapes of a cell, from the LEF
+proc master_shape {master} {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [$mterm getName] [lsort $boxes]
+  }
+  return $shape
+}
+set db [ord::get_db]
+set to_slvt 0
+set to_lvt 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match *_SL $master]} {
+    incr slvt
+  }
+  set old [dict get $masters_before [$inst getName]]
+  if {$master ne $old} {
+    if {[master_shape [$inst getMaster]] ne [master_shape [$db findMaster $old]]} {
+      error "eco_vt: $old and $master differ in size or pin shapes"
+    }
+    if {[string match *_SL $master]} {
+      incr to_slvt
+    } else {
+      incr to_lvt
+    }
+  }
+}
+puts "eco_vt: $to_slvt cells swapped to SLVT and $to_lvt to LVT; $slvt SLVT cells of [llength [$block getInsts]]"
+puts "eco_vt: after the swaps"
+source $::env(ITP_FLOW)/report_tree.tcl
+
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco_vt.odb
