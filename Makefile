@@ -209,6 +209,16 @@ $(RESULTS)/5_6_eco_vt.odb: $(STAMPS)/eco_vt
 	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt
 	grep -E '^(eco_vt|tree|timing):' $(LOGS)/5_6_eco_vt.log
 
+# See the threshold-voltage step refuse a resized cell. The fault resizes
+# one hold buffer after the swaps, and the step must stop before it writes.
+.PHONY: eco-vt-test
+eco-vt-test: $(RESULTS)/5_4_eco.odb
+	@echo "checks: threshold-voltage step with a resized cell, which must fail"
+	if ITP_ECO_VT_FAULT=1 $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_vt_test; then \
+		echo "eco-vt-test: the step passed a resized cell"; exit 1; fi
+	grep -E 'eco_vt: hold[^ ]* moved, changed cell or changed a connection' $(LOGS)/5_6_eco_vt_test.log
+
 # Extraction and the final report. The platform has no metal fill rules, so
 # the stock fill step would only copy the database: the routed or repaired
 # database takes its place.
@@ -305,7 +315,7 @@ tree-check-test: $(ROUTED_DB)
 # on the placed and routed designs. Every check runs, and any failure fails
 # the target at the end.
 SIGNOFF_CHECKS := signoff-run flow-check flow-test routed-check routed-check-test tree-check tree-check-test \
-	fourstate vt-mix vt-mix-test scan-sim scan-sim-test
+	fourstate vt-mix vt-mix-test scan-sim scan-sim-test $(if $(filter 1,$(ECO)),eco-vt-test)
 
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \

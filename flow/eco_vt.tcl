@@ -30,6 +30,28 @@ proc cell_base {name} {
   return $base
 }
 
+# Size and pin shapes of a cell, from the LEF
+proc master_shape {master} {
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [$mterm getName] [lsort $boxes]
+  }
+  return $shape
+}
+# The shape compare itself must tell two views of one cell alike, and two
+# drive strengths apart
+set db [ord::get_db]
+if {[master_shape [$db findMaster BUFx2_ASAP7_75t_L]] ne [master_shape [$db findMaster BUFx2_ASAP7_75t_SL]]
+    || [master_shape [$db findMaster BUFx2_ASAP7_75t_L]] eq [master_shape [$db findMaster BUFx3_ASAP7_75t_L]]} {
+  error "eco_vt: the shape compare does not tell the cells' views apart"
+}
+
 proc snapshot {} {
   set shot {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -98,6 +120,14 @@ for {set round 0} {$round < 5} {incr round} {
 }
 puts "eco_vt: $hold_swaps cells swapped to LVT for hold"
 
+# A fault for the check's own test (make eco-vt-test): one hold buffer
+# resized, which the check below must refuse
+if {[info exists ::env(ITP_ECO_VT_FAULT)]} {
+  set victim [lindex [get_cells hold*] 0]
+  replace_cell $victim [lindex [get_lib_cells */BUFx3_ASAP7_75t_L] 0]
+  puts "eco_vt: fault for the test: [get_full_name $victim] resized to BUFx3"
+}
+
 # Count the swaps and check that nothing else changed
 set after [snapshot]
 if {[llength [$block getNets]] != $net_count || [dict size $after] != [dict size $before]} {
@@ -107,20 +137,6 @@ dict for {name state} $before {
   if {![dict exists $after $name] || [dict get $after $name] ne $state} {
     error "eco_vt: $name moved, changed cell or changed a connection"
   }
-}
-# Size and pin shapes of a cell, from the LEF
-proc master_shape {master} {
-  set shape [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    lappend shape [$mterm getName] [lsort $boxes]
-  }
-  return $shape
 }
 set db [ord::get_db]
 set to_slvt 0
