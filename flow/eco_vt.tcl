@@ -72,6 +72,14 @@ foreach inst [$block getInsts] {
 }
 set net_count [llength [$block getNets]]
 
+# The resizer's cell swaps call the global router's callback, which crashes
+# unless the router holds its routes (a segmentation fault in addDirtyNet
+# on flow-9's routed database). Start an incremental global route, which
+# loads the guides; it is never ended, since no wire is to change.
+source $::env(FASTROUTE_TCL)
+source $::env(ITP_FLOW)/grt_pre.tcl
+global_route -start_incremental
+
 # Setup: swaps to SLVT on the failing paths, with 5 ps of margin
 repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
