@@ -123,13 +123,25 @@ ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/clock_arr
 	flow/grt_pre.tcl
 ECO_ROUTE_INPUTS := $(RESULTS)/5_4_eco_grt.odb flow/backend.mk flow/eco_route.tcl \
 	DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
-ECO_VT_INPUTS := $(RESULTS)/5_4_eco.odb flow/backend.mk flow/eco_vt.tcl flow/clock_arrival.tcl flow/report_tree.tcl
 
-# The repair stage after route, its detailed route of the whole block from
-# the guides, and the last repair by threshold-voltage swaps, which moves
-# no wire. Set ECO=0 to take the routed database as it is.
-ECO ?= 1
-FINAL_DB := $(if $(filter 1,$(ECO)),$(RESULTS)/5_6_eco_vt.odb,$(RESULTS)/5_route.odb)
+# Repair after detailed route. ECO=vt (the default) swaps threshold
+# voltages on the routed design, which moves no wire. ECO=route first runs
+# the repair stage with buffers, trims and the clock slew buffers, routes
+# the whole block again from the guides, and then swaps; in run flow-10 the
+# new route undid the macro branch's balance and left hold 41.5 ps short at
+# FF, so it is not the default. ECO=none takes the routed design as it is.
+ECO ?= vt
+ifeq ($(filter $(ECO),none vt route),)
+$(error ECO must be none, vt or route, not '$(ECO)')
+endif
+ifeq ($(ECO),route)
+ECO_VT_SOURCE := 5_4_eco.odb
+else
+ECO_VT_SOURCE := 5_route.odb
+endif
+ECO_VT_INPUTS := $(RESULTS)/$(ECO_VT_SOURCE) flow/backend.mk flow/eco_vt.tcl flow/clock_arrival.tcl \
+	flow/report_tree.tcl flow/grt_pre.tcl
+FINAL_DB := $(if $(filter none,$(ECO)),$(RESULTS)/5_route.odb,$(RESULTS)/5_6_eco_vt.odb)
 FINAL_INPUTS := $(FINAL_DB) flow/backend.mk flow/final_report.tcl flow/report_tree.tcl ECO=$(ECO)
 
 ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
@@ -140,12 +152,13 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts grt route eco final gds route-image
+.PHONY: cts grt route eco eco-route final gds route-image
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_6_eco_vt.odb
+eco-route: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -159,7 +172,7 @@ $(STAMPS)/eco: $(RESULTS)/5_route.odb FORCE
 	@python3 flow/stamp.py $@ $(ECO_INPUTS)
 $(STAMPS)/eco_route: $(RESULTS)/5_4_eco_grt.odb FORCE
 	@python3 flow/stamp.py $@ $(ECO_ROUTE_INPUTS)
-$(STAMPS)/eco_vt: $(RESULTS)/5_4_eco.odb FORCE
+$(STAMPS)/eco_vt: $(RESULTS)/$(ECO_VT_SOURCE) FORCE
 	@python3 flow/stamp.py $@ $(ECO_VT_INPUTS)
 $(STAMPS)/final: $(FINAL_DB) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS)
@@ -206,15 +219,15 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco_route
 # voltage.
 $(RESULTS)/5_6_eco_vt.odb: $(STAMPS)/eco_vt
 	@echo "flow: threshold-voltage swaps on the routed design"
-	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt
+	ITP_ECO_VT_SOURCE=$(ECO_VT_SOURCE) $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_6_eco_vt
 	grep -E '^(eco_vt|tree|timing):' $(LOGS)/5_6_eco_vt.log
 
 # See the threshold-voltage step refuse a resized cell. The fault resizes
 # one hold buffer after the swaps, and the step must stop before it writes.
 .PHONY: eco-vt-test
-eco-vt-test: $(RESULTS)/5_4_eco.odb
+eco-vt-test: $(RESULTS)/$(ECO_VT_SOURCE)
 	@echo "checks: threshold-voltage step with a resized cell, which must fail"
-	if ITP_ECO_VT_FAULT=1 $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
+	if ITP_ECO_VT_FAULT=1 ITP_ECO_VT_SOURCE=$(ECO_VT_SOURCE) $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 		RUN_LOG_NAME_STEM=5_6_eco_vt_test; then \
 		echo "eco-vt-test: the step passed a resized cell"; exit 1; fi
 	grep -E 'eco_vt: hold[^ ]* moved, changed cell or changed a connection' $(LOGS)/5_6_eco_vt_test.log
@@ -315,7 +328,7 @@ tree-check-test: $(ROUTED_DB)
 # on the placed and routed designs. Every check runs, and any failure fails
 # the target at the end.
 SIGNOFF_CHECKS := signoff-run flow-check flow-test routed-check routed-check-test tree-check tree-check-test \
-	fourstate vt-mix vt-mix-test scan-sim scan-sim-test $(if $(filter 1,$(ECO)),eco-vt-test)
+	fourstate vt-mix vt-mix-test scan-sim scan-sim-test $(if $(filter none,$(ECO)),,eco-vt-test)
 
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \

@@ -10,7 +10,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ITP_FLOW)/clock_arrival.tcl
-load_design 5_4_eco.odb 5_route.sdc
+if {![info exists ::env(ITP_ECO_VT_SOURCE)]} {
+  error "eco_vt: ITP_ECO_VT_SOURCE names no routed database"
+}
+load_design $::env(ITP_ECO_VT_SOURCE) 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -96,24 +99,30 @@ proc lvt_cell {lib_cell_name} {
 }
 set hold_swaps 0
 for {set round 0} {$round < 5} {incr round} {
-  set swapped 0
-  set cells {}
+  # Take every pin of the failing paths first: any other timing query
+  # starts a new search, which frees the paths that find_timing_paths gave
+  # (an assertion in Path::prevArc otherwise)
+  set pins {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [$pin instance]
-      if {$inst eq "NULL" || ![string match *_SL [get_property $inst ref_name]]} {
-        continue
-      }
-      if {[get_property $pin slack_max] < 30.0} {
-        continue
-      }
-      dict set cells [get_full_name $inst] $inst
+      lappend pins [get_property $point pin]
     }
   }
+  set cells {}
+  foreach pin [lsort -unique $pins] {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$pin instance]
+    if {$inst eq "NULL" || ![string match *_SL [get_property $inst ref_name]]} {
+      continue
+    }
+    if {[get_property $pin slack_max] < 30.0} {
+      continue
+    }
+    dict set cells [get_full_name $inst] $inst
+  }
+  set swapped 0
   dict for {name inst} $cells {
     set lvt [lvt_cell [get_property $inst ref_name]]
     if {$lvt ne ""} {
