@@ -140,7 +140,7 @@ else
 ECO_VT_SOURCE := 5_route.odb
 endif
 ECO_VT_INPUTS := $(RESULTS)/$(ECO_VT_SOURCE) flow/backend.mk flow/eco_vt.tcl flow/clock_arrival.tcl \
-	flow/report_tree.tcl flow/grt_pre.tcl
+	flow/report_tree.tcl
 FINAL_DB := $(if $(filter none,$(ECO)),$(RESULTS)/5_route.odb,$(RESULTS)/5_6_eco_vt.odb)
 FINAL_INPUTS := $(FINAL_DB) flow/backend.mk flow/final_report.tcl flow/report_tree.tcl ECO=$(ECO)
 

@@ -6,7 +6,8 @@
 # step changes no placement and no route. Setup is repaired by LVT to SLVT
 # swaps, and hold by SLVT to LVT swaps on the failing paths where the swapped
 # cell keeps setup slack. The step ends with a check that no instance moved,
-# changed its cell other than in threshold voltage, or changed a connection.
+# changed its cell other than in threshold voltage, or changed a connection,
+# and that no net's wire changed.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ITP_FLOW)/clock_arrival.tcl
@@ -74,29 +75,84 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set net_count [llength [$block getNets]]
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [list [$wire length] [$wire count]]
+}
+set wires_before {}
+foreach net [$block getNets] {
+  dict set wires_before [$net getName] [wire_shape $net]
+}
 
-# The resizer's cell swaps call the global router's callback, which crashes
-# unless the router holds its routes (a segmentation fault in addDirtyNet
-# on flow-9's routed database). Start an incremental global route, which
-# loads the guides; it is never ended, since no wire is to change.
-source $::env(FASTROUTE_TCL)
-source $::env(ITP_FLOW)/grt_pre.tcl
-global_route -start_incremental
-
-# Setup: swaps to SLVT on the failing paths, with 5 ps of margin
-repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap -skip_gate_cloning \
-  -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
-
-# Hold: swap SLVT cells on each failing path to LVT, where the cell's output
-# keeps at least 30 ps of setup slack
-proc lvt_cell {lib_cell_name} {
-  set name [regsub {_SL$} $lib_cell_name {_L}]
+# The cell's view in the other threshold voltage, or nothing
+proc vt_view {lib_cell_name from to} {
+  if {![regsub [format {_%s$} $from] $lib_cell_name "_$to" name]} {
+    return ""
+  }
   set cells [get_lib_cells -quiet */$name]
   if {[llength $cells] == 0} {
     return ""
   }
   return [lindex $cells 0]
 }
+
+# Setup: on each path that misses 5 ps of margin, the three LVT logic cells
+# with the longest stage delay go to SLVT, round by round. Registers and
+# clock gates keep their threshold voltage, since a faster clock-to-output
+# shortens the scan paths' hold. The resizer's own swap (repair_timing
+# -sequence vt_swap) is not used: on the routed database it called the
+# global router's callback, which crashed, and with the router's routes
+# loaded the callback removed the wires of 229 nets.
+set setup_swaps 0
+for {set round 0} {$round < 8} {incr round} {
+  # Read every path's pins and arrivals before any other timing query,
+  # which would free the paths
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 5.0] {
+    set points {}
+    foreach point [get_property $path points] {
+      lappend points [get_property $point pin] [get_property $point arrival]
+    }
+    lappend paths $points
+  }
+  set cells {}
+  foreach points $paths {
+    set stages {}
+    set previous ""
+    foreach {pin arrival} $points {
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set inst [$pin instance]
+        set ref [get_property $inst ref_name]
+        if {[string match *_ASAP7_75t_L $ref] && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} $ref]} {
+          lappend stages [list [expr {$arrival - $previous}] $inst]
+        }
+      }
+      set previous $arrival
+    }
+    foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 2] {
+      dict set cells [get_full_name [lindex $stage 1]] [lindex $stage 1]
+    }
+  }
+  set swapped 0
+  dict for {name inst} $cells {
+    set slvt [vt_view [get_property $inst ref_name] L SL]
+    if {$slvt ne ""} {
+      replace_cell $inst $slvt
+      incr swapped
+    }
+  }
+  puts "eco_vt: setup round $round, [llength $paths] paths under 5 ps, $swapped cells swapped to SLVT"
+  incr setup_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# Hold: swap SLVT cells on each failing path to LVT, where the cell's output
+# keeps at least 30 ps of setup slack
 set hold_swaps 0
 for {set round 0} {$round < 5} {incr round} {
   # Take every pin of the failing paths first: any other timing query
@@ -124,7 +180,7 @@ for {set round 0} {$round < 5} {incr round} {
   }
   set swapped 0
   dict for {name inst} $cells {
-    set lvt [lvt_cell [get_property $inst ref_name]]
+    set lvt [vt_view [get_property $inst ref_name] SL L]
     if {$lvt ne ""} {
       replace_cell $inst $lvt
       incr swapped
@@ -153,6 +209,11 @@ if {[llength [$block getNets]] != $net_count || [dict size $after] != [dict size
 dict for {name state} $before {
   if {![dict exists $after $name] || [dict get $after $name] ne $state} {
     error "eco_vt: $name moved, changed cell or changed a connection"
+  }
+}
+foreach net [$block getNets] {
+  if {[wire_shape $net] ne [dict get $wires_before [$net getName]]} {
+    error "eco_vt: the wire of [$net getName] changed"
   }
 }
 set db [ord::get_db]
