@@ -241,4 +241,35 @@ puts "eco_vt: $to_slvt cells swapped to SLVT and $to_lvt to LVT; $slvt SLVT cell
 puts "eco_vt: after the swaps"
 source $::env(ITP_FLOW)/report_tree.tcl
 
-orfs_write_db $::env(RESULTS_DIR)/5_6_eco_vt.odb
+# Write the swaps into a fresh copy of the routed database. Extraction
+# rewrites the wires of the loaded design in its own order; written from
+# this session, 13 wires, vias or pins of the database were missing from
+# the GDS that the flow streamed from it (sign-off's lvs, gds/wires).
+set swaps {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters_before [$inst getName]]} {
+    lappend swaps [$inst getName] $master
+  }
+}
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $::env(RESULTS_DIR)/$::env(ITP_ECO_VT_SOURCE)
+set copy_block [[$copy getChip] getBlock]
+set copy_wires {}
+foreach net [$copy_block getNets] {
+  dict set copy_wires [$net getName] [wire_shape $net]
+}
+foreach {name master_name} $swaps {
+  set inst [$copy_block findInst $name]
+  set master [$copy findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+    error "eco_vt: $name could not take $master_name in the copy"
+  }
+}
+foreach net [$copy_block getNets] {
+  if {[wire_shape $net] ne [dict get $copy_wires [$net getName]]} {
+    error "eco_vt: the wire of [$net getName] changed in the copy"
+  }
+}
+puts "eco_vt: [expr {[llength $swaps] / 2}] swaps written into a copy of $::env(ITP_ECO_VT_SOURCE)"
+odb::write_db $copy $::env(RESULTS_DIR)/5_6_eco_vt.odb
