@@ -15,7 +15,10 @@ worse of SS and FF at global route, after the tree and its repair, and
 their final reports. The DRC counts of ``flow-4``, ``flow-7`` and ``flow-8`` are the router's
 violation count after its first pass, and that of ``flow-9`` after its last.
 ``flow-7`` is the first run to reach a GDS and a whole sign-off run, and
-``flow-9`` the first to route clean. Its commit is the one that its final
+``flow-9`` the first to route clean. ``flow-10`` repaired ``flow-9``'s
+routed design: its ``ECO=route`` row gives the extracted figures of the
+new route before any swap, and its last row those of the final report
+after the threshold-voltage swaps. Its commit is the one that its final
 report, GDS and sign-off ran at (see its record).
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
@@ -49,6 +52,12 @@ flow-8          GDS, whole       -48.5       -113.3     -7.1      0           27
 flow-9          GDS, whole       -58.8       -1,127.9   -10.6     0           0       24,865         f31f03b
                 sign-off run,
                 clean checkout
+flow-10,        repair and new   -14.3       -118.0     -41.5     0           0       not            813e162
+ECO=route       route, stopped                                                        reached
+flow-10         GDS, whole       +5.5        0          -1.0      0           0       24,865         950f398
+                sign-off run,
+                swaps after
+                route
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -102,7 +111,15 @@ Records
 ``flow-9.rst``
    ``make signoff`` from a clean checkout with the shift, clock, power and
    scan fixes: detailed route to no violation, routing, DRC, LVS and IR
-   passing, the repair stage after route and why it is left out, the whole
-   sign-off run (``runs/signoff.csv`` holds its figures, summary in
-   ``flow-9-signoff.txt``) and own checks. ``route.png`` is its routed
-   layout.
+   passing, the repair stage after route and why it was left out, the whole
+   sign-off run (summary in ``flow-9-signoff.txt``) and own checks.
+   ``route.png`` is its routed layout, which ``flow-10`` keeps.
+
+``flow-10.rst``
+   Repair after route on ``flow-9``'s routed design: a repair with buffers
+   and a new route of the whole block, which undid the repair, and the
+   threshold-voltage swaps that moved no wire and met setup; the router's
+   memory with kept wires, the correlation of global route with extraction,
+   the cause of the clock slew, the whole sign-off run (``runs/signoff.csv``
+   holds its figures, summary in ``flow-10-signoff.txt``), own checks and
+   views.

@@ -9,8 +9,8 @@ itp,exceptions,8
 itp,hold_slack_ns,-0.010601
 itp,max_delays_ns,1.176
 itp,period_ns,1.176
-itp,power_mw,135.573
-itp,setup_slack_ns,-0.058794
+itp,power_mw,135.576
+itp,setup_slack_ns,0.005473
 itp,synth_cells,78571
 itp,timed_endpoints,63510
 itp,wire_length_um,1.08546e+06
