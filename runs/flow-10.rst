@@ -129,8 +129,9 @@ final form avoids:
 
 * The resizer's own swap (``repair_timing -sequence vt_swap``) crashed in
   the global router's callback (``addDirtyNet``) on the routed database.
-* With the router's routes loaded first (35249c1, 06a394c), the same swaps
-  ran, but the callback removed the wires of 229 nets: ``5_6_eco_vt.odb``
+* With an incremental global route opened first (35249c1, 06a394c), the
+  same swaps ran, but the wires of 229 nets were gone from the written
+  database: ``5_6_eco_vt.odb``
   held 86,595 wires against 86,824, the final extraction differed from the
   step's own on 17,983 nets, and hold read -5.8 ps at FF. The sign-off run
   of that database was stopped. The step now swaps by ``replace_cell`` and
@@ -156,8 +157,9 @@ The final form, on ``flow-9``'s routed design (``5_6_eco_vt.log``)::
 
 (273,206 instances count fillers and taps.) The final report, on its own
 extraction of the swapped design, gave the same figures (``6_report.log``).
-The two hold misses at FF lie on paths of LVT hold buffers alone, which no
-swap between LVT and SLVT can slow. The clock tree and the macro branch are
+The worst hold miss at FF (to ``u_update.work_snapshot_q[21]``) lies on a
+path of LVT hold buffers alone, which no swap between LVT and SLVT can
+slow. The clock tree and the macro branch are
 ``flow-9``'s: ``clk`` skew 217.1 ps at SS, macros 46.7 ps apart at FF and
 38.7 ps ahead of their launching flip-flops.
 
@@ -173,7 +175,8 @@ estimated) took 91.0 ps against 79.4, and the wire from a BUFx10 with 23
 loads to one BUFx2 took 65.9 ps against 48.6.
 
 Over all 80,477 nets that both files hold (``estimate_parasitics
--global_routing -spef_file`` against ``6_final.spef``), the extracted
+-global_routing -spef_file`` on ``flow-9``'s global route against its
+``6_final.spef``), the extracted
 capacitance was 1.03 to 1.05 times the estimate at the median for nets
 over 5 fF, and 0.60 times for nets under 2 fF; the extracted resistance
 was 0.74 times the estimate at the median. So the estimate is close in
@@ -187,8 +190,8 @@ The 108 flip-flops over the clock slew limit in ``flow-9`` sat on leaf nets
 of 3 to 19 loads whose boxes were 33 to 78 um, under the split's 80 um.
 Their driver's edge was 35 to 45 ps at SS, and the far loads' up to
 112 ps: the router ran these nets over M2 and M3 for 20 um and more (on
-``clknet_3_2_0_u_lookup.l2_clk``, 53.8 um of M3 and 6.4 um of M2 for a
-51.5 um box). The block sets M4 as the lowest clock layer, but the global
+``clknet_3_2_0_u_lookup.l2_clk``, about 54 um of M3 and 6 um of M2 for a
+51.5 um box, by a rough sum of the wire's segments). The block sets M4 as the lowest clock layer, but the global
 route's clock guides hold 35,730 boxes on M2 and 22,249 on M3 against
 15,103 on M4 (``5_1_grt.odb``), so the router is free to use them.
 
