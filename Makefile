@@ -117,7 +117,8 @@ DETAILED_ROUTE_END_ITERATION ?= 64
 LOGS := $(FLOW_WORK)/logs/asap7/itp/base
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
 	flow/cts_shift.tcl flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc constraints/itp.shift.sdc
-GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt_pre.tcl
+GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt_pre.tcl flow/grt_post.tcl \
+	flow/clock_arrival.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
 ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/clock_arrival.tcl flow/report_tree.tcl \
 	flow/grt_pre.tcl
@@ -190,7 +191,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	@echo "flow: global route"
 	$(ORFS_BACKEND) do-5_1_grt
-	grep -E '^(tree|timing):' $(LOGS)/5_1_grt.log
+	grep -E '^(grt|tree|timing):' $(LOGS)/5_1_grt.log
 	grep -A 13 'GRT-0096' $(LOGS)/5_1_grt.log | tail -n 14
 
 # Detailed route and filler cells

@@ -34,31 +34,8 @@ foreach clock {clk reg_clk} {
 
 # Report the skew of the registers that the ports reach
 puts "port registers"
-# The functional ports only: scan_en and the resets reach every flip-flop,
-# and the scan ports every chain end, so they would make every register a
-# port register
-proc functional_ports {ports} {
-  set kept {}
-  foreach port $ports {
-    if {![regexp {^(scan_|rst_n$|reg_rst_n$)} [get_full_name $port]]} {
-      lappend kept $port
-    }
-  }
-  return $kept
-}
-set port_cells [concat [get_fanout -from [functional_ports [all_inputs -no_clocks]] -endpoints_only -only_cells] \
-  [get_fanin -to [functional_ports [all_outputs]] -startpoints_only -only_cells]]
-set port_pins {}
-foreach pin [get_pins -quiet -of_objects $port_cells -filter "is_register_clock==1"] {
-  dict set port_pins [get_full_name $pin] 1
-}
 foreach clock {clk reg_clk} {
-  set pins {}
-  foreach pin [flop_clock_pins $clock] {
-    if {[dict exists $port_pins [get_full_name $pin]]} {
-      lappend pins $pin
-    }
-  }
+  set pins [port_register_pins $clock]
   foreach corner {slow fast} {
     lassign [arrival_spread $pins $corner] least mean most
     puts [format "  %-7s %-4s %5d registers at %6.1f to %6.1f ps, skew %5.1f ps" \

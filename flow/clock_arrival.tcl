@@ -86,3 +86,51 @@ proc macro_launch_pins {} {
   }
   return $pins
 }
+
+# Leave out the ports that reach every register: scan_en and the resets
+# reach every flip-flop, and the scan ports every chain end
+proc functional_ports {ports} {
+  set kept {}
+  foreach port $ports {
+    if {![regexp {^(scan_|rst_n$|reg_rst_n$)} [get_full_name $port]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+
+# Clock pins of the registers that the functional ports reach, on one clock
+proc port_register_pins {clock} {
+  set port_cells [concat [get_fanout -from [functional_ports [all_inputs -no_clocks]] -endpoints_only -only_cells] \
+    [get_fanin -to [functional_ports [all_outputs]] -startpoints_only -only_cells]]
+  set port_pins {}
+  foreach pin [get_pins -quiet -of_objects $port_cells -filter "is_register_clock==1"] {
+    dict set port_pins [get_full_name $pin] 1
+  }
+  set pins {}
+  foreach pin [flop_clock_pins $clock] {
+    if {[dict exists $port_pins [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Return the worst slew over a set of pins at the slowest corner, in ps,
+# with the pin's name and the number of pins over a limit in ps
+proc clock_slew {pins limit} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin $pins {
+    set slew [expr {[sta::time_ui_sta [get_property $pin slew_max]] * 1e12}]
+    if {$slew > $limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin $over]
+}

@@ -12,6 +12,23 @@ foreach clock {clk reg_clk} {
   }
 }
 
+# Report the port registers' distance from their clock's mean arrival,
+# which sign-off holds to 5% of the period (58.8 ps for clk), and the clock
+# pin slew, which it holds to 60 ps at TT; the slowest corner is shown here
+foreach clock {clk reg_clk} {
+  set all_pins [flop_clock_pins $clock]
+  set pins [port_register_pins $clock]
+  foreach corner {slow fast} {
+    set mean [lindex [arrival_spread $all_pins $corner] 1]
+    lassign [arrival_spread $pins $corner] least port_mean most
+    puts [format "tree: %-7s %-4s %4d port registers at %6.1f to %6.1f ps, %5.1f ps from the mean at most" \
+      $clock $corner [llength $pins] $least $most [expr {max($most - $mean, $mean - $least)}]]
+  }
+}
+lassign [clock_slew [concat [flop_clock_pins clk] [flop_clock_pins reg_clk]] 60.0] worst worst_pin over
+puts [format "tree: clock pin slew at most %.1f ps at the slowest corner, %d pins over 60 ps, worst at %s" \
+  $worst $over $worst_pin]
+
 # Compare the macro branch with the flops that launch into the macros
 set launch_pins [macro_launch_pins]
 set macro_pins [macro_clock_pins]

@@ -1,0 +1,134 @@
+# Macro branch balance after global route, then the figures
+#
+# The tree balances the macro clock pins on wire estimates. Global route
+# then takes the field nets over the macro columns, where only M5 to M7 are
+# open and the M5 straps are dense, and in run flow-9 the pins spread from
+# 7.9 ps at the tree to 57.8 ps at FF after global route, and 46.7 ps after
+# detailed route, against the plan's 20 ps. Here the branch is balanced
+# again on the global route's parasitics, so that the detailed route, which
+# follows the same guides, starts from a balanced branch.
+
+source $::env(ITP_FLOW)/clock_arrival.tcl
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Place a clock buffer between a net and some of its loads, at a point in
+# database units
+proc grt_clock_buffer {name master_name driver_net loads x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm A] connect $driver_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Legalize the new buffers and route their nets, then time on the new routes
+proc grt_update {} {
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_balance.rpt
+  estimate_parasitics -global_routing
+}
+
+set macro_pins [macro_clock_pins]
+set launch_pins [macro_launch_pins]
+puts "grt: before balancing the macro branch"
+source $::env(ITP_FLOW)/report_tree.tcl
+
+# Slow the leaves that arrive early: each round puts BUFx2 trims ahead of
+# the leaf of every macro more than 6 ps before the latest, about one for
+# each 12 ps that it leads
+set trims 0
+for {set round 0} {$round < 6} {incr round} {
+  lassign [arrival_spread $macro_pins fast] earliest mean latest
+  puts [format "grt: macro spread at fast %.1f ps in balancing round %d" [expr {$latest - $earliest}] $round]
+  if {$latest - $earliest <= 10.0} {
+    break
+  }
+  set lags {}
+  foreach pin $macro_pins {
+    set lag [expr {$latest - [clock_arrival $pin fast]}]
+    if {$lag > 6.0} {
+      set iterm [[$block findInst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
+      lappend lags [list $iterm $lag]
+    }
+  }
+  global_route -start_incremental
+  foreach item $lags {
+    lassign $item iterm lag
+    set leaf [[[$iterm getNet] getFirstOutput] getInst]
+    lassign [$leaf getLocation] x y
+    for {set index 0} {$index < max(1, int($lag / 12.0))} {incr index} {
+      set input [$leaf findITerm A]
+      grt_clock_buffer clk_macro_grt_trim_$trims BUFx2_ASAP7_75t_L [$input getNet] [list $input] $x $y
+      incr trims
+    }
+  }
+  grt_update
+}
+puts "grt: $trims trim buffers on the macro leaves"
+
+# Bring the branch back to about 50 ps ahead of its launching flops, by
+# taking delay buffers out of the root's chain or adding them
+set clock_net [$block findNet clk]
+set root [$block findInst clk_macro_root]
+for {set step 0} {$step < 10} {incr step} {
+  set macro_mean [lindex [arrival_spread $macro_pins fast] 1]
+  set launch_mean [lindex [arrival_spread $launch_pins fast] 1]
+  set offset [expr {$launch_mean - $macro_mean}]
+  puts [format "grt: macro offset at fast %.1f ps" $offset]
+  if {$offset >= 40.0 && $offset <= 60.0} {
+    break
+  }
+  set first NULL
+  foreach iterm [$clock_net getITerms] {
+    if {[string match clk_macro_*delay_* [[$iterm getInst] getName]]} {
+      set first [$iterm getInst]
+    }
+  }
+  global_route -start_incremental
+  if {$offset < 40.0} {
+    if {$first eq "NULL"} {
+      global_route -end_incremental
+      break
+    }
+    set next_net [[$first findITerm Y] getNet]
+    foreach iterm [$next_net getITerms] {
+      if {[$iterm getInst] ne $first} {
+        $iterm disconnect
+        $iterm connect $clock_net
+      }
+    }
+    puts "grt: [$first getName] taken out of the macro root's chain"
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $next_net
+  } else {
+    lassign [$root getLocation] x y
+    set loads [list [$root findITerm A]]
+    if {$first ne "NULL"} {
+      set loads [list [$first findITerm A]]
+    }
+    grt_clock_buffer clk_macro_grt_delay_$step BUFx4_ASAP7_75t_L $clock_net $loads $x $y
+  }
+  grt_update
+}
+
+# Repair setup and hold again, since the macros' clock moved
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_repair.rpt
+estimate_parasitics -global_routing
+
+# The guides that detailed route reads are kept in the database; the file
+# is written again for reference
+write_guides $::env(RESULTS_DIR)/route.guide
+puts "grt: after balancing the macro branch"
+source $::env(ITP_FLOW)/report_tree.tcl
