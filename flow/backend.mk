@@ -24,10 +24,14 @@ export PRE_CTS_TCL = $(ITP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(ITP_FLOW)/cts_post.tcl
 
 # Repair
-# Margins over the global route's estimates. In run flow-9 detailed route
-# took setup from -0.2 ps at global route to -58.8 ps, hold from +8.0 ps to
-# -10.6 ps, and left 125 pins over the 0.32 ns slew limit at SS.
-export HOLD_SLACK_MARGIN ?= 20
+# Margins over the estimates. In run flow-9 detailed route took setup from
+# -0.2 ps at global route to -58.8 ps, hold from +8.0 ps to -10.6 ps, and
+# left 125 pins over the 0.32 ns slew limit at SS. Hold keeps 10 ps at the
+# tree, where 20 ps took 10,307 hold buffers against 2,552 (trial of this
+# flow on flow-9's placement); global route repairs to 15 ps (grt_pre.tcl),
+# which flow-9's global route had 1,384 endpoints under at FF.
+export HOLD_SLACK_MARGIN ?= 10
+export GRT_HOLD_SLACK_MARGIN ?= 15
 export SETUP_SLACK_MARGIN ?= 20
 export SLEW_MARGIN ?= 20
 export CAP_MARGIN ?= 10

@@ -28,6 +28,111 @@ proc add_clock_buffer {name master_name driver_net loads x y} {
   return $net
 }
 
+# Clone the leaf buffers whose flip-flops spread too far. Global route takes
+# the clock nets that reach flip-flops over the signal layers, and in run
+# flow-9 the router ran leaf nets of 33 to 78 um over M2 and M3: the far
+# flip-flops saw up to 107 ps of clock slew at TT against 60 ps. The tree's
+# small gated domains end in leaf nets of up to 19 flip-flops over 40 to
+# 58 um, which its sink clustering leaves alone. Each such net's loads are
+# halved along the longer side of their box until each group fits in the
+# limit, and each group past the first gets a copy of the leaf buffer, fed
+# from the same net, at the group's centre. A copy adds no stage, so the
+# flip-flops keep their place in the tree's balance.
+set ::leaf_limit 20.0
+set ::leaf_clones 0
+set ::leaf_nets 0
+proc load_box {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs [expr {$x / $::itp_micron}]
+    lappend ys [expr {$y / $::itp_micron}]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+proc leaf_groups {loads} {
+  lassign [load_box $loads] x0 y0 x1 y1
+  if {$x1 - $x0 + $y1 - $y0 <= $::leaf_limit || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set keyed {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend keyed [list $x $y $load]
+  }
+  set keyed [lsort -integer -index $axis $keyed]
+  set middle [expr {[llength $keyed] / 2}]
+  return [concat [leaf_groups [lmap item [lrange $keyed 0 [expr {$middle - 1}]] {lindex $item 2}]] \
+    [leaf_groups [lmap item [lrange $keyed $middle end] {lindex $item 2}]]]
+}
+proc is_leaf_load {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set name [$master getName]
+  if {[string match ICG* $name] || [string match BUF* $name]} {
+    return 0
+  }
+  # The tree's dummy loads are inverters with a free output
+  if {[string match INV* $name]} {
+    return [expr {[[[$iterm getInst] findITerm Y] getNet] eq "NULL"}]
+  }
+  return 1
+}
+set ::itp_micron [expr {double($micron)}]
+set leaf_candidates {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set leaf 1
+  foreach load $loads {
+    if {![is_leaf_load $load]} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf} {
+    lappend leaf_candidates $net
+  }
+}
+foreach net $leaf_candidates {
+  set driver [$net getFirstOutput]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  set groups [leaf_groups $loads]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr ::leaf_nets
+  set buffer [$driver getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  set first 1
+  foreach group $groups {
+    lassign [load_box $group] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    if {$first} {
+      $buffer setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
+      set first 0
+      continue
+    }
+    add_clock_buffer clk_leaf_clone_$::leaf_clones [[$buffer getMaster] getName] $input_net $group $x $y
+    incr ::leaf_clones
+  }
+}
+puts "cts: $::leaf_clones copies of $::leaf_nets leaf buffers whose loads spread over $::leaf_limit um"
+
 # Repeat the clock nets that span too far for one driver. The tree builder
 # left one level of each checkpoint entry's gated clock driving 12 to 20
 # leaf buffers over up to 220 um, and run flow-8 had 0.31 ns of slew at those

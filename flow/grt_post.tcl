@@ -127,6 +127,51 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_repair.rpt
 estimate_parasitics -global_routing
 
+# Give the scan inputs more hold margin. Their paths are a port buffer and a
+# wire to a chain's first scan input, and in run flow-10 sign-off found
+# scan_in[0] 10.6 ps short of hold at SS where the flow's own final report
+# read +1.1 ps, and scan_in[1] 1.4 ps short at FF. Each round puts a BUFx2
+# ahead of the scan input of every path under 30 ps.
+set scan_delays 0
+for {set round 0} {$round < 6} {incr round} {
+  set short {}
+  foreach port [get_ports scan_in*] {
+    foreach corner {slow fast} {
+      set path [lindex [find_timing_paths -from $port -path_delay min -scenes $corner -group_path_count 1] 0]
+      if {$path eq ""} {
+        error "grt: no hold path from [get_full_name $port]"
+      }
+      set slack [expr {[sta::time_ui_sta [get_property $path slack]] * 1e12}]
+      if {$slack < 30.0} {
+        set pin [get_property $path endpoint]
+        dict set short [get_full_name $pin] [list [get_full_name $port] $slack]
+      }
+    }
+  }
+  if {[dict size $short] == 0} {
+    break
+  }
+  global_route -start_incremental
+  dict for {name item} $short {
+    lassign $item port slack
+    puts [format "grt: hold %.1f ps from %s to %s, one more delay buffer" $slack $port $name]
+    set pin [get_pins $name]
+    set iterm [[$block findInst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
+    lassign [[$iterm getInst] getLocation] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_hold_$scan_delays]
+    set net [odb::dbNet_create $block scan_hold_${scan_delays}_out]
+    [$inst findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$inst findITerm Y] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr scan_delays
+  }
+  grt_update
+}
+puts "grt: $scan_delays delay buffers on the scan inputs"
+
 # The guides that detailed route reads are kept in the database; the file
 # is written again for reference
 write_guides $::env(RESULTS_DIR)/route.guide

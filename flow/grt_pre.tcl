@@ -17,3 +17,6 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.25
+
+# Repair hold at global route to its own margin (backend.mk)
+set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
