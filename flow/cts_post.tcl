@@ -37,7 +37,10 @@ proc add_clock_buffer {name master_name driver_net loads x y} {
 # halved along the longer side of their box until each group fits in the
 # limit, and each group past the first gets a copy of the leaf buffer, fed
 # from the same net, at the group's centre. A copy adds no stage, so the
-# flip-flops keep their place in the tree's balance.
+# flip-flops keep their place in the tree's balance. A net that reaches
+# both flip-flops and buffers gives its flip-flops to copies of its buffer,
+# since any flip-flop load makes global route take the whole net over the
+# signal layers.
 set ::leaf_limit 20.0
 set ::leaf_clones 0
 set ::leaf_nets 0
@@ -51,9 +54,9 @@ proc load_box {loads} {
   }
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
-proc leaf_groups {loads} {
+proc leaf_groups {loads limit} {
   lassign [load_box $loads] x0 y0 x1 y1
-  if {$x1 - $x0 + $y1 - $y0 <= $::leaf_limit || [llength $loads] < 2} {
+  if {$x1 - $x0 + $y1 - $y0 <= $limit || [llength $loads] < 2} {
     return [list $loads]
   }
   set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
@@ -64,8 +67,8 @@ proc leaf_groups {loads} {
   }
   set keyed [lsort -integer -index $axis $keyed]
   set middle [expr {[llength $keyed] / 2}]
-  return [concat [leaf_groups [lmap item [lrange $keyed 0 [expr {$middle - 1}]] {lindex $item 2}]] \
-    [leaf_groups [lmap item [lrange $keyed $middle end] {lindex $item 2}]]]
+  return [concat [leaf_groups [lmap item [lrange $keyed 0 [expr {$middle - 1}]] {lindex $item 2}] $limit] \
+    [leaf_groups [lmap item [lrange $keyed $middle end] {lindex $item 2}] $limit]]
 }
 proc is_leaf_load {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -96,42 +99,71 @@ foreach net [$block getNets] {
   if {[llength $loads] < 2} {
     continue
   }
-  set leaf 1
   foreach load $loads {
-    if {![is_leaf_load $load]} {
-      set leaf 0
+    if {[is_leaf_load $load]} {
+      lappend leaf_candidates $net
       break
     }
   }
-  if {$leaf} {
-    lappend leaf_candidates $net
-  }
 }
-foreach net $leaf_candidates {
-  set driver [$net getFirstOutput]
-  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
-  set groups [leaf_groups $loads]
-  if {[llength $groups] < 2} {
-    continue
-  }
-  incr ::leaf_nets
-  set buffer [$driver getInst]
+# Drive each group of a buffer's loads from a copy of the buffer at the
+# group's centre, the first group from the buffer itself
+proc clone_groups {buffer groups prefix} {
   set input_net [[$buffer findITerm A] getNet]
   set first 1
+  set copies 0
   foreach group $groups {
     lassign [load_box $group] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0}]
     set y [expr {($y0 + $y1) / 2.0}]
     if {$first} {
-      $buffer setLocation [expr {int($x * $micron)}] [expr {int($y * $micron)}]
+      $buffer setLocation [expr {int($x * $::itp_micron)}] [expr {int($y * $::itp_micron)}]
       set first 0
       continue
     }
-    add_clock_buffer clk_leaf_clone_$::leaf_clones [[$buffer getMaster] getName] $input_net $group $x $y
-    incr ::leaf_clones
+    add_clock_buffer ${prefix}_$::clone_count [[$buffer getMaster] getName] $input_net $group $x $y
+    incr ::clone_count
+    incr copies
+  }
+  return $copies
+}
+set ::clone_count 0
+set ::mixed_nets 0
+foreach net $leaf_candidates {
+  set driver [$net getFirstOutput]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  set leaf_loads {}
+  set other_loads {}
+  foreach load $loads {
+    if {[is_leaf_load $load]} {
+      lappend leaf_loads $load
+    } else {
+      lappend other_loads $load
+    }
+  }
+  if {[llength $other_loads] == 0} {
+    set groups [leaf_groups $loads $::leaf_limit]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr ::leaf_nets
+    incr ::leaf_clones [clone_groups [$driver getInst] $groups clk_leaf_clone]
+  } else {
+    # Move the flip-flops of a net that also drives buffers onto copies of
+    # its buffer, so that the net itself reaches only buffers
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    foreach group [leaf_groups $leaf_loads $::leaf_limit] {
+      lassign [load_box $group] x0 y0 x1 y1
+      add_clock_buffer clk_leaf_clone_$::clone_count [[$buffer getMaster] getName] $input_net $group \
+        [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+      incr ::clone_count
+      incr ::leaf_clones
+    }
+    incr ::mixed_nets
   }
 }
-puts "cts: $::leaf_clones copies of $::leaf_nets leaf buffers whose loads spread over $::leaf_limit um"
+puts "cts: $::leaf_clones copies of $::leaf_nets leaf buffers whose loads spread over $::leaf_limit um and of $::mixed_nets buffers that drive both"
 
 # Repeat the clock nets that span too far for one driver. The tree builder
 # left one level of each checkpoint entry's gated clock driving 12 to 20
