@@ -436,6 +436,79 @@ if {$lag > 25.0 || $lag < -25.0} {
 detailed_placement
 estimate_parasitics -placement
 
+# Bring the port registers near the mean clock arrival, which sign-off
+# holds them to within 5% of the period (58.8 ps) at every corner. In run
+# flow-10 two of them were 84.0 ps late at SS after route, and 55.0 ps at
+# global route; in a trial of this flow the lookup's port registers sat
+# three split buffers deep and 42 ps late on placement estimates, and the
+# result's output registers 41 ps early. Each round takes the port
+# registers more than 25 ps late off their leaf, in groups by leaf, onto a
+# copy of the leaf's own driver, one stage nearer the root; and gives those
+# more than 25 ps early a BUFx4 of their own after their leaf.
+set clk_pins [flop_clock_pins clk]
+set port_pins [port_register_pins clk]
+set lifted 0
+set delayed 0
+for {set round 0} {$round < 4} {incr round} {
+  set mean [lindex [arrival_spread $clk_pins slow] 1]
+  set late {}
+  set early {}
+  foreach pin $port_pins {
+    set offset [expr {[clock_arrival $pin slow] - $mean}]
+    if {abs($offset) <= 25.0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$offset > 0} {
+      dict lappend late [$net getName] $iterm
+    } else {
+      dict lappend early [$net getName] $iterm
+    }
+  }
+  puts [format "cts: port registers round %d: mean %.1f ps at slow, %d leaves late, %d early" \
+    $round $mean [dict size $late] [dict size $early]]
+  if {[dict size $late] + [dict size $early] == 0} {
+    break
+  }
+  set changed 0
+  dict for {name iterms} $late {
+    set leaf [[[$block findNet $name] getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set parent_net [[$leaf findITerm A] getNet]
+    set parent [$parent_net getFirstOutput]
+    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [$parent getInst]
+    foreach group [leaf_groups $iterms $::leaf_limit] {
+      lassign [load_box $group] x0 y0 x1 y1
+      add_clock_buffer clk_port_lift_$lifted [[$parent getMaster] getName] [[$parent findITerm A] getNet] $group \
+        [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+      incr lifted
+      incr changed
+    }
+  }
+  dict for {name iterms} $early {
+    set net [$block findNet $name]
+    foreach group [leaf_groups $iterms $::leaf_limit] {
+      lassign [load_box $group] x0 y0 x1 y1
+      add_clock_buffer clk_port_delay_$delayed BUFx4_ASAP7_75t_L $net $group \
+        [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+      incr delayed
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $lifted port register groups moved a stage nearer the root, $delayed delayed"
+
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(ITP_ROOT)/constraints/itp.func.sdc

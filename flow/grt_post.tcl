@@ -144,7 +144,7 @@ for {set round 0} {$round < 6} {incr round} {
       set slack [expr {[sta::time_ui_sta [get_property $path slack]] * 1e12}]
       if {$slack < 30.0} {
         set pin [get_property $path endpoint]
-        dict set short [get_full_name $pin] [list [get_full_name $port] $slack]
+        dict set short [get_full_name $pin] [list [get_full_name $port] $slack $pin]
       }
     }
   }
@@ -153,10 +153,9 @@ for {set round 0} {$round < 6} {incr round} {
   }
   global_route -start_incremental
   dict for {name item} $short {
-    lassign $item port slack
+    lassign $item port slack pin
     puts [format "grt: hold %.1f ps from %s to %s, one more delay buffer" $slack $port $name]
-    set pin [get_pins $name]
-    set iterm [[$block findInst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
+    set iterm [sta::sta_to_db_pin $pin]
     lassign [[$iterm getInst] getLocation] x y
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_hold_$scan_delays]
     set net [odb::dbNet_create $block scan_hold_${scan_delays}_out]
