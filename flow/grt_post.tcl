@@ -127,13 +127,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_repair.rpt
 estimate_parasitics -global_routing
 
-# Give the scan inputs more hold margin. Their paths are a port buffer and a
-# wire to a chain's first scan input, and in run flow-10 sign-off found
-# scan_in[0] 10.6 ps short of hold at SS where the flow's own final report
-# read +1.1 ps, and scan_in[1] 1.4 ps short at FF. Each round puts a BUFx2
-# ahead of the scan input of every path under 30 ps.
-set scan_delays 0
-for {set round 0} {$round < 6} {incr round} {
+# Delay the hold paths that the repair left short. The scan inputs' paths
+# are a port buffer and a wire to a chain's first scan input, and in run
+# flow-10 sign-off found scan_in[0] 10.6 ps short of hold at SS where the
+# flow's own final report read +1.1 ps, and scan_in[1] 1.4 ps short at FF;
+# flow-9's global route had given those paths 30 ps or more, so they are
+# held to 50 ps here. In a trial of this flow on flow-9's
+# placement, the resizer's hold repair at global route left a scan input
+# 27.7 ps short through 1,400 rounds. Each round puts a BUFx2 ahead of the
+# capturing pin of every scan input path under 50 ps, and of every other
+# path under 5 ps whose capturing pin has 40 ps of setup slack or more.
+proc hold_short {} {
   set short {}
   foreach port [get_ports scan_in*] {
     foreach corner {slow fast} {
@@ -142,34 +146,62 @@ for {set round 0} {$round < 6} {incr round} {
         error "grt: no hold path from [get_full_name $port]"
       }
       set slack [expr {[sta::time_ui_sta [get_property $path slack]] * 1e12}]
-      if {$slack < 30.0} {
+      if {$slack < 50.0} {
         set pin [get_property $path endpoint]
         dict set short [get_full_name $pin] [list [get_full_name $port] $slack $pin]
       }
     }
   }
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max [sta::time_sta_ui 5e-12]] {
+      set pin [get_property $path endpoint]
+      if {![dict exists $short [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+        dict set short [get_full_name $pin] [list [get_full_name [get_property $path startpoint]] \
+          [expr {[sta::time_ui_sta [get_property $path slack]] * 1e12}] $pin]
+      }
+    }
+  }
+  # Keep only the pins with setup slack to spare; each search frees the
+  # paths of the one before, so the pins were collected first
+  set kept {}
+  dict for {name item} $short {
+    lassign $item from slack pin
+    if {![string match scan_in* $from]} {
+      set setup [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+      if {$setup ne "" && [sta::time_ui_sta [get_property $setup slack]] * 1e12 < 40.0} {
+        continue
+      }
+    }
+    dict set kept $name $item
+  }
+  return $kept
+}
+set hold_delays 0
+for {set round 0} {$round < 6} {incr round} {
+  set short [hold_short]
   if {[dict size $short] == 0} {
     break
   }
   global_route -start_incremental
   dict for {name item} $short {
-    lassign $item port slack pin
-    puts [format "grt: hold %.1f ps from %s to %s, one more delay buffer" $slack $port $name]
+    lassign $item from slack pin
+    puts [format "grt: hold %.1f ps from %s to %s, one more delay buffer" $slack $from $name]
     set iterm [sta::sta_to_db_pin $pin]
     lassign [[$iterm getInst] getLocation] x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_hold_$scan_delays]
-    set net [odb::dbNet_create $block scan_hold_${scan_delays}_out]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] hold_grt_$hold_delays]
+    set net [odb::dbNet_create $block hold_grt_${hold_delays}_out]
     [$inst findITerm A] connect [$iterm getNet]
     $iterm disconnect
     $iterm connect $net
     [$inst findITerm Y] connect $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    incr scan_delays
+    incr hold_delays
   }
   grt_update
 }
-puts "grt: $scan_delays delay buffers on the scan inputs"
+puts "grt: $hold_delays delay buffers on short hold paths"
 
 # The guides that detailed route reads are kept in the database; the file
 # is written again for reference
