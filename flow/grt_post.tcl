@@ -75,8 +75,11 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "grt: $trims trim buffers on the macro leaves"
 
-# Bring the branch back to about 50 ps ahead of its launching flops, by
-# taking delay buffers out of the root's chain or adding them
+# Bring the branch back to 35 to 65 ps ahead of its launching flops. A late
+# branch gets one more delay buffer at the root's input each step. An early
+# one has a BUFx4 of the root's delay chain made a BUFx12 each step, since
+# taking a buffer out of the chain left the parasitics' state inconsistent
+# for the repair that follows (EST-0104, in the trial of this step).
 set clock_net [$block findNet clk]
 set root [$block findInst clk_macro_root]
 for {set step 0} {$step < 10} {incr step} {
@@ -84,40 +87,40 @@ for {set step 0} {$step < 10} {incr step} {
   set launch_mean [lindex [arrival_spread $launch_pins fast] 1]
   set offset [expr {$launch_mean - $macro_mean}]
   puts [format "grt: macro offset at fast %.1f ps" $offset]
-  if {$offset >= 40.0 && $offset <= 60.0} {
+  if {$offset >= 35.0 && $offset <= 65.0} {
     break
   }
-  set first NULL
-  foreach iterm [$clock_net getITerms] {
-    if {[string match clk_macro_*delay_* [[$iterm getInst] getName]]} {
-      set first [$iterm getInst]
-    }
-  }
-  global_route -start_incremental
-  if {$offset < 40.0} {
-    if {$first eq "NULL"} {
-      global_route -end_incremental
-      break
-    }
-    set next_net [[$first findITerm Y] getNet]
-    foreach iterm [$next_net getITerms] {
-      if {[$iterm getInst] ne $first} {
-        $iterm disconnect
-        $iterm connect $clock_net
+  if {$offset < 35.0} {
+    set slow_buffer ""
+    foreach inst [$block getInsts] {
+      if {[string match clk_macro_*delay_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
+        set slow_buffer [$inst getName]
+        break
       }
     }
-    puts "grt: [$first getName] taken out of the macro root's chain"
-    odb::dbInst_destroy $first
-    odb::dbNet_destroy $next_net
+    if {$slow_buffer eq ""} {
+      break
+    }
+    puts "grt: $slow_buffer made a BUFx12"
+    global_route -start_incremental
+    replace_cell [get_cells $slow_buffer] BUFx12_ASAP7_75t_L
+    grt_update
   } else {
+    set first NULL
+    foreach iterm [$clock_net getITerms] {
+      if {[string match clk_macro_*delay_* [[$iterm getInst] getName]]} {
+        set first [$iterm getInst]
+      }
+    }
+    global_route -start_incremental
     lassign [$root getLocation] x y
     set loads [list [$root findITerm A]]
     if {$first ne "NULL"} {
       set loads [list [$first findITerm A]]
     }
     grt_clock_buffer clk_macro_grt_delay_$step BUFx4_ASAP7_75t_L $clock_net $loads $x $y
+    grt_update
   }
-  grt_update
 }
 
 # Repair setup and hold again, since the macros' clock moved
