@@ -28,10 +28,11 @@ export POST_CTS_TCL = $(ITP_FLOW)/cts_post.tcl
 # -0.2 ps at global route to -58.8 ps, hold from +8.0 ps to -10.6 ps, and
 # left 125 pins over the 0.32 ns slew limit at SS. Hold keeps 10 ps at the
 # tree, where 20 ps took 10,307 hold buffers against 2,552 (trial of this
-# flow on flow-9's placement); global route repairs to 15 ps (grt_pre.tcl),
-# which flow-9's global route had 1,384 endpoints under at FF.
+# flow on flow-9's placement). Global route repairs to 10 ps as well (15 ps
+# took the resizer 25 minutes and 2,884 buffers in a trial), and its hook
+# then delays the paths still under 12 ps (grt_post.tcl).
 export HOLD_SLACK_MARGIN ?= 10
-export GRT_HOLD_SLACK_MARGIN ?= 15
+export GRT_HOLD_SLACK_MARGIN ?= 10
 export SETUP_SLACK_MARGIN ?= 20
 export SLEW_MARGIN ?= 20
 export CAP_MARGIN ?= 10

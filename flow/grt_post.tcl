@@ -123,12 +123,10 @@ for {set step 0} {$step < 10} {incr step} {
   }
 }
 
-# Repair setup and hold again, since the macros' clock moved
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_macro_repair.rpt
-estimate_parasitics -global_routing
+# The resizer's repair is not run again here: after the trims, it stopped
+# on an inconsistent parasitics state (EST-0104) in two trials of this hook.
+# The paths that the macros' moved clock leaves short of hold get delay
+# buffers below; setup is left to the threshold-voltage step after route.
 
 # Delay the hold paths that the repair left short. The scan inputs' paths
 # are a port buffer and a wire to a chain's first scan input, and in run
@@ -139,7 +137,9 @@ estimate_parasitics -global_routing
 # placement, the resizer's hold repair at global route left a scan input
 # 27.7 ps short through 1,400 rounds. Each round puts a BUFx2 ahead of the
 # capturing pin of every scan input path under 50 ps, and of every other
-# path under 5 ps whose capturing pin has 40 ps of setup slack or more.
+# path under 12 ps whose capturing pin has 40 ps of setup slack or more
+# (flow-9's global route had 366 endpoints under 12 ps at FF, and route
+# took up to 10 ps from them).
 proc hold_short {} {
   set short {}
   foreach port [get_ports scan_in*] {
@@ -157,7 +157,7 @@ proc hold_short {} {
   }
   foreach corner {slow fast} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 10000 -endpoint_path_count 1 \
-        -slack_max [sta::time_sta_ui 5e-12]] {
+        -slack_max [sta::time_sta_ui 12e-12]] {
       set pin [get_property $path endpoint]
       if {![dict exists $short [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
         dict set short [get_full_name $pin] [list [get_full_name [get_property $path startpoint]] \
