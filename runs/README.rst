@@ -19,7 +19,8 @@ violation count after its first pass, and that of ``flow-9`` after its last.
 routed design: its ``ECO=route`` row gives the extracted figures of the
 new route before any swap, and its last row those of the final report
 after the threshold-voltage swaps. Its commit is the one that its final
-report, GDS and sign-off ran at (see its record).
+report, GDS and sign-off ran at (see its record). ``flow-11`` gives the
+figures of its final report after the swaps.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -58,6 +59,8 @@ flow-10         GDS, whole       +5.5        0          -1.0      0           0 
                 sign-off run,
                 swaps after
                 route
+flow-11         GDS, whole       +6.7        0          -2.2      0           0       25,470         355de17
+                sign-off run
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -123,3 +126,12 @@ Records
    the cause of the clock slew, the whole sign-off run (``runs/signoff.csv``
    holds its figures, summary in ``flow-10-signoff.txt``), own checks and
    views.
+
+``flow-11.rst``
+   The fixes before route on ``flow-9``'s placement: copies of leaf clock
+   buffers for flip-flops that spread, port registers moved toward the
+   mean arrival, repair margins, the macro branch balanced again and hold
+   delays at global route; four trials and why they stopped, the tree,
+   global and detailed route, the threshold-voltage step, the whole
+   sign-off run (``runs/signoff.csv``, summary in ``flow-11-signoff.txt``)
+   and own checks. ``route.png`` is its routed layout.

@@ -1,16 +1,16 @@
 name,figure,value
 itp,bench_lookup_latency_cycles,6
 itp,bench_lookup_rate_pct,100
-itp,cell_area_um2,13091.4
+itp,cell_area_um2,13697.1
 itp,core_area_um2,48825.5
 itp,die_area_um2,50808.4
 itp,excepted_endpoints,278
 itp,exceptions,8
-itp,hold_slack_ns,-0.010601
+itp,hold_slack_ns,-0.002235
 itp,max_delays_ns,1.176
 itp,period_ns,1.176
-itp,power_mw,135.576
-itp,setup_slack_ns,0.005473
+itp,power_mw,137.918
+itp,setup_slack_ns,0.006721
 itp,synth_cells,78571
 itp,timed_endpoints,63510
-itp,wire_length_um,1.08546e+06
+itp,wire_length_um,1.08625e+06

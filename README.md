@@ -12,45 +12,45 @@ function, pipeline, memories, clocks and floorplan are in
 
 ![Routed ITP](runs/route.png)
 
-*Routed layout of run `flow-9`, the frozen RTL routed clean (see
-[runs/flow-9.rst](runs/flow-9.rst)); run `flow-10` keeps its wires and
-changes only threshold voltages. The macro fields stand west and east
-of the logic, and the keep-out splits the overflow column of the west
-field. The placement density of `flow-7`, whose placement settings the
-later runs share, is in [runs/place.png](runs/place.png).*
+*Routed layout of run `flow-11` (see [runs/flow-11.rst](runs/flow-11.rst)).
+The macro fields stand west and east of the logic, and the keep-out splits
+the overflow column of the west field. The placement density of `flow-7`,
+whose placement settings the later runs share, is in
+[runs/place.png](runs/place.png).*
 
 ## Status
 
-The block is **not signed off**. Run `flow-10` took `flow-9`'s routed
-design (a clean clone's `make signoff`, see
-[runs/flow-9.rst](runs/flow-9.rst)) through a repair after route by
-threshold-voltage swaps, which moves no wire, then the final report, GDS
-and the whole `signoff run signoff/itp.toml --record` (at 950f398, see
-[runs/flow-10.rst](runs/flow-10.rst)): SIGNOFF OPEN, 24 checks passed,
-and slack, clocks and electrical open. Setup is met at every corner for
-the first time (+5.5 ps at SS, -58.8 ps before the swaps), and routing,
-DRC, LVS and IR drop pass. Its figures are in
+The block is **not signed off**. Run `flow-11` (see
+[runs/flow-11.rst](runs/flow-11.rst)) took `flow-9`'s placed design through
+a new clock tree, global and detailed route, the threshold-voltage step,
+the final report, GDS and the whole `signoff run signoff/itp.toml --record`
+at 355de17: SIGNOFF FAIL, 23 checks passed, IR drop failed and slack,
+clocks and electrical open. Its figures are in
 [runs/signoff.csv](runs/signoff.csv) and its summary in
-[runs/flow-10-signoff.txt](runs/flow-10-signoff.txt). Open:
+[runs/flow-11-signoff.txt](runs/flow-11-signoff.txt). Against `flow-10`,
+the clock pin slew (107.0 ps on 108 pins) and the scan inputs' hold
+(-10.6 ps) are now met, setup is met at every corner (+6.7 ps at SS), pin
+slew is over on 8 pins (121), and routing, DRC and LVS still pass. Open:
 
-* Hold misses by 10.6 ps at SS and 1.2 ps at TT on one scan input
-  (`scan_in[0]`), and by 1.4 ps at FF on three endpoints, in both modes.
-  These paths hold only LVT cells, so no swap between LVT and SLVT slows
-  them; a hold buffer needs a new route.
-* Clock slew reaches 107.0 ps against 60 ps on 108 flip-flops, on leaf nets
-  that the router ran over M2 and M3, and two port registers are 84.0 ps
-  from the mean against 58.8 ps (`clk` skew 217.1 ps at SS).
-* 121 pins exceed the slew limit at SS.
-* The macro branch spreads over 46.7 ps at FF against the plan's 20 ps.
+* IR drop: 2.0036% on VDD against 2%, at the east field's register files
+  (1.99% in `flow-10`), with power up from 135.6 to 137.9 mW. It has a
+  pending row since the run; the whole run was not repeated with it.
+* Hold misses by 2.2 ps at FF on 3 endpoints, in both modes; the paths hold
+  only LVT cells, so no swap slows them.
+* Two registers on port paths are 69.0 ps from the mean at SS against
+  58.8 ps. The worse, `u_main_table.g_capture[0].target_q[80]`, ends scan
+  chain 0 and drives `scan_out[0]`; the tree's port-register step counts
+  the functional ports only, and those lie within 36.3 ps.
+* 8 pins exceed the slew limit at SS (0.346 ns against 0.32 ns).
+* The macros are 28.0 ps ahead of their launching flip-flops at FF, under
+  the 30 to 70 ps that `make tree-check` wants; their spread (18.0 ps) meets
+  the plan's 20 ps.
 
-A repair with buffers, clock buffers and a new balance of the macro branch
-(`ECO=route`) met setup and hold on its estimates, but the detailed route
-that it needs cannot route only the changed nets here: the router's first
-pass held 39 GB at a fifth of the block with the old wires kept. Routed
-again from the guides, the block lost the repair: hold 41.5 ps short at FF
-on 418 endpoints and the macros 52.5 ps apart. So the default repair after
-route is the swap step, and the open items need their fixes before
-detailed route.
+The fixes were made before detailed route, since no repair with buffers
+can follow it on this block (run `flow-10`): copies of leaf clock buffers
+for flip-flops that spread, port registers moved toward the mean arrival,
+repair margins, and the macro branch balanced again and short hold paths
+delayed after global route.
 
 The block is one flat level, so its sign-off timing is already flat timing.
 
@@ -58,9 +58,9 @@ The RTL is frozen at 62e6889 (see RTL freeze below).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +5.5 ps at SS, met at every corner, after 86 threshold-voltage swaps on the routed design (-58.8 ps before them); -0.2 ps at global route | whole sign-off run on `flow-10`, 950f398 |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing setup paths; `reg_clk` port skew 2.4 ps at SS, its tree aligned with `clk`'s (452.3 against 442.8 ps mean at SS) | the same run; `make tree-check` |
-| hold | SS and FF, 8 ps uncertainty | func and shift: -10.6 ps at SS and -1.2 ps at TT on 1 endpoint (`scan_in[0]`), -1.4 ps at FF on 3, with 3,684 hold buffers (open; -333.2 ps in shift mode in `flow-8`) | the same run |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +6.7 ps at SS, met at every corner, after 30 threshold-voltage swaps on the routed design (-18.1 ps before them); +17.8 ps at global route | whole sign-off run on `flow-11`, 355de17 |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing paths; `reg_clk` port skew 2.5 ps at SS, its tree aligned with `clk`'s (477.6 against 458.9 ps mean at SS) | the same run; `make tree-check` |
+| hold | SS and FF, 8 ps uncertainty | func and shift: -2.2 ps at FF on 3 endpoints (open), met at SS and TT, with 5,932 hold buffers | the same run |
 | lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | the same run |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | the same run |
 | history push and restore | one cycle | one cycle, compared every cycle by the testbench | the same run |
@@ -69,15 +69,15 @@ The RTL is frozen at 62e6889 (see RTL freeze below).
 | outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 51% routed | `flow-9` |
 | keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-9` |
 | pins | north, south and west, none east | every pin on its side | the same check |
-| SLVT share | at most 28% of cells | 5,190 of 86,954 (6.0%) after the swaps (5.9% in `flow-9`) | `make vt-mix` on `flow-10` |
+| SLVT share | at most 28% of cells | 5,095 of 90,978 (5.6%) after the swaps | `make vt-mix` on `flow-11` |
 | scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups, every scan port buffered, chain 7 ending on `reg_rdata[6]` | `flow-9` |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate` in `flow-10`'s `make signoff` |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` in `flow-10`'s `make signoff` |
-| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-10`, 950f398 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 38.7 ps ahead, 46.7 ps spread (open); `clk` skew 138.3 ps at FF, 217.1 ps at SS; port registers 50.2 ps at FF, 84.0 ps at SS on two (open); clock slew up to 107.0 ps on 108 flip-flops (open) | `make tree-check` on `flow-10` (the tree of `flow-9`); whole sign-off run |
-| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (2 h 1 min, `flow-9`); routing, DRC (258 rules) and LVS (no short, no open) pass after the swaps | whole sign-off run on `flow-10` |
-| IR drop | 2% | 1.99% on VDD (1.45% on VSS in `flow-9`), at the east field's register files | whole sign-off run on `flow-10` |
-| power | reported | 135.6 mW at the signed-off period | the same run |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate` on `flow-11` |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-11` |
+| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-11`, 355de17 |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 28.0 ps ahead (open, `make tree-check` wants 30 to 70), 18.0 ps spread; `clk` skew 186.1 ps at FF, 297.5 ps at SS; registers on port paths within 39.6 ps at FF and 50.4 ps at TT, 69.0 ps at SS on two (open: a scan chain end); clock pin slew 38.9 ps at TT, none over 60 ps | `make tree-check` on `flow-11`; whole sign-off run |
+| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (1 h 57 min, 42.1 GB); routing, DRC (258 rules) and LVS (no short, no open) pass after the swaps | whole sign-off run on `flow-11` |
+| IR drop | 2% | 2.0036% on VDD (failed), 1.45% on VSS, at the east field's register files (1.99% on VDD in `flow-10`) | whole sign-off run on `flow-11` |
+| power | reported | 137.9 mW at the signed-off period (135.6 mW in `flow-10`) | the same run |
 | antennas | sign-off | N/A: the kit has no antenna rules | the same run |
 
 ## RTL freeze
@@ -113,33 +113,47 @@ These were found by the runs and by reasoning:
   and routed again from the guides (2 hours) it undid the repair it was
   to carry (`flow-10`). So hold buffers, slew buffers and clock fixes must
   be in place before detailed route, with margin for what route adds.
-* Setup lost 58.8 ps from global route to extraction in `flow-9`. The
-  global route's capacitance was within 5% of the extraction on nets over
-  5 fF, so the loss comes from the shape of the detailed routes (detours
-  and the order of loads), which the estimate does not show; repair at
-  global route works to zero margin (`SETUP_SLACK_MARGIN` 0).
-* The swaps moved 86 cells to SLVT; the SLVT share stays far under its
-  28% limit, but each swap adds leakage.
+* Setup lost 58.8 ps from global route to extraction in `flow-9` and
+  35.9 ps in `flow-11`. The global route's capacitance was within 5% of
+  the extraction on nets over 5 fF, so the loss comes from the shape of the
+  detailed routes (detours and the order of loads), which the estimate does
+  not show. Repair at global route now works to a 20 ps setup margin, and
+  the threshold-voltage step takes the rest (30 swaps in `flow-11`).
+* The swaps moved 30 cells to SLVT in `flow-11` (86 in `flow-10`); the
+  SLVT share stays far under its 28% limit, but each swap adds leakage.
 * The router needs most of the machine: detailed route peaked at 43.0 GB of
-  47 and took 2 hours in `flow-9` (43.9 GB and 1 h 57 min for the new route
-  in `flow-10`), so no other large job can run beside it.
-* The macro branch is balanced on placement estimates, and global route
-  moves its field nets: 7.9 ps apart after the tree, 57.8 ps at global
-  route and 46.7 ps routed in `flow-9` and `flow-10`, against 20 ps.
-* Cutting the clock nets longer than 80 um took the clock slew from 206.0 ps
-  on 135 flip-flops to 107.0 ps on 108 (the worst now on `u_lookup`'s
-  `l2_info_q`), but gives the far leaves more levels: `clk` skew rose to
-  217.1 ps at SS, and two port registers lie 84.0 ps from the mean against
-  58.8 ps. The remaining slew comes from leaf wires on M2 and M3: the
-  global route's clock guides use them although the block's lowest clock
-  layer is M4 (traced in `flow-10`).
-* Sign-off reads hold on `scan_in[0]` 11.7 ps worse at SS than the flow's
-  own final report (-10.6 against +1.1 ps); the cause is not traced.
+  47 and took 2 hours in `flow-9` (42.1 GB and 1 h 57 min in `flow-11`), so
+  no other large job can run beside it.
+* The macro branch is balanced on placement estimates at the tree and
+  again on the global route's parasitics, since global route moves its
+  field nets (57.8 ps apart at global route in `flow-9`). In `flow-11` it
+  was 9.1 ps apart and 35.0 ps ahead at global route, and 18.0 ps apart
+  and 28.0 ps ahead after detailed route: the re-centring aims at 35 to
+  65 ps, which leaves too little for what route takes.
+* Global route takes every clock net that reaches a flip-flop over the
+  signal layers (M2 and M3 included), whatever the block's lowest clock
+  layer. The tree therefore keeps leaf nets within 20 um by copies of
+  their buffers (1,714 copies in `flow-11`), which met the clock slew
+  (38.9 ps at TT) and cost about 2.3 mW. With the split of nets over 80 um
+  and the moved port registers, `clk` skew is 297.5 ps at SS (217.1 ps in
+  `flow-10`); hold repair pays for it with 5,932 hold buffers.
+* The tree's port-register step counts the registers of the functional
+  ports only. Sign-off also counts the scan chain ends that drive
+  `scan_out`, and the end of chain 0 lies 69.0 ps after the mean at SS.
+* Sign-off read hold on `scan_in[0]` 11.7 ps worse at SS than the flow's
+  own final report in `flow-10` (-10.6 against +1.1 ps); the cause is not
+  traced. Since `flow-11` the scan inputs' paths are held to 50 ps at
+  global route, and they pass.
+* After the hook after global route edits the database (macro trims), the
+  resizer's repair stopped on an inconsistent parasitics state (EST-0104)
+  in two trials; the hook therefore delays short hold paths itself and
+  does not call the resizer. The cause in the tool was not traced.
 * The router's first pass found 2,830 M3 spacing markers in `flow-9`
   against 1,407 in `flow-8`. By reasoning the cause is the M5 straps at
   2.7 um, which brought the drop under 2% but double the M2 to M5 via
-  stacks with their M3 pads; this was not measured alone. The VDD drop
-  (1.99%) is at its limit.
+  stacks with their M3 pads; this was not measured alone. The VDD drop is
+  at its limit: 1.99% in `flow-10`, 2.0036% (failed) in `flow-11` with the
+  extra clock and hold buffers.
 * The history restore is the first path that global route breaks (-333 ps
   before repair in `flow-5`); the repair has so far recovered it.
 * The update unit takes one update every three cycles (five when it
