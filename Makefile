@@ -140,9 +140,11 @@ ECO_VT_SOURCE := 5_4_eco.odb
 else
 ECO_VT_SOURCE := 5_route.odb
 endif
-ECO_VT_INPUTS := $(RESULTS)/$(ECO_VT_SOURCE) flow/backend.mk flow/eco_vt.tcl flow/clock_arrival.tcl \
+ECO_VT_INPUTS := $(RESULTS)/$(ECO_VT_SOURCE) flow/backend.mk flow/eco_vt.tcl flow/clock_arrival.tcl flow/port_paths.tcl \
 	flow/report_tree.tcl
-FINAL_DB := $(if $(filter none,$(ECO)),$(RESULTS)/5_route.odb,$(RESULTS)/5_6_eco_vt.odb)
+ECO_GRID_SOURCE := $(if $(filter none,$(ECO)),5_route.odb,5_6_eco_vt.odb)
+ECO_GRID_INPUTS := $(RESULTS)/$(ECO_GRID_SOURCE) flow/eco_grid.tcl
+FINAL_DB := $(RESULTS)/5_7_eco_grid.odb
 FINAL_INPUTS := $(FINAL_DB) flow/backend.mk flow/final_report.tcl flow/report_tree.tcl ECO=$(ECO)
 
 ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
@@ -153,13 +155,14 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts grt route eco eco-route final gds route-image
+.PHONY: cts grt route eco eco-route eco-grid final gds route-image
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_6_eco_vt.odb
 eco-route: $(RESULTS)/5_4_eco.odb
+eco-grid: $(RESULTS)/5_7_eco_grid.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -175,6 +178,8 @@ $(STAMPS)/eco_route: $(RESULTS)/5_4_eco_grt.odb FORCE
 	@python3 flow/stamp.py $@ $(ECO_ROUTE_INPUTS)
 $(STAMPS)/eco_vt: $(RESULTS)/$(ECO_VT_SOURCE) FORCE
 	@python3 flow/stamp.py $@ $(ECO_VT_INPUTS)
+$(STAMPS)/eco_grid: $(RESULTS)/$(ECO_GRID_SOURCE) FORCE
+	@python3 flow/stamp.py $@ $(ECO_GRID_INPUTS)
 $(STAMPS)/final: $(FINAL_DB) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS)
 
@@ -232,6 +237,13 @@ eco-vt-test: $(RESULTS)/$(ECO_VT_SOURCE)
 		RUN_LOG_NAME_STEM=5_6_eco_vt_test; then \
 		echo "eco-vt-test: the step passed a resized cell"; exit 1; fi
 	grep -E 'eco_vt: hold[^ ]* moved, changed cell or changed a connection' $(LOGS)/5_6_eco_vt_test.log
+
+# More M8 and M9 straps on the routed design, which carries no signal on
+# them: see flow/eco_grid.tcl
+$(RESULTS)/5_7_eco_grid.odb: $(STAMPS)/eco_grid
+	@echo "flow: M8 and M9 straps on the routed design"
+	ITP_ECO_GRID_SOURCE=$(ECO_GRID_SOURCE) $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_grid.tcl RUN_LOG_NAME_STEM=5_7_eco_grid
+	grep -E '^eco_grid:' $(LOGS)/5_7_eco_grid.log
 
 # Extraction and the final report. The platform has no metal fill rules, so
 # the stock fill step would only copy the database: the routed or repaired

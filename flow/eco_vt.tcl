@@ -193,6 +193,257 @@ for {set round 0} {$round < 5} {incr round} {
 }
 puts "eco_vt: $hold_swaps cells swapped to LVT for hold"
 
+# ---------------------------------------------------------------------------
+# Swaps tried one cell at a time, each kept only if no count of misses grows:
+# slew over the Liberty limit at SS, port registers far from their clock's
+# mean arrival, and hold misses that no data-path swap reaches (run flow-11:
+# 8 pins over 320 ps at SS, 2 port registers 69 ps from the mean at SS
+# against 58.8 ps, 3 hold misses at FF on paths of LVT cells only). A
+# register's clock arrives earlier when a buffer or clock gate on its clock
+# path goes to SLVT, and later when one goes back to LVT. Margins, in ps:
+# setup 0 and hold 1 against the flow's own extraction, which read within
+# 0.1 ps of sign-off's on flow-11; port registers within 50.8 ps of the
+# mean, 8 ps inside sign-off's 5% of the period; slew 10 ps under the limit.
+source $::env(ITP_FLOW)/port_paths.tcl
+set setup_margin 0.0
+set hold_margin 1.0
+set port_target 50.8
+set slew_margin 10.0
+
+# Endpoints under the margin for setup and hold at each corner, as
+# {count shortfall} four times
+proc timing_misses {} {
+  set result {}
+  foreach corner {slow fast} {
+    foreach {side margin} [list max $::setup_margin min $::hold_margin] {
+      set count 0
+      set total 0.0
+      foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+        incr count
+        set total [expr {$total + $margin - [get_property $path slack]}]
+      }
+      lappend result $count $total
+    }
+  }
+  return $result
+}
+
+# A pin from a name that the timer printed
+proc find_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    regsub -all {([][])} $name {\\\1} escaped
+    set pin [get_pins -quiet $escaped]
+  }
+  if {[llength $pin] != 1} {
+    error "eco_vt: no single pin named $name"
+  }
+  return $pin
+}
+
+# Pins over the slew limit at SS, less the margin, as {name shortfall}.
+# The report lists only pins over the limit itself, so the margin is
+# applied to the pins near it: every pin on a net with a pin in the list.
+proc slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scene slow
+  set text [sta::redirect_string_end]
+  set misses {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
+      dict set misses $name [expr {$slew - $limit + $::slew_margin}]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco_vt: slew report line not understood: $line"
+    }
+  }
+  return $misses
+}
+proc slew_total {misses} {
+  set total 0.0
+  dict for {name excess} $misses {
+    set total [expr {$total + $excess}]
+  }
+  return [list [dict size $misses] $total]
+}
+
+# Distance of each port register's clock arrival from the mean over all of
+# its clock's flip-flops, at SS and FF, as {pin corner distance}
+set clk_flops [flop_clock_pins clk]
+set clk_ports [port_path_register_pins clk]
+proc port_distances {} {
+  set rows {}
+  foreach corner {slow fast} {
+    set mean [lindex [arrival_spread $::clk_flops $corner] 1]
+    foreach pin $::clk_ports {
+      lappend rows [list $pin $corner [expr {[clock_arrival $pin $corner] - $mean}]]
+    }
+  }
+  return $rows
+}
+proc port_excess {rows} {
+  set count 0
+  set total 0.0
+  foreach row $rows {
+    set distance [expr {abs([lindex $row 2])}]
+    if {$distance > $::port_target} {
+      incr count
+      set total [expr {$total + $distance - $::port_target}]
+    }
+  }
+  return [list $count $total]
+}
+
+# The state that every swap is judged on
+proc judge_state {} {
+  return [list [timing_misses] [slew_total [slew_misses]] [port_excess [port_distances]]]
+}
+# True if no count or shortfall in the new state exceeds the old one, and
+# the one aimed at (an index into the flat list) fell
+proc better {old new aim} {
+  set old [concat {*}$old]
+  set new [concat {*}$new]
+  foreach a $old b $new {
+    if {$b > $a + 1e-3} {
+      return 0
+    }
+  }
+  return [expr {[lindex $new $aim] < [lindex $old $aim] - 1e-3}]
+}
+# Positions in the flat state list: hold count and shortfall at FF, slew
+# shortfall, port shortfall
+set aim_hold_fast 7
+set aim_hold_slow 3
+set aim_slew 9
+set aim_port 11
+
+# Cells that carry the clock to a register's clock pin, leaf first
+proc clock_path_cells {pin} {
+  set cells {}
+  set current $pin
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $current]
+    if {[llength $net] != 1} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set inst [$driver instance]
+    lappend cells $inst
+    set input {}
+    foreach candidate [get_pins -of_objects $inst -filter "direction==input"] {
+      if {[regexp {/(A|CLK)$} [get_full_name $candidate]]} {
+        lappend input $candidate
+      }
+    }
+    if {[llength $input] != 1} {
+      error "eco_vt: no single clock input on [get_full_name $inst]"
+    }
+    set current [lindex $input 0]
+  }
+  return $cells
+}
+
+# Try a cell in another threshold voltage; keep it if the state is better
+set state [judge_state]
+set tried_swaps 0
+set kept_swaps 0
+proc try_swap {inst from to aim} {
+  set view [vt_view [get_property $inst ref_name] $from $to]
+  if {$view eq ""} {
+    return 0
+  }
+  set old_cell [get_lib_cells */[get_property $inst ref_name]]
+  replace_cell $inst $view
+  incr ::tried_swaps
+  set new_state [judge_state]
+  if {[better $::state $new_state $aim]} {
+    set ::state $new_state
+    incr ::kept_swaps
+    puts "eco_vt: kept [get_full_name $inst] in $to, state [concat {*}$new_state]"
+    return 1
+  }
+  replace_cell $inst [lindex $old_cell 0]
+  return 0
+}
+puts "eco_vt: state before the single swaps (setup and hold at SS, then FF; slew; ports): [concat {*}$state]"
+
+# Slew: the driver of each pin over the limit goes to SLVT
+dict for {name excess} [slew_misses] {
+  set pin [find_pin $name]
+  if {[get_property $pin direction] eq "output"} {
+    set driver $pin
+  } else {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  }
+  if {[llength $driver] == 1} {
+    try_swap [$driver instance] L SL $aim_slew
+  }
+}
+
+# Port registers: the cells on the clock path of each register beyond the
+# target, leaf first; SLVT for a late register, LVT for an early one
+foreach row [lsort -real -decreasing -index 2 [port_distances]] {
+  lassign $row pin corner distance
+  set now [expr {[clock_arrival $pin $corner] - [lindex [arrival_spread $clk_flops $corner] 1]}]
+  if {abs($now) <= $port_target} {
+    continue
+  }
+  set name [get_full_name $pin]
+  foreach inst [clock_path_cells $pin] {
+    if {$distance > 0} {
+      try_swap $inst L SL $aim_port
+    } else {
+      try_swap $inst SL L $aim_port
+    }
+    set now [expr {[clock_arrival $pin $corner] - [lindex [arrival_spread $clk_flops $corner] 1]}]
+    if {abs($now) <= $port_target} {
+      break
+    }
+  }
+  puts [format "eco_vt: port register %s at %s %.1f ps from the mean, was %.1f" $name $corner $now $distance]
+}
+
+# Hold misses: the capture clock path's own cells to SLVT, leaf first, then
+# the capturing register itself
+foreach {corner aim} [list fast $aim_hold_fast slow $aim_hold_slow] {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend ends [list [get_property $path startpoint] [get_property $path endpoint]]
+  }
+  foreach pair $ends {
+    lassign $pair start end
+    set capture [$end instance]
+    if {$capture eq "NULL" || [string match fake* [get_property $capture ref_name]]} {
+      continue
+    }
+    set capture_clock [get_pins -of_objects $capture -filter "is_register_clock==1"]
+    if {[llength $capture_clock] != 1} {
+      continue
+    }
+    set launch_cells {}
+    if {[$start instance] ne "NULL" && [get_property $start is_register_clock]} {
+      foreach inst [clock_path_cells $start] {
+        dict set launch_cells [get_full_name $inst] 1
+      }
+    }
+    set candidates {}
+    foreach inst [clock_path_cells $capture_clock] {
+      if {![dict exists $launch_cells [get_full_name $inst]]} {
+        lappend candidates $inst
+      }
+    }
+    lappend candidates $capture
+    foreach inst $candidates {
+      try_swap $inst L SL $aim
+    }
+  }
+}
+puts "eco_vt: $kept_swaps of $tried_swaps single swaps kept; state after them: [concat {*}$state]"
+
 # A fault for the check's own test (make eco-vt-test): one hold buffer
 # resized, which the check below must refuse
 if {[info exists ::env(ITP_ECO_VT_FAULT)]} {
