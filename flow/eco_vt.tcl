@@ -5,7 +5,10 @@
 # differ. A swap between them leaves every wire where it was valid, so this
 # step changes no placement and no route. Setup is repaired by LVT to SLVT
 # swaps, and hold by SLVT to LVT swaps on the failing paths where the swapped
-# cell keeps setup slack. The step ends with a check that no instance moved,
+# cell keeps setup slack. Then single swaps, each kept only if no count of
+# misses grows, repair slew, port registers far from the mean clock arrival,
+# hold misses on the capture clock path, and the macro branch's offset.
+# The step ends with a check that no instance moved,
 # changed its cell other than in threshold voltage, or changed a connection,
 # and that no net's wire changed.
 
@@ -14,14 +17,27 @@ source $::env(ITP_FLOW)/clock_arrival.tcl
 if {![info exists ::env(ITP_ECO_VT_SOURCE)]} {
   error "eco_vt: ITP_ECO_VT_SOURCE names no routed database"
 }
-load_design $::env(ITP_ECO_VT_SOURCE) 5_route.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ITP_ECO_VT_SOURCE)
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/5_6_eco_vt.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_6_eco_vt.spef
+}
+
+# The SDC is read on the extracted design, as sign-off reads it, and not
+# from 5_route.sdc: its port budgets count from the register nearest the
+# mean clock arrival, and the written SDC keeps the register that the tree
+# step chose. In run flow-12 the step's swaps moved the mean 6.9 ps earlier
+# at SS; sign-off then chose another register, and a history input's hold
+# fell from 9.6 ps in the flow's final report to -0.04 ps in sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(ITP_ROOT)/constraints/itp.func.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/5_6_eco_vt.spef
 }
@@ -317,8 +333,45 @@ set aim_hold_slow 3
 set aim_slew 9
 set aim_port 11
 
-# Cells that carry the clock to a register's clock pin, leaf first
+# Register clock pins below a clock buffer or gate, through buffers and
+# gates, counted up to a limit
+proc clock_sink_count {inst limit} {
+  set count 0
+  set queue [list $inst]
+  while {[llength $queue] > 0 && $count <= $limit} {
+    set queue [lassign $queue cell]
+    foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction==input"] {
+        if {[get_property $load is_register_clock]} {
+          incr count
+        } elseif {[regexp {/(A|CLK)$} [get_full_name $load]]
+                  && [regexp {^(BUF|ICG)} [get_property [$load instance] ref_name]]} {
+          lappend queue [$load instance]
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# Cells that carry the clock to a register's clock pin, leaf first, up to
+# the first that clocks more than clock_cell_limit registers. A swap above
+# that moves the mean clock arrival, which the port budgets follow: in run
+# flow-12 the hold step swapped the root buffer clkbuf_0_clk, the mean
+# moved 6.9 ps earlier at SS, and an input's hold missed in sign-off.
+set clock_cell_limit 300
 proc clock_path_cells {pin} {
+  set cells [clock_path_all $pin]
+  set kept {}
+  foreach inst $cells {
+    if {[clock_sink_count $inst $::clock_cell_limit] > $::clock_cell_limit} {
+      break
+    }
+    lappend kept $inst
+  }
+  return $kept
+}
+proc clock_path_all {pin} {
   set cells {}
   set current $pin
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -426,7 +479,7 @@ foreach {corner aim} [list fast $aim_hold_fast slow $aim_hold_slow] {
     }
     set launch_cells {}
     if {[$start instance] ne "NULL" && [get_property $start is_register_clock]} {
-      foreach inst [clock_path_cells $start] {
+      foreach inst [clock_path_all $start] {
         dict set launch_cells [get_full_name $inst] 1
       }
     }
@@ -437,11 +490,77 @@ foreach {corner aim} [list fast $aim_hold_fast slow $aim_hold_slow] {
       }
     }
     lappend candidates $capture
+    set name [get_full_name $end]
+    set tried_before $tried_swaps
+    set kept_before $kept_swaps
     foreach inst $candidates {
+      if {[get_property $end slack_min] >= $hold_margin} {
+        break
+      }
       try_swap $inst L SL $aim
+    }
+    puts [format "eco_vt: hold at %s: %d swaps tried, %d kept, slack now %.1f ps" $name \
+      [expr {$tried_swaps - $tried_before}] [expr {$kept_swaps - $kept_before}] [get_property $end slack_min]]
+  }
+}
+
+# Macro branch: the plan clocks the macros about 50 ps before the flip-flops
+# that launch into them at FF (tree-check wants 30 to 70 ps, and run flow-11
+# read 28.0 ps after route). Buffers of the macro branch, root first, go to
+# SLVT while the offset at FF is under 32 ps, no count of misses grows and
+# the macros' spread at FF stays within 19 ps or what it was.
+set macro_pins [macro_clock_pins]
+set launch_pins [macro_launch_pins]
+proc macro_spread {} {
+  lassign [arrival_spread $::macro_pins fast] least mean most
+  return [expr {$most - $least}]
+}
+proc macro_offset {} {
+  set launch_mean [lindex [arrival_spread $::launch_pins fast] 1]
+  set macro_mean [lindex [arrival_spread $::macro_pins fast] 1]
+  return [expr {$launch_mean - $macro_mean}]
+}
+set offset_before [macro_offset]
+set spread_before [macro_spread]
+set macro_cells {}
+foreach pin $macro_pins {
+  foreach inst [lreverse [clock_path_all $pin]] {
+    if {[string match clk_macro_* [get_full_name $inst]] && [lsearch -exact $macro_cells $inst] < 0} {
+      lappend macro_cells $inst
     }
   }
 }
+foreach inst $macro_cells {
+  if {[macro_offset] >= 32.0} {
+    break
+  }
+  set view [vt_view [get_property $inst ref_name] L SL]
+  if {$view eq ""} {
+    continue
+  }
+  set old_cell [lindex [get_lib_cells */[get_property $inst ref_name]] 0]
+  set offset [macro_offset]
+  set spread [macro_spread]
+  replace_cell $inst $view
+  incr tried_swaps
+  set new_state [judge_state]
+  set ok 1
+  foreach a [concat {*}$state] b [concat {*}$new_state] {
+    if {$b > $a + 1e-3} {
+      set ok 0
+    }
+  }
+  if {$ok && [macro_offset] > $offset + 0.1 && [macro_spread] <= max($spread, 19.0)} {
+    set state $new_state
+    incr kept_swaps
+    puts [format "eco_vt: kept %s in SL, macro offset at FF %.1f ps" [get_full_name $inst] [macro_offset]]
+  } else {
+    replace_cell $inst $old_cell
+  }
+}
+puts [format "eco_vt: macro offset at FF %.1f ps, was %.1f; spread %.1f ps, was %.1f" \
+  [macro_offset] $offset_before [macro_spread] $spread_before]
+
 puts "eco_vt: $kept_swaps of $tried_swaps single swaps kept; state after them: [concat {*}$state]"
 
 # A fault for the check's own test (make eco-vt-test): one hold buffer
