@@ -140,7 +140,7 @@ ECO_VT_SOURCE := 5_4_eco.odb
 else
 ECO_VT_SOURCE := 5_route.odb
 endif
-ECO_VT_INPUTS := $(RESULTS)/$(ECO_VT_SOURCE) flow/backend.mk flow/eco_vt.tcl flow/clock_arrival.tcl flow/port_paths.tcl \
+ECO_VT_INPUTS := $(RESULTS)/$(ECO_VT_SOURCE) flow/backend.mk flow/eco_vt.tcl flow/clock_arrival.tcl \
 	flow/report_tree.tcl
 ECO_GRID_SOURCE := $(if $(filter none,$(ECO)),5_route.odb,5_6_eco_vt.odb)
 ECO_GRID_INPUTS := $(RESULTS)/$(ECO_GRID_SOURCE) flow/eco_grid.tcl

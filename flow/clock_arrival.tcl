@@ -88,21 +88,26 @@ proc macro_launch_pins {} {
 }
 
 # Leave out the ports that reach every register: scan_en and the resets
-# reach every flip-flop, and the scan ports every chain end
-proc functional_ports {ports} {
+# reach every flip-flop. The scan data ports stay, as in sign-off's count of
+# registers on port paths: scan_in and scan_out reach the chains' first and
+# last flip-flops, and in run flow-11 the end of chain 0, which drives
+# scan_out[0], was the register furthest from the mean at SS (69.0 ps)
+# while the tree's step counted only the functional ports.
+proc data_ports {ports} {
   set kept {}
   foreach port $ports {
-    if {![regexp {^(scan_|rst_n$|reg_rst_n$)} [get_full_name $port]]} {
+    if {![regexp {^(scan_en|rst_n|reg_rst_n)$} [get_full_name $port]]} {
       lappend kept $port
     }
   }
   return $kept
 }
 
-# Clock pins of the registers that the functional ports reach, on one clock
+# Clock pins of the registers that the data ports reach, on one clock
+# (1,039 on clk in run flow-11, as sign-off counted them)
 proc port_register_pins {clock} {
-  set port_cells [concat [get_fanout -from [functional_ports [all_inputs -no_clocks]] -endpoints_only -only_cells] \
-    [get_fanin -to [functional_ports [all_outputs]] -startpoints_only -only_cells]]
+  set port_cells [concat [get_fanout -from [data_ports [all_inputs -no_clocks]] -endpoints_only -only_cells] \
+    [get_fanin -to [data_ports [all_outputs]] -startpoints_only -only_cells]]
   set port_pins {}
   foreach pin [get_pins -quiet -of_objects $port_cells -filter "is_register_clock==1"] {
     dict set port_pins [get_full_name $pin] 1

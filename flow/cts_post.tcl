@@ -441,7 +441,8 @@ estimate_parasitics -placement
 # flow-10 two of them were 84.0 ps late at SS after route, and 55.0 ps at
 # global route; in a trial of this flow the lookup's port registers sat
 # three split buffers deep and 42 ps late on placement estimates, and the
-# result's output registers 41 ps early. Each round takes the port
+# result's output registers 41 ps early. The registers are those that
+# sign-off counts, chain ends on the scan ports included. Each round takes the port
 # registers more than 25 ps late off their leaf, in groups by leaf, onto a
 # copy of the leaf's own driver, one stage nearer the root; and gives those
 # more than 25 ps early a BUFx4 of their own after their leaf.

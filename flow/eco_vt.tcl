@@ -220,7 +220,6 @@ puts "eco_vt: $hold_swaps cells swapped to LVT for hold"
 # setup 0 and hold 1 against the flow's own extraction, which read within
 # 0.1 ps of sign-off's on flow-11; port registers within 50.8 ps of the
 # mean, 8 ps inside sign-off's 5% of the period; slew 10 ps under the limit.
-source $::env(ITP_FLOW)/port_paths.tcl
 set setup_margin 0.0
 set hold_margin 1.0
 set port_target 50.8
@@ -286,7 +285,7 @@ proc slew_total {misses} {
 # Distance of each port register's clock arrival from the mean over all of
 # its clock's flip-flops, at SS and FF, as {pin corner distance}
 set clk_flops [flop_clock_pins clk]
-set clk_ports [port_path_register_pins clk]
+set clk_ports [port_register_pins clk]
 proc port_distances {} {
   set rows {}
   foreach corner {slow fast} {

@@ -75,7 +75,10 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "grt: $trims trim buffers on the macro leaves"
 
-# Bring the branch back to 35 to 65 ps ahead of its launching flops. A late
+# Bring the branch back to 42 to 65 ps ahead of its launching flops. In
+# run flow-11 the branch left global route 35.0 ps ahead and detailed route
+# took 7 ps of that, for 28.0 ps against the 30 to 70 ps that the tree
+# check wants, so the lower end is 42 ps. A late
 # branch gets one more delay buffer at the root's input each step. An early
 # one has a BUFx4 of the root's delay chain made a BUFx12 each step, since
 # taking a buffer out of the chain left the parasitics' state inconsistent
@@ -87,10 +90,10 @@ for {set step 0} {$step < 10} {incr step} {
   set launch_mean [lindex [arrival_spread $launch_pins fast] 1]
   set offset [expr {$launch_mean - $macro_mean}]
   puts [format "grt: macro offset at fast %.1f ps" $offset]
-  if {$offset >= 35.0 && $offset <= 65.0} {
+  if {$offset >= 42.0 && $offset <= 65.0} {
     break
   }
-  if {$offset < 35.0} {
+  if {$offset < 42.0} {
     set slow_buffer ""
     foreach inst [$block getInsts] {
       if {[string match clk_macro_*delay_* [$inst getName]] && [[$inst getMaster] getName] eq "BUFx4_ASAP7_75t_L"} {
