@@ -61,6 +61,15 @@ flow-10         GDS, whole       +5.5        0          -1.0      0           0 
                 route
 flow-11         GDS, whole       +6.7        0          -2.2      0           0       25,470         355de17
                 sign-off run
+flow-12         repair after     +3.8        0          +1.3      0           0       not            21db2ed
+                route on                                                              recorded
+                flow-11, GDS,
+                whole sign-off
+                run
+flow-13         repair after     not         not        not       0           0       not            dc85133
+                route on         reached     reached    reached                       reached
+                flow-11,
+                stopped
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -135,3 +144,15 @@ Records
    global and detailed route, the threshold-voltage step, the whole
    sign-off run (``runs/signoff.csv``, summary in ``flow-11-signoff.txt``)
    and own checks. ``route.png`` is its routed layout.
+
+``flow-12.rst``
+   Single threshold-voltage swaps after route and M8 and M9 straps on
+   ``flow-11``'s routed design: IR drop, port registers and slew met, and
+   a hold miss of 0.04 ps that a swap of the root clock buffer made through
+   the port budgets' reference register; its whole sign-off run
+   (``runs/signoff.csv`` at that commit).
+
+``flow-13.rst``
+   The threshold-voltage step reading the SDC afresh, on ``flow-11``'s
+   routed design, stopped by a machine shutdown after the step; the
+   step's own figures.
