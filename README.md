@@ -20,31 +20,38 @@ whose placement settings the later runs share, is in
 
 ## Status
 
-The block is **not signed off**. Run `flow-11` (see
-[runs/flow-11.rst](runs/flow-11.rst)) took `flow-9`'s placed design through
-a new clock tree, global and detailed route, the threshold-voltage step,
-the final report, GDS and the whole `signoff run signoff/itp.toml --record`
-at 355de17: SIGNOFF FAIL, 23 checks passed, IR drop failed and slack,
-clocks and electrical open. Its figures are in
-[runs/signoff.csv](runs/signoff.csv) and its summary in
-[runs/flow-11-signoff.txt](runs/flow-11-signoff.txt). Against `flow-10`,
-the clock pin slew (107.0 ps on 108 pins) and the scan inputs' hold
-(-10.6 ps) are now met, setup is met at every corner (+6.7 ps at SS), pin
-slew is over on 8 pins (121), and routing, DRC and LVS still pass. Open:
+The block is **not signed off**. The last whole sign-off run is that of
+run `flow-12` (see [runs/flow-12.rst](runs/flow-12.rst)): single
+threshold-voltage swaps after route and more M8 and M9 straps on
+`flow-11`'s routed design, then the final report, GDS and the whole
+`signoff run signoff/itp.toml --record` at 21db2ed: SIGNOFF FAIL, 24 checks
+passed; IR drop, clocks and electrical failed only because their pending
+rows had nothing left under them, and slack is open on one hold miss of
+0.04 ps at SS. Its figures are in [runs/signoff.csv](runs/signoff.csv).
+Against `flow-11`:
 
-* IR drop: 2.0036% on VDD against 2%, at the east field's register files
-  (1.99% in `flow-10`), with power up from 135.6 to 137.9 mW. It has a
-  pending row since the run; the whole run was not repeated with it.
-* Hold misses by 2.2 ps at FF on 3 endpoints, in both modes; the paths hold
-  only LVT cells, so no swap slows them.
-* Two registers on port paths are 69.0 ps from the mean at SS against
-  58.8 ps. The worse, `u_main_table.g_capture[0].target_q[80]`, ends scan
-  chain 0 and drives `scan_out[0]`; the tree's port-register step counts
-  the functional ports only, and those lie within 36.3 ps.
-* 8 pins exceed the slew limit at SS (0.346 ns against 0.32 ns).
-* The macros are 28.0 ps ahead of their launching flip-flops at FF, under
-  the 30 to 70 ps that `make tree-check` wants; their spread (18.0 ps) meets
-  the plan's 20 ps.
+* IR drop now passes: 0.939% on VDD (2.0036% in `flow-11`), 1.2249% on VSS.
+* Every register on a port path lies within 50.1 ps of the mean at SS
+  (69.0 ps on two in `flow-11`), and the clock pin slew stays 38.9 ps at TT.
+* Pin slew now passes (worst 0.3198 ns at SS against 0.32 ns).
+* Setup is met (+3.8 ps at SS in the final report), and hold at FF too.
+* Open: one hold miss by 0.04 ps at SS, `history_push_taken` to
+  `u_history.push_taken_q`. A swap of the root clock buffer moved the mean
+  clock arrival, which the port budgets count from, and the swap step
+  judged it with the tree's older SDC. Fixed in dc85133, which reads the SDC
+  afresh; run `flow-13` ([runs/flow-13.rst](runs/flow-13.rst)) tried that
+  step on the same route and was stopped by a machine shutdown before its
+  final report.
+* Open: the macros are 26.9 ps ahead of their launching flip-flops at FF
+  (`make tree-check`, which wants 30 to 70 ps). dc85133 adds a step that
+  swaps the macro branch's buffers to bring it back (32.2 ps by the step's
+  own estimate in `flow-13`, not confirmed).
+* The own checks after that sign-off run were cut off by the same shutdown
+  at `scan-sim`; only tree-check's result was read.
+
+Run `flow-14` is `make signoff` from a clean checkout at eafebcc, which has
+the step above and counts the scan chain ends among the port registers at
+the tree; see [runs/README.rst](runs/README.rst) for where it stands.
 
 The fixes were made before detailed route, since no repair with buffers
 can follow it on this block (run `flow-10`): copies of leaf clock buffers
@@ -58,9 +65,9 @@ The RTL is frozen at 62e6889 (see RTL freeze below).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +6.7 ps at SS, met at every corner, after 30 threshold-voltage swaps on the routed design (-18.1 ps before them); +17.8 ps at global route | whole sign-off run on `flow-11`, 355de17 |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +3.8 ps at SS, met at every corner, after 30 threshold-voltage swaps for setup and 14 single swaps on the routed design; +17.8 ps at global route (`flow-11`) | whole sign-off run on `flow-12`, 21db2ed |
 | register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing paths; `reg_clk` port skew 2.5 ps at SS, its tree aligned with `clk`'s (477.6 against 458.9 ps mean at SS) | the same run; `make tree-check` |
-| hold | SS and FF, 8 ps uncertainty | func and shift: -2.2 ps at FF on 3 endpoints (open), met at SS and TT, with 5,932 hold buffers | the same run |
+| hold | SS and FF, 8 ps uncertainty | -0.04 ps at SS on 1 endpoint, `history_push_taken` (open, cause above); met at FF and TT; 5,932 hold buffers from `flow-11`'s route | the same run |
 | lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | the same run |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | the same run |
 | history push and restore | one cycle | one cycle, compared every cycle by the testbench | the same run |
@@ -74,10 +81,10 @@ The RTL is frozen at 62e6889 (see RTL freeze below).
 | four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate` on `flow-11` |
 | scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-11` |
 | coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-11`, 355de17 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 28.0 ps ahead (open, `make tree-check` wants 30 to 70), 18.0 ps spread; `clk` skew 186.1 ps at FF, 297.5 ps at SS; registers on port paths within 39.6 ps at FF and 50.4 ps at TT, 69.0 ps at SS on two (open: a scan chain end); clock pin slew 38.9 ps at TT, none over 60 ps | `make tree-check` on `flow-11`; whole sign-off run |
-| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (1 h 57 min, 42.1 GB); routing, DRC (258 rules) and LVS (no short, no open) pass after the swaps | whole sign-off run on `flow-11` |
-| IR drop | 2% | 2.0036% on VDD (failed), 1.45% on VSS, at the east field's register files (1.99% on VDD in `flow-10`) | whole sign-off run on `flow-11` |
-| power | reported | 137.9 mW at the signed-off period (135.6 mW in `flow-10`) | the same run |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 26.9 ps ahead (open, `make tree-check` wants 30 to 70); `clk` skew 186.1 ps at FF, 297.5 ps at SS (`flow-11`); registers on port paths within 50.1 ps of the mean at SS, none over; clock pin slew 38.9 ps at TT, none over 60 ps | `make tree-check` on `flow-12` and on `flow-11`; whole sign-off run on `flow-12` |
+| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (1 h 57 min, 42.1 GB, `flow-11`); routing, DRC (258 rules) and LVS (no short, no open) pass after the swaps and the added straps | whole sign-off run on `flow-12` |
+| IR drop | 2% | 0.939% on VDD, 1.2249% on VSS, with one more VDD and VSS strap in each free channel of M8 and M9 (2.0036% on VDD in `flow-11`) | whole sign-off run on `flow-12` |
+| power | reported | 137.9 mW at the signed-off period (135.6 mW in `flow-10`) | whole sign-off run on `flow-12` |
 | antennas | sign-off | N/A: the kit has no antenna rules | the same run |
 
 ## RTL freeze
@@ -128,8 +135,11 @@ These were found by the runs and by reasoning:
   again on the global route's parasitics, since global route moves its
   field nets (57.8 ps apart at global route in `flow-9`). In `flow-11` it
   was 9.1 ps apart and 35.0 ps ahead at global route, and 18.0 ps apart
-  and 28.0 ps ahead after detailed route: the re-centring aims at 35 to
-  65 ps, which leaves too little for what route takes.
+  and 28.0 ps ahead after detailed route: the re-centring aimed at 35 to
+  65 ps, which left too little for what route takes (26.9 ps in
+  `flow-12`). Since eafebcc it aims at 42 to 65 ps, and since dc85133 the
+  threshold-voltage step swaps the branch's own buffers after route; neither
+  has reached a final report yet.
 * Global route takes every clock net that reaches a flip-flop over the
   signal layers (M2 and M3 included), whatever the block's lowest clock
   layer. The tree therefore keeps leaf nets within 20 um by copies of
@@ -137,9 +147,25 @@ These were found by the runs and by reasoning:
   (38.9 ps at TT) and cost about 2.3 mW. With the split of nets over 80 um
   and the moved port registers, `clk` skew is 297.5 ps at SS (217.1 ps in
   `flow-10`); hold repair pays for it with 5,932 hold buffers.
-* The tree's port-register step counts the registers of the functional
-  ports only. Sign-off also counts the scan chain ends that drive
-  `scan_out`, and the end of chain 0 lies 69.0 ps after the mean at SS.
+* The tree's port-register step counted the registers of the functional
+  ports only, while sign-off also counts the scan chain ends that drive
+  `scan_out`; the end of chain 0 lay 69.0 ps after the mean at SS in
+  `flow-11`. The threshold-voltage step brought it to 47.0 ps in `flow-12`
+  by swapping five of its clock cells. Since eafebcc the tree counts the
+  same 1,039 registers as sign-off; that was run through global route only
+  (54.4 ps at SS there, on `flow-9`'s placement) before `flow-14`.
+* The threshold-voltage step's single swaps are judged by its own timing
+  of the extracted design. A swap on the clock tree moves the mean clock
+  arrival, and the port budgets count from the register nearest that mean,
+  which sign-off picks again when it reads the SDC: in `flow-12` a swap of
+  the root buffer made a hold miss of 0.04 ps that the step, reading the
+  tree's older SDC, did not see. Since dc85133 the step reads the SDC afresh
+  and swaps no clock cell that clocks more than 300 registers.
+* The slew repair after route swaps only the drivers of pins over the
+  limit, so the worst pin is just under it (0.3198 ns against 0.32 ns at
+  SS in `flow-12`).
+* `make eco-vt-test` runs the whole swap step again on a damaged copy and
+  takes about 40 minutes.
 * Sign-off read hold on `scan_in[0]` 11.7 ps worse at SS than the flow's
   own final report in `flow-10` (-10.6 against +1.1 ps); the cause is not
   traced. Since `flow-11` the scan inputs' paths are held to 50 ps at
@@ -151,9 +177,10 @@ These were found by the runs and by reasoning:
 * The router's first pass found 2,830 M3 spacing markers in `flow-9`
   against 1,407 in `flow-8`. By reasoning the cause is the M5 straps at
   2.7 um, which brought the drop under 2% but double the M2 to M5 via
-  stacks with their M3 pads; this was not measured alone. The VDD drop is
+  stacks with their M3 pads; this was not measured alone. The VDD drop was
   at its limit: 1.99% in `flow-10`, 2.0036% (failed) in `flow-11` with the
-  extra clock and hold buffers.
+  extra clock and hold buffers; one more strap in each free channel of M8
+  and M9 brought it to 0.939% in `flow-12`.
 * The history restore is the first path that global route breaks (-333 ps
   before repair in `flow-5`); the repair has so far recovered it.
 * The update unit takes one update every three cycles (five when it
@@ -195,6 +222,7 @@ tool.
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through global placement with its checks and `signoff run --early`, then the model and macro tests |
 | `make signoff` | everything from a clean checkout: synthesis to GDS, `signoff run signoff/itp.toml --record`, then the project's own checks below, each run even when one before it fails (several hours) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each saved as a database in `build/flow`; `eco` repairs setup and hold on the extracted routed design by threshold-voltage swaps, which move no wire (`ECO=vt`, the default). `ECO=route` first runs a repair with buffers and routes the whole block again (`make eco-route`), which undid its own repair in `flow-10`; `ECO=none` leaves the routed design as it is |
+| `make eco-grid` | one more VDD and VSS strap in each free channel of M8 and M9 on the repaired routed design, with via arrays; no signal runs on M8 or M9, so no wire moves |
 | `make eco-vt-test` | the swap step with one cell resized, which its check must refuse |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlist, SDC, SPEF and a Liberty model for each corner |
 | `make bench`, `make function` | the testbench's 12 runs, and with coverage and mutants, through `signoff` |
