@@ -70,6 +70,9 @@ flow-13         repair after     not         not        not       0           0 
                 route on         reached     reached    reached                       reached
                 flow-11,
                 stopped
+flow-14         detailed route,  +20.2       0          +12.0     0           0       not            eafebcc
+                clean checkout,                                                       recorded
+                stopped
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -156,3 +159,10 @@ Records
    The threshold-voltage step reading the SDC afresh, on ``flow-11``'s
    routed design, stopped by a machine shutdown after the step; the
    step's own figures.
+
+``flow-14.rst``
+   ``make signoff`` from a clean checkout at eafebcc on a replaced machine:
+   the same netlist and placement, the tree with the 1,039 port registers,
+   global route without overflow, and a detailed route to no violation that
+   took 4 h 25 min; stopped at the threshold-voltage step by the end of the
+   session.

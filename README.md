@@ -49,9 +49,14 @@ Against `flow-11`:
 * The own checks after that sign-off run were cut off by the same shutdown
   at `scan-sim`; only tree-check's result was read.
 
-Run `flow-14` is `make signoff` from a clean checkout at eafebcc, which has
-the step above and counts the scan chain ends among the port registers at
-the tree; see [runs/README.rst](runs/README.rst) for where it stands.
+Run `flow-14` (see [runs/flow-14.rst](runs/flow-14.rst)) is `make signoff`
+from a clean checkout at eafebcc, which has the step above and counts the
+scan chain ends among the port registers at the tree. It reached global
+route without overflow (setup +20.2 ps at SS, hold +12.0 ps at FF, macros
+48.2 ps ahead at FF, port registers within 54.4 ps at SS) and a detailed
+route with no violation, and stopped at the threshold-voltage step when the
+session ended: its final report, GDS, sign-off run and own checks are not
+reached, so the figures below are still those of `flow-12` and `flow-11`.
 
 The fixes were made before detailed route, since no repair with buffers
 can follow it on this block (run `flow-10`): copies of leaf clock buffers
@@ -129,7 +134,8 @@ These were found by the runs and by reasoning:
 * The swaps moved 30 cells to SLVT in `flow-11` (86 in `flow-10`); the
   SLVT share stays far under its 28% limit, but each swap adds leakage.
 * The router needs most of the machine: detailed route peaked at 43.0 GB of
-  47 and took 2 hours in `flow-9` (42.1 GB and 1 h 57 min in `flow-11`), so
+  47 and took 2 hours in `flow-9` (42.1 GB and 1 h 57 min in `flow-11`, 42.6 GB and 4 h 25 min on a
+  slower machine in `flow-14`), so
   no other large job can run beside it.
 * The macro branch is balanced on placement estimates at the tree and
   again on the global route's parasitics, since global route moves its
