@@ -211,10 +211,10 @@ puts "eco_vt: $hold_swaps cells swapped to LVT for hold"
 
 # ---------------------------------------------------------------------------
 # Swaps tried one cell at a time, each kept only if no count of misses grows:
-# slew over the Liberty limit at SS, port registers far from their clock's
-# mean arrival, and hold misses that no data-path swap reaches (run flow-11:
-# 8 pins over 320 ps at SS, 2 port registers 69 ps from the mean at SS
-# against 58.8 ps, 3 hold misses at FF on paths of LVT cells only). A
+# slew over the Liberty limit at SS or FF, port registers far from their
+# clock's mean arrival, and hold misses that no data-path swap reaches (run
+# flow-11: 8 pins over 320 ps at SS, 2 port registers 69 ps from the mean at
+# SS against 58.8 ps, 3 hold misses at FF on paths of LVT cells only). A
 # register's clock arrives earlier when a buffer or clock gate on its clock
 # path goes to SLVT, and later when one goes back to LVT. Margins, in ps:
 # setup 0 and hold 1 against the flow's own extraction, which read within
@@ -257,19 +257,28 @@ proc find_pin {name} {
   return $pin
 }
 
-# Pins over the slew limit at SS, less the margin, as {name shortfall}.
-# The report lists only pins over the limit itself, so the margin is
-# applied to the pins near it: every pin on a net with a pin in the list.
+# Pins over the slew limit at SS or FF, less the margin, as {name
+# shortfall}, with the larger shortfall of the two corners. In run flow-14
+# the step read SS alone, and sign-off found six pins over the limit at FF
+# only (0.3239 ns on a net of 30 AOI21 loads, whose input capacitance is a
+# fifth higher at FF). The report lists only pins over the limit itself, so
+# the margin is applied to the pins near it: every pin on a net with a pin
+# in the list.
 proc slew_misses {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -scene slow
-  set text [sta::redirect_string_end]
   set misses {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
-      dict set misses $name [expr {$slew - $limit + $::slew_margin}]
-    } elseif {[regexp {VIOLATED} $line]} {
-      error "eco_vt: slew report line not understood: $line"
+  foreach scene {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scene $scene
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> name limit slew]} {
+        set excess [expr {$slew - $limit + $::slew_margin}]
+        if {![dict exists $misses $name] || [dict get $misses $name] < $excess} {
+          dict set misses $name $excess
+        }
+      } elseif {[regexp {VIOLATED} $line]} {
+        error "eco_vt: slew report line not understood: $line"
+      }
     }
   }
   return $misses

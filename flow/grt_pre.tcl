@@ -20,3 +20,12 @@ set_global_routing_layer_adjustment M7 0.25
 
 # Repair hold at global route to its own margin (backend.mk)
 set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+
+# Repair slew at global route with 32% of margin (SLEW_MARGIN is 20 in the
+# other stages). In run flow-14, detailed route raised the slew of pins over
+# 250 ps by 1.12 to 1.17 times their global-route estimate (median at SS and
+# at FF) and by up to 1.39 at SS and 1.47 at FF: the 30 loads of one net
+# went from 240 ps at global route to 324 ps at FF, over the 0.32 ns limit,
+# and no threshold-voltage swap reaches a slew that the wire sets. 32% leaves
+# an estimate of at most 218 ps, which 1.47 times takes to 320 ps.
+set ::env(SLEW_MARGIN) 32
