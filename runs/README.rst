@@ -20,7 +20,10 @@ routed design: its ``ECO=route`` row gives the extracted figures of the
 new route before any swap, and its last row those of the final report
 after the threshold-voltage swaps. Its commit is the one that its final
 report, GDS and sign-off ran at (see its record). ``flow-11`` gives the
-figures of its final report after the swaps.
+figures of its final report after the swaps, as do ``flow-12`` and
+``flow-14``. ``flow-14``'s stages after detailed route ran at 3b70453,
+whose stage inputs equal eafebcc's. ``flow-15`` starts from ``flow-14``'s
+tree and gives its global route's figures.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -70,9 +73,12 @@ flow-13         repair after     not         not        not       0           0 
                 route on         reached     reached    reached                       reached
                 flow-11,
                 stopped
-flow-14         detailed route,  +20.2       0          +12.0     0           0       not            eafebcc
-                clean checkout,                                                       recorded
-                stopped
+flow-14         GDS, whole       +11.3       0          +1.4      0           0       25,462         eafebcc
+                sign-off run,
+                clean checkout
+flow-15         global route;    +19.9       0          +12.0     0           running not            3e22518
+                detailed route                                                        recorded
+                running
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -146,7 +152,7 @@ Records
    delays at global route; four trials and why they stopped, the tree,
    global and detailed route, the threshold-voltage step, the whole
    sign-off run (``runs/signoff.csv``, summary in ``flow-11-signoff.txt``)
-   and own checks. ``route.png`` is its routed layout.
+   and own checks. ``route.png`` was its routed layout until ``flow-14``.
 
 ``flow-12.rst``
    Single threshold-voltage swaps after route and M8 and M9 straps on
@@ -164,5 +170,13 @@ Records
    ``make signoff`` from a clean checkout at eafebcc on a replaced machine:
    the same netlist and placement, the tree with the 1,039 port registers,
    global route without overflow, and a detailed route to no violation that
-   took 4 h 25 min; stopped at the threshold-voltage step by the end of the
-   session.
+   took 4 h 25 min; resumed in the next session from the saved route: the
+   threshold-voltage step, final report and GDS, two whole sign-off runs
+   (setup and hold met, the macro branch within the plan, six pins over the
+   slew limit at FF; ``runs/signoff.csv``, summary in
+   ``flow-14-signoff.txt``) and own checks. ``route.png`` is its routed
+   layout.
+
+``flow-15.rst``
+   Global route of ``flow-14``'s tree with the wider slew margin, and why
+   its slew tail grew; detailed route running at the end of the session.

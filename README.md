@@ -12,7 +12,7 @@ function, pipeline, memories, clocks and floorplan are in
 
 ![Routed ITP](runs/route.png)
 
-*Routed layout of run `flow-11` (see [runs/flow-11.rst](runs/flow-11.rst)).
+*Routed layout of run `flow-14` (see [runs/flow-14.rst](runs/flow-14.rst)).
 The macro fields stand west and east of the logic, and the keep-out splits
 the overflow column of the west field. The placement density of `flow-7`,
 whose placement settings the later runs share, is in
@@ -20,49 +20,46 @@ whose placement settings the later runs share, is in
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run is that of
-run `flow-12` (see [runs/flow-12.rst](runs/flow-12.rst)): single
-threshold-voltage swaps after route and more M8 and M9 straps on
-`flow-11`'s routed design, then the final report, GDS and the whole
-`signoff run signoff/itp.toml --record` at 21db2ed: SIGNOFF FAIL, 24 checks
-passed; IR drop, clocks and electrical failed only because their pending
-rows had nothing left under them, and slack is open on one hold miss of
-0.04 ps at SS. Its figures are in [runs/signoff.csv](runs/signoff.csv).
-Against `flow-11`:
+The block is **not signed off**: one item is open. The last whole sign-off
+run is that of run `flow-14` (see [runs/flow-14.rst](runs/flow-14.rst)),
+`make signoff NUM_CORES=12 SIGNOFF_JOBS=8` from a clean checkout at
+eafebcc, resumed in a second session from its saved detailed route at
+3b70453 (the same stage inputs). With the pending list of the commit that
+records it, `signoff run signoff/itp.toml --record` ended **SIGNOFF OPEN**:
+27 checks passed and electrical is open. Its figures are in
+[runs/signoff.csv](runs/signoff.csv), its summary in
+[runs/flow-14-signoff.txt](runs/flow-14-signoff.txt).
 
-* IR drop now passes: 0.939% on VDD (2.0036% in `flow-11`), 1.2249% on VSS.
-* Every register on a port path lies within 50.1 ps of the mean at SS
-  (69.0 ps on two in `flow-11`), and the clock pin slew stays 38.9 ps at TT.
-* Pin slew now passes (worst 0.3198 ns at SS against 0.32 ns).
-* Setup is met (+3.8 ps at SS in the final report), and hold at FF too.
-* Open: one hold miss by 0.04 ps at SS, `history_push_taken` to
-  `u_history.push_taken_q`. A swap of the root clock buffer moved the mean
-  clock arrival, which the port budgets count from, and the swap step
-  judged it with the tree's older SDC. Fixed in dc85133, which reads the SDC
-  afresh; run `flow-13` ([runs/flow-13.rst](runs/flow-13.rst)) tried that
-  step on the same route and was stopped by a machine shutdown before its
-  final report.
-* Open: the macros are 26.9 ps ahead of their launching flip-flops at FF
-  (`make tree-check`, which wants 30 to 70 ps). dc85133 adds a step that
-  swaps the macro branch's buffers to bring it back (32.2 ps by the step's
-  own estimate in `flow-13`, not confirmed).
-* The own checks after that sign-off run were cut off by the same shutdown
-  at `scan-sim`; only tree-check's result was read.
+* Slack is met at every corner in both modes: setup +11.27 ps at SS, hold
+  +1.386 ps at FF. The hold miss of `flow-12` is gone.
+* The macro branch now meets the plan after route: the macros are 39.1 ps
+  ahead of their launching flip-flops at FF and 12.5 ps apart
+  (`make tree-check`).
+* IR drop, clocks, routing, DRC, LVS, power, equivalence, gate-level
+  simulation, coverage and mutants pass.
+* Open: slew at FF on six pins, up to 0.3239 ns against 0.32 ns. They are
+  the loads of one net whose routed wire sets the slew, so no swap after
+  route reaches them (`signoff/pending`). The first whole run of `flow-14`
+  failed also on a pending row for slack with nothing left under it; that
+  row was removed, the slew rows added, and the run made again.
+* Own checks on `flow-14` pass, each seen to fail on its bad input. The
+  make's own run of `eco-vt-test` was stopped by hand to leave memory for
+  the next detailed route; a separate run of it on the same inputs passed.
 
-Run `flow-14` (see [runs/flow-14.rst](runs/flow-14.rst)) is `make signoff`
-from a clean checkout at eafebcc, which has the step above and counts the
-scan chain ends among the port registers at the tree. It reached global
-route without overflow (setup +20.2 ps at SS, hold +12.0 ps at FF, macros
-48.2 ps ahead at FF, port registers within 54.4 ps at SS) and a detailed
-route with no violation, and stopped at the threshold-voltage step when the
-session ended: its final report, GDS, sign-off run and own checks are not
-reached, so the figures below are still those of `flow-12` and `flow-11`.
+Run `flow-15` (see [runs/flow-15.rst](runs/flow-15.rst)) repairs slew at
+global route with a 32% margin (3e22518). Its global route met timing as
+`flow-14`'s did, but moved nets that the repair did not touch onto longer
+routes: ten pins over 300 ps at SS at global route, against none in
+`flow-14`, and the macro branch 38.3 ps ahead against the 42 ps aimed at.
+Its detailed route was running when this was written; the next step is to
+repair the slew of the last incremental route before detailed route.
 
-The fixes were made before detailed route, since no repair with buffers
-can follow it on this block (run `flow-10`): copies of leaf clock buffers
-for flip-flops that spread, port registers moved toward the mean arrival,
+The fixes made before detailed route, since no repair with buffers can
+follow it on this block (run `flow-10`): copies of leaf clock buffers for
+flip-flops that spread, port registers moved toward the mean arrival,
 repair margins, and the macro branch balanced again and short hold paths
-delayed after global route.
+delayed after global route. After route, only threshold-voltage swaps and
+M8 and M9 straps, which move no wire.
 
 The block is one flat level, so its sign-off timing is already flat timing.
 
@@ -70,26 +67,27 @@ The RTL is frozen at 62e6889 (see RTL freeze below).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +3.8 ps at SS, met at every corner, after 30 threshold-voltage swaps for setup and 14 single swaps on the routed design; +17.8 ps at global route (`flow-11`) | whole sign-off run on `flow-12`, 21db2ed |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path among the failing paths; `reg_clk` port skew 2.5 ps at SS, its tree aligned with `clk`'s (477.6 against 458.9 ps mean at SS) | the same run; `make tree-check` |
-| hold | SS and FF, 8 ps uncertainty | -0.04 ps at SS on 1 endpoint, `history_push_taken` (open, cause above); met at FF and TT; 5,932 hold buffers from `flow-11`'s route | the same run |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +11.27 ps at SS, met at every corner, after 19 threshold-voltage swaps on the routed design (15 for setup, 4 single swaps); +20.2 ps at global route | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 2.5 ps of their mean at SS, its tree aligned with `clk`'s (477.6 against 460.6 ps mean at SS) | the same run; `make tree-check` on `flow-14` |
+| hold | SS and FF, 8 ps uncertainty | +1.386 ps at FF, +11.98 ps at SS, met at TT and in mode shift; 5,883 hold buffers | the same run |
+| slew | the Liberty limit, 0.32 ns | 6 pins over at FF, worst 0.3239 ns, all loads of one net (open, cause in Status); 0.31996 ns at worst at SS | the same run |
 | lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | the same run |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | the same run |
 | history push and restore | one cycle | one cycle, compared every cycle by the testbench | the same run |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 | 78,587 synthesized without AO221 (71,092 by sign-off's count, buffers and ties aside), 67% over (open); 76,831 with it | `flow-9`, f31f03b (the same netlist as `flow-8`); `flow-6` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 51% routed | `flow-9` |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-9` |
+| cells | about 47,000 | 78,587 synthesized without AO221 (78,571 and 71,092 by sign-off's counts, the second with buffers and ties aside), 67% over (open); 76,831 with it | `flow-14`, eafebcc (the same netlist as `flow-8` and `flow-9`); `flow-6` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 52.1% routed | `flow-14`; whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-14` |
 | pins | north, south and west, none east | every pin on its side | the same check |
-| SLVT share | at most 28% of cells | 5,095 of 90,978 (5.6%) after the swaps | `make vt-mix` on `flow-11` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups, every scan port buffered, chain 7 ending on `reg_rdata[6]` | `flow-9` |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate` on `flow-11` |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-11` |
-| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-11`, 355de17 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 26.9 ps ahead (open, `make tree-check` wants 30 to 70); `clk` skew 186.1 ps at FF, 297.5 ps at SS (`flow-11`); registers on port paths within 50.1 ps of the mean at SS, none over; clock pin slew 38.9 ps at TT, none over 60 ps | `make tree-check` on `flow-12` and on `flow-11`; whole sign-off run on `flow-12` |
-| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (1 h 57 min, 42.1 GB, `flow-11`); routing, DRC (258 rules) and LVS (no short, no open) pass after the swaps and the added straps | whole sign-off run on `flow-12` |
-| IR drop | 2% | 0.939% on VDD, 1.2249% on VSS, with one more VDD and VSS strap in each free channel of M8 and M9 (2.0036% on VDD in `flow-11`) | whole sign-off run on `flow-12` |
-| power | reported | 137.9 mW at the signed-off period (135.6 mW in `flow-10`) | whole sign-off run on `flow-12` |
+| SLVT share | at most 28% of cells | 5,058 of 90,876 (5.6%) after the swaps | `make vt-mix` on `flow-14` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups, every scan port buffered, chain 7 ending on `reg_rdata[6]` | `make routed-check` on `flow-14`; groups and chain ends from `flow-9` |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate` in `flow-14`'s `make signoff` |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-14` |
+| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 39.1 ps ahead at FF, 12.5 ps apart (22.7 ps apart at SS); `clk` skew 185.3 ps at FF, 296.8 ps at SS; registers on port paths within 50.3 ps of the mean at SS; clock pin slew 38.7 ps at TT, none over 60 ps | `make tree-check` on `flow-14`; whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
+| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (4 h 25 min, 42.6 GB, `flow-14`); routing, DRC (258 rules) and LVS (no short, no open) pass after the swaps and the added straps | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
+| IR drop | 2% | 0.939% on VDD, 1.2246% on VSS, with one more VDD and VSS strap in each free channel of M8 and M9 | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
+| power | reported | 137.9 mW at the signed-off period | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
 | antennas | sign-off | N/A: the kit has no antenna rules | the same run |
 
 ## RTL freeze
@@ -130,48 +128,62 @@ These were found by the runs and by reasoning:
   the extraction on nets over 5 fF, so the loss comes from the shape of the
   detailed routes (detours and the order of loads), which the estimate does
   not show. Repair at global route now works to a 20 ps setup margin, and
-  the threshold-voltage step takes the rest (30 swaps in `flow-11`).
-* The swaps moved 30 cells to SLVT in `flow-11` (86 in `flow-10`); the
-  SLVT share stays far under its 28% limit, but each swap adds leakage.
+  the threshold-voltage step takes the rest (30 swaps in `flow-11`; 35.2 ps
+  lost and 15 swaps in `flow-14`).
+* The swaps moved 19 cells to SLVT in `flow-14` (30 in `flow-11`, 86 in
+  `flow-10`); the SLVT share stays far under its 28% limit, but each swap
+  adds leakage.
 * The router needs most of the machine: detailed route peaked at 43.0 GB of
-  47 and took 2 hours in `flow-9` (42.1 GB and 1 h 57 min in `flow-11`, 42.6 GB and 4 h 25 min on a
-  slower machine in `flow-14`), so
-  no other large job can run beside it.
+  47 and took 2 hours in `flow-9` (42.1 GB and 1 h 57 min in `flow-11`,
+  42.6 GB and 4 h 25 min on a slower machine in `flow-14`), so no other
+  large job can run beside it. On that machine a full `make signoff` takes
+  about 9 hours.
 * The macro branch is balanced on placement estimates at the tree and
   again on the global route's parasitics, since global route moves its
   field nets (57.8 ps apart at global route in `flow-9`). In `flow-11` it
   was 9.1 ps apart and 35.0 ps ahead at global route, and 18.0 ps apart
   and 28.0 ps ahead after detailed route: the re-centring aimed at 35 to
   65 ps, which left too little for what route takes (26.9 ps in
-  `flow-12`). Since eafebcc it aims at 42 to 65 ps, and since dc85133 the
-  threshold-voltage step swaps the branch's own buffers after route; neither
-  has reached a final report yet.
+  `flow-12`). Since eafebcc it aims at 42 to 65 ps: `flow-14` left global
+  route 48.2 ps ahead and ended 39.1 ps ahead and 12.5 ps apart, within
+  the plan, and the threshold-voltage step's branch swaps (dc85133) had
+  nothing to do. The re-centring can only make the branch's two delay
+  buffers faster, so a branch that global route leaves late stays under
+  42 ps: 38.3 ps in `flow-15`.
 * Global route takes every clock net that reaches a flip-flop over the
   signal layers (M2 and M3 included), whatever the block's lowest clock
   layer. The tree therefore keeps leaf nets within 20 um by copies of
   their buffers (1,714 copies in `flow-11`), which met the clock slew
-  (38.9 ps at TT) and cost about 2.3 mW. With the split of nets over 80 um
-  and the moved port registers, `clk` skew is 297.5 ps at SS (217.1 ps in
-  `flow-10`); hold repair pays for it with 5,932 hold buffers.
+  (38.7 ps at TT in `flow-14`) and cost about 2.3 mW. With the split of
+  nets over 80 um and the moved port registers, `clk` skew is 296.8 ps at
+  SS in `flow-14` (217.1 ps in `flow-10`); hold repair pays for it with
+  5,883 hold buffers.
 * The tree's port-register step counted the registers of the functional
   ports only, while sign-off also counts the scan chain ends that drive
   `scan_out`; the end of chain 0 lay 69.0 ps after the mean at SS in
   `flow-11`. The threshold-voltage step brought it to 47.0 ps in `flow-12`
   by swapping five of its clock cells. Since eafebcc the tree counts the
-  same 1,039 registers as sign-off; that was run through global route only
-  (54.4 ps at SS there, on `flow-9`'s placement) before `flow-14`.
+  same 1,039 registers as sign-off: 54.4 ps at SS at global route and
+  50.3 ps after route in `flow-14`, against sign-off's 58.8 ps.
 * The threshold-voltage step's single swaps are judged by its own timing
   of the extracted design. A swap on the clock tree moves the mean clock
   arrival, and the port budgets count from the register nearest that mean,
   which sign-off picks again when it reads the SDC: in `flow-12` a swap of
   the root buffer made a hold miss of 0.04 ps that the step, reading the
   tree's older SDC, did not see. Since dc85133 the step reads the SDC afresh
-  and swaps no clock cell that clocks more than 300 registers.
+  and swaps no clock cell that clocks more than 300 registers; in `flow-14`
+  hold then passed at +1.386 ps at FF, a thin margin over sign-off's 0.
 * The slew repair after route swaps only the drivers of pins over the
   limit, so the worst pin is just under it (0.3198 ns against 0.32 ns at
-  SS in `flow-12`).
+  SS in `flow-12`, 0.31996 ns in `flow-14`). Until 3e22518 it read SS
+  only, and in `flow-14` six pins were over at FF, on a net whose routed
+  wire sets the slew, which no swap reaches. Detailed route raised slews
+  over 250 ps by up to 1.39 (SS) and 1.47 (FF) times their global-route
+  estimate, and a wider repair margin at global route (3e22518) moved
+  other nets onto longer incremental routes (`flow-15`): the slew of the
+  last global route is not yet checked before detailed route.
 * `make eco-vt-test` runs the whole swap step again on a damaged copy and
-  takes about 40 minutes.
+  takes about 55 minutes on the machine of `flow-14`.
 * Sign-off read hold on `scan_in[0]` 11.7 ps worse at SS than the flow's
   own final report in `flow-10` (-10.6 against +1.1 ps); the cause is not
   traced. Since `flow-11` the scan inputs' paths are held to 50 ps at
@@ -226,7 +238,7 @@ tool.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through global placement with its checks and `signoff run --early`, then the model and macro tests |
-| `make signoff` | everything from a clean checkout: synthesis to GDS, `signoff run signoff/itp.toml --record`, then the project's own checks below, each run even when one before it fails (several hours) |
+| `make signoff` | everything from a clean checkout: synthesis to GDS, `signoff run signoff/itp.toml --record`, then the project's own checks below, each run even when one before it fails (about 9 hours on the machine of `flow-14`) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each saved as a database in `build/flow`; `eco` repairs setup and hold on the extracted routed design by threshold-voltage swaps, which move no wire (`ECO=vt`, the default). `ECO=route` first runs a repair with buffers and routes the whole block again (`make eco-route`), which undid its own repair in `flow-10`; `ECO=none` leaves the routed design as it is |
 | `make eco-grid` | one more VDD and VSS strap in each free channel of M8 and M9 on the repaired routed design, with via arrays; no signal runs on M8 or M9, so no wire moves |
 | `make eco-vt-test` | the swap step with one cell resized, which its check must refuse |
