@@ -199,6 +199,14 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	grep -E '^(grt|tree|timing):' $(LOGS)/5_1_grt.log
 	grep -A 13 'GRT-0096' $(LOGS)/5_1_grt.log | tail -n 14
 
+# Pin slew of the global route's estimate at SS and FF, to judge a global
+# route before detailed route: counts over 200 to 320 ps and the worst pins
+.PHONY: grt-slew
+grt-slew: $(RESULTS)/5_1_grt.odb
+	@echo "flow: slew of the global route's estimate"
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/report_slew.tcl RUN_LOG_NAME_STEM=report_slew
+	grep -E '^slew:' $(LOGS)/report_slew.log
+
 # Detailed route and filler cells
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	@echo "flow: detailed route"

@@ -54,9 +54,9 @@ worse:
   would leave about 29 ps, under the 30 ps that ``make tree-check`` wants,
   and the threshold-voltage step's branch swaps then have to make it up
   (28.0 to 32.2 ps by the step's own estimate in ``flow-13``).
-* The slew tail. A timing session on each global route
-  (``estimate_parasitics -global_routing``, ``set_max_transition 150``,
-  ``report_check_types -max_slew -violators`` at each corner) counted:
+* The slew tail. ``flow/report_slew.tcl`` (``make grt-slew``, added after
+  this run and run on each build's ``5_1_grt.odb`` through the ORFS
+  ``run`` target, 2 threads) counted:
 
   =====================  ===========  ===========
   Global-route slew      ``flow-14``  ``flow-15``
@@ -80,6 +80,20 @@ worse:
   1.07 (FF) times that after route (median), so the ten pins over 300 ps
   at SS are likely to end over the 0.32 ns limit after route, unless the
   threshold-voltage step's swaps of their drivers reach them.
+
+Its worst pins on ``flow-15``::
+
+    slew: SS 38102 pins over 150 ps; over 200: 2899, over 218: 89, over 256: 25, over 300: 10, over 320: 1
+    slew: SS  320.0 ps at u_checkpoints.g_entry[15].g_live.snapshot_q[0]$_DFF_P_/SI, net _011933_ with 4 loads
+    slew: SS  302.6 ps at _123455_/A2, net net16324 with 5 loads
+    slew: FF 2332 pins over 150 ps; over 200: 43, over 218: 32, over 256: 8, over 300: 0, over 320: 0
+    slew: FF  270.1 ps at _126105_/A1, net net14115 with 8 loads
+
+and on ``flow-14``::
+
+    slew: SS 41456 pins over 150 ps; over 200: 5741, over 218: 2131, over 256: 13, over 300: 0, over 320: 0
+    slew: FF 3644 pins over 150 ps; over 200: 407, over 218: 209, over 256: 0, over 300: 0, over 320: 0
+    slew: FF  247.4 ps at _101377_/A2, net net14147 with 30 loads
 
 So the wider margin alone is not the fix. The next change, to be judged
 at global route: after the hook's last incremental route, find the pins

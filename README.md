@@ -240,6 +240,7 @@ tool.
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through global placement with its checks and `signoff run --early`, then the model and macro tests |
 | `make signoff` | everything from a clean checkout: synthesis to GDS, `signoff run signoff/itp.toml --record`, then the project's own checks below, each run even when one before it fails (about 9 hours on the machine of `flow-14`) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each saved as a database in `build/flow`; `eco` repairs setup and hold on the extracted routed design by threshold-voltage swaps, which move no wire (`ECO=vt`, the default). `ECO=route` first runs a repair with buffers and routes the whole block again (`make eco-route`), which undid its own repair in `flow-10`; `ECO=none` leaves the routed design as it is |
+| `make grt-slew` | the pin slew of the global route's estimate at SS and FF: counts over 200 to 320 ps and the worst pins, to judge a global route before detailed route |
 | `make eco-grid` | one more VDD and VSS strap in each free channel of M8 and M9 on the repaired routed design, with via arrays; no signal runs on M8 or M9, so no wire moves |
 | `make eco-vt-test` | the swap step with one cell resized, which its check must refuse |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlist, SDC, SPEF and a Liberty model for each corner |
