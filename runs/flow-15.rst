@@ -106,6 +106,10 @@ Detailed route
 
 Detailed route started at 21:29 on 12 threads, since only a route started
 then could end within the session (``flow-14``'s took 4 h 25 min on this
-machine). Its result will show how the slew tail fares after route, and
-it is the starting point of the next session if the build folder is kept.
-The session's records were committed while it ran.
+machine). Its result will show how the slew tail fares after route. The
+session's records were committed while it ran, so its pass counts and
+result are not in this record. Its build folder is kept in the cache
+folder ``itp-build16``; with ``build`` linked to it, ``make signoff
+NUM_CORES=12 SIGNOFF_JOBS=8`` at 1ded0d3 or later (whose stage inputs
+through route equal 3e22518's) takes up from the threshold-voltage step
+if the route was written, and from detailed route if not.
