@@ -20,7 +20,8 @@ whose placement settings the later runs share, is in
 
 ## Status
 
-The block is **not signed off**: one item is open. The last whole sign-off
+The block is **not signed off**: one sign-off item is open, and the cell
+count stays 67% over its estimate (below). The last whole sign-off
 run is that of run `flow-14` (see [runs/flow-14.rst](runs/flow-14.rst)),
 `make signoff NUM_CORES=12 SIGNOFF_JOBS=8` from a clean checkout at
 eafebcc, resumed in a second session from its saved detailed route at
