@@ -106,8 +106,16 @@ Detailed route
 
 Detailed route started at 21:29 on 12 threads, since only a route started
 then could end within the session (``flow-14``'s took 4 h 25 min on this
-machine). Its result will show how the slew tail fares after route. The
-session's records were committed while it ran, so its pass counts and
+machine). Its result will show how the slew tail fares after route.
+The router's log (``5_2_route.tmp.log``) at 00:09, when this record was
+last written::
+
+    Pass   Violations   Minutes   flow-14
+    0      32,063       42.9      31,563 in 56.4
+    1      4,575        81.6      4,599 in 86.1
+    2      3,365 at 60% running   2,955 in 53.8
+
+with 44.1 GB of peak memory (42.6 GB in ``flow-14``). Its later passes and
 result are not in this record. Its build folder is kept in the cache
 folder ``itp-build16``; with ``build`` linked to it, ``make signoff
 NUM_CORES=12 SIGNOFF_JOBS=8`` at 1ded0d3 or later (whose stage inputs
