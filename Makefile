@@ -117,8 +117,20 @@ DETAILED_ROUTE_END_ITERATION ?= 64
 LOGS := $(FLOW_WORK)/logs/asap7/itp/base
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
 	flow/cts_shift.tcl flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc constraints/itp.shift.sdc
+# GRT_SLEW_REPAIR=1 adds a step to global route: the hook's database is
+# kept as 5_1_1_grt_hook.odb, and slew is repaired once more on its last
+# route in a session of its own (flow/grt_slew.tcl), which writes the
+# 5_1_grt.odb that detailed route reads, so that 5_1_grt.odb only exists
+# when both steps have ended. It is off by default: run flow-16 took it
+# through global route only (the pins over 218 ps at SS went from 89 to 0,
+# timing and the macro branch as before), and the signed-off run flow-15
+# was made without it. The setting adds the script to the stage's inputs.
+GRT_SLEW_REPAIR ?= 0
+ifeq ($(filter $(GRT_SLEW_REPAIR),0 1),)
+$(error GRT_SLEW_REPAIR must be 0 or 1, not '$(GRT_SLEW_REPAIR)')
+endif
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt_pre.tcl flow/grt_post.tcl \
-	flow/clock_arrival.tcl
+	$(if $(filter 1,$(GRT_SLEW_REPAIR)),flow/grt_slew.tcl) flow/clock_arrival.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
 ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/clock_arrival.tcl flow/report_tree.tcl \
 	flow/grt_pre.tcl
@@ -193,11 +205,22 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts
 	grep -E '^shift:' $(LOGS)/4_2_shift.log
 
 # Global route, repair on its parasitics, then the congestion table
+# (GRT_SLEW_REPAIR=1 adds the slew step; see GRT_INPUTS)
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
 	@echo "flow: global route"
+ifeq ($(GRT_SLEW_REPAIR),1)
+	rm -f $@ $(RESULTS)/5_1_1_grt_hook.odb
+endif
 	$(ORFS_BACKEND) do-5_1_grt
 	grep -E '^(grt|tree|timing):' $(LOGS)/5_1_grt.log
 	grep -A 13 'GRT-0096' $(LOGS)/5_1_grt.log | tail -n 14
+ifeq ($(GRT_SLEW_REPAIR),1)
+	mv $@ $(RESULTS)/5_1_1_grt_hook.odb
+	@echo "flow: slew repair on the last global route"
+	$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/grt_slew.tcl RUN_LOG_NAME_STEM=5_1_2_grt_slew
+	grep -E '^(grt_slew|tree|timing):|RSZ-003[48]' $(LOGS)/5_1_2_grt_slew.log
+	test -f $@
+endif
 
 # Pin slew of the global route's estimate at SS and FF, to judge a global
 # route before detailed route: counts over 200 to 320 ps and the worst pins
