@@ -23,7 +23,10 @@ report, GDS and sign-off ran at (see its record). ``flow-11`` gives the
 figures of its final report after the swaps, as do ``flow-12`` and
 ``flow-14``. ``flow-14``'s stages after detailed route ran at 3b70453,
 whose stage inputs equal eafebcc's. ``flow-15`` starts from ``flow-14``'s
-tree and gives its global route's figures.
+tree and gives the figures of its final report after the swaps; its stages
+after detailed route ran at ae4aa72, whose stage inputs equal 3e22518's.
+``flow-16`` starts from the same tree and gives its global route's
+figures.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -76,9 +79,12 @@ flow-13         repair after     not         not        not       0           0 
 flow-14         GDS, whole       +11.3       0          +1.4      0           0       25,462         eafebcc
                 sign-off run,
                 clean checkout
-flow-15         global route;    +19.9       0          +12.0     0           running not            3e22518
-                detailed route                                                        recorded
-                running
+flow-15         GDS, whole       +7.0        0          +1.3      0           0       25,530         3e22518
+                sign-off run,
+                SIGNOFF PASS
+flow-16         global route     +19.9       0          +12.0     0           not     not            5622208
+                with the slew                                                 run     recorded
+                step, stopped
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -134,7 +140,7 @@ Records
    scan fixes: detailed route to no violation, routing, DRC, LVS and IR
    passing, the repair stage after route and why it was left out, the whole
    sign-off run (summary in ``flow-9-signoff.txt``) and own checks.
-   ``route.png`` is its routed layout, which ``flow-10`` keeps.
+   ``route.png`` was its routed layout, which ``flow-10`` kept, until ``flow-11``.
 
 ``flow-10.rst``
    Repair after route on ``flow-9``'s routed design: a repair with buffers
@@ -173,10 +179,20 @@ Records
    took 4 h 25 min; resumed in the next session from the saved route: the
    threshold-voltage step, final report and GDS, two whole sign-off runs
    (setup and hold met, the macro branch within the plan, six pins over the
-   slew limit at FF; ``runs/signoff.csv``, summary in
-   ``flow-14-signoff.txt``) and own checks. ``route.png`` is its routed
-   layout.
+   slew limit at FF; summary in ``flow-14-signoff.txt``) and own checks.
+   ``route.png`` was its routed layout until ``flow-15``.
 
 ``flow-15.rst``
    Global route of ``flow-14``'s tree with the wider slew margin, and why
-   its slew tail grew; detailed route running at the end of the session.
+   its slew tail grew; detailed route to no violation in 3 h 59 min,
+   resumed in the next session from the saved route: the threshold-voltage
+   step, final report, GDS and the first whole sign-off run to end
+   **SIGNOFF PASS** (``runs/signoff.csv``, summary in
+   ``flow-15-signoff.txt``), and own checks. ``route.png`` is its routed
+   layout.
+
+``flow-16.rst``
+   Slew repaired once more on the last global route of ``flow-14``'s tree:
+   the repair at the end of the hook stopped on EST-0104, and in a session
+   of its own (``GRT_SLEW_REPAIR=1``) it took the slew tail away at global
+   route with 25 buffers. Not routed.

@@ -12,7 +12,8 @@ function, pipeline, memories, clocks and floorplan are in
 
 ![Routed ITP](runs/route.png)
 
-*Routed layout of run `flow-14` (see [runs/flow-14.rst](runs/flow-14.rst)).
+*Routed layout of run `flow-15`, the signed-off one (see
+[runs/flow-15.rst](runs/flow-15.rst)).
 The macro fields stand west and east of the logic, and the keep-out splits
 the overflow column of the west field. The placement density of `flow-7`,
 whose placement settings the later runs share, is in
@@ -20,40 +21,46 @@ whose placement settings the later runs share, is in
 
 ## Status
 
-The block is **not signed off**: one sign-off item is open, and the cell
-count stays 67% over its estimate (below). The last whole sign-off
-run is that of run `flow-14` (see [runs/flow-14.rst](runs/flow-14.rst)),
-`make signoff NUM_CORES=12 SIGNOFF_JOBS=8` from a clean checkout at
-eafebcc, resumed in a second session from its saved detailed route at
-3b70453 (the same stage inputs). With the pending list of the commit that
-records it, `signoff run signoff/itp.toml --record` ended **SIGNOFF OPEN**:
-27 checks passed and electrical is open. Its figures are in
-[runs/signoff.csv](runs/signoff.csv), its summary in
-[runs/flow-14-signoff.txt](runs/flow-14-signoff.txt).
+The block is **signed off**: the whole sign-off run of run `flow-15`
+(see [runs/flow-15.rst](runs/flow-15.rst)) ended **SIGNOFF PASS**, with 28
+checks passed and frozen, antenna, rebuilt, levels, faults and record not
+applicable. Its figures are in [runs/signoff.csv](runs/signoff.csv), its
+summary in [runs/flow-15-signoff.txt](runs/flow-15-signoff.txt). One item
+of the project's own stays open: the cell count is 67% over its estimate
+(`cells_estimate` in `signoff/pending`, below), which sign-off does not
+judge.
 
-* Slack is met at every corner in both modes: setup +11.27 ps at SS, hold
-  +1.386 ps at FF. The hold miss of `flow-12` is gone.
-* The macro branch now meets the plan after route: the macros are 39.1 ps
-  ahead of their launching flip-flops at FF and 12.5 ps apart
-  (`make tree-check`).
+`flow-15` was made in three sessions, each taking up the build folder of
+the one before where every content stamp matched: synthesis to the clock
+tree by `make signoff NUM_CORES=12` from a clean checkout at eafebcc (run
+`flow-14`), global and detailed route at 3e22518, and the
+threshold-voltage step, final report, GDS, sign-off run and own checks by
+`make signoff NUM_CORES=12 SIGNOFF_JOBS=8` at ae4aa72, whose stage inputs
+equal 3e22518's. No single clean-checkout run of the whole make was made
+at that commit: it takes about 9 hours on this machine, longer than a
+session.
+
+* Slack is met at every corner in both modes: setup +7.046 ps at SS, hold
+  +1.34 ps at FF (+8.98 ps at SS), on sign-off's own extraction.
+* Slew is met: 0.3023 ns at worst at SS, 0.2577 ns at FF, against
+  0.32 ns. `flow-14`'s six pins over the limit at FF are gone with the
+  32% slew margin at global route (3e22518).
+* The macros are 32.4 ps ahead of their launching flip-flops at FF and
+  12.4 ps apart: inside `make tree-check`'s 30 to 70 ps and 20 ps, but
+  short of the plan's "about 50 ps" (Known weaknesses).
 * IR drop, clocks, routing, DRC, LVS, power, equivalence, gate-level
   simulation, coverage and mutants pass.
-* Open: slew at FF on six pins, up to 0.3239 ns against 0.32 ns. They are
-  the loads of one net whose routed wire sets the slew, so no swap after
-  route reaches them (`signoff/pending`). The first whole run of `flow-14`
-  failed also on a pending row for slack with nothing left under it; that
-  row was removed, the slew rows added, and the run made again.
-* Own checks on `flow-14` pass, each seen to fail on its bad input. The
-  make's own run of `eco-vt-test` was stopped by hand to leave memory for
-  the next detailed route; a separate run of it on the same inputs passed.
+* The own checks on `flow-15` pass, and each fails on its bad input:
+  floorplan and routed checks, the keep-out in the database and the GDS,
+  the clock tree, four-state start-up, the Vt mix, the scan shift
+  simulation and the threshold-voltage step's own check. `make signoff`
+  ended with exit 0.
 
-Run `flow-15` (see [runs/flow-15.rst](runs/flow-15.rst)) repairs slew at
-global route with a 32% margin (3e22518). Its global route met timing as
-`flow-14`'s did, but moved nets that the repair did not touch onto longer
-routes: ten pins over 300 ps at SS at global route, against none in
-`flow-14`, and the macro branch 38.3 ps ahead against the 42 ps aimed at.
-Its detailed route was running when this was written; the next step is to
-repair the slew of the last incremental route before detailed route.
+Run `flow-16` (see [runs/flow-16.rst](runs/flow-16.rst)) repairs slew once
+more on the last global route, in a session of its own after the hook
+(`GRT_SLEW_REPAIR=1`, off by default): at global route it took the pins
+over 218 ps at SS from 89 to 0 with 25 buffers, timing unchanged. It was
+not routed, so the default flow stays the one that signed off.
 
 The fixes made before detailed route, since no repair with buffers can
 follow it on this block (run `flow-10`): copies of leaf clock buffers for
@@ -68,27 +75,27 @@ The RTL is frozen at 62e6889 (see RTL freeze below).
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +11.27 ps at SS, met at every corner, after 19 threshold-voltage swaps on the routed design (15 for setup, 4 single swaps); +20.2 ps at global route | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 2.5 ps of their mean at SS, its tree aligned with `clk`'s (477.6 against 460.6 ps mean at SS) | the same run; `make tree-check` on `flow-14` |
-| hold | SS and FF, 8 ps uncertainty | +1.386 ps at FF, +11.98 ps at SS, met at TT and in mode shift; 5,883 hold buffers | the same run |
-| slew | the Liberty limit, 0.32 ns | 6 pins over at FF, worst 0.3239 ns, all loads of one net (open, cause in Status); 0.31996 ns at worst at SS | the same run |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +7.046 ps at SS, met at every corner, after 23 threshold-voltage swaps on the routed design (16 for setup, 7 single swaps); +19.9 ps at global route | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 2.3 ps of their mean at SS, its tree aligned with `clk`'s (477.8 against 462.4 ps mean at SS) | the same run; `make tree-check` on `flow-15` |
+| hold | SS and FF, 8 ps uncertainty | +1.34 ps at FF, +8.98 ps at SS, met at TT and in mode shift; 5,846 hold buffers | the same run |
+| slew | the Liberty limit, 0.32 ns | none over: 0.3023 ns at worst at SS, 0.257 ns at TT, 0.2577 ns at FF | the same run |
 | lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | the same run |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | the same run |
 | history push and restore | one cycle | one cycle, compared every cycle by the testbench | the same run |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 | 78,587 synthesized without AO221 (78,571 and 71,092 by sign-off's counts, the second with buffers and ties aside), 67% over (open); 76,831 with it | `flow-14`, eafebcc (the same netlist as `flow-8` and `flow-9`); `flow-6` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 52.1% routed | `flow-14`; whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-14` |
+| cells | about 47,000 | 78,587 synthesized without AO221 (78,571 and 71,092 by sign-off's counts, the second with buffers and ties aside), 67% over (open); 76,831 with it | `flow-14`, eafebcc (the same netlist as `flow-8`, `flow-9` and `flow-15`); `flow-6` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 52.3% routed (25,530 um2) | `flow-14`; detailed route of `flow-15`, 3e22518 |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-15` |
 | pins | north, south and west, none east | every pin on its side | the same check |
-| SLVT share | at most 28% of cells | 5,058 of 90,876 (5.6%) after the swaps | `make vt-mix` on `flow-14` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups, every scan port buffered, chain 7 ending on `reg_rdata[6]` | `make routed-check` on `flow-14`; groups and chain ends from `flow-9` |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate` in `flow-14`'s `make signoff` |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-14` |
-| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 39.1 ps ahead at FF, 12.5 ps apart (22.7 ps apart at SS); `clk` skew 185.3 ps at FF, 296.8 ps at SS; registers on port paths within 50.3 ps of the mean at SS; clock pin slew 38.7 ps at TT, none over 60 ps | `make tree-check` on `flow-14`; whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
-| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (4 h 25 min, 42.6 GB, `flow-14`); routing, DRC (258 rules) and LVS (no short, no open) pass after the swaps and the added straps | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
-| IR drop | 2% | 0.939% on VDD, 1.2246% on VSS, with one more VDD and VSS strap in each free channel of M8 and M9 | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
-| power | reported | 137.9 mW at the signed-off period | whole sign-off run on `flow-14` (second run), eafebcc and 3b70453 |
+| SLVT share | at most 28% of cells | 5,093 of 91,315 (5.6%) after the swaps | `make vt-mix` on `flow-15` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups, every scan port buffered, chain 7 ending on `reg_rdata[6]` | `make routed-check` on `flow-15`; groups and chain ends from `flow-9` |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate` in `flow-15`'s `make signoff` |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-15` |
+| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 32.4 ps ahead at FF, 12.4 ps apart (17.2 ps apart at SS); `clk` skew 186.5 ps at FF, 298.3 ps at SS; registers on port paths within 46.3 ps of the mean at SS; clock pin slew 39.68 ps at TT, none over 60 ps | `make tree-check` on `flow-15`; whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
+| detailed route, DRC, LVS | sign-off | no router violation after 8 passes (3 h 59 min, 44.1 GB, `flow-15`); routing, DRC (258 rules) and LVS (no short, no open) pass after the swaps and the added straps | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
+| IR drop | 2% | 0.939% on VDD, 1.2247% on VSS, with one more VDD and VSS strap in each free channel of M8 and M9 | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
+| power | reported | 137.9 mW at the signed-off period | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
 | antennas | sign-off | N/A: the kit has no antenna rules | the same run |
 
 ## RTL freeze
@@ -130,14 +137,15 @@ These were found by the runs and by reasoning:
   detailed routes (detours and the order of loads), which the estimate does
   not show. Repair at global route now works to a 20 ps setup margin, and
   the threshold-voltage step takes the rest (30 swaps in `flow-11`; 35.2 ps
-  lost and 15 swaps in `flow-14`).
-* The swaps moved 19 cells to SLVT in `flow-14` (30 in `flow-11`, 86 in
-  `flow-10`); the SLVT share stays far under its 28% limit, but each swap
-  adds leakage.
+  lost and 15 swaps in `flow-14`; 48.1 ps lost and 16 swaps in `flow-15`,
+  which left +7.046 ps).
+* The swaps moved 23 cells to SLVT in `flow-15` (19 in `flow-14`, 30 in
+  `flow-11`, 86 in `flow-10`); the SLVT share stays far under its 28%
+  limit, but each swap adds leakage.
 * The router needs most of the machine: detailed route peaked at 43.0 GB of
   47 and took 2 hours in `flow-9` (42.1 GB and 1 h 57 min in `flow-11`,
-  42.6 GB and 4 h 25 min on a slower machine in `flow-14`), so no other
-  large job can run beside it. On that machine a full `make signoff` takes
+  42.6 GB and 4 h 25 min on a slower machine in `flow-14`, 44.1 GB and
+  3 h 59 min there in `flow-15`), so no other large job can run beside it. On that machine a full `make signoff` takes
   about 9 hours.
 * The macro branch is balanced on placement estimates at the tree and
   again on the global route's parasitics, since global route moves its
@@ -150,22 +158,25 @@ These were found by the runs and by reasoning:
   the plan, and the threshold-voltage step's branch swaps (dc85133) had
   nothing to do. The re-centring can only make the branch's two delay
   buffers faster, so a branch that global route leaves late stays under
-  42 ps: 38.3 ps in `flow-15`.
+  42 ps: 38.3 ps in `flow-15`, which detailed route took to 30.0 ps and
+  the threshold-voltage step's branch swaps to 32.4 ps, 2.4 ps inside
+  `make tree-check`'s 30 ps and well short of the plan's 50.
 * Global route takes every clock net that reaches a flip-flop over the
   signal layers (M2 and M3 included), whatever the block's lowest clock
   layer. The tree therefore keeps leaf nets within 20 um by copies of
   their buffers (1,714 copies in `flow-11`), which met the clock slew
-  (38.7 ps at TT in `flow-14`) and cost about 2.3 mW. With the split of
-  nets over 80 um and the moved port registers, `clk` skew is 296.8 ps at
-  SS in `flow-14` (217.1 ps in `flow-10`); hold repair pays for it with
-  5,883 hold buffers.
+  (38.7 ps at TT in `flow-14`, 39.68 ps in `flow-15`) and cost about
+  2.3 mW. With the split of nets over 80 um and the moved port registers,
+  `clk` skew is 298.3 ps at SS in `flow-15` (296.8 ps in `flow-14`,
+  217.1 ps in `flow-10`); hold repair pays for it with 5,846 hold buffers.
 * The tree's port-register step counted the registers of the functional
   ports only, while sign-off also counts the scan chain ends that drive
   `scan_out`; the end of chain 0 lay 69.0 ps after the mean at SS in
   `flow-11`. The threshold-voltage step brought it to 47.0 ps in `flow-12`
   by swapping five of its clock cells. Since eafebcc the tree counts the
   same 1,039 registers as sign-off: 54.4 ps at SS at global route and
-  50.3 ps after route in `flow-14`, against sign-off's 58.8 ps.
+  50.3 ps after route in `flow-14` (46.3 ps in `flow-15`, after two
+  swaps), against sign-off's 58.8 ps.
 * The threshold-voltage step's single swaps are judged by its own timing
   of the extracted design. A swap on the clock tree moves the mean clock
   arrival, and the port budgets count from the register nearest that mean,
@@ -173,16 +184,19 @@ These were found by the runs and by reasoning:
   the root buffer made a hold miss of 0.04 ps that the step, reading the
   tree's older SDC, did not see. Since dc85133 the step reads the SDC afresh
   and swaps no clock cell that clocks more than 300 registers; in `flow-14`
-  hold then passed at +1.386 ps at FF, a thin margin over sign-off's 0.
-* The slew repair after route swaps only the drivers of pins over the
-  limit, so the worst pin is just under it (0.3198 ns against 0.32 ns at
-  SS in `flow-12`, 0.31996 ns in `flow-14`). Until 3e22518 it read SS
-  only, and in `flow-14` six pins were over at FF, on a net whose routed
-  wire sets the slew, which no swap reaches. Detailed route raised slews
-  over 250 ps by up to 1.39 (SS) and 1.47 (FF) times their global-route
-  estimate, and a wider repair margin at global route (3e22518) moved
-  other nets onto longer incremental routes (`flow-15`): the slew of the
-  last global route is not yet checked before detailed route.
+  hold then passed at +1.386 ps at FF and in `flow-15` at +1.34 ps, a thin
+  margin over sign-off's 0.
+* The slew repair after route swaps only the drivers of pins within
+  10 ps of the limit or over it, and cannot reach a slew that a routed wire sets: in `flow-14` six
+  pins were over at FF on such a net. Detailed route raised slews over
+  250 ps by up to 1.39 (SS) and 1.47 (FF) times their global-route
+  estimate there. With the 32% margin at global route (3e22518), the
+  incremental routes after the repair's buffers moved other nets onto
+  longer routes, ten pins over 300 ps at SS at global route in `flow-15`;
+  after route they read at most 0.3023 ns, so the limit held with 17.7 ps
+  to spare, by a smaller rise than `flow-14`'s ratios foretold. The
+  default flow does not check the last global route's slew before detailed
+  route; `GRT_SLEW_REPAIR=1` does (`flow-16`), but has not been routed.
 * `make eco-vt-test` runs the whole swap step again on a damaged copy and
   takes about 55 minutes on the machine of `flow-14`.
 * Sign-off read hold on `scan_in[0]` 11.7 ps worse at SS than the flow's
@@ -191,8 +205,10 @@ These were found by the runs and by reasoning:
   global route, and they pass.
 * After the hook after global route edits the database (macro trims), the
   resizer's repair stopped on an inconsistent parasitics state (EST-0104)
-  in two trials; the hook therefore delays short hold paths itself and
-  does not call the resizer. The cause in the tool was not traced.
+  in two trials, and its slew repair did so at the end of the hook in
+  `flow-16`; the hook therefore delays short hold paths itself, and the
+  optional slew step runs on a fresh load of the hook's saved database.
+  The cause in the tool was not traced.
 * The router's first pass found 2,830 M3 spacing markers in `flow-9`
   against 1,407 in `flow-8`. By reasoning the cause is the M5 straps at
   2.7 um, which brought the drop under 2% but double the M2 to M5 via
@@ -227,7 +243,7 @@ These were found by the runs and by reasoning:
   register cleared in the same cycle as an update is checked loosely.
 * The macro Liberty views are typical only, so every slack on a macro path
   is an estimate.
-* `make ci` took 33 minutes (1,960 s) on the last landing, against an aim of 20.
+* `make ci` took 33 minutes (1,989 s) on the last landing, against an aim of 20.
 
 ## Use
 
@@ -239,9 +255,10 @@ tool.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through global placement with its checks and `signoff run --early`, then the model and macro tests |
-| `make signoff` | everything from a clean checkout: synthesis to GDS, `signoff run signoff/itp.toml --record`, then the project's own checks below, each run even when one before it fails (about 9 hours on the machine of `flow-14`) |
+| `make signoff` | everything from a clean checkout: synthesis to GDS, `signoff run signoff/itp.toml --record`, then the project's own checks below, each run even when one before it fails (about 9 hours on the machine of `flow-14` and `flow-15`) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each saved as a database in `build/flow`; `eco` repairs setup and hold on the extracted routed design by threshold-voltage swaps, which move no wire (`ECO=vt`, the default). `ECO=route` first runs a repair with buffers and routes the whole block again (`make eco-route`), which undid its own repair in `flow-10`; `ECO=none` leaves the routed design as it is |
 | `make grt-slew` | the pin slew of the global route's estimate at SS and FF: counts over 200 to 320 ps and the worst pins, to judge a global route before detailed route |
+| `make grt GRT_SLEW_REPAIR=1` | global route with slew repaired once more on its last route (`flow/grt_slew.tcl`), off by default; judged at global route only (`flow-16`) |
 | `make eco-grid` | one more VDD and VSS strap in each free channel of M8 and M9 on the repaired routed design, with via arrays; no signal runs on M8 or M9, so no wire moves |
 | `make eco-vt-test` | the swap step with one cell resized, which its check must refuse |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlist, SDC, SPEF and a Liberty model for each corner |
