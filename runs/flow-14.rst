@@ -150,32 +150,32 @@ Own checks
 
 The make ran the project's checks after the first sign-off run:
 
-======================  =====================================================
-Check                   Result
-======================  =====================================================
-flow-check, flow-test   pass; the bad placements fail as they must
-routed-check            pass: outline, keep-out (no cell, supply shape or
-                        signal wire on M1 to M4), pins, macros, 8 chains of
-                        1,856 and 1,857 flip-flops, no signal above M7; the
-                        GDS has no shape in the keep-out
-routed-check-test       the wire and the M3 shape in the keep-out fail
-tree-check              pass: macros 39.1 ps ahead of their launching
-                        flip-flops at FF (30 to 70 wanted), 12.5 ps apart
-                        (20 at most); 22.7 ps apart at SS
-tree-check-test         fails on a 0.1 ps spread, as it must
-fourstate               pass
-vt-mix, vt-mix-test     5,058 of 90,876 standard cells SLVT (5.6%, limit
-                        28%); fails at a 1% limit, as it must
-scan-sim, scan-sim-test pass; the broken chain fails
-eco-vt-test             a separate ``make eco-vt-test NUM_CORES=4``, started
-                        at 19:21 on the same inputs while the step itself
-                        ran, saw the step stop on the resized buffer
-                        (``eco_vt: hold20434 moved, changed cell or changed
-                        a connection``). The make's own run of it was
-                        stopped by hand at 21:34 to leave memory for the
-                        detailed route of run ``flow-15``, so ``make
-                        signoff`` ended with exit 1 on that item only
-======================  =====================================================
+========================  =====================================================
+Check                     Result
+========================  =====================================================
+flow-check, flow-test     pass; the bad placements fail as they must
+routed-check              pass: outline, keep-out (no cell, supply shape or
+                          signal wire on M1 to M4), pins, macros, 8 chains of
+                          1,856 and 1,857 flip-flops, no signal above M7; the
+                          GDS has no shape in the keep-out
+routed-check-test         the wire and the M3 shape in the keep-out fail
+tree-check                pass: macros 39.1 ps ahead of their launching
+                          flip-flops at FF (30 to 70 wanted), 12.5 ps apart
+                          (20 at most); 22.7 ps apart at SS
+tree-check-test           fails on a 0.1 ps spread, as it must
+fourstate                 pass
+vt-mix, vt-mix-test       5,058 of 90,876 standard cells SLVT (5.6%, limit
+                          28%); fails at a 1% limit, as it must
+scan-sim, scan-sim-test   pass; the broken chain fails
+eco-vt-test               a separate ``make eco-vt-test NUM_CORES=4``, started
+                          at 19:21 on the same inputs while the step itself
+                          ran, saw the step stop on the resized buffer
+                          (``eco_vt: hold20434 moved, changed cell or changed
+                          a connection``). The make's own run of it was
+                          stopped by hand at 21:34 to leave memory for the
+                          detailed route of run ``flow-15``, so ``make
+                          signoff`` ended with exit 1 on that item only
+========================  =====================================================
 
 Clock tree figures at the end (``make tree-check``): ``clk`` insertion 307.0
 to 603.8 ps at SS (skew 296.8 ps) and 186.4 to 371.7 ps at FF (185.3 ps);

@@ -33,17 +33,17 @@ The tree, the macro branch and the repair at both corners are as in
 led their launching flip-flops by 52.0 ps at FF with the branch alone.
 Global route now repairs setup and hold again on its own parasitics.
 
-=============================  =========  =========  ==========
-Point                          ``flow-3`` ``flow-4`` ``flow-4``
-                               tree       tree       global
-                                                     route
-=============================  =========  =========  ==========
-Hold buffers                   13,387     2,046      2,325
-Setup at SS (ps)               +2.9       +6.2       +1.1
-Hold at SS (ps)                -20.4      +16.4      +16.0
-Hold at FF (ps)                -22.5      +3.4       +8.5
-Failing endpoints              209        0          0
-=============================  =========  =========  ==========
+=============================  ==========  ==========  ==========
+Point                          ``flow-3``  ``flow-4``  ``flow-4``
+                               tree        tree        global
+                                                       route
+=============================  ==========  ==========  ==========
+Hold buffers                   13,387      2,046       2,325
+Setup at SS (ps)               +2.9        +6.2        +1.1
+Hold at SS (ps)                -20.4       +16.4       +16.0
+Hold at FF (ps)                -22.5       +3.4        +8.5
+Failing endpoints              209         0           0
+=============================  ==========  ==========  ==========
 
 The figures come from ``flow/report_tree.tcl`` in the logs of the clock
 tree (after its repair) and global route stages. Global route has no

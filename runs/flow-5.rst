@@ -12,18 +12,18 @@ dd3584d::
 Synthesis and floorplan
 -----------------------
 
-=============================  ==============  ==============
-Figure                         ``flow-4``      ``flow-5``
-                               trial RTL       7e0f09f
-=============================  ==============  ==============
-Cells after synthesis          67,119          76,662
-Flip-flops                     13,683          14,469
-Standard-cell area (um2)       9,094           10,203
-Cells with scan twins (um2)    10,326          11,493
-Die (um)                       276.48 x 172.80 282.96 x 176.85
-Keep-out, y (um)               77.4 to 95.4    79.4 to 97.4
-Placed utilization             48%             48%
-=============================  ==============  ==============
+=============================  ===============  ===============
+Figure                         ``flow-4``       ``flow-5``
+                               trial RTL        7e0f09f
+=============================  ===============  ===============
+Cells after synthesis          67,119           76,662
+Flip-flops                     13,683           14,469
+Standard-cell area (um2)       9,094            10,203
+Cells with scan twins (um2)    10,326           11,493
+Die (um)                       276.48 x 172.80  282.96 x 176.85
+Keep-out, y (um)               77.4 to 95.4     79.4 to 97.4
+Placed utilization             48%              48%
+=============================  ===============  ===============
 
 The RTL grew by 9,543 cells, most of them in the 16 checkpoint records,
 which gained their tags, the entry state and the patch of counter copies. The outline grows with the area, as ``flow/floorplan_size.tcl``
