@@ -241,6 +241,13 @@ to 605.9 ps at SS (skew 298.3 ps) and 186.5 to 373.1 ps at FF (186.5 ps);
 46.3 ps of the mean at SS (sign-off); clock pin slew at most 44.1 ps at SS;
 5,846 hold buffers.
 
+``make views NUM_CORES=12`` (05:56 to 06:00) then wrote the hand-off views
+of this design into the build folder's ``views``, each corner's Liberty
+model in a session of its own: GDS, abstract LEF, netlist, SDC, SPEF, and
+``itp_slow.lib`` and ``itp_fast.lib``, whose largest clock-to-output table
+entries are 973.9 ps and 552.2 ps, so the fast view holds the fast
+delays. The views are not committed.
+
 Result
 ------
 
