@@ -91,3 +91,10 @@ min = 100.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: die 285.12 x 178.20 um (1.6:1), from the frozen
+# netlist's area at 48% starting utilization. The ECO levels keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 50800.0
+max = 50810.0
