@@ -397,3 +397,4 @@ macros-test:
 # ----------------------------------------------------------------------------
 
 include make/checks.mk
+include make/eco.mk

@@ -1,0 +1,2 @@
+include = ["signoff/itp.limits.toml", "signoff/itp.common.toml"]
+design = "build/src/eco_b/design.json"
