@@ -325,7 +325,7 @@ views: $(RESULTS)/6_final.gds
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-run routed-check routed-check-test tree-check tree-check-test
+.PHONY: signoff signoff-run routed-check routed-check-test tree-check tree-check-test clock-groups
 
 # Run the sign-off command on the routed design, and record its figures
 signoff-run: $(RESULTS)/6_final.gds
@@ -362,6 +362,17 @@ tree-check: $(ROUTED_DB)
 	ITP_ROUTED=$(abspath $<) ITP_SPEF=$(abspath $(RESULTS)/6_final.spef) \
 		ITP_MACRO_OFFSET_PS="$(MACRO_OFFSET_PS)" ITP_MACRO_SPREAD_PS="$(MACRO_SPREAD_PS)" \
 		$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/check_tree.tcl RUN_LOG_NAME_STEM=check_tree
+
+# Report each clock-gate group's insertion delay and the hold buffers by
+# the pins that they delay, on a routed design with its extraction or on a
+# global route (GROUPS_SPEF= empty)
+GROUPS_DB ?= $(ROUTED_DB)
+GROUPS_SPEF ?= $(if $(filter $(ROUTED_DB),$(GROUPS_DB)),$(RESULTS)/6_final.spef)
+
+clock-groups:
+	@echo "report: clock-gate groups and hold buffers of $(GROUPS_DB)"
+	ITP_DB=$(abspath $(GROUPS_DB)) ITP_SPEF=$(if $(GROUPS_SPEF),$(abspath $(GROUPS_SPEF))) \
+		$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/report_clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups
 
 # See the tree check fail on a macro spread that no tree meets
 tree-check-test: $(ROUTED_DB)
