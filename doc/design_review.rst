@@ -165,3 +165,78 @@ says which of those have run and with what result.
        current and correct.
      - Bench run ``test=directed``: two misses of P in flight leave one way
        with P's tag.
+
+Review of the ECO plan
+----------------------
+
+The part of the plan that adds ECO A and ECO B to the routed A0 (see
+:doc:`specification`, Steppings) was reviewed once more after A0's sign-off,
+against the requirements, the plan, this specification, the RTL and the
+sign-off command's description of its ECO checks. The plan carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - The planned ECO route had already failed on this block. In run
+       ``flow-10`` a route of a repair on the routed database reached 46 GB
+       at 30% of the router's first pass with the old wires kept, and 39.2 GB
+       at 20% with the guides cleared. The only route that ended removed
+       every signal wire, and hold then read -41.5 ps at FF on 418 endpoints,
+       with the macros 3.9 ps behind their flip-flops instead of 44.7 ps
+       ahead.
+     - high
+     - Only the touched nets are routed again, and every other signal wire is
+       held as special wiring in a scratch session. A trial patch of about
+       20 cells on a copy of A0 proves the method first, with its memory, time
+       and slack drift recorded. Short paths get delay cells before the route.
+     - Run record ``eco-trial-1`` (``make eco-trial``), then the sign-off run
+       of each ECO level.
+   * - E2
+     - ECO B lands on A0's worst setup endpoint. ``u_update.stage_tag_changed_q``
+       (+7.046 ps at SS in ``flow-15``) gates the tag-word write that clears
+       the useful bits, and ``stage_slot_alloc_q``, ``stage_spill_alloc_q`` and
+       ``stage_ovf_changed_q`` change too. One more gate level of about 18 ps
+       leaves about -11 ps before the 36 to 59 ps that detailed route takes.
+     - high
+     - Each patched RTL is timed on A0's placement before its script is
+       written. New terms are computed from registers and registered in a
+       later update stage where the slack is short, and A0 leaves slack on
+       the named endpoints.
+     - The timing of each patched RTL on A0's placement in its run record,
+       and the sign-off run of each ECO level.
+   * - E3
+     - Synthesis is flat, so no victim or provider module survives as nets.
+       Copying the whole fan-in cone of ECO B's changed registers from the
+       resynthesized RTL takes about 650 cells, over the limit of 400.
+     - medium
+     - Each patch is built from register outputs and from the D nets of
+       flip-flops whose function does not change, and only the new and
+       changed cones are added. A trial count of each patch is made early.
+     - The trial counts in the ECO run records, and the ``frozen`` figures
+       ``cells_added`` and ``cells_moved`` of each ECO level.
+   * - E4
+     - Two lookups of X are in flight with overflow candidate T1 in way 1.
+       The first retires with T2, which spills over T1. The second record is
+       patched to candidate T2, retires with T2, and counts ECO A's counter up
+       although its lookup's candidate T1 was wrong.
+     - medium
+     - ECO A adds one record bit, set by the same-set spill that patches the
+       record's overflow copy. An update whose candidate was replaced leaves
+       the counter alone.
+     - Directed case of ECO A's testbench (``test=directed``).
+   * - E5
+     - The ``frozen`` check compares the clock tree's sinks, so ECO A's new
+       counter flip-flops on existing leaves fail it. A0's threshold-voltage
+       step also swaps clock cells (seven in ``flow-15``), which a frozen tree
+       forbids.
+     - medium
+     - Each ECO level lists exactly its new flip-flops under ``except`` with
+       the reason, and its threshold-voltage step leaves clock cells alone.
+     - The ``frozen`` check of each ECO level.
