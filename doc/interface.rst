@@ -478,3 +478,94 @@ Requests that meet
    * - two register writes
      - Each is made in the order of the transfers; a transfer is never
        overlapped by another.
+
+Steppings
+---------
+
+The ports, their timing and the registers are the same in A0, in B0 and in
+the intermediate level ``eco_a``. What differs is the target that some lookups
+return and the way some updates train the tables. The rules are in
+:doc:`specification`, Steppings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seen at the ports
+     - A0 (``itp``)
+     - ``eco_a``
+     - B0 (``eco_b``)
+   * - main hit whose pick has a counter sum below 2, with an overflow hit
+       whose counter is 2 or more
+     - main target, confidence from the pick's score, provider 1
+     - overflow target while the overflow preference counter is 0 or more,
+       else as A0
+     - as ``eco_a``
+   * - any other lookup
+     - as specified above
+     - as A0
+     - as A0
+   * - after ``rst_n`` or a flush
+     - as specified above
+     - as A0 until an update counts the preference counter up to 0
+     - as ``eco_a``
+   * - misprediction that replaces a slot of a full entry
+     - victim by counter sum alone
+     - as A0
+     - a slot with its useful bit set is never replaced; with all four slots
+       useful, the target spills and the entry's useful bits clear
+
+When the overflow target is used over a main hit, the prediction shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - value
+   * - ``predict_hit``
+     - 1 when the region entry that the overflow candidate's pointer names is
+       valid and the predictor is enabled
+   * - ``predict_target``
+     - the overflow candidate's target
+   * - ``predict_confidence``
+     - the overflow candidate's counter, 2 or 3
+   * - ``predict_meta[7:6]``
+     - 2 (overflow table)
+   * - ``predict_meta[31]``
+     - 1, with the main hit's way, pick and pick sum in bits 9:8, 11:10 and
+       18:13
+   * - ``predict_meta[12]``, ``predict_meta[20:19]``
+     - the overflow candidate's way and counter
+
+As in A0, the provider, way and slot are reported even when ``predict_hit`` is
+withheld. The core returns ``predict_meta`` unchanged, and the update still
+uses only bits 4:0.
+
+These cases add to Requests that meet in ``eco_a`` and B0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - update changing the preference counter and a lookup in L4, same cycle
+     - The counter changes at the edge that ends the update's U2 cycle. The
+       lookup in L4 in that cycle sees the old value, and a lookup accepted
+       in the cycle before U0 or later sees the new one.
+   * - two lookups of one branch in flight, and a spill by the first's update
+       over the second's overflow candidate
+     - The second record is marked as holding a replaced candidate, and its
+       update leaves the preference counter alone.
+   * - flush and the preference counter
+     - The counter is -1 from the edge that ends the first walk cycle.
+       Lookups whose L4 comes before that edge read the old value.
+   * - ``rst_n`` and the preference counter
+     - The counter is -1 while the core domain is in reset.
+   * - ``reg_rst_n`` alone and the preference counter
+     - Unchanged.
+   * - repair or squash and the preference counter
+     - Unchanged.
+   * - two predictions of one entry in flight under ECO B (B0 only)
+     - The useful-bit clear of the first's spill patches the second's record
+       when it is written, so the second sees the entry without useful bits.
+       Until the clear is written, the second chooses its victim by the
+       useful bits that it still sees.

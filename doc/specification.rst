@@ -586,6 +586,216 @@ lookups still in the pipeline, the maintenance buffer is emptied, and the
 region table and its round-robin pointer are cleared. Checkpoints and queued updates stay. Queued updates are taken
 after the walk and only free and count.
 
+Steppings
+---------
+
+The ITP is delivered in two steppings. A0 is the design that the sections
+above describe. B0 adds two changes, ECO A and ECO B, which came from trace
+studies of customer workloads after the netlist was frozen. The level
+``eco_a`` holds ECO A alone. It is built and signed off on the way from A0 to
+B0 and is not delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stepping
+     - changes
+   * - ``itp``
+     - A0
+     - none
+   * - ``eco_a``
+     - none (intermediate level)
+     - ECO A
+   * - ``eco_b``
+     - B0
+     - ECO A and ECO B
+
+Everything above holds for every level, except where this section says
+otherwise.
+
+Overflow preference counter (ECO A)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO A adds one 4-bit two's-complement saturating counter for the whole block,
+the overflow preference counter, with a range of -8 to +7. It counts up when
+the overflow candidate was right and the main pick wrong, and down for the
+reverse. While it is 0 or more, a trained overflow hit is preferred to a weak
+main pick. No register reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counter
+   * - core reset (``rst_n``)
+     - -1 (``4'b1111``) while the core domain is in reset
+   * - flush through ``CONTROL``
+     - -1 at the edge that ends the first walk cycle, the edge at which every
+       record is marked not valid
+   * - register-port reset (``reg_rst_n``) alone
+     - unchanged
+   * - repair or squash
+     - unchanged
+   * - ``enable`` clear
+     - unchanged, because no update trains
+
+The value -1 has the sign bit set, so after a reset or a flush the block
+selects exactly as A0 does until an update counts the counter up to 0.
+
+Select
+^^^^^^
+
+In L4 the overflow candidate is used in place of the main pick when all of
+these hold:
+
+* a main way hits;
+* the counter's sign bit is clear (0 to +7);
+* the pick's counter sum is below 2 (the sum of its three selector counters,
+  without the signature term);
+* the overflow table hits and the candidate's counter is 2 or more.
+
+The prediction is then made exactly as for an overflow provider. The target is
+the candidate's pointer and offset, the hit is judged on the region entry that
+the candidate's pointer names, and the confidence is the candidate's counter
+(2 or 3). In every other case the choice is A0's. As in A0, the prediction
+uses the words and counters as the macros returned them.
+
+The counter is read in the lookup's L4 cycle (``t + 4`` for a lookup accepted
+in cycle ``t``), as it stands at the start of that cycle.
+
+In ``predict_meta`` such a prediction has provider 2 (overflow table) with the
+main-hit bit set, and the hit way, pick and pick sum of the main hit (see
+:doc:`interface`, Steppings). The record keeps ``provider`` as A0 would have
+chosen it, which is main. Every rule of the update that names a main provider
+therefore treats an overflow pick over a main hit as a main prediction: the
+pick is trained down when it was wrong, the matching slot is trained up, and
+the pick's useful bit is set when the pick was right and the candidate was not
+current and correct.
+
+Training
+^^^^^^^^
+
+The update decides the change in U1, alongside the steps of Update. It
+changes the counter only when all of these hold:
+
+* training is not skipped (the record is valid, the checkpoint was live and
+  the predictor is enabled);
+* the lookup had a main hit (``main_hit``) and the pick is current: the
+  counters are current and ``entry_way`` equals ``hit_way``;
+* the overflow candidate is current (step 3 of Update);
+* the record's ``ovf_replaced`` bit is clear.
+
+The pick is right when it is the matching slot ``m``, and the candidate is
+right when it is correct. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pick
+     - candidate
+     - counter
+   * - wrong
+     - right
+     - up by 1, saturating at +7
+   * - right
+     - wrong
+     - down by 1, saturating at -8
+   * - right
+     - right
+     - unchanged
+   * - wrong
+     - wrong
+     - unchanged
+
+The provider does not matter here: the rule is the same whichever target was
+presented. The counter changes at the edge that ends U2 (cycle ``u + 2``),
+which is the edge of the update's selector counter writes. A lookup whose L4
+cycle is ``u + 2`` or earlier sees the old value, and one whose L4 cycle is
+``u + 3`` or later sees the new one.
+
+Replaced candidate
+^^^^^^^^^^^^^^^^^^
+
+A record's overflow copy follows spills of later updates to its overflow set
+(see Table writes and patching), so by the time of its own update the
+candidate can be a word that the lookup never saw. For example, two lookups of
+one branch find candidate ``T1`` in way 1. The first retires with target
+``T2``, which spills over ``T1``. The second record now holds ``T2`` as its
+candidate, and an update with target ``T2`` would find it correct.
+
+ECO A therefore adds the record bit ``ovf_replaced`` to the entry state. It is
+clear when the record is formed in L3 and is set by every spill (an allocation
+write of an overflow word) to the record's ``ovf_set`` that either makes the
+written word the candidate or overwrites the candidate's way. This includes
+spills that land while the lookup is in L2 to L5. Maintenance writes, which
+only change a counter, leave the bit alone. The bit is never cleared while the
+checkpoint holds the record. An update whose record has the bit set leaves the
+counter alone, and every other part of its training is as in A0. With the bit
+a checkpoint entry holds 402 bits.
+
+Victim and spill (ECO B)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO B replaces the victim rule of step 8 of Update for a current main entry.
+A slot whose useful bit is set is never the victim:
+
+* When a slot is invalid, the victim is the lowest invalid slot, as in A0.
+* When all four slots are valid, the victim is the slot with the lowest
+  counter sum among the slots whose useful bit is clear, the lower slot
+  winning a tie. Sums are taken as in A0, so without valid counters every sum
+  is 0 and the victim is the lowest slot whose useful bit is clear.
+* The target spills to the overflow table when all four slots are valid and
+  either all four useful bits are set or the victim's sum is 16 or more (the
+  A0 rule, applied to the weakest slot whose useful bit is clear).
+
+A spill chooses the overflow way and builds the word by A0's rules, and it is
+skipped as in A0 when the overflow candidate is current and correct. The
+useful bits are those of the tag word that the update uses, which is the
+record's copy or the maintenance buffer's pending data for it.
+
+When a spill is made because all four slots are valid and useful, the update
+also rewrites the entry's tag word with its four useful bits cleared. This
+write is a maintenance entry, added in U2 like a useful-bit set, so it can be
+dropped by a full buffer under the A0 rule. It patches copies when it is
+written, as every maintenance write of a tag word does: ``way_useful`` of that
+way clears in every record of the set, and a record whose entry is that way
+reloads ``tag_word`` with the useful bits clear. A second prediction of the
+same entry in flight therefore sees the clear before its own update. A spill
+that is skipped writes nothing, so the useful bits stay set.
+
+Where the two changes meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - one update trains the counter and allocates
+     - Both happen. Note that a spill never comes with a change of the
+       counter. A count down needs the pick to match the target, so nothing is
+       allocated, and a count up needs a correct candidate, which skips the
+       spill. A count up can come with a slot allocation.
+   * - a spill under ECO B and the other records of its overflow set
+     - ``ovf_replaced`` is set in those records as for any spill, and their
+       updates leave the counter alone.
+   * - a counter change and a lookup in L4 in the same cycle
+     - The lookup sees the old value.
+   * - a flush
+     - Updates that are already past U0 finish and may train before the walk
+       starts. The counter is -1 from the edge that ends the first walk
+       cycle, and updates of records that the walk marked not valid do not
+       train it. Lookups in L4 before that edge read the old value.
+   * - a core reset
+     - The counter is -1 from the first edge of the reset. Predictions still
+       presented after ``rst_n`` falls used the value of their L4 cycle.
+   * - a register-port reset alone
+     - The counter keeps its value.
+   * - a repair or a squash
+     - The counter keeps its value. Squashed lookups send no update, so they
+       do not train it.
+
 Clocks and resets
 -----------------
 
