@@ -917,6 +917,73 @@ spans 51.0 to 69.0 um in x and 80.1 to 98.1 um in y. The first synthesis, of
 the trial RTL, gave 67,119 cells and a die of 276.48 by 172.80 um. The run
 records in ``runs/`` give the figures of each placement.
 
+Size
+~~~~
+
+The planned size is 78,587 cells at 16 checkpoints, the count of the frozen
+RTL's flat synthesis with ``AO221`` left out (runs ``flow-8`` and ``flow-14``,
+the same netlist), against the first estimate of about 47,000. The
+checkpoints take about half of it. A flat synthesis at 20 checkpoints gives
+88,864 cells, so each checkpoint costs 2,569 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of one checkpoint
+     - cells
+   * - record and snapshot flip-flops (288 patched state bits, 59 snapshot
+       bits, 51 fixed prediction bits and 4 more)
+     - 402
+   * - clock gates (state, snapshot, prediction)
+     - 3
+   * - patching of the state bits by table and counter writes, and the
+       entry's share of the read and restore multiplexers
+     - 2,164
+   * - total
+     - 2,569
+
+The patching logic is most of the 2,164 gates. Each of the 288 state bits
+takes the allocation, maintenance and counter writes that match its entry's
+set and way, and a read multiplexer costs about one gate for each bit and
+entry, so about 450 of them are the read share and the rest the patching.
+That split is an estimate from the structure. The other figures are counts.
+
+The rest of the block is 78,587 - 16 x 2,569 = 37,479 cells, the 16 macros
+included. A synthesis that keeps the module boundaries gives each unit's
+share of it. Its units hold 45,215 cells in all, because flat synthesis
+optimizes across the boundaries, so the counts below give proportions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, hierarchy kept
+   * - four way-score units
+     - 9,412
+   * - region table
+     - 8,444
+   * - select
+     - 7,342
+   * - update unit
+     - 5,055
+   * - maintenance buffer
+     - 3,751
+   * - top level (lookup, result, registers, register port, glue)
+     - 3,345
+   * - history unit
+     - 2,912
+   * - update queue
+     - 2,908
+   * - main table (capture and write logic)
+     - 2,030
+   * - macros
+     - 16
+
+The first estimate counted about 900 cells for a checkpoint, a record without
+its patching. The record is patched by every later write so that the update
+can rewrite table words without reading them again, so the size follows from
+the function, and the die was sized from the synthesized count.
+
 Each macro column is the height of its tallest stack: a way (a 42 um tag
 macro above an 84 um target macro, with 2 um halos) is about 134 um tall, which
 leaves about 19 um above and below it for the north and south pin channels.

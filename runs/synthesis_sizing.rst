@@ -45,3 +45,30 @@ design is 41% above the estimate. The run at 16 has 177 clock gates and
 
 The RTL default is still 20. The testbench and any netlist check that
 elaborates the RTL must therefore be given ``CHECKPOINTS`` = 16 as well.
+
+Planned size of the frozen RTL
+------------------------------
+
+The planned size in the specification (Floorplan, Size) is derived from two
+more syntheses of the frozen RTL at 62e6889, made with the flow's settings::
+
+   make synth FLOW_WORK=/var/cache/synth-c20/flow CHECKPOINTS=20 NUM_CORES=2
+   make synth FLOW_WORK=/var/cache/synth-hier/flow SYNTH_HIERARCHICAL=1 NUM_CORES=2
+
+=======================  ===========  ======  ===========  ===========
+Run                      CHECKPOINTS  Cells   Flip-flops   Clock gates
+=======================  ===========  ======  ===========  ===========
+flat (``make synth``)    16           78,587  14,849       179
+flat                     20           88,864  16,457       191
+hierarchy kept           16           93,032
+=======================  ===========  ======  ===========  ===========
+
+Each checkpoint therefore costs (88,864 - 78,587) / 4 = 2,569 cells, 402
+flip-flops and 3 clock gates, and the rest of the block is 37,479 cells. In
+the synthesis with the hierarchy kept, ``itp_checkpoints`` holds 47,817
+cells and the other units 45,215. Yosys reports, for the three runs in
+order::
+
+       78587  2.2E+04 cells
+       88864 2.33E+04 cells
+       93032 2.29E+04 cells
