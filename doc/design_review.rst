@@ -227,9 +227,11 @@ sign-off command's description of its ECO checks. The plan carries each fix.
        patched to candidate T2, retires with T2, and counts ECO A's counter up
        although its lookup's candidate T1 was wrong.
      - medium
-     - ECO A adds one record bit, set by the same-set spill that patches the
-       record's overflow copy. An update whose candidate was replaced leaves
-       the counter alone.
+     - ECO A adds one record bit, set by every spill while the record is in
+       flight. A spill to the record's own set is the case above. Spills to
+       other sets set it too, because a set compare in each checkpoint entry
+       would take about 390 cells of the 400 that the netlist change may add.
+       An update whose record has the bit set leaves the counter alone.
      - Directed case of ECO A's testbench (``test=directed``).
    * - E5
      - The ``frozen`` check compares the clock tree's sinks, so ECO A's new

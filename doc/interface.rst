@@ -551,10 +551,12 @@ These cases add to Requests that meet in ``eco_a`` and B0:
      - The counter changes at the edge that ends the update's U2 cycle. The
        lookup in L4 in that cycle sees the old value, and a lookup accepted
        in the cycle before U0 or later sees the new one.
-   * - two lookups of one branch in flight, and a spill by the first's update
-       over the second's overflow candidate
-     - The second record is marked as holding a replaced candidate, and its
-       update leaves the preference counter alone.
+   * - a lookup in flight (from its L2 cycle to its update) and a spill by
+       another update, to any overflow set
+     - The record is marked as holding a replaced candidate, and its update
+       leaves the preference counter alone. Two lookups of one branch, with
+       the first's update spilling over the second's candidate, are one such
+       case.
    * - flush and the preference counter
      - The counter is -1 from the edge that ends the first walk cycle.
        Lookups whose L4 comes before that edge read the old value.

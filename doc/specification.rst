@@ -726,13 +726,18 @@ candidate, and an update with target ``T2`` would find it correct.
 
 ECO A therefore adds the record bit ``ovf_replaced`` to the entry state. It is
 clear when the record is formed in L3 and is set by every spill (an allocation
-write of an overflow word) to the record's ``ovf_set`` that either makes the
-written word the candidate or overwrites the candidate's way. This includes
-spills that land while the lookup is in L2 to L5. Maintenance writes, which
-only change a counter, leave the bit alone. The bit is never cleared while the
+write of an overflow word), whatever its set and way. This includes spills
+that land while the lookup is in L2 to L5. Maintenance writes, which only
+change a counter, leave the bit alone. The bit is never cleared while the
 checkpoint holds the record. An update whose record has the bit set leaves the
 counter alone, and every other part of its training is as in A0. With the bit
 a checkpoint entry holds 402 bits.
+
+The bit does not compare the spill's set with the record's ``ovf_set``. That
+compare would be needed in every checkpoint entry and in the select stage,
+about 390 cells, which does not fit in the 400 cells of the netlist change.
+Updates whose lookups overlap a spill to another set therefore leave the
+counter alone too.
 
 Victim and spill (ECO B)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,7 +782,7 @@ Where the two changes meet
        counter. A count down needs the pick to match the target, so nothing is
        allocated, and a count up needs a correct candidate, which skips the
        spill. A count up can come with a slot allocation.
-   * - a spill under ECO B and the other records of its overflow set
+   * - a spill under ECO B and the records in flight
      - ``ovf_replaced`` is set in those records as for any spill, and their
        updates leave the counter alone.
    * - a counter change and a lookup in L4 in the same cycle

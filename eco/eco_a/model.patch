@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/model/itp.py
---- base/model/itp.py	2026-12-22 08:20:01.963109528 +0000
-+++ eco_a/model/itp.py	2026-12-22 09:45:43.606214322 +0000
+--- base/model/itp.py	2026-12-22 17:03:20.929542130 +0000
++++ eco_a/model/itp.py	2026-12-22 17:03:20.932581389 +0000
 @@ -25,6 +25,13 @@
  SIGNATURE_BONUS = 8
  SPILL_THRESHOLD = 16
@@ -23,18 +23,17 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
      counters: list = field(default_factory=lambda: [[0] * SLOTS for _ in range(SELECTOR_TABLES)])
      tag_word: int = 0
      target_word: int = 0
-@@ -241,8 +249,10 @@
-             self.ovf_found = 1
-             self.ovf_way = way
-             self.ovf_word = word
-+            self.ovf_replaced = 1
-         elif write.allocation and same_candidate:
-             self.ovf_found = 0
-+            self.ovf_replaced = 1
-         elif same_candidate:
-             self.ovf_word = word
+@@ -199,6 +207,9 @@
+     ovf_counter: list = field(default_factory=lambda: [0] * OVF_WAYS)
  
-@@ -269,6 +279,8 @@
+     def patch(self, write):
++        # Any spill marks the overflow candidate replaced, whatever its set
++        if write.kind == "overflow" and write.allocation:
++            self.ovf_replaced = 1
+         if write.kind == "tag" and write.set_index == self.main_set:
+             self._patch_tag(write)
+         elif write.kind == "target" and write.set_index == self.main_set:
+@@ -269,6 +280,8 @@
      pick_sum: int = 0
      ovf_way: int = 0
      ovf_count: int = 0
@@ -43,7 +42,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
      record: Record = None
  
  
-@@ -304,6 +316,7 @@
+@@ -304,6 +317,7 @@
      snapshot: Snapshot
      stage: int = 0
      counter_writes: list = field(default_factory=list)
@@ -51,7 +50,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
      region_writes: list = field(default_factory=list)
      maintenance: list = field(default_factory=list)
      allocation: list = field(default_factory=list)
-@@ -341,6 +354,7 @@
+@@ -341,6 +355,7 @@
          self.buffer = []
          self.regions = [RegionEntry() for _ in range(REGIONS)]
          self.region_round_robin = 0
@@ -59,7 +58,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
          self.enable = 1
          self.hit_count = 0
          self.mispredict_count = 0
-@@ -443,6 +457,11 @@
+@@ -443,6 +458,11 @@
          if job is not None and job.stage == 1 and job.train:
              self._plan_update(job)
  
@@ -71,7 +70,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
          # Walk a set, or write the allocation and the oldest buffer entry that can go
          writes = []
          if walking:
-@@ -579,6 +598,7 @@
+@@ -579,6 +599,7 @@
          if walk_start:
              self.walk_pending = 0
              self.walk_active = 1
@@ -79,7 +78,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
              for record in copies:
                  record.record_valid = 0
              self.buffer = []
-@@ -665,6 +685,11 @@
+@@ -665,6 +686,11 @@
          if ovf_hit:
              lookup.ovf_way = ovf_way
              lookup.ovf_count = get(ovf_words[ovf_way], OVF_COUNTER)
@@ -91,7 +90,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
  
          lookup.snapshot = snapshot
          lookup.signature = signature
-@@ -695,6 +720,13 @@
+@@ -695,6 +721,13 @@
              ovf_counter=[get(word, OVF_COUNTER) for word in ovf_words],
          )
  
@@ -105,7 +104,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
      # L5: region read, target, metadata
      def _finish(self, lookup, walking):
          record = lookup.record
-@@ -706,7 +738,7 @@
+@@ -706,7 +739,7 @@
              record.record_valid = 0
          meta = lookup.index
          meta |= hit << 5
@@ -114,7 +113,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
          meta |= lookup.signature << 21
          if record.main_hit:
              meta |= record.hit_way << 8 | record.pick << 10 | lookup.pick_sum << 13 | 1 << 31
-@@ -771,6 +803,15 @@
+@@ -771,6 +804,15 @@
                          and record.counters_valid)
          pick_right = own_counters and match == record.pick
  
@@ -130,7 +129,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
          # Train the counters from the patched copies
          # Every counter of a trained slot is written, saturated or not, because the mask is per slot.
          counters = {}
-@@ -869,6 +910,8 @@
+@@ -869,6 +911,8 @@
  
      # U2: counter, region and buffer writes, allocation decision
      def _apply_update(self, job):
@@ -141,8 +140,8 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/model/itp.py eco_a/mod
  
 diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/tests/test_model_eco_a.py eco_a/tests/test_model_eco_a.py
 --- base/tests/test_model_eco_a.py	1970-01-01 00:00:00.000000000 +0000
-+++ eco_a/tests/test_model_eco_a.py	2026-12-22 11:23:41.933671828 +0000
-@@ -0,0 +1,209 @@
++++ eco_a/tests/test_model_eco_a.py	2026-12-22 17:03:20.932802534 +0000
+@@ -0,0 +1,218 @@
 +# ECO A reference model tests
 +
 +import sys
@@ -352,3 +351,12 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' base/tests/test_model_eco_a
 +    bench.idle(8)
 +    print(f"  counter after the second update: {bench.model.preference}")
 +    assert bench.model.preference == -1
++
++
++def test_any_spill_marks_record():
++    print("checking that a spill to any set marks the record and a maintenance write does not")
++    record = itp.Record(record_valid=1, ovf_set=5, ovf_found=1)
++    record.patch(itp.Write("overflow", 9, 1, 0, False))
++    assert not record.ovf_replaced
++    record.patch(itp.Write("overflow", 9, 1, 0, True))
++    assert record.ovf_replaced and record.ovf_found

@@ -1,7 +1,7 @@
 diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' eco_a/model/itp.py eco_b/model/itp.py
---- eco_a/model/itp.py	2026-12-22 09:45:43.606214322 +0000
-+++ eco_b/model/itp.py	2026-12-22 11:25:24.888849725 +0000
-@@ -844,18 +844,28 @@
+--- eco_a/model/itp.py	2026-12-22 17:03:20.932581389 +0000
++++ eco_b/model/itp.py	2026-12-22 17:03:20.935674790 +0000
+@@ -845,18 +845,28 @@
              if own_counters:
                  sums = [sum(record.counters[table][slot] for table in range(SELECTOR_TABLES)) for slot in range(SLOTS)]
              if main_current:
@@ -35,7 +35,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' eco_a/model/itp.py eco_b/mo
              pointer = self._choose_region(job)
 diff -ruN -x __pycache__ -x .pytest_cache -x '*.pyc' eco_a/tests/test_model_eco_b.py eco_b/tests/test_model_eco_b.py
 --- eco_a/tests/test_model_eco_b.py	1970-01-01 00:00:00.000000000 +0000
-+++ eco_b/tests/test_model_eco_b.py	2026-12-22 11:25:38.442275278 +0000
++++ eco_b/tests/test_model_eco_b.py	2026-12-22 17:03:20.935943464 +0000
 @@ -0,0 +1,93 @@
 +# ECO B reference model tests
 +
