@@ -115,8 +115,18 @@ ROUTED_DB := $(RESULTS)/6_final.odb
 DETAILED_ROUTE_END_ITERATION ?= 64
 
 LOGS := $(FLOW_WORK)/logs/asap7/itp/base
+# CTS_BALANCE=1 delays the early branches of the tree after its hooks'
+# copies and splits (flow/cts_balance.tcl), and GRT_PIN_LAYERS=1 keeps more
+# of M2 and M3 free at global route. Both are off by default: run flow-18
+# took them to global route and detailed route, and the signed-off run
+# flow-15 was made without them.
+CTS_BALANCE ?= 0
+GRT_PIN_LAYERS ?= 0
+export ITP_CTS_BALANCE := $(CTS_BALANCE)
+export ITP_GRT_PIN_LAYERS := $(GRT_PIN_LAYERS)
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \
-	flow/cts_shift.tcl flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc constraints/itp.shift.sdc
+	flow/cts_shift.tcl flow/clock_arrival.tcl flow/report_tree.tcl constraints/itp.func.sdc constraints/itp.shift.sdc \
+	$(if $(filter 1,$(CTS_BALANCE)),flow/cts_balance.tcl CTS_BALANCE=1)
 # GRT_SLEW_REPAIR=1 adds a step to global route: the hook's database is
 # kept as 5_1_1_grt_hook.odb, and slew is repaired once more on its last
 # route in a session of its own (flow/grt_slew.tcl), which writes the
@@ -130,6 +140,7 @@ ifeq ($(filter $(GRT_SLEW_REPAIR),0 1),)
 $(error GRT_SLEW_REPAIR must be 0 or 1, not '$(GRT_SLEW_REPAIR)')
 endif
 GRT_INPUTS := $(RESULTS)/4_cts.odb flow/backend.mk flow/report_tree.tcl flow/grt_pre.tcl flow/grt_post.tcl \
+	$(if $(filter 1,$(GRT_PIN_LAYERS)),GRT_PIN_LAYERS=1) \
 	$(if $(filter 1,$(GRT_SLEW_REPAIR)),flow/grt_slew.tcl) flow/clock_arrival.tcl
 ROUTE_INPUTS := $(RESULTS)/5_1_grt.odb flow/backend.mk DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION)
 ECO_INPUTS := $(RESULTS)/5_route.odb flow/backend.mk flow/eco.tcl flow/clock_arrival.tcl flow/report_tree.tcl \

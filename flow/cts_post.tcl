@@ -236,6 +236,11 @@ foreach net [$block getNets] {
 }
 puts "cts: $::split_count buffers split the clock nets longer than $::span_limit um"
 
+# Balance the gates and leaves before the macro branch is timed against them
+if {[info exists ::env(ITP_CTS_BALANCE)] && $::env(ITP_CTS_BALANCE)} {
+  source $::env(ITP_FLOW)/cts_balance.tcl
+}
+
 # Collect the macro clock pins, which the tree left unconnected
 set macro_iterms {}
 foreach inst [$block getInsts] {

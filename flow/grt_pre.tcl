@@ -14,6 +14,17 @@
 # 95.7 ps.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
+
+# Detailed route of run flow-15 left 32,063 violations after its first pass,
+# about 24,000 of them on M2 and M3 (end-of-line keep-out, spacing and shorts
+# at pin access), and took 3 h 59 min. Its global route used 49% of M2 and
+# 47% of M3 but 22% of M5 and 2.5% of M7 (run flow-17, the same settings).
+# GRT_PIN_LAYERS=1 keeps more of M2 and M3 for pin access and moves the long
+# wires up (run flow-18).
+if {[info exists ::env(ITP_GRT_PIN_LAYERS)] && $::env(ITP_GRT_PIN_LAYERS)} {
+  set_global_routing_layer_adjustment M2 0.60
+  set_global_routing_layer_adjustment M3 0.50
+}
 set_global_routing_layer_adjustment M4-M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.25
