@@ -3,23 +3,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(ITP_DB)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set ::clock_tree_built 1
-read_sdc $::env(ITP_ROOT)/constraints/itp.func.sdc
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ITP_FLOW)/rc.tcl
 
-# Read the extraction, or estimate from the global route
-if {[info exists ::env(ITP_SPEF)] && $::env(ITP_SPEF) ne ""} {
+# Read the extraction, or estimate from the global route, or from the
+# placement with ideal clocks before the tree is built
+set placed [expr {!([info exists ::env(ITP_SPEF)] && $::env(ITP_SPEF) ne "") && ![grt::have_routes]}]
+set ::clock_tree_built [expr {!$placed}]
+read_sdc $::env(ITP_ROOT)/constraints/itp.func.sdc
+if {$placed} {
+  estimate_parasitics -placement
+  puts "room: parasitics from placement, ideal clocks"
+} elseif {[info exists ::env(ITP_SPEF)] && $::env(ITP_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ITP_SPEF)
   }
   puts "room: parasitics from $::env(ITP_SPEF)"
-} elseif {[grt::have_routes]} {
+} else {
+  set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
   puts "room: parasitics from the global route"
-} else {
-  error "room: no extraction and no global route in $::env(ITP_DB)"
 }
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -59,9 +63,9 @@ proc free_sites {x y half} {
 
 # Report each ECO's endpoints and the free sites around them
 set groups {
-  {A select u_select.l5_pointer* u_select.l5_offset* u_select.l5_confidence* u_select.l5_record*provider*}
-  {A update u_update.stage_* u_update.work_record_q*}
-  {B update u_update.stage_tag_changed_q* u_update.stage_slot_alloc_q* u_update.stage_spill_alloc_q* u_update.stage_ovf_changed_q* u_update.stage_victim*}
+  {A select u_select.l5_pointer* u_select.l5_offset* u_select.l5_confidence* u_select.l5_overflow_pick* u_result.predict_meta*}
+  {A update u_update.preference_q* u_update.stage_ovf_current_q* u_update.stage_ovf_right_q* u_update.work_record_q*}
+  {B update u_update.stage_tag_changed_q* u_update.stage_slot_alloc_q* u_update.stage_spill_alloc_q* u_update.stage_ovf_changed_q* u_update.stage_region_alloc_q* u_update.stage_written_slot_q*}
 }
 foreach group $groups {
   set patterns [lassign $group eco unit]
@@ -74,7 +78,8 @@ foreach group $groups {
     }
   }
   if {[llength $cells] == 0} {
-    error "room: ECO $eco $unit matches no flip-flop"
+    puts "room: ECO $eco $unit matches no flip-flop"
+    continue
   }
   set worst 1e9
   set worst_name ""

@@ -113,3 +113,26 @@ endpoints. ``flow-15`` lost 12.9 ps of this slack at SS in detailed route
 and extraction (+19.9 to +7.0 ps), so a new gate level of about 18 ps on
 the update unit's endpoints does not fit without registering it (review
 finding E2).
+
+Patched RTL on the same floorplan
+---------------------------------
+
+Each level's patched RTL (``make eco-src``) was synthesized and placed with
+A0's settings (``make place FLOW_WORK=... RTL_FILES=...``), at 79,053 cells
+for ``eco_a`` and 78,869 for ``eco_b`` against A0's 78,587. The cell counts
+are those of a new synthesis, not of the netlist change. On placement
+estimates with ideal clocks, before the tree and its repair:
+
+============  ===============  ===============  ===============
+endpoints     A0               ``eco_a``        ``eco_b``
+============  ===============  ===============  ===============
+A select      +185.3 ps        +111.7 ps        +37.5 ps
+A update      +95.5 ps         +81.7 ps         +114.2 ps
+B update      -115.4 ps        -121.9 ps        +30.1 ps
+============  ===============  ===============  ===============
+
+Each synthesis places the whole block anew, and A0's own ECO B endpoints
+move by over 100 ps between placements, so these figures do not separate
+the patch's delay from the placement's. They show no endpoint that the
+patch puts out of reach of the repair. The delay that counts is that of
+the netlist change on A0's routed database, which has not been made yet.
