@@ -45,7 +45,7 @@ ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
 	NUM_CORES=4
 
-.PHONY: eco-netlist eco-edit eco-route eco-timing eco-final eco-gds
+.PHONY: eco-netlist eco-edit
 
 # Synthesize the level's patch module to LVT cells
 eco-netlist:

@@ -1,0 +1,723 @@
+# Netlist ECO on a placed or routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ITP_FLOW)/clock_arrival.tcl
+set step $::env(ITP_ECO_STEP)
+set out $::env(ITP_ECO_OUT)
+set hold_margin [expr {[info exists ::env(ITP_ECO_HOLD_MARGIN)] ? $::env(ITP_ECO_HOLD_MARGIN) : 10.0}]
+set search_radius 20.0
+file mkdir $out
+
+proc stamp {label} {
+  set seconds [expr {([clock milliseconds] - $::step_start) / 1000.0}]
+  set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
+  puts [format "eco: %s after %.1f s, peak memory %.2f GB" $label $seconds [expr {$peak / 1048576.0}]]
+}
+set ::step_start [clock milliseconds]
+
+# Read a database with its libraries, constraints and wire models
+proc load_session {database} {
+  read_db $database
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  set ::clock_tree_built 1
+  read_sdc $::env(ITP_ROOT)/constraints/itp.func.sdc
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(ITP_FLOW)/rc.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  stamp "loaded $database"
+}
+
+# Parasitics from an extraction, the global route or placement
+proc parasitics {source} {
+  switch -- $source {
+    spef {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ITP_ECO_SPEF)
+      }
+    }
+    extract {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      write_spef $::out/eco.spef
+      foreach corner {slow fast} {
+        read_spef -corner $corner $::out/eco.spef
+      }
+    }
+    grt {
+      estimate_parasitics -global_routing
+    }
+    default {
+      estimate_parasitics -placement
+    }
+  }
+}
+
+# Report setup and hold at both corners
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      set slack [get_property $worst slack]
+      set endpoint [get_full_name [get_property $worst endpoint]]
+      set failing [llength [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]]
+      puts [format "timing: %-6s %-5s %-4s worst %7.1f ps, %5d failing endpoints, worst at %s" \
+        $label $check $corner $slack $failing $endpoint]
+    }
+  }
+}
+
+# Register name without the suffix that synthesis gives a flip-flop
+proc register_key {name} {
+  regsub {\$_[A-Z0-9_]+$} $name {} key
+  return [string map {\\ {}} $key]
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# Walk a clock net back through buffers and inverters to its clock gate or port
+proc clock_group {net} {
+  set start [$net getName]
+  if {[dict exists $::group_of_net $start]} {
+    return [dict get $::group_of_net $start]
+  }
+  set group ""
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      set group [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set group [$inst getName]
+      break
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set group [$inst getName]
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  dict set ::group_of_net $start $group
+  return $group
+}
+
+# Find the net past the buffer of an input port
+proc input_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_[string tolower $pin]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Follow a scan input back through buffers to the cell or port that drives it
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DLL)} $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc scan_input {inst} {
+  return [$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "D" : "SI"}]]
+}
+
+# Scan chains from each scan_in port, as lists of cells
+proc scan_chains {} {
+  set next [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DLL)} [[$inst getMaster] getName]]} continue
+    set source [scan_source [scan_input $inst]]
+    if {$source ne ""} {
+      dict set next $source $inst
+    }
+  }
+  set chains {}
+  for {set index 0} {$index < 8} {incr index} {
+    set chain {}
+    set key scan_in\[$index\]
+    while {[dict exists $next $key]} {
+      set key [dict get $next $key]
+      lappend chain $key
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc chain_lengths {chains} {
+  set lengths {}
+  foreach chain $chains {
+    set count 0
+    foreach inst $chain {
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr count
+      }
+    }
+    lappend lengths $count
+  }
+  return $lengths
+}
+
+proc free_sites {x y radius} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {int($radius * $micron)}]
+  set x0 [expr {$x - $reach}]
+  set x1 [expr {$x + $reach}]
+  set y0 [expr {$y - $reach}]
+  set y1 [expr {$y + $reach}]
+  set total 0
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < $y0 || [$box yMin] > $y1 || [$box xMax] < $x0 || [$box xMin] > $x1} continue
+    set width [[$row getSite] getWidth]
+    set low [expr {max([$box xMin], $x0)}]
+    set high [expr {min([$box xMax], $x1)}]
+    dict set rows [$box yMin] [list $low $high $width [$box yMax]]
+    incr total [expr {($high - $low) / $width}]
+  }
+  set used 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMax] < $y0 || [$box yMin] > $y1 || [$box xMax] < $x0 || [$box xMin] > $x1} continue
+    if {[[$inst getMaster] isFiller]} continue
+    dict for {row_y row} $rows {
+      lassign $row low high width row_top
+      if {[$box yMin] >= $row_top || [$box yMax] <= $row_y} continue
+      set covered [expr {min([$box xMax], $high) - max([$box xMin], $low)}]
+      if {$covered > 0} {
+        incr used [expr {$covered / $width}]
+      }
+    }
+  }
+  return [list $total [expr {$total - $used}]]
+}
+
+# ---------------------------------------------------------------------------
+# Edit: cells, nets, scan, placement and hold
+# ---------------------------------------------------------------------------
+
+if {$step eq "edit"} {
+  load_session $::env(ITP_ECO_START)
+  set source $::env(ITP_ECO_PARASITICS)
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set micron [$block getDbUnitsPerMicron]
+  parasitics $source
+  report_slack before
+  stamp "timing before the patch"
+  if {$source eq "grt"} {
+    global_route -start_incremental
+  }
+  source $::env(ITP_ECO_PATCH)
+  set ::group_of_net [dict create]
+  set start_count [llength [$block getInsts]]
+
+  # Index the registers by name
+  set registers [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_register $inst]} {
+      dict set registers [register_key [$inst getName]] $inst
+    }
+  }
+  proc register {target bit} {
+    set name [expr {$bit eq "" ? $target : "$target\[$bit\]"}]
+    if {[dict exists $::registers $name]} {
+      return [dict get $::registers $name]
+    }
+    if {$bit eq "" && [dict exists $::registers "$target\[0\]"]} {
+      return [dict get $::registers "$target\[0\]"]
+    }
+    error "eco: no register $name in the database"
+  }
+
+  # Bind the patch's ports to the database's nets
+  set net_of [dict create]
+  set replaced {}
+  set clock_targets [dict create]
+  set touched [dict create]
+  foreach binding $eco_bindings {
+    lassign $binding direction kind target bit net_bit
+    switch -- $kind {
+      qn {
+        dict set net_of $net_bit [output_net [register $target $bit] QN]
+      }
+      d {
+        set net [[[register $target $bit] findITerm D] getNet]
+        dict set net_of $net_bit $net
+      }
+      port {
+        dict set net_of $net_bit [input_net [expr {$bit eq "" ? $target : "$target\[$bit\]"}]]
+      }
+      clock {
+        set flop [register $target $bit]
+        dict set clock_targets $net_bit [clock_group [[$flop findITerm CLK] getNet]]
+      }
+      next {
+        lappend replaced [list [register $target $bit] $net_bit]
+      }
+      default {
+        error "eco: binding kind $kind is not known"
+      }
+    }
+    puts "eco: $direction $kind $target$bit bound"
+  }
+
+  # Create the cells, flip-flops as their scan twins
+  set new_cells {}
+  set new_flops {}
+  set scan_enable [$block findNet scan_en]
+  foreach cell $eco_cells {
+    lassign $cell name master_name pins
+    if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} {
+      set master_name SDF${edge}x${drive}_ASAP7_75t_$vt
+    }
+    set master [$db findMaster $master_name]
+    set name [string map {\\ {}} $name]
+    set name [string map {[ \\[ ] \\]} $name]
+    if {$master eq "NULL"} {
+      error "eco: no master $master_name"
+    }
+    if {[$block findInst $name] ne "NULL"} {
+      error "eco: $name is already in the database"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend new_cells $inst
+    foreach pair $pins {
+      lassign $pair pin bit
+      if {[dict exists $clock_targets $bit]} {
+        continue
+      }
+      if {![dict exists $net_of $bit]} {
+        dict set net_of $bit [odb::dbNet_create $block ${eco_level}_net_$bit]
+      }
+      [$inst findITerm $pin] connect [dict get $net_of $bit]
+    }
+    if {[string match SDF* $master_name]} {
+      [$inst findITerm SE] connect $scan_enable
+      lappend new_flops [list $inst [dict get $clock_targets [lindex [lsearch -index 0 -inline $pins CLK] 1]]]
+    }
+  }
+  puts "eco: [llength $new_cells] cells created, [llength $new_flops] of them scan flip-flops"
+
+  # Hand each replaced D pin to the patch, and sweep the logic left without loads
+  set swept 0
+  foreach pair $replaced {
+    lassign $pair flop bit
+    set iterm [$flop findITerm D]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [dict get $net_of $bit]
+    dict set touched [$old getName] 1
+    set queue [list $old]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+      set loads 0
+      foreach item [$net getITerms] {
+        if {[$item isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[is_register $inst] || [[$inst getMaster] isBlock] || [llength [$inst getITerms]] > 8} continue
+      foreach item [$inst getITerms] {
+        if {[$item isInputSignal] && [$item getNet] ne "NULL"} {
+          lappend queue [$item getNet]
+          dict set touched [[$item getNet] getName] 1
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr swept
+    }
+  }
+  puts "eco: [llength $replaced] D pins given to the patch, $swept cells swept"
+
+  # Aim each cell at the mean of the fixed pins on its nets, then relax
+  # over the new cells for a few rounds
+  set is_new [dict create]
+  foreach inst $new_cells {
+    dict set is_new [$inst getName] 1
+  }
+  set anchors [dict create]
+  set all_x 0
+  set all_y 0
+  set all_count 0
+  foreach inst $new_cells {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || $net eq $scan_enable} continue
+      foreach other [$net getITerms] {
+        if {[dict exists $is_new [[$other getInst] getName]]} continue
+        lappend points [centre [$other getInst]]
+        if {[llength $points] > 50} break
+      }
+    }
+    dict set anchors [$inst getName] $points
+    foreach point $points {
+      incr all_x [lindex $point 0]
+      incr all_y [lindex $point 1]
+      incr all_count
+    }
+  }
+  if {$all_count == 0} {
+    error "eco: the patch touches no existing cell"
+  }
+  set centre_x [expr {$all_x / $all_count}]
+  set centre_y [expr {$all_y / $all_count}]
+  set target [dict create]
+  foreach inst $new_cells {
+    dict set target [$inst getName] [list $centre_x $centre_y]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    foreach inst $new_cells {
+      set points [dict get $anchors [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || $net eq $scan_enable} continue
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {$other_name ne [$inst getName] && [dict exists $is_new $other_name]} {
+            lappend points [dict get $target $other_name]
+          }
+        }
+      }
+      if {[llength $points] == 0} continue
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      dict set target [$inst getName] [list $x $y]
+    }
+  }
+
+  # Report the free sites near the patch
+  lassign [free_sites $centre_x $centre_y $search_radius] sites free
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set needed 0
+  foreach inst $new_cells {
+    incr needed [expr {[[$inst getMaster] getWidth] / $site_width}]
+  }
+  puts [format "eco: patch centre at (%.2f, %.2f) um; %d free sites of %d within %.0f um, %d needed" \
+    [expr {double($centre_x) / $micron}] [expr {double($centre_y) / $micron}] $free $sites $search_radius $needed]
+
+  # Clock each new flip-flop from the nearest leaf net of its group
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_register $inst] || [dict exists $is_new [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend leaves [clock_group $net] [list $net [centre $inst]]
+  }
+  foreach pair $new_flops {
+    lassign $pair flop group
+    if {![dict exists $leaves $group]} {
+      error "eco: clock group $group has no flip-flops"
+    }
+    lassign [dict get $target [$flop getName]] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf [dict get $leaves $group] {
+      lassign $leaf net point
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    [$flop findITerm CLK] connect $best
+    dict set touched [$best getName] 1
+    puts [format "eco: %s clocked from %s of group %s, %.1f um from its nearest sink" [$flop getName] \
+      [$best getName] $group [expr {$best_distance / double($micron)}]]
+  }
+
+  # Stitch each new flip-flop into a chain of the least length, so that the
+  # chains stay within one flip-flop of each other. A cut between two
+  # flip-flops of the new one's clock group is preferred, then a cut beside
+  # one of them, because a neighbour on another branch needs hold margin
+  # for the skew between the branches.
+  set chains [scan_chains]
+  set lengths_before [chain_lengths $chains]
+  puts "eco: scan chain lengths before [join $lengths_before {, }]"
+  set lengths $lengths_before
+  foreach pair $new_flops {
+    lassign $pair flop group
+    lassign [dict get $target [$flop getName]] x y
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set best ""
+    set best_score 1e18
+    foreach index [lsearch -all -exact $lengths $shortest] {
+      set chain [lindex $chains $index]
+      for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+        set previous [lindex $chain $position]
+        set following [lindex $chain $position+1]
+        if {![is_register $previous] || ![is_register $following]} continue
+        set matches [expr {([clock_group [[$previous findITerm CLK] getNet]] eq $group)
+          + ([clock_group [[$following findITerm CLK] getNet]] eq $group)}]
+        lassign [centre $previous] px py
+        lassign [centre $following] fx fy
+        set score [expr {(2 - $matches) * 1e12 + abs($px - $x) + abs($py - $y) + abs($fx - $x) + abs($fy - $y)}]
+        if {$score < $best_score} {
+          set best [list $index $position $matches]
+          set best_score $score
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no chain of length $shortest has a place for [$flop getName]"
+    }
+    lassign $best index position matches
+    set chain [lindex $chains $index]
+    set previous [lindex $chain $position]
+    set following [lindex $chain $position+1]
+    set scan_net [[scan_input $following] getNet]
+    [$flop findITerm SI] connect $scan_net
+    [scan_input $following] disconnect
+    [scan_input $following] connect [output_net $flop QN]
+    dict set touched [$scan_net getName] 1
+    lset chains $index [linsert $chain $position+1 $flop]
+    lset lengths $index [expr {[lindex $lengths $index] + 1}]
+    puts "eco: [$flop getName] stitched into chain $index at position [expr {$position + 1}], between [$previous getName] and [$following getName], $matches of them in group $group"
+  }
+  set lengths_after [chain_lengths [scan_chains]]
+  puts "eco: scan chain lengths after [join $lengths_after {, }]"
+  set spread_before [expr {[tcl::mathfunc::max {*}$lengths_before] - [tcl::mathfunc::min {*}$lengths_before]}]
+  set spread_after [expr {[tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_after]}]
+  if {$spread_after > max(1, $spread_before)} {
+    error "eco: scan chains now differ by $spread_after flip-flops"
+  }
+
+  # Lift the filler cells, to be put back where no new cell lands
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  if {[llength $fillers]} {
+    remove_fillers
+  }
+
+  # Legalize the new cells with every other cell locked
+  proc legalize {cells} {
+    set block [ord::get_db_block]
+    set status [dict create]
+    set moving [dict create]
+    foreach inst $cells {
+      dict set moving [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+      if {[dict exists $moving [$inst getName]]} continue
+      set now [$inst getPlacementStatus]
+      if {$now eq "PLACED"} {
+        dict set status [$inst getName] $now
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    dict for {name now} $status {
+      [$block findInst $name] setPlacementStatus $now
+    }
+  }
+  foreach inst $new_cells {
+    lassign [dict get $target [$inst getName]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  legalize $new_cells
+  set farthest 0.0
+  foreach inst $new_cells {
+    lassign [dict get $target [$inst getName]] x y
+    lassign [centre $inst] cx cy
+    set farthest [expr {max($farthest, (abs($cx - $x) + abs($cy - $y)) / double($micron))}]
+  }
+  puts [format "eco: new cells placed at most %.1f um from their aim" $farthest]
+  stamp "cells created, stitched and placed"
+
+  # Nets whose pins changed or that the new cells reach
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ne $scan_enable} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+
+  # Delay the new short paths at the fast corner before the route
+  proc refresh {source} {
+    if {$source eq "grt"} {
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      global_route -start_incremental
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  refresh [expr {$source eq "grt" ? "grt" : "placement"}]
+  set endpoints {}
+  foreach pair $new_flops {
+    set flop [lindex $pair 0]
+    lappend endpoints [$flop findITerm D] [$flop findITerm SI]
+  }
+  foreach pair $replaced {
+    lappend endpoints [[lindex $pair 0] findITerm D]
+  }
+  foreach chain [scan_chains] {
+    for {set position 0} {$position < [llength $chain] - 1} {incr position} {
+      if {[dict exists $is_new [[lindex $chain $position] getName]]} {
+        lappend endpoints [scan_input [lindex $chain $position+1]]
+      }
+    }
+  }
+  set delay_cells {}
+  set delay_master BUFx2_ASAP7_75t_L
+  for {set round 0} {$round < 6} {incr round} {
+    set added 0
+    foreach iterm $endpoints {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_min]
+      if {$slack >= $hold_margin} continue
+      set name ${eco_level}_hold_[llength $delay_cells]
+      lassign [centre [$iterm getInst]] x y
+      insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [lindex [lsearch -all -inline -glob [lmap item [$block getInsts] {$item getName}] ${name}*] 0]
+        set inst [$block findInst $inst]
+      }
+      lappend delay_cells $inst
+      lappend new_cells $inst
+      foreach item [$inst getITerms] {
+        if {[$item getNet] ne "NULL" && ![[$item getNet] isSpecial]} {
+          dict set touched [[$item getNet] getName] 1
+        }
+      }
+      puts [format "eco: delay cell %s before %s, hold slack was %.1f ps" [$inst getName] [get_full_name $pin] $slack]
+      incr added
+    }
+    if {$added == 0} break
+    legalize $delay_cells
+    refresh [expr {$source eq "grt" ? "grt" : "placement"}]
+  }
+  puts "eco: [llength $delay_cells] delay cells for hold"
+  if {$source eq "grt"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+
+  # Put the fillers back where they still fit, and fill the rest of the gaps
+  if {[llength $fillers]} {
+    set kept 0
+    foreach filler $fillers {
+      lassign $filler name master_name location orient
+      set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      set box [$inst getBBox]
+      set clash 0
+      foreach cell $new_cells {
+        set other [$cell getBBox]
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+            && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+          set clash 1
+          break
+        }
+      }
+      if {$clash} {
+        odb::dbInst_destroy $inst
+      } else {
+        incr kept
+      }
+    }
+    filler_placement -prefix ${eco_level}_FILLER_ $::env(FILL_CELLS)
+    puts "eco: $kept of [llength $fillers] filler cells kept"
+  }
+  global_connect
+  check_placement -verbose
+
+  # Remove the old wires of every touched net, and record them for the route
+  set wired 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      dict unset touched $name
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wired
+    }
+  }
+  set handle [open $out/touched_nets.txt w]
+  puts $handle [join [lsort [dict keys $touched]] \n]
+  close $handle
+  set added_count [expr {[llength [$block getInsts]] - $start_count}]
+  puts "eco: [dict size $touched] touched nets, $wired of them had wires; $added_count cells added (fill excluded: [llength $new_cells] new), $swept removed"
+
+  report_slack after
+  foreach pair $new_flops {
+    report_checks -path_delay max -to [get_pins [[lindex $pair 0] getName]/D] -format end -scenes slow
+    report_checks -path_delay min -to [get_pins [[lindex $pair 0] getName]/D] -format end -scenes fast
+  }
+  stamp "edit done"
+  write_db $out/eco_edit.odb
+  if {[info exists ::env(ITP_ECO_DEF)] && $::env(ITP_ECO_DEF)} {
+    write_def $out/eco_edit.def
+  }
+  exit
+}
