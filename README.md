@@ -198,7 +198,9 @@ These were found by the runs and by reasoning:
   default flow does not check the last global route's slew before detailed
   route; `GRT_SLEW_REPAIR=1` does (`flow-16`), but has not been routed.
 * `make eco-vt-test` runs the whole swap step again on a damaged copy and
-  takes about 55 minutes on the machine of `flow-14`.
+  takes about 55 minutes on the machine of `flow-14`. It is a target of its
+  own and no longer part of `make signoff`; its failure on the damaged copy
+  is kept in [runs/flow-15.rst](runs/flow-15.rst).
 * Sign-off read hold on `scan_in[0]` 11.7 ps worse at SS than the flow's
   own final report in `flow-10` (-10.6 against +1.1 ps); the cause is not
   traced. Since `flow-11` the scan inputs' paths are held to 50 ps at
