@@ -399,11 +399,17 @@ tree-check-test: $(ROUTED_DB)
 SIGNOFF_CHECKS := signoff-run flow-check flow-test routed-check routed-check-test tree-check tree-check-test \
 	fourstate vt-mix vt-mix-test scan-sim scan-sim-test
 
+# The sign-off run goes beside the own checks, which each take one or two
+# threads and a few GB, and its log is printed when both have ended.
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
-	for check in $(SIGNOFF_CHECKS); do \
+	mkdir -p $(FLOW_WORK); \
+	$(MAKE) --no-print-directory signoff-run > $(FLOW_WORK)/signoff-run.log 2>&1 & run_job=$$!; \
+	for check in $(filter-out signoff-run,$(SIGNOFF_CHECKS)); do \
 		$(MAKE) --no-print-directory $$check PLACED_DB=$(ROUTED_DB) || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	wait $$run_job || { echo "signoff: signoff-run FAILED"; status=1; }; \
+	cat $(FLOW_WORK)/signoff-run.log; \
 	echo "signoff: own checks and sign-off run finished, exit $$status"; \
 	exit $$status
 
