@@ -26,7 +26,8 @@ whose stage inputs equal eafebcc's. ``flow-15`` starts from ``flow-14``'s
 tree and gives the figures of its final report after the swaps; its stages
 after detailed route ran at ae4aa72, whose stage inputs equal 3e22518's.
 ``flow-16`` starts from the same tree and gives its global route's
-figures.
+figures. ``flow-17`` and ``flow-18`` give their global route's figures,
+and ``flow-18``'s DRC count is the router's after its first pass.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -85,6 +86,12 @@ flow-15         GDS, whole       +7.0        0          +1.3      0           0 
 flow-16         global route     +19.9       0          +12.0     0           not     not            5622208
                 with the slew                                                 run     recorded
                 step, stopped
+flow-17         global route,    +19.9       0          +12.0     0           not     not            d5f02e3
+                rebuilt, not                                                  run     recorded
+                routed
+flow-18         detailed         +17.3       0          +12.0     0           30,835  not            d4ffac7
+                route, first                                                          recorded
+                passes
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -196,3 +203,14 @@ Records
    the repair at the end of the hook stopped on EST-0104, and in a session
    of its own (``GRT_SLEW_REPAIR=1``) it took the slew tail away at global
    route with 25 buffers. Not routed.
+
+``flow-17.rst``
+   A0 rebuilt to global route with ``flow-15``'s figures, and the diagnosis
+   of its clock spread (above the clock gates and in the hooks' net
+   splits), hold buffers by class and group, router load by layer and
+   rule, tile maps (``flow-17_*.png``), and the room that the ECOs find.
+
+``flow-18.rst``
+   Closure attempt: the tree's early branches delayed and M2 and M3 kept
+   freer at global route. Skew and hold buffers fell, the router's first
+   pass took half the time, and the macro branch lost its lead.

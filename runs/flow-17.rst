@@ -1,4 +1,4 @@
-Run flow-17: A0 rebuilt to global route, and where its clock spread, hold buffers and router load come from
+Run flow-17: A0 rebuilt to global route, and the causes of its clock spread, hold buffers and router load
 =========================================================================================================
 
 This run rebuilt A0 from a clean build folder at d5f02e3, whose stage
@@ -94,19 +94,19 @@ Room for the ECOs
 
 On this global route at SS:
 
-========  ======================================  ============  ===============
-ECO       endpoints                               worst setup   free sites
-                                                  slack         within 20 um
-========  ======================================  ============  ===============
-A select  ``l5_pointer``, ``l5_offset``,          +36.7 ps      58,826
+========  =========================================  ============  ===============
+ECO       endpoints                                  worst setup   free sites
+                                                     slack         within 20 um
+========  =========================================  ============  ===============
+A select  ``l5_pointer``, ``l5_offset``,             +36.7 ps      58,826
           ``l5_confidence`` (30 flip-flops)
-A update  ``u_update.stage_*``, ``work_record_q``  +19.9 ps      45,424
+A update  ``u_update.stage_*``, ``work_record_q``     +19.9 ps      45,424
           (390 flip-flops)
-B update  ``stage_tag_changed_q``,                +19.9 ps      9,991
+B update  ``stage_tag_changed_q``,                   +19.9 ps      9,991
           ``stage_slot_alloc_q``,
           ``stage_spill_alloc_q``,
           ``stage_ovf_changed_q``
-========  ======================================  ============  ===============
+========  =========================================  ============  ===============
 
 Sites are counted in a 40 by 40 um square around the mean position of the
 endpoints. ``flow-15`` lost 12.9 ps of this slack at SS in detailed route
