@@ -1,5 +1,5 @@
 Run flow-18: branch balancing and free pin layers (closure attempt)
-==================================================================
+===================================================================
 
 This run takes ``flow-17``'s placement (its build folder up to
 ``3_place.odb``, copied with its content stamps) through the tree, global
