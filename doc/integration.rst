@@ -4,10 +4,12 @@ Integration notes
 You place one ITP in each core, between fetch to the north and the branch
 unit and retire to the south. The block is one flat level and is handed
 over as a hard macro with its LEF, Liberty views for the slow and fast
-corners, the routed netlist, SPEF and GDS. Those views come from the routed
-database (``make views``), which has not been built yet, so this page gives
-only what the core around the block must provide. The port list and the transfer rules
-are in :doc:`interface`.
+corners, the routed netlist, SPEF and GDS. ``make views`` writes them from
+the routed A0 database, each corner in a session of its own (run
+``flow-15``). The port list and the transfer rules are in :doc:`interface`.
+
+The macros' Liberty views are typical only, so every slack on a path into
+or out of a macro is an estimate.
 
 Clocks and resets
 -----------------
@@ -65,3 +67,19 @@ Keep-out
 The square of 18 by 18 um centred 60 um from the west edge at mid-height is
 reserved for the core's process monitor and thermal sensor. The block has no
 cell, macro or wire on M1 to M4 there. You may route over it on M5 and above.
+
+Steppings
+---------
+
+Two steppings are delivered. A0 is the design signed off by run
+``flow-15``. B0 adds ECO A (the overflow preference counter) and ECO B
+(useful slots never replaced), described in :doc:`specification`,
+Steppings. Both have the same ports, pin order, clocks, resets, timing
+budgets, outline, keep-out and power feed, so one parent floorplan serves
+both. What you see at the ports differs only in the targets that some
+lookups return and in the way some updates train the tables, as
+:doc:`interface`, Steppings, gives. B0 is made by netlist changes on A0's
+routed database, with macros, clock tree, pins and the rest of the
+placement unchanged.
+
+B0 has not been built or signed off yet, so only A0's views exist.
