@@ -74,5 +74,27 @@ Detailed route
 The first pass took 19 min 34 s on 12 threads against ``flow-15``'s 42.9
 minutes, and left 30,835 violations against 32,063, with 37.1 GB at its end
 and a peak of 39.1 GB, the same as ``flow-15``. Freeing M2 and M3 halved
-the pass's time but not its violations or its memory. The later passes
-are given below as far as they ran in this session.
+the pass's time but not its violations or its memory. The route then
+ended with no violation after 7 passes, in 1 h 21 min 25 s against
+``flow-15``'s 3 h 59 min, with a peak of 44.0 GB::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 14:26:26, elapsed time = 01:21:25, memory = 36186.70 (MB), peak = 43974.77 (MB)
+
+====  =============  ==========  ==========
+pass  violations     time        peak (GB)
+====  =============  ==========  ==========
+0     30,835         19:34       39.1
+1     3,525          26:26       44.0
+2     2,188          18:21       44.0
+3     58             9:54        44.0
+4     17             2:19        44.0
+5     11             0:51        44.0
+6     0              3:56        44.0
+====  =============  ==========  ==========
+
+The time target of 90 minutes is met; the memory target of 32 GB is not,
+since memory did not follow the violations. The routed database
+(``5_route.odb``) was not taken through the threshold-voltage step, the
+final report, extraction or sign-off in this session, so its slack after
+route is not known, and its macro lead already fails the tree check.

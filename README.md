@@ -43,12 +43,12 @@ signed off**, and neither is the intermediate level `eco_a`.
   [runs/flow-17.rst](runs/flow-17.rst)). Run `flow-18`
   (`CTS_BALANCE=1 GRT_PIN_LAYERS=1`, both off by default; see
   [runs/flow-18.rst](runs/flow-18.rst)) took skew at global route from
-  287.8 to 178.0 ps at SS and hold buffers from 5,846 to 4,417, and halved
-  the router's first pass (19.6 against 42.9 minutes) with the same
-  violations and memory; it lost the macro branch's lead (13.4 ps at FF
-  against 40 to 60) and was not finished. The targets of 150 ps skew,
-  2,900 hold buffers, a 40 to 60 ps macro lead, a detailed route of 90
-  minutes in 32 GB and a 4-hour clean-checkout `make signoff` are not met.
+  287.8 to 178.0 ps at SS and hold buffers from 5,846 to 4,417, and
+  detailed route ended clean in 1 h 21 min against 3 h 59 min, at the same
+  peak of 44.0 GB; it lost the macro branch's lead (13.4 ps at FF against
+  40 to 60) and was not taken past detailed route. The targets of 150 ps
+  skew, 2,900 hold buffers, a 40 to 60 ps macro lead, 32 GB for detailed
+  route and a 4-hour clean-checkout `make signoff` are not met.
   Two attempts on the tree are recorded (one, with the tree builder's
   macro clustering, in the session before `flow-17`, whose log was lost
   with its machine, gave 529.1 ps of skew before repair; `flow-18` is the
