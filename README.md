@@ -56,7 +56,12 @@ signed off**, and neither is the intermediate level `eco_a`.
 * **ECO A and ECO B.** The RTL, model, specification and interface changes
   are patches in `eco/` (`make eco-src` applies them), and the netlist ECO
   engine's edit step exists (`make eco-netlist eco-edit`, tried on a
-  global route). Not done: the testbench patch of ECO B, the route step of
+  global route). Each stepping's testbench passes its 12 runs through
+  `signoff` and fails on the level before it; for `eco_a`, coverage is
+  99.76% of lines and 99.70% of branches, mutants 30 of 30 and control 18
+  of 20, with the two survivors of A0 still unanswered. Not done: coverage
+  and mutants of `eco_b`, ECO B's directed cases for two predictions of one
+  entry in flight and for a skipped spill, the route step of
   the engine and its trial patch on a routed A0 (review finding E1), the
   patch modules of each ECO, the `[frozen]` tables and sign-off of the ECO
   levels, `make handoff`, and CI for the ECO levels. ECO A's
