@@ -117,11 +117,12 @@ DETAILED_ROUTE_END_ITERATION ?= 64
 LOGS := $(FLOW_WORK)/logs/asap7/itp/base
 # CTS_BALANCE=1 delays the early branches of the tree after its hooks'
 # copies and splits (flow/cts_balance.tcl), and GRT_PIN_LAYERS=1 keeps more
-# of M2 and M3 free at global route. Both are off by default: run flow-18
-# took them to global route and detailed route, and the signed-off run
-# flow-15 was made without them.
-CTS_BALANCE ?= 0
-GRT_PIN_LAYERS ?= 0
+# of M2 and M3 free at global route. Both are on by default since run
+# flow-19: run flow-18 took them through detailed route in 1 h 21 min
+# against flow-15's 3 h 59 min. The signed-off run flow-15 was made with
+# both at 0.
+CTS_BALANCE ?= 1
+GRT_PIN_LAYERS ?= 1
 export ITP_CTS_BALANCE := $(CTS_BALANCE)
 export ITP_GRT_PIN_LAYERS := $(GRT_PIN_LAYERS)
 CTS_INPUTS := $(RESULTS)/3_place.odb flow/config.mk flow/backend.mk flow/cts_pre.tcl flow/cts_post.tcl \

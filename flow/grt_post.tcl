@@ -80,9 +80,8 @@ puts "grt: $trims trim buffers on the macro leaves"
 # took 7 ps of that, for 28.0 ps against the 30 to 70 ps that the tree
 # check wants, so the lower end is 42 ps. A late
 # branch gets one more delay buffer at the root's input each step. An early
-# one has a BUFx4 of the root's delay chain made a BUFx12 each step, since
-# taking a buffer out of the chain left the parasitics' state inconsistent
-# for the repair that follows (EST-0104, in the trial of this step).
+# one has a BUFx4 of the root's delay chain made a BUFx12 each step, and
+# once none is left, the chain's first buffer taken out.
 set clock_net [$block findNet clk]
 set root [$block findInst clk_macro_root]
 for {set step 0} {$step < 10} {incr step} {
@@ -101,12 +100,53 @@ for {set step 0} {$step < 10} {incr step} {
         break
       }
     }
-    if {$slow_buffer eq ""} {
+    if {$slow_buffer ne ""} {
+      puts "grt: $slow_buffer made a BUFx12"
+      global_route -start_incremental
+      replace_cell [get_cells $slow_buffer] BUFx12_ASAP7_75t_L
+      grt_update
+      continue
+    }
+    # Every delay buffer is a BUFx12 already: take out the one that the
+    # clock port drives, and join its load to the port's net. In run
+    # flow-18 the four upsizings left the branch 13.4 ps ahead. The
+    # resizer's own removal is used so that its parasitics stay
+    # consistent; the repair that failed on a removal by odb (EST-0104)
+    # no longer runs in this hook.
+    set first NULL
+    foreach iterm [$clock_net getITerms] {
+      if {[string match clk_macro_*delay_* [[$iterm getInst] getName]]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$first eq "NULL"} {
+      puts "grt: no delay buffer left in the macro branch's root chain"
       break
     }
-    puts "grt: $slow_buffer made a BUFx12"
+    set first_name [$first getName]
+    puts "grt: $first_name taken out of the macro branch's root chain"
     global_route -start_incremental
-    replace_cell [get_cells $slow_buffer] BUFx12_ASAP7_75t_L
+    # remove_buffers with an empty list strips every buffer, so the list
+    # is checked first
+    set cells [get_cells $first_name]
+    if {[llength $cells] != 1} {
+      error "grt: $first_name not found by the timer"
+    }
+    remove_buffers $cells
+    if {[$block findInst $first_name] ne "NULL"} {
+      # The resizer keeps some buffers (clock nets among them): join the
+      # load to the port's net by odb instead
+      puts "grt: the resizer kept $first_name; removed by odb"
+      set out_net [[$first findITerm Y] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $first} {
+          $iterm disconnect
+          $iterm connect $clock_net
+        }
+      }
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $out_net
+    }
     grt_update
   } else {
     set first NULL
