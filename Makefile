@@ -308,6 +308,14 @@ route-image: $(ROUTED_DB)
 	ITP_ROUTED=$(abspath $<) ITP_IMAGE=$(CURDIR)/runs/route.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -threads 1 -exit flow/route_image.tcl
 
+# Plain picture of macros, keep-out, cell density and pins, with no wires
+LAYOUT_DB ?= $(ROUTED_DB)
+LAYOUT_IMAGE ?= runs/layout.png
+
+.PHONY: layout-image
+layout-image: $(LAYOUT_DB)
+	openroad -python -no_splash -exit scripts/layout_picture.py --odb $< --out $(LAYOUT_IMAGE)
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -430,3 +438,4 @@ macros-test:
 
 include make/checks.mk
 include make/eco.mk
+include make/handoff.mk
