@@ -81,9 +81,10 @@ puts "grt: $trims trim buffers on the macro leaves"
 # check wants, so the lower end is 42 ps. A late
 # branch gets one more delay buffer at the root's input each step. An early
 # one has a BUFx4 of the root's delay chain made a BUFx12 each step, and
-# once none is left, the chain's first buffer taken out.
+# once none is left, the branch's buffers made SLVT.
 set clock_net [$block findNet clk]
 set root [$block findInst clk_macro_root]
+set vt_step 0
 for {set step 0} {$step < 10} {incr step} {
   set macro_mean [lindex [arrival_spread $macro_pins fast] 1]
   set launch_mean [lindex [arrival_spread $launch_pins fast] 1]
@@ -107,45 +108,45 @@ for {set step 0} {$step < 10} {incr step} {
       grt_update
       continue
     }
-    # Every delay buffer is a BUFx12 already: take out the one that the
-    # clock port drives, and join its load to the port's net. In run
-    # flow-18 the four upsizings left the branch 13.4 ps ahead. The
-    # resizer's own removal is used so that its parasitics stay
-    # consistent; the repair that failed on a removal by odb (EST-0104)
-    # no longer runs in this hook.
-    set first NULL
-    foreach iterm [$clock_net getITerms] {
-      if {[string match clk_macro_*delay_* [[$iterm getInst] getName]]} {
-        set first [$iterm getInst]
-      }
-    }
-    if {$first eq "NULL"} {
-      puts "grt: no delay buffer left in the macro branch's root chain"
+    # Every delay buffer is a BUFx12 already: move the branch's own buffers
+    # to SLVT, first those that every macro shares (the delay chain, root,
+    # trunks and fields), then each macro's leaf. In run flow-18 the four
+    # upsizings gained 4.1 ps and left the branch 13.4 ps ahead. Taking a
+    # buffer out of the chain, by odb or by remove_buffers, stops the
+    # resizer on an inconsistent parasitics state (EST-0104, run flow-19).
+    # Then each leaf's BUFx2 becomes a BUFx4, and last the trims go to
+    # SLVT too, which widens the spread a little.
+    set swap_class [lindex {shared leaf upsized trims} $vt_step]
+    incr vt_step
+    if {$swap_class eq ""} {
       break
     }
-    set first_name [$first getName]
-    puts "grt: $first_name taken out of the macro branch's root chain"
-    global_route -start_incremental
-    # remove_buffers with an empty list strips every buffer, so the list
-    # is checked first
-    set cells [get_cells $first_name]
-    if {[llength $cells] != 1} {
-      error "grt: $first_name not found by the timer"
-    }
-    remove_buffers $cells
-    if {[$block findInst $first_name] ne "NULL"} {
-      # The resizer keeps some buffers (clock nets among them): join the
-      # load to the port's net by odb instead
-      puts "grt: the resizer kept $first_name; removed by odb"
-      set out_net [[$first findITerm Y] getNet]
-      foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] ne $first} {
-          $iterm disconnect
-          $iterm connect $clock_net
-        }
+    set swapped {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![string match clk_macro_* $name] || ([string match *trim* $name] != ($swap_class eq "trims"))} {
+        continue
       }
-      odb::dbInst_destroy $first
-      odb::dbNet_destroy $out_net
+      set shared [expr {[string match clk_macro_*delay_* $name] || $name eq "clk_macro_root" \
+        || [regexp {^clk_macro_[a-z]+(_trunk)?$} $name]}]
+      if {$swap_class eq "upsized"} {
+        if {!$shared && $master eq "BUFx2_ASAP7_75t_SL"} {
+          lappend swapped [list $name BUFx4_ASAP7_75t_SL]
+        }
+      } elseif {$swap_class eq "trims"} {
+        if {[string match BUF*_ASAP7_75t_L $master]} {
+          lappend swapped [list $name [string range $master 0 end-1]SL]
+        }
+      } elseif {[string match BUF*_ASAP7_75t_L $master] && ($swap_class eq "shared") == $shared} {
+        lappend swapped [list $name [string range $master 0 end-1]SL]
+      }
+    }
+    puts "grt: [llength $swapped] buffers of the macro branch changed, step $swap_class"
+    global_route -start_incremental
+    foreach item $swapped {
+      lassign $item name master
+      replace_cell [get_cells $name] $master
     }
     grt_update
   } else {
