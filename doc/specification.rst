@@ -769,6 +769,61 @@ reloads ``tag_word`` with the useful bits clear. A second prediction of the
 same entry in flight therefore sees the clear before its own update. A spill
 that is skipped writes nothing, so the useful bits stay set.
 
+Placement of the changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change is made to A0's routed database by a netlist patch
+(``eco/eco_a/patch.v``, ``eco/eco_b/patch.v``). Because synthesis is flat,
+each patch takes its inputs from register outputs and from the D nets of
+flip-flops whose function does not change, and drives only the D pins of the
+registers that change. A new flip-flop is clocked from the nearest leaf net
+of the clock-gate group named in the patch, and is stitched into the
+shortest scan chain, between two flip-flops of its own group where possible.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - stage and module
+     - registers changed (D pin)
+     - registers added, and their clock-gate group
+     - patch cells
+   * - ECO A
+     - L4 and L5 in ``u_select``, the prediction in ``u_result``, U1 in
+       ``u_update``, each live checkpoint entry
+     - ``u_select.l5_pointer``, ``l5_offset``, ``l5_confidence`` (30 bits,
+       a 2:1 select on the overflow pick), ``u_result.predict_meta[7:6]``
+     - 27: ``u_update.preference_q[3:0]``, ``stage_ovf_current_q``,
+       ``stage_ovf_right_q`` and ``work_record_q[366]`` (groups of
+       ``u1_q``, ``work_live_q`` and ``stage_useful_set_q``);
+       ``u_select.l4_ovf_replaced``, ``l5_overflow_pick``,
+       ``l5_record[366]`` (groups of ``l4_index`` and ``l5_index``);
+       ``u_result.predict_meta[31]`` (group of ``predict_valid``); one
+       ``ovf_replaced_q`` in each of the 16 checkpoint entries (the entry's
+       own gate)
+     - 321
+   * - ECO B
+     - U1 in ``u_update`` and its maintenance buffer
+     - ``stage_slot_alloc_q``, ``stage_spill_alloc_q``,
+       ``stage_tag_changed_q``, ``stage_ovf_changed_q``,
+       ``stage_region_alloc_q``, ``stage_written_slot_q[1:0]``, and bits
+       20 to 17 of each of the buffer's four entries (23 bits)
+     - none
+     - 337
+
+Note that ``predict_meta[31]`` is a new flip-flop in ECO A because synthesis
+merged A0's ``main_hit`` bit with provider bit 0, which are equal in A0 and
+differ once an overflow pick clears the provider bit. ECO B copies the
+maintenance buffer's choice of the entry that takes the tag word (about 150
+cells), since no register output or D net carries it. The counts are
+those of the synthesized patches, before hold delay cells, and must stay
+within 400 cells added or moved by each change.
+
+ECO B's changed registers include A0's worst setup endpoints
+(``stage_tag_changed_q``, ``stage_ovf_changed_q``). Its new terms join each
+D net through one gate after A0's own logic, and the sums that it needs are
+formed from register outputs.
+
 Where the two changes meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -10,7 +10,8 @@ import sys
 from pathlib import Path
 
 KINDS_IN = {"q", "qn", "d", "port", "clock"}
-KINDS_OUT = {"next", "open"}
+# An out port drives a top-level output in place of the output's old driver
+KINDS_OUT = {"next", "open", "out"}
 PORT_PATTERN = re.compile(r"^\s*(input|output)\s+(?:wire\s+|logic\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*\\(\S+)")
 
 
@@ -216,8 +217,12 @@ def main():
             pin_text = " ".join(f"{{{pin} {bit}}}" for pin, bit in pins)
             handle.write(f"  {{{tcl_word(name)} {master} {{{pin_text}}}}}\n")
         handle.write("}\n")
+    # Write the same patch as JSON for the netlist apply step
+    twin = out / "patch.json"
+    twin.write_text(json.dumps({"module": modules[0], "level": args.level, "bindings": bindings, "cells": cells},
+                               indent=1) + "\n")
     print(f"eco-netlist: {len(cells)} cells, {flops} of them flip-flops, {len(bindings)} bound port bits")
-    print(f"eco-netlist: patch written to {description}")
+    print(f"eco-netlist: patch written to {description} and {twin}")
 
 
 if __name__ == "__main__":

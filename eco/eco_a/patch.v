@@ -1,0 +1,255 @@
+// ECO A netlist patch
+
+module eco_a_patch (
+  // Update unit, U1 terms
+  input  logic \q.u_update.work_live_q ,
+  input  logic \q.u_update.work_enable_q ,
+  input  logic \q.u_update.work_record_q[365] ,
+  input  logic \q.u_update.work_record_q[283] ,
+  input  logic \q.u_update.work_region_hit_q ,
+  input  logic [5:0] \q.u_update.work_region_index_q ,
+  input  logic [21:0] \q.u_update.work_target_q ,
+  input  logic [44:0] \d.u_update.stage_ovf_word_q ,
+  input  logic [224:209] \d.u_checkpoints.patch_data_q ,
+
+  // Update unit, U2 terms
+  input  logic \q.u_update.u1_q ,
+  input  logic \q.u_update.u2_q ,
+  input  logic \q.u_update.u3_q ,
+  input  logic \q.u_update.alloc_tag_q ,
+  input  logic \q.u_update.alloc_ovf_q ,
+  input  logic [3:0] \q.u_update.stage_counter_down_q ,
+  input  logic \q.u_update.stage_useful_set_q ,
+  input  logic [15:0] \q.u_update.u_queue.head_select_q ,
+
+  // Reset and flush walk
+  input  logic \q.u_core_reset_sync.reset ,
+  input  logic \q.u_registers.walk_running_q ,
+  input  logic \q.u_registers.flush_armed_q ,
+  input  logic [7:0] \q.u_registers.walk_index ,
+
+  // Table write bus as registered by the select stage and the checkpoints
+  input  logic \q.u_select.patch_valid_q ,
+  input  logic [264:264] \q.u_select.patch_data_q ,
+  input  logic [264:264] \q.u_checkpoints.patch_data_q ,
+
+  // Select stage, L4 and L5
+  input  logic [5:0] \q.u_select.l4_ovf_pointer ,
+  input  logic [21:0] \q.u_select.l4_ovf_offset ,
+  input  logic [1:0] \q.u_select.l4_ovf_counter ,
+  input  logic [292:292] \d.u_select.l5_record ,
+  input  logic [5:0] \d.u_select.l5_pick_sum ,
+  input  logic [1:1] \d.u_select.l5_ovf_counter ,
+  input  logic [5:0] \d.u_select.l5_pointer ,
+  input  logic [21:0] \d.u_select.l5_offset ,
+  input  logic [1:0] \d.u_select.l5_confidence ,
+  input  logic \q.u_select.l5_valid ,
+  input  logic [4:0] \q.u_select.l5_index ,
+
+  // Result stage
+  input  logic \d.u_result.predict_valid ,
+  input  logic [7:6] \d.u_result.predict_meta ,
+
+  // Clock groups of the new flip-flops
+  input  logic \clock.u_update.u1_q ,
+  input  logic \clock.u_update.work_live_q ,
+  input  logic \clock.u_update.stage_useful_set_q ,
+  input  logic \clock.u_select.l4_index ,
+  input  logic \clock.u_select.l5_index ,
+  input  logic \clock.u_result.predict_valid ,
+  input  logic \clock.u_checkpoints.g_entry[0].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[1].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[2].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[3].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[4].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[5].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[6].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[7].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[8].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[9].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[10].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[11].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[12].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[13].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[14].g_live.state_q ,
+  input  logic \clock.u_checkpoints.g_entry[15].g_live.state_q ,
+
+  // Changed registers
+  output logic [5:0] \next.u_select.l5_pointer ,
+  output logic [21:0] \next.u_select.l5_offset ,
+  output logic [1:0] \next.u_select.l5_confidence ,
+  output logic [7:6] \next.u_result.predict_meta ,
+  output logic [31:31] \out.predict_meta
+);
+
+  // Group the entry clocks
+  logic [15:0] state_clock;
+
+  assign state_clock = {
+    \clock.u_checkpoints.g_entry[15].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[14].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[13].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[12].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[11].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[10].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[9].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[8].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[7].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[6].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[5].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[4].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[3].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[2].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[1].g_live.state_q ,
+    \clock.u_checkpoints.g_entry[0].g_live.state_q
+  };
+
+  // Take a spill from either copy of the registered write bus
+  // Synthesis merged the checkpoints' patch_active_q into the select
+  // stage's patch_valid_q, so both copies use that flip-flop.
+  logic select_spill;
+  logic checkpoint_spill;
+
+  assign select_spill = \q.u_select.patch_valid_q && \q.u_select.patch_data_q [264];
+  assign checkpoint_spill = \q.u_select.patch_valid_q && \q.u_checkpoints.patch_data_q [264];
+
+  // Compare the overflow candidate as U1 sees it
+  // The candidate with the maintenance words applied is the D input of
+  // stage_ovf_word_q, and the update's overflow tag is the tag field of
+  // the spill word on the write bus.
+  logic train;
+  logic ovf_current;
+  logic ovf_target_correct;
+
+  assign train = \q.u_update.work_live_q && \q.u_update.work_record_q[365] && \q.u_update.work_enable_q ;
+  assign ovf_current = train && \q.u_update.work_record_q[283] && \d.u_update.stage_ovf_word_q [0]
+    && \d.u_update.stage_ovf_word_q [16:1] == \d.u_checkpoints.patch_data_q [224:209];
+  assign ovf_target_correct = \q.u_update.work_region_hit_q
+    && \d.u_update.stage_ovf_word_q [22:17] == \q.u_update.work_region_index_q
+    && \d.u_update.stage_ovf_word_q [44:23] == \q.u_update.work_target_q ;
+
+  // Find the first cycle of a flush walk
+  logic update_idle;
+  logic walk_first;
+
+  assign update_idle = !(\q.u_update.u1_q || \q.u_update.u2_q || \q.u_update.u3_q || \q.u_update.alloc_tag_q
+    || \q.u_update.alloc_ovf_q );
+  assign walk_first = (\q.u_registers.walk_running_q || (\q.u_registers.flush_armed_q && update_idle))
+    && \q.u_registers.walk_index == 8'd0;
+
+  // Select stage
+  // The generate blocks give the new flip-flops the names that synthesis
+  // of the patched RTL gives them.
+  logic overflow_pick;
+  logic l5_replaced;
+
+  if (1) begin : u_select
+    logic l4_ovf_replaced;
+    logic \l5_record[366] ;
+    logic l5_overflow_pick;
+
+    assign l5_replaced = \l5_record[366] ;
+
+    // Mark the candidate replaced from L4 to L5
+    always_ff @(posedge \clock.u_select.l4_index ) begin
+      l4_ovf_replaced <= select_spill || \q.u_update.alloc_ovf_q ;
+    end
+
+    always_ff @(posedge \clock.u_select.l5_index ) begin
+      \l5_record[366] <= l4_ovf_replaced || \q.u_update.alloc_ovf_q ;
+      l5_overflow_pick <= overflow_pick;
+    end
+  end
+
+  // Prefer a trained overflow hit over a weak main pick
+  // The D inputs give main_hit (provider bit 0, with which synthesis merged
+  // the record's main_hit), the pick sum gated by main_hit, and the
+  // overflow counter gated by the overflow hit.
+  assign overflow_pick = \d.u_select.l5_record [292] && !u_update.preference_q[3]
+    && \d.u_select.l5_pick_sum [5:1] == 5'd0 && \d.u_select.l5_ovf_counter [1];
+
+  assign \next.u_select.l5_pointer = overflow_pick ? \q.u_select.l4_ovf_pointer : \d.u_select.l5_pointer ;
+  assign \next.u_select.l5_offset = overflow_pick ? \q.u_select.l4_ovf_offset : \d.u_select.l5_offset ;
+  assign \next.u_select.l5_confidence = overflow_pick ? \q.u_select.l4_ovf_counter : \d.u_select.l5_confidence ;
+
+  // Report the overflow table as provider
+  assign \next.u_result.predict_meta [7] = \d.u_result.predict_meta [7]
+    || (u_select.l5_overflow_pick && \d.u_result.predict_valid );
+  assign \next.u_result.predict_meta [6] = \d.u_result.predict_meta [6] && !u_select.l5_overflow_pick;
+
+  // Give main_hit in the metadata its own flip-flop
+  // A0's netlist drives predict_meta[31] from the flip-flop of
+  // predict_meta[6] through a buffer, because main_hit equals provider bit
+  // 0 there. An overflow pick clears only the provider bit.
+  if (1) begin : u_result
+    logic \predict_meta[31] ;
+
+    always_ff @(posedge \clock.u_result.predict_valid ) begin
+      \predict_meta[31] <= \d.u_result.predict_meta [6];
+    end
+
+    assign \out.predict_meta [31] = \predict_meta[31] ;
+  end
+
+  // Checkpoint entries
+  if (1) begin : u_checkpoints
+    for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+      if (1) begin : g_live
+        logic record_select;
+        logic ovf_replaced_q;
+
+        // Write the bit with the record, else patch it after a spill
+        assign record_select = \q.u_select.l5_valid && \q.u_select.l5_index == 5'(entry);
+
+        always_ff @(posedge state_clock[entry]) begin
+          ovf_replaced_q <= record_select ? l5_replaced : ovf_replaced_q || checkpoint_spill;
+        end
+      end
+    end
+  end
+
+  // Update unit
+  logic [15:0] head_replaced;
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_head
+    assign head_replaced[entry] = \q.u_update.u_queue.head_select_q [entry]
+      && u_checkpoints.g_entry[entry].g_live.ovf_replaced_q;
+  end
+
+  if (1) begin : u_update
+    logic \work_record_q[366] ;
+    logic stage_ovf_current_q;
+    logic stage_ovf_right_q;
+    logic [3:0] preference_q;
+    logic preference_up;
+    logic preference_down;
+
+    // Read the head entry's bit into the working record
+    always_ff @(posedge \clock.u_update.work_live_q ) begin
+      \work_record_q[366] <= |head_replaced || checkpoint_spill;
+    end
+
+    // Register the overflow terms in U1
+    always_ff @(posedge \clock.u_update.stage_useful_set_q ) begin
+      stage_ovf_current_q <= ovf_current;
+      stage_ovf_right_q <= ovf_current && ovf_target_correct;
+    end
+
+    // Count the overflow preference at U2
+    assign preference_up = \q.u_update.u2_q && |\q.u_update.stage_counter_down_q && stage_ovf_right_q
+      && !\work_record_q[366] ;
+    assign preference_down = \q.u_update.u2_q && \q.u_update.stage_useful_set_q && stage_ovf_current_q
+      && !\work_record_q[366] ;
+
+    always_ff @(posedge \clock.u_update.u1_q ) begin
+      if (\q.u_core_reset_sync.reset || walk_first) begin
+        preference_q <= 4'b1111;
+      end else if (preference_up && preference_q != 4'b0111) begin
+        preference_q <= preference_q + 4'd1;
+      end else if (preference_down && preference_q != 4'b1000) begin
+        preference_q <= preference_q - 4'd1;
+      end
+    end
+  end
+
+endmodule
