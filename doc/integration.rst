@@ -54,8 +54,11 @@ Power
 
 The grid has M1 and M2 rails and straps on M5 to M9. The parent's grid feeds
 the block through the M9 straps, which carry only power; signals stay on M1
-to M7. The block's own static drop is held to 2% of the supply on each rail,
-so the parent's budget must allow for it on top of its own. The block's drop
+to M7. The static drop limit of 2% of the supply on each rail holds from
+the parent's bumps to the block's cells, and the drops of the two levels
+add. The block's own drop from its feed points is 0.939% on VDD and 1.2247%
+on VSS in A0 (run ``flow-15``), so the parent's grid may drop at most 1.06%
+on VDD and 0.77% on VSS from its bumps to the feed points. The block's drop
 is judged with the parent's grid landing on every M9 strap of each supply at
 four points 43.2 um apart, starting 21.6 um above the core's south edge
 (``scripts/power_sources.py`` lists them). Your grid must feed the straps at

@@ -266,8 +266,13 @@ These were found by the runs and by reasoning:
 * Two control mutants survive. One is the region round-robin flag in
   `itp_update`: by reasoning an invalid region entry is never useful, so it
   cannot change an output. The other is the claim term of the squash's
-  restore in `itp_checkpoints`: it acts only when an update is accepted in
-  the squash's own cycle, which the interface's squash contract forbids.
+  restore in `itp_checkpoints` (line 118 at every level). With updates in
+  program order, as the interface requires, the entry that a squash
+  restores from is never claimed, so even an update in the squash's own
+  cycle leaves the mutant unseen. Only out-of-order updates reach it, and
+  for those the RTL also departs from the specification, so no test can
+  be written that passes on the RTL. Both survive at every level
+  (A0, `eco_a` and `eco_b`), since both lie in A0's code.
 * Untested by a directed case: a squash during a walk, an update already
   under way when a flush is written (covered only by random flush traffic),
   the claim rule for an update accepted one cycle after a squash, and any
