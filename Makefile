@@ -359,7 +359,7 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 routed-check: $(ROUTED_DB)
 	@echo "checks: outline, keep-out and layers of $(ROUTED_DB) and its GDS"
 	python3 scripts/check_floorplan.py --routed $<
-	$(KLAYOUT_PYTHON) scripts/check_gds_keepout.py $(RESULTS)/6_final.gds
+	$(KLAYOUT_PYTHON) scripts/check_gds_keepout.py $(basename $(ROUTED_DB)).gds
 
 # See the routed check fail on a signal wire in the keep-out
 routed-check-test: $(ROUTED_DB)
@@ -370,7 +370,7 @@ routed-check-test: $(ROUTED_DB)
 	openroad -exit -no_init -no_splash build/routed-check-test/damage.tcl
 	! python3 scripts/check_floorplan.py --routed build/routed-check-test/damaged.odb
 	@echo "checks: GDS with an M3 shape in the keep-out, which must fail"
-	$(KLAYOUT_PYTHON) tests/cases/gds_shape_in_keepout.py $(RESULTS)/6_final.gds build/routed-check-test/damaged.gds
+	$(KLAYOUT_PYTHON) tests/cases/gds_shape_in_keepout.py $(basename $(ROUTED_DB)).gds build/routed-check-test/damaged.gds
 	! $(KLAYOUT_PYTHON) scripts/check_gds_keepout.py build/routed-check-test/damaged.gds
 
 # Measure insertion delay and skew, and hold the macro branch to the plan
@@ -379,7 +379,7 @@ MACRO_SPREAD_PS ?= 20
 
 tree-check: $(ROUTED_DB)
 	@echo "checks: clock tree of $(ROUTED_DB)"
-	ITP_ROUTED=$(abspath $<) ITP_SPEF=$(abspath $(RESULTS)/6_final.spef) \
+	ITP_ROUTED=$(abspath $<) ITP_SPEF=$(abspath $(basename $(ROUTED_DB)).spef) \
 		ITP_MACRO_OFFSET_PS="$(MACRO_OFFSET_PS)" ITP_MACRO_SPREAD_PS="$(MACRO_SPREAD_PS)" \
 		$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/check_tree.tcl RUN_LOG_NAME_STEM=check_tree
 
@@ -408,8 +408,10 @@ tree-check-test: $(ROUTED_DB)
 SIGNOFF_CHECKS := signoff-run flow-check flow-test routed-check routed-check-test tree-check tree-check-test \
 	fourstate vt-mix vt-mix-test scan-sim scan-sim-test
 
-# The sign-off run goes beside the own checks, which each take one or two
-# threads and a few GB, and its log is printed when both have ended.
+# Each level's sign-off run goes beside the own checks, which each take one
+# or two threads and a few GB, and its log is printed when both have ended.
+# ECO A is built on A0 and ECO B on ECO A while the sign-off runs of the
+# levels before go on.
 signoff: $(RESULTS)/6_final.gds
 	@status=0; \
 	mkdir -p $(FLOW_WORK); \
@@ -417,9 +419,18 @@ signoff: $(RESULTS)/6_final.gds
 	for check in $(filter-out signoff-run,$(SIGNOFF_CHECKS)); do \
 		$(MAKE) --no-print-directory $$check PLACED_DB=$(ROUTED_DB) || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	jobs=""; \
+	for level in $(ECO_LEVELS); do \
+		$(MAKE) --no-print-directory level-$$level || { echo "signoff: level $$level FAILED"; status=1; break; }; \
+		$(MAKE) --no-print-directory level-signoff-$$level > $(FLOW_WORK)/signoff-run-$$level.log 2>&1 & jobs="$$jobs $$!"; \
+		$(MAKE) --no-print-directory level-checks-$$level || { echo "signoff: checks of $$level FAILED"; status=1; }; \
+	done; \
 	wait $$run_job || { echo "signoff: signoff-run FAILED"; status=1; }; \
-	cat $(FLOW_WORK)/signoff-run.log; \
-	echo "signoff: own checks and sign-off run finished, exit $$status"; \
+	for job in $$jobs; do wait $$job || { echo "signoff: a level's sign-off run FAILED"; status=1; }; done; \
+	for log in $(FLOW_WORK)/signoff-run.log $(foreach level,$(ECO_LEVELS),$(FLOW_WORK)/signoff-run-$(level).log); do \
+		test -f $$log && cat $$log; \
+	done; \
+	echo "signoff: own checks and sign-off runs of every level finished, exit $$status"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -438,4 +449,5 @@ macros-test:
 
 include make/checks.mk
 include make/eco.mk
+include make/levels.mk
 include make/handoff.mk

@@ -241,12 +241,29 @@ proc free_sites {x y radius} {
   return [list $total [expr {$total - $used}]]
 }
 
+# Extract the start in a session of its own. Extraction rewrites the loaded
+# wires in its own order, which the edit must not write back.
+if {$step eq "extract"} {
+  load_session $::env(ITP_ECO_START)
+  parasitics extract
+  stamp "start extracted to $out/eco.spef"
+  exit
+}
+
 # ---------------------------------------------------------------------------
 # Edit: cells, nets, scan, placement and hold
 # ---------------------------------------------------------------------------
 
 if {$step eq "edit"} {
   load_session $::env(ITP_ECO_START)
+  set write_def [expr {[info exists ::env(ITP_ECO_DEF)] && $::env(ITP_ECO_DEF)}]
+
+  # Write the start as DEF before anything reads or changes its wires, for
+  # the check of the held wires after the route
+  if {$write_def} {
+    write_def $out/eco_start.def
+    stamp "start written as DEF"
+  }
   set source $::env(ITP_ECO_PARASITICS)
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -282,6 +299,8 @@ if {$step eq "edit"} {
   # Bind the patch's ports to the database's nets
   set net_of [dict create]
   set replaced {}
+  set cut {}
+  set endpoint_slack [dict create]
   set clock_targets [dict create]
   set touched [dict create]
   foreach binding $eco_bindings {
@@ -302,7 +321,48 @@ if {$step eq "edit"} {
         dict set clock_targets $net_bit [clock_group [[$flop findITerm CLK] getNet]]
       }
       next {
-        lappend replaced [list [register $target $bit] $net_bit]
+        set flop [register $target $bit]
+        lappend replaced [list $flop $net_bit]
+        set path [lindex [find_timing_paths -to [get_pins [$flop getName]/D] -path_delay max -scenes slow] 0]
+        dict set endpoint_slack [$flop getName] [get_property $path slack]
+      }
+      out {
+        set port [expr {$bit eq "" ? $target : "$target\[$bit\]"}]
+        set bterm [$block findBTerm $port]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+          error "eco: no output port $port"
+        }
+        set port_net [$bterm getNet]
+        set driver [$port_net getFirstOutput]
+        if {$driver eq "NULL"} {
+          error "eco: output port $port has no driver"
+        }
+        set loads [llength [lsearch -all -inline -not [lmap item [$port_net getITerms] {$item isInputSignal}] 0]]
+        set driver_inst [$driver getInst]
+        set new_net [odb::dbNet_create $block ${eco_level}_out_$net_bit]
+
+        # Move the output buffer's input to a net of its own. In A0 the
+        # buffers of predict_meta[31] and predict_meta[6] share one input
+        # net, so cutting that net's driver would take predict_meta[6] too.
+        if {$loads == 0 && [regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+          set input [$driver_inst findITerm A]
+          set old [$input getNet]
+          $input disconnect
+          $input connect $new_net
+          puts "eco: output $port given to the patch at [$driver_inst getName]/A, taken from [$old getName]"
+        } elseif {$loads == 0} {
+          set old [odb::dbNet_create $block ${eco_level}_cut_$net_bit]
+          $driver disconnect
+          $driver connect $old
+          odb::dbNet_destroy $new_net
+          set new_net $port_net
+          puts "eco: output $port given to the patch, [$driver_inst getName] cut from [$port_net getName]"
+        } else {
+          error "eco: output port $port shares its net with $loads cell inputs"
+        }
+        dict set net_of $net_bit $new_net
+        dict set touched [$old getName] 1
+        lappend cut $old
       }
       default {
         error "eco: binding kind $kind is not known"
@@ -342,7 +402,6 @@ if {$step eq "edit"} {
       [$inst findITerm $pin] connect [dict get $net_of $bit]
     }
     if {[string match SDF* $master_name]} {
-      [$inst findITerm SE] connect $scan_enable
       lappend new_flops [list $inst [dict get $clock_targets [lindex [lsearch -index 0 -inline $pins CLK] 1]]]
     }
   }
@@ -350,6 +409,7 @@ if {$step eq "edit"} {
 
   # Hand each replaced D pin to the patch, and sweep the logic left without loads
   set swept 0
+  set removed {}
   foreach pair $replaced {
     lassign $pair flop bit
     set iterm [$flop findITerm D]
@@ -357,6 +417,9 @@ if {$step eq "edit"} {
     $iterm disconnect
     $iterm connect [dict get $net_of $bit]
     dict set touched [$old getName] 1
+    lappend cut $old
+  }
+  foreach old $cut {
     set queue [list $old]
     while {[llength $queue]} {
       set queue [lassign $queue net]
@@ -379,6 +442,7 @@ if {$step eq "edit"} {
         }
       }
       odb::dbInst_destroy $inst
+      lappend removed [$net getName]
       odb::dbNet_destroy $net
       incr swept
     }
@@ -526,6 +590,14 @@ if {$step eq "edit"} {
     [scan_input $following] disconnect
     [scan_input $following] connect [output_net $flop QN]
     dict set touched [$scan_net getName] 1
+
+    # Take the scan enable from a neighbour's buffered net. The port's own
+    # net reaches the flip-flops only through a buffer tree, and a new
+    # flip-flop on it missed hold on SE by 36.6 ps at SS.
+    set neighbour [expr {[string match SDF* [[$following getMaster] getName]] ? $following : $previous}]
+    set enable_net [[$neighbour findITerm SE] getNet]
+    [$flop findITerm SE] connect $enable_net
+    dict set touched [$enable_net getName] 1
     lset chains $index [linsert $chain $position+1 $flop]
     lset lengths $index [expr {[lindex $lengths $index] + 1}]
     puts "eco: [$flop getName] stitched into chain $index at position [expr {$position + 1}], between [$previous getName] and [$following getName], $matches of them in group $group"
@@ -567,6 +639,9 @@ if {$step eq "edit"} {
     }
     set_placement_padding -global -left 1 -right 1
     detailed_placement
+    # Clear the padding again, because cells that the tree and the repairs
+    # placed lack it and check_placement would count each of them
+    set_placement_padding -global -left 0 -right 0
     dict for {name now} $status {
       [$block findInst $name] setPlacementStatus $now
     }
@@ -596,17 +671,14 @@ if {$step eq "edit"} {
     }
   }
 
-  # Delay the new short paths at the fast corner before the route
-  proc refresh {source} {
-    if {$source eq "grt"} {
-      global_route -end_incremental
-      estimate_parasitics -global_routing
-      global_route -start_incremental
-    } else {
-      estimate_parasitics -placement
-    }
-  }
-  refresh [expr {$source eq "grt" ? "grt" : "placement"}]
+  # Delay the new short paths at the fast corner before the route. The
+  # delay cells are chosen on placement parasitics, also on a global route,
+  # because once a cell has been made in the database directly, the
+  # resizer's commands stop with EST-0104 on global-route parasitics (one
+  # inverter made by odb, then estimate_parasitics -global_routing, then
+  # insert_buffer is enough). The incremental global route stays open and
+  # routes the new nets at the end.
+  estimate_parasitics -placement
   set endpoints {}
   foreach pair $new_flops {
     set flop [lindex $pair 0]
@@ -651,7 +723,7 @@ if {$step eq "edit"} {
     }
     if {$added == 0} break
     legalize $delay_cells
-    refresh [expr {$source eq "grt" ? "grt" : "placement"}]
+    estimate_parasitics -placement
   }
   puts "eco: [llength $delay_cells] delay cells for hold"
   if {$source eq "grt"} {
@@ -684,6 +756,10 @@ if {$step eq "edit"} {
         incr kept
       }
     }
+    # Legalize with nothing to move first, so that the placer's grid holds
+    # the fillers made again by odb; filler_placement on its old grid filled
+    # every gap over them (DPL-0033 on a routed A0)
+    legalize {}
     filler_placement -prefix ${eco_level}_FILLER_ $::env(FILL_CELLS)
     puts "eco: $kept of [llength $fillers] filler cells kept"
   }
@@ -706,17 +782,36 @@ if {$step eq "edit"} {
   set handle [open $out/touched_nets.txt w]
   puts $handle [join [lsort [dict keys $touched]] \n]
   close $handle
+  set handle [open $out/removed_nets.txt w]
+  puts $handle [join [lsort $removed] \n]
+  close $handle
+
+  # Record the cells that now stand where no cell stood, new fill too, so
+  # that the route can free their sites of held wires
+  set placed [lmap inst $new_cells {$inst getName}]
+  foreach inst [$block getInsts] {
+    if {[string match ${eco_level}_FILLER_* [$inst getName]]} {
+      lappend placed [$inst getName]
+    }
+  }
+  set handle [open $out/placed_cells.txt w]
+  puts $handle [join [lsort $placed] \n]
+  close $handle
   set added_count [expr {[llength [$block getInsts]] - $start_count}]
   puts "eco: [dict size $touched] touched nets, $wired of them had wires; $added_count cells added (fill excluded: [llength $new_cells] new), $swept removed"
 
   report_slack after
+  dict for {name slack} $endpoint_slack {
+    set path [lindex [find_timing_paths -to [get_pins $name/D] -path_delay max -scenes slow] 0]
+    puts [format "timing: endpoint %s setup slow before %7.1f ps, after %7.1f ps" $name $slack [get_property $path slack]]
+  }
   foreach pair $new_flops {
     report_checks -path_delay max -to [get_pins [[lindex $pair 0] getName]/D] -format end -scenes slow
     report_checks -path_delay min -to [get_pins [[lindex $pair 0] getName]/D] -format end -scenes fast
   }
   stamp "edit done"
   write_db $out/eco_edit.odb
-  if {[info exists ::env(ITP_ECO_DEF)] && $::env(ITP_ECO_DEF)} {
+  if {$write_def} {
     write_def $out/eco_edit.def
   }
   exit

@@ -67,6 +67,21 @@ ci:
 
 ci-function:
 	$(MAKE) --no-print-directory function SIGNOFF_CORES=4
+	$(MAKE) --no-print-directory bench-eco-a bench-eco-b SIGNOFF_CORES=4
 
 ci-flow-job:
 	$(MAKE) --no-print-directory ci-flow NUM_CORES=10
+	$(MAKE) --no-print-directory ci-eco-early
+
+# Splice each ECO's patch into the netlist of the level before it, and hold
+# the result's constraints to the limits with an early sign-off run
+ECO_EARLY_WORK := build/eco_netlist
+
+.PHONY: ci-eco-early
+ci-eco-early: eco-src
+	@for level in $(ECO_LEVELS); do \
+		$(MAKE) --no-print-directory eco-apply-netlist ECO_LEVEL=$$level ECO_WORK=$(ECO_EARLY_WORK) || exit 1; \
+		echo "ci: early sign-off of $$level"; \
+		signoff run signoff/itp_$$level.toml --early $(ECO_EARLY_WORK)/results/asap7/itp/$$level/eco_netlist.v \
+			-j 4 --out build/signoff/early_$$level || exit 1; \
+	done

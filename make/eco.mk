@@ -25,7 +25,11 @@ function-eco-a function-eco-b: function-eco-%: eco-src
 
 # Each level starts from the database before it: ECO A from A0's final
 # database, ECO B from ECO A's. ECO_START and ECO_PARASITICS may point a
-# trial at a global-route database (ECO_PARASITICS=grt).
+# trial at a global-route database (ECO_PARASITICS=grt), or at a routed one
+# without its SPEF (ECO_PARASITICS=extract). The trial of the engine on a
+# routed A0 takes ECO_LEVEL=eco_trial, ECO_PATCH=tests/cases/eco_trial_counter.v,
+# ECO_START= a copy of 5_route.odb, ECO_PARASITICS=extract and an ECO_WORK
+# of its own.
 ECO_LEVEL ?= eco_a
 ECO_WORK ?= $(FLOW_WORK)
 ECO_PATCH ?= eco/$(ECO_LEVEL)/patch.v
@@ -34,6 +38,8 @@ ECO_START_eco_b := $(ECO_WORK)/results/asap7/itp/eco_a/6_final.odb
 ECO_START ?= $(ECO_START_$(ECO_LEVEL))
 ECO_PARASITICS ?= spef
 ECO_SPEF ?= $(basename $(ECO_START)).spef
+ECO_START_SDC ?= $(basename $(ECO_START)).sdc
+ECO_CORES ?= 4
 ECO_RESULTS = $(ECO_WORK)/results/asap7/itp/$(ECO_LEVEL)
 ECO_LOGS = $(ECO_WORK)/logs/asap7/itp/$(ECO_LEVEL)
 
@@ -43,9 +49,10 @@ ORFS_ECO = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
-	NUM_CORES=4
+	NUM_CORES=$(ECO_CORES)
 
-.PHONY: eco-netlist eco-edit
+.PHONY: eco-netlist eco-edit eco-route-held eco-held-check eco-held-check-test eco-vt-level eco-vt-level-test \
+	eco-final eco-report
 
 # Synthesize the level's patch module to LVT cells
 eco-netlist:
@@ -54,14 +61,110 @@ eco-netlist:
 		--liberty $$($(ORFS_ECO) ASAP7_USE_VT=LVT print-LIB_FILES | sed -n 's/^LIB_FILES: //p') \
 		--dont-use "$(DONT_USE_CELLS)"
 
-# Create, stitch, place and delay the patch's cells on a copy of the start
+# Splice the level's patch into the netlist before it, for the equivalence
+# check against the patched RTL: A0's synthesized netlist for ECO A, and
+# ECO A's result for ECO B
+ECO_NETLIST_START_eco_a := $(RESULTS)/1_2_yosys.v
+ECO_NETLIST_START_eco_b := $(ECO_WORK)/results/asap7/itp/eco_a/eco_netlist.v
+ECO_NETLIST_START ?= $(ECO_NETLIST_START_$(ECO_LEVEL))
+
+.PHONY: eco-apply-netlist
+eco-apply-netlist: eco-netlist
+	@echo "eco: netlist of $(ECO_LEVEL) from $(ECO_NETLIST_START)"
+	$(PYTHON) scripts/eco_apply_netlist.py $(ECO_NETLIST_START) $(ECO_RESULTS)/patch/patch.json \
+		--out $(ECO_RESULTS)/eco_netlist.v --report $(ECO_RESULTS)/eco_netlist.json
+
+# Create, stitch, place and delay the patch's cells on a copy of the start.
+# With ECO_PARASITICS=extract the start is extracted in a session of its
+# own first, and the edit reads that SPEF.
+ECO_EDIT_PARASITICS = $(if $(filter extract,$(ECO_PARASITICS)),spef,$(ECO_PARASITICS))
+ECO_EDIT_SPEF = $(if $(filter extract,$(ECO_PARASITICS)),$(ECO_RESULTS)/eco.spef,$(ECO_SPEF))
+
 eco-edit: eco-netlist
+ifeq ($(ECO_PARASITICS),extract)
+	@echo "eco: extracting $(ECO_START)"
+	ITP_ECO_STEP=extract ITP_ECO_START=$(abspath $(ECO_START)) ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_0_extract
+endif
 	@echo "eco: editing $(ECO_START) for $(ECO_LEVEL)"
 	ITP_ECO_STEP=edit ITP_ECO_START=$(abspath $(ECO_START)) ITP_ECO_PATCH=$(abspath $(ECO_RESULTS))/patch/patch.tcl \
-		ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) ITP_ECO_PARASITICS=$(ECO_PARASITICS) ITP_ECO_SPEF=$(abspath $(ECO_SPEF)) \
-		ITP_ECO_DEF=$(if $(filter spef extract,$(ECO_PARASITICS)),1,0) \
+		ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) ITP_ECO_PARASITICS=$(ECO_EDIT_PARASITICS) \
+		ITP_ECO_SPEF=$(abspath $(ECO_EDIT_SPEF)) ITP_ECO_DEF=$(if $(filter spef,$(ECO_EDIT_PARASITICS)),1,0) \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_1_edit
 	grep -E '^(eco|timing):' $(ECO_LOGS)/eco_1_edit.log
+
+# Route the touched nets with every other wire held, in sessions that read
+# the edit's DEF, and hold the other wires to the start's. A round that finds
+# a marker between a new wire and a held one releases the held net to the
+# next round; the last of ECO_ROUTE_ROUNDS writes what it has.
+ECO_ROUTE_ROUNDS ?= 4
+
+eco-route-held:
+	@echo "eco: routing the touched nets of $(ECO_LEVEL)"
+	rm -f $(ECO_RESULTS)/released_nets.txt $(ECO_RESULTS)/eco_route.odb $(ECO_RESULTS)/eco_route.def
+	for round in $$(seq 0 $$(($(ECO_ROUTE_ROUNDS) - 1))); do \
+		ITP_ECO_ROUND=$$round ITP_ECO_LAST_ROUND=$$(($(ECO_ROUTE_ROUNDS) - 1)) ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) $(ORFS_ECO) \
+			DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+			run RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_2_route_$$round || exit 1; \
+		grep -E '^eco_route:' $(ECO_LOGS)/eco_2_route_$$round.log; \
+		if [ -f $(ECO_RESULTS)/eco_route.odb ]; then break; fi; \
+	done
+	test -f $(ECO_RESULTS)/eco_route.odb
+	$(MAKE) --no-print-directory eco-held-check ECO_HELD_DEF=$(ECO_RESULTS)/eco_route.def
+
+# Compare every wire that the ECO did not route again with the start's
+ECO_HELD_DEF ?= $(ECO_RESULTS)/6_final.def
+
+eco-held-check:
+	@echo "checks: held wires of $(ECO_HELD_DEF)"
+	ITP_ECO_HELD_START=$(ECO_RESULTS)/eco_start.def ITP_ECO_HELD_RESULT=$(ECO_HELD_DEF) \
+		ITP_ECO_HELD_TOUCHED=$(ECO_RESULTS)/touched_nets_routed.txt ITP_ECO_HELD_REMOVED=$(ECO_RESULTS)/removed_nets.txt \
+		openroad -no_splash -no_init -threads 1 -exit flow/eco_held_check.tcl
+
+# See the held-wire check fail on a held wire moved by one track
+eco-held-check-test:
+	@echo "checks: held wires with one of them moved, which must fail"
+	$(PYTHON) tests/cases/held_wire_moved.py $(ECO_HELD_DEF) $(ECO_RESULTS)/held_wire_moved.def \
+		$(ECO_RESULTS)/touched_nets_routed.txt
+	! $(MAKE) --no-print-directory eco-held-check ECO_HELD_DEF=$(ECO_RESULTS)/held_wire_moved.def
+
+# Threshold-voltage swaps off the clock network, on the extracted route
+eco-vt-level:
+	@echo "eco: threshold-voltage swaps of $(ECO_LEVEL)"
+	ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_level_vt.tcl \
+		RUN_LOG_NAME_STEM=eco_3_vt
+	grep -E '^(eco_level_vt|tree|timing):' $(ECO_LOGS)/eco_3_vt.log
+
+# See the swap step refuse a swapped clock buffer. It writes nothing.
+eco-vt-level-test:
+	@echo "checks: threshold-voltage swaps with a clock buffer swapped, which must fail"
+	if ITP_ECO_VT_FAULT=1 ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) $(ORFS_ECO) run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco_level_vt.tcl RUN_LOG_NAME_STEM=eco_3_vt_test; then \
+		echo "eco-vt-level-test: the step passed a swapped clock buffer"; exit 1; fi
+	grep -E 'eco_level_vt: .* changed from .*_ASAP7_75t_L to' $(ECO_LOGS)/eco_3_vt_test.log
+
+# Extraction, final report, netlist, DEF, SPEF and GDS of the level, as
+# 6_final.* in its results folder, and the held wires checked once more
+eco-final:
+	@echo "eco: final report and GDS of $(ECO_LEVEL)"
+	cp $(ECO_RESULTS)/eco_vt.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) do-6_final.sdc do-6_report
+	grep -E '^(tree|timing):' $(ECO_LOGS)/6_report.log
+	$(ORFS_ECO) do-gds
+	$(MAKE) --no-print-directory eco-held-check ECO_HELD_DEF=$(ECO_RESULTS)/6_final.def
+
+# Timing and clock figures of any routed database, for the drift of a step.
+# The database is extracted unless ECO_REPORT_SPEF names a SPEF of it.
+ECO_REPORT_DB ?= $(ECO_RESULTS)/eco_route.odb
+ECO_REPORT_SPEF ?=
+
+eco-report:
+	@echo "report: timing and clock of $(ECO_REPORT_DB)"
+	ITP_ECO_REPORT_DB=$(abspath $(ECO_REPORT_DB)) ITP_ECO_REPORT_SPEF=$(if $(ECO_REPORT_SPEF),$(abspath $(ECO_REPORT_SPEF))) \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=eco_report_$(notdir $(basename $(ECO_REPORT_DB)))
+	grep -E '^(report|tree|timing):' $(ECO_LOGS)/eco_report_$(notdir $(basename $(ECO_REPORT_DB))).log
 
 # Setup slack of each ECO's endpoints and the free sites around them, on a
 # routed design with its extraction or on a global route (ROOM_SPEF= empty)
@@ -73,3 +176,14 @@ eco-room:
 	@echo "report: room for the ECOs in $(ROOM_DB)"
 	ITP_DB=$(abspath $(ROOM_DB)) ITP_SPEF=$(if $(ROOM_SPEF),$(abspath $(ROOM_SPEF))) \
 		$(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/report_eco_room.tcl RUN_LOG_NAME_STEM=eco_room
+
+# Resynthesize each level's patched RTL with A0's synthesis settings, for
+# the equivalence check of the level's netlist (files.synth)
+.PHONY: eco-synth
+eco-synth: eco-src
+	@for level in $(ECO_LEVELS); do \
+		echo "eco: synthesis of $$level's patched RTL"; \
+		$(MAKE) --no-print-directory synth FLOW_WORK=build/eco_synth/$$level NUM_CORES=$(ECO_CORES) \
+			RTL_FILES="$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/src/$$level/design.json)" \
+			|| exit 1; \
+	done

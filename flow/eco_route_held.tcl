@@ -1,0 +1,390 @@
+# Route of an ECO's touched nets with every other wire held
+
+source $::env(ITP_FLOW)/eco_def_routes.tcl
+set out $::env(ITP_ECO_OUT)
+set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+set_thread_count $::env(NUM_CORES)
+
+proc stamp {label} {
+  set seconds [expr {([clock milliseconds] - $::step_start) / 1000.0}]
+  set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
+  puts [format "eco_route: %s after %.1f s, peak memory %.2f GB" $label $seconds [expr {$peak / 1048576.0}]]
+}
+set ::step_start [clock milliseconds]
+
+# Read the edited design from its DEF. The router has crashed on held nets
+# in a session that read the database instead.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}] {
+  read_lef $lef
+}
+read_def $out/eco_edit.def
+set block [ord::get_db_block]
+stamp "read $out/eco_edit.def"
+
+# Read the touched nets, and the held nets that an earlier round of this
+# route found next to a marker, whose wires go too
+set round [expr {[info exists ::env(ITP_ECO_ROUND)] ? $::env(ITP_ECO_ROUND) : 0}]
+set last_round [expr {[info exists ::env(ITP_ECO_LAST_ROUND)] ? $::env(ITP_ECO_LAST_ROUND) : 3}]
+set touched [dict create]
+set released 0
+foreach list {touched_nets released_nets} {
+  if {![file exists $out/$list.txt]} continue
+  set handle [open $out/$list.txt r]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_route: net $name of $list.txt is not in the DEF"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+    dict set touched $name 1
+  }
+  close $handle
+}
+puts "eco_route: round $round, [dict size $touched] touched nets, $released of them released from earlier rounds"
+
+# Hold a net: its wire becomes special wiring, and the wire itself is kept
+# aside, to be given back after the route
+set routes [def_routes $out/eco_edit.def]
+set held [dict create]
+proc hold {net shapes} {
+  set wire [$net getWire]
+
+  # Check the segments and vias against the database's own reading
+  set own [lsort [wire_path_shapes $wire]]
+  set read [lsort [lsearch -all -inline -not -index 0 $shapes patch]]
+  if {$own ne $read} {
+    error "eco_route: the route of [$net getName] reads as $read, its wire as $own"
+  }
+
+  # Give the shapes the core-wire type. With no shape type the router left
+  # corner-spacing markers against them that a fresh check found (8 of them
+  # for a 5-cell trial patch), and with this type none.
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] ne "via"} {
+      lassign $shape kind layer a b c d
+      odb::dbSBox_create $special $layer $a $b $c $d COREWIRE
+    } else {
+      lassign $shape kind via x y
+      odb::dbSBox_create $special $via $x $y COREWIRE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  dict set ::held [$net getName] $wire
+}
+
+# Give a held net back its own wire
+proc release {net} {
+  $net destroySWires
+  $net clearSpecial
+  [dict get $::held [$net getName]] attach $net
+  dict unset ::held [$net getName]
+}
+
+# Keep-out of the cells that the edit placed: their pin and obstruction
+# shapes on routing and cut layers, two pitches wider, in bins of 2 um. A
+# held wire there would short or crowd a new pin, and the router leaves two
+# fixed shapes as they are, so such a net is routed again instead of held.
+set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+set keep_out [dict create]
+set placed 0
+if {[file exists $out/placed_cells.txt]} {
+  set handle [open $out/placed_cells.txt r]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  foreach name $names {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_route: placed cell $name is not in the DEF"
+    }
+    incr placed
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set place [$inst getBBox]
+    set x0 [$place xMin]
+    set y0 [$place yMin]
+    set orient [$inst getOrient]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+      set a [$box xMin]
+      set b [$box yMin]
+      set c [$box xMax]
+      set d [$box yMax]
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $d}] [expr {$height - $b}]] b d
+      }
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $c}] [expr {$width - $a}]] a c
+      }
+      if {$orient ni {R0 MX MY R180}} {
+        error "eco_route: placed cell $name has orientation $orient"
+      }
+      set pitch [$layer getPitch]
+      if {[$layer getType] eq "CUT"} {
+        set pitch [[$layer getUpperLayer] getPitch]
+      }
+      set margin [expr {2 * $pitch}]
+      set a [expr {$x0 + $a - $margin}]
+      set b [expr {$y0 + $b - $margin}]
+      set c [expr {$x0 + $c + $margin}]
+      set d [expr {$y0 + $d + $margin}]
+      for {set i [expr {$a / $bin}]} {$i <= $c / $bin} {incr i} {
+        for {set j [expr {$b / $bin}]} {$j <= $d / $bin} {incr j} {
+          dict lappend keep_out [$layer getName],$i,$j [list $a $b $c $d]
+        }
+      }
+    }
+  }
+}
+puts "eco_route: keep-out of $placed placed cells in [dict size $keep_out] bins"
+
+# True if a box on a layer meets the keep-out
+proc in_keep_out {layer a b c d} {
+  for {set i [expr {$a / $::bin}]} {$i <= $c / $::bin} {incr i} {
+    for {set j [expr {$b / $::bin}]} {$j <= $d / $::bin} {incr j} {
+      if {![dict exists $::keep_out $layer,$i,$j]} continue
+      foreach box [dict get $::keep_out $layer,$i,$j] {
+        lassign $box p q r t
+        if {$a < $r && $p < $c && $b < $t && $q < $d} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set via_boxes [dict create]
+proc shapes_in_keep_out {shapes} {
+  foreach shape $shapes {
+    if {[lindex $shape 0] ne "via"} {
+      lassign $shape kind layer a b c d
+      if {[in_keep_out [$layer getName] $a $b $c $d]} {
+        return 1
+      }
+      continue
+    }
+    lassign $shape kind via x y
+    if {![dict exists $::via_boxes $via]} {
+      dict set ::via_boxes $via [lmap box [$via getBoxes] {
+        list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }]
+    }
+    foreach box [dict get $::via_boxes $via] {
+      lassign $box layer a b c d
+      if {[in_keep_out $layer [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Hold every routed signal net that the edit left alone, unless it crosses
+# the keep-out
+set freed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set shapes [route_shapes $net [dict get $routes [$net getName]]]
+  if {[dict size $keep_out] && [shapes_in_keep_out $shapes]} {
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] 1
+    incr freed
+    continue
+  }
+  hold $net $shapes
+}
+puts "eco_route: $freed nets cross the keep-out and are routed again"
+
+# Nets of two pins or more that have no wire yet are routed as well
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getITermCount] + [$net getBTermCount] > 1} {
+    dict set touched [$net getName] 1
+    incr unrouted
+  }
+}
+puts "eco_route: [dict size $held] nets held as special wiring, $unrouted other nets without wires routed too"
+stamp "nets held"
+
+# Routing layers as the flow sets them
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Route the touched nets. A pin that the held wires leave without access
+# stops the router with DRT-1231, on nets that the edit did not touch: such
+# a net is routed again as well.
+proc route_touched {} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    global_route -verbose -allow_congestion
+    set guided 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [llength [$net getGuides]]} {
+        incr guided
+      }
+    }
+    stamp "global route, $guided nets with guides"
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $::end_iteration -verbose 1 -output_drc $::out/eco_route_drc.rpt
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![string match *DRT-1231* $message] && ![string match *DRT-1231* $text]} {
+      error "eco_route: detailed route stopped: $message"
+    }
+    set released 0
+    foreach {match instance pin} [regexp -all -inline {([^\s/()]+)/([^\s/()]+)} $text] {
+      set inst [$block findInst $instance]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[dict exists $::held [$net getName]]} {
+        release $net
+        odb::dbWire_destroy [$net getWire]
+        dict set ::touched [$net getName] 1
+        incr released
+      }
+    }
+    puts "eco_route: DRT-1231 in attempt $attempt, $released held nets released to the route"
+    if {$released == 0} {
+      error "eco_route: DRT-1231 names no held net"
+    }
+  }
+  error "eco_route: detailed route still stops on DRT-1231 after $attempt attempts"
+}
+
+# Area of the touched nets' pins, 2 um wider, for the check of the route
+proc touched_area {} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set x1 1e18
+  set y1 1e18
+  set x2 -1e18
+  set y2 -1e18
+  foreach name [dict keys $::touched] {
+    set net [$block findNet $name]
+    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+    }
+    foreach box $boxes {
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+  }
+  set die [$block getDieArea]
+  return [list [expr {max(int($x1) - $margin, [$die xMin])}] [expr {max(int($y1) - $margin, [$die yMin])}] \
+    [expr {min(int($x2) + $margin, [$die xMax])}] [expr {min(int($y2) + $margin, [$die yMax])}]]
+}
+
+# Check the routed area with every wire in place, and count its markers by
+# the nets that they name: touched against held, touched alone, held alone
+proc check_area {round} {
+  set report $::out/eco_route_check_$round.rpt
+  set area [touched_area]
+  set database $::out/eco_route_round_$round.odb
+  write_db $database
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set ::env(ITP_ECO_CHECK_DB) $database
+  set ::env(ITP_ECO_CHECK_BOX) $area
+  set ::env(ITP_ECO_CHECK_REPORT) $report
+  set ::env(ITP_ECO_CHECK_THREADS) $::env(NUM_CORES)
+  exec $openroad -no_init -no_splash -exit $::env(ITP_FLOW)/eco_route_check.tcl >@ stdout 2>@ stderr
+  file delete $database
+  set handle [open $report r]
+  set text [read $handle]
+  close $handle
+  set clashing [dict create]
+  set counts [dict create touched_held 0 touched 0 held 0]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set touched_nets {}
+    set held_nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[dict exists $::touched $name]} {
+        lappend touched_nets $name
+      } else {
+        lappend held_nets $name
+      }
+    }
+    if {[llength $touched_nets] && [llength $held_nets]} {
+      dict incr counts touched_held
+      foreach name $held_nets {
+        dict set clashing $name 1
+      }
+    } elseif {[llength $touched_nets]} {
+      dict incr counts touched
+    } else {
+      dict incr counts held
+    }
+  }
+  puts [format "eco_route: check of round %d in (%s) dbu: %d markers between touched and held nets,\
+    %d on touched nets alone, %d on held nets alone" $round [join $area " "] \
+    [dict get $counts touched_held] [dict get $counts touched] [dict get $counts held]]
+  return [list [dict keys $clashing] $counts]
+}
+
+# Route, give the held nets their wires back and check the area. A held net
+# that a marker names beside a touched one is routed again in the next
+# round, which starts afresh from the DEF, because a second global route in
+# this session gave such nets guides that missed their pins (DRT-0218).
+route_touched
+set violations [drt::detailed_route_num_drvs]
+puts "eco_route: detailed route of [dict size $touched] nets left $violations violations"
+stamp "detailed route"
+foreach name [dict keys $held] {
+  release [$block findNet $name]
+}
+lassign [check_area $round] clashing counts
+stamp "check of the routed area"
+if {[llength $clashing] && $round < $last_round} {
+  set handle [open $out/released_nets.txt a]
+  puts $handle [join $clashing \n]
+  close $handle
+  puts "eco_route: [llength $clashing] held nets next to markers, routed again in round [expr {$round + 1}]"
+  exit
+}
+
+# Check that each routed net has a wire
+set routed 0
+foreach name [dict keys $touched] {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
+    incr routed
+  }
+}
+puts "eco_route: $routed of [dict size $touched] touched nets have wires; $violations violations in the\
+  router's count, [dict get $counts touched_held] markers left between touched and held nets"
+
+set handle [open $out/touched_nets_routed.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
+close $handle
+write_def $out/eco_route.def
+write_db $out/eco_route.odb
+stamp "written $out/eco_route.odb"
