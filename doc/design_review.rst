@@ -196,7 +196,8 @@ sign-off command's description of its ECO checks. The plan carries each fix.
        held as special wiring in a scratch session. A trial patch of about
        20 cells on a copy of A0 proves the method first, with its memory, time
        and slack drift recorded. Short paths get delay cells before the route.
-     - Run record ``eco-trial-1`` (``make eco-trial``), then the sign-off run
+     - Run record ``eco-trial-1`` (``tests/cases/eco_trial_counter.v`` through
+       ``make eco-edit eco-route-held``), then the sign-off run
        of each ECO level.
    * - E2
      - ECO B lands on A0's worst setup endpoint. ``u_update.stage_tag_changed_q``

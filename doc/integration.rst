@@ -4,9 +4,15 @@ Integration notes
 You place one ITP in each core, between fetch to the north and the branch
 unit and retire to the south. The block is one flat level and is handed
 over as a hard macro with its LEF, Liberty views for the slow and fast
-corners, the routed netlist, SPEF and GDS. ``make views`` writes them from
-the routed A0 database, each corner in a session of its own (run
-``flow-15``). The port list and the transfer rules are in :doc:`interface`.
+corners, the routed netlist, SPEF and GDS. ``make handoff`` writes them for each
+stepping into ``build/handoff/a0`` and ``build/handoff/b0``: the routed
+database, GDS, netlist, abstract LEF, a Liberty model and SPEF for each
+corner (each model written in a session of its own, from an SDC without
+driving cells), the SDC of each mode, the pin order (``itp_pins.csv``:
+each pin's edge, order, layer and position), and the level's sign-off
+report and records, with a manifest of checksums. A0's views come from run
+``flow-19`` (``make handoff-a0``, 14 files). The kit has one set of RC
+rules, so the two corners' SPEF files are the same extraction. The port list and the transfer rules are in :doc:`interface`.
 
 The macros' Liberty views are typical only, so every slack on a path into
 or out of a macro is an estimate.
@@ -56,8 +62,8 @@ The grid has M1 and M2 rails and straps on M5 to M9. The parent's grid feeds
 the block through the M9 straps, which carry only power; signals stay on M1
 to M7. The static drop limit of 2% of the supply on each rail holds from
 the parent's bumps to the block's cells, and the drops of the two levels
-add. The block's own drop from its feed points is 0.939% on VDD and 1.2247%
-on VSS in A0 (run ``flow-15``), so the parent's grid may drop at most 1.06%
+add. The block's own drop from its feed points is 0.940% on VDD and 1.228%
+on VSS in A0 (run ``flow-19``), so the parent's grid may drop at most 1.06%
 on VDD and 0.77% on VSS from its bumps to the feed points. The block's drop
 is judged with the parent's grid landing on every M9 strap of each supply at
 four points 43.2 um apart, starting 21.6 um above the core's south edge
@@ -85,4 +91,5 @@ lookups return and in the way some updates train the tables, as
 routed database, with macros, clock tree, pins and the rest of the
 placement unchanged.
 
-B0 has not been built or signed off yet, so only A0's views exist.
+B0 has not been built or signed off yet, so only A0's views can be written
+(``make handoff-a0``).

@@ -27,8 +27,8 @@ handoff-a0 handoff-b0: handoff-%:
 	rm -rf $(HANDOFF)/$*
 	mkdir -p $(HANDOFF)/$*
 	for corner in slow fast; do \
-		spef=$$(find $(HANDOFF_SIGNOFF_$*) -name "$$corner*.spef" | head -n 1); \
-		test -n "$$spef" || { echo "handoff: no $$corner SPEF in $(HANDOFF_SIGNOFF_$*)"; exit 1; }; \
+		spef=$(HANDOFF_SIGNOFF_$*)/parasitics/$$(test $$corner = slow && echo SS || echo FF).spef; \
+		test -f "$$spef" || { echo "handoff: no $$corner SPEF at $$spef"; exit 1; }; \
 		cp $$spef $(HANDOFF)/$*/itp_$$corner.spef; \
 		ITP_ROUTED=$(abspath $(HANDOFF_DB_$*)) ITP_SPEF=$(abspath $$spef) ITP_VIEWS=$(abspath $(HANDOFF)/$*) \
 			$(ORFS_BACKEND) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl \

@@ -28,7 +28,9 @@ after detailed route ran at ae4aa72, whose stage inputs equal 3e22518's.
 ``flow-16`` starts from the same tree and gives its global route's
 figures. ``flow-17`` and ``flow-18`` give their global route's figures,
 and ``flow-18``'s DRC count is the router's after its first pass; it
-routed clean after 7 passes.
+routed clean after 7 passes. ``flow-19`` gives sign-off's own slack and
+its final area, and its DRC count after the last pass. ``eco-trial-1``
+gives its extracted figures after the held-net route, before any swap.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -93,6 +95,12 @@ flow-17         global route,    +19.9       0          +12.0     0           no
 flow-18         detailed         +17.3       0          +12.0     0           30,835  not            d4ffac7
                 route, clean                                                          recorded
                 in 1 h 21 min
+flow-19         sign-off, PASS,  +8.543      0          +0.898    0           0       14,062         da9d64e
+                clean checkout,
+                two make runs
+eco-trial-1     held-net route   -31.4       -190.4     -5.6      not run     0       not            84a2a27
+                of 24 cells on                                                        recorded
+                flow-19's route
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -216,3 +224,15 @@ Records
    freer at global route. Skew and hold buffers fell, detailed route
    ended clean in 1 h 21 min against 3 h 59 min at the same peak memory,
    and the macro branch lost its lead.
+
+``flow-19.rst``
+   A0 rebuilt from a clean checkout with the branch balancing and freer
+   pin layers as defaults, and the macro branch's lead won back by SLVT
+   buffers: SIGNOFF PASS, detailed route clean in 1 h 25 min, 3 h 21 min
+   of stages. Skew, hold buffers, the macro lead and the router's memory
+   stay over their targets.
+
+``eco-trial-1.rst``
+   The ECO route proven on the routed A0: a 24-cell trial patch routed
+   with 95,357 held wires unchanged in 19 min 41 s, and setup, hold and
+   the macro branch moved by 0.2 ps at most.

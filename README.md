@@ -10,132 +10,98 @@ function, pipeline, memories, clocks and floorplan are in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![Routed ITP](runs/route.png)
+![Routed ITP](runs/layout.png)
 
-*Routed layout of run `flow-15`, the signed-off one (see
-[runs/flow-15.rst](runs/flow-15.rst)).
-The macro fields stand west and east of the logic, and the keep-out splits
-the overflow column of the west field. The placement density of `flow-7`,
-whose placement settings the later runs share, is in
-[runs/place.png](runs/place.png).*
+*Routed A0 of run `flow-19` without its wires (`make layout-image`): the
+macros (blue) stand in a west and an east field beside the logic, whose
+cell density the shading gives, the keep-out (red) splits the overflow
+column of the west field, and the pins lie on the north, south and west
+edges by layer. The routed picture with its wires, of `flow-15`, is
+[runs/route.png](runs/route.png).*
 
 ## Status
 
-A0 is **signed off**: the whole sign-off run of run `flow-15`
-(see [runs/flow-15.rst](runs/flow-15.rst)) ended **SIGNOFF PASS**, with 28
-checks passed and frozen, antenna, rebuilt, levels, faults and record not
-applicable. Its figures are in [runs/signoff.csv](runs/signoff.csv), its
-summary in [runs/flow-15-signoff.txt](runs/flow-15-signoff.txt). The
-planned size is now the measured 78,587 cells, derived in
-[doc/specification.rst](doc/specification.rst) (Floorplan, Size), so
-`signoff/pending` is empty. B0 (ECO A and ECO B) is **not built and not
-signed off**, and neither is the intermediate level `eco_a`.
+| level | stepping | state | run, commit |
+|---|---|---|---|
+| `itp` | A0 | **signed off**: SIGNOFF PASS, 28 checks passed, from a clean checkout | `flow-19`, da9d64e ([runs/flow-19.rst](runs/flow-19.rst)); first signed off by `flow-15`, ae4aa72 |
+| `eco_a` | none (ECO A alone) | **not built, not signed off**: patched RTL passes its bench, coverage and mutants; the spliced netlist passes `rtl` and `equiv` | bench and function runs at 24bcff0; netlist proofs at 057f753 |
+| `eco_b` | B0 | **not built, not signed off**: as `eco_a`, with ECO B's directed cases | the same |
+
+A0 was rebuilt from a clean checkout with an empty build folder in run
+`flow-19`, whose whole sign-off run ended **SIGNOFF PASS** (setup +8.543 ps
+at SS, hold +0.898 ps at FF; summary in
+[runs/flow-19-signoff.txt](runs/flow-19-signoff.txt), figures in
+[runs/signoff.csv](runs/signoff.csv)). Detailed route took 1 h 25 min on 12
+threads, and the stages 3 h 21 min in all. The run needed two `make
+signoff` commands, because the first stopped in global route and the hook
+was fixed before the second (da9d64e); the commits after it change no
+stage input. Every own check passed on it and each bad-input case failed
+as it must, except that `make fourstate` could not run its pytest step on
+the new machine until pytest was installed; it passed then, on the same
+build.
+
+B0 is not signed off. The ECO patches and their tests are done, and the
+engine that applies a patch to the routed database was proven with a
+24-cell trial patch on `flow-19`'s route ([runs/eco-trial-1.rst](runs/eco-trial-1.rst)):
+95,357 held wires unchanged, 19 min 41 s, setup, hold and the macro branch
+moved by 0.2 ps at most. ECO A and ECO B have not yet been taken through
+it, so `make signoff`, which now goes on to both levels, was not run on
+them, and release 1.0 has not been made.
 
 ### Open work
 
-* **Closure of A0.** The signed-off A0 closes with little to spare and
-  does not fit the machine well: `clk` skew 298.3 ps at SS, 5,846 hold
-  buffers, detailed route 3 h 59 min and 44.1 GB on 12 threads, and a full
-  `make signoff` of about 9 hours. Run `flow-17` (global route only, at
-  d5f02e3) rebuilt A0 to exactly `flow-15`'s global route and traced the
-  spread to the tree above the clock gates and the hooks' net splits, and
-  the router's load to M2 and M3 (see
-  [runs/flow-17.rst](runs/flow-17.rst)). Run `flow-18`
-  (`CTS_BALANCE=1 GRT_PIN_LAYERS=1`, both off by default; see
-  [runs/flow-18.rst](runs/flow-18.rst)) took skew at global route from
-  287.8 to 178.0 ps at SS and hold buffers from 5,846 to 4,417, and
-  detailed route ended clean in 1 h 21 min against 3 h 59 min, at the same
-  peak of 44.0 GB; it lost the macro branch's lead (13.4 ps at FF against
-  40 to 60) and was not taken past detailed route. The targets of 150 ps
-  skew, 2,900 hold buffers, a 40 to 60 ps macro lead, 32 GB for detailed
-  route and a 4-hour clean-checkout `make signoff` are not met.
-  Two attempts on the tree are recorded (one, with the tree builder's
-  macro clustering, in the session before `flow-17`, whose log was lost
-  with its machine, gave 529.1 ps of skew before repair; `flow-18` is the
-  second).
-* **ECO A and ECO B.** The RTL, model, specification and interface changes
-  are patches in `eco/` (`make eco-src` applies them), and the netlist ECO
-  engine's edit step exists (`make eco-netlist eco-edit`, tried on a
-  global route). Each stepping's testbench passes its 12 runs through
-  `signoff` and fails on the level before it; for `eco_a`, coverage is
-  99.76% of lines and 99.70% of branches, mutants 30 of 30 and control 18
-  of 20, with the two survivors of A0 still unanswered. Not done: coverage
-  and mutants of `eco_b`, ECO B's directed cases for two predictions of one
-  entry in flight and for a skipped spill, the route step of
-  the engine and its trial patch on a routed A0 (review finding E1), the
-  patch modules of each ECO, the `[frozen]` tables and sign-off of the ECO
-  levels, `make handoff`, and CI for the ECO levels. ECO A's
-  replaced-candidate bit is set by every spill while a record is in
-  flight, not only a spill to its own set, to fit the 400-cell change
-  (review finding E4).
+The open items stand in [signoff/pending](signoff/pending), each with its
+best figure and cause:
 
-`flow-15` was made in three sessions, each taking up the build folder of
-the one before where every content stamp matched: synthesis to the clock
-tree by `make signoff NUM_CORES=12` from a clean checkout at eafebcc (run
-`flow-14`), global and detailed route at 3e22518, and the
-threshold-voltage step, final report, GDS, sign-off run and own checks by
-`make signoff NUM_CORES=12 SIGNOFF_JOBS=8` at ae4aa72, whose stage inputs
-equal 3e22518's. No single clean-checkout run of the whole make was made
-at that commit: it takes about 9 hours on this machine, longer than a
-session.
-
-* Slack is met at every corner in both modes: setup +7.046 ps at SS, hold
-  +1.34 ps at FF (+8.98 ps at SS), on sign-off's own extraction.
-* Slew is met: 0.3023 ns at worst at SS, 0.2577 ns at FF, against
-  0.32 ns. `flow-14`'s six pins over the limit at FF are gone with the
-  32% slew margin at global route (3e22518).
-* The macros are 32.4 ps ahead of their launching flip-flops at FF and
-  12.4 ps apart: inside `make tree-check`'s 30 to 70 ps and 20 ps, but
-  short of the plan's "about 50 ps" (Known weaknesses).
-* IR drop, clocks, routing, DRC, LVS, power, equivalence, gate-level
-  simulation, coverage and mutants pass.
-* The own checks on `flow-15` pass, and each fails on its bad input:
-  floorplan and routed checks, the keep-out in the database and the GDS,
-  the clock tree, four-state start-up, the Vt mix, the scan shift
-  simulation and the threshold-voltage step's own check. `make signoff`
-  ended with exit 0.
-
-Run `flow-16` (see [runs/flow-16.rst](runs/flow-16.rst)) repairs slew once
-more on the last global route, in a session of its own after the hook
-(`GRT_SLEW_REPAIR=1`, off by default): at global route it took the pins
-over 218 ps at SS from 89 to 0 with 25 buffers, timing unchanged. It was
-not routed, so the default flow stays the one that signed off.
+* `clk` skew 190.0 ps at SS against 150 ps, after three attempts (the tree
+  builder's macro clustering, delaying the tree's early branches, and
+  clock nets kept on M4 to M7 at global route, which the router did not
+  follow).
+* 5,068 hold buffers against 2,900, and the macro branch 33.2 ps ahead at
+  FF against the plan's 40 to 60 ps (inside `make tree-check`'s 30 to
+  70 ps). The branch wins its lead back at FF with SLVT buffers, which
+  puts it 87 ps ahead at SS and took 1,335 more hold buffers.
+* Detailed route peaks at 44.0 GB against 32 GB; its cause is not found.
+* The loss of setup from global route to extraction (52 ps on the macro
+  write-data pins in `flow-19`) is not traced to its nets.
+* ECO A and ECO B through the engine, their levels' sign-off runs and own
+  checks, `make handoff-b0`, and release 1.0.
 
 The fixes made before detailed route, since no repair with buffers can
 follow it on this block (run `flow-10`): copies of leaf clock buffers for
-flip-flops that spread, port registers moved toward the mean arrival,
-repair margins, and the macro branch balanced again and short hold paths
-delayed after global route. After route, only threshold-voltage swaps and
-M8 and M9 straps, which move no wire.
-
-The block is one flat level, so its sign-off timing is already flat timing.
+flip-flops that spread, the tree's early branches delayed, port registers
+moved toward the mean arrival, repair margins, and the macro branch
+balanced again and short hold paths delayed after global route. After
+route, only threshold-voltage swaps and M8 and M9 straps, which move no
+wire. The block is one flat level, so its sign-off timing is already flat
+timing.
 
 The RTL is frozen at 62e6889 (see RTL freeze below).
 
-| target | requirement | measured | run, commit |
-|---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +7.046 ps at SS, met at every corner, after 23 threshold-voltage swaps on the routed design (16 for setup, 7 single swaps); +19.9 ps at global route | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 2.3 ps of their mean at SS, its tree aligned with `clk`'s (477.8 against 462.4 ps mean at SS) | the same run; `make tree-check` on `flow-15` |
-| hold | SS and FF, 8 ps uncertainty | +1.34 ps at FF, +8.98 ps at SS, met at TT and in mode shift; 5,846 hold buffers | the same run |
-| slew | the Liberty limit, 0.32 ns | none over: 0.3023 ns at worst at SS, 0.257 ns at TT, 0.2577 ns at FF | the same run |
-| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | the same run |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | the same run |
-| history push and restore | one cycle | one cycle, compared every cycle by the testbench | the same run |
-| checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,587 synthesized without AO221 (78,571 and 71,092 by sign-off's counts, the second with buffers and ties aside); 76,831 with it | `flow-14`, eafebcc (the same netlist as `flow-8`, `flow-9` and `flow-15`); `flow-6`; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 52.3% routed (25,530 um2) | `flow-14`; detailed route of `flow-15`, 3e22518 |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-15` |
-| pins | north, south and west, none east | every pin on its side | the same check |
-| SLVT share | at most 28% of cells | 5,093 of 91,315 (5.6%) after the swaps | `make vt-mix` on `flow-15` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, stitched in 180 clock groups, every scan port buffered, chain 7 ending on `reg_rdata[6]` | `make routed-check` on `flow-15`; groups and chain ends from `flow-9` |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `make fourstate` in `flow-15`'s `make signoff` |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | `make scan-sim scan-sim-test` on `flow-15` |
-| coverage and mutants | sign-off bars | 99.8% of lines, 99.7% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 32.4 ps ahead at FF, 12.4 ps apart (17.2 ps apart at SS); `clk` skew 186.5 ps at FF, 298.3 ps at SS; registers on port paths within 46.3 ps of the mean at SS; clock pin slew 39.68 ps at TT, none over 60 ps | `make tree-check` on `flow-15`; whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
-| detailed route, DRC, LVS | sign-off | no router violation after 8 passes (3 h 59 min, 44.1 GB, `flow-15`); routing, DRC (258 rules) and LVS (no short, no open) pass after the swaps and the added straps | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
-| IR drop | 2% | 0.939% on VDD, 1.2247% on VSS, with one more VDD and VSS strap in each free channel of M8 and M9 | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
-| power | reported | 137.9 mW at the signed-off period | whole sign-off run on `flow-15`, 3e22518 and ae4aa72 |
-| antennas | sign-off | N/A: the kit has no antenna rules | the same run |
+| target | requirement | A0 measured | B0 measured | run, commit |
+|---|---|---|---|---|
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +8.543 ps at SS, met at every corner in both modes, after 63 threshold-voltage swaps on the routed design; -20.9 ps on 11 macro write-data pins at global route | not built | whole sign-off run on `flow-19`, da9d64e |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.8 ps of their mean at SS | not built | the same run |
+| hold | SS and FF, 8 ps uncertainty | +0.898 ps at FF, +10.0 ps at SS, met at TT and in mode shift; 5,068 hold buffers | not built | the same run; `make tree-check` on `flow-19` |
+| slew | the Liberty limit, 0.32 ns | none over: 0.3172 ns at worst at SS, 0.2883 ns at TT, 0.2776 ns at FF | not built | the same run |
+| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | not built | the same run |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | not built | the same run |
+| history push and restore | one cycle | one cycle, compared every cycle by the testbench | not built | the same run |
+| checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | not built | `runs/synthesis_sizing.rst`, e67da0c |
+| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,587 synthesized without AO221 (78,571 and 71,092 by sign-off's counts, the second with buffers and ties aside); 76,831 with it | not built | `flow-14`, eafebcc (the same netlist as `flow-8`, `flow-9` and `flow-15`); `flow-6`; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 53% routed (25,835 um2, `flow-19`) | not built | `flow-14`; detailed route of `flow-15`, 3e22518 |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not built | `make routed-check` on `flow-19` |
+| pins | north, south and west, none east | every pin on its side | not built | the same check |
+| SLVT share | at most 28% of cells | 5,382 of 95,230 (5.7%) after the swaps | not built | `make vt-mix` on `flow-19` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not built | `make routed-check` on `flow-19` |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not built | `make fourstate` on `flow-19`'s build, after pytest was installed |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not built | `make scan-sim scan-sim-test` in `flow-19`'s `make signoff` |
+| coverage and mutants | sign-off bars | 99.758% of lines, 99.684% of branches; 30 of 30, control 18 of 20 | RTL of `eco_b`: 99.765% of lines, 99.709% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-19`, da9d64e; `make function-eco-b` at 24bcff0 |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 33.2 ps ahead at FF (87.0 ps at SS), 11.8 ps apart at FF; `clk` skew 142.6 ps at FF, 190.0 ps at SS (listed in `signoff/pending`); registers on port paths within 45.7 ps of each other at SS; clock pin slew 45.2 ps at TT, none over 60 ps | not built | `make tree-check` on `flow-19`; whole sign-off run on `flow-19`, da9d64e |
+| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (1 h 25 min on 12 threads, 44.0 GB, `flow-19`); routing, DRC (258 rules) and LVS (no short, no open) pass | not built | whole sign-off run on `flow-19`, da9d64e |
+| IR drop | 2% | 0.940% on VDD, 1.228% on VSS | not built | whole sign-off run on `flow-19`, da9d64e |
+| power | reported | 140.2 mW at the signed-off period, TT, workload run | not built | whole sign-off run on `flow-19`, da9d64e |
+| antennas | sign-off | N/A: the kit has no antenna rules | not built | the same run |
 
 ## RTL freeze
 
@@ -150,7 +116,7 @@ named in the commit message. At the freeze:
 | standard-cell area | 10,419 um2, 11,736 um2 with scan flip-flops | `flow-6`, f424b2d |
 | cells and area with `AO221` left out | 78,587 cells, 11,783 um2 with scan flip-flops, the same die at 48% | `flow-8`, bb89b5f |
 | outline at 48% | die 285.12 x 178.20 um, core 280.80 x 173.88 um (2.16 um margin) | `flow-6`, f424b2d |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `make routed-check` on `flow-9` |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not built | `make routed-check` on `flow-19` |
 | coverage | 99.8% of lines, 99.7% of branches | `signoff run --only ...,coverage,mutants`, 62e6889 |
 | mutants | 30 of 30, control 18 of 20 (two survivors, listed below) | `signoff run --only lock,design,bench,mutants`, d1cacec |
 
@@ -184,8 +150,10 @@ These were found by the runs and by reasoning:
 * The router needs most of the machine: detailed route peaked at 43.0 GB of
   47 and took 2 hours in `flow-9` (42.1 GB and 1 h 57 min in `flow-11`,
   42.6 GB and 4 h 25 min on a slower machine in `flow-14`, 44.1 GB and
-  3 h 59 min there in `flow-15`), so no other large job can run beside it. On that machine a full `make signoff` takes
-  about 9 hours.
+  3 h 59 min there in `flow-15`, 44.0 GB and 1 h 25 min in `flow-19` on
+  the present machine), so no other large job can run beside it. With
+  M2 and M3 kept freer the route is three times as fast, but its memory is
+  the same, and it grows in the first pass whatever the violations.
 * The macro branch is balanced on placement estimates at the tree and
   again on the global route's parasitics, since global route moves its
   field nets (57.8 ps apart at global route in `flow-9`). In `flow-11` it
@@ -290,10 +258,12 @@ These were found by the runs and by reasoning:
 * The macro Liberty views are typical only, so every slack on a macro path
   is an estimate.
 * `make ci` took 33 minutes (1,989 s) on an earlier landing, against an aim
-  of 20. Its long pole is the flow through placement beside the testbench,
-  coverage and mutants. On the machine of `flow-17` synthesis to placement
-  took 10 minutes at 8 threads, but `make ci` itself was not timed there,
-  and it does not yet run the ECO levels' testbenches or `--early` runs.
+  of 20, and was not timed again. Its long pole is the flow through
+  placement (about 12 minutes at 8 threads on the machine of `flow-19`)
+  beside the testbench, coverage and mutants. It now also runs both ECO
+  steppings' benches (about 40 s each through `signoff` at 3 threads) and
+  two early sign-off runs of the spliced ECO netlists (about 1.5 minutes
+  each), so it is longer than before.
 
 ## Use
 
@@ -304,8 +274,14 @@ tool.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through global placement with its checks and `signoff run --early`, then the model and macro tests |
-| `make signoff` | everything from a clean checkout: synthesis to GDS, `signoff run signoff/itp.toml --record`, then the project's own checks below, each run even when one before it fails (about 9 hours on the machine of `flow-14` and `flow-15`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, and each ECO stepping's bench, beside the flow through global placement with its checks and `signoff run --early` on A0's placement and on each ECO level's spliced netlist, then the model and macro tests |
+| `make signoff` | everything from a clean checkout: A0 from synthesis to GDS, `signoff run signoff/itp.toml --record` beside the project's own checks below, each run even when one before it fails (3 h 21 min of stages in `flow-19`), then ECO A and ECO B on the routed A0 with each level's sign-off run and own checks (not yet run past A0) |
+| `make levels`, `make level-eco_a`, `make level-eco_b` | an ECO level on the database before it: the patch's cells by `make eco-netlist eco-edit`, the touched nets routed with every other wire held (`make eco-route-held`, checked by `make eco-held-check`), threshold-voltage swaps off the clock network (`make eco-vt-level`), final report and GDS (`make eco-final`) |
+| `make eco-src`, `make eco-synth` | each level's sources with the patches of `eco/` applied in `build/src`, and their synthesis for the levels' equivalence check |
+| `make bench-eco-a`, `make bench-eco-b`, `make function-eco-a`, `make function-eco-b` | each stepping's testbench, and with coverage and mutants, through `signoff` |
+| `make eco-apply-netlist ECO_LEVEL=...` | a level's patch spliced into the netlist of the level before it, for an early check without layout |
+| `make handoff`, `make handoff-a0`, `make handoff-b0` | each stepping's hand-off in `build/handoff`, never committed (see [doc/integration.rst](doc/integration.rst)) |
+| `make layout-image` | the wireless picture of the routed design, `runs/layout.png` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each saved as a database in `build/flow`; `eco` repairs setup and hold on the extracted routed design by threshold-voltage swaps, which move no wire (`ECO=vt`, the default). `ECO=route` first runs a repair with buffers and routes the whole block again (`make eco-route`), which undid its own repair in `flow-10`; `ECO=none` leaves the routed design as it is |
 | `make grt-slew` | the pin slew of the global route's estimate at SS and FF: counts over 200 to 320 ps and the worst pins, to judge a global route before detailed route |
 | `make grt GRT_SLEW_REPAIR=1` | global route with slew repaired once more on its last route (`flow/grt_slew.tcl`), off by default; judged at global route only (`flow-16`) |
