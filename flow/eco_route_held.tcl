@@ -19,9 +19,55 @@ read_lef $::env(SC_LEF)
 foreach lef [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}] {
   read_lef $lef
 }
-read_def $out/eco_edit.def
+
+# Region of this session. A patch spread over the whole die is routed in
+# vertical strips, one session each, because detailed route of ECO A's
+# 1,317 nets in one session passed 19 GB before 20% of its first
+# iteration. Each strip reads the DEF of the one before and holds its wires.
+set regions [expr {[info exists ::env(ITP_ECO_REGIONS)] ? $::env(ITP_ECO_REGIONS) : 1}]
+set region [expr {[info exists ::env(ITP_ECO_REGION)] ? $::env(ITP_ECO_REGION) : 0}]
+set input [expr {$region > 0 ? "$out/eco_route_region_[expr {$region - 1}].def" : "$out/eco_edit.def"}]
+read_def $input
 set block [ord::get_db_block]
-stamp "read $out/eco_edit.def"
+stamp "read $input"
+set bounds {}
+if {$region > 0} {
+  set handle [open $out/region_bounds.txt r]
+  set bounds [string trim [read $handle]]
+  close $handle
+}
+
+proc net_centre {net} {
+  set low 1e18
+  set high -1e18
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  if {$low > $high} {
+    return 0
+  }
+  return [expr {($low + $high) / 2}]
+}
+
+proc net_region {net} {
+  if {$::regions == 1} {
+    return 0
+  }
+  set centre [net_centre $net]
+  set index 0
+  foreach bound $::bounds {
+    if {$centre < $bound} break
+    incr index
+  }
+  return $index
+}
 
 # Read the touched nets, and the held nets that an earlier round of this
 # route found next to a marker, whose wires go too
@@ -38,6 +84,7 @@ foreach list {touched_nets released_nets} {
     if {$net eq "NULL"} {
       error "eco_route: net $name of $list.txt is not in the DEF"
     }
+    if {[net_region $net] < $region && [$net getWire] ne "NULL"} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr released
@@ -50,7 +97,7 @@ puts "eco_route: round $round, [dict size $touched] touched nets, $released of t
 
 # Hold a net: its wire becomes special wiring, and the wire itself is kept
 # aside, to be given back after the route
-set routes [def_routes $out/eco_edit.def]
+set routes [def_routes $input]
 set held [dict create]
 proc hold {net shapes} {
   set wire [$net getWire]
@@ -95,7 +142,7 @@ proc release {net} {
 set bin [expr {2 * [$block getDbUnitsPerMicron]}]
 set keep_out [dict create]
 set placed 0
-if {[file exists $out/placed_cells.txt]} {
+if {$region == 0 && [file exists $out/placed_cells.txt]} {
   set handle [open $out/placed_cells.txt r]
   set names [split [string trim [read $handle]] \n]
   close $handle
@@ -220,6 +267,31 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: [dict size $held] nets held as special wiring, $unrouted other nets without wires routed too"
+
+# Leave the nets of later strips to their own sessions. The first strip
+# sets the bounds so that each strip gets an equal share of the nets.
+if {$regions > 1 && $region == 0} {
+  set centres [lsort -integer [lmap name [dict keys $touched] {net_centre [$block findNet $name]}]]
+  set bounds {}
+  for {set index 1} {$index < $regions} {incr index} {
+    lappend bounds [lindex $centres [expr {$index * [llength $centres] / $regions}]]
+  }
+  set handle [open $out/region_bounds.txt w]
+  puts $handle $bounds
+  close $handle
+}
+set deferred {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[net_region $net] > $region} {
+    $net setSpecial
+    lappend deferred $net
+    dict unset touched $name
+  }
+}
+if {$regions > 1} {
+  puts "eco_route: strip $region of $regions, [dict size $touched] nets routed, [llength $deferred] left to later strips"
+}
 stamp "nets held"
 
 # Routing layers as the flow sets them
@@ -364,6 +436,23 @@ foreach name [dict keys $held] {
 }
 lassign [check_area $round] clashing counts
 stamp "check of the routed area"
+foreach net $deferred {
+  $net clearSpecial
+}
+
+# Hand the held nets next to markers to the next strip, and write this one
+if {$region < $regions - 1} {
+  foreach name $clashing {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  set handle [open $out/routed_by_region.txt a]
+  puts $handle [join [concat [dict keys $touched] $clashing] \n]
+  close $handle
+  puts "eco_route: [llength $clashing] held nets next to markers, routed again in strip [expr {$region + 1}]"
+  write_def $out/eco_route_region_$region.def
+  stamp "written $out/eco_route_region_$region.def"
+  exit
+}
 if {[llength $clashing] && $round < $last_round} {
   set handle [open $out/released_nets.txt a]
   puts $handle [join $clashing \n]
@@ -382,8 +471,14 @@ foreach name [dict keys $touched] {
 puts "eco_route: $routed of [dict size $touched] touched nets have wires; $violations violations in the\
   router's count, [dict get $counts touched_held] markers left between touched and held nets"
 
+set routed_names [dict keys $touched]
+if {$regions > 1} {
+  set handle [open $out/routed_by_region.txt r]
+  lappend routed_names {*}[split [string trim [read $handle]] \n]
+  close $handle
+}
 set handle [open $out/touched_nets_routed.txt w]
-puts $handle [join [lsort [dict keys $touched]] \n]
+puts $handle [join [lsort -unique $routed_names] \n]
 close $handle
 write_def $out/eco_route.def
 write_db $out/eco_route.odb

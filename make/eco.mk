@@ -99,9 +99,22 @@ endif
 # next round; the last of ECO_ROUTE_ROUNDS writes what it has.
 ECO_ROUTE_ROUNDS ?= 4
 
+# With ECO_ROUTE_REGIONS above 1 the nets are routed in that many vertical
+# strips, one session each, in place of the rounds
+ECO_ROUTE_REGIONS ?= 1
+
 eco-route-held:
 	@echo "eco: routing the touched nets of $(ECO_LEVEL)"
-	rm -f $(ECO_RESULTS)/released_nets.txt $(ECO_RESULTS)/eco_route.odb $(ECO_RESULTS)/eco_route.def
+	rm -f $(ECO_RESULTS)/released_nets.txt $(ECO_RESULTS)/eco_route.odb $(ECO_RESULTS)/eco_route.def \
+		$(ECO_RESULTS)/routed_by_region.txt $(ECO_RESULTS)/region_bounds.txt $(ECO_RESULTS)/eco_route_region_*.def
+ifneq ($(ECO_ROUTE_REGIONS),1)
+	for region in $$(seq 0 $$(($(ECO_ROUTE_REGIONS) - 1))); do \
+		ITP_ECO_REGIONS=$(ECO_ROUTE_REGIONS) ITP_ECO_REGION=$$region ITP_ECO_ROUND=$$region ITP_ECO_LAST_ROUND=0 \
+			ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) $(ORFS_ECO) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+			run RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_2_route_region_$$region || exit 1; \
+		grep -E '^eco_route:' $(ECO_LOGS)/eco_2_route_region_$$region.log; \
+	done
+else
 	for round in $$(seq 0 $$(($(ECO_ROUTE_ROUNDS) - 1))); do \
 		ITP_ECO_ROUND=$$round ITP_ECO_LAST_ROUND=$$(($(ECO_ROUTE_ROUNDS) - 1)) ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) $(ORFS_ECO) \
 			DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
@@ -109,6 +122,7 @@ eco-route-held:
 		grep -E '^eco_route:' $(ECO_LOGS)/eco_2_route_$$round.log; \
 		if [ -f $(ECO_RESULTS)/eco_route.odb ]; then break; fi; \
 	done
+endif
 	test -f $(ECO_RESULTS)/eco_route.odb
 	$(MAKE) --no-print-directory eco-held-check ECO_HELD_DEF=$(ECO_RESULTS)/eco_route.def
 

@@ -101,6 +101,8 @@ flow-19         sign-off, PASS,  +8.543      0          +0.898    0           0 
 eco-trial-1     held-net route   -31.4       -190.4     -5.6      not run     0       not            84a2a27
                 of 24 cells on                                                        recorded
                 flow-19's route
+eco_a-1         edit of ECO A,   -320.1      not        +9.0      not run     not     not            21f3308+
+                route stopped                recorded                         run     recorded
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -236,3 +238,9 @@ Records
    The ECO route proven on the routed A0: a 24-cell trial patch routed
    with 95,357 held wires unchanged in 19 min 41 s, and setup, hold and
    the macro branch moved by 0.2 ps at most.
+
+``eco_a-1.rst``
+   ECO A's patch on the routed A0: the edit binds the output port, but the
+   overflow pick misses setup by up to 320 ps on placement estimates, the
+   change takes 402 cells, and the held-net route of 1,317 nets ran out of
+   memory in one session.

@@ -46,7 +46,8 @@ engine that applies a patch to the routed database was proven with a
 95,357 held wires unchanged, 19 min 41 s, setup, hold and the macro branch
 moved by 0.2 ps at most. ECO A and ECO B have not yet been taken through
 it, so `make signoff`, which now goes on to both levels, was not run on
-them, and release 1.0 has not been made.
+them, and release 1.0 has not been made. ECO A's patch must first be
+reworked (run `eco_a-1`).
 
 ### Open work
 
@@ -65,7 +66,13 @@ best figure and cause:
 * The loss of setup from global route to extraction (52 ps on the macro
   write-data pins in `flow-19`) is not traced to its nets.
 * ECO A and ECO B through the engine, their levels' sign-off runs and own
-  checks, `make handoff-b0`, and release 1.0.
+  checks, `make handoff-b0`, and release 1.0. ECO A's patch was applied
+  to the routed A0 in run `eco_a-1` ([runs/eco_a-1.rst](runs/eco_a-1.rst)):
+  its overflow pick, taken from late D nets, misses setup at SS by up to
+  320 ps on placement estimates, the change takes 402 cells against 400
+  with the hold cells of its scan stitch, and the held-net route of its
+  1,317 nets needs more than 19 GB in one session, so the route step now
+  splits them into strips, of which only the first was tried.
 
 The fixes made before detailed route, since no repair with buffers can
 follow it on this block (run `flow-10`): copies of leaf clock buffers for
