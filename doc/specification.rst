@@ -801,7 +801,7 @@ shortest scan chain, between two flip-flops of its own group where possible.
        ``u_result.predict_meta[31]`` (group of ``predict_valid``); one
        ``ovf_replaced_q`` in each of the 16 checkpoint entries (the entry's
        own gate)
-     - 321
+     - 338
    * - ECO B
      - U1 in ``u_update`` and its maintenance buffer
      - ``stage_slot_alloc_q``, ``stage_spill_alloc_q``,
@@ -810,6 +810,17 @@ shortest scan chain, between two flip-flops of its own group where possible.
        20 to 17 of each of the buffer's four entries (23 bits)
      - none
      - 337
+
+The pick sum is formed late in L4 (its D nets arrive about 1,470 ps after
+the launching edge at SS), so ECO A does not test it. Each slot's sum is tested
+against 2 from the L4 sum registers, the hit way's four results are gated
+with the other three conditions early in the cycle, and the record's two pick
+bits then choose among them. The select and its complement drive one AO22 cell
+per bit, through a buffer for each of the offset, pointer and confidence
+groups, and the overflow target is taken from A0's own inverters on the L4
+registers' QN outputs where the netlist has them (24 of the 28 bits). This
+part of the patch is mapped by hand, so that the later pick bit passes one
+gate to the select.
 
 Note that ``predict_meta[31]`` is a new flip-flop in ECO A because synthesis
 merged A0's ``main_hit`` bit with provider bit 0, which are equal in A0 and

@@ -97,6 +97,20 @@ def main():
                 return net
         return None
 
+    # Find the inverter that a flop's QN drives, for a qi binding
+    loads_of = defaultdict(list)
+    for instance in instances:
+        for name, net in instance["pins"]:
+            if name != "Y":
+                loads_of[net].append(instance)
+
+    def inverter_output(flop):
+        qn = pin_net(flop, "QN")
+        for load in loads_of.get(qn, []):
+            if load["type"].startswith("INV") and pin_net(load, "A") == qn:
+                return pin_net(load, "Y")
+        sys.exit(f"eco-apply: no inverter on the QN of {flop['name']}")
+
     new_nets = []
 
     def fresh_net(name):
@@ -120,6 +134,8 @@ def main():
                 flop["pins"].append(["QN", net])
                 flop["edited"] = True
             net_of[net_bit] = net
+        elif kind == "qi":
+            net_of[net_bit] = inverter_output(register(target, bit))
         elif kind == "d":
             net_of[net_bit] = pin_net(register(target, bit), "D")
         elif kind == "port":

@@ -9,7 +9,9 @@ import subprocess
 import sys
 from pathlib import Path
 
-KINDS_IN = {"q", "qn", "d", "port", "clock"}
+# A qi port is the output of the start's own inverter on a flop's QN, which
+# saves the patch an inverter of its own where a mapped cell needs q
+KINDS_IN = {"q", "qn", "qi", "d", "port", "clock"}
 # An out port drives a top-level output in place of the output's old driver
 KINDS_OUT = {"next", "open", "out"}
 PORT_PATTERN = re.compile(r"^\s*(input|output)\s+(?:wire\s+|logic\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*\\(\S+)")
@@ -192,6 +194,15 @@ def main():
             break
         cells = [cell for cell in cells if cell not in dead]
     bindings = [binding for binding in bindings if binding[1] != "open"]
+
+    # Bind only the input bits that a cell reads, so that a port may cover
+    # bits of a register that the patch does not use
+    read = {bit for _, _, pins in cells for _, bit, direction in pins if direction == "input"}
+    driven = {binding[4] for binding in bindings if binding[0] == "output"}
+    unused = [binding for binding in bindings if binding[0] == "input" and binding[4] not in read | driven]
+    bindings = [binding for binding in bindings if binding not in unused]
+    if unused:
+        print(f"eco-netlist: {len(unused)} input bits read by no cell are left unbound")
 
     # Keep the register names of the flip-flops and number the rest
     index = 0

@@ -34,11 +34,22 @@ module eco_a_patch (
   input  logic [264:264] \q.u_checkpoints.patch_data_q ,
 
   // Select stage, L4 and L5
-  input  logic [5:0] \q.u_select.l4_ovf_pointer ,
-  input  logic [21:0] \q.u_select.l4_ovf_offset ,
+  input  logic [5:0] \qi.u_select.l4_ovf_pointer ,
+  input  logic [21:0] \qi.u_select.l4_ovf_offset ,
+  input  logic \q.u_select.l4_ovf_pointer[4] ,
+  input  logic \q.u_select.l4_ovf_offset[8] ,
+  input  logic \q.u_select.l4_ovf_offset[11] ,
+  input  logic \q.u_select.l4_ovf_offset[14] ,
   input  logic [1:0] \q.u_select.l4_ovf_counter ,
-  input  logic [292:292] \d.u_select.l5_record ,
-  input  logic [5:0] \d.u_select.l5_pick_sum ,
+  input  logic [291:290] \d.u_select.l5_record ,
+  input  logic [23:1] \q.u_way_score0.l4_sum ,
+  input  logic [23:1] \q.u_way_score1.l4_sum ,
+  input  logic [23:1] \q.u_way_score2.l4_sum ,
+  input  logic [23:1] \q.u_way_score3.l4_sum ,
+  input  logic \q.u_way_score0.l4_way_hit ,
+  input  logic \q.u_way_score1.l4_way_hit ,
+  input  logic \q.u_way_score2.l4_way_hit ,
+  input  logic \q.u_way_score3.l4_way_hit ,
   input  logic [1:1] \d.u_select.l5_ovf_counter ,
   input  logic [5:0] \d.u_select.l5_pointer ,
   input  logic [21:0] \d.u_select.l5_offset ,
@@ -162,15 +173,88 @@ module eco_a_patch (
   end
 
   // Prefer a trained overflow hit over a weak main pick
-  // The D inputs give main_hit (provider bit 0, with which synthesis merged
-  // the record's main_hit), the pick sum gated by main_hit, and the
-  // overflow counter gated by the overflow hit.
-  assign overflow_pick = \d.u_select.l5_record [292] && !u_update.preference_q[3]
-    && \d.u_select.l5_pick_sum [5:1] == 5'd0 && \d.u_select.l5_ovf_counter [1];
+  // The pick sum arrives too late in L4 for a select on 30 bits, so each
+  // slot's sum is tested from the L4 sum registers, and only the pick itself
+  // (the record's pick bits, zero without a main hit) selects among them.
+  logic [3:0] way_hit;
+  logic [3:0] hit_way;
+  logic [3:0][3:0] slot_weak;
+  logic [3:0] hit_slot_weak;
+  logic pick_allowed;
+  logic [3:0] weak_pick;
 
-  assign \next.u_select.l5_pointer = overflow_pick ? \q.u_select.l4_ovf_pointer : \d.u_select.l5_pointer ;
-  assign \next.u_select.l5_offset = overflow_pick ? \q.u_select.l4_ovf_offset : \d.u_select.l5_offset ;
-  assign \next.u_select.l5_confidence = overflow_pick ? \q.u_select.l4_ovf_counter : \d.u_select.l5_confidence ;
+  assign way_hit = {\q.u_way_score3.l4_way_hit , \q.u_way_score2.l4_way_hit , \q.u_way_score1.l4_way_hit ,
+    \q.u_way_score0.l4_way_hit };
+  assign hit_way = way_hit & ~{way_hit[2:0] | {way_hit[1:0], 1'b0} | {way_hit[0], 2'b0}, 1'b0};
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    assign slot_weak[0][slot] = \q.u_way_score0.l4_sum [6 * slot + 5 -: 5] == 5'd0;
+    assign slot_weak[1][slot] = \q.u_way_score1.l4_sum [6 * slot + 5 -: 5] == 5'd0;
+    assign slot_weak[2][slot] = \q.u_way_score2.l4_sum [6 * slot + 5 -: 5] == 5'd0;
+    assign slot_weak[3][slot] = \q.u_way_score3.l4_sum [6 * slot + 5 -: 5] == 5'd0;
+    assign hit_slot_weak[slot] = |(hit_way & {slot_weak[3][slot], slot_weak[2][slot], slot_weak[1][slot],
+      slot_weak[0][slot]});
+  end
+
+  assign pick_allowed = |way_hit && !u_update.preference_q[3] && \d.u_select.l5_ovf_counter [1];
+  assign weak_pick = hit_slot_weak & {4{pick_allowed}};
+
+  // Select on the late pick bits with placed cells
+  // Mapped by hand, so that pick bit 0, the later one, passes one gate to
+  // the select, and both select polarities come from parallel gates.
+  logic pick_high_n;
+  logic pick_low_n;
+  logic weak_even;
+  logic weak_odd;
+  logic select;
+  logic select_n;
+  logic [2:0] select_near;
+  logic [2:0] select_near_n;
+
+  INVx1_ASAP7_75t_L u_pick_high_n (.A(\d.u_select.l5_record [291]), .Y(pick_high_n));
+  INVx1_ASAP7_75t_L u_pick_low_n (.A(\d.u_select.l5_record [290]), .Y(pick_low_n));
+  AO22x1_ASAP7_75t_L u_weak_even (.A1(\d.u_select.l5_record [291]), .A2(weak_pick[2]), .B1(pick_high_n),
+    .B2(weak_pick[0]), .Y(weak_even));
+  AO22x1_ASAP7_75t_L u_weak_odd (.A1(\d.u_select.l5_record [291]), .A2(weak_pick[3]), .B1(pick_high_n),
+    .B2(weak_pick[1]), .Y(weak_odd));
+  AO22x2_ASAP7_75t_L u_select (.A1(\d.u_select.l5_record [290]), .A2(weak_odd), .B1(pick_low_n),
+    .B2(weak_even), .Y(select));
+  AOI22x1_ASAP7_75t_L u_select_n (.A1(\d.u_select.l5_record [290]), .A2(weak_odd), .B1(pick_low_n),
+    .B2(weak_even), .Y(select_n));
+  assign overflow_pick = select;
+
+  // Buffer the select for the offset, pointer and confidence bits
+  BUFx4f_ASAP7_75t_L u_select_offset (.A(select), .Y(select_near[0]));
+  BUFx4f_ASAP7_75t_L u_select_offset_n (.A(select_n), .Y(select_near_n[0]));
+  BUFx3_ASAP7_75t_L u_select_pointer (.A(select), .Y(select_near[1]));
+  BUFx3_ASAP7_75t_L u_select_pointer_n (.A(select_n), .Y(select_near_n[1]));
+  BUFx2_ASAP7_75t_L u_select_confidence (.A(select), .Y(select_near[2]));
+  BUFx2_ASAP7_75t_L u_select_confidence_n (.A(select_n), .Y(select_near_n[2]));
+
+  // Take the overflow target from A0's inverters on its QN nets, where
+  // the netlist has one
+  logic [21:0] ovf_offset;
+  logic [5:0] ovf_pointer;
+
+  assign ovf_offset = {\qi.u_select.l4_ovf_offset [21:15], \q.u_select.l4_ovf_offset[14] ,
+    \qi.u_select.l4_ovf_offset [13:12], \q.u_select.l4_ovf_offset[11] , \qi.u_select.l4_ovf_offset [10:9],
+    \q.u_select.l4_ovf_offset[8] , \qi.u_select.l4_ovf_offset [7:0]};
+  assign ovf_pointer = {\qi.u_select.l4_ovf_pointer [5], \q.u_select.l4_ovf_pointer[4] ,
+    \qi.u_select.l4_ovf_pointer [3:0]};
+
+  for (genvar bit_index = 0; bit_index < 22; bit_index++) begin : g_offset
+    AO22x2_ASAP7_75t_L u_mux (.A1(select_near[0]), .A2(ovf_offset[bit_index]),
+      .B1(select_near_n[0]), .B2(\d.u_select.l5_offset [bit_index]), .Y(\next.u_select.l5_offset [bit_index]));
+  end
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_pointer
+    AO22x2_ASAP7_75t_L u_mux (.A1(select_near[1]), .A2(ovf_pointer[bit_index]),
+      .B1(select_near_n[1]), .B2(\d.u_select.l5_pointer [bit_index]), .Y(\next.u_select.l5_pointer [bit_index]));
+  end
+  for (genvar bit_index = 0; bit_index < 2; bit_index++) begin : g_confidence
+    AO22x2_ASAP7_75t_L u_mux (.A1(select_near[2]), .A2(\q.u_select.l4_ovf_counter [bit_index]),
+      .B1(select_near_n[2]), .B2(\d.u_select.l5_confidence [bit_index]),
+      .Y(\next.u_select.l5_confidence [bit_index]));
+  end
 
   // Report the overflow table as provider
   assign \next.u_result.predict_meta [7] = \d.u_result.predict_meta [7]
