@@ -309,6 +309,21 @@ if {$step eq "edit"} {
       qn {
         dict set net_of $net_bit [output_net [register $target $bit] QN]
       }
+      qi {
+        set qn_net [output_net [register $target $bit] QN]
+        set found ""
+        foreach iterm [$qn_net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]]} {
+            set found [[$load findITerm Y] getNet]
+            break
+          }
+        }
+        if {$found eq ""} {
+          error "eco: no inverter on the QN of [[register $target $bit] getName]"
+        }
+        dict set net_of $net_bit $found
+      }
       d {
         set net [[[register $target $bit] findITerm D] getNet]
         dict set net_of $net_bit $net
@@ -546,42 +561,104 @@ if {$step eq "edit"} {
       [$best getName] $group [expr {$best_distance / double($micron)}]]
   }
 
-  # Stitch each new flip-flop into a chain of the least length, so that the
-  # chains stay within one flip-flop of each other. A cut between two
-  # flip-flops of the new one's clock group is preferred, then a cut beside
-  # one of them, because a neighbour on another branch needs hold margin
-  # for the skew between the branches.
+  # Stitch each new flip-flop into a chain no more than one flip-flop longer
+  # than the shortest. A cut between two flip-flops of the new one's clock
+  # group is preferred, then a cut beside one of them, then the nearest,
+  # because a neighbour on another branch needs hold margin for the skew
+  # between the branches.
   set chains [scan_chains]
   set lengths_before [chain_lengths $chains]
   puts "eco: scan chain lengths before [join $lengths_before {, }]"
   set lengths $lengths_before
-  foreach pair $new_flops {
-    lassign $pair flop group
-    lassign [dict get $target [$flop getName]] x y
-    set shortest [tcl::mathfunc::min {*}$lengths]
-    set best ""
-    set best_score 1e18
-    foreach index [lsearch -all -exact $lengths $shortest] {
-      set chain [lindex $chains $index]
-      for {set position 0} {$position < [llength $chain] - 1} {incr position} {
-        set previous [lindex $chain $position]
-        set following [lindex $chain $position+1]
-        if {![is_register $previous] || ![is_register $following]} continue
-        set matches [expr {([clock_group [[$previous findITerm CLK] getNet]] eq $group)
-          + ([clock_group [[$following findITerm CLK] getNet]] eq $group)}]
-        lassign [centre $previous] px py
-        lassign [centre $following] fx fy
-        set score [expr {(2 - $matches) * 1e12 + abs($px - $x) + abs($py - $y) + abs($fx - $x) + abs($fy - $y)}]
-        if {$score < $best_score} {
-          set best [list $index $position $matches]
-          set best_score $score
+
+  # Note each chain member's clock group and centre once
+  set chain_groups {}
+  set chain_points {}
+  foreach chain $chains {
+    lappend chain_groups [lmap inst $chain {
+      expr {[is_register $inst] ? [clock_group [[$inst findITerm CLK] getNet]] : "(latch)"}
+    }]
+    lappend chain_points [lmap inst $chain {centre $inst}]
+  }
+
+  # Best cut of one chain for a flip-flop of a group at (x, y), as matches,
+  # distance and position. Only cuts beside members of the group can match,
+  # so the whole chain is searched only when none does.
+  proc best_cut {groups points group x y} {
+    set last [expr {[llength $groups] - 2}]
+    set positions {}
+    foreach member [lsearch -all -exact $groups $group] {
+      lappend positions [expr {$member - 1}] $member
+    }
+    set best [list -1 1e18 -1]
+    foreach pass {group all} {
+      if {$pass eq "all"} {
+        if {[lindex $best 0] > 0} break
+        set positions {}
+        for {set position 0} {$position <= $last} {incr position} {
+          lappend positions $position
+        }
+      }
+      foreach position $positions {
+        if {$position < 0 || $position > $last} continue
+        set previous_group [lindex $groups $position]
+        set following_group [lindex $groups $position+1]
+        if {$previous_group eq "(latch)" || $following_group eq "(latch)"} continue
+        set matches [expr {($previous_group eq $group) + ($following_group eq $group)}]
+        lassign [lindex $points $position] px py
+        lassign [lindex $points $position+1] fx fy
+        set distance [expr {abs($px - $x) + abs($py - $y) + abs($fx - $x) + abs($fy - $y)}]
+        if {$matches > [lindex $best 0] || ($matches == [lindex $best 0] && $distance < [lindex $best 1])} {
+          set best [list $matches $distance $position]
         }
       }
     }
-    if {$best eq ""} {
-      error "eco: no chain of length $shortest has a place for [$flop getName]"
+    return $best
+  }
+
+  # Stitch the flip-flops whose best cut lies in a chain open to them first,
+  # most matches and shortest distance ahead. A flip-flop whose own group
+  # sits only in chains that are too long for now waits, so that the others
+  # lengthen the short chains and let those chains open again. Taken in
+  # patch order, flip-flops of the checkpoint entries met their crowded
+  # chain already closed, and 16 of ECO A's 27 ended beside other groups.
+  set neighbours_in_group [dict create 0 0 1 0 2 0]
+  set cuts [dict create]
+  set pending $new_flops
+  while {[llength $pending]} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set choice ""
+    foreach pair $pending {
+      lassign $pair flop group
+      lassign [dict get $target [$flop getName]] x y
+      set open [list -1 1e18 -1 -1]
+      set reachable -1
+      for {set index 0} {$index < [llength $chains]} {incr index} {
+        set key [$flop getName],$index
+        if {![dict exists $cuts $key]} {
+          dict set cuts $key [best_cut [lindex $chain_groups $index] [lindex $chain_points $index] $group $x $y]
+        }
+        lassign [dict get $cuts $key] matches distance position
+        set reachable [expr {max($reachable, $matches)}]
+        if {[lindex $lengths $index] > $shortest + 1 || $position < 0} continue
+        if {$matches > [lindex $open 0] || ($matches == [lindex $open 0] && $distance < [lindex $open 1])} {
+          set open [list $matches $distance $position $index]
+        }
+      }
+      lassign $open matches distance position index
+      if {$position < 0} continue
+      set score [expr {($matches < $reachable) * 1e15 + (2 - $matches) * 1e12 + $distance}]
+      if {$choice eq "" || $score < [lindex $choice 0]} {
+        set choice [list $score $pair $index $position $matches]
+      }
     }
-    lassign $best index position matches
+    if {$choice eq ""} {
+      error "eco: no chain of length $shortest or [expr {$shortest + 1}] has a place for [lindex $pending 0 0]"
+    }
+    lassign $choice score pair index position matches
+    lassign $pair flop group
+    set pending [lsearch -all -inline -not -exact $pending $pair]
+    dict incr neighbours_in_group $matches
     set chain [lindex $chains $index]
     set previous [lindex $chain $position]
     set following [lindex $chain $position+1]
@@ -600,13 +677,25 @@ if {$step eq "edit"} {
     dict set touched [$enable_net getName] 1
     lset chains $index [linsert $chain $position+1 $flop]
     lset lengths $index [expr {[lindex $lengths $index] + 1}]
+    lset chain_groups $index [linsert [lindex $chain_groups $index] $position+1 $group]
+    lset chain_points $index [linsert [lindex $chain_points $index] $position+1 [dict get $target [$flop getName]]]
+    dict for {key cut} $cuts {
+      if {[string match *,$index $key]} {
+        dict unset cuts $key
+      }
+    }
     puts "eco: [$flop getName] stitched into chain $index at position [expr {$position + 1}], between [$previous getName] and [$following getName], $matches of them in group $group"
   }
+  puts "eco: new flip-flops with 2, 1 and 0 neighbours of their clock group:\
+    [dict get $neighbours_in_group 2], [dict get $neighbours_in_group 1], [dict get $neighbours_in_group 0]"
   set lengths_after [chain_lengths [scan_chains]]
   puts "eco: scan chain lengths after [join $lengths_after {, }]"
+
+  # Allow chains two flip-flops apart. A chain one longer than the shortest
+  # may take one more, so the longest can end two ahead of the shortest.
   set spread_before [expr {[tcl::mathfunc::max {*}$lengths_before] - [tcl::mathfunc::min {*}$lengths_before]}]
   set spread_after [expr {[tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_after]}]
-  if {$spread_after > max(1, $spread_before)} {
+  if {$spread_after > max(2, $spread_before)} {
     error "eco: scan chains now differ by $spread_after flip-flops"
   }
 

@@ -37,6 +37,24 @@ if {$region > 0} {
   close $handle
 }
 
+# Clear the wires of the held nets that the check of the strip before found
+# next to a marker. They are then routed like any other net without a wire.
+if {$region > 0} {
+  set handle [open $out/released_region_[expr {$region - 1}].txt r]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  set cleared 0
+  foreach name $names {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco_route: $cleared held nets of strip [expr {$region - 1}] released next to its markers"
+}
+
 proc net_centre {net} {
   set low 1e18
   set high -1e18
@@ -72,7 +90,6 @@ proc net_region {net} {
 # Read the touched nets, and the held nets that an earlier round of this
 # route found next to a marker, whose wires go too
 set round [expr {[info exists ::env(ITP_ECO_ROUND)] ? $::env(ITP_ECO_ROUND) : 0}]
-set last_round [expr {[info exists ::env(ITP_ECO_LAST_ROUND)] ? $::env(ITP_ECO_LAST_ROUND) : 3}]
 set touched [dict create]
 set released 0
 foreach list {touched_nets released_nets} {
@@ -160,8 +177,11 @@ if {$region == 0 && [file exists $out/placed_cells.txt]} {
     set x0 [$place xMin]
     set y0 [$place yMin]
     set orient [$inst getOrient]
+    # Leave the supply pins out, because they lie on the rails, which the
+    # start holds as special wiring next to every held wire already
     set boxes [$master getObstructions]
     foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
       foreach mpin [$mterm getMPins] {
         lappend boxes {*}[$mpin getGeometry]
       }
@@ -348,85 +368,8 @@ proc route_touched {} {
   error "eco_route: detailed route still stops on DRT-1231 after $attempt attempts"
 }
 
-# Area of the touched nets' pins, 2 um wider, for the check of the route
-proc touched_area {} {
-  set block [ord::get_db_block]
-  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-  set x1 1e18
-  set y1 1e18
-  set x2 -1e18
-  set y2 -1e18
-  foreach name [dict keys $::touched] {
-    set net [$block findNet $name]
-    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        lappend boxes {*}[$bpin getBoxes]
-      }
-    }
-    foreach box $boxes {
-      set x1 [expr {min($x1, [$box xMin])}]
-      set y1 [expr {min($y1, [$box yMin])}]
-      set x2 [expr {max($x2, [$box xMax])}]
-      set y2 [expr {max($y2, [$box yMax])}]
-    }
-  }
-  set die [$block getDieArea]
-  return [list [expr {max(int($x1) - $margin, [$die xMin])}] [expr {max(int($y1) - $margin, [$die yMin])}] \
-    [expr {min(int($x2) + $margin, [$die xMax])}] [expr {min(int($y2) + $margin, [$die yMax])}]]
-}
-
-# Check the routed area with every wire in place, and count its markers by
-# the nets that they name: touched against held, touched alone, held alone
-proc check_area {round} {
-  set report $::out/eco_route_check_$round.rpt
-  set area [touched_area]
-  set database $::out/eco_route_round_$round.odb
-  write_db $database
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  set ::env(ITP_ECO_CHECK_DB) $database
-  set ::env(ITP_ECO_CHECK_BOX) $area
-  set ::env(ITP_ECO_CHECK_REPORT) $report
-  set ::env(ITP_ECO_CHECK_THREADS) $::env(NUM_CORES)
-  exec $openroad -no_init -no_splash -exit $::env(ITP_FLOW)/eco_route_check.tcl >@ stdout 2>@ stderr
-  file delete $database
-  set handle [open $report r]
-  set text [read $handle]
-  close $handle
-  set clashing [dict create]
-  set counts [dict create touched_held 0 touched 0 held 0]
-  foreach line [split $text \n] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    set touched_nets {}
-    set held_nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-      if {[dict exists $::touched $name]} {
-        lappend touched_nets $name
-      } else {
-        lappend held_nets $name
-      }
-    }
-    if {[llength $touched_nets] && [llength $held_nets]} {
-      dict incr counts touched_held
-      foreach name $held_nets {
-        dict set clashing $name 1
-      }
-    } elseif {[llength $touched_nets]} {
-      dict incr counts touched
-    } else {
-      dict incr counts held
-    }
-  }
-  puts [format "eco_route: check of round %d in (%s) dbu: %d markers between touched and held nets,\
-    %d on touched nets alone, %d on held nets alone" $round [join $area " "] \
-    [dict get $counts touched_held] [dict get $counts touched] [dict get $counts held]]
-  return [list [dict keys $clashing] $counts]
-}
-
-# Route, give the held nets their wires back and check the area. A held net
-# that a marker names beside a touched one is routed again in the next
-# round, which starts afresh from the DEF, because a second global route in
-# this session gave such nets guides that missed their pins (DRT-0218).
+# Route, then give the held nets their wires back and the nets of later
+# strips their normal state
 route_touched
 set violations [drt::detailed_route_num_drvs]
 puts "eco_route: detailed route of [dict size $touched] nets left $violations violations"
@@ -434,31 +377,8 @@ stamp "detailed route"
 foreach name [dict keys $held] {
   release [$block findNet $name]
 }
-lassign [check_area $round] clashing counts
-stamp "check of the routed area"
 foreach net $deferred {
   $net clearSpecial
-}
-
-# Hand the held nets next to markers to the next strip, and write this one
-if {$region < $regions - 1} {
-  foreach name $clashing {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  set handle [open $out/routed_by_region.txt a]
-  puts $handle [join [concat [dict keys $touched] $clashing] \n]
-  close $handle
-  puts "eco_route: [llength $clashing] held nets next to markers, routed again in strip [expr {$region + 1}]"
-  write_def $out/eco_route_region_$region.def
-  stamp "written $out/eco_route_region_$region.def"
-  exit
-}
-if {[llength $clashing] && $round < $last_round} {
-  set handle [open $out/released_nets.txt a]
-  puts $handle [join $clashing \n]
-  close $handle
-  puts "eco_route: [llength $clashing] held nets next to markers, routed again in round [expr {$round + 1}]"
-  exit
 }
 
 # Check that each routed net has a wire
@@ -468,18 +388,21 @@ foreach name [dict keys $touched] {
     incr routed
   }
 }
-puts "eco_route: $routed of [dict size $touched] touched nets have wires; $violations violations in the\
-  router's count, [dict get $counts touched_held] markers left between touched and held nets"
+puts "eco_route: $routed of [dict size $touched] touched nets have wires, $violations violations in the router's count"
 
-set routed_names [dict keys $touched]
+# Write the routed nets and the design, and end the session. The area check
+# runs in a session of its own afterwards, because this session keeps the
+# router's 12 to 13 GB to its end, and with the check beside it the two
+# passed 20 GB. The check decides whether a further strip or round follows.
+set handle [open $out/eco_route_touched_$round.txt w]
+puts $handle [join [dict keys $touched] \n]
+close $handle
 if {$regions > 1} {
-  set handle [open $out/routed_by_region.txt r]
-  lappend routed_names {*}[split [string trim [read $handle]] \n]
+  set handle [open $out/routed_by_region.txt a]
+  puts $handle [join [dict keys $touched] \n]
   close $handle
 }
-set handle [open $out/touched_nets_routed.txt w]
-puts $handle [join [lsort -unique $routed_names] \n]
-close $handle
-write_def $out/eco_route.def
-write_db $out/eco_route.odb
-stamp "written $out/eco_route.odb"
+set design [expr {$regions > 1 ? "$out/eco_route_region_$region" : "$out/eco_route_round_$round"}]
+write_def $design.def
+write_db $design.odb
+stamp "written $design.def and .odb"

@@ -94,37 +94,59 @@ endif
 	grep -E '^(eco|timing):' $(ECO_LOGS)/eco_1_edit.log
 
 # Route the touched nets with every other wire held, in sessions that read
-# the edit's DEF, and hold the other wires to the start's. A round that finds
-# a marker between a new wire and a held one releases the held net to the
-# next round; the last of ECO_ROUTE_ROUNDS writes what it has.
+# the edit's DEF, and hold the other wires to the start's. Each route session
+# writes its design and ends, and eco-route-check then checks the routed area
+# in a session of its own. A round whose check finds a marker between a new
+# wire and a held one releases the held net to the next round; the last of
+# ECO_ROUTE_ROUNDS keeps what it has.
 ECO_ROUTE_ROUNDS ?= 4
 
 # With ECO_ROUTE_REGIONS above 1 the nets are routed in that many vertical
 # strips, one session each, in place of the rounds
 ECO_ROUTE_REGIONS ?= 1
 
+ECO_ROUTE_SESSION = ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) $(ORFS_ECO)
+
 eco-route-held:
 	@echo "eco: routing the touched nets of $(ECO_LEVEL)"
 	rm -f $(ECO_RESULTS)/released_nets.txt $(ECO_RESULTS)/eco_route.odb $(ECO_RESULTS)/eco_route.def \
-		$(ECO_RESULTS)/routed_by_region.txt $(ECO_RESULTS)/region_bounds.txt $(ECO_RESULTS)/eco_route_region_*.def
+		$(ECO_RESULTS)/routed_by_region.txt $(ECO_RESULTS)/region_bounds.txt $(ECO_RESULTS)/eco_route_region_*.* \
+		$(ECO_RESULTS)/released_region_*.txt $(ECO_RESULTS)/eco_route_round_*.* $(ECO_RESULTS)/eco_route_touched_*.txt
 ifneq ($(ECO_ROUTE_REGIONS),1)
 	for region in $$(seq 0 $$(($(ECO_ROUTE_REGIONS) - 1))); do \
-		ITP_ECO_REGIONS=$(ECO_ROUTE_REGIONS) ITP_ECO_REGION=$$region ITP_ECO_ROUND=$$region ITP_ECO_LAST_ROUND=0 \
-			ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) $(ORFS_ECO) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+		ITP_ECO_REGIONS=$(ECO_ROUTE_REGIONS) ITP_ECO_REGION=$$region ITP_ECO_ROUND=$$region \
+			$(ECO_ROUTE_SESSION) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
 			run RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_2_route_region_$$region || exit 1; \
 		grep -E '^eco_route:' $(ECO_LOGS)/eco_2_route_region_$$region.log; \
+		$(MAKE) --no-print-directory eco-route-check ECO_ROUTE_ROUND=$$region ECO_ROUTE_LAST_ROUND=0 \
+			ECO_ROUTE_REGION=$$region || exit 1; \
 	done
 else
 	for round in $$(seq 0 $$(($(ECO_ROUTE_ROUNDS) - 1))); do \
-		ITP_ECO_ROUND=$$round ITP_ECO_LAST_ROUND=$$(($(ECO_ROUTE_ROUNDS) - 1)) ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) $(ORFS_ECO) \
-			DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
+		ITP_ECO_ROUND=$$round $(ECO_ROUTE_SESSION) DETAILED_ROUTE_END_ITERATION=$(DETAILED_ROUTE_END_ITERATION) \
 			run RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl RUN_LOG_NAME_STEM=eco_2_route_$$round || exit 1; \
 		grep -E '^eco_route:' $(ECO_LOGS)/eco_2_route_$$round.log; \
+		$(MAKE) --no-print-directory eco-route-check ECO_ROUTE_ROUND=$$round \
+			ECO_ROUTE_LAST_ROUND=$$(($(ECO_ROUTE_ROUNDS) - 1)) || exit 1; \
 		if [ -f $(ECO_RESULTS)/eco_route.odb ]; then break; fi; \
 	done
 endif
 	test -f $(ECO_RESULTS)/eco_route.odb
 	$(MAKE) --no-print-directory eco-held-check ECO_HELD_DEF=$(ECO_RESULTS)/eco_route.def
+
+# Check the area of one route session in a session of its own, and pass the
+# held nets next to markers on, or keep the route as the result
+ECO_ROUTE_ROUND ?= 0
+ECO_ROUTE_LAST_ROUND ?= 0
+ECO_ROUTE_REGION ?= 0
+
+.PHONY: eco-route-check
+eco-route-check:
+	@echo "checks: routed area of round $(ECO_ROUTE_ROUND) of $(ECO_LEVEL)"
+	ITP_ECO_REGIONS=$(ECO_ROUTE_REGIONS) ITP_ECO_REGION=$(ECO_ROUTE_REGION) ITP_ECO_ROUND=$(ECO_ROUTE_ROUND) \
+		ITP_ECO_LAST_ROUND=$(ECO_ROUTE_LAST_ROUND) $(ECO_ROUTE_SESSION) \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco_route_check.tcl RUN_LOG_NAME_STEM=eco_2_check_$(ECO_ROUTE_ROUND)
+	grep -E '^eco_route:' $(ECO_LOGS)/eco_2_check_$(ECO_ROUTE_ROUND).log
 
 # Compare every wire that the ECO did not route again with the start's
 ECO_HELD_DEF ?= $(ECO_RESULTS)/6_final.def
