@@ -16,8 +16,8 @@ module eco_b_patch (
   input  logic [3:0] \qn.u_update.g_counter_table[2].g_counter_slot[3].counter ,
   input  logic \q.u_update.work_record_q[282] ,
   input  logic \q.u_update.work_record_q[284] ,
-  input  logic \q.u_update.work_record_q[285] ,
-  input  logic \q.u_update.work_record_q[286] ,
+  input  logic \qn.u_update.work_record_q[285] ,
+  input  logic \qn.u_update.work_record_q[286] ,
 
   // U1 decisions of the start netlist
   input  logic \d.u_update.stage_slot_alloc_q ,
@@ -33,16 +33,16 @@ module eco_b_patch (
 
   // Update steps and stage registers, U2
   input  logic \q.u_update.u1_q ,
-  input  logic \q.u_update.u2_q ,
+  input  logic \qn.u_update.u2_q ,
   input  logic \q.u_update.u3_q ,
-  input  logic \q.u_update.alloc_tag_q ,
-  input  logic \q.u_update.alloc_ovf_q ,
-  input  logic \q.u_update.stage_slot_alloc_q ,
+  input  logic \qn.u_update.alloc_tag_q ,
+  input  logic \qn.u_update.alloc_ovf_q ,
+  input  logic \qn.u_update.stage_slot_alloc_q ,
   input  logic \q.u_update.stage_way_alloc_q ,
   input  logic \q.u_update.stage_spill_alloc_q ,
   input  logic \q.u_update.stage_tag_changed_q ,
   input  logic \q.u_update.stage_spill_way_q ,
-  input  logic [1:0] \q.u_update.stage_alloc_way_q ,
+  input  logic [1:0] \qn.u_update.stage_alloc_way_q ,
   input  logic [20:17] \q.u_update.stage_entry_q ,
   input  logic \q.u_lookup.l1_valid ,
   input  logic \q.u_registers.walk_running_q ,
@@ -102,6 +102,25 @@ module eco_b_patch (
   assign data_old = {\d.u_update.u_maintenance_buffer.data_q[3] , \d.u_update.u_maintenance_buffer.data_q[2] ,
     \d.u_update.u_maintenance_buffer.data_q[1] , \d.u_update.u_maintenance_buffer.data_q[0] };
 
+  // Invert the QN of flip-flops that start A0's worst update paths
+  // Each of these nets has little slack, so the patch loads it with one
+  // inverter and reads the inverter.
+  logic [1:0] entry_way;
+  logic [1:0] alloc_way;
+  logic u2;
+  logic alloc_tag;
+  logic alloc_ovf;
+  logic stage_slot_alloc;
+
+  INVx1_ASAP7_75t_L u_entry_way0 (.A(\qn.u_update.work_record_q[285] ), .Y(entry_way[0]));
+  INVx1_ASAP7_75t_L u_entry_way1 (.A(\qn.u_update.work_record_q[286] ), .Y(entry_way[1]));
+  INVx1_ASAP7_75t_L u_alloc_way0 (.A(\qn.u_update.stage_alloc_way_q [0]), .Y(alloc_way[0]));
+  INVx1_ASAP7_75t_L u_alloc_way1 (.A(\qn.u_update.stage_alloc_way_q [1]), .Y(alloc_way[1]));
+  INVx1_ASAP7_75t_L u_u2 (.A(\qn.u_update.u2_q ), .Y(u2));
+  INVx1_ASAP7_75t_L u_alloc_tag (.A(\qn.u_update.alloc_tag_q ), .Y(alloc_tag));
+  INVx1_ASAP7_75t_L u_alloc_ovf (.A(\qn.u_update.alloc_ovf_q ), .Y(alloc_ovf));
+  INVx1_ASAP7_75t_L u_stage_slot_alloc (.A(\qn.u_update.stage_slot_alloc_q ), .Y(stage_slot_alloc));
+
   // U1: sum each slot's counters
   // Each full adder takes the three counter bits inverted, from QN, and so
   // gives the true carry and sum on its inverting outputs. One FAx1 stands
@@ -123,62 +142,144 @@ module eco_b_patch (
       );
     end
 
-    assign slot_sum[slot] = \q.u_update.work_record_q[284] ? 6'(partial_sum) + {1'b0, partial_carry, 1'b0} : 6'd0;
+    assign slot_sum[slot] = 6'(partial_sum) + {1'b0, partial_carry, 1'b0};
   end
 
-  // U1: choose the victim again with the useful slots left out
-  // A useful slot takes the largest sum, so it is the lowest only when
-  // every slot is useful, and the entry then spills.
+  // U1: compare the sums while the useful bits are still on their way
+  // Each compare is a carry chain of majority cells on one sum and the
+  // other inverted. A record without a main hit (work_record_q[284] clear)
+  // counts every sum as zero. Slot s beats slot t when its sum is lower,
+  // or equal and s is the lower slot.
+  logic sum_enable;
+  logic [3:0][5:0] slot_sum_n;
+  logic [3:0] trained;
+  logic [3:0][3:0] beats;
+
+  assign sum_enable = \q.u_update.work_record_q[284] ;
+  assign slot_sum_n = ~slot_sum;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_compare
+    assign trained[slot] = sum_enable && (slot_sum[slot][5] || slot_sum[slot][4]);
+
+    for (genvar other = 0; other < slot; other++) begin : g_other
+      logic [6:1] carry;
+
+      AND2x2_ASAP7_75t_L u_carry (.A(slot_sum[other][0]), .B(slot_sum_n[slot][0]), .Y(carry[1]));
+      for (genvar index = 1; index < 6; index++) begin : g_bit
+        MAJx2_ASAP7_75t_L u_carry (.A(slot_sum[other][index]), .B(slot_sum_n[slot][index]), .C(carry[index]),
+          .Y(carry[index + 1]));
+      end
+
+      AND2x2_ASAP7_75t_L u_lower (.A(sum_enable), .B(carry[6]), .Y(beats[slot][other]));
+      if (other > 0) begin : g_higher
+        NAND2x1_ASAP7_75t_L u_higher (.A(sum_enable), .B(carry[6]), .Y(beats[other][slot]));
+      end
+    end
+  end
+
+  // U1: buffer the useful bits
+  // The useful bits arrive last among the U1 inputs, and A0's own tag
+  // decision reads the same nets, so each takes one buffer load. The logic
+  // from here to the stage flip-flops is mapped by hand.
+  logic [3:0] useful;
   logic [3:0] slot_valid;
-  logic [3:0] slot_useful;
-  logic [3:0][5:0] spare_sum;
-  logic [1:0] spare_lower_pair;
-  logic [1:0] spare_upper_pair;
-  logic [1:0] spare_lowest_sum;
-  logic useful_spill;
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_useful
+    BUFx2_ASAP7_75t_L u_buffer (.A(\d.u_update.stage_entry_q [17 + slot]), .Y(useful[slot]));
+  end
 
   assign slot_valid = \d.u_update.stage_entry_q [16:13];
-  assign slot_useful = \d.u_update.stage_entry_q [20:17];
 
-  for (genvar slot = 0; slot < 4; slot++) begin : g_spare
-    assign spare_sum[slot] = slot_useful[slot] ? 6'h3f : slot_sum[slot];
+  // U1: spill when no spare slot is below the threshold
+  // A useful slot counts as 63, above any three counters. The lowest such
+  // sum is at or above 16 exactly when every slot is useful or trained, so
+  // the spill needs no tournament.
+  logic all_valid;
+  logic lower_pair_full;
+  logic upper_pair_full;
+  logic useful_spill;
+  logic useful_spill_n;
+
+  assign all_valid = &slot_valid;
+
+  OA22x2_ASAP7_75t_L u_lower_pair_full (.A1(useful[0]), .A2(trained[0]), .B1(useful[1]), .B2(trained[1]),
+    .Y(lower_pair_full));
+  OA22x2_ASAP7_75t_L u_upper_pair_full (.A1(useful[2]), .A2(trained[2]), .B1(useful[3]), .B2(trained[3]),
+    .Y(upper_pair_full));
+  AND3x1_ASAP7_75t_L u_useful_spill (.A(lower_pair_full), .B(upper_pair_full), .C(all_valid), .Y(useful_spill));
+  NAND3x1_ASAP7_75t_L u_useful_spill_n (.A(lower_pair_full), .B(upper_pair_full), .C(all_valid),
+    .Y(useful_spill_n));
+
+  // U1: find the spare slot with the lowest sum
+  // Slot s wins when it is not useful and each other slot is useful or
+  // loses to it. With all four useful, slot 0 wins and no term is set.
+  logic [3:1] win;
+
+  for (genvar slot = 1; slot < 4; slot++) begin : g_win
+    localparam int FIRST = 0;
+    localparam int SECOND = slot == 1 ? 2 : 1;
+    localparam int THIRD = slot == 3 ? 2 : 3;
+    logic pair_lost;
+    logic third_lost;
+
+    OAI22x1_ASAP7_75t_L u_pair_lost (.A1(useful[FIRST]), .A2(beats[slot][FIRST]), .B1(useful[SECOND]),
+      .B2(beats[slot][SECOND]), .Y(pair_lost));
+    NOR2x1_ASAP7_75t_L u_third_lost (.A(useful[THIRD]), .B(beats[slot][THIRD]), .Y(third_lost));
+    NOR3x1_ASAP7_75t_L u_win (.A(useful[slot]), .B(pair_lost), .C(third_lost), .Y(win[slot]));
   end
-
-  assign spare_lower_pair = (spare_sum[1] < spare_sum[0]) ? 2'd1 : 2'd0;
-  assign spare_upper_pair = (spare_sum[3] < spare_sum[2]) ? 2'd3 : 2'd2;
-  assign spare_lowest_sum = (spare_sum[spare_upper_pair] < spare_sum[spare_lower_pair]) ? spare_upper_pair
-    : spare_lower_pair;
-  assign useful_spill = &slot_valid && spare_sum[spare_lowest_sum] >= 6'd16;
 
   // U1: correct the choice by sum
   // A slot allocation whose victim would be useful becomes a spill, or
-  // nothing when the overflow candidate is right.
+  // nothing when the overflow candidate is right. Each of A0's decision
+  // nets drives one gate (A0's own logic also reads the slot and spill
+  // allocations) and enters it on the fastest pin. The slot allocation
+  // lies east of the patch and the tag and overflow flip-flops west of it,
+  // so the terms that cross carry x2 and x4 drive. ECO A's weak driver of
+  // stage_ovf_right_q sees only an inverter and a small NAND3.
   logic slot_alloc;
-  logic useful_diverted;
-  logic spill_alloc_kept;
+  logic ovf_right_n;
   logic ovf_spilled;
+  logic diverted_spill;
+  logic ovf_kept;
+  logic region_kept;
+  logic all_useful;
 
-  assign slot_alloc = \d.u_update.stage_slot_alloc_q ;
-  assign useful_diverted = slot_alloc && useful_spill;
-  assign spill_alloc_kept = \d.u_update.stage_spill_alloc_q || (useful_diverted && !\d.u_update.stage_ovf_right_q );
+  BUFx4f_ASAP7_75t_L u_slot_alloc (.A(\d.u_update.stage_slot_alloc_q ), .Y(slot_alloc));
+  INVx1_ASAP7_75t_L u_ovf_right_n (.A(\d.u_update.stage_ovf_right_q ), .Y(ovf_right_n));
+
   assign ovf_spilled = \d.u_update.stage_spill_way_q == \q.u_update.work_record_q[282] ;
+  assign all_useful = &useful;
 
-  assign \next.u_update.stage_slot_alloc_q = slot_alloc && !useful_spill;
-  assign \next.u_update.stage_spill_alloc_q = spill_alloc_kept;
-  assign \next.u_update.stage_tag_changed_q = \d.u_update.stage_tag_changed_q || (spill_alloc_kept && &slot_useful);
-  assign \next.u_update.stage_ovf_changed_q = \d.u_update.stage_ovf_changed_q
-    && !(useful_diverted && !\d.u_update.stage_ovf_right_q && ovf_spilled);
-  assign \next.u_update.stage_region_alloc_q = \d.u_update.stage_region_alloc_q
-    && !(useful_diverted && \d.u_update.stage_ovf_right_q );
+  AND2x2_ASAP7_75t_L u_diverted_spill (.A(useful_spill), .B(ovf_right_n), .Y(diverted_spill));
+  NAND3x2_ASAP7_75t_L u_ovf_kept (.A(slot_alloc), .B(diverted_spill), .C(ovf_spilled), .Y(ovf_kept));
+  NAND3x1_ASAP7_75t_L u_region_kept (.A(slot_alloc), .B(useful_spill), .C(\d.u_update.stage_ovf_right_q ),
+    .Y(region_kept));
+
+  AND2x2_ASAP7_75t_L u_slot_alloc_next (.A(slot_alloc), .B(useful_spill_n), .Y(\next.u_update.stage_slot_alloc_q ));
+  AO21x2_ASAP7_75t_L u_spill_alloc_next (.A1(slot_alloc), .A2(diverted_spill), .B(\d.u_update.stage_spill_alloc_q ),
+    .Y(\next.u_update.stage_spill_alloc_q ));
+  AO21x2_ASAP7_75t_L u_tag_changed_next (.A1(all_useful), .A2(\next.u_update.stage_spill_alloc_q ),
+    .B(\d.u_update.stage_tag_changed_q ), .Y(\next.u_update.stage_tag_changed_q ));
+  AND2x4_ASAP7_75t_L u_ovf_changed_next (.A(\d.u_update.stage_ovf_changed_q ), .B(ovf_kept),
+    .Y(\next.u_update.stage_ovf_changed_q ));
+  AND2x2_ASAP7_75t_L u_region_alloc_next (.A(\d.u_update.stage_region_alloc_q ), .B(region_kept),
+    .Y(\next.u_update.stage_region_alloc_q ));
 
   // U1: take the written slot from the new choice
   // A0's netlist has no name for stage_written_slot_q, so its flip-flops
   // are bound by instance, _137812_ for bit 0 and _137813_ for bit 1.
   logic take_spare;
+  logic take_spare_n;
+  logic [1:0] spare_victim;
 
-  assign take_spare = slot_alloc && &slot_valid;
-  assign \next._137812_ = take_spare ? spare_lowest_sum[0] : \d._137812_ ;
-  assign \next._137813_ = take_spare ? spare_lowest_sum[1] : \d._137813_ ;
+  AND2x2_ASAP7_75t_L u_take_spare (.A(slot_alloc), .B(all_valid), .Y(take_spare));
+  NAND2x1_ASAP7_75t_L u_take_spare_n (.A(slot_alloc), .B(all_valid), .Y(take_spare_n));
+  OR2x2_ASAP7_75t_L u_spare_victim0 (.A(win[1]), .B(win[3]), .Y(spare_victim[0]));
+  OR2x2_ASAP7_75t_L u_spare_victim1 (.A(win[2]), .B(win[3]), .Y(spare_victim[1]));
+  AO22x2_ASAP7_75t_L u_written_slot0 (.A1(take_spare), .A2(spare_victim[0]), .B1(take_spare_n), .B2(\d._137812_ ),
+    .Y(\next._137812_ ));
+  AO22x2_ASAP7_75t_L u_written_slot1 (.A1(take_spare), .A2(spare_victim[1]), .B1(take_spare_n), .B2(\d._137813_ ),
+    .Y(\next._137813_ ));
 
   // U2: find the buffer entries that take this cycle's tag word
   // This repeats the buffer's own placement, because its select lines are
@@ -204,25 +305,24 @@ module eco_b_patch (
 
   assign valid = \q.u_update.u_maintenance_buffer.valid_q ;
   assign ovf = \q.u_update.u_maintenance_buffer.ovf_q ;
-  assign update_idle = !(\q.u_update.u1_q || \q.u_update.u2_q || \q.u_update.u3_q || \q.u_update.alloc_tag_q
-    || \q.u_update.alloc_ovf_q );
+  assign update_idle = !(\q.u_update.u1_q || u2 || \q.u_update.u3_q || alloc_tag || alloc_ovf);
   assign write_allowed = !\q.u_lookup.l1_valid && !(\q.u_registers.walk_running_q || (\q.u_registers.flush_armed_q
     && update_idle));
-  assign main_alloc = \q.u_update.stage_slot_alloc_q || \q.u_update.stage_way_alloc_q ;
+  assign main_alloc = stage_slot_alloc || \q.u_update.stage_way_alloc_q ;
 
   // Pick the write's candidates first, then the oldest of them
-  assign write_candidate = \q.u_update.alloc_tag_q ? tag_free : \q.u_update.alloc_ovf_q ? ovf_free : valid;
+  assign write_candidate = alloc_tag ? tag_free : alloc_ovf ? ovf_free : valid;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_entry
-    assign tag_free[slot] = valid[slot] && !(!ovf[slot] && way[slot] == \q.u_update.stage_alloc_way_q );
+    assign tag_free[slot] = valid[slot] && !(!ovf[slot] && way[slot] == alloc_way);
     assign ovf_free[slot] = valid[slot] && !(ovf[slot] && way[slot][0] == \q.u_update.stage_spill_way_q );
     assign oldest_any[slot] = valid[slot] && (valid & ahead[slot]) == 4'b0000;
     assign written[slot] = write_allowed && write_candidate[slot] && (write_candidate & ahead[slot]) == 4'b0000;
     assign removed[slot] = (main_alloc && \q.u_update.u_maintenance_buffer.main_set_match_q [slot]
-      && way[slot] == \q.u_update.stage_alloc_way_q ) || (\q.u_update.u_maintenance_buffer.ovf_set_match_q [slot]
+      && way[slot] == alloc_way) || (\q.u_update.u_maintenance_buffer.ovf_set_match_q [slot]
       && way[slot][0] == \q.u_update.stage_spill_way_q );
     assign tag_word_match[slot] = \q.u_update.u_maintenance_buffer.main_set_match_q [slot]
-      && way[slot] == {\q.u_update.work_record_q[286] , \q.u_update.work_record_q[285] };
+      && way[slot] == entry_way;
 
     // Take the oldest of four present entries
     // The buffer counts the older entries in two bits, which wrap to zero
@@ -237,14 +337,21 @@ module eco_b_patch (
   assign replace_tag = valid & ~removed & ~written & tag_word_match;
 
   // U2: clear the useful bits in the tag word of a full entry's spill
-  logic useful_clear;
+  // The buffer's data nets each pass one gate, on its faster pin.
+  logic stage_clear;
+  logic [3:0] entry_kept;
   logic [3:0][20:17] data_new;
 
-  assign useful_clear = \q.u_update.u2_q && \q.u_update.stage_tag_changed_q && \q.u_update.stage_spill_alloc_q
+  assign stage_clear = u2 && \q.u_update.stage_tag_changed_q && \q.u_update.stage_spill_alloc_q
     && &\q.u_update.stage_entry_q [20:17];
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_clear
-    assign data_new[slot] = data_old[slot] & ~{4{useful_clear && (tag_slot[slot] || replace_tag[slot])}};
+    assign entry_kept[slot] = !(stage_clear && (tag_slot[slot] || replace_tag[slot]));
+
+    for (genvar bit_index = 17; bit_index <= 20; bit_index++) begin : g_bit
+      AND2x2_ASAP7_75t_L u_keep (.A(data_old[slot][bit_index]), .B(entry_kept[slot]),
+        .Y(data_new[slot][bit_index]));
+    end
   end
 
   assign \next.u_update.u_maintenance_buffer.data_q[0] = data_new[0];
