@@ -809,7 +809,7 @@ shortest scan chain, between two flip-flops of its own group where possible.
        ``stage_region_alloc_q``, ``stage_written_slot_q[1:0]``, and bits
        20 to 17 of each of the buffer's four entries (23 bits)
      - none
-     - 337
+     - 321
 
 The pick sum is formed late in L4 (its D nets arrive about 1,470 ps after
 the launching edge at SS), so ECO A does not test it. Each slot's sum is tested
@@ -833,7 +833,13 @@ within 400 cells added or moved by each change.
 ECO B's changed registers include A0's worst setup endpoints
 (``stage_tag_changed_q``, ``stage_ovf_changed_q``). Its new terms join each
 D net through one gate after A0's own logic, and the sums that it needs are
-formed from register outputs.
+formed from register outputs. The entry's useful bits arrive late in U1,
+because the maintenance buffer patches the tag word, so the six pairwise
+compares of the slot sums and each slot's test against the spill threshold
+are made from the registers first. The useful bits then choose the victim
+through three gates, and the spill needs every slot to be useful or at the
+threshold. A late A0 net drives a single input of the patch, so that A0's
+own path is not slowed.
 
 Where the two changes meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

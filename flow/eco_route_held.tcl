@@ -392,8 +392,8 @@ puts "eco_route: $routed of [dict size $touched] touched nets have wires, $viola
 
 # Write the routed nets and the design, and end the session. The area check
 # runs in a session of its own afterwards, because this session keeps the
-# router's 12 to 13 GB to its end, and with the check beside it the two
-# passed 20 GB. The check decides whether a further strip or round follows.
+# router's memory to its end (27 GB for ECO A's 987 nets). The check decides
+# whether a further strip or round follows.
 set handle [open $out/eco_route_touched_$round.txt w]
 puts $handle [join [dict keys $touched] \n]
 close $handle

@@ -23,11 +23,19 @@ $(STAMPS)/eco_b: $(LEVEL_START_eco_b) FORCE
 # off the clock network, then the final report and GDS
 LEVEL_GDS := $(foreach level,$(ECO_LEVELS),$(call LEVEL_RESULTS,$(level))/6_final.gds)
 
+# Each route round stops after ECO_ROUTE_END_ITERATION passes. The last
+# violations sit against held wires, which the router cannot move, and the
+# round's check hands those held nets to the next round (ECO A: 9 left from
+# pass 8 to pass 13 of 64).
+ECO_ROUTE_END_ITERATION ?= 14
+ECO_LEVEL_ROUNDS ?= 3
+
 $(LEVEL_GDS): $(ECO_WORK)/results/asap7/itp/%/6_final.gds: $(STAMPS)/%
 	@echo "flow: ECO level $*"
 	rm -f $@
 	$(MAKE) --no-print-directory eco-edit ECO_LEVEL=$*
-	$(MAKE) --no-print-directory eco-route-held ECO_LEVEL=$*
+	$(MAKE) --no-print-directory eco-route-held ECO_LEVEL=$* DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
+		ECO_ROUTE_ROUNDS=$(ECO_LEVEL_ROUNDS)
 	$(MAKE) --no-print-directory eco-vt-level ECO_LEVEL=$*
 	$(MAKE) --no-print-directory eco-final ECO_LEVEL=$*
 	test -f $@

@@ -31,6 +31,9 @@ and ``flow-18``'s DRC count is the router's after its first pass; it
 routed clean after 7 passes. ``flow-19`` gives sign-off's own slack and
 its final area, and its DRC count after the last pass. ``eco-trial-1``
 gives its extracted figures after the held-net route, before any swap.
+``eco_a-2`` gives sign-off's own slack after the level's final step, and
+the router's count after its last round. ``eco_b-1`` gives the worst
+changed endpoint with the start's SPEF and no wire on the patch's nets.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -103,6 +106,11 @@ eco-trial-1     held-net route   -31.4       -190.4     -5.6      not run     0 
                 flow-19's route
 eco_a-1         edit of ECO A,   -320.1      not        +9.0      not run     not     not            21f3308+
                 route stopped                recorded                         run     recorded
+eco_a-2         ECO A to GDS,    -80.3       -174.2     -0.8      not run     0       not            aa236c8
+                sign-off FAIL                                                         recorded
+eco_b-1         edit of ECO B    -2.1        not        not       not run     not     not            03f7d48
+                on ECO A's                   recorded   recorded              run     recorded
+                placement
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -244,3 +252,15 @@ Records
    overflow pick misses setup by up to 320 ps on placement estimates, the
    change takes 402 cells, and the held-net route of 1,317 nets ran out of
    memory in one session.
+
+``eco_a-2.rst``
+   ECO A built to GDS on the routed A0 with the select mapped by hand: 379
+   cells, the touched nets routed in three rounds with every held wire
+   unchanged, and a sign-off run that fails on four of A0's own setup
+   endpoints, whose late nets the patch's training terms load, and on slew
+   at the new flip-flops' scan pins.
+
+``eco_b-1.rst``
+   ECO B's patch timed on ECO A's placement: the first patch missed by more
+   than 200 ps through its victim tournament, and the restructured one
+   (321 cells) reads -2.1 ps before route.

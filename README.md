@@ -24,8 +24,8 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 | level | stepping | state | run, commit |
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 checks passed, from a clean checkout | `flow-19`, da9d64e ([runs/flow-19.rst](runs/flow-19.rst)); first signed off by `flow-15`, ae4aa72 |
-| `eco_a` | none (ECO A alone) | **not built, not signed off**: patched RTL passes its bench, coverage and mutants; the spliced netlist passes `rtl` and `equiv` | bench and function runs at 24bcff0; netlist proofs at 057f753 |
-| `eco_b` | B0 | **not built, not signed off**: as `eco_a`, with ECO B's directed cases | the same |
+| `eco_a` | none (ECO A alone) | **built to GDS, not signed off**: SIGNOFF FAIL on `slack` (setup -80.3 ps at SS on four of A0's update endpoints, hold -0.8 ps at FF) and `electrical` (slew on the new flip-flops' scan nets); `frozen`, `equiv`, `lvs`, the 400-cell goal and the other checks as listed in the run record; own chain check fails (1,858 to 1,860) | `eco_a-2`, level built at aa236c8, sign-off run at its commit ([runs/eco_a-2.rst](runs/eco_a-2.rst)); patch proofs at fd7580e |
+| `eco_b` | B0 | **not built, not signed off**: the patched RTL passes its bench, coverage and mutants with ECO B's directed cases; the restructured patch (321 cells) passes `rtl` and `equiv`, and reads -2.1 ps at SS on ECO A's placement before route | bench and function runs at 24bcff0; patch at 03f7d48 ([runs/eco_b-1.rst](runs/eco_b-1.rst)) |
 
 A0 was rebuilt from a clean checkout with an empty build folder in run
 `flow-19`, whose whole sign-off run ended **SIGNOFF PASS** (setup +8.543 ps
@@ -40,14 +40,17 @@ as it must, except that `make fourstate` could not run its pytest step on
 the new machine until pytest was installed; it passed then, on the same
 build.
 
-B0 is not signed off. The ECO patches and their tests are done, and the
-engine that applies a patch to the routed database was proven with a
-24-cell trial patch on `flow-19`'s route ([runs/eco-trial-1.rst](runs/eco-trial-1.rst)):
-95,357 held wires unchanged, 19 min 41 s, setup, hold and the macro branch
-moved by 0.2 ps at most. ECO A and ECO B have not yet been taken through
-it, so `make signoff`, which now goes on to both levels, was not run on
-them, and release 1.0 has not been made. ECO A's patch must first be
-reworked (run `eco_a-1`).
+B0 is not signed off. ECO A was built on `flow-19`'s routed database in run
+`eco_a-2` ([runs/eco_a-2.rst](runs/eco_a-2.rst)): 379 cells added (338 of the
+patch and 41 hold delay cells), the touched nets routed in three rounds with
+94,777 held wires unchanged (1 h 27 min, 28.3 GB at most), 97
+threshold-voltage swaps, and its level's sign-off run passes `frozen`,
+`equiv`, `lvs` and the 400-cell goal but fails on setup and slew (see the
+table). The select endpoints that ECO A changes pass; what misses is A0's
+own overflow compare, whose late nets the patch's training terms load. ECO
+B's patch was restructured and timed on ECO A's placement
+([runs/eco_b-1.rst](runs/eco_b-1.rst)), and its level was not built, since
+it starts from ECO A's final database. Release 1.0 has not been made.
 
 ### Open work
 
@@ -65,14 +68,17 @@ best figure and cause:
 * Detailed route peaks at 44.0 GB against 32 GB; its cause is not found.
 * The loss of setup from global route to extraction (52 ps on the macro
   write-data pins in `flow-19`) is not traced to its nets.
-* ECO A and ECO B through the engine, their levels' sign-off runs and own
-  checks, `make handoff-b0`, and release 1.0. ECO A's patch was applied
-  to the routed A0 in run `eco_a-1` ([runs/eco_a-1.rst](runs/eco_a-1.rst)):
-  its overflow pick, taken from late D nets, misses setup at SS by up to
-  320 ps on placement estimates, the change takes 402 cells against 400
-  with the hold cells of its scan stitch, and the held-net route of its
-  1,317 nets needs more than 19 GB in one session, so the route step now
-  splits them into strips, of which only the first was tried.
+* ECO A's level (run `eco_a-2`): its training terms must be formed in U2
+  from the registered overflow candidate, in the patch and the RTL patch,
+  so that A0's late U1 nets are not loaded (setup -80.3 ps at SS on
+  `u_update.stage_ovf_changed_q`); the new flip-flops' scan enable and
+  scan input nets need a buffer or a nearer cut (slew up to 0.70 ns at
+  SS on 149 pins); the stitch must end the chains within one flip-flop of
+  each other; and hold misses by 0.8 ps at FF on one checkpoint
+  flip-flop.
+* ECO B's level, `make handoff-b0` and release 1.0. ECO B's patch reads
+  ECO A's `stage_ovf_right_q` and follows ECO A's change. One gate after
+  A0's D net of `stage_ovf_changed_q` needs an SLVT cell (run `eco_b-1`).
 
 The fixes made before detailed route, since no repair with buffers can
 follow it on this block (run `flow-10`): copies of leaf clock buffers for
@@ -282,8 +288,8 @@ tool.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, and each ECO stepping's bench, beside the flow through global placement with its checks and `signoff run --early` on A0's placement and on each ECO level's spliced netlist, then the model and macro tests |
-| `make signoff` | everything from a clean checkout: A0 from synthesis to GDS, `signoff run signoff/itp.toml --record` beside the project's own checks below, each run even when one before it fails (3 h 21 min of stages in `flow-19`), then ECO A and ECO B on the routed A0 with each level's sign-off run and own checks (not yet run past A0) |
-| `make levels`, `make level-eco_a`, `make level-eco_b` | an ECO level on the database before it: the patch's cells by `make eco-netlist eco-edit`, the touched nets routed with every other wire held (`make eco-route-held`, checked by `make eco-held-check`), threshold-voltage swaps off the clock network (`make eco-vt-level`), final report and GDS (`make eco-final`) |
+| `make signoff` | everything from a clean checkout: A0 from synthesis to GDS, `signoff run signoff/itp.toml --record` beside the project's own checks below, each run even when one before it fails (3 h 21 min of stages in `flow-19`), then ECO A and ECO B on the routed A0 with each level's sign-off run and own checks (run on ECO A alone, in `eco_a-2`) |
+| `make levels`, `make level-eco_a`, `make level-eco_b` | an ECO level on the database before it: the patch's cells by `make eco-netlist eco-edit`, the touched nets routed with every other wire held, in rounds of 14 router passes whose own check hands held nets next to a marker to the next round (`make eco-route-held`, `make eco-route-check`, checked by `make eco-held-check`), threshold-voltage swaps off the clock network (`make eco-vt-level`), final report and GDS (`make eco-final`) |
 | `make eco-src`, `make eco-synth` | each level's sources with the patches of `eco/` applied in `build/src`, and their synthesis for the levels' equivalence check |
 | `make bench-eco-a`, `make bench-eco-b`, `make function-eco-a`, `make function-eco-b` | each stepping's testbench, and with coverage and mutants, through `signoff` |
 | `make eco-apply-netlist ECO_LEVEL=...` | a level's patch spliced into the netlist of the level before it, for an early check without layout |
