@@ -561,11 +561,11 @@ if {$step eq "edit"} {
       [$best getName] $group [expr {$best_distance / double($micron)}]]
   }
 
-  # Stitch each new flip-flop into a chain no more than one flip-flop longer
-  # than the shortest. A cut between two flip-flops of the new one's clock
-  # group is preferred, then a cut beside one of them, then the nearest,
-  # because a neighbour on another branch needs hold margin for the skew
-  # between the branches.
+  # Stitch each new flip-flop into a chain that still has room under the
+  # final lengths, which stay within one flip-flop of each other. A cut
+  # between two flip-flops of the new one's clock group is preferred, then a
+  # cut beside one of them, then the nearest, because a neighbour on another
+  # branch needs hold margin for the skew between the branches.
   set chains [scan_chains]
   set lengths_before [chain_lengths $chains]
   puts "eco: scan chain lengths before [join $lengths_before {, }]"
@@ -616,17 +616,19 @@ if {$step eq "edit"} {
     return $best
   }
 
-  # Stitch the flip-flops whose best cut lies in a chain open to them first,
-  # most matches and shortest distance ahead. A flip-flop whose own group
-  # sits only in chains that are too long for now waits, so that the others
-  # lengthen the short chains and let those chains open again. Taken in
-  # patch order, flip-flops of the checkpoint entries met their crowded
-  # chain already closed, and 16 of ECO A's 27 ended beside other groups.
+  # Stitch the flip-flops whose best cut lies in a chain with room first,
+  # most matches and shortest distance ahead, and a flip-flop whose own group
+  # sits only in chains without room last. Taken in patch order,
+  # flip-flops of the checkpoint entries met their crowded chain already
+  # closed, and 16 of ECO A's 27 ended beside other groups.
   set neighbours_in_group [dict create 0 0 1 0 2 0]
   set cuts [dict create]
   set pending $new_flops
+  set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $new_flops]}]
+  set floor_length [expr {$total / [llength $chains]}]
+  set long_chains [expr {$total % [llength $chains]}]
   while {[llength $pending]} {
-    set shortest [tcl::mathfunc::min {*}$lengths]
+    set at_long [llength [lsearch -all -exact $lengths [expr {$floor_length + 1}]]]
     set choice ""
     foreach pair $pending {
       lassign $pair flop group
@@ -640,7 +642,9 @@ if {$step eq "edit"} {
         }
         lassign [dict get $cuts $key] matches distance position
         set reachable [expr {max($reachable, $matches)}]
-        if {[lindex $lengths $index] > $shortest + 1 || $position < 0} continue
+        set length [lindex $lengths $index]
+        set room [expr {$length < $floor_length || ($length == $floor_length && $at_long < $long_chains)}]
+        if {!$room || $position < 0} continue
         if {$matches > [lindex $open 0] || ($matches == [lindex $open 0] && $distance < [lindex $open 1])} {
           set open [list $matches $distance $position $index]
         }
@@ -653,7 +657,7 @@ if {$step eq "edit"} {
       }
     }
     if {$choice eq ""} {
-      error "eco: no chain of length $shortest or [expr {$shortest + 1}] has a place for [lindex $pending 0 0]"
+      error "eco: no chain with room has a place for [[lindex $pending 0 0] getName]"
     }
     lassign $choice score pair index position matches
     lassign $pair flop group
@@ -691,11 +695,10 @@ if {$step eq "edit"} {
   set lengths_after [chain_lengths [scan_chains]]
   puts "eco: scan chain lengths after [join $lengths_after {, }]"
 
-  # Allow chains two flip-flops apart. A chain one longer than the shortest
-  # may take one more, so the longest can end two ahead of the shortest.
+  # Keep the chains within one flip-flop of each other
   set spread_before [expr {[tcl::mathfunc::max {*}$lengths_before] - [tcl::mathfunc::min {*}$lengths_before]}]
   set spread_after [expr {[tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_after]}]
-  if {$spread_after > max(2, $spread_before)} {
+  if {$spread_after > max(1, $spread_before)} {
     error "eco: scan chains now differ by $spread_after flip-flops"
   }
 

@@ -139,3 +139,13 @@ on ECO A's RTL and the held-wire check passed. The routed check failed on
 the chain lengths, 1,858 to 1,860, against its one-flip-flop spread: the
 stitch allows two, and must instead give each chain its share of the new
 flip-flops before it chooses cuts.
+
+After the run
+-------------
+
+The stitch now gives each chain its share of the new flip-flops first, so
+that the final lengths differ by one at most, and chooses cuts within that.
+An edit on a copy of the same start, on 8 threads, gave chains of 1,859 and
+1,860 flip-flops, 21 of the 27 new flip-flops with both neighbours in their
+group, 1 with one and 5 with none, and 28 hold delay cells (366 cells in
+all). That edit was not routed, and the level was not built again with it.

@@ -73,9 +73,10 @@ best figure and cause:
   so that A0's late U1 nets are not loaded (setup -80.3 ps at SS on
   `u_update.stage_ovf_changed_q`); the new flip-flops' scan enable and
   scan input nets need a buffer or a nearer cut (slew up to 0.70 ns at
-  SS on 149 pins); the stitch must end the chains within one flip-flop of
-  each other; and hold misses by 0.8 ps at FF on one checkpoint
-  flip-flop.
+  SS on 149 pins); and hold misses by 0.8 ps at FF on one checkpoint
+  flip-flop. The stitch left the chains two flip-flops apart in the run;
+  it now gives each chain its share first (1,859 to 1,860 on an edit
+  that was not routed).
 * ECO B's level, `make handoff-b0` and release 1.0. ECO B's patch reads
   ECO A's `stage_ovf_right_q` and follows ECO A's change. One gate after
   A0's D net of `stage_ovf_changed_q` needs an SLVT cell (run `eco_b-1`).
