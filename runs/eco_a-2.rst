@@ -12,7 +12,10 @@ threads::
    make level-checks-eco_a
 
 The second and third lines are the steps of ``make level-eco_a``, which now
-passes the same two route settings itself (``make/levels.mk``).
+passes the same two route settings itself (``make/levels.mk``, committed in
+3ae66a2). The sign-off run and the own checks ran at 03f7d48, whose
+sources, patches and configuration equal aa236c8's apart from ECO B's
+patch.
 
 Patch
 -----

@@ -24,7 +24,7 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 | level | stepping | state | run, commit |
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 checks passed, from a clean checkout | `flow-19`, da9d64e ([runs/flow-19.rst](runs/flow-19.rst)); first signed off by `flow-15`, ae4aa72 |
-| `eco_a` | none (ECO A alone) | **built to GDS, not signed off**: SIGNOFF FAIL on `slack` (setup -80.3 ps at SS on four of A0's update endpoints, hold -0.8 ps at FF) and `electrical` (slew on the new flip-flops' scan nets); `frozen`, `equiv`, `lvs`, the 400-cell goal and the other checks as listed in the run record; own chain check fails (1,858 to 1,860) | `eco_a-2`, level built at aa236c8, sign-off run at its commit ([runs/eco_a-2.rst](runs/eco_a-2.rst)); patch proofs at fd7580e |
+| `eco_a` | none (ECO A alone) | **built to GDS, not signed off**: SIGNOFF FAIL on `slack` (setup -80.3 ps at SS on four of A0's update endpoints, hold -0.8 ps at FF) and `electrical` (slew on the new flip-flops' scan nets); `frozen`, `equiv`, `lvs`, the 400-cell goal and the other checks as listed in the run record; own chain check fails (1,858 to 1,860) | `eco_a-2`, level built at aa236c8, sign-off run at 03f7d48 ([runs/eco_a-2.rst](runs/eco_a-2.rst)); patch proofs at fd7580e |
 | `eco_b` | B0 | **not built, not signed off**: the patched RTL passes its bench, coverage and mutants with ECO B's directed cases; the restructured patch (321 cells) passes `rtl` and `equiv`, and reads -2.1 ps at SS on ECO A's placement before route | bench and function runs at 24bcff0; patch at 03f7d48 ([runs/eco_b-1.rst](runs/eco_b-1.rst)) |
 
 A0 was rebuilt from a clean checkout with an empty build folder in run
