@@ -789,19 +789,18 @@ shortest scan chain, between two flip-flops of its own group where possible.
      - registers added, and their clock-gate group
      - patch cells
    * - ECO A
-     - L4 and L5 in ``u_select``, the prediction in ``u_result``, U1 in
+     - L4 and L5 in ``u_select``, the prediction in ``u_result``, U2 in
        ``u_update``, each live checkpoint entry
      - ``u_select.l5_pointer``, ``l5_offset``, ``l5_confidence`` (30 bits,
        a 2:1 select on the overflow pick), ``u_result.predict_meta[7:6]``
-     - 27: ``u_update.preference_q[3:0]``, ``stage_ovf_current_q``,
-       ``stage_ovf_right_q`` and ``work_record_q[366]`` (groups of
-       ``u1_q``, ``work_live_q`` and ``stage_useful_set_q``);
+     - 25: ``u_update.preference_q[3:0]`` and ``work_record_q[366]``
+       (groups of ``u1_q`` and ``work_live_q``);
        ``u_select.l4_ovf_replaced``, ``l5_overflow_pick``,
        ``l5_record[366]`` (groups of ``l4_index`` and ``l5_index``);
        ``u_result.predict_meta[31]`` (group of ``predict_valid``); one
        ``ovf_replaced_q`` in each of the 16 checkpoint entries (the entry's
        own gate)
-     - 338
+     - 337
    * - ECO B
      - U1 in ``u_update`` and its maintenance buffer
      - ``stage_slot_alloc_q``, ``stage_spill_alloc_q``,
@@ -830,6 +829,18 @@ cells), since no register output or D net carries it. The counts are
 those of the synthesized patches, before hold delay cells, and must stay
 within 400 cells added or moved by each change.
 
+ECO A's training terms are formed at U2, not U1. ``stage_ovf_word_q`` holds
+the candidate as U1 saw it (only its counter changes), and the working
+registers and the spill word on the write bus (the update's overflow tag,
+target offset and region pointer) hold from U1 through U4, so one XOR per
+bit on the stage register's QN net and the write bus net, which already
+reaches A0's own compare beside it, gives the same terms at U2 without a
+load on A0's late U1 nets. The region pointer of the spill word equals the
+region index after a region hit, which the target test needs anyway. In run
+``eco_a-2`` the terms were formed at U1 from the D nets of
+``stage_ovf_word_q`` and the working target, and four U1 endpoints missed
+setup by up to 80.3 ps at SS.
+
 ECO B's changed registers include A0's worst setup endpoints
 (``stage_tag_changed_q``, ``stage_ovf_changed_q``). Its new terms join each
 D net through one gate after A0's own logic, and the sums that it needs are
@@ -839,7 +850,11 @@ compares of the slot sums and each slot's test against the spill threshold
 are made from the registers first. The useful bits then choose the victim
 through three gates, and the spill needs every slot to be useful or at the
 threshold. A late A0 net drives a single input of the patch, so that A0's
-own path is not slowed.
+own path is not slowed. ECO B needs the overflow candidate's U1 test, which
+has no register of its own, so it reads A0's net ``_046734_`` (the AND2x4 of
+the candidate compare and its target test, bound by name with the patch's
+``net`` port kind). Sign-off's ``equiv`` and ``rtl`` checks prove that
+binding with the rest of the patch.
 
 Where the two changes meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -331,6 +331,13 @@ if {$step eq "edit"} {
       port {
         dict set net_of $net_bit [input_net [expr {$bit eq "" ? $target : "$target\[$bit\]"}]]
       }
+      net {
+        set net [$block findNet [expr {$bit eq "" ? $target : "$target\[$bit\]"}]]
+        if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+          error "eco: no driven net $target$bit in the database"
+        }
+        dict set net_of $net_bit $net
+      }
       clock {
         set flop [register $target $bit]
         dict set clock_targets $net_bit [clock_group [[$flop findITerm CLK] getNet]]
@@ -567,6 +574,7 @@ if {$step eq "edit"} {
   # cut beside one of them, then the nearest, because a neighbour on another
   # branch needs hold margin for the skew between the branches.
   set chains [scan_chains]
+  set ::stitch_reach [expr {40 * $micron}]
   set lengths_before [chain_lengths $chains]
   puts "eco: scan chain lengths before [join $lengths_before {, }]"
   set lengths $lengths_before
@@ -604,10 +612,15 @@ if {$step eq "edit"} {
         set previous_group [lindex $groups $position]
         set following_group [lindex $groups $position+1]
         if {$previous_group eq "(latch)" || $following_group eq "(latch)"} continue
-        set matches [expr {($previous_group eq $group) + ($following_group eq $group)}]
         lassign [lindex $points $position] px py
         lassign [lindex $points $position+1] fx fy
-        set distance [expr {abs($px - $x) + abs($py - $y) + abs($fx - $x) + abs($fy - $y)}]
+        set previous_distance [expr {abs($px - $x) + abs($py - $y)}]
+        set following_distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        set distance [expr {$previous_distance + $following_distance}]
+        # A neighbour of the group counts only within reach, since a long
+        # scan wire from a small flip-flop misses the slew limit
+        set matches [expr {($previous_group eq $group && $previous_distance <= $::stitch_reach)
+          + ($following_group eq $group && $following_distance <= $::stitch_reach)}]
         if {$matches > [lindex $best 0] || ($matches == [lindex $best 0] && $distance < [lindex $best 1])} {
           set best [list $matches $distance $position]
         }
@@ -620,8 +633,11 @@ if {$step eq "edit"} {
   # most matches and shortest distance ahead, and a flip-flop whose own group
   # sits only in chains without room last. Taken in patch order,
   # flip-flops of the checkpoint entries met their crowded chain already
-  # closed, and 16 of ECO A's 27 ended beside other groups.
+  # closed, and 16 of ECO A's 27 ended beside other groups. Taken worst
+  # first, 14 of ECO A's 25 ended beside other groups and needed 68 hold
+  # delay cells against 33.
   set neighbours_in_group [dict create 0 0 1 0 2 0]
+  set scan_buffers 0
   set cuts [dict create]
   set pending $new_flops
   set total [expr {[tcl::mathop::+ {*}$lengths] + [llength $new_flops]}]
@@ -672,11 +688,54 @@ if {$step eq "edit"} {
     [scan_input $following] connect [output_net $flop QN]
     dict set touched [$scan_net getName] 1
 
-    # Take the scan enable from a neighbour's buffered net. The port's own
-    # net reaches the flip-flops only through a buffer tree, and a new
-    # flip-flop on it missed hold on SE by 36.6 ps at SS.
-    set neighbour [expr {[string match SDF* [[$following getMaster] getName]] ? $following : $previous}]
-    set enable_net [[$neighbour findITerm SE] getNet]
+    # Buffer a scan wire that runs out of reach of a flip-flop's small
+    # output, beside that output. The last flip-flop of a stitch may meet
+    # only a chain far from it: in the first edit of run eco_a-3, the scan
+    # input of u_result.predict_meta[31] read 0.48 ns at SS on placement
+    # estimates against the 0.32 ns limit.
+    set flop_point [dict get $target [$flop getName]]
+    set previous_point [lindex $chain_points $index $position]
+    set following_point [lindex $chain_points $index $position+1]
+    foreach {source_point sink_point sink_term} [list $previous_point $flop_point [$flop findITerm SI] \
+        $flop_point $following_point [scan_input $following]] {
+      set reach_distance [expr {abs([lindex $source_point 0] - [lindex $sink_point 0])
+        + abs([lindex $source_point 1] - [lindex $sink_point 1])}]
+      if {$reach_distance <= $::stitch_reach} continue
+      set source_net [$sink_term getNet]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] ${eco_level}_scan_buffer_[incr scan_buffers]]
+      set buffered [odb::dbNet_create $block [$buffer getName]_y]
+      [$buffer findITerm A] connect $source_net
+      [$buffer findITerm Y] connect $buffered
+      $sink_term disconnect
+      $sink_term connect $buffered
+      lappend new_cells $buffer
+      dict set target [$buffer getName] $source_point
+      dict set touched [$buffered getName] 1
+      dict set touched [$source_net getName] 1
+      puts [format "eco: scan buffer %s beside the source of %s, %.1f um to its sink" [$buffer getName] \
+        [[$sink_term getInst] getName] [expr {$reach_distance / double($micron)}]]
+    }
+
+    # Take the scan enable from the buffered net of the nearest scan
+    # flip-flop. The port's own net reaches the flip-flops only through a
+    # buffer tree, and a new flip-flop on it missed hold on SE by 36.6 ps at
+    # SS; a chain neighbour's net, taken far from its buffer, missed the
+    # slew limit (0.70 ns at SS in run eco_a-2).
+    lassign [dict get $target [$flop getName]] x y
+    set nearest ""
+    set nearest_distance 1e18
+    foreach other_chain $chains other_points $chain_points {
+      foreach member $other_chain point $other_points {
+        set member_distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$member_distance < $nearest_distance && [string match SDF* [[$member getMaster] getName]]} {
+          set nearest $member
+          set nearest_distance $member_distance
+        }
+      }
+    }
+    set enable_net [[$nearest findITerm SE] getNet]
+    puts [format "eco: %s takes the scan enable of %s, %.1f um away" [$flop getName] [$nearest getName] \
+      [expr {$nearest_distance / double($micron)}]]
     [$flop findITerm SE] connect $enable_net
     dict set touched [$enable_net getName] 1
     lset chains $index [linsert $chain $position+1 $flop]

@@ -64,7 +64,7 @@ proc free_sites {x y half} {
 # Report each ECO's endpoints and the free sites around them
 set groups {
   {A select u_select.l5_pointer* u_select.l5_offset* u_select.l5_confidence* u_select.l5_overflow_pick* u_result.predict_meta*}
-  {A update u_update.preference_q* u_update.stage_ovf_current_q* u_update.stage_ovf_right_q* u_update.work_record_q*}
+  {A update u_update.preference_q* u_update.work_record_q*}
   {B update u_update.stage_tag_changed_q* u_update.stage_slot_alloc_q* u_update.stage_spill_alloc_q* u_update.stage_ovf_changed_q* u_update.stage_region_alloc_q* u_update.stage_written_slot_q*}
 }
 foreach group $groups {

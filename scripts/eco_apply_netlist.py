@@ -143,6 +143,11 @@ def main():
             if ports.get(name) != "input":
                 sys.exit(f"eco-apply: no input port {name}")
             net_of[net_bit] = name
+        elif kind == "net":
+            name = target if bit == "" else f"{target}[{bit}]"
+            if name not in pin_count or name in ports:
+                sys.exit(f"eco-apply: no internal net {name} in the netlist")
+            net_of[net_bit] = name
         elif kind == "clock":
             clock_of[net_bit] = pin_net(register(target, bit), "CLK")
         elif kind == "next":

@@ -11,7 +11,7 @@ from pathlib import Path
 
 # A qi port is the output of the start's own inverter on a flop's QN, which
 # saves the patch an inverter of its own where a mapped cell needs q
-KINDS_IN = {"q", "qn", "qi", "d", "port", "clock"}
+KINDS_IN = {"q", "qn", "qi", "d", "port", "net", "clock"}
 # An out port drives a top-level output in place of the output's old driver
 KINDS_OUT = {"next", "open", "out"}
 PORT_PATTERN = re.compile(r"^\s*(input|output)\s+(?:wire\s+|logic\s+)?(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*\\(\S+)")

@@ -12,8 +12,6 @@ start = "build/flow/results/asap7/itp/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
   "u_update.preference_q*",
-  "u_update.stage_ovf_current_q*",
-  "u_update.stage_ovf_right_q*",
   "u_update.work_record_q[366]*",
   "u_select.l4_ovf_replaced*",
   "u_select.l5_overflow_pick*",
@@ -21,7 +19,7 @@ except = [
   "u_result.predict_meta[31]*",
   "u_checkpoints.g_entry*.g_live.ovf_replaced_q*",
 ]
-reason = "ECO A adds 27 flip-flops (the preference counter, its training stage, the replaced-candidate bit of the record and of each checkpoint entry, the overflow pick, and main_hit split from the provider bit), each on an existing leaf of its clock-gate group"
+reason = "ECO A adds 25 flip-flops (the preference counter, the replaced-candidate bit of the record and of each checkpoint entry, the overflow pick, and main_hit split from the provider bit), each on an existing leaf of its clock-gate group"
 
 # The netlist change may add or move at most 400 cells
 [[goal]]

@@ -1,16 +1,14 @@
 // ECO A netlist patch
 
 module eco_a_patch (
-  // Update unit, U1 terms
+  // Update unit, terms held from U1 through U4
   input  logic \q.u_update.work_live_q ,
   input  logic \q.u_update.work_enable_q ,
   input  logic \q.u_update.work_record_q[365] ,
   input  logic \q.u_update.work_record_q[283] ,
   input  logic \q.u_update.work_region_hit_q ,
-  input  logic [5:0] \q.u_update.work_region_index_q ,
-  input  logic [21:0] \q.u_update.work_target_q ,
-  input  logic [44:0] \d.u_update.stage_ovf_word_q ,
-  input  logic [224:209] \d.u_checkpoints.patch_data_q ,
+  input  logic [44:0] \qn.u_update.stage_ovf_word_q ,
+  input  logic [252:209] \d.u_checkpoints.patch_data_q ,
 
   // Update unit, U2 terms
   input  logic \q.u_update.u1_q ,
@@ -64,7 +62,6 @@ module eco_a_patch (
   // Clock groups of the new flip-flops
   input  logic \clock.u_update.u1_q ,
   input  logic \clock.u_update.work_live_q ,
-  input  logic \clock.u_update.stage_useful_set_q ,
   input  logic \clock.u_select.l4_index ,
   input  logic \clock.u_select.l5_index ,
   input  logic \clock.u_result.predict_valid ,
@@ -124,20 +121,27 @@ module eco_a_patch (
   assign select_spill = \q.u_select.patch_valid_q && \q.u_select.patch_data_q [264];
   assign checkpoint_spill = \q.u_select.patch_valid_q && \q.u_checkpoints.patch_data_q [264];
 
-  // Compare the overflow candidate as U1 sees it
-  // The candidate with the maintenance words applied is the D input of
-  // stage_ovf_word_q, and the update's overflow tag is the tag field of
-  // the spill word on the write bus.
+  // Compare the overflow candidate at U2
+  // stage_ovf_word_q holds the candidate as U1 saw it, with only its counter
+  // changed. The spill word on the write bus carries the update's overflow
+  // tag, target offset and region pointer (which equals the region index
+  // after a region hit), and its nets already reach A0's own compare beside
+  // stage_ovf_word_q. One XOR per bit, on the flip-flops' QN nets, puts one
+  // pin on each net.
   logic train;
+  logic [44:1] field_equal;
   logic ovf_current;
-  logic ovf_target_correct;
+  logic ovf_right;
+
+  for (genvar bit_index = 1; bit_index < 45; bit_index++) begin : g_compare
+    XOR2x1_ASAP7_75t_L u_equal (.A(\qn.u_update.stage_ovf_word_q [bit_index]),
+      .B(\d.u_checkpoints.patch_data_q [208 + bit_index]), .Y(field_equal[bit_index]));
+  end
 
   assign train = \q.u_update.work_live_q && \q.u_update.work_record_q[365] && \q.u_update.work_enable_q ;
-  assign ovf_current = train && \q.u_update.work_record_q[283] && \d.u_update.stage_ovf_word_q [0]
-    && \d.u_update.stage_ovf_word_q [16:1] == \d.u_checkpoints.patch_data_q [224:209];
-  assign ovf_target_correct = \q.u_update.work_region_hit_q
-    && \d.u_update.stage_ovf_word_q [22:17] == \q.u_update.work_region_index_q
-    && \d.u_update.stage_ovf_word_q [44:23] == \q.u_update.work_target_q ;
+  assign ovf_current = train && \q.u_update.work_record_q[283] && !\qn.u_update.stage_ovf_word_q [0]
+    && &field_equal[16:1];
+  assign ovf_right = ovf_current && \q.u_update.work_region_hit_q && &field_equal[44:17];
 
   // Find the first cycle of a flush walk
   logic update_idle;
@@ -302,8 +306,6 @@ module eco_a_patch (
 
   if (1) begin : u_update
     logic \work_record_q[366] ;
-    logic stage_ovf_current_q;
-    logic stage_ovf_right_q;
     logic [3:0] preference_q;
     logic preference_up;
     logic preference_down;
@@ -313,16 +315,10 @@ module eco_a_patch (
       \work_record_q[366] <= |head_replaced || checkpoint_spill;
     end
 
-    // Register the overflow terms in U1
-    always_ff @(posedge \clock.u_update.stage_useful_set_q ) begin
-      stage_ovf_current_q <= ovf_current;
-      stage_ovf_right_q <= ovf_current && ovf_target_correct;
-    end
-
     // Count the overflow preference at U2
-    assign preference_up = \q.u_update.u2_q && |\q.u_update.stage_counter_down_q && stage_ovf_right_q
+    assign preference_up = \q.u_update.u2_q && |\q.u_update.stage_counter_down_q && ovf_right
       && !\work_record_q[366] ;
-    assign preference_down = \q.u_update.u2_q && \q.u_update.stage_useful_set_q && stage_ovf_current_q
+    assign preference_down = \q.u_update.u2_q && \q.u_update.stage_useful_set_q && ovf_current
       && !\work_record_q[366] ;
 
     always_ff @(posedge \clock.u_update.u1_q ) begin

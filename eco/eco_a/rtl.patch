@@ -1,6 +1,6 @@
 diff -ruN base/rtl/itp.sv eco_a/rtl/itp.sv
---- base/rtl/itp.sv	2026-12-22 16:47:15.039312400 +0000
-+++ eco_a/rtl/itp.sv	2026-12-22 16:48:35.794289329 +0000
+--- base/rtl/itp.sv	2026-12-23 08:31:17.409275379 +0000
++++ eco_a/rtl/itp.sv	2026-12-23 08:31:17.414475352 +0000
 @@ -121,6 +121,7 @@
    logic [SUM_WIDTH-1:0] l5_pick_sum;
    logic [1:0] l5_ovf_counter;
@@ -52,8 +52,8 @@ diff -ruN base/rtl/itp.sv eco_a/rtl/itp.sv
  
    // Register port
 diff -ruN base/rtl/itp_checkpoints.sv eco_a/rtl/itp_checkpoints.sv
---- base/rtl/itp_checkpoints.sv	2026-12-22 16:47:15.039550166 +0000
-+++ eco_a/rtl/itp_checkpoints.sv	2026-12-22 16:48:06.173233834 +0000
+--- base/rtl/itp_checkpoints.sv	2026-12-23 08:31:17.409334549 +0000
++++ eco_a/rtl/itp_checkpoints.sv	2026-12-23 08:31:17.414747792 +0000
 @@ -247,9 +247,10 @@
    end
  
@@ -109,8 +109,8 @@ diff -ruN base/rtl/itp_checkpoints.sv eco_a/rtl/itp_checkpoints.sv
        assign records[entry] = record_q;
      end else begin : g_pad
 diff -ruN base/rtl/itp_pkg.sv eco_a/rtl/itp_pkg.sv
---- base/rtl/itp_pkg.sv	2026-12-22 16:47:15.040008795 +0000
-+++ eco_a/rtl/itp_pkg.sv	2026-12-22 16:47:43.467539565 +0000
+--- base/rtl/itp_pkg.sv	2026-12-23 08:31:17.409563778 +0000
++++ eco_a/rtl/itp_pkg.sv	2026-12-23 08:31:17.414953056 +0000
 @@ -19,6 +19,11 @@
    localparam int MAINTENANCE_DEPTH = 4;
    localparam int QUEUE_DEPTH = 8;
@@ -152,8 +152,8 @@ diff -ruN base/rtl/itp_pkg.sv eco_a/rtl/itp_pkg.sv
  
    // Apply one edge's writes of one way to that way's L3 copies
 diff -ruN base/rtl/itp_result.sv eco_a/rtl/itp_result.sv
---- base/rtl/itp_result.sv	2026-12-22 16:47:15.040249968 +0000
-+++ eco_a/rtl/itp_result.sv	2026-12-22 16:48:18.435239576 +0000
+--- base/rtl/itp_result.sv	2026-12-23 08:31:17.409743435 +0000
++++ eco_a/rtl/itp_result.sv	2026-12-23 08:31:17.415118756 +0000
 @@ -16,6 +16,7 @@
    input  logic [SUM_WIDTH-1:0] l5_pick_sum,
    input  logic [1:0] l5_ovf_counter,
@@ -186,8 +186,8 @@ diff -ruN base/rtl/itp_result.sv eco_a/rtl/itp_result.sv
      l5_index
    };
 diff -ruN base/rtl/itp_select.sv eco_a/rtl/itp_select.sv
---- base/rtl/itp_select.sv	2026-12-22 16:47:15.040286907 +0000
-+++ eco_a/rtl/itp_select.sv	2026-12-22 16:48:18.434494389 +0000
+--- base/rtl/itp_select.sv	2026-12-23 08:31:17.409773541 +0000
++++ eco_a/rtl/itp_select.sv	2026-12-23 08:31:17.415263537 +0000
 @@ -32,6 +32,9 @@
    input  tag_copy_t [3:0] l4_tag_copy,
    input  slot_copy_t [3:0][3:0] l4_target_copy,
@@ -260,8 +260,8 @@ diff -ruN base/rtl/itp_select.sv eco_a/rtl/itp_select.sv
      l5_ovf_counter <= l4_ovf_hit ? l4_ovf_counter : '0;
      l5_ovf_way <= l4_ovf_way;
 diff -ruN base/rtl/itp_update.sv eco_a/rtl/itp_update.sv
---- base/rtl/itp_update.sv	2026-12-22 16:47:15.040550411 +0000
-+++ eco_a/rtl/itp_update.sv	2026-12-22 16:48:40.697377418 +0000
+--- base/rtl/itp_update.sv	2026-12-23 08:31:17.409932558 +0000
++++ eco_a/rtl/itp_update.sv	2026-12-23 08:31:33.363191617 +0000
 @@ -60,7 +60,8 @@
    output logic hit_increment,
    output logic mispredict_increment,
@@ -272,39 +272,30 @@ diff -ruN base/rtl/itp_update.sv eco_a/rtl/itp_update.sv
  );
  
    // Lowest set bit of a 64-bit vector as {found, index}, built as a tree
-@@ -346,6 +347,8 @@
-   logic stage_tag_changed_q;
-   logic stage_ovf_changed_q;
-   logic stage_useful_set_q;
-+  logic stage_ovf_current_q;
-+  logic stage_ovf_right_q;
-   logic [1:0] stage_alloc_way_q;
-   logic [1:0] stage_written_slot_q;
-   logic stage_spill_way_q;
-@@ -373,6 +376,8 @@
-     stage_ovf_changed_q <= ovf_current && ovf_counter_new != candidate.counter
-       && !(spill_alloc && spill_way == work_record_q.ovf_way);
-     stage_useful_set_q <= useful_set;
-+    stage_ovf_current_q <= ovf_current;
-+    stage_ovf_right_q <= ovf_right;
-     stage_alloc_way_q <= main_current ? work_record_q.entry_way : new_way;
-     stage_written_slot_q <= main_current ? victim : 2'd0;
-     stage_spill_way_q <= spill_way;
-@@ -478,6 +483,30 @@
+@@ -478,6 +479,39 @@
    assign region_set_useful_pointer = stage_region_pointer_q;
    assign region_clear_useful = u2_q && stage_region_alloc_q && stage_region_round_robin_q;
  
 +  // U2: overflow preference counter
-+  // The counts come from terms registered in U1, which keeps the new logic
-+  // off the U1 endpoints. A pick that is wrong while current shows in
++  // The overflow terms are formed again at U2, from the stage copy of the
++  // candidate (its fields other than the counter) and the working registers,
++  // which all hold from U1 through U4, so the new logic loads none of the U1
++  // compare nets. After a region hit, stage_region_pointer_q holds
++  // work_region_index_q. A pick that is wrong while current shows in
 +  // stage_counter_down_q, and a right pick with the candidate not right in
 +  // stage_useful_set_q.
++  logic preference_current;
++  logic preference_right;
 +  logic preference_up;
 +  logic preference_down;
 +  logic signed [3:0] preference_q;
 +
-+  assign preference_up = u2_q && |stage_counter_down_q && stage_ovf_right_q && !work_record_q.ovf_replaced;
-+  assign preference_down = u2_q && stage_useful_set_q && stage_ovf_current_q && !work_record_q.ovf_replaced;
++  assign preference_current = train && work_record_q.ovf_found && stage_ovf_word_q.valid
++    && stage_ovf_word_q.tag == ovf_tag;
++  assign preference_right = preference_current && work_region_hit_q
++    && stage_ovf_word_q.region == stage_region_pointer_q && stage_ovf_word_q.offset == target_offset;
++  assign preference_up = u2_q && |stage_counter_down_q && preference_right && !work_record_q.ovf_replaced;
++  assign preference_down = u2_q && stage_useful_set_q && preference_current && !work_record_q.ovf_replaced;
 +
 +  always_ff @(posedge clk) begin
 +    if (reset || walk_first) begin

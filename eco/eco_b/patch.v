@@ -25,7 +25,7 @@ module eco_b_patch (
   input  logic \d.u_update.stage_tag_changed_q ,
   input  logic \d.u_update.stage_ovf_changed_q ,
   input  logic \d.u_update.stage_region_alloc_q ,
-  input  logic \d.u_update.stage_ovf_right_q ,
+  input  logic \net._046734_ ,
   input  logic \d.u_update.stage_spill_way_q ,
   input  logic [20:13] \d.u_update.stage_entry_q ,
   input  logic \d._137812_ ,
@@ -234,8 +234,10 @@ module eco_b_patch (
   // nets drives one gate (A0's own logic also reads the slot and spill
   // allocations) and enters it on the fastest pin. The slot allocation
   // lies east of the patch and the tag and overflow flip-flops west of it,
-  // so the terms that cross carry x2 and x4 drive. ECO A's weak driver of
-  // stage_ovf_right_q sees only an inverter and a small NAND3.
+  // so the terms that cross carry x2 and x4 drive. The overflow candidate
+  // is right on A0's net _046734_ (the AND2x4 of the candidate compare and
+  // its target test, which has no register of its own), and that net sees
+  // only an inverter and a small NAND3.
   logic slot_alloc;
   logic ovf_right_n;
   logic ovf_spilled;
@@ -245,14 +247,14 @@ module eco_b_patch (
   logic all_useful;
 
   BUFx4f_ASAP7_75t_L u_slot_alloc (.A(\d.u_update.stage_slot_alloc_q ), .Y(slot_alloc));
-  INVx1_ASAP7_75t_L u_ovf_right_n (.A(\d.u_update.stage_ovf_right_q ), .Y(ovf_right_n));
+  INVx1_ASAP7_75t_L u_ovf_right_n (.A(\net._046734_ ), .Y(ovf_right_n));
 
   assign ovf_spilled = \d.u_update.stage_spill_way_q == \q.u_update.work_record_q[282] ;
   assign all_useful = &useful;
 
   AND2x2_ASAP7_75t_L u_diverted_spill (.A(useful_spill), .B(ovf_right_n), .Y(diverted_spill));
   NAND3x2_ASAP7_75t_L u_ovf_kept (.A(slot_alloc), .B(diverted_spill), .C(ovf_spilled), .Y(ovf_kept));
-  NAND3x1_ASAP7_75t_L u_region_kept (.A(slot_alloc), .B(useful_spill), .C(\d.u_update.stage_ovf_right_q ),
+  NAND3x1_ASAP7_75t_L u_region_kept (.A(slot_alloc), .B(useful_spill), .C(\net._046734_ ),
     .Y(region_kept));
 
   AND2x2_ASAP7_75t_L u_slot_alloc_next (.A(slot_alloc), .B(useful_spill_n), .Y(\next.u_update.stage_slot_alloc_q ));

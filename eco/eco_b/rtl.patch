@@ -1,6 +1,6 @@
 diff -ruN eco_a/rtl/itp_update.sv eco_b/rtl/itp_update.sv
---- eco_a/rtl/itp_update.sv	2026-12-22 16:48:40.697377418 +0000
-+++ eco_b/rtl/itp_update.sv	2026-12-22 17:02:44.414461836 +0000
+--- eco_a/rtl/itp_update.sv	2026-12-23 08:31:33.363191617 +0000
++++ eco_b/rtl/itp_update.sv	2026-12-23 08:31:53.866045033 +0000
 @@ -269,6 +269,8 @@
    logic [3:0][SUM_WIDTH-1:0] slot_sum;
    logic [1:0] victim;
@@ -48,7 +48,7 @@ diff -ruN eco_a/rtl/itp_update.sv eco_b/rtl/itp_update.sv
    // U1 to U2 stage, held through U4
    logic stage_clk;
    tag_copy_t stage_entry_q;
-@@ -368,20 +386,20 @@
+@@ -366,18 +384,18 @@
      stage_ovf_word_q <= ovf_word_new;
      stage_match_first_q <= counters_current ? match_first : 4'b0000;
      stage_counter_down_q <= (provider_main && pick_current) ? pick_slot & ~match_first : 4'b0000;
@@ -64,8 +64,6 @@ diff -ruN eco_a/rtl/itp_update.sv eco_b/rtl/itp_update.sv
 -      && !(spill_alloc && spill_way == work_record_q.ovf_way);
 +      && !(spill_alloc_kept && spill_way == work_record_q.ovf_way);
      stage_useful_set_q <= useful_set;
-     stage_ovf_current_q <= ovf_current;
-     stage_ovf_right_q <= ovf_right;
      stage_alloc_way_q <= main_current ? work_record_q.entry_way : new_way;
 -    stage_written_slot_q <= main_current ? victim : 2'd0;
 +    stage_written_slot_q <= slot_alloc ? useful_victim : (main_current ? victim : 2'd0);
@@ -75,7 +73,7 @@ diff -ruN eco_a/rtl/itp_update.sv eco_b/rtl/itp_update.sv
      stage_region_round_robin_q <= !free_found && !spare_found;
      stage_region_pointer_q <= target_pointer;
    end
-@@ -425,6 +443,18 @@
+@@ -421,6 +439,18 @@
  
    assign spill_word = {2'd1, target_offset, stage_region_pointer_q, ovf_tag, 1'b1};
  
@@ -94,7 +92,7 @@ diff -ruN eco_a/rtl/itp_update.sv eco_b/rtl/itp_update.sv
    // U2: counter training values
    logic [3:0] counter_reset;
    logic [3:0] counter_slot_write;
-@@ -534,7 +564,7 @@
+@@ -539,7 +569,7 @@
      .remove_ovf_way  (stage_spill_way_q),
      .new_tag         (u2_q && stage_tag_changed_q),
      .new_tag_way     (work_record_q.entry_way),
@@ -104,8 +102,8 @@ diff -ruN eco_a/rtl/itp_update.sv eco_b/rtl/itp_update.sv
      .new_ovf_way     (work_record_q.ovf_way),
      .new_ovf_word    (stage_ovf_word_q),
 diff -ruN eco_a/rtl/itp_victim.sv eco_b/rtl/itp_victim.sv
---- eco_a/rtl/itp_victim.sv	2026-12-22 16:47:15.044618970 +0000
-+++ eco_b/rtl/itp_victim.sv	2026-12-22 16:50:33.068220057 +0000
+--- eco_a/rtl/itp_victim.sv	2026-12-23 08:31:17.412305951 +0000
++++ eco_b/rtl/itp_victim.sv	2026-12-23 08:31:47.559532029 +0000
 @@ -4,9 +4,12 @@
    import itp_pkg::*;
  (
