@@ -692,7 +692,9 @@ if {$step eq "edit"} {
     # output, beside that output. The last flip-flop of a stitch may meet
     # only a chain far from it: in the first edit of run eco_a-3, the scan
     # input of u_result.predict_meta[31] read 0.48 ns at SS on placement
-    # estimates against the 0.32 ns limit.
+    # estimates against the 0.32 ns limit. A BUFx4f there still read
+    # 0.334 ns at SS after the route (its sink 180 um away), so the buffer
+    # is a BUFx6f.
     set flop_point [dict get $target [$flop getName]]
     set previous_point [lindex $chain_points $index $position]
     set following_point [lindex $chain_points $index $position+1]
@@ -702,7 +704,7 @@ if {$step eq "edit"} {
         + abs([lindex $source_point 1] - [lindex $sink_point 1])}]
       if {$reach_distance <= $::stitch_reach} continue
       set source_net [$sink_term getNet]
-      set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] ${eco_level}_scan_buffer_[incr scan_buffers]]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] ${eco_level}_scan_buffer_[incr scan_buffers]]
       set buffered [odb::dbNet_create $block [$buffer getName]_y]
       [$buffer findITerm A] connect $source_net
       [$buffer findITerm Y] connect $buffered

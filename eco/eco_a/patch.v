@@ -59,6 +59,9 @@ module eco_a_patch (
   input  logic \d.u_result.predict_valid ,
   input  logic [7:6] \d.u_result.predict_meta ,
 
+  // Hold delay on one of A0's checkpoint D pins
+  input  logic \d.u_checkpoints.g_entry[12].g_live.predicted_q[38] ,
+
   // Clock groups of the new flip-flops
   input  logic \clock.u_update.u1_q ,
   input  logic \clock.u_update.work_live_q ,
@@ -87,7 +90,8 @@ module eco_a_patch (
   output logic [21:0] \next.u_select.l5_offset ,
   output logic [1:0] \next.u_select.l5_confidence ,
   output logic [7:6] \next.u_result.predict_meta ,
-  output logic [31:31] \out.predict_meta
+  output logic [31:31] \out.predict_meta ,
+  output logic \next.u_checkpoints.g_entry[12].g_live.predicted_q[38]
 );
 
   // Group the entry clocks
@@ -295,6 +299,14 @@ module eco_a_patch (
       end
     end
   end
+
+  // Delay the record bit into entry 12's predicted_q[38]
+  // Its hold at FF read -0.08 ps after the route of run eco_a-3 (from
+  // u_select.l5_record[326], through A0's hold buffers and the record bit's
+  // inverter), and only a route can add delay, so the patch adds it here.
+  // The buffer changes no function.
+  BUFx2_ASAP7_75t_L u_hold_predicted (.A(\d.u_checkpoints.g_entry[12].g_live.predicted_q[38] ),
+    .Y(\next.u_checkpoints.g_entry[12].g_live.predicted_q[38] ));
 
   // Update unit
   logic [15:0] head_replaced;
