@@ -81,7 +81,7 @@ Steppings
 ---------
 
 Two steppings are delivered. A0 is the design signed off by run
-``flow-15``. B0 adds ECO A (the overflow preference counter) and ECO B
+``flow-19`` (first by ``flow-15``). B0 adds ECO A (the overflow preference counter) and ECO B
 (useful slots never replaced), described in :doc:`specification`,
 Steppings. Both have the same ports, pin order, clocks, resets, timing
 budgets, outline, keep-out and power feed, so one parent floorplan serves
@@ -91,5 +91,11 @@ lookups return and in the way some updates train the tables, as
 routed database, with macros, clock tree, pins and the rest of the
 placement unchanged.
 
-B0 has not been built or signed off yet, so only A0's views can be written
-(``make handoff-a0``).
+B0 is built to GDS but not signed off: ECO B misses setup at SS on A0's
+update endpoints and the slew limit on a few pins (see the README's status
+table and ``signoff/pending``). ``make handoff-b0`` writes its views from
+that level's final database and its failing sign-off report, so B0's
+timing views describe a block that does not meet 850 MHz at SS; they serve
+the parent's floorplan and integration checks, not its timing sign-off.
+The intermediate level ``eco_a`` (ECO A alone) is not a stepping and is not
+handed off.

@@ -34,6 +34,9 @@ gives its extracted figures after the held-net route, before any swap.
 ``eco_a-2`` gives sign-off's own slack after the level's final step, and
 the router's count after its last round. ``eco_b-1`` gives the worst
 changed endpoint with the start's SPEF and no wire on the patch's nets.
+``eco_a-3`` and ``eco_a-4`` give sign-off's own slack; ``eco_b-2`` and
+``eco_b-3`` give the extracted figures of their Vt step after the swaps,
+and their DRC count is the router's after the last round.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -111,6 +114,16 @@ eco_a-2         ECO A to GDS,    -80.3       -174.2     -0.8      not run     0 
 eco_b-1         edit of ECO B    -2.1        not        not       not run     not     not            03f7d48
                 on ECO A's                   recorded   recorded              run     recorded
                 placement
+eco_a-3         ECO A to GDS,    +5.8        0          -0.076    not run     0       not            3539990
+                sign-off FAIL                                                         recorded
+eco_b-2         ECO B to GDS     -93.0       -347.5     -0.7      not run     0       not            3539990
+                on eco_a-3, not                                                       recorded
+                signed off
+eco_a-4         ECO A to GDS,    +5.801      0          +0.928    not run     0       not            b992efb
+                sign-off FAIL                                                         recorded
+                on one slew pin
+eco_b-3         ECO B to GDS     -101.7      -376.9     -0.7      not run     0       not            b992efb
+                on eco_a-4
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -264,3 +277,18 @@ Records
    ECO B's patch timed on ECO A's placement: the first patch missed by more
    than 200 ps through its victim tournament, and the restructured one
    (321 cells) reads -2.1 ps before route.
+
+``eco_a-3.rst``
+   ECO A with its training terms at U2: A0's U1 endpoints untouched, setup
+   +5.8 ps at SS, and a sign-off run that fails only on hold by 0.076 ps
+   at one A0 checkpoint pin and on one scan input's slew.
+
+``eco_b-2.rst``
+   ECO B's level on eco_a-3: setup -93.0 ps at SS, since its correction
+   chains three cells after A0's late slot allocation.
+
+``eco_a-4.rst``
+   ECO A built again with a BUFx6f scan buffer and one hold buffer: slack
+   passes, and sign-off fails only on one scan input's slew, 0.3299 ns at
+   SS, on a 180 um scan wire.
+
