@@ -199,7 +199,9 @@ sign-off command's description of its ECO checks. The plan carries each fix.
      - Run record ``eco-trial-1`` (``tests/cases/eco_trial_counter.v`` through
        ``make eco-edit eco-route-held``), then ECO A's level in ``eco_a-2``:
        1,003 nets routed in three rounds with 94,777 held wires unchanged,
-       at 28.3 GB at most. ECO B's level is not built.
+       at 28.3 GB at most; in ``eco_a-4`` 1,047 nets in two rounds with
+       94,742 held wires unchanged, at 22.8 GB. ECO B's level in
+       ``eco_b-3``: 637 nets in three rounds, held wires unchanged.
    * - E2
      - ECO B lands on A0's worst setup endpoint. ``u_update.stage_tag_changed_q``
        (+7.046 ps at SS in ``flow-15``) gates the tag-word write that clears
@@ -213,10 +215,10 @@ sign-off command's description of its ECO checks. The plan carries each fix.
        the named endpoints.
      - The timing of each patch on A0's placement in ``eco_a-1``,
        ``eco_a-2`` and ``eco_b-1``, and the sign-off run of each ECO level.
-       Not met yet: ECO A's select endpoints pass after route, but its
-       training terms load A0's late U1 nets, and four A0 update endpoints
-       miss by up to 80.3 ps at SS (``eco_a-2``). ECO B's patch reads
-       -2.1 ps before route (``eco_b-1``).
+       ECO A's training terms now come from registers at U2, and its
+       level passes setup (+5.801 ps at SS) and hold in ``eco_a-4``. Not
+       met for ECO B: -101.7 ps at SS after route (``eco_b-3``), since its
+       correction passes three cells after A0's late slot allocation.
    * - E3
      - Synthesis is flat, so no victim or provider module survives as nets.
        Copying the whole fan-in cone of ECO B's changed registers from the
@@ -226,9 +228,9 @@ sign-off command's description of its ECO checks. The plan carries each fix.
        flip-flops whose function does not change, and only the new and
        changed cones are added. A trial count of each patch is made early.
      - The trial counts in the ECO run records, and the ``frozen`` figures
-       ``cells_added`` and ``cells_moved`` of each ECO level: ECO A adds 379
-       cells with its hold delay cells (``eco_a-2``), ECO B's patch has 321
-       (``eco_b-1``).
+       ``cells_added`` and ``cells_moved`` of each ECO level: ECO A adds 388
+       cells with its scan buffers and hold delay cells (``eco_a-4``), ECO B
+       321 (``eco_b-3``).
    * - E4
      - Two lookups of X are in flight with overflow candidate T1 in way 1.
        The first retires with T2, which spills over T1. The second record is

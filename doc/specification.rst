@@ -800,7 +800,8 @@ shortest scan chain, between two flip-flops of its own group where possible.
        ``u_result.predict_meta[31]`` (group of ``predict_valid``); one
        ``ovf_replaced_q`` in each of the 16 checkpoint entries (the entry's
        own gate)
-     - 337
+     - 346, one of them a hold buffer on an A0 checkpoint pin
+       (run ``eco_a-4``)
    * - ECO B
      - U1 in ``u_update`` and its maintenance buffer
      - ``stage_slot_alloc_q``, ``stage_spill_alloc_q``,

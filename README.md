@@ -24,8 +24,8 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 | level | stepping | state | run, commit |
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 checks passed, from a clean checkout | `flow-19`, da9d64e ([runs/flow-19.rst](runs/flow-19.rst)); first signed off by `flow-15`, ae4aa72 |
-| `eco_a` | none (ECO A alone) | **built to GDS, not signed off**: SIGNOFF FAIL on `slack` (setup -80.3 ps at SS on four of A0's update endpoints, hold -0.8 ps at FF) and `electrical` (slew on the new flip-flops' scan nets); `frozen`, `equiv`, `lvs`, the 400-cell goal and the other checks as listed in the run record; own chain check fails (1,858 to 1,860) | `eco_a-2`, level built at aa236c8, sign-off run at 03f7d48 ([runs/eco_a-2.rst](runs/eco_a-2.rst)); patch proofs at fd7580e |
-| `eco_b` | B0 | **not built, not signed off**: the patched RTL passes its bench, coverage and mutants with ECO B's directed cases; the restructured patch (321 cells) passes `rtl` and `equiv`, and reads -2.1 ps at SS on ECO A's placement before route | bench and function runs at 24bcff0; patch at 03f7d48 ([runs/eco_b-1.rst](runs/eco_b-1.rst)) |
+| `eco_a` | none (ECO A alone) | **built to GDS, not signed off**: SIGNOFF FAIL, 28 passed, failed only `electrical` (one scan input 0.3299 ns at SS against 0.32 ns); setup +5.801 ps at SS, hold +0.928 ps at FF, `frozen`, `equiv`, `rtl`, `lvs`, `drc` and the 400-cell goal (388) pass; every own check passes | `eco_a-4`, b992efb ([runs/eco_a-4.rst](runs/eco_a-4.rst)) |
+| `eco_b` | B0 | **built to GDS, not signed off**: setup -101.7 ps at SS on A0's update endpoints after the Vt step (its sign-off run: see [runs/eco_b-3.rst](runs/eco_b-3.rst)); the patched RTL passes bench, coverage and mutants, and the patch passes `rtl` and `equiv` | `eco_b-3`, level at b992efb on `eco_a-4` |
 
 A0 was rebuilt from a clean checkout with an empty build folder in run
 `flow-19`, whose whole sign-off run ended **SIGNOFF PASS** (setup +8.543 ps
@@ -40,17 +40,18 @@ as it must, except that `make fourstate` could not run its pytest step on
 the new machine until pytest was installed; it passed then, on the same
 build.
 
-B0 is not signed off. ECO A was built on `flow-19`'s routed database in run
-`eco_a-2` ([runs/eco_a-2.rst](runs/eco_a-2.rst)): 379 cells added (338 of the
-patch and 41 hold delay cells), the touched nets routed in three rounds with
-94,777 held wires unchanged (1 h 27 min, 28.3 GB at most), 97
-threshold-voltage swaps, and its level's sign-off run passes `frozen`,
-`equiv`, `lvs` and the 400-cell goal but fails on setup and slew (see the
-table). The select endpoints that ECO A changes pass; what misses is A0's
-own overflow compare, whose late nets the patch's training terms load. ECO
-B's patch was restructured and timed on ECO A's placement
-([runs/eco_b-1.rst](runs/eco_b-1.rst)), and its level was not built, since
-it starts from ECO A's final database. Release 1.0 has not been made.
+B0 is not signed off. ECO A now forms its training terms at U2 from the
+stage copy of the overflow candidate, so no patch cell loads A0's late U1
+nets. Its level (run `eco_a-4`, [runs/eco_a-4.rst](runs/eco_a-4.rst)) adds
+388 cells, routes the touched nets in two rounds with 94,742 held wires
+unchanged (62 min in all, 22.8 GB at most), and its sign-off run passes
+every check but `electrical`: one new flip-flop's scan input reads 0.3299 ns
+at SS against 0.32 ns, at the end of a 180 um scan wire. ECO B's level was
+built on it (run `eco_b-3`) and misses setup by 101.7 ps at SS, because its
+correction passes three cells after A0's late slot allocation
+([runs/eco_b-2.rst](runs/eco_b-2.rst) gives the path). Release 1.0 goes out
+under the rule for a missed level: A0 signed off, `eco_a` and B0 built to
+GDS and not signed off, with the misses in `signoff/pending`.
 
 ### Open work
 
@@ -68,18 +69,14 @@ best figure and cause:
 * Detailed route peaks at 44.0 GB against 32 GB; its cause is not found.
 * The loss of setup from global route to extraction (52 ps on the macro
   write-data pins in `flow-19`) is not traced to its nets.
-* ECO A's level (run `eco_a-2`): its training terms must be formed in U2
-  from the registered overflow candidate, in the patch and the RTL patch,
-  so that A0's late U1 nets are not loaded (setup -80.3 ps at SS on
-  `u_update.stage_ovf_changed_q`); the new flip-flops' scan enable and
-  scan input nets need a buffer or a nearer cut (slew up to 0.70 ns at
-  SS on 149 pins); and hold misses by 0.8 ps at FF on one checkpoint
-  flip-flop. The stitch left the chains two flip-flops apart in the run;
-  it now gives each chain its share first (1,859 to 1,860 on an edit
-  that was not routed).
-* ECO B's level, `make handoff-b0` and release 1.0. ECO B's patch reads
-  ECO A's `stage_ovf_right_q` and follows ECO A's change. One gate after
-  A0's D net of `stage_ovf_changed_q` needs an SLVT cell (run `eco_b-1`).
+* ECO A's level (run `eco_a-4`): one scan input over the slew limit by
+  9.9 ps at SS. The stitch must cut the last new flip-flop into a chain
+  near it, or buffer the wire half way; one more build of the level.
+* ECO B's level (run `eco_b-3`): setup -101.7 ps at SS on
+  `stage_tag_changed_q` and ten more update endpoints. The correction must
+  pass one cell after A0's slot allocation (an AO222 for the tag decision,
+  and the slot allocation remade from its own inputs with a stronger
+  cell), and nine pins are up to 22 ps over the slew limit.
 
 The fixes made before detailed route, since no repair with buffers can
 follow it on this block (run `flow-10`): copies of leaf clock buffers for
@@ -94,28 +91,28 @@ The RTL is frozen at 62e6889 (see RTL freeze below).
 
 | target | requirement | A0 measured | B0 measured | run, commit |
 |---|---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +8.543 ps at SS, met at every corner in both modes, after 63 threshold-voltage swaps on the routed design; -20.9 ps on 11 macro write-data pins at global route | not built | whole sign-off run on `flow-19`, da9d64e |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.8 ps of their mean at SS | not built | the same run |
-| hold | SS and FF, 8 ps uncertainty | +0.898 ps at FF, +10.0 ps at SS, met at TT and in mode shift; 5,068 hold buffers | not built | the same run; `make tree-check` on `flow-19` |
-| slew | the Liberty limit, 0.32 ns | none over: 0.3172 ns at worst at SS, 0.2883 ns at TT, 0.2776 ns at FF | not built | the same run |
-| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | not built | the same run |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | not built | the same run |
-| history push and restore | one cycle | one cycle, compared every cycle by the testbench | not built | the same run |
-| checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | not built | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,587 synthesized without AO221 (78,571 and 71,092 by sign-off's counts, the second with buffers and ties aside); 76,831 with it | not built | `flow-14`, eafebcc (the same netlist as `flow-8`, `flow-9` and `flow-15`); `flow-6`; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 53% routed (25,835 um2, `flow-19`) | not built | `flow-14`; detailed route of `flow-15`, 3e22518 |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not built | `make routed-check` on `flow-19` |
-| pins | north, south and west, none east | every pin on its side | not built | the same check |
-| SLVT share | at most 28% of cells | 5,382 of 95,230 (5.7%) after the swaps | not built | `make vt-mix` on `flow-19` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not built | `make routed-check` on `flow-19` |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not built | `make fourstate` on `flow-19`'s build, after pytest was installed |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not built | `make scan-sim scan-sim-test` in `flow-19`'s `make signoff` |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +8.543 ps at SS, met at every corner in both modes, after 63 threshold-voltage swaps on the routed design; -20.9 ps on 11 macro write-data pins at global route | -101.7 ps at SS on 11 update endpoints (extracted, after the level's Vt step, `eco_b-3`, b992efb) | whole sign-off run on `flow-19`, da9d64e |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.8 ps of their mean at SS | not measured: B0 not signed off | the same run |
+| hold | SS and FF, 8 ps uncertainty | +0.898 ps at FF, +10.0 ps at SS, met at TT and in mode shift; 5,068 hold buffers | -0.7 ps at FF on one endpoint (the same report) | the same run; `make tree-check` on `flow-19` |
+| slew | the Liberty limit, 0.32 ns | none over: 0.3172 ns at worst at SS, 0.2883 ns at TT, 0.2776 ns at FF | not measured: B0 not signed off | the same run |
+| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | not measured: B0 not signed off | the same run |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | not measured: B0 not signed off | the same run |
+| history push and restore | one cycle | one cycle, compared every cycle by the testbench | not measured: B0 not signed off | the same run |
+| checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | not measured: B0 not signed off | `runs/synthesis_sizing.rst`, e67da0c |
+| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,587 synthesized without AO221 (78,571 and 71,092 by sign-off's counts, the second with buffers and ties aside); 76,831 with it | not measured: B0 not signed off | `flow-14`, eafebcc (the same netlist as `flow-8`, `flow-9` and `flow-15`); `flow-6`; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 53% routed (25,835 um2, `flow-19`) | not measured: B0 not signed off | `flow-14`; detailed route of `flow-15`, 3e22518 |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not signed off | `make routed-check` on `flow-19` |
+| pins | north, south and west, none east | every pin on its side | not measured: B0 not signed off | the same check |
+| SLVT share | at most 28% of cells | 5,382 of 95,230 (5.7%) after the swaps | not measured: B0 not signed off | `make vt-mix` on `flow-19` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not measured: B0 not signed off | `make routed-check` on `flow-19` |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not measured: B0 not signed off | `make fourstate` on `flow-19`'s build, after pytest was installed |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not measured: B0 not signed off | `make scan-sim scan-sim-test` in `flow-19`'s `make signoff` |
 | coverage and mutants | sign-off bars | 99.758% of lines, 99.684% of branches; 30 of 30, control 18 of 20 | RTL of `eco_b`: 99.765% of lines, 99.709% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-19`, da9d64e; `make function-eco-b` at 24bcff0 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 33.2 ps ahead at FF (87.0 ps at SS), 11.8 ps apart at FF; `clk` skew 142.6 ps at FF, 190.0 ps at SS (listed in `signoff/pending`); registers on port paths within 45.7 ps of each other at SS; clock pin slew 45.2 ps at TT, none over 60 ps | not built | `make tree-check` on `flow-19`; whole sign-off run on `flow-19`, da9d64e |
-| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (1 h 25 min on 12 threads, 44.0 GB, `flow-19`); routing, DRC (258 rules) and LVS (no short, no open) pass | not built | whole sign-off run on `flow-19`, da9d64e |
-| IR drop | 2% | 0.940% on VDD, 1.228% on VSS | not built | whole sign-off run on `flow-19`, da9d64e |
-| power | reported | 140.2 mW at the signed-off period, TT, workload run | not built | whole sign-off run on `flow-19`, da9d64e |
-| antennas | sign-off | N/A: the kit has no antenna rules | not built | the same run |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 33.2 ps ahead at FF (87.0 ps at SS), 11.8 ps apart at FF; `clk` skew 142.6 ps at FF, 190.0 ps at SS (listed in `signoff/pending`); registers on port paths within 45.7 ps of each other at SS; clock pin slew 45.2 ps at TT, none over 60 ps | not measured: B0 not signed off | `make tree-check` on `flow-19`; whole sign-off run on `flow-19`, da9d64e |
+| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (1 h 25 min on 12 threads, 44.0 GB, `flow-19`); routing, DRC (258 rules) and LVS (no short, no open) pass | not measured: B0 not signed off | whole sign-off run on `flow-19`, da9d64e |
+| IR drop | 2% | 0.940% on VDD, 1.228% on VSS | not measured: B0 not signed off | whole sign-off run on `flow-19`, da9d64e |
+| power | reported | 140.2 mW at the signed-off period, TT, workload run | not measured: B0 not signed off | whole sign-off run on `flow-19`, da9d64e |
+| antennas | sign-off | N/A: the kit has no antenna rules | not measured: B0 not signed off | the same run |
 
 ## RTL freeze
 
@@ -130,7 +127,7 @@ named in the commit message. At the freeze:
 | standard-cell area | 10,419 um2, 11,736 um2 with scan flip-flops | `flow-6`, f424b2d |
 | cells and area with `AO221` left out | 78,587 cells, 11,783 um2 with scan flip-flops, the same die at 48% | `flow-8`, bb89b5f |
 | outline at 48% | die 285.12 x 178.20 um, core 280.80 x 173.88 um (2.16 um margin) | `flow-6`, f424b2d |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not built | `make routed-check` on `flow-19` |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not signed off | `make routed-check` on `flow-19` |
 | coverage | 99.8% of lines, 99.7% of branches | `signoff run --only ...,coverage,mutants`, 62e6889 |
 | mutants | 30 of 30, control 18 of 20 (two survivors, listed below) | `signoff run --only lock,design,bench,mutants`, d1cacec |
 
