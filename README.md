@@ -25,7 +25,7 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 checks passed, from a clean checkout | `flow-19`, da9d64e ([runs/flow-19.rst](runs/flow-19.rst)); first signed off by `flow-15`, ae4aa72 |
 | `eco_a` | none (ECO A alone) | **built to GDS, not signed off**: SIGNOFF FAIL, 28 passed, failed only `electrical` (one scan input 0.3299 ns at SS against 0.32 ns); setup +5.801 ps at SS, hold +0.928 ps at FF, `frozen`, `equiv`, `rtl`, `lvs`, `drc` and the 400-cell goal (388) pass; every own check passes | `eco_a-4`, b992efb ([runs/eco_a-4.rst](runs/eco_a-4.rst)) |
-| `eco_b` | B0 | **built to GDS, not signed off**: setup -101.7 ps at SS on A0's update endpoints after the Vt step (its sign-off run: see [runs/eco_b-3.rst](runs/eco_b-3.rst)); the patched RTL passes bench, coverage and mutants, and the patch passes `rtl` and `equiv` | `eco_b-3`, level at b992efb on `eco_a-4` |
+| `eco_b` | B0 | **built to GDS, not signed off**: SIGNOFF FAIL, 25 passed, failed `slack` (setup -101.67 ps at SS on 11 update endpoints, hold -0.715 ps at FF), `electrical` (6 pins up to 0.345 ns), `grid` and `ir` (the supply pins of its fillers and patch cells on no net) ([runs/eco_b-3.rst](runs/eco_b-3.rst)); the patched RTL passes bench, coverage and mutants, and the patch passes `rtl` and `equiv` | `eco_b-3`, level at b992efb on `eco_a-4` |
 
 A0 was rebuilt from a clean checkout with an empty build folder in run
 `flow-19`, whose whole sign-off run ended **SIGNOFF PASS** (setup +8.543 ps
@@ -53,6 +53,24 @@ correction passes three cells after A0's late slot allocation
 under the rule for a missed level: A0 signed off, `eco_a` and B0 built to
 GDS and not signed off, with the misses in `signoff/pending`.
 
+### Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, which adds this section. No single
+clean-checkout `make signoff` passed at every level, so it goes out under
+the rule for a missed level, from the best routed databases:
+
+* A0 (`itp`): signed off, run `flow-19` at da9d64e, every own check passed.
+* `eco_a` (ECO A alone, not a stepping): built to GDS at b992efb, not
+  signed off (run `eco_a-4`, one scan input over the slew limit).
+* B0 (`eco_b`): built to GDS at b992efb on `eco_a-4`, not signed off (run
+  `eco_b-3`: setup, hold, slew, grid and IR misses).
+
+`make handoff-a0` and `make handoff-b0` ran on these builds and wrote 14
+files each into `build/handoff` (not committed); B0's views carry its
+failing sign-off report. The misses stand in `signoff/pending`
+(`eco_levels`). The levels were built one at a time in this work, not by
+one `make signoff`, whose wall time over all levels was not measured.
+
 ### Open work
 
 The open items stand in [signoff/pending](signoff/pending), each with its
@@ -76,7 +94,9 @@ best figure and cause:
   `stage_tag_changed_q` and ten more update endpoints. The correction must
   pass one cell after A0's slot allocation (an AO222 for the tag decision,
   and the slot allocation remade from its own inputs with a stronger
-  cell), and nine pins are up to 22 ps over the slew limit.
+  cell), six pins are up to 25 ps over the slew limit, and the edit
+  must add the supply rules before its `global_connect`, since ECO A's
+  final database seems not to carry them (grid and ir fail in `eco_b-3`).
 
 The fixes made before detailed route, since no repair with buffers can
 follow it on this block (run `flow-10`): copies of leaf clock buffers for
