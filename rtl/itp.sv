@@ -44,7 +44,9 @@ module itp
 
   // Resets
   logic reset;
+  logic reset_seen;
   logic reg_reset;
+  logic reg_reset_seen;
 
   // Lookup pipeline
   logic lookup_accept;
@@ -179,26 +181,28 @@ module itp
   itp_reset_sync u_core_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .reset(reset)
+    .reset(reset),
+    .reset_seen(reset_seen)
   );
 
   itp_reset_sync u_reg_reset_sync (
     .clk(reg_clk),
     .rst_n(reg_rst_n),
-    .reset(reg_reset)
+    .reset(reg_reset),
+    .reset_seen(reg_reset_seen)
   );
 
   // Ready outputs
-  // Each ready is gated by its raw reset input, so that no transfer is taken from the cycle the reset asserts.
-  assign lookup_ready = lookup_ready_q & rst_n;
-  assign update_ready = update_ready_q & rst_n;
-  assign reg_ack = reg_ack_q & reg_rst_n;
+  // Gate them with both synchronizer stages, so that they drop at the first edge that samples the reset low and the block accepts exactly what they show.
+  assign lookup_ready = lookup_ready_q & ~reset_seen;
+  assign update_ready = update_ready_q & ~reset_seen;
+  assign reg_ack = reg_ack_q & ~reg_reset_seen;
 
   // Scan chains are stitched by the flow
   assign scan_out = 8'd0;
 
   // Claim checkpoints for accepted updates
-  assign update_accept = update_valid & update_ready_q;
+  assign update_accept = update_valid & update_ready;
 
   // Lookup front end
   itp_lookup u_lookup (
@@ -207,7 +211,7 @@ module itp
     .scan_en(scan_en),
     .lookup_valid(lookup_valid),
     .lookup_pc(lookup_pc),
-    .lookup_ready_q(lookup_ready_q),
+    .lookup_ready(lookup_ready),
     .alloc_index(alloc_index),
     .history_state(history_state),
     .lookup_accept(lookup_accept),
@@ -552,6 +556,7 @@ module itp
     .region_search_index(region_search_index),
     .region_valid(region_valid),
     .region_useful(region_useful),
+    .update_ready(update_ready),
     .lookup_ready_q(lookup_ready_q),
     .update_ready_q(update_ready_q),
     .tag_write(tag_write),
@@ -585,6 +590,7 @@ module itp
   itp_reg_port u_reg_port (
     .reg_clk(reg_clk),
     .reg_reset(reg_reset),
+    .reg_reset_seen(reg_reset_seen),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

@@ -8,7 +8,7 @@ module itp_lookup
   input  logic scan_en,
   input  logic lookup_valid,
   input  logic [PC_WIDTH-1:0] lookup_pc,
-  input  logic lookup_ready_q,
+  input  logic lookup_ready,
   input  logic [CHECKPOINT_WIDTH-1:0] alloc_index,
   input  snapshot_t history_state,
   output logic lookup_accept,
@@ -54,7 +54,7 @@ module itp_lookup
   lookup_info_t l2_info_q;
   lookup_info_t l3_info_q;
 
-  assign lookup_accept = lookup_valid & lookup_ready_q;
+  assign lookup_accept = lookup_valid & lookup_ready;
 
   // Capture at the north edge
   itp_clock_gate u_l0_gate (

@@ -211,9 +211,14 @@ module itp_maintenance_buffer
         way_q[slot] <= {1'b0, new_ovf_way};
       end
 
-      if (tag_slot[slot] || replace_tag[slot]) begin
+      // Place before replacing, because an append into a full buffer can drop the entry that this update has just replaced
+      if (tag_slot[slot]) begin
         data_q[slot] <= new_tag_word;
-      end else if (ovf_slot[slot] || replace_ovf[slot]) begin
+      end else if (ovf_slot[slot]) begin
+        data_q[slot] <= DATA_WIDTH'(new_ovf_word);
+      end else if (replace_tag[slot]) begin
+        data_q[slot] <= new_tag_word;
+      end else if (replace_ovf[slot]) begin
         data_q[slot] <= DATA_WIDTH'(new_ovf_word);
       end
 

@@ -3,6 +3,7 @@
 module itp_reg_port (
   input  logic reg_clk,
   input  logic reg_reset,
+  input  logic reg_reset_seen,
   input  logic reg_req,
   input  logic reg_write,
   input  logic [11:0] reg_addr,
@@ -32,7 +33,7 @@ module itp_reg_port (
 
   // Take a new request only once the last acknowledge has been seen low
   // The acknowledge synchronizer is not reset, so that after a reg_clk reset a request still waits for the core to drop an abandoned acknowledge.
-  assign request_start = reg_req & ~request_q & ~reg_ack_q & ~acknowledge_sync;
+  assign request_start = reg_req & ~request_q & ~reg_ack_q & ~acknowledge_sync & ~reg_reset_seen;
 
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin

@@ -3,7 +3,8 @@
 module itp_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic reset
+  output logic reset,
+  output logic reset_seen
 );
 
   logic meta_q;
@@ -16,5 +17,8 @@ module itp_reset_sync (
   end
 
   assign reset = sync_q;
+
+  // Flag the reset from the first edge that samples it, for the handshake outputs
+  assign reset_seen = meta_q | sync_q;
 
 endmodule

@@ -34,6 +34,7 @@ module itp_update
   input  logic [POINTER_WIDTH-1:0] region_search_index,
   input  logic [63:0] region_valid,
   input  logic [63:0] region_useful,
+  input  logic update_ready,
   output logic lookup_ready_q,
   output logic update_ready_q,
   output logic [3:0] tag_write,
@@ -105,7 +106,7 @@ module itp_update
   logic [CHECKPOINTS-1:0] head_select;
   logic [REGION_WIDTH-1:0] head_region;
 
-  assign update_accept = update_valid && update_ready_q;
+  assign update_accept = update_valid && update_ready;
 
   itp_update_queue #(.CHECKPOINTS(CHECKPOINTS)) u_queue (
     .clk             (clk),

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 94000                       # ceiling: twice the planned 47,000
 
 [limits]
-ir_drop_pct = 2.0                   # per rail
+ir_drop_pct = 1.25                  # per rail: the block's share of the 2% from the bumps; the parent's grid has 0.75%
 
 [routing]
 top_layer = "M7"                    # M8 and M9 carry power only
