@@ -46,8 +46,10 @@ says which of those have run and with what result.
      - Useful-bit and overflow-counter writes wait in a 4-entry merged
        maintenance buffer and use cycles with no lookup in L1; the oldest is
        dropped when it is full.
-     - Bench runs ``test=workload`` (``lookup_rate_pct``) and
-       ``test=directed`` (a full buffer drops its oldest entry).
+     - Bench runs ``test=workload`` (``lookup_rate_pct``),
+       ``test=directed`` (a full buffer drops its oldest entry) and
+       ``test=maintenance_two_words`` (one update's tag and overflow words
+       meet a full buffer).
    * - R4
      - Two instances of one branch look up set 17, way 2 before either
        retires. The second writes back a tag word copied before the first set
@@ -73,11 +75,19 @@ says which of those have run and with what result.
        ready outputs stay high for three cycles and transfers are accepted
        and lost during reset. ``reg_ack`` does the same on ``reg_clk``.
      - medium
-     - ``lookup_ready`` and ``update_ready`` are ANDed with ``rst_n``, and
-       ``reg_ack`` with ``reg_rst_n``, at the output, on paths bounded by
-       ``set_max_delay``.
-     - Bench runs ``test=core_reset`` and ``test=reg_reset``: no transfer
-       from the asserting cycle, and an access in the first cycle after.
+     - ``lookup_ready`` and ``update_ready`` are their flip-flops ANDed with
+       the inverted OR of the core reset synchronizer's two stages, and
+       ``reg_ack`` likewise with the register port's synchronizer, so each is
+       low from the first edge that samples its reset low. The block accepts
+       exactly what these outputs show, and the register port takes no new
+       request while its stages are set. No reset pin reaches an output, and
+       each is timed as asynchronous to its synchronizer's first stage.
+     - Bench runs ``test=core_reset`` and ``test=reg_reset`` (no transfer
+       after the first edge that samples the reset low, and an access in the
+       first cycle after the reset), ``test=core_reset_pulse`` (a one-edge
+       ``rst_n`` pulse under traffic) and ``test=reg_reset_pulse`` (a
+       one-edge ``reg_rst_n`` pulse under traffic, and a request raised in
+       the first ``reg_clk`` cycle after it).
    * - R7
      - With a 2 um core margin the keep-out moved 2 um east of the sensor and
        the outline came out 1.59 to 1.

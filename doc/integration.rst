@@ -26,12 +26,14 @@ clock, which the block's shift constraints time as one clock, so you must
 drive them from one source in that mode.
 
 ``rst_n`` and ``reg_rst_n`` may assert and deassert at any time. Each is
-synchronized inside the block, so you need no synchronizer of your own. The
-ready outputs and ``reg_ack`` follow their raw reset input through one AND
-gate, which is why the block's timing views carry a path from each reset pin
-to those outputs. ``rst_n`` is bounded by a maximum delay of one core period.
-``reg_rst_n`` is timed like the other register-port inputs, 2.0 ns after
-``reg_clk``, because every ``reg_`` port has that budget.
+synchronized inside the block, so you need no synchronizer of your own. Each
+pin reaches only the first stage of its synchronizer, and no reset pin reaches
+an output through logic, so the block's timing views have no path from a
+reset pin to an output. Both are timed as asynchronous resets, without a hold
+check. The maximum delay is one core period (1,176 ps) for ``rst_n`` and one
+``reg_clk`` period (5,000 ps) for ``reg_rst_n``. The ready outputs and
+``reg_ack`` are low from the first edge of their own clock that samples their
+reset low, as :doc:`interface`, Resets, gives.
 
 Duties of the core
 ------------------
@@ -39,8 +41,8 @@ Duties of the core
 * Present a lookup only for an indirect branch, and end every accepted lookup
   in exactly one update, or squash it by a repair of an older checkpoint or
   by a squash (repair index 31) under the rules of :doc:`interface`, Squash.
-* Return ``predict_meta`` unchanged as ``update_meta``, send updates in
-  program order, and never before the prediction has been presented.
+* Return ``predict_meta`` unchanged as ``update_meta``, and send updates in
+  program order, each from the cycle in which its prediction is presented.
 * Make fewer than 256 history pushes between a lookup and a repair to its
   checkpoint.
 * Hold ``scan_en`` low in functional mode.
@@ -52,8 +54,9 @@ The block was closed with the budgets of :doc:`specification` (Timing
 budget): inputs arrive at most 420 ps (lookup), 470 ps (history) and 530 ps
 (update) after the mean clock arrival at the block's registers, outputs must
 be captured no sooner than 590 ps after it, and the register port has 2.0 ns
-on each side. Every input was timed with a ``BUFx4_ASAP7_75t_L`` driver and
-every output with a 10 fF load. Hold budgets are 0 ps on both sides.
+on each side (``reg_rst_n`` apart, see Clocks and resets). Every input was
+timed with a ``BUFx4_ASAP7_75t_L`` driver and every output with a 10 fF
+load. Hold budgets are 0 ps on both sides.
 
 Power
 -----
@@ -62,12 +65,12 @@ The grid has M1 and M2 rails and straps on M5 to M9. The parent's grid feeds
 the block through the M9 straps, which carry only power; signals stay on M1
 to M7. The static drop limit of 2% of the supply on each rail holds from
 the parent's bumps to the block's cells, and the drops of the two levels
-add. The block's own drop from its feed points is 0.940% on VDD and 1.228%
-on VSS in A0 (run ``flow-19``), so the parent's grid may drop at most 1.06%
-on VDD and 0.77% on VSS from its bumps to the feed points. The block's drop
-is judged with the parent's grid landing on every M9 strap of each supply at
-four points 43.2 um apart, starting 21.6 um above the core's south edge
-(``scripts/power_sources.py`` lists them). Your grid must feed the straps at
+add. It is split on each rail into 1.25% for the block, from its M9 feed
+points to its cells, and 0.75% for the parent's grid, from its bumps to the
+block's M9 feed points. The block's drop is judged with the parent's grid
+landing on every M9 strap of each supply at four points 43.2 um apart,
+starting 21.6 um above the core's south edge (``scripts/power_sources.py``
+lists them). Your grid must feed the straps at
 least that densely.
 
 Keep-out

@@ -131,7 +131,7 @@ Ports
      - in
      - 1
      - west
-     - register-port reset, active low
+     - register-port reset, active low, asynchronous to ``reg_clk``
    * - ``reg_req``
      - in
      - 1
@@ -178,10 +178,12 @@ Ports
      - west
      - scan chain outputs
 
-Every output is driven by a flip-flop, except ``lookup_ready`` and
-``update_ready``, which are their flip-flops ANDed with ``rst_n``, and
-``reg_ack``, which is its flip-flop ANDed with ``reg_rst_n``. In every cycle
-without ``predict_valid`` the other ``predict_*`` outputs are 0.
+Every output is driven by a flip-flop, except ``lookup_ready``,
+``update_ready`` and ``reg_ack``. Each of these is its flip-flop ANDed with
+the inverse of the OR of the two stages of its reset synchronizer, so it is
+low from the first edge of its clock that samples its reset low (see Resets).
+No reset pin reaches an output through logic. In every cycle without
+``predict_valid`` the other ``predict_*`` outputs are 0.
 
 Lookup and prediction
 ---------------------
@@ -194,8 +196,9 @@ is no back-pressure on ``predict_*``.
 
 ``lookup_ready`` is high in a cycle unless one of these holds:
 
-* ``rst_n`` is low, or the core domain is in reset or in a start-up or flush
-  walk, or a flush has been written and its walk has not ended;
+* ``rst_n`` was sampled low at the ``clk`` edge that began the cycle or at
+  an earlier one, and the start-up walk that follows has not ended (see
+  Resets), or a flush has been written and its walk has not ended;
 * ``CHECKPOINTS`` checkpoints are live at the start of the cycle (see
   :doc:`specification`, Checkpoints);
 * the cycle is U3 of an update that allocates (one cycle for each allocation
@@ -300,16 +303,18 @@ Update
 
 An update is accepted in a cycle in which ``update_valid`` and
 ``update_ready`` are both high. ``update_ready`` is high when the 8-entry
-queue has room at the start of the cycle and the core domain is out of reset
-and out of its walks. A queued update is taken by the update unit as described
-in :doc:`specification`, Update. Retire sends updates in program order and
-only after the prediction has been presented.
+queue has room at the start of the cycle, unless a reset, a walk or a
+written flush holds ``lookup_ready`` low (the first case under Lookup and
+prediction). A queued update is taken by the update unit as described in
+:doc:`specification`, Update. Retire sends updates in program order, each
+from the cycle in which its prediction is presented.
 
 Registers
 ---------
 
-Registers are 32 bits at word addresses. An address that names no register
-reads 0 and ignores writes.
+Registers are 32 bits at word addresses. An address that names no register,
+including one that is not a multiple of 4, reads 0 and ignores writes. Bits
+that no field names read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -376,28 +381,39 @@ Resets
    * - event
      - outcome
    * - ``rst_n`` falls
-     - ``lookup_ready`` and ``update_ready`` are low from that cycle. The core
-       domain enters reset at the second ``clk`` edge after ``rst_n`` is first
-       sampled low, so ``predict_valid`` can still rise in the two cycles after
-       the one in which ``rst_n`` falls, and is low from then on. Every table
-       copy, checkpoint, queued update, maintenance entry, region entry,
-       count and register of the core domain is lost; ``CONTROL`` returns to
-       0x00000001.
+     - When ``rst_n`` is first sampled low at the ``clk`` edge ending cycle
+       ``f``, ``lookup_ready`` and ``update_ready`` are low from cycle
+       ``f + 1`` until the start-up walk ends. A lookup or update accepted at
+       that edge is lost with the rest of the state in flight. The core domain
+       enters reset at the edge ending cycle ``f + 2``, so ``predict_valid``
+       can still be high in cycles ``f + 1`` and ``f + 2``, and is low from
+       then on. Every table copy, checkpoint, queued update, maintenance
+       entry, region entry, count and register of the core domain is lost,
+       and ``CONTROL`` returns to 0x00000001.
    * - ``rst_n`` rises
      - Sampled high at the edge ending cycle ``r``, the walk runs in cycles
        ``r + 2`` to ``r + 257``, and both ready outputs are high from cycle
        ``r + 258``. A lookup and an update presented in that cycle are
-       accepted.
+       accepted. The core domain is in reset through cycle ``r + 1``, so a
+       push presented in ``r + 1`` is ignored.
    * - ``rst_n`` alone
      - The register port keeps running. A request in progress, or made during
-       the reset, waits for the core domain and completes after the walk.
+       the reset, waits for the core domain and completes after the walk. A
+       write that was made but not yet acknowledged is made again after the
+       walk.
    * - ``reg_rst_n`` falls
-     - ``reg_ack`` is low from that cycle. A transfer in progress is
-       abandoned: a write may or may not have been made, and the core side
+     - ``reg_ack`` is low from the first ``reg_clk`` edge that samples
+       ``reg_rst_n`` low (R0) until the port is out of reset. The
+       synchronized reset clears the port at R2, the second ``reg_clk`` edge
+       after R0, so after a pulse sampled low at R0 alone ``reg_ack`` is low
+       through R2. A transfer in progress, or one whose request is taken at
+       R0, is abandoned. A write may or may not have been made, and it can
+       land no later than the second ``clk`` edge after R2. The core side
        returns to idle when it sees the request drop.
    * - ``reg_rst_n`` rises
      - A request raised in the first ``reg_clk`` cycle after the reset is
-       sampled high completes normally.
+       sampled high completes normally. Raise no request while ``reg_rst_n``
+       is low or before its release has been sampled high.
    * - ``reg_rst_n`` alone
      - The core domain keeps running, with its registers unchanged.
 
@@ -454,8 +470,10 @@ Requests that meet
      - Lookups accepted in cycle ``r`` or earlier without a claim are freed.
        Their predictions are still presented, and their indices are reused. A
        lookup accepted in cycle ``r + 1`` takes the first free index after the
-       claimed checkpoints and sees the restored history. ``lookup_ready``
-       rises in cycle ``r + 2`` when the checkpoints were full.
+       claimed checkpoints and sees the restored history. A squash that
+       frees every checkpoint leaves the next lookup the oldest index that it
+       freed. ``lookup_ready`` rises in cycle ``r + 2`` when the checkpoints
+       were full.
    * - squash and push, same cycle
      - The push is applied on top of the restored state, or of the current
        state when nothing is restored.
@@ -473,6 +491,8 @@ Requests that meet
      - Lookups already accepted are presented; their records and all live
        records are marked not valid. Queued and new updates after the walk
        free and count only.
+   * - register write of ``CONTROL`` and an update
+     - ``enable`` is read as it stands in the update's U0 cycle.
    * - register access and a reset
      - See Resets.
    * - two register writes

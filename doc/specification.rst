@@ -279,8 +279,9 @@ Checkpoints
 Checkpoints form a circular queue of ``CHECKPOINTS`` entries with a head (the
 oldest live entry) and a count. An accepted lookup takes the entry after the
 youngest at the edge that ends its acceptance cycle, so the count includes
-lookups in L0 and L1. Its index goes out in ``predict_meta``. The snapshot is
-written at the end of L1 and the record at the end of L5.
+lookups in L0 and L1. After reset the first lookup takes entry 0. Its index
+goes out in ``predict_meta``. The snapshot is written at the end of L1 and the
+record at the end of L5.
 
 An entry is live from its allocation until it is freed:
 
@@ -293,7 +294,8 @@ An entry is live from its allocation until it is freed:
   nothing is restored or freed, and a push in the same cycle is applied to the
   current state.
 * A squash, a repair with index 31, frees every live entry that is not
-  claimed.
+  claimed. A squash that frees every entry leaves the next lookup the oldest
+  index that it freed.
 
 An entry is claimed from the edge that ends the cycle in which an update naming
 it is accepted at the port while it is live, until it is freed. Retire sends
@@ -316,8 +318,8 @@ The prediction record
 
 The record of a checkpoint holds what the update needs. Its predicted fields
 never change after L5. Its entry state follows the writes that land after the
-lookup, and its table copies are kept equal to the words and counters that the
-tables hold, or will hold once pending maintenance writes land (see below).
+lookup, and its table copies are kept equal to the words and counters as last
+written to the tables (see below).
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +458,10 @@ order. Its rules, in order of priority at each edge:
    same word, because the allocated word already includes it.
 #. A new entry for a word that is already in the buffer replaces that entry's
    data in place, keeping its age. Otherwise it is appended. When the buffer is
-   full, its oldest entry is dropped first, and that write is lost.
+   full, its oldest entry is dropped first, and that write is lost. When one
+   update adds two words, replacements are made first, then appends, the tag
+   word before the overflow word. Each append into a full buffer drops the
+   oldest entry, even one that this update has just replaced.
 
 An update that rewrites a word takes the buffer's pending data for it, where
 there is some, in place of its record's copy. Records are patched only when a
@@ -497,6 +502,7 @@ taken in the cycle after the last step.
 
 Training is skipped when the record is not valid, when the checkpoint was
 free, or when the predictor is disabled. The update then only frees and counts.
+``enable`` is read as it stands in the update's U0 cycle.
 
 Otherwise the update works as follows. ``target`` is ``update_target``,
 ``R`` is the region ``target[46:22]`` and ``O`` the offset ``target[21:0]``.
@@ -553,6 +559,11 @@ Otherwise the update works as follows. ``target`` is ``update_target``,
      Otherwise it writes overflow way: the lowest way whose ``ovf_valid`` is
      clear, else the way with the lower counter, way 0 winning a tie. The new
      word is ``valid``, ``ovf_tag``, pointer, offset and counter 1.
+
+   Counter sums and overflow counters are taken as the update found them in
+   U1, before its own counter changes. ``way_valid``, ``way_useful``,
+   ``ovf_valid`` and ``ovf_counter`` are the record's copies. Pending buffer
+   data replaces only the word that the update rewrites.
 
 #. Region allocation: when an allocation needs ``R`` and ``P`` does not exist,
    entry ``P`` is allocated: the lowest invalid entry, else the lowest entry
@@ -910,8 +921,18 @@ Clocks and resets
 
 Each reset input passes a two-flop synchronizer in its own domain and acts
 synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The
-ready outputs, and ``reg_ack``, are also forced low by their raw reset input,
-so that no transfer is accepted from the cycle in which a reset asserts.
+first stage samples the pin, and the second resets the domain one edge later.
+``lookup_ready``, ``update_ready`` and ``reg_ack`` are their flip-flops ANDed
+with the inverse of the OR of the two stages (``reset_seen`` in the core
+domain, ``reg_reset_seen`` in the register port). A lookup or an update is
+taken exactly when its valid and the ready output are high at a ``clk`` edge,
+and the register port takes no new request while ``reg_reset_seen`` is high.
+Each output is therefore low from the first edge of its own clock that samples
+its reset low, until the start-up walk ends (core) or the port is out of reset
+(register port). A transfer accepted at the edge that first samples a reset
+low is lost with the rest of the state in flight. No reset pin reaches an
+output through logic, because each pin drives only the first stage of its
+synchronizer.
 
 The register port crosses between the domains with a four-phase handshake:
 the request level is synchronized into ``clk`` and the acknowledge level back
@@ -966,14 +987,21 @@ The port budgets count from the mean clock arrival at the registers:
      - south
      - 530 ps input, 590 ps output
      - 611 ps, 551 ps
-   * - ``reg_*``
+   * - ``reg_*`` other than ``reg_rst_n``
      - west
      - 2.0 ns of ``reg_clk``
      - 2,965 ps
+   * - ``rst_n``, ``reg_rst_n``
+     - south, west
+     - none, asynchronous
+     - one period of their own clock (1,176 ps, 5,000 ps) to the first
+       synchronizer stage, without a hold check
 
 Every port is a single flip-flop away from the pins: inputs are captured and
-outputs are driven by flip-flops beside the pins. ``lookup_ready`` and
-``update_ready`` pass one AND gate with ``rst_n`` after their flip-flop.
+outputs are driven by flip-flops beside the pins. ``lookup_ready``,
+``update_ready`` and ``reg_ack`` pass one AND gate after their flip-flop,
+whose other input is the inverted OR of their reset synchronizer's two stages,
+so their output budgets are met from flip-flops through that gate.
 
 Floorplan
 ---------
@@ -995,9 +1023,11 @@ port and the scan ports are in a strip along the west edge.
 
 The keep-out holds no cell, no macro and no wire on M1 to M4. Signals route
 on M1 to M7. M8 and M9 carry only power. The power grid has M1 and M2 rails
-and straps on M5 to M9, fed from the parent's grid at the M9 straps. The
-static drop is held to 2% of the supply on each rail, with each 256x64 macro
-taken at 3 mW, each 256x128 at 5 mW and each 1R1W macro at 4 mW.
+and straps on M5 to M9, fed from the parent's grid at the M9 straps. Of the
+2% static drop allowed on each rail from the parent's bumps, the block's grid
+is held to 1.25% from its M9 feed points and the parent's grid to 0.75%. The
+drop is computed with each 256x64 macro taken at 3 mW, each 256x128 at 5 mW
+and each 1R1W macro at 4 mW.
 
 The outline is derived from the synthesis of the frozen RTL at 16
 checkpoints, which gave 76,831 cells and 10,419 um2 of standard cells. With
