@@ -63,16 +63,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=checkpoints +seed=2",
-      "+test=queue +seed=3",
+      "+test=queue,history +seed=3",
       "+test=repair +seed=4",
-      "+test=history +seed=5",
       "+test=saturation +seed=6",
       "+test=regions +seed=7",
-      "+test=flush +seed=8",
-      "+test=core_reset +seed=9",
-      "+test=reg_reset +seed=10",
-      "+test=registers +seed=11",
-      "+test=directed +seed=12"
+      "+test=flush,registers +seed=8",
+      "+test=core_reset,reg_reset +seed=9",
+      "+test=directed +seed=12",
+      "+test=maintenance_two_words +seed=13",
+      "+test=core_reset_pulse +seed=14",
+      "+test=reg_reset_pulse +seed=15"
     ]
   },
   "spec": "doc/specification.rst",

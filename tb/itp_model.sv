@@ -790,20 +790,38 @@ package itp_model_pkg;
       end
     endfunction
 
-    // Maintenance buffer append, merged by word
-    function void append(int macro, int set, logic [60:0] data);
+    // Maintenance buffer entry for a word, or -1
+    function int buffered(int macro, int set);
       foreach (buffer[i]) begin
-        if (buffer[i].macro == macro && buffer[i].set == set) begin
-          buffer[i].data = data;
-          merged++;
-          return;
-        end
+        if (buffer[i].macro == macro && buffer[i].set == set) return i;
       end
+      return -1;
+    endfunction
+
+    // Append behind the youngest entry, dropping the oldest from a full buffer
+    function void append(int macro, int set, logic [60:0] data);
       if (buffer.size() == BUFFER_ENTRIES) begin
         void'(buffer.pop_front());
         dropped++;
       end
       buffer.push_back('{macro: macro, set: set, data: data});
+    endfunction
+
+    // Words of one update: replacements first, then appends, the tag word before the overflow word
+    function void add_words(bit tag_word, int tag_way, int tag_set, logic [60:0] tag_data,
+                            bit ovf_word, int ovf_way, int ovf_set, logic [60:0] ovf_data);
+      int tag_index = tag_word ? buffered(tag_way, tag_set) : -1;
+      int ovf_index = ovf_word ? buffered(4 + ovf_way, ovf_set) : -1;
+      if (tag_index >= 0) begin
+        buffer[tag_index].data = tag_data;
+        merged++;
+      end
+      if (ovf_index >= 0) begin
+        buffer[ovf_index].data = ovf_data;
+        merged++;
+      end
+      if (tag_word && tag_index < 0) append(tag_way, tag_set, tag_data);
+      if (ovf_word && ovf_index < 0) append(4 + ovf_way, ovf_set, ovf_data);
     endfunction
 
     function void remove(int macro, int set);
@@ -814,6 +832,20 @@ package itp_model_pkg;
 
     function bit in_reset();
       return !reset_sync;
+    endfunction
+
+    // An edge has sampled rst_n low and the reset has not yet cleared the ready flip-flops
+    function bit reset_seen();
+      return !reset_meta || in_reset();
+    endfunction
+
+    // Ready outputs in the cycle ahead of the next edge
+    function bit lookup_ready();
+      return lookup_ready_q && !reset_seen();
+    endfunction
+
+    function bit update_ready();
+      return update_ready_q && !reset_seen();
     endfunction
 
     function bit core_busy();
@@ -872,6 +904,10 @@ package itp_model_pkg;
 
       cycle++;
 
+      // Transfers taken at this edge, even one that first samples rst_n low
+      accept_lookup = in.lookup_valid && lookup_ready();
+      accept_update = in.update_valid && update_ready();
+
       // Core reset
       if (in_reset()) begin
         clear_core();
@@ -883,8 +919,6 @@ package itp_model_pkg;
       reset_sync = reset_meta;
       reset_meta = in.rst_n;
 
-      accept_lookup = in.lookup_valid && lookup_ready_q && in.rst_n;
-      accept_update = in.update_valid && update_ready_q && in.rst_n;
       u0 = update_step == 0 && queue.size() > 0 && !walk_active && !flush_pending;
       walk_first = walk_active && walk_index == 0;
 
@@ -988,8 +1022,8 @@ package itp_model_pkg;
       if (update_step == 2 && train) begin
         if (main_alloc) remove(alloc_way, alloc_set);
         if (ovf_alloc) remove(4 + spill_way, spill_set);
-        if (tag_maintenance) append(maintenance_way, maintenance_set, 61'(maintenance_tag));
-        if (ovf_maintenance) append(4 + maintenance_ovf_way, maintenance_ovf_set, 61'(maintenance_ovf));
+        add_words(tag_maintenance, maintenance_way, maintenance_set, 61'(maintenance_tag),
+                  ovf_maintenance, maintenance_ovf_way, maintenance_ovf_set, 61'(maintenance_ovf));
       end
 
       // Walk start clears records, buffer and region table

@@ -167,6 +167,8 @@ module itp_tb;
   logic [31:0] raw_meta = '0;
   bit core_reset_request = 0;
   bit core_release_request = 0;
+  bit core_pulse_request = 0;
+  bit core_glitch_request = 0;
 
   // Lookups in flight, oldest first, squashed ones removed
   typedef struct {
@@ -221,6 +223,7 @@ module itp_tb;
 
   register_op_t register_ops [$];
   int registers_done = 0;
+  bit own_requester = 0;
   logic [31:0] register_result = '0;
   bit register_window = 0;
   bit register_window_write = 0;
@@ -275,8 +278,8 @@ module itp_tb;
 
   // Output check against the model
   task automatic check_outputs();
-    logic expected_lookup_ready = rst_n && model.lookup_ready_q;
-    logic expected_update_ready = rst_n && model.update_ready_q;
+    logic expected_lookup_ready = model.lookup_ready();
+    logic expected_update_ready = model.update_ready();
     if (model_only) return;
     if (lookup_ready !== expected_lookup_ready) fail($sformatf("lookup_ready is %b, model %b", lookup_ready, expected_lookup_ready));
     if (update_ready !== expected_update_ready) fail($sformatf("update_ready is %b, model %b", update_ready, expected_update_ready));
@@ -327,7 +330,7 @@ module itp_tb;
       if (register_window_address == 12'h008) hit_clear_bases.push_back(model.hit_count);
       else mispredict_clear_bases.push_back(model.mispredict_count);
     end else if (register_window_address == 12'h000 && register_window_data[1] && !flush_seen) begin
-      if (model.update_ready_q && (update_ready === 1'b0 || model_only)) begin
+      if (model.update_ready() && (update_ready === 1'b0 || model_only)) begin
         model.flush_written(register_window_data[0]);
         flush_seen = 1;
         $display("[%0d] flush written at the edge before this cycle", cycle);
@@ -349,6 +352,10 @@ module itp_tb;
       core_release_request = 0;
       rst_n = 1;
       in.rst_n = 1;
+    end else if (core_pulse_request) begin
+      core_pulse_request = 0;
+      in.rst_n = 0;
+      -> core_pulse;
     end
 
     // Lookup
@@ -440,16 +447,35 @@ module itp_tb;
 
   // One clk cycle: check, drive, and step the model over the edge that ends it
   event cycle_done;
+  event core_pulse;
   bit running = 0;
+  logic [1:0] ready_expected = '0;
+
+  // Hold rst_n low across the next clk edge alone, from 0.2 ns before it to 0.3 ns after it
+  initial begin : core_pulse_driver
+    forever begin
+      @(core_pulse);
+      #(period_ns / 2.0 - 0.2);
+      rst_n = 0;
+      #0.1;
+      if (!model_only && {lookup_ready, update_ready} !== ready_expected) begin
+        fail($sformatf("ready outputs %b %b fell with rst_n before a clk edge sampled it", lookup_ready, update_ready));
+      end
+      #0.4;
+      rst_n = 1;
+    end
+  end
 
   task automatic cycle_work();
     port_inputs_t in;
     bit lookup_taken;
     bit update_taken;
     bit allowed;
+    logic rst_n_before;
 
     cycle++;
     if (cycle > WATCHDOG_CYCLES) fail("watchdog: the run did not finish");
+    rst_n_before = rst_n;
     watch_register_port();
     if (register_apply) begin
       register_apply = 0;
@@ -459,18 +485,34 @@ module itp_tb;
     if (model.reset_acted) collect_prediction();
     drive(in);
 
-    // Reset inputs act at once on the ready outputs
-    if (!rst_n && !model_only) begin
+    // Ready outputs keep their value until a clk edge samples rst_n
+    if (rst_n !== rst_n_before && !model_only) begin
       #0.01;
-      if (lookup_ready !== 1'b0 || update_ready !== 1'b0) fail("a ready output is high while rst_n is low");
+      if (lookup_ready !== model.lookup_ready() || update_ready !== model.update_ready()) begin
+        fail($sformatf("ready outputs %b %b followed rst_n before a clk edge sampled it", lookup_ready, update_ready));
+      end
     end
 
-    allowed = in.lookup_valid && in.rst_n && !model.core_busy() && model.live < model.checkpoints && !model.allocation_bubble;
-    lookup_taken = in.lookup_valid && in.rst_n && model.lookup_ready_q;
-    update_taken = in.update_valid && in.rst_n && model.update_ready_q;
+    // Pulse rst_n between two edges, which must change nothing
+    if (core_glitch_request) begin
+      core_glitch_request = 0;
+      #0.1;
+      rst_n = 0;
+      #0.2;
+      if (!model_only && (lookup_ready !== model.lookup_ready() || update_ready !== model.update_ready())) begin
+        fail($sformatf("ready outputs %b %b during an rst_n pulse that no clk edge samples, model %b %b",
+                       lookup_ready, update_ready, model.lookup_ready(), model.update_ready()));
+      end
+      rst_n = 1;
+    end
+
+    allowed = in.lookup_valid && !model.reset_seen() && !model.core_busy() && model.live < model.checkpoints && !model.allocation_bubble;
+    lookup_taken = in.lookup_valid && model.lookup_ready();
+    update_taken = in.update_valid && model.update_ready();
     if (allowed) lookups_allowed++;
     if (in.lookup_valid && (model_only ? lookup_taken : lookup_ready === 1'b1)) lookups_accepted++;
     if (in.update_valid && !update_taken) updates_refused++;
+    ready_expected = {model.lookup_ready(), model.update_ready()};
 
     model.step(in);
 
@@ -619,8 +661,6 @@ module itp_tb;
         reg_rst_n = 0;
         reg_req = 0;
         register_window = 0;
-        #0.01;
-        if (reg_ack !== 1'b0 && !model_only) fail("reg_ack is high in the cycle reg_rst_n asserts");
         repeat (4) begin
           @(negedge reg_clk);
           if (reg_ack !== 1'b0) fail("reg_ack is high while reg_rst_n is low");
@@ -697,7 +737,7 @@ module itp_tb;
   initial begin : register_port
     forever begin
       @(negedge reg_clk);
-      if (reg_ack !== 1'b0 && reg_rst_n === 1'b1 && !model_only) fail("reg_ack is high with no request");
+      if (reg_ack !== 1'b0 && !own_requester && !model_only) fail("reg_ack is high with no request");
       if (register_ops.size() > 0) begin
         register_transfer(register_ops.pop_front());
         registers_done++;
@@ -1121,7 +1161,7 @@ module itp_tb;
 
   // lookup_ready as seen
   function automatic logic lookup_ready_seen();
-    return model_only ? model.lookup_ready_q : lookup_ready;
+    return model_only ? model.lookup_ready() : lookup_ready;
   endfunction
 
   // Present a lookup in the next cycle
@@ -1687,7 +1727,9 @@ module itp_tb;
     direct_pc = site_pc[1];
     direct_actual = site_target[1][0];
     direct_lookup = 1;
-    raw_meta = '0;
+
+    // Name a checkpoint that stays free, because the lookup of the same cycle takes entry 0 and has no prediction yet
+    raw_meta = 32'(model.checkpoints - 1);
     raw_update = 1;
     tick();
     if (direct_lookup || raw_update) fail("the lookup or the update was refused in the first cycle after the walk");
@@ -2474,8 +2516,404 @@ module itp_tb;
     spills_every_checkpoint();
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  // Counter sum of a way and slot in a PC's rows under the current history
+  function automatic int model_sum(logic [46:0] pc, int way, int slot);
+    logic [7:0] set = main_set_hash(pc);
+    logic [7:0] index [3];
+    int sum = 0;
+    index[0] = index0_hash(set, model.state);
+    index[1] = index1_hash(set, model.state);
+    index[2] = index2_hash(set, model.state);
+    for (int k = 0; k < 3; k++) sum += model.counter_of(model.counter_table[k][index[k]], way, slot);
+    return sum;
+  endfunction
+
+  // Slot that a lookup of the PC would pick from way 0 under the current history
+  function automatic int model_pick(logic [46:0] pc);
+    tag_copy_t word = model.tag_table[0][main_set_hash(pc)];
+    logic [9:0] signature = signature_hash(model.state);
+    int best = -1;
+    int pick = -1;
+    for (int s = 0; s < 4; s++) begin
+      int score = model_sum(pc, 0, s) + (word.signature[s] == signature ? MATCH_BONUS : 0);
+      if (word.slot_valid[s] && score > best) begin
+        best = score;
+        pick = s;
+      end
+    end
+    return pick;
+  endfunction
+
+  // A PC with the given main set and main tag
+  function automatic logic [46:0] pc_with_tag(logic [7:0] set, logic [11:0] tag);
+    logic [46:0] pc = pc_in_set(set);
+    pc[37:26] = tag ^ pc[13:2] ^ pc[25:14] ^ {3'b000, pc[46:38]};
+    return pc;
+  endfunction
+
+  // Main set that is empty and reads none of the given rows
+  function automatic logic [7:0] set_apart(logic [7:0] rows [$]);
+    logic [7:0] set;
+    bit clash;
+    do begin
+      set = empty_set(8'h00);
+      clash = 0;
+      foreach (rows[i]) if (rows[i] == set) clash = 1;
+    end while (clash);
+    return set;
+  endfunction
+
+  function automatic logic [7:0] ovf_set_apart(logic [7:0] taken [$]);
+    logic [7:0] set;
+    bit clash;
+    do begin
+      set = empty_ovf_set();
+      clash = 0;
+      foreach (taken[i]) if (taken[i] == set) clash = 1;
+    end while (clash);
+    return set;
+  endfunction
+
+  // Six pushes of one pattern on top of an empty history
+  task automatic push_six(int pattern);
+    push_pattern(0, 260);
+    for (int i = 0; i < 6; i++) begin
+      direct_taken = (pattern >> i) & 1;
+      direct_path = 2'(pattern >> (2 * i));
+      direct_push = 1;
+      tick();
+    end
+    ticks(2);
+  endtask
+
+  // Branches whose next lookup hits slot 0 right with its useful bit clear
+  task automatic untrained_branches(int count, ref logic [46:0] pcs [$], ref logic [46:0] targets [$], input logic [7:0] rows [$],
+                                    input logic [7:0] ovf_taken [$]);
+    pcs.delete();
+    targets.delete();
+    for (int j = 0; j < count; j++) begin
+      logic [7:0] set = set_apart(rows);
+      rows.push_back(set);
+      ovf_taken.push_back(ovf_set_apart(ovf_taken));
+      pcs.push_back(pc_in_sets(set, ovf_taken[ovf_taken.size() - 1]));
+      targets.push_back(random_target(region_pool[33]));
+      visit(pcs[j], targets[j]);
+    end
+  endtask
+
+  // The overflow candidate of X as the alias sees it, with the alias's update squashed
+  task automatic check_alias(logic [46:0] alias_pc, logic [46:0] target, int counter, string what);
+    int id;
+    drain();
+    held_lookup(alias_pc, target);
+    id = next_id - 1;
+    wait_prediction(id);
+    if (prediction_of[id].meta[31]) fail($sformatf("two words: the alias of X hit main way %0d", prediction_of[id].meta[9:8]));
+    if (!prediction_of[id].hit || prediction_of[id].target != target || prediction_of[id].confidence != 2'(counter) ||
+        prediction_of[id].meta[7:6] != PROVIDER_OVF) begin
+      fail($sformatf("two words, %s: the alias of X predicts hit %0d target %h confidence %0d provider %0d, expected %h, %0d and the overflow table",
+                     what, prediction_of[id].hit, prediction_of[id].target, prediction_of[id].confidence, prediction_of[id].meta[7:6],
+                     target, counter));
+    end
+    direct_repair_checkpoint = SQUASH_INDEX;
+    direct_repair = 1;
+    tick();
+    ticks(2);
+    drain();
+  endtask
+
+  // Two maintenance words of one update against a full buffer
+  task automatic test_maintenance_two_words();
+    logic [7:0] main_set;
+    logic [7:0] ovf_set;
+    logic [7:0] rows [$];
+    logic [7:0] ovf_taken [$];
+    logic [46:0] x_pc;
+    logic [46:0] z_pc;
+    logic [46:0] alias_pc;
+    logic [46:0] target [5];
+    logic [46:0] branch_pc [$];
+    logic [46:0] branch_target [$];
+    int h1 = 16'($urandom) | 1;
+    int dropped;
+    int merged;
+    int guard;
+    ovf_copy_t word;
+
+    // X in main way 0 with four slots, in an overflow set of its own
+    push_pattern(0, 260);
+    main_set = empty_set(8'h00);
+    ovf_set = empty_ovf_set();
+    x_pc = pc_in_sets(main_set, ovf_set);
+    alias_pc = alias_of(x_pc);
+    ovf_taken.push_back(ovf_set);
+    ovf_taken.push_back(ovf_set_hash(alias_pc));
+    for (int t = 0; t < 5; t++) target[t] = random_target(region_pool[32 + t % 2]);
+    for (int t = 0; t < 4; t++) visit(x_pc, target[t]);
+    if (model.tag_table[0][main_set].tag != main_tag_hash(x_pc) || model.tag_table[0][main_set].slot_valid != 4'hF) fail("two words: X did not fill way 0");
+
+    // Slot 0 strong and useful, the other three raised to 18 or more without a right pick
+    guard = 0;
+    while (model_pick(x_pc) != 0 || model_sum(x_pc, 0, 0) < 42) begin
+      visit(x_pc, target[0]);
+      if (++guard > 30) fail("two words: slot 0 of X did not saturate");
+    end
+    for (int s = 1; s < 4; s++) begin
+      while (model_sum(x_pc, 0, s) < 18) begin
+        visit(x_pc, target[s]);
+        visit(x_pc, target[0]);
+        if (++guard > 90) fail("two words: the slots of X did not train");
+      end
+    end
+    if (model.tag_table[0][main_set].useful != 4'b0001) fail($sformatf("two words: X's useful bits are %b", model.tag_table[0][main_set].useful));
+    $display("[%0d] two words: X holds four slots in way 0 of set %h, sums %0d %0d %0d %0d", cycle, main_set,
+             model_sum(x_pc, 0, 0), model_sum(x_pc, 0, 1), model_sum(x_pc, 0, 2), model_sum(x_pc, 0, 3));
+
+    // Slot 2 is X's pick under H1
+    push_six(h1);
+    rows.push_back(main_set);
+    rows.push_back(index0_hash(main_set, model.state));
+    rows.push_back(index1_hash(main_set, model.state));
+    rows.push_back(index2_hash(main_set, model.state));
+    visit(x_pc, target[2]);
+    if (model_pick(x_pc) != 2) fail($sformatf("two words: X picks slot %0d under H1", model_pick(x_pc)));
+
+    // T4 spilled into overflow way 0 and raised to counter 2
+    push_pattern(0, 260);
+    visit(x_pc, target[4]);
+    visit(x_pc, target[4]);
+    while (model.buffer.size() > 0) tick();
+    word = model.ovf_table[0][ovf_set];
+    if (!word.valid || word.tag != ovf_tag_hash(x_pc) || word.counter != 2) fail("two words: T4 is not in overflow way 0 with counter 2");
+
+    // Z, with X's main set and tag, trains slot 1 up to the pick in the empty history's rows
+    do z_pc = pc_with_tag(main_set, main_tag_hash(x_pc));
+    while (model.ovf_table[0][ovf_set_hash(z_pc)].valid || model.ovf_table[1][ovf_set_hash(z_pc)].valid || ovf_set_hash(z_pc) == ovf_set_hash(alias_pc));
+    ovf_taken.push_back(ovf_set_hash(z_pc));
+    guard = 0;
+    while (model_pick(z_pc) != 1) begin
+      visit(z_pc, target[1]);
+      if (++guard > 20) fail("two words: Z did not make slot 1 the pick");
+    end
+    untrained_branches(3, branch_pc, branch_target, rows, ovf_taken);
+    while (model.buffer.size() > 0) tick();
+    $display("[%0d] two words: Z picks slot 1, Y1 to Y3 allocated, candidate T4 at counter 2", cycle);
+
+    // Z, Y1 to Y3, then X under H1, updated under a lookup in every cycle
+    held_lookup(z_pc, target[1]);
+    for (int j = 0; j < 3; j++) held_lookup(branch_pc[j], branch_target[j]);
+    push_six(h1);
+    held_lookup(x_pc, target[2]);
+    dropped = model.dropped;
+    merged = model.merged;
+    take_held_updates();
+    if (most_buffered != 4 || model.dropped != dropped + 1 || model.merged != merged + 1) begin
+      fail($sformatf("two words: the buffer held %0d entries, merged %0d and dropped %0d, not a full buffer with one replacement and one drop",
+                     most_buffered, model.merged - merged, model.dropped - dropped));
+    end
+    check_alias(alias_pc, target[4], 1, "tag word replaced, overflow word appended");
+    $display("[%0d] two words: the overflow word dropped X's replaced tag word, T4 kept with counter 1", cycle);
+
+    // Overflow word replaced in place as the oldest entry, then dropped by X's appended tag word
+    untrained_branches(3, branch_pc, branch_target, rows, ovf_taken);
+    while (model.buffer.size() > 0) tick();
+    push_pattern(0, 260);
+    held_lookup(alias_pc, target[4]);
+    held_lookup(alias_pc, target[4]);
+    for (int j = 0; j < 3; j++) held_lookup(branch_pc[j], branch_target[j]);
+    push_six(h1);
+    held_lookup(x_pc, target[2]);
+    dropped = model.dropped;
+    merged = model.merged;
+    take_held_updates();
+    if (most_buffered != 4 || model.dropped != dropped + 1 || model.merged != merged + 2) begin
+      fail($sformatf("two words, reversed: the buffer held %0d entries, merged %0d and dropped %0d, not a full buffer with two replacements and one drop",
+                     most_buffered, model.merged - merged, model.dropped - dropped));
+    end
+    check_alias(alias_pc, target[4], 1, "overflow word replaced, tag word appended");
+    $display("[%0d] two words: X's appended tag word dropped the replaced overflow word, T4 still at counter 1", cycle);
+
+    // Both words appended to a full buffer, which drops its two oldest entries
+    untrained_branches(4, branch_pc, branch_target, rows, ovf_taken);
+    while (model.buffer.size() > 0) tick();
+    push_pattern(0, 260);
+    if (model_pick(x_pc) != 1) fail($sformatf("two words: X picks slot %0d in the empty history's rows", model_pick(x_pc)));
+    for (int j = 0; j < 4; j++) held_lookup(branch_pc[j], branch_target[j]);
+    held_lookup(x_pc, target[1]);
+    dropped = model.dropped;
+    merged = model.merged;
+    take_held_updates();
+    if (most_buffered != 4 || model.dropped != dropped + 2 || model.merged != merged) begin
+      fail($sformatf("two words, both appended: the buffer held %0d entries, merged %0d and dropped %0d, not a full buffer with two drops",
+                     most_buffered, model.merged - merged, model.dropped - dropped));
+    end
+    check_alias(alias_pc, target[4], 0, "both words appended");
+    $display("[%0d] two words: both words of X appended behind the two oldest entries, T4 at counter 0", cycle);
+  endtask
+
+  // One-edge rst_n pulse with a lookup and an update presented in every cycle
+  task automatic pulse_under_traffic(int offset);
+    longint pulsed;
+    int held = 6;
+    drain();
+    for (int j = 0; j < held; j++) held_lookup(site_pc[20 * offset + j], site_target[20 * offset + j][0]);
+    while (!inflight[inflight.size() - 1].predicted) tick();
+
+    // Send the held updates back to back with a lookup in every cycle
+    foreach (inflight[i]) inflight[i].due = cycle;
+    traffic_on(100, 30, 0, 2, 4);
+    ticks(offset);
+    core_pulse_request = 1;
+    tick();
+    pulsed = cycle;
+    if (!update_valid || !lookup_valid || (!model_only && (lookup_ready !== 1'b1 || update_ready !== 1'b1))) begin
+      fail($sformatf("core pulse: no lookup and update taken at the edge that samples the pulse, valid %b %b, ready %b %b",
+                     lookup_valid, update_valid, lookup_ready, update_ready));
+    end
+    $display("[%0d] core pulse: rst_n low across one clk edge, lookup %b and update %b taken at it", cycle, lookup_valid, update_valid);
+
+    // Everything in flight is lost
+    inflight.delete();
+    prediction_order.delete();
+    accept_cycles.delete();
+    direct_update = -1;
+    raw_meta = {27'($urandom), 5'(model.checkpoints - 1)};
+    raw_update = 1;
+
+    // No transfer until the walk ends, and no prediction from the third cycle on
+    while (cycle < pulsed + 259) begin
+      tick();
+      if (cycle == pulsed + 259) break;
+      if (!lookup_valid || !update_valid) fail("core pulse: the bench stopped presenting transfers");
+      if (!model_only && (lookup_ready !== 1'b0 || update_ready !== 1'b0)) begin
+        fail($sformatf("core pulse: ready %b %b in cycle %0d after the edge that sampled rst_n low", lookup_ready, update_ready, cycle - pulsed));
+      end
+      if (!model_only && cycle >= pulsed + 3 && predict_valid !== 1'b0) fail($sformatf("core pulse: a prediction in cycle %0d after the pulse", cycle - pulsed));
+    end
+    if (!model_only && (lookup_ready !== 1'b1 || update_ready !== 1'b1)) fail($sformatf("core pulse: ready %b %b when the walk should have ended", lookup_ready, update_ready));
+    if (raw_update) fail("core pulse: the update was refused in the first cycle after the walk");
+    $display("[%0d] core pulse: nothing taken for 258 cycles, then a lookup and an update", cycle);
+    ticks(150);
+  endtask
+
+  task automatic test_core_reset_pulse();
+    for (int offset = 1; offset <= 3; offset++) pulse_under_traffic(offset);
+
+    // Pulses that fall between two edges
+    traffic_on(80, 40, 10, 4, 12);
+    for (int round = 0; round < 6; round++) begin
+      ticks(20 + $urandom % 40);
+      core_glitch_request = 1;
+      tick();
+      if (model.reset_seen()) fail("core pulse: the model saw a reset that no edge sampled");
+      $display("[%0d] core pulse: rst_n pulse between two clk edges, nothing changed", cycle);
+    end
+    ticks(100);
+  endtask
+
+  // Pass the next reg_clk edge, taking reg_ack and reg_rdata 50 ps ahead of it
+  task automatic register_edge(output logic ack, output logic [31:0] data);
+    @(negedge reg_clk);
+    #2.45;
+    ack = reg_ack;
+    data = reg_rdata;
+    @(posedge reg_clk);
+    #0.1;
+  endtask
+
+  // Requester that decides at each edge from reg_ack as sampled there
+  typedef enum {REQUESTER_IDLE, REQUESTER_WAIT, REQUESTER_RELEASE} requester_t;
+  requester_t requester = REQUESTER_IDLE;
+  int release_edges = 0;
+  int requests_done = 0;
+  logic [31:0] expected_rdata = '0;
+  bit expected_known = 0;
+
+  task automatic requester_edge();
+    logic ack;
+    logic [31:0] data;
+    register_edge(ack, data);
+    case (requester)
+      REQUESTER_IDLE: begin
+        if (ack !== 1'b0) fail($sformatf("reg_reset pulse: reg_ack is %b with no request", ack));
+      end
+      REQUESTER_WAIT: begin
+        if (ack === 1'b1) begin
+          if (expected_known && data !== expected_rdata) fail($sformatf("reg_reset pulse: read of %h returned %h instead of %h", reg_addr, data, expected_rdata));
+          reg_req = 0;
+          requester = REQUESTER_RELEASE;
+          release_edges = 0;
+          requests_done++;
+        end else if (ack !== 1'b0) begin
+          fail($sformatf("reg_reset pulse: reg_ack is %b", ack));
+        end
+      end
+      REQUESTER_RELEASE: begin
+        release_edges++;
+        if (ack === 1'b0) requester = REQUESTER_IDLE;
+        else if (release_edges > 1) fail("reg_reset pulse: reg_ack did not fall in the reg_clk cycle after reg_req fell");
+      end
+    endcase
+  endtask
+
+  task automatic raise_read(logic [11:0] address, bit known, logic [31:0] value);
+    reg_write = 0;
+    reg_addr = address;
+    reg_wdata = '0;
+    reg_req = 1;
+    expected_known = known;
+    expected_rdata = value;
+    requester = REQUESTER_WAIT;
+  endtask
+
+  // Read of STATUS cut by a reg_rst_n pulse, then a read of CONFIG right after the release
+  task automatic reg_pulse_round(int offset, int width);
+    int done;
+    int guard = 0;
+    requester_edge();
+    while (requester != REQUESTER_IDLE) requester_edge();
+    raise_read(12'h004, 0, '0);
+    for (int e = 1; e < offset; e++) requester_edge();
+
+    // Reset the requester with the port, 0.3 ns either side of the sampling edges
+    @(negedge reg_clk);
+    #2.2;
+    reg_rst_n = 0;
+    reg_req = 0;
+    requester = REQUESTER_IDLE;
+    repeat (width - 1) @(posedge reg_clk);
+    @(posedge reg_clk);
+    #0.3;
+    reg_rst_n = 1;
+
+    // Release sampled here; the requester raises CONFIG straight after it
+    requester_edge();
+    raise_read(12'h010, 1, 32'(model.checkpoints));
+    done = requests_done;
+    while (requests_done == done) begin
+      requester_edge();
+      if (++guard > 400) fail("reg_reset pulse: no reg_ack for the read of CONFIG raised after the release");
+    end
+    while (requester != REQUESTER_IDLE) requester_edge();
+  endtask
+
+  task automatic test_reg_reset_pulse();
+    logic [31:0] value;
+    if (model_only) fail("reg_reset_pulse drives the register port itself and cannot run on the model alone");
+    traffic_on(40, 40, 10);
+    ticks(100);
+    own_requester = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int offset = 1; offset <= 6; offset++) reg_pulse_round(offset, round == 2 ? 2 : 1);
+      $display("[%0d] reg_reset pulse: %0d-edge pulses 1 to 6 edges into a read of STATUS, CONFIG read after each", cycle, round == 2 ? 2 : 1);
+    end
+    own_requester = 0;
+    read_register(12'h004, value);
+    ticks(100);
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "checkpoints": test_checkpoints();
       "queue": test_queue();
@@ -2488,8 +2926,24 @@ module itp_tb;
       "reg_reset": test_reg_reset();
       "registers": test_registers();
       "directed": test_directed();
-      default: fail($sformatf("unknown test %s", test_name));
+      "maintenance_two_words": test_maintenance_two_words();
+      "core_reset_pulse": test_core_reset_pulse();
+      "reg_reset_pulse": test_reg_reset_pulse();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Run a list of tests, separated by commas, after one start-up
+  task automatic run_test();
+    int first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        string name = test_name.substr(first, i - 1);
+        $display("[%0d] running %s", cycle, name);
+        run_one(name);
+        first = i + 1;
+      end
+    end
   endtask
 
   initial begin
