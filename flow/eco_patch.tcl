@@ -689,12 +689,10 @@ if {$step eq "edit"} {
     dict set touched [$scan_net getName] 1
 
     # Buffer a scan wire that runs out of reach of a flip-flop's small
-    # output, beside that output. The last flip-flop of a stitch may meet
-    # only a chain far from it: in the first edit of run eco_a-3, the scan
-    # input of u_result.predict_meta[31] read 0.48 ns at SS on placement
-    # estimates against the 0.32 ns limit. A BUFx4f there still read
-    # 0.334 ns at SS after the route (its sink 180 um away), so the buffer
-    # is a BUFx6f.
+    # output, with a BUFx6f beside that output and one more every 90 um
+    # along the wire. The last flip-flop of a stitch may meet only a chain
+    # far from it: in run eco_a-4 one BUFx6f beside the source still left
+    # 0.3299 ns at SS at the end of a 180 um scan wire, against 0.32 ns.
     set flop_point [dict get $target [$flop getName]]
     set previous_point [lindex $chain_points $index $position]
     set following_point [lindex $chain_points $index $position+1]
@@ -704,17 +702,26 @@ if {$step eq "edit"} {
         + abs([lindex $source_point 1] - [lindex $sink_point 1])}]
       if {$reach_distance <= $::stitch_reach} continue
       set source_net [$sink_term getNet]
-      set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] ${eco_level}_scan_buffer_[incr scan_buffers]]
-      set buffered [odb::dbNet_create $block [$buffer getName]_y]
-      [$buffer findITerm A] connect $source_net
-      [$buffer findITerm Y] connect $buffered
+      set stages [expr {int(ceil($reach_distance / (90.0 * $micron)))}]
+      set drive_net $source_net
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set buffer_point [list \
+          [expr {int([lindex $source_point 0] + $fraction * ([lindex $sink_point 0] - [lindex $source_point 0]))}] \
+          [expr {int([lindex $source_point 1] + $fraction * ([lindex $sink_point 1] - [lindex $source_point 1]))}]]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] ${eco_level}_scan_buffer_[incr scan_buffers]]
+        set buffered [odb::dbNet_create $block [$buffer getName]_y]
+        [$buffer findITerm A] connect $drive_net
+        [$buffer findITerm Y] connect $buffered
+        lappend new_cells $buffer
+        dict set target [$buffer getName] $buffer_point
+        dict set touched [$buffered getName] 1
+        dict set touched [$drive_net getName] 1
+        set drive_net $buffered
+      }
       $sink_term disconnect
-      $sink_term connect $buffered
-      lappend new_cells $buffer
-      dict set target [$buffer getName] $source_point
-      dict set touched [$buffered getName] 1
-      dict set touched [$source_net getName] 1
-      puts [format "eco: scan buffer %s beside the source of %s, %.1f um to its sink" [$buffer getName] \
+      $sink_term connect $drive_net
+      puts [format "eco: %d scan buffers from the source of %s, %.1f um to its sink" $stages \
         [[$sink_term getInst] getName] [expr {$reach_distance / double($micron)}]]
     }
 
@@ -916,6 +923,11 @@ if {$step eq "edit"} {
     filler_placement -prefix ${eco_level}_FILLER_ $::env(FILL_CELLS)
     puts "eco: $kept of [llength $fillers] filler cells kept"
   }
+  # Join the supply pins of new cells and fill. The rules are given again,
+  # because a database written by an ECO level carries none: in run eco_b-3
+  # the fillers and patch cells of ECO B kept their supply pins on no net.
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
   global_connect
   check_placement -verbose
 

@@ -32,12 +32,8 @@ module eco_a_patch (
   input  logic [264:264] \q.u_checkpoints.patch_data_q ,
 
   // Select stage, L4 and L5
-  input  logic [5:0] \qi.u_select.l4_ovf_pointer ,
-  input  logic [21:0] \qi.u_select.l4_ovf_offset ,
-  input  logic \q.u_select.l4_ovf_pointer[4] ,
-  input  logic \q.u_select.l4_ovf_offset[8] ,
-  input  logic \q.u_select.l4_ovf_offset[11] ,
-  input  logic \q.u_select.l4_ovf_offset[14] ,
+  input  logic [5:0] \q.u_select.l4_ovf_pointer ,
+  input  logic [21:0] \q.u_select.l4_ovf_offset ,
   input  logic [1:0] \q.u_select.l4_ovf_counter ,
   input  logic [291:290] \d.u_select.l5_record ,
   input  logic [23:1] \q.u_way_score0.l4_sum ,
@@ -239,16 +235,13 @@ module eco_a_patch (
   BUFx2_ASAP7_75t_L u_select_confidence (.A(select), .Y(select_near[2]));
   BUFx2_ASAP7_75t_L u_select_confidence_n (.A(select_n), .Y(select_near_n[2]));
 
-  // Take the overflow target from A0's inverters on its QN nets, where
-  // the netlist has one
+  // Take the overflow target through the patch's own inverters on the QN
+  // nets, since A0's netlist reads those flip-flops through QN alone
   logic [21:0] ovf_offset;
   logic [5:0] ovf_pointer;
 
-  assign ovf_offset = {\qi.u_select.l4_ovf_offset [21:15], \q.u_select.l4_ovf_offset[14] ,
-    \qi.u_select.l4_ovf_offset [13:12], \q.u_select.l4_ovf_offset[11] , \qi.u_select.l4_ovf_offset [10:9],
-    \q.u_select.l4_ovf_offset[8] , \qi.u_select.l4_ovf_offset [7:0]};
-  assign ovf_pointer = {\qi.u_select.l4_ovf_pointer [5], \q.u_select.l4_ovf_pointer[4] ,
-    \qi.u_select.l4_ovf_pointer [3:0]};
+  assign ovf_offset = \q.u_select.l4_ovf_offset ;
+  assign ovf_pointer = \q.u_select.l4_ovf_pointer ;
 
   for (genvar bit_index = 0; bit_index < 22; bit_index++) begin : g_offset
     AO22x2_ASAP7_75t_L u_mux (.A1(select_near[0]), .A2(ovf_offset[bit_index]),

@@ -25,11 +25,12 @@ module eco_b_patch (
   input  logic \d.u_update.stage_tag_changed_q ,
   input  logic \d.u_update.stage_ovf_changed_q ,
   input  logic \d.u_update.stage_region_alloc_q ,
-  input  logic \net._046734_ ,
+  input  logic \net._032133_ ,
+  input  logic \net._046488_ ,
   input  logic \d.u_update.stage_spill_way_q ,
   input  logic [20:13] \d.u_update.stage_entry_q ,
-  input  logic \d._137812_ ,
-  input  logic \d._137813_ ,
+  input  logic \d._137624_ ,
+  input  logic \d._137625_ ,
 
   // Update steps and stage registers, U2
   input  logic \q.u_update.u1_q ,
@@ -41,6 +42,7 @@ module eco_b_patch (
   input  logic \q.u_update.stage_way_alloc_q ,
   input  logic \q.u_update.stage_spill_alloc_q ,
   input  logic \q.u_update.stage_tag_changed_q ,
+  input  logic \q.u_update.stage_ovf_changed_q ,
   input  logic \q.u_update.stage_spill_way_q ,
   input  logic [1:0] \qn.u_update.stage_alloc_way_q ,
   input  logic [20:17] \q.u_update.stage_entry_q ,
@@ -72,8 +74,8 @@ module eco_b_patch (
   output logic \next.u_update.stage_tag_changed_q ,
   output logic \next.u_update.stage_ovf_changed_q ,
   output logic \next.u_update.stage_region_alloc_q ,
-  output logic \next._137812_ ,
-  output logic \next._137813_ ,
+  output logic \next._137624_ ,
+  output logic \next._137625_ ,
   output logic [20:17] \next.u_update.u_maintenance_buffer.data_q[0] ,
   output logic [20:17] \next.u_update.u_maintenance_buffer.data_q[1] ,
   output logic [20:17] \next.u_update.u_maintenance_buffer.data_q[2] ,
@@ -234,34 +236,41 @@ module eco_b_patch (
   // nets drives one gate (A0's own logic also reads the slot and spill
   // allocations) and enters it on the fastest pin. The slot allocation
   // lies east of the patch and the tag and overflow flip-flops west of it,
-  // so the terms that cross carry x2 and x4 drive. The overflow candidate
-  // is right on A0's net _046734_ (the AND2x4 of the candidate compare and
-  // its target test, which has no register of its own), and that net sees
-  // only an inverter and a small NAND3.
+  // so the terms that cross carry x2 and x4 drive. A0's netlist has no net
+  // for the overflow candidate being right, so it is formed from the two
+  // nets that A0's spill decision ANDs for it, _032133_ (the candidate
+  // compare) and _046488_ (its target test), each loaded by one NAND2.
   logic slot_alloc;
+  logic ovf_right;
   logic ovf_right_n;
   logic ovf_spilled;
   logic diverted_spill;
+  logic useful_diverted;
   logic ovf_kept;
   logic region_kept;
   logic all_useful;
 
   BUFx4f_ASAP7_75t_L u_slot_alloc (.A(\d.u_update.stage_slot_alloc_q ), .Y(slot_alloc));
-  INVx1_ASAP7_75t_L u_ovf_right_n (.A(\net._046734_ ), .Y(ovf_right_n));
+  NAND2x1_ASAP7_75t_L u_ovf_right_n (.A(\net._032133_ ), .B(\net._046488_ ), .Y(ovf_right_n));
+  INVx1_ASAP7_75t_L u_ovf_right (.A(ovf_right_n), .Y(ovf_right));
 
   assign ovf_spilled = \d.u_update.stage_spill_way_q == \q.u_update.work_record_q[282] ;
   assign all_useful = &useful;
 
   AND2x2_ASAP7_75t_L u_diverted_spill (.A(useful_spill), .B(ovf_right_n), .Y(diverted_spill));
+  AND2x2_ASAP7_75t_L u_useful_diverted (.A(all_useful), .B(diverted_spill), .Y(useful_diverted));
   NAND3x2_ASAP7_75t_L u_ovf_kept (.A(slot_alloc), .B(diverted_spill), .C(ovf_spilled), .Y(ovf_kept));
-  NAND3x1_ASAP7_75t_L u_region_kept (.A(slot_alloc), .B(useful_spill), .C(\net._046734_ ),
-    .Y(region_kept));
+  NAND3x1_ASAP7_75t_L u_region_kept (.A(slot_alloc), .B(useful_spill), .C(ovf_right), .Y(region_kept));
 
+  // The tag decision takes the slot allocation through one gate, since
+  // the allocation arrives last: setup missed by 101.7 ps at SS in run
+  // eco_b-3 with the spill's AO21 between them
   AND2x2_ASAP7_75t_L u_slot_alloc_next (.A(slot_alloc), .B(useful_spill_n), .Y(\next.u_update.stage_slot_alloc_q ));
   AO21x2_ASAP7_75t_L u_spill_alloc_next (.A1(slot_alloc), .A2(diverted_spill), .B(\d.u_update.stage_spill_alloc_q ),
     .Y(\next.u_update.stage_spill_alloc_q ));
-  AO21x2_ASAP7_75t_L u_tag_changed_next (.A1(all_useful), .A2(\next.u_update.stage_spill_alloc_q ),
-    .B(\d.u_update.stage_tag_changed_q ), .Y(\next.u_update.stage_tag_changed_q ));
+  AO222x2_ASAP7_75t_L u_tag_changed_next (.A1(slot_alloc), .A2(useful_diverted), .B1(all_useful),
+    .B2(\d.u_update.stage_spill_alloc_q ), .C1(\d.u_update.stage_tag_changed_q ), .C2(\d.u_update.stage_tag_changed_q ),
+    .Y(\next.u_update.stage_tag_changed_q ));
   AND2x4_ASAP7_75t_L u_ovf_changed_next (.A(\d.u_update.stage_ovf_changed_q ), .B(ovf_kept),
     .Y(\next.u_update.stage_ovf_changed_q ));
   AND2x2_ASAP7_75t_L u_region_alloc_next (.A(\d.u_update.stage_region_alloc_q ), .B(region_kept),
@@ -269,7 +278,7 @@ module eco_b_patch (
 
   // U1: take the written slot from the new choice
   // A0's netlist has no name for stage_written_slot_q, so its flip-flops
-  // are bound by instance, _137812_ for bit 0 and _137813_ for bit 1.
+  // are bound by instance, _137624_ for bit 0 and _137625_ for bit 1.
   logic take_spare;
   logic take_spare_n;
   logic [1:0] spare_victim;
@@ -278,10 +287,10 @@ module eco_b_patch (
   NAND2x1_ASAP7_75t_L u_take_spare_n (.A(slot_alloc), .B(all_valid), .Y(take_spare_n));
   OR2x2_ASAP7_75t_L u_spare_victim0 (.A(win[1]), .B(win[3]), .Y(spare_victim[0]));
   OR2x2_ASAP7_75t_L u_spare_victim1 (.A(win[2]), .B(win[3]), .Y(spare_victim[1]));
-  AO22x2_ASAP7_75t_L u_written_slot0 (.A1(take_spare), .A2(spare_victim[0]), .B1(take_spare_n), .B2(\d._137812_ ),
-    .Y(\next._137812_ ));
-  AO22x2_ASAP7_75t_L u_written_slot1 (.A1(take_spare), .A2(spare_victim[1]), .B1(take_spare_n), .B2(\d._137813_ ),
-    .Y(\next._137813_ ));
+  AO22x2_ASAP7_75t_L u_written_slot0 (.A1(take_spare), .A2(spare_victim[0]), .B1(take_spare_n), .B2(\d._137624_ ),
+    .Y(\next._137624_ ));
+  AO22x2_ASAP7_75t_L u_written_slot1 (.A1(take_spare), .A2(spare_victim[1]), .B1(take_spare_n), .B2(\d._137625_ ),
+    .Y(\next._137625_ ));
 
   // U2: find the buffer entries that take this cycle's tag word
   // This repeats the buffer's own placement, because its select lines are
@@ -338,6 +347,32 @@ module eco_b_patch (
     : vacant != 4'b0000 ? vacant & ~(vacant - 4'd1) : oldest;
   assign replace_tag = valid & ~removed & ~written & tag_word_match;
 
+  // Find the entries that the overflow word takes over a tag word replaced in place
+  // An entry that matches the tag word is present unless it is the write's
+  // oldest, so the overflow word can take it only as the lowest slot left
+  // vacant by the tag word, or as the oldest of a full buffer when the tag
+  // word was not appended. That entry then holds the overflow word, whose
+  // bits are never cleared.
+  logic new_ovf;
+  logic append_tag;
+  logic append_ovf;
+  logic [3:0] ovf_word_match;
+  logic [3:0] vacant_after_tag;
+  logic [3:0] ovf_over_tag;
+
+  assign new_ovf = u2 && \q.u_update.stage_ovf_changed_q ;
+  for (genvar slot = 0; slot < 4; slot++) begin : g_ovf_match
+    assign ovf_word_match[slot] = \q.u_update.u_maintenance_buffer.ovf_set_match_q [slot]
+      && way[slot][0] == \q.u_update.work_record_q[282] ;
+  end
+
+  assign append_tag = (present & tag_word_match) == 4'b0000;
+  assign append_ovf = new_ovf && (present & ovf_word_match) == 4'b0000;
+  assign vacant_after_tag = vacant & ~tag_slot;
+  assign ovf_over_tag = !append_ovf ? 4'b0000
+    : vacant_after_tag != 4'b0000 ? vacant_after_tag & ~(vacant_after_tag - 4'd1)
+    : (vacant == 4'b0000 && !append_tag) ? oldest : 4'b0000;
+
   // U2: clear the useful bits in the tag word of a full entry's spill
   // The buffer's data nets each pass one gate, on its faster pin.
   logic stage_clear;
@@ -348,7 +383,7 @@ module eco_b_patch (
     && &\q.u_update.stage_entry_q [20:17];
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_clear
-    assign entry_kept[slot] = !(stage_clear && (tag_slot[slot] || replace_tag[slot]));
+    assign entry_kept[slot] = !(stage_clear && (tag_slot[slot] || (replace_tag[slot] && !ovf_over_tag[slot])));
 
     for (genvar bit_index = 17; bit_index <= 20; bit_index++) begin : g_bit
       AND2x2_ASAP7_75t_L u_keep (.A(data_old[slot][bit_index]), .B(entry_kept[slot]),
