@@ -94,11 +94,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# Bound each reset to one period of its own clock and drop its hold check,
-# because the resets are asynchronous and may change in any cycle. Each pin
-# reaches only the first stage of its reset synchronizer, so the bound
-# covers the wire to that flip-flop.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports reg_rst_n]
-set_false_path -hold -from [get_ports reg_rst_n]
+# Bound each reset to one core period and drop its hold check, because the
+# resets are asynchronous and may change in any cycle. Each pin reaches only
+# the first stage of its reset synchronizer, so the bound covers the wire to
+# that flip-flop, and one core period is also within a reg_clk period.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -388,14 +388,17 @@ class Itp:
 
         rst_n = value("rst_n", 1)
         in_reset = not self.reset_sync
+        reset_seen = not self.reset_meta or in_reset
         walk_start = not in_reset and self.walk_pending and self.job is None and self.cycle >= self.flush_cycle + 2
         walking = not in_reset and (self.walk_active or walk_start)
         busy = in_reset or walking or self.walk_pending
         bubble = self.job is not None and self.job.stage == 3
 
         # Drive outputs from the state at the start of the cycle
-        lookup_ready = int(rst_n and not busy and self.count < self.checkpoints_count and not bubble)
-        update_ready = int(rst_n and not busy and len(self.queue) < QUEUE_DEPTH)
+        # The ready outputs fall after the first edge that samples rst_n low, and a transfer taken at that
+        # edge is lost when the core domain enters reset two edges later.
+        lookup_ready = int(not reset_seen and not busy and self.count < self.checkpoints_count and not bubble)
+        update_ready = int(not reset_seen and not busy and len(self.queue) < QUEUE_DEPTH)
         outputs = {
             "lookup_ready": lookup_ready,
             "update_ready": update_ready,
@@ -887,12 +890,17 @@ class Itp:
         allocated = {(write.kind, write.set_index, write.way) for write in job.allocation}
         self.buffer = [entry for entry in self.buffer if (entry.kind, entry.set_index, entry.way) not in allocated]
 
+        # Replace words in place first, then append, tag word before overflow word
+        # An append into a full buffer drops the oldest entry even when this update has just replaced it.
+        appends = []
         for item in job.maintenance:
             for entry in self.buffer:
                 if (entry.kind, entry.set_index, entry.way) == (item.kind, item.set_index, item.way):
                     entry.word = item.word
                     break
             else:
-                if len(self.buffer) == BUFFER_DEPTH:
-                    self.buffer.pop(0)
-                self.buffer.append(item)
+                appends.append(item)
+        for item in sorted(appends, key=lambda item: item.kind != "tag"):
+            if len(self.buffer) == BUFFER_DEPTH:
+                self.buffer.pop(0)
+            self.buffer.append(item)

@@ -371,8 +371,10 @@ def test_reset_and_walk_timing():
         bench.lookup(0x4)
     bench.idle(3)
     outputs = bench.step(rst_n=0, lookup_valid=1, lookup_pc=0x8, update_valid=1)
-    assert not outputs["lookup_ready"] and not outputs["update_ready"]
-    valid = [outputs["predict_valid"]] + [bench.step(rst_n=0)["predict_valid"] for _ in range(5)]
+    assert outputs["lookup_ready"] and outputs["update_ready"]
+    following = bench.step(rst_n=0, lookup_valid=1, lookup_pc=0x8, update_valid=1)
+    assert not following["lookup_ready"] and not following["update_ready"]
+    valid = [outputs["predict_valid"], following["predict_valid"]] + [bench.step(rst_n=0)["predict_valid"] for _ in range(4)]
     print(f"  predict_valid from the cycle rst_n falls: {valid}")
     assert valid == [1, 1, 1, 0, 0, 0]
 
@@ -955,3 +957,202 @@ def test_refound_entry_has_no_counters():
     print(f"  way 0 holds the tag of P again, counters {levels}, useful {get(word, itp.USEFUL):04b}")
     assert ways_with_tag(bench.model, pc_p) == [0]
     assert levels == [2, 2, 2] and get(word, itp.USEFUL) == 0
+
+
+# Two maintenance words of one update
+X_PC = 0x1_2340
+Z_PC = X_PC ^ (1 << 26 | 1 << 38)
+ALIAS_PC = X_PC ^ (1 << 2 | 1 << 34)
+Y_PCS = [0x2_0040, 0x2_0080, 0x2_00C0]
+X_TARGETS = [0x41_0000_0100 * (slot + 1) for slot in range(5)]
+Y_TARGETS = [0x42_0000_0100 * (number + 1) for number in range(3)]
+H1_PUSHES = [(1, 1), (0, 2), (1, 3), (1, 0), (0, 1), (1, 2)]
+
+
+def set_counters(model, pc, snapshot, way, levels):
+    for table, row in enumerate(snapshot.indices(itp.main_set_hash(pc))):
+        for slot, level in enumerate(levels):
+            model.selector[table][row] = put(model.selector[table][row], itp.counter_place(way, slot), level)
+
+
+def two_word_bench(ovf_counter):
+    """X with four slots and T4 in overflow way 0, Z and the alias of X beside it, and Y1 to Y3 elsewhere."""
+    bench = Bench()
+    bench.start()
+    model = bench.model
+    main_set = itp.main_set_hash(X_PC)
+    h1 = itp.History()
+    for taken, path in H1_PUSHES:
+        h1.push(taken, path)
+    h1_rows = h1.snapshot().indices(main_set)
+
+    # Z shares X's main entry and the alias shares its overflow entry only
+    assert (itp.main_set_hash(Z_PC), itp.main_tag_hash(Z_PC)) == (main_set, itp.main_tag_hash(X_PC))
+    assert itp.ovf_set_hash(Z_PC) != itp.ovf_set_hash(X_PC)
+    assert (itp.ovf_set_hash(ALIAS_PC), itp.ovf_tag_hash(ALIAS_PC)) == (itp.ovf_set_hash(X_PC), itp.ovf_tag_hash(X_PC))
+    y_sets = [itp.main_set_hash(pc) for pc in Y_PCS]
+    assert main_set not in h1_rows
+    used = {main_set, itp.main_set_hash(ALIAS_PC), *h1_rows}
+    assert len(set(y_sets)) == 3 and not used & set(y_sets)
+
+    # Slot 1 is the pick in the empty history's rows and slot 2 under H1
+    install_main(model, X_PC, X_TARGETS[:4])
+    model.main_tag[0][main_set] = put(model.main_tag[0][main_set], itp.USEFUL, 0b0001)
+    set_counters(model, X_PC, itp.Snapshot(), 0, [5, 7, 5, 5])
+    set_counters(model, X_PC, h1.snapshot(), 0, [5, 5, 7, 5])
+    install_overflow(model, X_PC, X_TARGETS[4], counter=ovf_counter)
+    for pc, target in zip(Y_PCS, Y_TARGETS):
+        install_main(model, pc, [target])
+    return bench
+
+
+def two_word_updates(bench, plan):
+    """Look up the plan, the last lookup under H1, and take the updates in order with a lookup in every cycle."""
+    last = len(plan) - 2 + len(H1_PUSHES)
+    lookup_cycles = list(range(len(plan) - 1)) + [last]
+    metas = {}
+    sent = 0
+    buffer_before = None
+    cycle = 0
+    while sent < len(plan) or bench.model.queue or bench.model.job is not None:
+        lookup_pc = 0x5_0000 + 4 * cycle
+        if cycle in lookup_cycles:
+            lookup_pc = plan[lookup_cycles.index(cycle)][0]
+        inputs = {}
+        if last - len(H1_PUSHES) <= cycle < last:
+            inputs.update(push(*H1_PUSHES[cycle - last + len(H1_PUSHES)]))
+        if sent < len(plan) and lookup_cycles[sent] in metas:
+            pc, target = plan[sent]
+            inputs.update(update_valid=1, update_pc=pc, update_target=target, update_meta=metas[lookup_cycles[sent]])
+            sent += 1
+        job = bench.model.job
+        if job is not None and job.entry.pc == plan[-1][0] and job.stage == 2:
+            buffer_before = [(entry.kind, entry.set_index, entry.word) for entry in bench.model.buffer]
+        outputs = bench.lookup(lookup_pc, **inputs)
+        if inputs.get("update_valid"):
+            assert outputs["update_ready"], f"update refused in cycle {outputs['cycle']}"
+        if outputs["predict_valid"]:
+            metas[outputs["cycle"] - 6] = outputs["predict_meta"]
+        cycle += 1
+    return buffer_before
+
+
+def drain_and_look_up_alias(bench):
+    bench.idle(itp.BUFFER_DEPTH + 2)
+    assert bench.model.buffer == []
+    bench.lookup(ALIAS_PC)
+    bench.idle(6)
+    outputs = bench.predictions()[-1]
+    provider = outputs["predict_meta"] >> 6 & 3
+    print(f"  alias of X: hit {outputs['predict_hit']}, target {outputs['predict_target']:#x}, "
+          f"confidence {outputs['predict_confidence']}, provider {provider}")
+    return outputs, provider
+
+
+def test_two_words_tag_replaced_then_overflow_appended():
+    print("checking X's tag word replaced in place in a full buffer, then dropped by its own overflow word")
+    bench = two_word_bench(ovf_counter=2)
+    main_set = itp.main_set_hash(X_PC)
+    ovf_set = itp.ovf_set_hash(X_PC)
+    y_sets = [itp.main_set_hash(pc) for pc in Y_PCS]
+    plan = [(Z_PC, X_TARGETS[1])] + list(zip(Y_PCS, Y_TARGETS)) + [(X_PC, X_TARGETS[2])]
+    before = two_word_updates(bench, plan)
+    print(f"  buffer before X's update: {[(kind, set_index) for kind, set_index, _ in before]}")
+    assert [(kind, set_index) for kind, set_index, _ in before] == [("tag", main_set)] + [("tag", set_index) for set_index in y_sets]
+    assert get(before[0][2], itp.USEFUL) == 0b0011
+
+    entries = [(entry.kind, entry.set_index) for entry in bench.model.buffer]
+    print(f"  buffer after X's update: {entries}")
+    assert entries == [("tag", set_index) for set_index in y_sets] + [("overflow", ovf_set)]
+    assert get(bench.model.buffer[-1].word, itp.OVF_COUNTER) == 1
+
+    outputs, provider = drain_and_look_up_alias(bench)
+    word = bench.model.overflow[0][ovf_set]
+    assert get(word, itp.VALID) and get(word, itp.OVF_TAG) == itp.ovf_tag_hash(X_PC)
+    assert get(word, itp.OVF_COUNTER) == 1
+    assert outputs["predict_hit"] and outputs["predict_target"] == X_TARGETS[4]
+    assert outputs["predict_confidence"] == 1 and provider == itp.PROVIDER_OVF
+    assert get(bench.model.main_tag[0][main_set], itp.USEFUL) == 0b0001
+
+
+def test_two_words_overflow_replaced_then_tag_appended():
+    print("checking X's overflow word replaced in place as the oldest entry, then dropped by its own tag word")
+    bench = two_word_bench(ovf_counter=1)
+    main_set = itp.main_set_hash(X_PC)
+    ovf_set = itp.ovf_set_hash(X_PC)
+    y_sets = [itp.main_set_hash(pc) for pc in Y_PCS]
+    plan = [(ALIAS_PC, X_TARGETS[4])] * 2 + list(zip(Y_PCS, Y_TARGETS)) + [(X_PC, X_TARGETS[2])]
+    before = two_word_updates(bench, plan)
+    print(f"  buffer before X's update: {[(kind, set_index) for kind, set_index, _ in before]}")
+    assert [(kind, set_index) for kind, set_index, _ in before] == [("overflow", ovf_set)] + [("tag", set_index) for set_index in y_sets]
+    assert get(before[0][2], itp.OVF_COUNTER) == 3
+
+    entries = [(entry.kind, entry.set_index) for entry in bench.model.buffer]
+    print(f"  buffer after X's update: {entries}")
+    assert entries == [("tag", set_index) for set_index in y_sets] + [("tag", main_set)]
+
+    outputs, provider = drain_and_look_up_alias(bench)
+    assert get(bench.model.overflow[0][ovf_set], itp.OVF_COUNTER) == 1
+    assert outputs["predict_hit"] and outputs["predict_target"] == X_TARGETS[4]
+    assert outputs["predict_confidence"] == 1 and provider == itp.PROVIDER_OVF
+    assert get(bench.model.main_tag[0][main_set], itp.USEFUL) == 0b0101
+    useful = [get(bench.model.main_tag[0][set_index], itp.USEFUL) for set_index in y_sets]
+    print(f"  useful bits of Y1 to Y3: {useful}")
+    assert useful == [1, 1, 1]
+
+
+# One-edge rst_n pulse under traffic
+def pulse_traffic(bench, cycles, pulse=None, rst_n=None):
+    """Present a lookup and an update in every cycle, the update naming the newest prediction."""
+    meta = 0
+    for number in range(cycles):
+        inputs = dict(lookup_valid=1, lookup_pc=0x6_0000 + 4 * bench.cycle, update_valid=1,
+                      update_pc=0x6_0000, update_target=0x51_0000_0040, update_meta=meta)
+        if number == pulse:
+            inputs["rst_n"] = 0
+        elif rst_n is not None:
+            inputs["rst_n"] = rst_n
+        outputs = bench.step(**inputs)
+        if outputs["predict_valid"]:
+            meta = outputs["predict_meta"]
+
+
+def test_reset_pulse_under_traffic():
+    for offset in (6, 7, 8):
+        print(f"checking a one-edge rst_n pulse in cycle {offset} with a lookup and an update in every cycle")
+        bench = Bench()
+        bench.start()
+        pulse_traffic(bench, offset + 1, pulse=offset)
+        pulsed = bench.outputs[offset]
+        assert pulsed["lookup_ready"] and pulsed["update_ready"], "nothing taken at the edge that samples the pulse"
+        assert bench.model.queue and bench.model.live_count()
+        pulse_traffic(bench, 258)
+        print(f"  at the end of the walk: {bench.model.live_count()} live checkpoints, {len(bench.model.queue)} queued")
+        assert bench.model.live_count() == 0 and not bench.model.queue
+        pulse_traffic(bench, 11)
+
+        # Nothing taken until the walk ends
+        refused = [outputs["cycle"] for outputs in bench.outputs[offset + 1:]
+                   if not outputs["lookup_ready"] and not outputs["update_ready"]]
+        taken = [outputs["cycle"] for outputs in bench.outputs[offset + 1:]
+                 if outputs["lookup_ready"] or outputs["update_ready"]]
+        print(f"  both ready outputs low in cycles {refused[0]} to {refused[-1]}, taken again from {taken[0]}")
+        assert refused == list(range(offset + 1, offset + 259))
+        assert taken[0] == offset + 259
+        late = [outputs["cycle"] for outputs in bench.outputs[offset + 3:offset + 265] if outputs["predict_valid"]]
+        assert late == []
+
+        # Lookups resume at checkpoint 0
+        first = bench.outputs[offset + 265]
+        assert first["predict_valid"] and first["predict_meta"] & 0x1F == 0
+
+    print("checking that a pulse that no clk edge samples changes nothing")
+    # The model sees rst_n only at edges, so such a pulse arrives as rst_n high at every edge.
+    quiet = Bench()
+    quiet.start()
+    pulse_traffic(quiet, 40)
+    glitched = Bench()
+    glitched.start()
+    pulse_traffic(glitched, 40, rst_n=1)
+    assert glitched.outputs == quiet.outputs
+    assert glitched.model.live_count() == quiet.model.live_count() and len(glitched.model.queue) == len(quiet.model.queue)
