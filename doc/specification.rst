@@ -863,10 +863,12 @@ are made from the registers first. The useful bits then choose the victim
 through three gates, and the spill needs every slot to be useful or at the
 threshold. A late A0 net drives a single input of the patch, so that A0's
 own path is not slowed. ECO B needs the overflow candidate's U1 test, which
-has no register of its own, so it reads A0's net ``_046734_`` (the AND2x4 of
-the candidate compare and its target test, bound by name with the patch's
-``net`` port kind). Sign-off's ``equiv`` and ``rtl`` checks prove that
-binding with the rest of the patch.
+has no net of its own in A0's netlist, so the patch forms it with one NAND2
+from A0's nets ``_032133_`` (the candidate compare) and ``_046488_`` (its
+target test), which A0's spill decision ANDs, bound by name with the patch's
+``net`` port kind. The slot allocation arrives last at the tag decision, so
+it passes one AO222 there. Sign-off's ``equiv`` and ``rtl`` checks prove
+these bindings with the rest of the patch.
 
 Where the two changes meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
