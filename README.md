@@ -136,9 +136,13 @@ The RTL is frozen at 62e6889 (see RTL freeze below).
 
 ## RTL freeze
 
-The RTL was frozen at commit 62e6889, the last commit that changes `rtl/`.
-Later RTL changes need a reason from a report, a review or a failing test,
-named in the commit message. At the freeze:
+The RTL was frozen at commit 62e6889. Later RTL changes need a reason from a
+report, a review or a failing test, named in the commit message. One change
+followed, 6e07c62, for two faults that the directed tests
+`maintenance_two_words`, `core_reset_pulse` and `reg_reset_pulse` show on
+the frozen RTL: the maintenance buffer could give an overflow entry the
+data of a tag word, and the ready outputs and `reg_ack` followed the raw
+reset pins. It synthesizes to 78,493 cells (`flow-21`). At the freeze:
 
 | item | figure | run, commit |
 |---|---|---|
@@ -147,13 +151,25 @@ named in the commit message. At the freeze:
 | standard-cell area | 10,419 um2, 11,736 um2 with scan flip-flops | `flow-6`, f424b2d |
 | cells and area with `AO221` left out | 78,587 cells, 11,783 um2 with scan flip-flops, the same die at 48% | `flow-8`, bb89b5f |
 | outline at 48% | die 285.12 x 178.20 um, core 280.80 x 173.88 um (2.16 um margin) | `flow-6`, f424b2d |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not signed off | `make routed-check` on `flow-19` |
 | coverage | 99.8% of lines, 99.7% of branches | `signoff run --only ...,coverage,mutants`, 62e6889 |
 | mutants | 30 of 30, control 18 of 20 (two survivors, listed below) | `signoff run --only lock,design,bench,mutants`, d1cacec |
 
 ## Known weaknesses
 
 These were found by the runs and by reasoning:
+
+* The first flip-flop of each reset synchronizer also gates the ready
+  outputs, `reg_ack` and the block's acceptance, so that they drop at the
+  first edge that samples the reset low. A sample that goes metastable
+  there has the rest of the cycle to settle before any flip-flop reads it.
+  Sign-off's `crossings` takes the two resets on their written reason
+  (scheme `other`) and does not check that structure; the directed tests
+  `core_reset_pulse` and `reg_reset_pulse` cover the behaviour.
+* The Python model (`model/itp.py`) does not make again a register write
+  that reached the core side after `rst_n` was first sampled low, which
+  the interface's row for `rst_n` alone asks for and the RTL does. Its test
+  of a tag word replaced and then dropped by an overflow word also passes
+  on the model before the repair, which never had the RTL's fault.
 
 * The checkpoint records dominate the cell count. Each live record is
   patched by every table and counter write, and since R13 and R15 it also
