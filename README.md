@@ -167,7 +167,8 @@ These were found by the runs and by reasoning:
   `core_reset_pulse` and `reg_reset_pulse` cover the behaviour.
 * The Python model (`model/itp.py`) does not make again a register write
   that reached the core side after `rst_n` was first sampled low, which
-  the interface's row for `rst_n` alone asks for and the RTL does. Its test
+  the interface's row for `rst_n` alone asks for; the bench was not
+  checked for a test of that case. Its test
   of a tag word replaced and then dropped by an overflow word also passes
   on the model before the repair, which never had the RTL's fault.
 
