@@ -232,25 +232,28 @@ module eco_b_patch (
 
   // U1: correct the choice by sum
   // A slot allocation whose victim would be useful becomes a spill, or
-  // nothing when the overflow candidate is right. Each of A0's decision
-  // nets drives one gate (A0's own logic also reads the slot and spill
-  // allocations) and enters it on the fastest pin. The slot allocation
-  // lies east of the patch and the tag and overflow flip-flops west of it,
-  // so the terms that cross carry x2 and x4 drive. A0's netlist has no net
-  // for the overflow candidate being right, so it is formed from the two
-  // nets that A0's spill decision ANDs for it, _032133_ (the candidate
-  // compare) and _046488_ (its target test), each loaded by one NAND2.
+  // nothing when the overflow candidate is right. The slot allocation
+  // arrives last, so it reaches each changed register through one gate
+  // after a buffer or an inverter: in run eco_b-3 setup missed by 101.7 ps
+  // at SS with two gates between them. It lies east of the patch and the
+  // tag and overflow flip-flops west of it, so the terms that cross carry
+  // x2 and x4 drive. A0's netlist has no net for the overflow candidate
+  // being right, so it is formed from the two nets that A0's spill
+  // decision ANDs for it, _032133_ (the candidate compare) and _046488_
+  // (its target test), each loaded by one NAND2.
   logic slot_alloc;
+  logic slot_alloc_n;
   logic ovf_right;
   logic ovf_right_n;
   logic ovf_spilled;
   logic diverted_spill;
   logic useful_diverted;
-  logic ovf_kept;
-  logic region_kept;
+  logic ovf_kept_n;
+  logic region_kept_n;
   logic all_useful;
 
   BUFx4f_ASAP7_75t_L u_slot_alloc (.A(\d.u_update.stage_slot_alloc_q ), .Y(slot_alloc));
+  INVx2_ASAP7_75t_L u_slot_alloc_n (.A(\d.u_update.stage_slot_alloc_q ), .Y(slot_alloc_n));
   NAND2x1_ASAP7_75t_L u_ovf_right_n (.A(\net._032133_ ), .B(\net._046488_ ), .Y(ovf_right_n));
   INVx1_ASAP7_75t_L u_ovf_right (.A(ovf_right_n), .Y(ovf_right));
 
@@ -259,38 +262,34 @@ module eco_b_patch (
 
   AND2x2_ASAP7_75t_L u_diverted_spill (.A(useful_spill), .B(ovf_right_n), .Y(diverted_spill));
   AND2x2_ASAP7_75t_L u_useful_diverted (.A(all_useful), .B(diverted_spill), .Y(useful_diverted));
-  NAND3x2_ASAP7_75t_L u_ovf_kept (.A(slot_alloc), .B(diverted_spill), .C(ovf_spilled), .Y(ovf_kept));
-  NAND3x1_ASAP7_75t_L u_region_kept (.A(slot_alloc), .B(useful_spill), .C(ovf_right), .Y(region_kept));
+  NAND2x1_ASAP7_75t_L u_ovf_kept_n (.A(diverted_spill), .B(ovf_spilled), .Y(ovf_kept_n));
+  NAND2x1_ASAP7_75t_L u_region_kept_n (.A(useful_spill), .B(ovf_right), .Y(region_kept_n));
 
-  // The tag decision takes the slot allocation through one gate, since
-  // the allocation arrives last: setup missed by 101.7 ps at SS in run
-  // eco_b-3 with the spill's AO21 between them
   AND2x2_ASAP7_75t_L u_slot_alloc_next (.A(slot_alloc), .B(useful_spill_n), .Y(\next.u_update.stage_slot_alloc_q ));
   AO21x2_ASAP7_75t_L u_spill_alloc_next (.A1(slot_alloc), .A2(diverted_spill), .B(\d.u_update.stage_spill_alloc_q ),
     .Y(\next.u_update.stage_spill_alloc_q ));
   AO222x2_ASAP7_75t_L u_tag_changed_next (.A1(slot_alloc), .A2(useful_diverted), .B1(all_useful),
     .B2(\d.u_update.stage_spill_alloc_q ), .C1(\d.u_update.stage_tag_changed_q ), .C2(\d.u_update.stage_tag_changed_q ),
     .Y(\next.u_update.stage_tag_changed_q ));
-  AND2x4_ASAP7_75t_L u_ovf_changed_next (.A(\d.u_update.stage_ovf_changed_q ), .B(ovf_kept),
+  OA21x2_ASAP7_75t_L u_ovf_changed_next (.A1(slot_alloc_n), .A2(ovf_kept_n), .B(\d.u_update.stage_ovf_changed_q ),
     .Y(\next.u_update.stage_ovf_changed_q ));
-  AND2x2_ASAP7_75t_L u_region_alloc_next (.A(\d.u_update.stage_region_alloc_q ), .B(region_kept),
+  OA21x2_ASAP7_75t_L u_region_alloc_next (.A1(slot_alloc_n), .A2(region_kept_n), .B(\d.u_update.stage_region_alloc_q ),
     .Y(\next.u_update.stage_region_alloc_q ));
 
   // U1: take the written slot from the new choice
   // A0's netlist has no name for stage_written_slot_q, so its flip-flops
   // are bound by instance, _137624_ for bit 0 and _137625_ for bit 1.
-  logic take_spare;
-  logic take_spare_n;
+  logic all_valid_n;
   logic [1:0] spare_victim;
 
-  AND2x2_ASAP7_75t_L u_take_spare (.A(slot_alloc), .B(all_valid), .Y(take_spare));
-  NAND2x1_ASAP7_75t_L u_take_spare_n (.A(slot_alloc), .B(all_valid), .Y(take_spare_n));
+  assign all_valid_n = ~all_valid;
+
   OR2x2_ASAP7_75t_L u_spare_victim0 (.A(win[1]), .B(win[3]), .Y(spare_victim[0]));
   OR2x2_ASAP7_75t_L u_spare_victim1 (.A(win[2]), .B(win[3]), .Y(spare_victim[1]));
-  AO22x2_ASAP7_75t_L u_written_slot0 (.A1(take_spare), .A2(spare_victim[0]), .B1(take_spare_n), .B2(\d._137624_ ),
-    .Y(\next._137624_ ));
-  AO22x2_ASAP7_75t_L u_written_slot1 (.A1(take_spare), .A2(spare_victim[1]), .B1(take_spare_n), .B2(\d._137625_ ),
-    .Y(\next._137625_ ));
+  AO332x2_ASAP7_75t_L u_written_slot0 (.A1(slot_alloc), .A2(all_valid), .A3(spare_victim[0]), .B1(\d._137624_ ),
+    .B2(slot_alloc_n), .B3(slot_alloc_n), .C1(\d._137624_ ), .C2(all_valid_n), .Y(\next._137624_ ));
+  AO332x2_ASAP7_75t_L u_written_slot1 (.A1(slot_alloc), .A2(all_valid), .A3(spare_victim[1]), .B1(\d._137625_ ),
+    .B2(slot_alloc_n), .B3(slot_alloc_n), .C1(\d._137625_ ), .C2(all_valid_n), .Y(\next._137625_ ));
 
   // U2: find the buffer entries that take this cycle's tag word
   // This repeats the buffer's own placement, because its select lines are
