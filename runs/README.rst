@@ -124,6 +124,10 @@ eco_a-4         ECO A to GDS,    +5.801      0          +0.928    not run     0 
                 on one slew pin
 eco_b-3         ECO B to GDS     -101.7      -376.9     -0.7      not run     0       not            b992efb
                 on eco_a-4
+flow-20         global route,    not         not        not       not         not     not            6e07c62
+                stopped: reg_    recorded    recorded   recorded  recorded    run     recorded
+                rst_n bound
+                over the limit
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -291,4 +295,8 @@ Records
    ECO A built again with a BUFx6f scan buffer and one hold buffer: slack
    passes, and sign-off fails only on one scan input's slew, 0.3299 ns at
    SS, on a 180 um scan wire.
+
+``flow-20.rst``
+   A0 with the repaired RTL, stopped in global route because the
+   constraints bounded ``reg_rst_n`` over the locked maximum delay.
 
