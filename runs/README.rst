@@ -296,6 +296,10 @@ Records
    passes, and sign-off fails only on one scan input's slew, 0.3299 ns at
    SS, on a 180 um scan wire.
 
+``eco_b-3.rst``
+   ECO B's level on eco_a-4: setup -101.7 ps at SS, slew, and the supply
+   pins of its fillers and patch cells on no net.
+
 ``flow-20.rst``
    A0 with the repaired RTL, stopped in global route because the
    constraints bounded ``reg_rst_n`` over the locked maximum delay.
