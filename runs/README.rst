@@ -128,6 +128,10 @@ flow-20         global route,    not         not        not       not         no
                 stopped: reg_    recorded    recorded   recorded  recorded    run     recorded
                 rst_n bound
                 over the limit
+flow-21         sign-off FAIL,   +4.445      0          +0.985    0           0       14,178         373f60e
+                clocks alone
+                (clock pin
+                slew at TT)
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -304,3 +308,7 @@ Records
    A0 with the repaired RTL, stopped in global route because the
    constraints bounded ``reg_rst_n`` over the locked maximum delay.
 
+``flow-21.rst``
+   A0 with the repaired RTL to GDS: sign-off fails only on the slew of 13
+   clock pins at TT (78.1 ps against 60 ps) on one gated leaf net whose
+   buffer sits 23 um from its flip-flops.
