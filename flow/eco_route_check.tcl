@@ -111,7 +111,12 @@ foreach marker [dict keys $markers] {
   }
   if {[llength $touched_nets] && [llength $held_nets]} {
     dict incr counts touched_held
+    # A supply net keeps its straps and is never routed again, so it is
+    # not released: in run eco_a-5 a released VSS reached the held-wire
+    # check, which found it in neither DEF
     foreach name $held_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net isSpecial]} continue
       dict set clashing $name 1
     }
   } elseif {[llength $touched_nets]} {

@@ -23,35 +23,27 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 
 | level | stepping | state | run, commit |
 |---|---|---|---|
-| `itp` | A0 | **signed off**: SIGNOFF PASS, 28 checks passed, from a clean checkout | `flow-19`, da9d64e ([runs/flow-19.rst](runs/flow-19.rst)); first signed off by `flow-15`, ae4aa72 |
-| `eco_a` | none (ECO A alone) | **built to GDS, not signed off**: SIGNOFF FAIL, 28 passed, failed only `electrical` (one scan input 0.3299 ns at SS against 0.32 ns); setup +5.801 ps at SS, hold +0.928 ps at FF, `frozen`, `equiv`, `rtl`, `lvs`, `drc` and the 400-cell goal (388) pass; every own check passes | `eco_a-4`, b992efb ([runs/eco_a-4.rst](runs/eco_a-4.rst)) |
-| `eco_b` | B0 | **built to GDS, not signed off**: SIGNOFF FAIL, 25 passed, failed `slack` (setup -101.67 ps at SS on 11 update endpoints, hold -0.715 ps at FF), `electrical` (6 pins up to 0.345 ns), `grid` and `ir` (the supply pins of its fillers and patch cells on no net) ([runs/eco_b-3.rst](runs/eco_b-3.rst)); the patched RTL passes bench, coverage and mutants, and the patch passes `rtl` and `equiv` | `eco_b-3`, level at b992efb on `eco_a-4` |
+| `itp` | A0 | **built to GDS, not signed off**: SIGNOFF FAIL, 27 checks passed, failed only `clocks` (13 clock pins at 78.1 ps at TT against 60 ps, on one gated leaf net); setup +4.445 ps at SS, hold +0.985 ps at FF, IR drop 0.941% and 1.228% against 1.25%; every own check passes | `flow-21`, 373f60e ([runs/flow-21.rst](runs/flow-21.rst)) |
+ECO_ROWS
+A0 and B0 were laid out again for two RTL repairs (6e07c62): the
+maintenance buffer could give an overflow entry the data of a tag word,
+and the ready outputs and `reg_ack` followed the raw reset pins. Run
+`flow-21` routed A0 clean and its sign-off run failed only `clocks`
+(summary in [runs/flow-21-signoff.txt](runs/flow-21-signoff.txt), figures
+in [runs/signoff.csv](runs/signoff.csv)): the tree left the BUFx12 of one
+gated leaf net 23 um from its 13 flip-flops, and those clock pins read
+78.1 ps at TT against 60 ps. No step after the tree moves a leaf buffer,
+so it needs a new tree; the row `itp*:clocks:slew/*/TT` of
+`signoff/pending` lists it for every level, since the ECO levels keep A0's
+tree. Setup is +4.445 ps at SS and hold +0.985 ps at FF, and every own
+check of `make signoff` passed. Detailed route took 1 h 13 min on 12
+threads. `flow-21` kept the placement of `flow-20`, because the placement
+stage's inputs do not name the constraints, and `flow-20` placed with
+`reg_rst_n` bounded at 5,000 ps instead of the committed 1,176 ps; a clean
+build places again, so its layout need not match `flow-21`'s. The
+signed-off A0 of `flow-19` (da9d64e, SIGNOFF PASS) has the two RTL faults.
 
-A0 was rebuilt from a clean checkout with an empty build folder in run
-`flow-19`, whose whole sign-off run ended **SIGNOFF PASS** (setup +8.543 ps
-at SS, hold +0.898 ps at FF; summary in
-[runs/flow-19-signoff.txt](runs/flow-19-signoff.txt), figures in
-[runs/signoff.csv](runs/signoff.csv)). Detailed route took 1 h 25 min on 12
-threads, and the stages 3 h 21 min in all. The run needed two `make
-signoff` commands, because the first stopped in global route and the hook
-was fixed before the second (da9d64e); the commits after it change no
-stage input. Every own check passed on it and each bad-input case failed
-as it must, except that `make fourstate` could not run its pytest step on
-the new machine until pytest was installed; it passed then, on the same
-build.
-
-B0 is not signed off. ECO A now forms its training terms at U2 from the
-stage copy of the overflow candidate, so no patch cell loads A0's late U1
-nets. Its level (run `eco_a-4`, [runs/eco_a-4.rst](runs/eco_a-4.rst)) adds
-388 cells, routes the touched nets in two rounds with 94,742 held wires
-unchanged (62 min in all, 22.8 GB at most), and its sign-off run passes
-every check but `electrical`: one new flip-flop's scan input reads 0.3299 ns
-at SS against 0.32 ns, at the end of a 180 um scan wire. ECO B's level was
-built on it (run `eco_b-3`) and misses setup by 101.7 ps at SS, because its
-correction passes three cells after A0's late slot allocation
-([runs/eco_b-2.rst](runs/eco_b-2.rst) gives the path). Release 1.0 goes out
-under the rule for a missed level: A0 signed off, `eco_a` and B0 built to
-GDS and not signed off, with the misses in `signoff/pending`.
+ECO_TEXT
 
 ### Release 1.0
 
