@@ -34,7 +34,8 @@ SYNTH_INPUTS := $(RTL_FILES) constraints/itp.func.sdc flow/config.mk $(if $(CHEC
 	DONT_USE_CELLS="$(DONT_USE_CELLS)"
 FLOORPLAN_INPUTS := $(RESULTS)/1_2_yosys.v constraints/itp.func.sdc flow/config.mk flow/rc.tcl \
 	flow/floorplan_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
-PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/rc.tcl flow/pins.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb constraints/itp.func.sdc flow/config.mk flow/rc.tcl flow/pins.tcl \
+	flow/scan_stitch.tcl flow/detail_place.tcl
 
 .PHONY: synth floorplan global-place place flow-check ci-flow place-report place-image flow-test flow-clean FORCE
 
