@@ -125,13 +125,20 @@ eco_a-4         ECO A to GDS,    +5.801      0          +0.928    not run     0 
 eco_b-3         ECO B to GDS     -101.7      -376.9     -0.7      not run     0       not            b992efb
                 on eco_a-4
 flow-20         global route,    not         not        not       not         not     not            6e07c62
-                stopped: reg_    recorded    recorded   recorded  recorded    run     recorded
-                rst_n bound
-                over the limit
+                stopped: reset   recorded    recorded   recorded  recorded    run     recorded
+                bound over the
+                limit
 flow-21         sign-off FAIL,   +4.445      0          +0.985    0           0       14,178         373f60e
                 clocks alone
                 (clock pin
                 slew at TT)
+eco_a-5         ECO A to GDS,    +6.532      0          -0.25     not run     0       14,224         373f60e
+                sign-off FAIL                                                                        +e493b18
+                on one A0 hold
+                path
+eco_b-4         edit of ECO B    -195.9      not        not       not run     not     not            e493b18
+                on eco_a-5,                  recorded   recorded              run     recorded
+                not routed
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -312,3 +319,12 @@ Records
    A0 with the repaired RTL to GDS: sign-off fails only on the slew of 13
    clock pins at TT (78.1 ps against 60 ps) on one gated leaf net whose
    buffer sits 23 um from its flip-flops.
+
+``eco_a-5.rst``
+   ECO A on A0 of flow-21: 379 cells, scan slew met, sign-off fails on one
+   A0 hold path at FF by 0.25 ps; one step finished by hand after the
+   route check released VSS.
+
+``eco_b-4.rst``
+   ECO B's edit on eco_a-5: setup -195.9 ps at SS on placement estimates,
+   so the level was not routed.

@@ -24,8 +24,10 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 | level | stepping | state | run, commit |
 |---|---|---|---|
 | `itp` | A0 | **built to GDS, not signed off**: SIGNOFF FAIL, 27 checks passed, failed only `clocks` (13 clock pins at 78.1 ps at TT against 60 ps, on one gated leaf net); setup +4.445 ps at SS, hold +0.985 ps at FF, IR drop 0.941% and 1.228% against 1.25%; every own check passes | `flow-21`, 373f60e ([runs/flow-21.rst](runs/flow-21.rst)) |
-ECO_ROWS
-A0 and B0 were laid out again for two RTL repairs (6e07c62): the
+| `eco_a` | none (ECO A alone) | **built to GDS, not signed off**: SIGNOFF FAIL on `slack` (hold -0.25 ps at FF on A0's path from `u_select.l5_record[178]`, +0.985 ps in A0), with A0's clock pin slew open; setup, `electrical`, `grid`, `ir`, `frozen` and `equiv` pass; 379 new cells; every own check passes; one step of the level was run by hand (see its record) | `eco_a-5` on `flow-21` ([runs/eco_a-5.rst](runs/eco_a-5.rst)) |
+| `eco_b` | B0 | **not built on the repaired A0**: the edit on `eco_a-5` reads setup -195.9 ps at SS on placement estimates ([runs/eco_b-4.rst](runs/eco_b-4.rst)), so it was not routed; the patch (362 cells) passes `equiv` and `rtl` on the spliced netlists, and the patched RTL passes its bench | `eco_b-4`, e493b18 |
+
+A0 was laid out again, and ECO A built on it, for two RTL repairs (6e07c62): the
 maintenance buffer could give an overflow entry the data of a tag word,
 and the ready outputs and `reg_ack` followed the raw reset pins. Run
 `flow-21` routed A0 clean and its sign-off run failed only `clocks`
@@ -38,57 +40,58 @@ so it needs a new tree; the row `itp*:clocks:slew/*/TT` of
 tree. Setup is +4.445 ps at SS and hold +0.985 ps at FF, and every own
 check of `make signoff` passed. Detailed route took 1 h 13 min on 12
 threads. `flow-21` kept the placement of `flow-20`, because the placement
-stage's inputs do not name the constraints, and `flow-20` placed with
+stage's inputs did not name the constraints (they do since 44e126d), and
+`flow-20` placed with
 `reg_rst_n` bounded at 5,000 ps instead of the committed 1,176 ps; a clean
 build places again, so its layout need not match `flow-21`'s. The
 signed-off A0 of `flow-19` (da9d64e, SIGNOFF PASS) has the two RTL faults.
 
-ECO_TEXT
+ECO A's level on `flow-21` (run `eco_a-5`) adds 379 cells and routes the
+touched nets in two rounds with 95,236 held wires unchanged. Its scan
+wires are now buffered every 90 um, and `electrical`, `grid` and `ir`
+pass; sign-off fails only on one hold path of A0 at FF, by 0.25 ps, and
+on A0's clock pin slew. The level stopped once at the held-wire check,
+because its route check had released the supply net VSS to a second round;
+that step was finished by hand and the check fixed after (e493b18), so
+`make level-eco_a` builds the level again and has not been run since. B0
+is not built: ECO B's edit loses 162 to 341 ps of setup on every changed U1
+register on placement estimates, although its correction now passes one
+gate after the slot allocation. The levels were built one at a time, not
+by one `make signoff`.
 
 ### Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which adds this section. No single
-clean-checkout `make signoff` passed at every level, so it goes out under
-the rule for a missed level, from the best routed databases:
-
-* A0 (`itp`): signed off, run `flow-19` at da9d64e, every own check passed.
-* `eco_a` (ECO A alone, not a stepping): built to GDS at b992efb, not
-  signed off (run `eco_a-4`, one scan input over the slew limit).
-* B0 (`eco_b`): built to GDS at b992efb on `eco_a-4`, not signed off (run
-  `eco_b-3`: setup, hold, slew, grid and IR misses).
-
-`make handoff-a0` and `make handoff-b0` ran on these builds and wrote 14
-files each into `build/handoff` (not committed); B0's views carry its
-failing sign-off report. The misses stand in `signoff/pending`
-(`eco_levels`). The levels were built one at a time in this work, not by
-one `make signoff`, whose wall time over all levels was not measured.
+Release 1.0 is the commit tagged `v1.0` (68ffaac): A0 of `flow-19`,
+signed off, with ECO A and B0 built and not signed off. Its RTL has the
+two faults repaired at 6e07c62, so its databases are superseded by the
+levels above, none of which is signed off yet. No release has been made
+of the repaired design.
 
 ### Open work
 
 The open items stand in [signoff/pending](signoff/pending), each with its
 best figure and cause:
 
-* `clk` skew 190.0 ps at SS against 150 ps, after three attempts (the tree
-  builder's macro clustering, delaying the tree's early branches, and
-  clock nets kept on M4 to M7 at global route, which the router did not
-  follow).
-* 5,068 hold buffers against 2,900, and the macro branch 33.2 ps ahead at
-  FF against the plan's 40 to 60 ps (inside `make tree-check`'s 30 to
-  70 ps). The branch wins its lead back at FF with SLVT buffers, which
-  puts it 87 ps ahead at SS and took 1,335 more hold buffers.
-* Detailed route peaks at 44.0 GB against 32 GB; its cause is not found.
-* The loss of setup from global route to extraction (52 ps on the macro
-  write-data pins in `flow-19`) is not traced to its nets.
-* ECO A's level (run `eco_a-4`): one scan input over the slew limit by
-  9.9 ps at SS. The stitch must cut the last new flip-flop into a chain
-  near it, or buffer the wire half way; one more build of the level.
-* ECO B's level (run `eco_b-3`): setup -101.7 ps at SS on
-  `stage_tag_changed_q` and ten more update endpoints. The correction must
-  pass one cell after A0's slot allocation (an AO222 for the tag decision,
-  and the slot allocation remade from its own inputs with a stronger
-  cell), six pins are up to 25 ps over the slew limit, and the edit
-  must add the supply rules before its `global_connect`, since ECO A's
-  final database seems not to carry them (grid and ir fail in `eco_b-3`).
+* Clock pin slew at TT: 13 pins at 78.1 ps against 60 ps on one gated
+  leaf net of A0 (`flow-21`), kept by both ECO levels. It needs a new tree
+  with the leaf buffer at its flip-flops, and a tree check that fails on a
+  clock pin over 60 ps at TT before route.
+* `clk` skew 207.7 ps at SS against 150 ps (190.0 ps in `flow-19`), after
+  three attempts (the tree builder's macro clustering, delaying the tree's
+  early branches, and clock nets kept on M4 to M7 at global route, which
+  the router did not follow).
+* 5,641 hold buffers against 2,900. The macro branch is 41.7 ps ahead at
+  FF, within the plan's 40 to 60 ps, and 98.4 ps ahead at SS.
+* Detailed route peaks at 44.2 GB against 32 GB; its cause is not found.
+* The loss of setup from global route to extraction (-38.2 ps at global
+  route to -48.6 ps after route on the macro write-data pins in
+  `flow-21`, before the swaps) is not traced to its nets.
+* ECO A's level (`eco_a-5`): hold -0.25 ps at FF on A0's path from
+  `u_select.l5_record[178]`, which the level's Vt step cannot repair
+  without a buffer, and one more build to run the fixed route check.
+* ECO B (B0): setup on its changed U1 registers, -195.9 ps at SS on the
+  edit's estimates (`eco_b-4`); its paths have not been read. B0 is not
+  built on the repaired A0.
 
 The fixes made before detailed route, since no repair with buffers can
 follow it on this block (run `flow-10`): copies of leaf clock buffers for
@@ -99,32 +102,33 @@ route, only threshold-voltage swaps and M8 and M9 straps, which move no
 wire. The block is one flat level, so its sign-off timing is already flat
 timing.
 
-The RTL is frozen at 62e6889 (see RTL freeze below).
+The RTL was frozen at 62e6889 and changed once after, at 6e07c62 (see RTL
+freeze below).
 
 | target | requirement | A0 measured | B0 measured | run, commit |
 |---|---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +8.543 ps at SS, met at every corner in both modes, after 63 threshold-voltage swaps on the routed design; -20.9 ps on 11 macro write-data pins at global route | -101.7 ps at SS on 11 update endpoints (extracted, after the level's Vt step, `eco_b-3`, b992efb) | whole sign-off run on `flow-19`, da9d64e |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.8 ps of their mean at SS | not measured: B0 not signed off | the same run |
-| hold | SS and FF, 8 ps uncertainty | +0.898 ps at FF, +10.0 ps at SS, met at TT and in mode shift; 5,068 hold buffers | -0.7 ps at FF on one endpoint (the same report) | the same run; `make tree-check` on `flow-19` |
-| slew | the Liberty limit, 0.32 ns | none over: 0.3172 ns at worst at SS, 0.2883 ns at TT, 0.2776 ns at FF | not measured: B0 not signed off | the same run |
-| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | not measured: B0 not signed off | the same run |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | not measured: B0 not signed off | the same run |
-| history push and restore | one cycle | one cycle, compared every cycle by the testbench | not measured: B0 not signed off | the same run |
-| checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | not measured: B0 not signed off | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,587 synthesized without AO221 (78,571 and 71,092 by sign-off's counts, the second with buffers and ties aside); 76,831 with it | not measured: B0 not signed off | `flow-14`, eafebcc (the same netlist as `flow-8`, `flow-9` and `flow-15`); `flow-6`; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 53% routed (25,835 um2, `flow-19`) | not measured: B0 not signed off | `flow-14`; detailed route of `flow-15`, 3e22518 |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not signed off | `make routed-check` on `flow-19` |
-| pins | north, south and west, none east | every pin on its side | not measured: B0 not signed off | the same check |
-| SLVT share | at most 28% of cells | 5,382 of 95,230 (5.7%) after the swaps | not measured: B0 not signed off | `make vt-mix` on `flow-19` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not measured: B0 not signed off | `make routed-check` on `flow-19` |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not measured: B0 not signed off | `make fourstate` on `flow-19`'s build, after pytest was installed |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not measured: B0 not signed off | `make scan-sim scan-sim-test` in `flow-19`'s `make signoff` |
-| coverage and mutants | sign-off bars | 99.758% of lines, 99.684% of branches; 30 of 30, control 18 of 20 | RTL of `eco_b`: 99.765% of lines, 99.709% of branches; 30 of 30, control 18 of 20 | whole sign-off run on `flow-19`, da9d64e; `make function-eco-b` at 24bcff0 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 33.2 ps ahead at FF (87.0 ps at SS), 11.8 ps apart at FF; `clk` skew 142.6 ps at FF, 190.0 ps at SS (listed in `signoff/pending`); registers on port paths within 45.7 ps of each other at SS; clock pin slew 45.2 ps at TT, none over 60 ps | not measured: B0 not signed off | `make tree-check` on `flow-19`; whole sign-off run on `flow-19`, da9d64e |
-| detailed route, DRC, LVS | sign-off | no router violation after 7 passes (1 h 25 min on 12 threads, 44.0 GB, `flow-19`); routing, DRC (258 rules) and LVS (no short, no open) pass | not measured: B0 not signed off | whole sign-off run on `flow-19`, da9d64e |
-| IR drop | 2% | 0.940% on VDD, 1.228% on VSS | not measured: B0 not signed off | whole sign-off run on `flow-19`, da9d64e |
-| power | reported | 140.2 mW at the signed-off period, TT, workload run | not measured: B0 not signed off | whole sign-off run on `flow-19`, da9d64e |
-| antennas | sign-off | N/A: the kit has no antenna rules | not measured: B0 not signed off | the same run |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +4.445 ps at SS, met at every corner in both modes, after 72 threshold-voltage swaps on the routed design; -38.2 ps on 9 macro write-data pins at global route | -195.9 ps at SS on placement estimates after ECO B's edit on `eco_a-5`, not routed | whole sign-off run on `flow-21`, 373f60e; `eco_b-4`, e493b18 |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.3 ps of their mean at SS | not measured: B0 not built on the repaired A0 | the same run |
+| hold | SS and FF, 8 ps uncertainty | +0.985 ps at FF, +13.3 ps at SS, met at TT and in mode shift; 5,641 hold buffers | not measured: B0 not built on the repaired A0 | the same run; `make tree-check` on `flow-21` |
+| slew | the Liberty limit, 0.32 ns | none over: 0.2803 ns at worst at SS, 0.259 ns at TT, 0.2584 ns at FF | not measured: B0 not built on the repaired A0 | the same run |
+| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | not measured: B0 not built on the repaired A0 | the same run |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | not measured: B0 not built on the repaired A0 | the same run |
+| history push and restore | one cycle | one cycle, compared every cycle by the testbench | not measured: B0 not built on the repaired A0 | the same run |
+| checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | 16 (the same RTL parameter) | `runs/synthesis_sizing.rst`, e67da0c |
+| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,493 synthesized (78,477 and 70,911 by sign-off's counts, the second with buffers and ties aside) | not measured: B0 not built on the repaired A0 | `flow-21`, 373f60e; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 53% routed | not measured: B0 not built on the repaired A0 | `flow-21`, 373f60e |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not built on the repaired A0 | `make routed-check` on `flow-21` |
+| pins | north, south and west, none east | every pin on its side | not measured: B0 not built on the repaired A0 | the same check |
+| SLVT share | at most 28% of cells | 4,252 of 95,742 (4.4%) after the swaps | not measured: B0 not built on the repaired A0 | `make vt-mix` on `flow-21` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not measured: B0 not built on the repaired A0 | `make scan-sim` on `flow-21` |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not measured: B0 not built on the repaired A0 | `make fourstate` in `flow-21`'s `make signoff` |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not measured: B0 not built on the repaired A0 | `make scan-sim scan-sim-test` in `flow-21`'s `make signoff` |
+| coverage and mutants | sign-off bars | 100% of lines, 100% of branches; 30 of 30, control 18 of 20 | RTL of `eco_b`: its bench passes; coverage and mutants not run on it in this session | whole sign-off run on `flow-21`, 373f60e; `make ci-function` at a96d009 |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 41.7 ps ahead at FF (98.4 ps at SS), 11.2 ps apart at FF; `clk` skew 148.8 ps at FF, 207.7 ps at SS, and clock pin slew 78.1 ps at TT on 13 pins of one leaf net against 60 ps (both listed in `signoff/pending`); registers on port paths within 45.5 ps of their mean at SS | not measured: B0 not built on the repaired A0 | `make tree-check` on `flow-21`; whole sign-off run on `flow-21`, 373f60e |
+| detailed route, DRC, LVS | sign-off | no router violation (1 h 13 min on 12 threads, 44.2 GB, `flow-21`); routing, DRC (258 rules) and LVS (no short, no open) pass | not measured: B0 not built on the repaired A0 | whole sign-off run on `flow-21`, 373f60e |
+| IR drop | 1.25% per rail for the block, from its M9 feed points; 0.75% for the parent's grid (2% in all) | 0.941% on VDD, 1.228% on VSS | not measured: B0 not built on the repaired A0 | whole sign-off run on `flow-21`, 373f60e |
+| power | reported | 141.0 mW at the period, TT, workload run | not measured: B0 not built on the repaired A0 | whole sign-off run on `flow-21`, 373f60e |
+| antennas | sign-off | N/A: the kit has no antenna rules | not measured: B0 not built on the repaired A0 | the same run |
 
 ## RTL freeze
 
@@ -160,8 +164,7 @@ These were found by the runs and by reasoning:
 * The Python model (`model/itp.py`) does not make again a register write
   that reached the core side after `rst_n` was first sampled low, which
   the interface's row for `rst_n` alone asks for; the bench was not
-  checked for a test of that case. Its test
-  of a tag word replaced and then dropped by an overflow word also passes
+  checked for a test of that case. Its test of a tag word replaced and then dropped by an overflow word also passes
   on the model before the repair, which never had the RTL's fault.
 
 * The checkpoint records dominate the cell count. Each live record is
