@@ -10,8 +10,10 @@ database, GDS, netlist, abstract LEF, a Liberty model and SPEF for each
 corner (each model written in a session of its own, from an SDC without
 driving cells), the SDC of each mode, the pin order (``itp_pins.csv``:
 each pin's edge, order, layer and position), and the level's sign-off
-report and records, with a manifest of checksums. A0's views come from run
-``flow-19`` (``make handoff-a0``, 14 files). The kit has one set of RC
+report and records, with a manifest of checksums. Each stepping's views
+come from the final database of its level in the build that runs the
+hand-off; the README's status table names the run that made each level's
+database and its sign-off state. The kit has one set of RC
 rules, so the two corners' SPEF files are the same extraction. The port list and the transfer rules are in :doc:`interface`.
 
 The macros' Liberty views are typical only, so every slack on a path into
@@ -30,8 +32,7 @@ synchronized inside the block, so you need no synchronizer of your own. Each
 pin reaches only the first stage of its synchronizer, and no reset pin reaches
 an output through logic, so the block's timing views have no path from a
 reset pin to an output. Both are timed as asynchronous resets, without a hold
-check. The maximum delay is one core period (1,176 ps) for ``rst_n`` and one
-``reg_clk`` period (5,000 ps) for ``reg_rst_n``. The ready outputs and
+check. The maximum delay is one core period (1,176 ps) for both. The ready outputs and
 ``reg_ack`` are low from the first edge of their own clock that samples their
 reset low, as :doc:`interface`, Resets, gives.
 
@@ -83,8 +84,9 @@ cell, macro or wire on M1 to M4 there. You may route over it on M5 and above.
 Steppings
 ---------
 
-Two steppings are delivered. A0 is the design signed off by run
-``flow-19`` (first by ``flow-15``). B0 adds ECO A (the overflow preference counter) and ECO B
+Two steppings are delivered. A0 is the level ``flow`` and B0 the level
+``eco_b``; the README's status table gives the run that made each and
+whether it is signed off. B0 adds ECO A (the overflow preference counter) and ECO B
 (useful slots never replaced), described in :doc:`specification`,
 Steppings. Both have the same ports, pin order, clocks, resets, timing
 budgets, outline, keep-out and power feed, so one parent floorplan serves
@@ -94,11 +96,10 @@ lookups return and in the way some updates train the tables, as
 routed database, with macros, clock tree, pins and the rest of the
 placement unchanged.
 
-B0 is built to GDS but not signed off: ECO B misses setup at SS on A0's
-update endpoints and the slew limit on a few pins (see the README's status
-table and ``signoff/pending``). ``make handoff-b0`` writes its views from
-that level's final database and its failing sign-off report, so B0's
-timing views describe a block that does not meet 850 MHz at SS; they serve
-the parent's floorplan and integration checks, not its timing sign-off.
+``make handoff-b0`` writes B0's views from that level's final database and
+its sign-off report, whether it passes or fails; where the status table
+shows a level not signed off, its timing views describe a block that has
+not met sign-off and serve the parent's floorplan and integration checks,
+not its timing sign-off.
 The intermediate level ``eco_a`` (ECO A alone) is not a stepping and is not
 handed off.

@@ -996,8 +996,8 @@ The port budgets count from the mean clock arrival at the registers:
    * - ``rst_n``, ``reg_rst_n``
      - south, west
      - none, asynchronous
-     - one period of their own clock (1,176 ps, 5,000 ps) to the first
-       synchronizer stage, without a hold check
+     - 1,176 ps for both, to the first synchronizer stage, without a hold
+       check
 
 Every port is a single flip-flop away from the pins: inputs are captured and
 outputs are driven by flip-flops beside the pins. ``lookup_ready``,
