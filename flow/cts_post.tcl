@@ -129,6 +129,7 @@ proc clone_groups {buffer groups prefix} {
 }
 set ::clone_count 0
 set ::mixed_nets 0
+set ::leaf_moves 0
 foreach net $leaf_candidates {
   set driver [$net getFirstOutput]
   set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
@@ -144,6 +145,19 @@ foreach net $leaf_candidates {
   if {[llength $other_loads] == 0} {
     set groups [leaf_groups $loads $::leaf_limit]
     if {[llength $groups] < 2} {
+      # A leaf that needs no copy still goes to its flip-flops when the
+      # tree left it more than half the limit away: in run flow-21 one
+      # BUFx12 sat 23 um west of its 13 flip-flops, detailed route took
+      # the net over 15 fF of wire, and the flip-flops saw 78.1 ps of clock
+      # slew at TT against 60 ps
+      lassign [load_box $loads] x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2.0}]
+      set y [expr {($y0 + $y1) / 2.0}]
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if {abs($driver_x / $::itp_micron - $x) + abs($driver_y / $::itp_micron - $y) > $::leaf_limit / 2} {
+        [$driver getInst] setLocation [expr {int($x * $::itp_micron)}] [expr {int($y * $::itp_micron)}]
+        incr ::leaf_moves
+      }
       continue
     }
     incr ::leaf_nets
@@ -164,6 +178,7 @@ foreach net $leaf_candidates {
   }
 }
 puts "cts: $::leaf_clones copies of $::leaf_nets leaf buffers whose loads spread over $::leaf_limit um and of $::mixed_nets buffers that drive both"
+puts "cts: $::leaf_moves leaf buffers moved to the middle of their flip-flops"
 
 # Repeat the clock nets that span too far for one driver. The tree builder
 # left one level of each checkpoint entry's gated clock driving 12 to 20
