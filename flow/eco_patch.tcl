@@ -508,8 +508,53 @@ if {$step eq "edit"} {
   foreach inst $new_cells {
     dict set target [$inst getName] [list $centre_x $centre_y]
   }
+
+  # Hold chosen cells in place instead of relaxing them. ITP_ECO_HOLD lists
+  # the rules, and the level's settings in make/eco.mk choose them:
+  #   flops  each new gate that drives a replaced D pin sits at its
+  #          flip-flop, where the last wire of A0's path ends; drawn to the
+  #          patch's middle with the rest, ECO B's gates of run eco_b-4 sat
+  #          25 to 55 um from their flip-flops and their A0 drivers
+  #   taps   each new buffer or inverter that reads a net of the start
+  #          sits at that net's driver, so that an A0 gate or flip-flop on
+  #          a late path drives one short wire to it; in trials of ECO B,
+  #          _046311_ (an OR5x1) drove two patch gates 30 um away and
+  #          arrived 161 ps later, and inverters on the QN of the working
+  #          record's way bits, placed 30 um away, slowed every A0 path
+  #          from those flip-flops
+  set hold_rules [expr {[info exists ::env(ITP_ECO_HOLD)] ? $::env(ITP_ECO_HOLD) : ""}]
+  foreach rule $hold_rules {
+    if {$rule ni {flops taps}} {
+      error "eco: hold rule $rule is not known"
+    }
+  }
+  set pinned [dict create]
+  if {"flops" in $hold_rules} {
+    foreach pair $replaced {
+      lassign $pair flop bit
+      set driver [[dict get $net_of $bit] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![dict exists $is_new [$inst getName]] || [is_register $inst]} continue
+      if {[dict exists $pinned [$inst getName]]} continue
+      dict set pinned [$inst getName] 1
+      dict set target [$inst getName] [centre $flop]
+    }
+  }
+  if {"taps" in $hold_rules} {
+    foreach inst $new_cells {
+      set master_name [[$inst getMaster] getName]
+      if {!([string match BUF* $master_name] || [string match INV* $master_name]) || [dict exists $pinned [$inst getName]]} continue
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $is_new [[$driver getInst] getName]]} continue
+      dict set pinned [$inst getName] 1
+      dict set target [$inst getName] [centre [$driver getInst]]
+    }
+  }
+  puts "eco: [dict size $pinned] new cells held in place by the rules '$hold_rules'"
   for {set round 0} {$round < 20} {incr round} {
     foreach inst $new_cells {
+      if {[dict exists $pinned [$inst getName]]} continue
       set points [dict get $anchors [$inst getName]]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

@@ -234,8 +234,12 @@ for {set round 0} {$round < 6} {incr round} {
   dict for {name item} $short {
     lassign $item from slack pin
     puts [format "grt: hold %.1f ps from %s to %s, one more delay buffer" $slack $from $name]
+    # Place the buffer at the pin, not at its cell's origin: a macro's
+    # origin is its south-west corner, and in run flow-22 the buffers of
+    # u_tag_way1's write-data pins sat 35 um from their pins, whose two
+    # routed wires of about 60 fF each left wd_in[50] 495.5 ps short at SS
     set iterm [sta::sta_to_db_pin $pin]
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$iterm getAvgXY] found x y
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] hold_grt_$hold_delays]
     set net [odb::dbNet_create $block hold_grt_${hold_delays}_out]
     [$inst findITerm A] connect [$iterm getNet]

@@ -40,6 +40,14 @@ ECO_PARASITICS ?= spef
 ECO_SPEF ?= $(basename $(ECO_START)).spef
 ECO_START_SDC ?= $(basename $(ECO_START)).sdc
 ECO_CORES ?= 4
+# Cells that the edit holds in place (flow/eco_patch.tcl): ECO B's gates at
+# the flip-flops whose D pins they drive and its buffers at the A0 drivers
+# that they tap. ECO A's cells all relax to their nets, as when it met
+# timing in run eco_a-5; holding its D-pin gates at their flip-flops read
+# 9 ps worse on placement estimates in a trial.
+ECO_HOLD_eco_a :=
+ECO_HOLD_eco_b := flops taps
+ECO_HOLD ?= $(ECO_HOLD_$(ECO_LEVEL))
 ECO_RESULTS = $(ECO_WORK)/results/asap7/itp/$(ECO_LEVEL)
 ECO_LOGS = $(ECO_WORK)/logs/asap7/itp/$(ECO_LEVEL)
 
@@ -88,6 +96,7 @@ ifeq ($(ECO_PARASITICS),extract)
 endif
 	@echo "eco: editing $(ECO_START) for $(ECO_LEVEL)"
 	ITP_ECO_STEP=edit ITP_ECO_START=$(abspath $(ECO_START)) ITP_ECO_PATCH=$(abspath $(ECO_RESULTS))/patch/patch.tcl \
+		ITP_ECO_HOLD="$(ECO_HOLD)" \
 		ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) ITP_ECO_PARASITICS=$(ECO_EDIT_PARASITICS) \
 		ITP_ECO_SPEF=$(abspath $(ECO_EDIT_SPEF)) ITP_ECO_DEF=$(if $(filter spef,$(ECO_EDIT_PARASITICS)),1,0) \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_1_edit

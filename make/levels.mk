@@ -15,9 +15,9 @@ level-eco_a: $(call LEVEL_RESULTS,eco_a)/6_final.gds
 level-eco_b: $(call LEVEL_RESULTS,eco_b)/6_final.gds
 
 $(STAMPS)/eco_a: $(LEVEL_START_eco_a) FORCE
-	@python3 flow/stamp.py $@ $(RESULTS)/6_final.odb eco/eco_a/patch.v $(ECO_ENGINE)
+	@python3 flow/stamp.py $@ $(RESULTS)/6_final.odb eco/eco_a/patch.v $(ECO_ENGINE) ECO_HOLD="$(ECO_HOLD_eco_a)"
 $(STAMPS)/eco_b: $(LEVEL_START_eco_b) FORCE
-	@python3 flow/stamp.py $@ $(call LEVEL_RESULTS,eco_a)/6_final.odb eco/eco_b/patch.v $(ECO_ENGINE)
+	@python3 flow/stamp.py $@ $(call LEVEL_RESULTS,eco_a)/6_final.odb eco/eco_b/patch.v $(ECO_ENGINE) ECO_HOLD="$(ECO_HOLD_eco_b)"
 
 # Edit, route the touched nets with the rest held, swap threshold voltages
 # off the clock network, then the final report and GDS

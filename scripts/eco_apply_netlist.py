@@ -145,6 +145,10 @@ def main():
             net_of[net_bit] = name
         elif kind == "net":
             name = target if bit == "" else f"{target}[{bit}]"
+            # A name that is not a plain identifier, such as a net named
+            # after its RTL signal, is written escaped
+            if not re.fullmatch(r"[A-Za-z_]\w*", name):
+                name = "\\" + name
             if name not in pin_count or name in ports:
                 sys.exit(f"eco-apply: no internal net {name} in the netlist")
             net_of[net_bit] = name

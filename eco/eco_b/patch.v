@@ -14,19 +14,26 @@ module eco_b_patch (
   input  logic [3:0] \qn.u_update.g_counter_table[2].g_counter_slot[1].counter ,
   input  logic [3:0] \qn.u_update.g_counter_table[2].g_counter_slot[2].counter ,
   input  logic [3:0] \qn.u_update.g_counter_table[2].g_counter_slot[3].counter ,
-  input  logic \q.u_update.work_record_q[282] ,
-  input  logic \q.u_update.work_record_q[284] ,
+  input  logic \qn.u_update.work_record_q[282] ,
+  input  logic \qn.u_update.work_record_q[284] ,
   input  logic \qn.u_update.work_record_q[285] ,
   input  logic \qn.u_update.work_record_q[286] ,
 
-  // U1 decisions of the start netlist
-  input  logic \d.u_update.stage_slot_alloc_q ,
-  input  logic \d.u_update.stage_spill_alloc_q ,
-  input  logic \d.u_update.stage_tag_changed_q ,
-  input  logic \d.u_update.stage_ovf_changed_q ,
-  input  logic \d.u_update.stage_region_alloc_q ,
+  // U1 terms of the start netlist
+  input  logic \net._046465_ ,
+  input  logic \net._046312_ ,
+  input  logic \net._032391_ ,
+  input  logic \net._032446_ ,
+  input  logic \net._046311_ ,
   input  logic \net._032133_ ,
   input  logic \net._046488_ ,
+  input  logic \net._046511_ ,
+  input  logic \net._046515_ ,
+  input  logic \net._046507_ ,
+  input  logic \net._046510_ ,
+  input  logic \net.u_update.useful_set ,
+  input  logic \net.u_update.way_alloc ,
+  input  logic \qn.u_update.work_region_hit_q ,
   input  logic \d.u_update.stage_spill_way_q ,
   input  logic [20:13] \d.u_update.stage_entry_q ,
   input  logic \d._137624_ ,
@@ -114,6 +121,9 @@ module eco_b_patch (
   logic alloc_ovf;
   logic stage_slot_alloc;
 
+  logic ovf_way;
+
+  INVx1_ASAP7_75t_L u_ovf_way (.A(\qn.u_update.work_record_q[282] ), .Y(ovf_way));
   INVx1_ASAP7_75t_L u_entry_way0 (.A(\qn.u_update.work_record_q[285] ), .Y(entry_way[0]));
   INVx1_ASAP7_75t_L u_entry_way1 (.A(\qn.u_update.work_record_q[286] ), .Y(entry_way[1]));
   INVx1_ASAP7_75t_L u_alloc_way0 (.A(\qn.u_update.stage_alloc_way_q [0]), .Y(alloc_way[0]));
@@ -157,7 +167,7 @@ module eco_b_patch (
   logic [3:0] trained;
   logic [3:0][3:0] beats;
 
-  assign sum_enable = \q.u_update.work_record_q[284] ;
+  INVx1_ASAP7_75t_L u_sum_enable (.A(\qn.u_update.work_record_q[284] ), .Y(sum_enable));
   assign slot_sum_n = ~slot_sum;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_compare
@@ -208,8 +218,8 @@ module eco_b_patch (
     .Y(lower_pair_full));
   OA22x2_ASAP7_75t_L u_upper_pair_full (.A1(useful[2]), .A2(trained[2]), .B1(useful[3]), .B2(trained[3]),
     .Y(upper_pair_full));
-  AND3x1_ASAP7_75t_L u_useful_spill (.A(lower_pair_full), .B(upper_pair_full), .C(all_valid), .Y(useful_spill));
-  NAND3x1_ASAP7_75t_L u_useful_spill_n (.A(lower_pair_full), .B(upper_pair_full), .C(all_valid),
+  AND3x2_ASAP7_75t_L u_useful_spill (.A(lower_pair_full), .B(upper_pair_full), .C(all_valid), .Y(useful_spill));
+  NAND3x2_ASAP7_75t_L u_useful_spill_n (.A(lower_pair_full), .B(upper_pair_full), .C(all_valid),
     .Y(useful_spill_n));
 
   // U1: find the spare slot with the lowest sum
@@ -230,66 +240,118 @@ module eco_b_patch (
     NOR3x1_ASAP7_75t_L u_win (.A(useful[slot]), .B(pair_lost), .C(third_lost), .Y(win[slot]));
   end
 
-  // U1: correct the choice by sum
-  // A slot allocation whose victim would be useful becomes a spill, or
-  // nothing when the overflow candidate is right. The slot allocation
-  // arrives last, so it reaches each changed register through one gate
-  // after a buffer or an inverter: in run eco_b-3 setup missed by 101.7 ps
-  // at SS with two gates between them. It lies east of the patch and the
-  // tag and overflow flip-flops west of it, so the terms that cross carry
-  // x2 and x4 drive. A0's netlist has no net for the overflow candidate
-  // being right, so it is formed from the two nets that A0's spill
-  // decision ANDs for it, _032133_ (the candidate compare) and _046488_
-  // (its target test), each loaded by one NAND2.
-  logic slot_alloc;
-  logic slot_alloc_n;
-  logic ovf_right;
-  logic ovf_right_n;
-  logic ovf_spilled;
-  logic diverted_spill;
-  logic useful_diverted;
-  logic ovf_kept_n;
-  logic region_kept_n;
+  // U1: rebuild the changed decisions around the late terms
+  // A0's allocation decisions wait for two late terms: _046465_, the AND of
+  // the slot matches and the main hit that ends the target compare, and
+  // _046488_, the overflow target test. In A0
+  //   _046466_    = _046465_ & _046312_ & _032391_ & _032446_
+  //   _046489_    = !(_032133_ & _046488_ | _046311_)
+  //   slot_alloc  = _046466_ & _046311_
+  //   spill_alloc = _046466_ & _046489_
+  // where _032133_ & _046488_ is a right overflow candidate and _046311_
+  // says that some slot is below the spill threshold. Correcting A0's
+  // decisions at their D pins put one more gate after them, and run eco_b-4
+  // missed setup by up to 195.9 ps at SS on placement estimates. Here the
+  // early terms are formed first, and each late term passes as many gates
+  // to each changed flip-flop as in A0. The useful-bit rule keeps a slot
+  // allocation only when the slot has room, and otherwise makes it a spill
+  // unless the candidate is right:
+  //   slot_room   = _046311_ & !useful_spill
+  //   slot kept   = _046466_ & slot_room
+  //   spill kept  = _046466_ & !slot_room & !(_032133_ & _046488_)
+  // A weak A0 gate that the patch reads is tapped by one buffer beside it.
+  logic slot_below;
+  logic slot_below_n;
+  logic allocate_early;
+  logic allocate_slot;
+  logic allocate_over;
+  logic allocate_hit_n;
+  logic slot_early;
+  logic spill_early;
+  logic over_early;
+  logic ovf_compare;
+  logic ovf_target;
+  logic ovf_right_west_n;
+  logic ovf_right_east_n;
+  logic region_room;
   logic all_useful;
+  logic full_room;
+  logic clear_early;
+  logic pick_useful;
 
-  BUFx4f_ASAP7_75t_L u_slot_alloc (.A(\d.u_update.stage_slot_alloc_q ), .Y(slot_alloc));
-  INVx2_ASAP7_75t_L u_slot_alloc_n (.A(\d.u_update.stage_slot_alloc_q ), .Y(slot_alloc_n));
-  NAND2x1_ASAP7_75t_L u_ovf_right_n (.A(\net._032133_ ), .B(\net._046488_ ), .Y(ovf_right_n));
-  INVx1_ASAP7_75t_L u_ovf_right (.A(ovf_right_n), .Y(ovf_right));
+  BUFx4f_ASAP7_75t_L u_slot_below (.A(\net._046311_ ), .Y(slot_below));
+  INVx1_ASAP7_75t_L u_slot_below_n (.A(slot_below), .Y(slot_below_n));
+  AND3x4_ASAP7_75t_L u_allocate_early (.A(\net._046312_ ), .B(\net._032391_ ), .C(\net._032446_ ),
+    .Y(allocate_early));
+  AND2x2_ASAP7_75t_L u_allocate_slot (.A(allocate_early), .B(slot_below), .Y(allocate_slot));
+  AND2x2_ASAP7_75t_L u_allocate_over (.A(allocate_early), .B(\net._046511_ ), .Y(allocate_over));
+  AND2x2_ASAP7_75t_L u_allocate_hit_n (.A(allocate_early), .B(\qn.u_update.work_region_hit_q ),
+    .Y(allocate_hit_n));
+  // The slot has room: some slot is below the threshold and the useful-bit
+  // rule does not spill
+  AND3x2_ASAP7_75t_L u_slot_early (.A(allocate_early), .B(slot_below), .C(useful_spill_n), .Y(slot_early));
+  OA21x2_ASAP7_75t_L u_spill_early (.A1(slot_below_n), .A2(useful_spill), .B(allocate_early), .Y(spill_early));
+  OA21x2_ASAP7_75t_L u_over_early (.A1(slot_below_n), .A2(useful_spill), .B(allocate_over), .Y(over_early));
+  BUFx4f_ASAP7_75t_L u_ovf_compare (.A(\net._032133_ ), .Y(ovf_compare));
+  BUFx4f_ASAP7_75t_L u_ovf_target (.A(\net._046488_ ), .Y(ovf_target));
+  NAND2x2_ASAP7_75t_L u_ovf_right_west_n (.A(ovf_compare), .B(ovf_target), .Y(ovf_right_west_n));
+  NAND2x2_ASAP7_75t_L u_ovf_right_east_n (.A(ovf_compare), .B(ovf_target), .Y(ovf_right_east_n));
+  // A kept allocation of either kind: a slot with room, or a spill without
+  // a right candidate
+  AO21x2_ASAP7_75t_L u_region_room (.A1(slot_below), .A2(useful_spill_n), .B(ovf_right_west_n), .Y(region_room));
+  // With every slot useful the slot has room only when some slot is below
+  // the threshold and some slot is invalid
+  AND4x1_ASAP7_75t_L u_all_useful (.A(useful[0]), .B(useful[1]), .C(useful[2]), .D(useful[3]), .Y(all_useful));
+  OR2x2_ASAP7_75t_L u_full_room (.A(slot_below_n), .B(all_valid), .Y(full_room));
+  AND3x1_ASAP7_75t_L u_clear_early (.A(allocate_early), .B(all_useful), .C(full_room), .Y(clear_early));
+  AND2x2_ASAP7_75t_L u_pick_useful (.A(\net._046507_ ), .B(\net._046510_ ), .Y(pick_useful));
 
-  assign ovf_spilled = \d.u_update.stage_spill_way_q == \q.u_update.work_record_q[282] ;
-  assign all_useful = &useful;
+  // _046465_ reaches the western flip-flops and the tag and written-slot
+  // flip-flops east of it through one buffer each
+  logic late_west;
+  logic late_east;
+  logic late_n;
+  logic spill_over;
+  logic useful_clear;
 
-  AND2x2_ASAP7_75t_L u_diverted_spill (.A(useful_spill), .B(ovf_right_n), .Y(diverted_spill));
-  AND2x2_ASAP7_75t_L u_useful_diverted (.A(all_useful), .B(diverted_spill), .Y(useful_diverted));
-  NAND2x1_ASAP7_75t_L u_ovf_kept_n (.A(diverted_spill), .B(ovf_spilled), .Y(ovf_kept_n));
-  NAND2x1_ASAP7_75t_L u_region_kept_n (.A(useful_spill), .B(ovf_right), .Y(region_kept_n));
+  BUFx6f_ASAP7_75t_L u_late_west (.A(\net._046465_ ), .Y(late_west));
+  BUFx6f_ASAP7_75t_L u_late_east (.A(\net._046465_ ), .Y(late_east));
+  INVx2_ASAP7_75t_L u_late_n (.A(late_east), .Y(late_n));
 
-  AND2x2_ASAP7_75t_L u_slot_alloc_next (.A(slot_alloc), .B(useful_spill_n), .Y(\next.u_update.stage_slot_alloc_q ));
-  AO21x2_ASAP7_75t_L u_spill_alloc_next (.A1(slot_alloc), .A2(diverted_spill), .B(\d.u_update.stage_spill_alloc_q ),
+  AND2x2_ASAP7_75t_L u_slot_alloc_next (.A(late_west), .B(slot_early), .Y(\next.u_update.stage_slot_alloc_q ));
+  AND3x1_ASAP7_75t_L u_spill_alloc_next (.A(late_west), .B(spill_early), .C(ovf_right_west_n),
     .Y(\next.u_update.stage_spill_alloc_q ));
-  AO222x2_ASAP7_75t_L u_tag_changed_next (.A1(slot_alloc), .A2(useful_diverted), .B1(all_useful),
-    .B2(\d.u_update.stage_spill_alloc_q ), .C1(\d.u_update.stage_tag_changed_q ), .C2(\d.u_update.stage_tag_changed_q ),
-    .Y(\next.u_update.stage_tag_changed_q ));
-  OA21x2_ASAP7_75t_L u_ovf_changed_next (.A1(slot_alloc_n), .A2(ovf_kept_n), .B(\d.u_update.stage_ovf_changed_q ),
-    .Y(\next.u_update.stage_ovf_changed_q ));
-  OA21x2_ASAP7_75t_L u_region_alloc_next (.A1(slot_alloc_n), .A2(region_kept_n), .B(\d.u_update.stage_region_alloc_q ),
-    .Y(\next.u_update.stage_region_alloc_q ));
+  // A spill over the candidate itself replaces its counter change, which
+  // is _046515_ inverted
+  AND3x1_ASAP7_75t_L u_spill_over (.A(late_west), .B(over_early), .C(ovf_right_west_n), .Y(spill_over));
+  NOR2x1_ASAP7_75t_L u_ovf_changed_next (.A(spill_over), .B(\net._046515_ ), .Y(\next.u_update.stage_ovf_changed_q ));
+  AO32x2_ASAP7_75t_L u_region_alloc_next (.A1(late_west), .A2(allocate_hit_n), .A3(region_room),
+    .B1(\net.u_update.way_alloc ), .B2(\qn.u_update.work_region_hit_q ), .Y(\next.u_update.stage_region_alloc_q ));
+  // A useful bit set by the pick, or the clear of a full useful entry
+  AND2x2_ASAP7_75t_L u_useful_clear (.A(late_east), .B(clear_early), .Y(useful_clear));
+  AO22x2_ASAP7_75t_L u_tag_changed_next (.A1(\net.u_update.useful_set ), .A2(pick_useful), .B1(useful_clear),
+    .B2(ovf_right_east_n), .Y(\next.u_update.stage_tag_changed_q ));
 
   // U1: take the written slot from the new choice
   // A0's netlist has no name for stage_written_slot_q, so its flip-flops
-  // are bound by instance, _137624_ for bit 0 and _137625_ for bit 1.
-  logic all_valid_n;
+  // are bound by instance, _137624_ for bit 0 and _137625_ for bit 1. A slot
+  // allocation into a full entry writes the weakest spare slot; every other
+  // update keeps A0's value, which is the victim by sum under a main hit.
+  logic full_early;
+  logic full_early_n;
   logic [1:0] spare_victim;
+  logic [1:0] spare_early;
 
-  assign all_valid_n = ~all_valid;
-
+  AND2x2_ASAP7_75t_L u_full_early (.A(allocate_slot), .B(all_valid), .Y(full_early));
+  NAND2x1_ASAP7_75t_L u_full_early_n (.A(allocate_slot), .B(all_valid), .Y(full_early_n));
   OR2x2_ASAP7_75t_L u_spare_victim0 (.A(win[1]), .B(win[3]), .Y(spare_victim[0]));
   OR2x2_ASAP7_75t_L u_spare_victim1 (.A(win[2]), .B(win[3]), .Y(spare_victim[1]));
-  AO332x2_ASAP7_75t_L u_written_slot0 (.A1(slot_alloc), .A2(all_valid), .A3(spare_victim[0]), .B1(\d._137624_ ),
-    .B2(slot_alloc_n), .B3(slot_alloc_n), .C1(\d._137624_ ), .C2(all_valid_n), .Y(\next._137624_ ));
-  AO332x2_ASAP7_75t_L u_written_slot1 (.A1(slot_alloc), .A2(all_valid), .A3(spare_victim[1]), .B1(\d._137625_ ),
-    .B2(slot_alloc_n), .B3(slot_alloc_n), .C1(\d._137625_ ), .C2(all_valid_n), .Y(\next._137625_ ));
+  AND2x2_ASAP7_75t_L u_spare_early0 (.A(full_early), .B(spare_victim[0]), .Y(spare_early[0]));
+  AND2x2_ASAP7_75t_L u_spare_early1 (.A(full_early), .B(spare_victim[1]), .Y(spare_early[1]));
+  AO222x2_ASAP7_75t_L u_written_slot0 (.A1(late_east), .A2(spare_early[0]), .B1(late_n), .B2(\d._137624_ ),
+    .C1(full_early_n), .C2(\d._137624_ ), .Y(\next._137624_ ));
+  AO222x2_ASAP7_75t_L u_written_slot1 (.A1(late_east), .A2(spare_early[1]), .B1(late_n), .B2(\d._137625_ ),
+    .C1(full_early_n), .C2(\d._137625_ ), .Y(\next._137625_ ));
 
   // U2: find the buffer entries that take this cycle's tag word
   // This repeats the buffer's own placement, because its select lines are
@@ -362,7 +424,7 @@ module eco_b_patch (
   assign new_ovf = u2 && \q.u_update.stage_ovf_changed_q ;
   for (genvar slot = 0; slot < 4; slot++) begin : g_ovf_match
     assign ovf_word_match[slot] = \q.u_update.u_maintenance_buffer.ovf_set_match_q [slot]
-      && way[slot][0] == \q.u_update.work_record_q[282] ;
+      && way[slot][0] == ovf_way;
   end
 
   assign append_tag = (present & tag_word_match) == 4'b0000;
