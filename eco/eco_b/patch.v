@@ -273,14 +273,14 @@ module eco_b_patch (
   logic ovf_target;
   logic ovf_right_west_n;
   logic ovf_right_east_n;
-  logic region_room;
+  logic slot_room;
   logic all_useful;
   logic full_room;
   logic clear_early;
   logic pick_useful;
 
-  BUFx4f_ASAP7_75t_L u_slot_below (.A(\net._046311_ ), .Y(slot_below));
-  INVx1_ASAP7_75t_L u_slot_below_n (.A(slot_below), .Y(slot_below_n));
+  BUFx6f_ASAP7_75t_L u_slot_below (.A(\net._046311_ ), .Y(slot_below));
+  INVx2_ASAP7_75t_L u_slot_below_n (.A(slot_below), .Y(slot_below_n));
   AND3x4_ASAP7_75t_L u_allocate_early (.A(\net._046312_ ), .B(\net._032391_ ), .C(\net._032446_ ),
     .Y(allocate_early));
   AND2x2_ASAP7_75t_L u_allocate_slot (.A(allocate_early), .B(slot_below), .Y(allocate_slot));
@@ -296,9 +296,7 @@ module eco_b_patch (
   BUFx4f_ASAP7_75t_L u_ovf_target (.A(\net._046488_ ), .Y(ovf_target));
   NAND2x2_ASAP7_75t_L u_ovf_right_west_n (.A(ovf_compare), .B(ovf_target), .Y(ovf_right_west_n));
   NAND2x2_ASAP7_75t_L u_ovf_right_east_n (.A(ovf_compare), .B(ovf_target), .Y(ovf_right_east_n));
-  // A kept allocation of either kind: a slot with room, or a spill without
-  // a right candidate
-  AO21x2_ASAP7_75t_L u_region_room (.A1(slot_below), .A2(useful_spill_n), .B(ovf_right_west_n), .Y(region_room));
+  AND2x2_ASAP7_75t_L u_slot_room (.A(slot_below), .B(useful_spill_n), .Y(slot_room));
   // With every slot useful the slot has room only when some slot is below
   // the threshold and some slot is invalid
   AND4x1_ASAP7_75t_L u_all_useful (.A(useful[0]), .B(useful[1]), .C(useful[2]), .D(useful[3]), .Y(all_useful));
@@ -312,7 +310,6 @@ module eco_b_patch (
   logic late_east;
   logic late_n;
   logic spill_over;
-  logic useful_clear;
 
   BUFx6f_ASAP7_75t_L u_late_west (.A(\net._046465_ ), .Y(late_west));
   BUFx6f_ASAP7_75t_L u_late_east (.A(\net._046465_ ), .Y(late_east));
@@ -325,12 +322,14 @@ module eco_b_patch (
   // is _046515_ inverted
   AND3x1_ASAP7_75t_L u_spill_over (.A(late_west), .B(over_early), .C(ovf_right_west_n), .Y(spill_over));
   NOR2x1_ASAP7_75t_L u_ovf_changed_next (.A(spill_over), .B(\net._046515_ ), .Y(\next.u_update.stage_ovf_changed_q ));
-  AO32x2_ASAP7_75t_L u_region_alloc_next (.A1(late_west), .A2(allocate_hit_n), .A3(region_room),
-    .B1(\net.u_update.way_alloc ), .B2(\qn.u_update.work_region_hit_q ), .Y(\next.u_update.stage_region_alloc_q ));
+  // A kept allocation of either kind: a slot with room, or a spill without
+  // a right candidate
+  AO332x2_ASAP7_75t_L u_region_alloc_next (.A1(late_west), .A2(allocate_hit_n), .A3(slot_room), .B1(late_west),
+    .B2(allocate_hit_n), .B3(ovf_right_west_n), .C1(\net.u_update.way_alloc ), .C2(\qn.u_update.work_region_hit_q ),
+    .Y(\next.u_update.stage_region_alloc_q ));
   // A useful bit set by the pick, or the clear of a full useful entry
-  AND2x2_ASAP7_75t_L u_useful_clear (.A(late_east), .B(clear_early), .Y(useful_clear));
-  AO22x2_ASAP7_75t_L u_tag_changed_next (.A1(\net.u_update.useful_set ), .A2(pick_useful), .B1(useful_clear),
-    .B2(ovf_right_east_n), .Y(\next.u_update.stage_tag_changed_q ));
+  AO32x2_ASAP7_75t_L u_tag_changed_next (.A1(late_east), .A2(clear_early), .A3(ovf_right_east_n),
+    .B1(\net.u_update.useful_set ), .B2(pick_useful), .Y(\next.u_update.stage_tag_changed_q ));
 
   // U1: take the written slot from the new choice
   // A0's netlist has no name for stage_written_slot_q, so its flip-flops
