@@ -820,7 +820,7 @@ shortest scan chain, between two flip-flops of its own group where possible.
        ``stage_region_alloc_q``, ``stage_written_slot_q[1:0]``, and bits
        20 to 17 of each of the buffer's four entries (23 bits)
      - none
-     - 321
+     - 378
 
 The pick sum is formed late in L4 (its D nets arrive about 1,470 ps after
 the launching edge at SS), so ECO A does not test it. Each slot's sum is tested
@@ -854,21 +854,28 @@ region index after a region hit, which the target test needs anyway. In run
 setup by up to 80.3 ps at SS.
 
 ECO B's changed registers include A0's worst setup endpoints
-(``stage_tag_changed_q``, ``stage_ovf_changed_q``). Its new terms join each
-D net through one gate after A0's own logic, and the sums that it needs are
-formed from register outputs. The entry's useful bits arrive late in U1,
-because the maintenance buffer patches the tag word, so the six pairwise
-compares of the slot sums and each slot's test against the spill threshold
-are made from the registers first. The useful bits then choose the victim
-through three gates, and the spill needs every slot to be useful or at the
-threshold. A late A0 net drives a single input of the patch, so that A0's
-own path is not slowed. ECO B needs the overflow candidate's U1 test, which
-has no net of its own in A0's netlist, so the patch forms it with one NAND2
-from A0's nets ``_032133_`` (the candidate compare) and ``_046488_`` (its
-target test), which A0's spill decision ANDs, bound by name with the patch's
-``net`` port kind. The slot allocation arrives last at the tag decision, so
-it passes one AO222 there. Sign-off's ``equiv`` and ``rtl`` checks prove
-these bindings with the rest of the patch.
+(``stage_tag_changed_q``, ``stage_ovf_changed_q``), and all of A0's
+allocation decisions wait for two late terms of U1: ``_046465_``, which
+ends the target compare, and ``_046488_``, the overflow candidate's target
+test. A correction after A0's own decision adds a gate to those paths, so
+the patch does not read A0's decisions. It forms every early term first
+(the allocation's other inputs, the useful-bit rule, the spill and room
+tests) and joins each late term in the last gate before each changed
+flip-flop, so that each late term passes as many gates as it does in A0:
+``_046465_`` through one buffer to an AND, AO32 or AO332 gate, and
+``_046488_`` with the candidate compare ``_032133_`` through one NAND2.
+The sums that it needs are formed from register outputs, and the six
+pairwise compares of the slot sums and each slot's test against the spill
+threshold are made from the registers first. The entry's useful bits
+arrive late in U1, because the maintenance buffer patches the tag word;
+they then choose the victim through three gates, and the spill needs every
+slot to be useful or at the threshold. Every A0 net that the patch reads on
+a late path takes one buffer or inverter, which the edit places beside the
+net's driver, and each gate that drives a changed D pin sits at its
+flip-flop (the ``flops`` and ``taps`` rules of the edit, chosen for ECO B
+in ``make/eco.mk``). A0's nets are bound by name with the patch's ``net``
+port kind; sign-off's ``equiv`` and ``rtl`` checks prove these bindings
+with the rest of the patch.
 
 Where the two changes meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
