@@ -297,10 +297,18 @@ foreach field {west east} {
   set field_x [expr {$field_x / $count / $micron}]
   set field_y [expr {$field_y / $count / $micron}]
 
-  # Split the trunk from the root with a repeater halfway, because about
-  # 190 um of unbuffered wire cost 78 ps at the fast corner
+  # Split the trunk from the root with a repeater, because about 190 um of
+  # unbuffered wire cost 78 ps at the fast corner. The repeater stands at
+  # the field's x, 10 um above the root and below the feet of the macro
+  # columns (23 um), so that the root's wire runs along the bottom of the
+  # core and the repeater's straight up to the field, and neither crosses a
+  # macro column, over which only M6 runs across. In run flow-22 the
+  # repeater stood halfway, the east one's wire crossed the column west of
+  # the field on M6 after the first global route, and the stage's repairs
+  # sent it round the column's foot: 230.8 um for 103.8 um, and the east
+  # field about 85 ps late at FF.
   set trunk_net [add_clock_buffer clk_macro_${field}_trunk BUFx12_ASAP7_75t_L $root_net {} \
-    [expr {($root_x + $field_x) / 2}] [expr {($root_y + $field_y) / 2}]]
+    $field_x [expr {$root_y + 10.0}]]
   set field_net [add_clock_buffer clk_macro_$field BUFx12_ASAP7_75t_L $trunk_net {} $field_x $field_y]
   dict for {inst iterms} $field_insts {
     set path {}

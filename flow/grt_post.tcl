@@ -42,19 +42,51 @@ set launch_pins [macro_launch_pins]
 puts "grt: before balancing the macro branch"
 source $::env(ITP_FLOW)/report_tree.tcl
 
+# The branch's shared nets, with their guides against the half perimeter of
+# their pins, and each macro pin's arrival at FF. In run flow-22 the east
+# trunk's net, 115.7 um long after the first global route, was 230.8 um
+# after the stage's repairs, round the foot of the macro column, and put
+# the east field about 85 ps behind the west.
+proc guide_length {net} {
+  set total 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set total [expr {$total + max([$box dx], [$box dy])}]
+  }
+  return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {$name eq "clk_macro_root" || [regexp {^clk_macro_(west|east)(_trunk)?$} $name]} {
+    set net [[$inst findITerm Y] getNet]
+    set box [$net getTermBBox]
+    puts [format "grt: %s drives %.1f um of guides for %.1f um of half perimeter" $name [guide_length $net] \
+      [expr {([$box dx] + [$box dy]) / double($micron)}]]
+  }
+}
+foreach pin $macro_pins {
+  puts [format "grt: macro clock pin %s at %.1f ps at FF" [get_full_name $pin] [clock_arrival $pin fast]]
+}
+
 # Slow the leaves that arrive early: each round puts BUFx2 trims ahead of
-# the leaf of every macro more than 6 ps before the latest, about one for
-# each 12 ps that it leads
+# the leaf of every macro more than 6 ps before the aim, about one for each
+# 12 ps that it leads. The aim is the latest macro, but no later than
+# 53.5 ps (the middle of 42 to 65 ps, below) before the mean launching
+# flop: in run flow-22 the trims brought every macro to a late east field,
+# 163 of them, and left the branch 45.7 ps behind its launching flops, which
+# the offset steps below recovered only to -14.1 ps.
 set trims 0
 for {set round 0} {$round < 6} {incr round} {
   lassign [arrival_spread $macro_pins fast] earliest mean latest
-  puts [format "grt: macro spread at fast %.1f ps in balancing round %d" [expr {$latest - $earliest}] $round]
-  if {$latest - $earliest <= 10.0} {
+  set aim [expr {min($latest, [lindex [arrival_spread $launch_pins fast] 1] - 53.5)}]
+  puts [format "grt: macro spread at fast %.1f ps in balancing round %d, aim %.1f ps" [expr {$latest - $earliest}] \
+    $round $aim]
+  if {$aim - $earliest <= 10.0} {
     break
   }
   set lags {}
   foreach pin $macro_pins {
-    set lag [expr {$latest - [clock_arrival $pin fast]}]
+    set lag [expr {$aim - [clock_arrival $pin fast]}]
     if {$lag > 6.0} {
       set iterm [[$block findInst [get_full_name [$pin instance]]] findITerm [get_property $pin lib_pin_name]]
       lappend lags [list $iterm $lag]
