@@ -227,8 +227,13 @@ sign-off command's description of its ECO checks. The plan carries each fix.
        ``eco_a-2`` and ``eco_b-1``, and the sign-off run of each ECO level.
        ECO A's training terms now come from registers at U2, and its
        level passes setup (+5.801 ps at SS) and hold in ``eco_a-4``. Not
-       met for ECO B: -101.7 ps at SS after route (``eco_b-3``), since its
-       correction passes three cells after A0's late slot allocation.
+       met for ECO B in ``eco_b-3`` (-101.7 ps at SS after route), whose
+       correction passed three cells after A0's late slot allocation. The
+       patch of b9e32ff joins each of A0's two late terms in the last gate
+       before each changed flip-flop; routed on ``eco_a-5`` in the trial
+       ``eco_b-5``, every endpoint that ECO B changes met setup and hold,
+       and the level missed only on two A0 paths (-8.8 ps at SS, -0.2 ps
+       at FF). ECO B is not yet built or signed off on the present A0.
    * - E3
      - Synthesis is flat, so no victim or provider module survives as nets.
        Copying the whole fan-in cone of ECO B's changed registers from the
@@ -239,8 +244,8 @@ sign-off command's description of its ECO checks. The plan carries each fix.
        changed cones are added. A trial count of each patch is made early.
      - The trial counts in the ECO run records, and the ``frozen`` figures
        ``cells_added`` and ``cells_moved`` of each ECO level: ECO A adds 388
-       cells with its scan buffers and hold delay cells (``eco_a-4``), ECO B
-       321 (``eco_b-3``).
+       cells with its scan buffers and hold delay cells (``eco_a-4``; 379
+       in ``eco_a-5``); ECO B's patch of b9e32ff has 378 cells.
    * - E4
      - Two lookups of X are in flight with overflow candidate T1 in way 1.
        The first retires with T2, which spills over T1. The second record is
