@@ -36,7 +36,14 @@ the router's count after its last round. ``eco_b-1`` gives the worst
 changed endpoint with the start's SPEF and no wire on the patch's nets.
 ``eco_a-3`` and ``eco_a-4`` give sign-off's own slack; ``eco_b-2`` and
 ``eco_b-3`` give the extracted figures of their Vt step after the swaps,
-and their DRC count is the router's after the last round.
+and their DRC count is the router's after the last round. ``flow-22`` gives
+its extracted figures after route, before the swaps. ``flow-23`` gives
+sign-off's own slack, read from the row it wrote, and its area is the
+cell area of that row. ``flow-24`` gives its global route's figures (the
+same as ``flow-22``'s and ``flow-23``'s). ``eco_b-5`` gives the extracted
+figures of its final report, and its DRC count is the router's after
+the last round. ``flow-25`` gives sign-off's own slack and cell area,
+and its DRC count after the last pass.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -139,6 +146,21 @@ eco_a-5         ECO A to GDS,    +6.532      0          -0.25     not run     0 
 eco_b-4         edit of ECO B    -195.9      not        not       not run     not     not            e493b18
                 on eco_a-5,                  recorded   recorded              run     recorded
                 not routed
+flow-22         detailed route,  -495.5      -1,883.5   -5.2      not         0       not            7e09c15
+                stopped in the                                    recorded            recorded
+                Vt step
+flow-23         sign-off FAIL    +6.162      not        -6.313    not         not     14,201         40200fd
+                on hold, build               recorded             recorded    recorded
+                folder lost
+flow-24         detailed route,  +5.3        0          +12.0     not         not     not            b9e32ff
+                stopped                                           recorded    run     recorded
+eco_b-5         ECO B to GDS     -8.8        not        -0.2      not run     0       not            b9e32ff
+                on eco_a-5,                  recorded                                 recorded
+                trial
+flow-25         sign-off FAIL,   +7.463      0          +1.103    not         0       14,132         d218601
+                electrical                                        recorded
+                (slew, one
+                capacitance)
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -328,3 +350,23 @@ Records
 ``eco_b-4.rst``
    ECO B's edit on eco_a-5: setup -195.9 ps at SS on placement estimates,
    so the level was not routed.
+
+``flow-22.rst``
+   A0 with leaf buffers moved to their flip-flops: clock pin slew mended,
+   but hold buffers at the macros' corners and the macro branch late after
+   global route; stopped after route.
+
+``flow-24.rst``
+   Runs ``flow-23`` (sign-off figures of a lost build folder: hold
+   -6.313 ps at FF) and ``flow-24`` (its repeat), and the probes that found
+   the east trunk wire's detour after the global-route repairs.
+
+``eco_b-5.rst``
+   ECO B's rebuilt patch routed on ``eco_a-5`` as a trial: every endpoint
+   that ECO B changes met, two A0 paths missed.
+
+``flow-25.rst``
+   A0 with the trunk repeaters below the macro columns: the branch ahead
+   of its flip-flops after route, setup and hold met, sign-off failing on
+   the slew of 14 pins and one driver's capacitance (summary in
+   ``flow-25-signoff.txt``).

@@ -12,7 +12,7 @@ function, pipeline, memories, clocks and floorplan are in
 
 ![Routed ITP](runs/layout.png)
 
-*Routed A0 of run `flow-19` without its wires (`make layout-image`): the
+*Routed A0 of run `flow-25` without its wires (`make layout-image`): the
 macros (blue) stand in a west and an east field beside the logic, whose
 cell density the shading gives, the keep-out (red) splits the overflow
 column of the west field, and the pins lie on the north, south and west
@@ -23,41 +23,34 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 
 | level | stepping | state | run, commit |
 |---|---|---|---|
-| `itp` | A0 | **built to GDS, not signed off**: SIGNOFF FAIL, 27 checks passed, failed only `clocks` (13 clock pins at 78.1 ps at TT against 60 ps, on one gated leaf net); setup +4.445 ps at SS, hold +0.985 ps at FF, IR drop 0.941% and 1.228% against 1.25%; every own check passes | `flow-21`, 373f60e ([runs/flow-21.rst](runs/flow-21.rst)) |
-| `eco_a` | none (ECO A alone) | **built to GDS, not signed off**: SIGNOFF FAIL on `slack` (hold -0.25 ps at FF on A0's path from `u_select.l5_record[178]`, +0.985 ps in A0), with A0's clock pin slew open; setup, `electrical`, `grid`, `ir`, `frozen` and `equiv` pass; 379 new cells; every own check passes; one step of the level was run by hand (see its record) | `eco_a-5` on `flow-21` ([runs/eco_a-5.rst](runs/eco_a-5.rst)) |
-| `eco_b` | B0 | **not built on the repaired A0**: the edit on `eco_a-5` reads setup -195.9 ps at SS on placement estimates ([runs/eco_b-4.rst](runs/eco_b-4.rst)), so it was not routed; the patch (362 cells) passes `equiv` and `rtl` on the spliced netlists, and the patched RTL passes its bench | `eco_b-4`, e493b18 |
+| `itp` | A0 | **built to GDS, not signed off**: SIGNOFF FAIL, failed `electrical` (14 pins over the 0.32 ns slew limit at SS, worst 0.3875 ns on a scan input; one driver 0.43 to 0.54 fF over its capacitance limit) and `clocks` only on the pending row of the clock pin slew, which this run mended and which is now removed; setup, hold, IR drop and every other check that had ended pass; own checks: `make tree-check` fails on the macro spread (27.4 ps at FF against 20 ps), the rest pass | `flow-25`, d218601 ([runs/flow-25.rst](runs/flow-25.rst)) |
+| `eco_a` | none (ECO A alone) | **not built on the present A0**; built on A0 of `flow-21` as `eco_a-5`, which failed sign-off on one A0 hold path at FF (-0.25 ps) | `eco_a-5` on `flow-21` ([runs/eco_a-5.rst](runs/eco_a-5.rst)) |
+| `eco_b` | B0 | **not built on the present A0**; ECO B's rebuilt patch (378 cells, b9e32ff) was routed on `eco_a-5` as a trial, where every endpoint that ECO B changes met and two A0 paths missed (-8.8 ps at SS, -0.2 ps at FF); the patch passes `equiv` and `rtl` on the spliced netlists and its early sign-off run | `eco_b-5`, b9e32ff ([runs/eco_b-5.rst](runs/eco_b-5.rst)) |
 
-A0 was laid out again, and ECO A built on it, for two RTL repairs (6e07c62): the
-maintenance buffer could give an overflow entry the data of a tag word,
-and the ready outputs and `reg_ack` followed the raw reset pins. Run
-`flow-21` routed A0 clean and its sign-off run failed only `clocks`
-(summary in [runs/flow-21-signoff.txt](runs/flow-21-signoff.txt), figures
-in [runs/signoff.csv](runs/signoff.csv)): the tree left the BUFx12 of one
-gated leaf net 23 um from its 13 flip-flops, and those clock pins read
-78.1 ps at TT against 60 ps. No step after the tree moves a leaf buffer,
-so it needs a new tree; the row `itp*:clocks:slew/*/TT` of
-`signoff/pending` lists it for every level, since the ECO levels keep A0's
-tree. Setup is +4.445 ps at SS and hold +0.985 ps at FF, and every own
-check of `make signoff` passed. Detailed route took 1 h 13 min on 12
-threads. `flow-21` kept the placement of `flow-20`, because the placement
-stage's inputs did not name the constraints (they do since 44e126d), and
-`flow-20` placed with
-`reg_rst_n` bounded at 5,000 ps instead of the committed 1,176 ps; a clean
-build places again, so its layout need not match `flow-21`'s. The
-signed-off A0 of `flow-19` (da9d64e, SIGNOFF PASS) has the two RTL faults.
+A0 was laid out again for two RTL repairs (6e07c62): the maintenance
+buffer could give an overflow entry the data of a tag word, and the ready
+outputs and `reg_ack` followed the raw reset pins. The first layout of the
+repaired RTL (`flow-21`) failed only on clock pin slew; a leaf buffer now
+moves to its flip-flops (7e09c15), which mended that from `flow-22` on
+(29.4 ps at most in `flow-25`, against 60 ps). `flow-22` to `flow-24` then
+left the macro branch behind its flip-flops after global route, because
+the route's repairs sent the east trunk wire round a macro column
+([runs/flow-24.rst](runs/flow-24.rst)); `flow-23` failed sign-off on hold
+at FF (-6.313 ps), and its build folder was lost with the machine. Since
+d218601 the trunk repeaters stand below the macro columns, and `flow-25`
+kept the branch 54.9 ps ahead of its flip-flops at global route and
+40.7 ps after route. Its sign-off run (summary in
+[runs/flow-25-signoff.txt](runs/flow-25-signoff.txt), figures in
+[runs/signoff.csv](runs/signoff.csv)) passes setup and hold and fails on
+the slew of 14 pins and the capacitance of one driver, which no step after
+route can repair without buffers; they are listed in
+[signoff/pending](signoff/pending). `flow-25` started from the placement
+of `flow-24`, made by the same committed inputs. The signed-off A0 of
+`flow-19` (da9d64e, SIGNOFF PASS) has the two RTL faults.
 
-ECO A's level on `flow-21` (run `eco_a-5`) adds 379 cells and routes the
-touched nets in two rounds with 95,236 held wires unchanged. Its scan
-wires are now buffered every 90 um, and `electrical`, `grid` and `ir`
-pass; sign-off fails only on one hold path of A0 at FF, by 0.25 ps, and
-on A0's clock pin slew. The level stopped once at the held-wire check,
-because its route check had released the supply net VSS to a second round;
-that step was finished by hand and the check fixed after (e493b18), so
-`make level-eco_a` builds the level again and has not been run since. B0
-is not built: ECO B's edit loses 162 to 341 ps of setup on every changed U1
-register on placement estimates, although its correction now passes one
-gate after the slot allocation. The levels were built one at a time, not
-by one `make signoff`.
+Neither ECO level is built on `flow-25`'s A0. ECO A's level on `flow-21`
+(`eco_a-5`) and ECO B's trial on it (`eco_b-5`) are the latest builds of
+each patch; their databases are superseded with `flow-21`.
 
 ### Release 1.0
 
@@ -72,26 +65,25 @@ of the repaired design.
 The open items stand in [signoff/pending](signoff/pending), each with its
 best figure and cause:
 
-* Clock pin slew at TT: 13 pins at 78.1 ps against 60 ps on one gated
-  leaf net of A0 (`flow-21`), kept by both ECO levels. It needs a new tree
-  with the leaf buffer at its flip-flops, and a tree check that fails on a
-  clock pin over 60 ps at TT before route.
-* `clk` skew 207.7 ps at SS against 150 ps (190.0 ps in `flow-19`), after
-  three attempts (the tree builder's macro clustering, delaying the tree's
-  early branches, and clock nets kept on M4 to M7 at global route, which
-  the router did not follow).
-* 5,641 hold buffers against 2,900. The macro branch is 41.7 ps ahead at
-  FF, within the plan's 40 to 60 ps, and 98.4 ps ahead at SS.
-* Detailed route peaks at 44.2 GB against 32 GB; its cause is not found.
-* The loss of setup from global route to extraction (-38.2 ps at global
-  route to -48.6 ps after route on the macro write-data pins in
-  `flow-21`, before the swaps) is not traced to its nets.
-* ECO A's level (`eco_a-5`): hold -0.25 ps at FF on A0's path from
-  `u_select.l5_record[178]`, which the level's Vt step cannot repair
-  without a buffer, and one more build to run the fixed route check.
-* ECO B (B0): setup on its changed U1 registers, -195.9 ps at SS on the
-  edit's estimates (`eco_b-4`); its paths have not been read. B0 is not
-  built on the repaired A0.
+* Slew and capacitance in A0 (`flow-25`): 14 pins over 0.32 ns at SS and
+  one driver over its capacitance limit. No step after route adds a
+  buffer, so they need a repair with buffers on the routed design and an
+  incremental route of the touched nets, as the ECO levels do, or a larger
+  slew margin before route.
+* Macro spread 27.4 ps at FF after route against 20 ps (`make
+  tree-check`); 14.7 ps at global route.
+* `clk` skew 205.4 ps at SS against 150 ps, after three attempts (the
+  tree builder's macro clustering, delaying the tree's early branches, and
+  clock nets kept on M4 to M7 at global route, which the router did not
+  follow).
+* 5,169 hold buffers against 2,900.
+* Detailed route peaks at 43.0 GB against 32 GB; its cause is not found.
+* ECO A and ECO B are not built on `flow-25`'s A0, and neither level is
+  signed off; ECO A's last build (`eco_a-5`) missed hold on one A0 path by
+  0.25 ps, and ECO B's trial (`eco_b-5`) missed on two A0 paths.
+* Why the global route's repairs route the east trunk wire again has not
+  been read; the repeaters' new place keeps that wire off the macro
+  columns.
 
 The fixes made before detailed route, since no repair with buffers can
 follow it on this block (run `flow-10`): copies of leaf clock buffers for
@@ -107,28 +99,28 @@ freeze below).
 
 | target | requirement | A0 measured | B0 measured | run, commit |
 |---|---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +4.445 ps at SS, met at every corner in both modes, after 72 threshold-voltage swaps on the routed design; -38.2 ps on 9 macro write-data pins at global route | -195.9 ps at SS on placement estimates after ECO B's edit on `eco_a-5`, not routed | whole sign-off run on `flow-21`, 373f60e; `eco_b-4`, e493b18 |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.3 ps of their mean at SS | not measured: B0 not built on the repaired A0 | the same run |
-| hold | SS and FF, 8 ps uncertainty | +0.985 ps at FF, +13.3 ps at SS, met at TT and in mode shift; 5,641 hold buffers | not measured: B0 not built on the repaired A0 | the same run; `make tree-check` on `flow-21` |
-| slew | the Liberty limit, 0.32 ns | none over: 0.2803 ns at worst at SS, 0.259 ns at TT, 0.2584 ns at FF | not measured: B0 not built on the repaired A0 | the same run |
-| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | not measured: B0 not built on the repaired A0 | the same run |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | not measured: B0 not built on the repaired A0 | the same run |
-| history push and restore | one cycle | one cycle, compared every cycle by the testbench | not measured: B0 not built on the repaired A0 | the same run |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +7.463 ps at SS, met at every corner in both modes, after 57 threshold-voltage swaps to SLVT on the routed design; -29.1 ps on 19 endpoints at global route | not measured: B0 not built on the present A0 (trial `eco_b-5` on the superseded A0: -8.8 ps at SS on an A0 path) | whole sign-off run on `flow-25`, d218601; `eco_b-5`, b9e32ff |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.3 ps of their mean at SS | not measured: B0 not built on the present A0 | the same run |
+| hold | SS and FF, 8 ps uncertainty | +1.103 ps at FF, +22.0 ps at SS, +11.3 ps at TT, met in mode shift; 5,169 hold buffers | not measured: B0 not built on the present A0 | the same run; `make tree-check` on `flow-25` |
+| slew | the Liberty limit, 0.32 ns | **not met at SS**: 14 pins over, worst 0.3875 ns (a scan input); 0.2987 ns at TT and 0.2856 ns at FF; capacitance: one driver at 23.47 to 23.58 fF against 23.04 fF (listed in `signoff/pending`) | not measured: B0 not built on the present A0 | the same run |
+| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | not measured: B0 not built on the present A0 | the same run |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | not measured: B0 not built on the present A0 | the same run |
+| history push and restore | one cycle | one cycle, compared every cycle by the testbench | not measured: B0 not built on the present A0 | the same run |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | 16 (the same RTL parameter) | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,493 synthesized (78,477 and 70,911 by sign-off's counts, the second with buffers and ties aside) | not measured: B0 not built on the repaired A0 | `flow-21`, 373f60e; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan, 53% routed | not measured: B0 not built on the repaired A0 | `flow-21`, 373f60e |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not built on the repaired A0 | `make routed-check` on `flow-21` |
-| pins | north, south and west, none east | every pin on its side | not measured: B0 not built on the repaired A0 | the same check |
-| SLVT share | at most 28% of cells | 4,252 of 95,742 (4.4%) after the swaps | not measured: B0 not built on the repaired A0 | `make vt-mix` on `flow-21` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not measured: B0 not built on the repaired A0 | `make scan-sim` on `flow-21` |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not measured: B0 not built on the repaired A0 | `make fourstate` in `flow-21`'s `make signoff` |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not measured: B0 not built on the repaired A0 | `make scan-sim scan-sim-test` in `flow-21`'s `make signoff` |
-| coverage and mutants | sign-off bars | 100% of lines, 100% of branches; 30 of 30, control 18 of 20 | RTL of `eco_b`: its bench passes; coverage and mutants not run on it in this session | whole sign-off run on `flow-21`, 373f60e; `make ci-function` at a96d009 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 41.7 ps ahead at FF (98.4 ps at SS), 11.2 ps apart at FF; `clk` skew 148.8 ps at FF, 207.7 ps at SS, and clock pin slew 78.1 ps at TT on 13 pins of one leaf net against 60 ps (both listed in `signoff/pending`); registers on port paths within 45.5 ps of their mean at SS | not measured: B0 not built on the repaired A0 | `make tree-check` on `flow-21`; whole sign-off run on `flow-21`, 373f60e |
-| detailed route, DRC, LVS | sign-off | no router violation (1 h 13 min on 12 threads, 44.2 GB, `flow-21`); routing, DRC (258 rules) and LVS (no short, no open) pass | not measured: B0 not built on the repaired A0 | whole sign-off run on `flow-21`, 373f60e |
-| IR drop | 1.25% per rail for the block, from its M9 feed points; 0.75% for the parent's grid (2% in all) | 0.941% on VDD, 1.228% on VSS | not measured: B0 not built on the repaired A0 | whole sign-off run on `flow-21`, 373f60e |
-| power | reported | 141.0 mW at the period, TT, workload run | not measured: B0 not built on the repaired A0 | whole sign-off run on `flow-21`, 373f60e |
-| antennas | sign-off | N/A: the kit has no antenna rules | not measured: B0 not built on the repaired A0 | the same run |
+| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,493 synthesized (78,477 by sign-off's count) | not measured: B0 not built on the present A0 | `flow-25`, d218601; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan | not measured: B0 not built on the present A0 | `flow-25`, d218601 |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not built on the present A0 | `make routed-check` on `flow-25` |
+| pins | north, south and west, none east | every pin on its side | not measured: B0 not built on the present A0 | the same check |
+| SLVT share | at most 28% of cells | 4,280 of 95,159 (4.5%) after the swaps | not measured: B0 not built on the present A0 | `make vt-mix` on `flow-25` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not measured: B0 not built on the present A0 | `make scan-sim` on `flow-25` |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not measured: B0 not built on the present A0 | `make fourstate` in `flow-25`'s `make signoff` |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not measured: B0 not built on the present A0 | `make scan-sim scan-sim-test` in `flow-25`'s `make signoff` |
+| coverage and mutants | sign-off bars | 100% of lines, 100% of branches; 30 of 30, control 18 of 20 | RTL of `eco_b`: its bench passes; coverage and mutants not run on it in this session | whole sign-off run on `flow-25`, d218601; `make ci-function` at a96d009 |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 40.7 ps ahead at FF (53.7 ps at SS), **27.4 ps apart at FF** (listed in `signoff/pending`); `clk` skew 161.4 ps at FF, 205.4 ps at SS (listed); clock pin slew 29.4 ps at most against 60 ps; registers on port paths within 47.8 ps of their mean at SS | not measured: B0 not built on the present A0 | `make tree-check` and final report on `flow-25`; whole sign-off run on `flow-25`, d218601 |
+| detailed route, DRC, LVS | sign-off | no router violation (1 h 29 min on 12 threads, 43.0 GB, `flow-25`); routing, DRC and LVS pass | not measured: B0 not built on the present A0 | whole sign-off run on `flow-25`, d218601 |
+| IR drop | 1.25% per rail for the block, from its M9 feed points; 0.75% for the parent's grid (2% in all) | 0.940% on VDD, 1.228% on VSS | not measured: B0 not built on the present A0 | whole sign-off run on `flow-25`, d218601 |
+| power | reported | 140.9 mW at the period, TT, workload run | not measured: B0 not built on the present A0 | whole sign-off run on `flow-25`, d218601 |
+| antennas | sign-off | N/A: the kit has no antenna rules | not measured: B0 not built on the present A0 | the same run |
 
 ## RTL freeze
 
@@ -210,7 +202,16 @@ These were found by the runs and by reasoning:
   buffers faster, so a branch that global route leaves late stays under
   42 ps: 38.3 ps in `flow-15`, which detailed route took to 30.0 ps and
   the threshold-voltage step's branch swaps to 32.4 ps, 2.4 ps inside
-  `make tree-check`'s 30 ps and well short of the plan's 50.
+  `make tree-check`'s 30 ps and well short of the plan's 50. In `flow-22`
+  to `flow-24` the global route's repairs sent the east trunk's wire round
+  the foot of a macro column (230.8 um for 103.8 um), the east field came
+  about 85 ps late, and the trims that brought the west to it left the
+  branch 45.7 ps behind its flip-flops. Since d218601 each trunk repeater
+  stands at its field's x below the macro columns, so that no trunk wire
+  crosses a column, and the trims aim no later than 53.5 ps before the
+  mean launching flop (`flow-25`: 57.1 ps ahead and 24.6 ps apart before
+  the balancing, 54.9 ps ahead and 14.7 ps apart after it, with 5 trims).
+  Why the router took that wire up again during the repairs was not read.
 * Global route takes every clock net that reaches a flip-flop over the
   signal layers (M2 and M3 included), whatever the block's lowest clock
   layer. The tree therefore keeps leaf nets within 20 um by copies of
