@@ -169,7 +169,14 @@ ECO_VT_INPUTS := $(RESULTS)/$(ECO_VT_SOURCE) flow/backend.mk flow/eco_vt.tcl flo
 	flow/report_tree.tcl
 ECO_GRID_SOURCE := $(if $(filter none,$(ECO)),5_route.odb,5_6_eco_vt.odb)
 ECO_GRID_INPUTS := $(RESULTS)/$(ECO_GRID_SOURCE) flow/eco_grid.tcl
-FINAL_DB := $(RESULTS)/5_7_eco_grid.odb
+# The slew and capacitance repair works in a results folder of its own, as
+# an ECO level does, and reruns when the grid step's database or the ECO
+# engine changes (ECO_ENGINE is set in make/levels.mk)
+DRV_LEVEL := a0_drv
+DRV_RESULTS := $(FLOW_WORK)/results/asap7/itp/$(DRV_LEVEL)
+ECO_DRV_INPUTS = $(RESULTS)/5_7_eco_grid.odb flow/eco_drv.tcl flow/eco_cells.tcl $(ECO_ENGINE) \
+	ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_LEVEL_ROUNDS=$(ECO_LEVEL_ROUNDS)
+FINAL_DB := $(RESULTS)/5_8_eco_drv.odb
 FINAL_INPUTS := $(FINAL_DB) flow/backend.mk flow/final_report.tcl flow/report_tree.tcl ECO=$(ECO)
 
 ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
@@ -180,7 +187,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(ASAP7_USE_VT)" \
 	NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts grt route eco eco-route eco-grid final gds route-image
+.PHONY: cts grt route eco eco-route eco-grid eco-drv final gds route-image
 
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
@@ -188,6 +195,7 @@ route: $(RESULTS)/5_route.odb
 eco: $(RESULTS)/5_6_eco_vt.odb
 eco-route: $(RESULTS)/5_4_eco.odb
 eco-grid: $(RESULTS)/5_7_eco_grid.odb
+eco-drv: $(RESULTS)/5_8_eco_drv.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -205,6 +213,8 @@ $(STAMPS)/eco_vt: $(RESULTS)/$(ECO_VT_SOURCE) FORCE
 	@python3 flow/stamp.py $@ $(ECO_VT_INPUTS)
 $(STAMPS)/eco_grid: $(RESULTS)/$(ECO_GRID_SOURCE) FORCE
 	@python3 flow/stamp.py $@ $(ECO_GRID_INPUTS)
+$(STAMPS)/eco_drv: $(RESULTS)/5_7_eco_grid.odb FORCE
+	@python3 flow/stamp.py $@ $(ECO_DRV_INPUTS)
 $(STAMPS)/final: $(FINAL_DB) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS)
 
@@ -288,6 +298,27 @@ $(RESULTS)/5_7_eco_grid.odb: $(STAMPS)/eco_grid
 	@echo "flow: M8 and M9 straps on the routed design"
 	ITP_ECO_GRID_SOURCE=$(ECO_GRID_SOURCE) $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_grid.tcl RUN_LOG_NAME_STEM=5_7_eco_grid
 	grep -E '^eco_grid:' $(LOGS)/5_7_eco_grid.log
+
+# Slew and capacitance repair with buffers on the routed design
+# (flow/eco_drv.tcl): the farther loads of each net over a limit move
+# behind a new buffer, the touched nets are routed with every other wire
+# held, and threshold voltages are swapped off the clock network, with the
+# engine of the ECO levels (make/eco.mk). With nothing to repair the grid
+# step's database passes on as it is.
+$(RESULTS)/5_8_eco_drv.odb: $(STAMPS)/eco_drv
+	@echo "flow: slew and capacitance repair on the routed design"
+	rm -f $@
+	rm -rf $(DRV_RESULTS)
+	$(MAKE) --no-print-directory eco-drv-edit ECO_LEVEL=$(DRV_LEVEL) ECO_START=$(RESULTS)/5_7_eco_grid.odb
+	if [ -f $(DRV_RESULTS)/no_repair.txt ]; then \
+		cp $(RESULTS)/5_7_eco_grid.odb $@; \
+	else \
+		$(MAKE) --no-print-directory eco-route-held ECO_LEVEL=$(DRV_LEVEL) \
+			DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_ROUNDS=$(ECO_LEVEL_ROUNDS) && \
+		$(MAKE) --no-print-directory eco-vt-level ECO_LEVEL=$(DRV_LEVEL) && \
+		cp $(DRV_RESULTS)/eco_vt.odb $@; \
+	fi
+	test -f $@
 
 # Extraction and the final report. The platform has no metal fill rules, so
 # the stock fill step would only copy the database: the routed or repaired

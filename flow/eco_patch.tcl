@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ITP_FLOW)/clock_arrival.tcl
+source $::env(ITP_FLOW)/eco_cells.tcl
 set step $::env(ITP_ECO_STEP)
 set out $::env(ITP_ECO_OUT)
 set hold_margin [expr {[info exists ::env(ITP_ECO_HOLD_MARGIN)] ? $::env(ITP_ECO_HOLD_MARGIN) : 10.0}]
@@ -133,11 +134,6 @@ proc output_net {inst pin} {
     $iterm connect $net
   }
   return $net
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Follow a scan input back through buffers to the cell or port that drives it
@@ -815,42 +811,9 @@ if {$step eq "edit"} {
     error "eco: scan chains now differ by $spread_after flip-flops"
   }
 
-  # Lift the filler cells, to be put back where no new cell lands
-  set fillers {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-      lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-  }
-  if {[llength $fillers]} {
-    remove_fillers
-  }
-
-  # Legalize the new cells with every other cell locked
-  proc legalize {cells} {
-    set block [ord::get_db_block]
-    set status [dict create]
-    set moving [dict create]
-    foreach inst $cells {
-      dict set moving [$inst getName] 1
-    }
-    foreach inst [$block getInsts] {
-      if {[dict exists $moving [$inst getName]]} continue
-      set now [$inst getPlacementStatus]
-      if {$now eq "PLACED"} {
-        dict set status [$inst getName] $now
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    set_placement_padding -global -left 1 -right 1
-    detailed_placement
-    # Clear the padding again, because cells that the tree and the repairs
-    # placed lack it and check_placement would count each of them
-    set_placement_padding -global -left 0 -right 0
-    dict for {name now} $status {
-      [$block findInst $name] setPlacementStatus $now
-    }
-  }
+  # Lift the filler cells, to be put back where no new cell lands, and
+  # legalize the new cells with every other cell locked (flow/eco_cells.tcl)
+  set fillers [lift_fillers]
   foreach inst $new_cells {
     lassign [dict get $target [$inst getName]] x y
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
@@ -936,77 +899,22 @@ if {$step eq "edit"} {
     estimate_parasitics -global_routing
   }
 
-  # Put the fillers back where they still fit, and fill the rest of the gaps
+  # Put the fillers back where they still fit, fill the rest of the gaps,
+  # and join the supply pins of new cells and fill
   if {[llength $fillers]} {
-    set kept 0
-    foreach filler $fillers {
-      lassign $filler name master_name location orient
-      set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
-      $inst setOrient $orient
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
-      set box [$inst getBBox]
-      set clash 0
-      foreach cell $new_cells {
-        set other [$cell getBBox]
-        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
-            && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-          set clash 1
-          break
-        }
-      }
-      if {$clash} {
-        odb::dbInst_destroy $inst
-      } else {
-        incr kept
-      }
-    }
-    # Legalize with nothing to move first, so that the placer's grid holds
-    # the fillers made again by odb; filler_placement on its old grid filled
-    # every gap over them (DPL-0033 on a routed A0)
-    legalize {}
-    filler_placement -prefix ${eco_level}_FILLER_ $::env(FILL_CELLS)
+    set kept [restore_fillers $fillers $new_cells ${eco_level}_FILLER_]
     puts "eco: $kept of [llength $fillers] filler cells kept"
   }
-  # Join the supply pins of new cells and fill. The rules are given again,
-  # because a database written by an ECO level carries none: in run eco_b-3
-  # the fillers and patch cells of ECO B kept their supply pins on no net.
-  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-  global_connect
+  join_supplies
   check_placement -verbose
 
-  # Remove the old wires of every touched net, and record them for the route
-  set wired 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      dict unset touched $name
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr wired
-    }
+  # Remove the old wires of every touched net, and record them, the removed
+  # nets and the newly placed cells for the route
+  lassign [record_edit $out [dict keys $touched] $removed $new_cells ${eco_level}_FILLER_] touched_names wired
+  set touched [dict create]
+  foreach name $touched_names {
+    dict set touched $name 1
   }
-  set handle [open $out/touched_nets.txt w]
-  puts $handle [join [lsort [dict keys $touched]] \n]
-  close $handle
-  set handle [open $out/removed_nets.txt w]
-  puts $handle [join [lsort $removed] \n]
-  close $handle
-
-  # Record the cells that now stand where no cell stood, new fill too, so
-  # that the route can free their sites of held wires
-  set placed [lmap inst $new_cells {$inst getName}]
-  foreach inst [$block getInsts] {
-    if {[string match ${eco_level}_FILLER_* [$inst getName]]} {
-      lappend placed [$inst getName]
-    }
-  }
-  set handle [open $out/placed_cells.txt w]
-  puts $handle [join [lsort $placed] \n]
-  close $handle
   set added_count [expr {[llength [$block getInsts]] - $start_count}]
   puts "eco: [dict size $touched] touched nets, $wired of them had wires; $added_count cells added (fill excluded: [llength $new_cells] new), $swept removed"
 

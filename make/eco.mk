@@ -102,6 +102,19 @@ endif
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_1_edit
 	grep -E '^(eco|timing):' $(ECO_LOGS)/eco_1_edit.log
 
+# Slew and capacitance repair of a routed database (flow/eco_drv.tcl): the
+# start is extracted in a session of its own, then edited
+.PHONY: eco-drv-edit
+eco-drv-edit:
+	@echo "eco: extracting $(ECO_START)"
+	ITP_ECO_STEP=extract ITP_ECO_START=$(abspath $(ECO_START)) ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_0_extract
+	@echo "eco: slew and capacitance repair of $(ECO_START)"
+	ITP_ECO_START=$(abspath $(ECO_START)) ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) \
+		ITP_ECO_SPEF=$(abspath $(ECO_RESULTS))/eco.spef ITP_DRV_PREFIX=$(ECO_LEVEL)_ \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_drv.tcl RUN_LOG_NAME_STEM=eco_1_drv
+	grep -E '^(eco_drv|timing):' $(ECO_LOGS)/eco_1_drv.log
+
 # Route the touched nets with every other wire held, in sessions that read
 # the edit's DEF, and hold the other wires to the start's. Each route session
 # writes its design and ends, and eco-route-check then checks the routed area

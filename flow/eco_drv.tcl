@@ -1,0 +1,263 @@
+# Slew and capacitance repair on the routed design, with buffers
+#
+# The threshold-voltage step cannot repair a slew that a routed wire sets,
+# nor a driver over its capacitance limit. This step reads the extraction of
+# the start (written in a session of its own by flow/eco_patch.tcl's extract
+# step), lists the pins over the Liberty slew limit less a margin and the
+# drivers over their capacitance limit at SS and FF, and for each such net
+# moves its farther loads behind one new buffer, halfway from the driver to
+# their centre. The
+# filler cells are lifted, the new buffers legalized with every other cell
+# locked, the fillers put back, and the touched nets written out for the
+# held-net route (flow/eco_route_held.tcl), as a netlist ECO's edit does.
+# With nothing to repair the step writes no_repair.txt and no design.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ITP_FLOW)/eco_cells.tcl
+set out $::env(ITP_ECO_OUT)
+set prefix $::env(ITP_DRV_PREFIX)
+# Aim under the Liberty limit of 320 ps: the repair's estimate of a moved
+# load's slew is made on placement parasitics, not on the routed wire
+set slew_margin [expr {[info exists ::env(ITP_DRV_SLEW_MARGIN)] ? $::env(ITP_DRV_SLEW_MARGIN) : 20.0}]
+# A driver within this share of its capacitance limit is repaired too
+set cap_margin_pct [expr {[info exists ::env(ITP_DRV_CAP_MARGIN_PCT)] ? $::env(ITP_DRV_CAP_MARGIN_PCT) : 2.0}]
+# A load whose hold slack is under this guard moves behind the buffer too,
+# whatever its distance: the driver, freed of the far wire, speeds up, and
+# in a trial on run flow-25 the near load hold25405/A of a scan flip-flop's
+# QN net, left on the driver, went from a met hold path to -7.8 ps at FF
+set hold_guard [expr {[info exists ::env(ITP_DRV_HOLD_GUARD)] ? $::env(ITP_DRV_HOLD_GUARD) : 30.0}]
+set buffer_master BUFx4_ASAP7_75t_L
+file mkdir $out
+file delete -force $out/no_repair.txt $out/eco_edit.def $out/eco_edit.odb
+
+proc stamp {label} {
+  set seconds [expr {([clock milliseconds] - $::step_start) / 1000.0}]
+  set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
+  puts [format "eco_drv: %s after %.1f s, peak memory %.2f GB" $label $seconds [expr {$peak / 1048576.0}]]
+}
+set ::step_start [clock milliseconds]
+
+read_db $::env(ITP_ECO_START)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ITP_ROOT)/constraints/itp.func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ITP_FLOW)/rc.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# The start as DEF, before anything reads or changes its wires, for the
+# check of the held wires after the route
+write_def $out/eco_start.def
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ITP_ECO_SPEF)
+}
+stamp "loaded $::env(ITP_ECO_START) with its extraction"
+
+# Setup and hold at both corners
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+      puts [format "timing: %-6s %-5s %-4s worst %7.1f ps at %s" $label $check $corner \
+        [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+    }
+  }
+}
+
+# Rows of a check report that are over their limit: {pin limit value}. A
+# line that names a violation and does not parse stops the step.
+proc violations {check scene} {
+  sta::redirect_string_begin
+  report_check_types $check -violators -scene $scene -digits 4
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> name limit value]} {
+      lappend rows [list $name $limit $value]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco_drv: report line not understood: $line"
+    }
+  }
+  return $rows
+}
+
+# The driver with the least capacitance slack at a corner, from the verbose
+# report: {pin limit value}. With two corners loaded the timer's list of
+# violators leaves capacitance out (it listed none in a session on the
+# extraction of run flow-25, where the verbose report showed _097894_/Y at
+# 23.47 fF against 23.04 fF), so only the worst driver of each corner is
+# found; a second driver over its limit would show in sign-off.
+proc worst_capacitance {scene} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -verbose -scene $scene -digits 4
+  set text [sta::redirect_string_end]
+  if {![regexp {Pin (\S+) [\^v] \(corner \S+\)\s+max capacitance\s+([0-9.]+)\s+capacitance\s+([0-9.]+)} \
+      $text -> name limit value]} {
+    error "eco_drv: capacitance report at $scene not understood: $text"
+  }
+  return [list $name $limit $value]
+}
+
+# The net of a pin named in a report, and the pin's odb terminal
+proc pin_term {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    regsub -all {([][])} $name {\\\1} escaped
+    set pin [get_pins -quiet $escaped]
+  }
+  if {[llength $pin] != 1} {
+    error "eco_drv: no single pin named $name"
+  }
+  return [sta::sta_to_db_pin $pin]
+}
+
+report_slack before
+
+# Nets to repair: each pin over the slew aim, and each driver over its
+# capacitance limit, at SS and FF
+set slew_aim [expr {320.0 - $slew_margin}]
+set_max_transition $slew_aim [current_design]
+set nets [dict create]
+foreach scene {slow fast} {
+  foreach row [violations -max_slew $scene] {
+    lassign $row name limit value
+    if {$limit > $slew_aim + 0.01} {
+      error "eco_drv: slew limit $limit ps on $name, not the aim of $slew_aim ps"
+    }
+    set net [[pin_term $name] getNet]
+    puts [format "eco_drv: slew %-50s %6.1f ps at %s (aim %.0f), net %s" $name $value $scene $slew_aim [$net getName]]
+    dict set nets [$net getName] 1
+  }
+  lassign [worst_capacitance $scene] name limit value
+  set net [[pin_term $name] getNet]
+  puts [format "eco_drv: capacitance, worst driver %s %.2f fF at %s (limit %.2f), net %s" $name $value $scene $limit \
+    [$net getName]]
+  if {$value > $limit * (1.0 - $cap_margin_pct / 100.0)} {
+    dict set nets [$net getName] 1
+  }
+}
+puts "eco_drv: [dict size $nets] nets to repair"
+if {[dict size $nets] == 0} {
+  set handle [open $out/no_repair.txt w]
+  puts $handle "no pin over $slew_aim ps and no driver over its capacitance limit at SS or FF"
+  close $handle
+  exit
+}
+
+# For each net, the loads sorted by distance from the driver; the farther
+# half, at least one, and every load under the hold guard move behind a
+# buffer halfway from the driver to the centre of the farther half, so that
+# the driver keeps half of their wire (a buffer at the centre of a single
+# far load would leave the driver all of it). A net with a port,
+# more than one driver, or a clock on it is not handled, and stops the step.
+set plans {}
+dict for {name -} $nets {
+  set net [$block findNet $name]
+  if {[llength [$net getBTerms]]} {
+    error "eco_drv: net $name reaches a port"
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    error "eco_drv: net $name is a clock net"
+  }
+  set drivers {}
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $drivers] != 1 || [llength $loads] < 1} {
+    error "eco_drv: net $name has [llength $drivers] drivers and [llength $loads] loads"
+  }
+  lassign [centre [[lindex $drivers 0] getInst]] dx dy
+  set ranked {}
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] lx ly
+    lappend ranked [list $iterm [expr {abs($lx - $dx) + abs($ly - $dy)}] $lx $ly]
+  }
+  set ranked [lsort -real -decreasing -index 1 $ranked]
+  set far_count [expr {([llength $ranked] + 1) / 2}]
+  set far [lrange $ranked 0 [expr {$far_count - 1}]]
+  set cx [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / double([llength $far])}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 3}]] / double([llength $far])}]
+  set pins {}
+  set position 0
+  foreach item $ranked {
+    set iterm [lindex $item 0]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set hold [get_property $pin slack_min]
+    set moved [expr {$position < $far_count ? "moved" : ($hold < $hold_guard ? "moved for hold" : "kept")}]
+    if {$moved ne "kept"} {
+      lappend pins $pin
+    }
+    puts [format "eco_drv: net %s load %s %.1f um from the driver, setup slack %.1f ps, hold slack %.1f ps, %s" $name \
+      [get_full_name $pin] [expr {[lindex $item 1] / double($micron)}] [get_property $pin slack_max] $hold $moved]
+    incr position
+  }
+  lappend plans [list $name $pins [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}]]
+}
+
+# Lift the fillers, place the buffers on placement parasitics, and legalize
+set fillers [lift_fillers]
+estimate_parasitics -placement
+set new_cells {}
+set touched {}
+set index 0
+foreach plan $plans {
+  lassign $plan name pins cx cy
+  set buffer ${prefix}buf_$index
+  insert_buffer -buffer_cell $buffer_master -load_pins $pins -buffer_name $buffer -net_name ${prefix}net_$index \
+    -location [list [expr {$cx / $micron}] [expr {$cy / $micron}]]
+  # The resizer may add a suffix to the name that it is given
+  set inst [$block findInst $buffer]
+  if {$inst eq "NULL"} {
+    set names [lsearch -all -inline -glob [lmap item [$block getInsts] {$item getName}] ${buffer}*]
+    if {[llength $names] != 1} {
+      error "eco_drv: buffer $buffer was not made ([llength $names] cells named like it)"
+    }
+    set inst [$block findInst [lindex $names 0]]
+  }
+  lappend new_cells $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+  puts "eco_drv: $buffer_master $buffer drives [llength $pins] loads of $name"
+  incr index
+}
+legalize $new_cells
+set farthest 0.0
+foreach plan $plans inst $new_cells {
+  lassign $plan name pins cx cy
+  lassign [centre $inst] x y
+  set farthest [expr {max($farthest, (abs($x - $cx) + abs($y - $cy)) / double($micron))}]
+}
+puts [format "eco_drv: buffers placed at most %.1f um from their aim" $farthest]
+set kept [restore_fillers $fillers $new_cells ${prefix}FILLER_]
+puts "eco_drv: $kept of [llength $fillers] filler cells kept"
+join_supplies
+check_placement -verbose
+
+# The repaired nets on placement parasitics, as a first reading before the
+# route: slew of every pin on them and capacitance of their drivers
+estimate_parasitics -placement
+foreach name [lsort -unique $touched] {
+  set worst 0.0
+  foreach iterm [[$block findNet $name] getITerms] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  puts [format "eco_drv: net %s worst pin slew %.1f ps on placement parasitics" $name $worst]
+}
+
+lassign [record_edit $out $touched {} $new_cells ${prefix}FILLER_] touched_names wired
+puts "eco_drv: [llength $touched_names] touched nets, $wired of them had wires; [llength $new_cells] buffers added"
+stamp "edit done"
+write_db $out/eco_edit.odb
+write_def $out/eco_edit.def

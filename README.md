@@ -330,6 +330,7 @@ tool.
 | `make grt-slew` | the pin slew of the global route's estimate at SS and FF: counts over 200 to 320 ps and the worst pins, to judge a global route before detailed route |
 | `make grt GRT_SLEW_REPAIR=1` | global route with slew repaired once more on its last route (`flow/grt_slew.tcl`), off by default; judged at global route only (`flow-16`) |
 | `make eco-grid` | one more VDD and VSS strap in each free channel of M8 and M9 on the repaired routed design, with via arrays; no signal runs on M8 or M9, so no wire moves |
+| `make eco-drv` | slew and capacitance repair with buffers on the routed design (`flow/eco_drv.tcl`), the stage before `final`: each net with a pin within 20 ps of the 0.32 ns slew limit or over it at SS or FF, and the net of the worst driver at each corner if it is within 2% of its capacitance limit or over, has its farther half of loads, and any load with under 30 ps of hold slack, moved behind a new BUFx4 placed halfway to the farther half; the touched nets are routed with every other wire held and threshold voltages are swapped off the clock network, with the ECO levels' engine; with nothing to repair the database passes on as it is |
 | `make eco-vt-test` | the swap step with one cell resized, which its check must refuse |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlist, SDC, SPEF and a Liberty model for each corner |
 | `make bench`, `make function` | the testbench's 12 runs, and with coverage and mutants, through `signoff` |
