@@ -7,6 +7,25 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The buffer that insert_buffer made before a load pin (an odb terminal):
+# the one cell that now drives the pin's net. The resizer renames a buffer
+# whose name is taken by appending a number, so the name given cannot find
+# it: in ECO A's edit on run flow-26's A0, eco_a_hold_1 with 2 appended
+# took the name of the later eco_a_hold_12, which was then made as
+# eco_a_hold_1213, never legalized, and failed check_placement.
+proc buffer_before {iterm master} {
+  set drivers {}
+  foreach item [[$iterm getNet] getITerms] {
+    if {[$item isOutputSignal]} {
+      lappend drivers [$item getInst]
+    }
+  }
+  if {[llength $drivers] != 1 || [[[lindex $drivers 0] getMaster] getName] ne $master} {
+    error "eco: no single $master drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName] after insert_buffer"
+  }
+  return [lindex $drivers 0]
+}
+
 # Lift the filler cells, to be put back where no new cell lands. Returns
 # each filler's name, master, location and orientation.
 proc lift_fillers {} {

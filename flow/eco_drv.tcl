@@ -213,22 +213,14 @@ foreach plan $plans {
   set buffer ${prefix}buf_$index
   insert_buffer -buffer_cell $buffer_master -load_pins $pins -buffer_name $buffer -net_name ${prefix}net_$index \
     -location [list [expr {$cx / $micron}] [expr {$cy / $micron}]]
-  # The resizer may add a suffix to the name that it is given
-  set inst [$block findInst $buffer]
-  if {$inst eq "NULL"} {
-    set names [lsearch -all -inline -glob [lmap item [$block getInsts] {$item getName}] ${buffer}*]
-    if {[llength $names] != 1} {
-      error "eco_drv: buffer $buffer was not made ([llength $names] cells named like it)"
-    }
-    set inst [$block findInst [lindex $names 0]]
-  }
+  set inst [buffer_before [sta::sta_to_db_pin [lindex $pins 0]] $buffer_master]
   lappend new_cells $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
       lappend touched [[$iterm getNet] getName]
     }
   }
-  puts "eco_drv: $buffer_master $buffer drives [llength $pins] loads of $name"
+  puts "eco_drv: $buffer_master [$inst getName] drives [llength $pins] loads of $name"
   incr index
 }
 legalize $new_cells

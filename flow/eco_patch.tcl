@@ -874,11 +874,7 @@ if {$step eq "edit"} {
       lassign [centre [$iterm getInst]] x y
       insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name $name -net_name ${name}_net \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [lindex [lsearch -all -inline -glob [lmap item [$block getInsts] {$item getName}] ${name}*] 0]
-        set inst [$block findInst $inst]
-      }
+      set inst [buffer_before $iterm $delay_master]
       lappend delay_cells $inst
       lappend new_cells $inst
       foreach item [$inst getITerms] {
