@@ -43,7 +43,9 @@ cell area of that row. ``flow-24`` gives its global route's figures (the
 same as ``flow-22``'s and ``flow-23``'s). ``eco_b-5`` gives the extracted
 figures of its final report, and its DRC count is the router's after
 the last round. ``flow-25`` gives sign-off's own slack and cell area,
-and its DRC count after the last pass.
+and its DRC count after the last pass. ``flow-26`` gives sign-off's own
+slack and cell area, and the router's count after the held-net route of
+its repair (``flow-25``'s detailed route before it).
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -161,6 +163,10 @@ flow-25         sign-off FAIL,   +7.463      0          +1.103    not         0 
                 electrical                                        recorded
                 (slew, one
                 capacitance)
+flow-26         sign-off, PASS   +7.463      0          +1.090    not         0       14,132         fa95be9
+                (flow-25 with                                     recorded
+                the repair
+                after route)
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -370,3 +376,8 @@ Records
    of its flip-flops after route, setup and hold met, sign-off failing on
    the slew of 14 pins and one driver's capacitance (summary in
    ``flow-25-signoff.txt``).
+
+``flow-26.rst``
+   ``flow-25``'s A0 with the slew and capacitance repair after route
+   (``make eco-drv``): 5 buffers, 10 nets routed with the rest held, and
+   SIGNOFF PASS (summary in ``flow-26-signoff.txt``).

@@ -1,19 +1,19 @@
 name,figure,value
 itp,bench_lookup_latency_cycles,6
 itp,bench_lookup_rate_pct,100
-itp,cell_area_um2,14131.5
+itp,cell_area_um2,14132
 itp,core_area_um2,48825.5
 itp,die_area_um2,50808.4
 itp,excepted_endpoints,276
 itp,exceptions,8
-itp,hold_slack_ns,0.001103
+itp,hold_slack_ns,0.00109
 itp,max_delays_ns,1.176
 itp,period_ns,1.176
-itp,power_mw,140.892
+itp,power_mw,140.891
 itp,setup_slack_ns,0.007463
 itp,synth_cells,78477
 itp,timed_endpoints,63510
-itp,wire_length_um,1.12466e+06
+itp,wire_length_um,1.12436e+06
 itp_eco_a,bench_lookup_latency_cycles,6
 itp_eco_a,bench_lookup_rate_pct,100
 itp_eco_a,cell_area_um2,14224

@@ -12,7 +12,7 @@ function, pipeline, memories, clocks and floorplan are in
 
 ![Routed ITP](runs/layout.png)
 
-*Routed A0 of run `flow-25` without its wires (`make layout-image`): the
+*Routed A0 of run `flow-26` without its wires (`make layout-image`): the
 macros (blue) stand in a west and an east field beside the logic, whose
 cell density the shading gives, the keep-out (red) splits the overflow
 column of the west field, and the pins lie on the north, south and west
@@ -23,7 +23,7 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 
 | level | stepping | state | run, commit |
 |---|---|---|---|
-| `itp` | A0 | **built to GDS, not signed off**: SIGNOFF FAIL, failed `electrical` (14 pins over the 0.32 ns slew limit at SS, worst 0.3875 ns on a scan input; one driver 0.43 to 0.54 fF over its capacitance limit) and `clocks` only on the pending row of the clock pin slew, which this run mended and which is now removed; setup, hold, IR drop and every other check that had ended pass; own checks: `make tree-check` fails on the macro spread (27.4 ps at FF against 20 ps), the rest pass | `flow-25`, d218601 ([runs/flow-25.rst](runs/flow-25.rst)) |
+| `itp` | A0 | **signed off**: SIGNOFF PASS, 28 passed, the lock compared; own checks: `make tree-check` fails on the macro spread (27.4 ps at FF against 20 ps, listed in `signoff/pending`), the rest pass | `flow-26`, fa95be9 ([runs/flow-26.rst](runs/flow-26.rst)) |
 | `eco_a` | none (ECO A alone) | **not built on the present A0**; built on A0 of `flow-21` as `eco_a-5`, which failed sign-off on one A0 hold path at FF (-0.25 ps) | `eco_a-5` on `flow-21` ([runs/eco_a-5.rst](runs/eco_a-5.rst)) |
 | `eco_b` | B0 | **not built on the present A0**; ECO B's rebuilt patch (378 cells, b9e32ff) was routed on `eco_a-5` as a trial, where every endpoint that ECO B changes met and two A0 paths missed (-8.8 ps at SS, -0.2 ps at FF); the patch passes `equiv` and `rtl` on the spliced netlists and its early sign-off run | `eco_b-5`, b9e32ff ([runs/eco_b-5.rst](runs/eco_b-5.rst)) |
 
@@ -31,47 +31,36 @@ A0 was laid out again for two RTL repairs (6e07c62): the maintenance
 buffer could give an overflow entry the data of a tag word, and the ready
 outputs and `reg_ack` followed the raw reset pins. The first layout of the
 repaired RTL (`flow-21`) failed only on clock pin slew; a leaf buffer now
-moves to its flip-flops (7e09c15), which mended that from `flow-22` on
-(29.4 ps at most in `flow-25`, against 60 ps). `flow-22` to `flow-24` then
-left the macro branch behind its flip-flops after global route, because
-the route's repairs sent the east trunk wire round a macro column
-([runs/flow-24.rst](runs/flow-24.rst)); `flow-23` failed sign-off on hold
-at FF (-6.313 ps), and its build folder was lost with the machine. Since
+moves to its flip-flops (7e09c15), which mended that from `flow-22` on.
+`flow-22` to `flow-24` then left the macro branch behind its flip-flops
+after global route, because the route's repairs sent the east trunk wire
+round a macro column ([runs/flow-24.rst](runs/flow-24.rst)); since
 d218601 the trunk repeaters stand below the macro columns, and `flow-25`
-kept the branch 54.9 ps ahead of its flip-flops at global route and
-40.7 ps after route. Its sign-off run (summary in
-[runs/flow-25-signoff.txt](runs/flow-25-signoff.txt), figures in
-[runs/signoff.csv](runs/signoff.csv)) passes setup and hold and fails on
-the slew of 14 pins and the capacitance of one driver, which no step after
-route can repair without buffers; they are listed in
-[signoff/pending](signoff/pending). `flow-25` started from the placement
-of `flow-24`, made by the same committed inputs. The signed-off A0 of
-`flow-19` (da9d64e, SIGNOFF PASS) has the two RTL faults.
-
-Neither ECO level is built on `flow-25`'s A0. ECO A's level on `flow-21`
-(`eco_a-5`) and ECO B's trial on it (`eco_b-5`) are the latest builds of
-each patch; their databases are superseded with `flow-21`.
+kept the branch 40.7 ps ahead after route, with setup and hold met, but
+failed sign-off on the slew of 14 pins and one driver's capacitance
+([runs/flow-25.rst](runs/flow-25.rst)). `flow-26` is `flow-25`'s routed
+A0 with the new repair after route (`make eco-drv`, fa95be9): five
+buffers on the five nets, their 10 nets routed with every other wire
+held, and sign-off passes (summary in
+[runs/flow-26-signoff.txt](runs/flow-26-signoff.txt), figures in
+[runs/signoff.csv](runs/signoff.csv)). `flow-25` and so `flow-26` started
+from the placement of `flow-24`, made by the same committed inputs.
 
 ### Release 1.0
 
 Release 1.0 is the commit tagged `v1.0` (68ffaac): A0 of `flow-19`,
 signed off, with ECO A and B0 built and not signed off. Its RTL has the
 two faults repaired at 6e07c62, so its databases are superseded by the
-levels above, none of which is signed off yet. No release has been made
-of the repaired design.
+levels above. No release has been made of the repaired design.
 
 ### Open work
 
 The open items stand in [signoff/pending](signoff/pending), each with its
 best figure and cause:
 
-* Slew and capacitance in A0 (`flow-25`): 14 pins over 0.32 ns at SS and
-  one driver over its capacitance limit. No step after route adds a
-  buffer, so they need a repair with buffers on the routed design and an
-  incremental route of the touched nets, as the ECO levels do, or a larger
-  slew margin before route.
 * Macro spread 27.4 ps at FF after route against 20 ps (`make
-  tree-check`); 14.7 ps at global route.
+  tree-check`, `flow-25` and `flow-26`); 14.7 ps at global route. Which
+  macros detailed route moved has not been read.
 * `clk` skew 205.4 ps at SS against 150 ps, after three attempts (the
   tree builder's macro clustering, delaying the tree's early branches, and
   clock nets kept on M4 to M7 at global route, which the router did not
@@ -85,13 +74,15 @@ best figure and cause:
   been read; the repeaters' new place keeps that wire off the macro
   columns.
 
-The fixes made before detailed route, since no repair with buffers can
-follow it on this block (run `flow-10`): copies of leaf clock buffers for
-flip-flops that spread, the tree's early branches delayed, port registers
-moved toward the mean arrival, repair margins, and the macro branch
-balanced again and short hold paths delayed after global route. After
-route, only threshold-voltage swaps and M8 and M9 straps, which move no
-wire. The block is one flat level, so its sign-off timing is already flat
+The fixes made before detailed route, since a new route of the whole
+block undid its own repair (run `flow-10`): copies of leaf clock buffers
+for flip-flops that spread, the tree's early branches delayed, port
+registers moved toward the mean arrival, repair margins, and the macro
+branch balanced again and short hold paths delayed after global route.
+After route, threshold-voltage swaps and M8 and M9 straps, which move no
+wire, then a repair of slew and capacitance that buffers a few nets and
+routes those alone, every other wire held (`make eco-drv`, since
+fa95be9). The block is one flat level, so its sign-off timing is already flat
 timing.
 
 The RTL was frozen at 62e6889 and changed once after, at 6e07c62 (see RTL
@@ -99,27 +90,27 @@ freeze below).
 
 | target | requirement | A0 measured | B0 measured | run, commit |
 |---|---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +7.463 ps at SS, met at every corner in both modes, after 57 threshold-voltage swaps to SLVT on the routed design; -29.1 ps on 19 endpoints at global route | not measured: B0 not built on the present A0 (trial `eco_b-5` on the superseded A0: -8.8 ps at SS on an A0 path) | whole sign-off run on `flow-25`, d218601; `eco_b-5`, b9e32ff |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +7.463 ps at SS, met at every corner in both modes, after 57 threshold-voltage swaps to SLVT on the routed design (`flow-25`) and the slew repair's 5 buffers; -29.1 ps on 19 endpoints at global route | not measured: B0 not built on the present A0 (trial `eco_b-5` on the superseded A0: -8.8 ps at SS on an A0 path) | whole sign-off run on `flow-26`, fa95be9; `eco_b-5`, b9e32ff |
 | register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.3 ps of their mean at SS | not measured: B0 not built on the present A0 | the same run |
-| hold | SS and FF, 8 ps uncertainty | +1.103 ps at FF, +22.0 ps at SS, +11.3 ps at TT, met in mode shift; 5,169 hold buffers | not measured: B0 not built on the present A0 | the same run; `make tree-check` on `flow-25` |
-| slew | the Liberty limit, 0.32 ns | **not met at SS**: 14 pins over, worst 0.3875 ns (a scan input); 0.2987 ns at TT and 0.2856 ns at FF; capacitance: one driver at 23.47 to 23.58 fF against 23.04 fF (listed in `signoff/pending`) | not measured: B0 not built on the present A0 | the same run |
+| hold | SS and FF, 8 ps uncertainty | +1.090 ps at FF, +22.0 ps at SS, +11.4 ps at TT, met in mode shift; 5,169 hold buffers | not measured: B0 not built on the present A0 | the same run; `make tree-check` on `flow-26` |
+| slew | the Liberty limit, 0.32 ns | 0.2884 ns at most at SS, 0.2643 ns at TT, 0.2686 ns at FF, after the repair's 5 buffers (`flow-25` before it: 14 pins over at SS, worst 0.3875 ns); capacitance 18.90 fF at most against 23.04 fF | not measured: B0 not built on the present A0 | the same run |
 | lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | not measured: B0 not built on the present A0 | the same run |
 | lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | not measured: B0 not built on the present A0 | the same run |
 | history push and restore | one cycle | one cycle, compared every cycle by the testbench | not measured: B0 not built on the present A0 | the same run |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | 16 (the same RTL parameter) | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,493 synthesized (78,477 by sign-off's count) | not measured: B0 not built on the present A0 | `flow-25`, d218601; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan | not measured: B0 not built on the present A0 | `flow-25`, d218601 |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not built on the present A0 | `make routed-check` on `flow-25` |
+| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,493 synthesized (78,477 by sign-off's count) | not measured: B0 not built on the present A0 | `flow-26` (synthesis of `flow-25`), fa95be9; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan | not measured: B0 not built on the present A0 | `flow-26`, fa95be9 |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not built on the present A0 | `make routed-check` on `flow-26` |
 | pins | north, south and west, none east | every pin on its side | not measured: B0 not built on the present A0 | the same check |
-| SLVT share | at most 28% of cells | 4,280 of 95,159 (4.5%) after the swaps | not measured: B0 not built on the present A0 | `make vt-mix` on `flow-25` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not measured: B0 not built on the present A0 | `make scan-sim` on `flow-25` |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not measured: B0 not built on the present A0 | `make fourstate` in `flow-25`'s `make signoff` |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not measured: B0 not built on the present A0 | `make scan-sim scan-sim-test` in `flow-25`'s `make signoff` |
-| coverage and mutants | sign-off bars | 100% of lines, 100% of branches; 30 of 30, control 18 of 20 | RTL of `eco_b`: its bench passes; coverage and mutants not run on it in this session | whole sign-off run on `flow-25`, d218601; `make ci-function` at a96d009 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 40.7 ps ahead at FF (53.7 ps at SS), **27.4 ps apart at FF** (listed in `signoff/pending`); `clk` skew 161.4 ps at FF, 205.4 ps at SS (listed); clock pin slew 29.4 ps at most against 60 ps; registers on port paths within 47.8 ps of their mean at SS | not measured: B0 not built on the present A0 | `make tree-check` and final report on `flow-25`; whole sign-off run on `flow-25`, d218601 |
-| detailed route, DRC, LVS | sign-off | no router violation (1 h 29 min on 12 threads, 43.0 GB, `flow-25`); routing, DRC and LVS pass | not measured: B0 not built on the present A0 | whole sign-off run on `flow-25`, d218601 |
-| IR drop | 1.25% per rail for the block, from its M9 feed points; 0.75% for the parent's grid (2% in all) | 0.940% on VDD, 1.228% on VSS | not measured: B0 not built on the present A0 | whole sign-off run on `flow-25`, d218601 |
-| power | reported | 140.9 mW at the period, TT, workload run | not measured: B0 not built on the present A0 | whole sign-off run on `flow-25`, d218601 |
+| SLVT share | at most 28% of cells | 4,280 of 95,164 (4.5%) after the swaps | not measured: B0 not built on the present A0 | `make vt-mix` on `flow-26` |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not measured: B0 not built on the present A0 | `make scan-sim` on `flow-26` |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not measured: B0 not built on the present A0 | `make fourstate` in `flow-26`'s `make signoff` |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not measured: B0 not built on the present A0 | `make scan-sim scan-sim-test` in `flow-26`'s `make signoff` |
+| coverage and mutants | sign-off bars | 100% of lines, 100% of branches; 30 of 30, control 18 of 20 | RTL of `eco_b`: its bench passes; coverage and mutants not run on it in this session | whole sign-off run on `flow-26`, fa95be9; `make ci-function` at a96d009 |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 40.7 ps ahead at FF (53.7 ps at SS), **27.4 ps apart at FF** (listed in `signoff/pending`); `clk` skew 161.4 ps at FF, 205.4 ps at SS (listed); clock pin slew 29.4 ps at most against 60 ps; registers on port paths within 47.8 ps of their mean at SS | not measured: B0 not built on the present A0 | `make tree-check` and final report on `flow-26`; whole sign-off run on `flow-26`, fa95be9 |
+| detailed route, DRC, LVS | sign-off | no router violation (1 h 29 min on 12 threads, 43.0 GB, `flow-25`; the repair's 10 nets in 6 min, 6.4 GB); routing, DRC and LVS pass | not measured: B0 not built on the present A0 | whole sign-off run on `flow-26`, fa95be9 |
+| IR drop | 1.25% per rail for the block, from its M9 feed points; 0.75% for the parent's grid (2% in all) | 0.940% on VDD, 1.228% on VSS | not measured: B0 not built on the present A0 | whole sign-off run on `flow-26`, fa95be9 |
+| power | reported | 140.9 mW at the period, TT, workload run | not measured: B0 not built on the present A0 | whole sign-off run on `flow-26`, fa95be9 |
 | antennas | sign-off | N/A: the kit has no antenna rules | not measured: B0 not built on the present A0 | the same run |
 
 ## RTL freeze
@@ -164,13 +155,21 @@ These were found by the runs and by reasoning:
   holds its tags, its entry state and the compares that move them. The
   frozen RTL is 76,831 cells, 63% over the estimate at the smallest accepted
   `CHECKPOINTS`, and 78,587 (67% over) without AO221.
-* The only repair after detailed route is a threshold-voltage swap, which
-  cannot add a buffer. A repair with buffers needs a new detailed route,
-  and the router's first pass covers the whole block whatever it has to
-  route: with the old wires kept it held 39 GB at a fifth of the block,
-  and routed again from the guides (2 hours) it undid the repair it was
-  to carry (`flow-10`). So hold buffers, slew buffers and clock fixes must
-  be in place before detailed route, with margin for what route adds.
+* A repair with buffers after route (`make eco-drv`) routes only the nets
+  that it touches, with every other wire held as special wiring, by the
+  ECO levels' engine: 10 nets in 6 minutes at 6.4 GB on `flow-25`'s A0.
+  It suits a handful of nets; the block's many hold buffers and its clock
+  fixes must still be in place before detailed route, since a new route
+  of the whole block from the guides (2 hours) undid the repair it was to
+  carry (`flow-10`). The repair judges its buffers' own nets on placement
+  parasitics only; the routed result is read by the threshold-voltage
+  swaps that follow it and by sign-off.
+* The repair's buffer frees its driver of the far wire, so the loads left
+  on the driver get their data earlier. A load with under 30 ps of hold
+  slack therefore moves behind the buffer too: in a trial on `flow-25`,
+  the scan flip-flop `u_history.history_state[14]` lost 34 ps of QN delay
+  at FF, and a hold path left on it went to -7.8 ps. A load with more
+  slack than the guard is not checked before the route.
 * Setup lost 58.8 ps from global route to extraction in `flow-9` and
   35.9 ps in `flow-11`. The global route's capacitance was within 5% of
   the extraction on nets over 5 fF, so the loss comes from the shape of the
@@ -237,9 +236,11 @@ These were found by the runs and by reasoning:
   and swaps no clock cell that clocks more than 300 registers; in `flow-14`
   hold then passed at +1.386 ps at FF and in `flow-15` at +1.34 ps, a thin
   margin over sign-off's 0.
-* The slew repair after route swaps only the drivers of pins within
-  10 ps of the limit or over it, and cannot reach a slew that a routed wire sets: in `flow-14` six
-  pins were over at FF on such a net. Detailed route raised slews over
+* The threshold-voltage step's slew repair swaps only the drivers of pins
+  within 10 ps of the limit or over it, and cannot reach a slew that a
+  routed wire sets: in `flow-14` six pins were over at FF on such a net,
+  and in `flow-25` 14 at SS; `make eco-drv` buffers such nets since
+  fa95be9. Detailed route raised slews over
   250 ps by up to 1.39 (SS) and 1.47 (FF) times their global-route
   estimate there. With the 32% margin at global route (3e22518), the
   incremental routes after the repair's buffers moved other nets onto
