@@ -100,3 +100,21 @@ The repair stage ran once more at faedcda, whose change to the ECO engine
 is among its inputs, as part of ``make level-eco_a NUM_CORES=12``: its
 ``5_8_eco_drv.odb`` was byte for byte the one of fa95be9, so the final
 report, the GDS and the signed-off database stand for faedcda as well.
+
+Macro spread
+------------
+
+The macros' clock paths were read at FF on the global route
+(``5_1_grt.odb``, after the balancing) and on the final database with its
+extraction, with a probe script outside the tree. The spread grew from
+14.7 ps to 27.4 ps in detailed route, and the growth is in the field nets:
+the stage from a field's driver (``clk_macro_west``, ``clk_macro_east``)
+through its net to each macro's own buffer took up to 9.3 ps more
+(``u_main_table.u_tag_way1``: 71.7 to 81.0 ps), and 5.3 to 7.3 ps more
+for ``target_way1``, ``target_way2``, ``tag_way2`` and both overflow
+macros, against -1.0 to +3.4 ps for the rest; the west field's driver
+came 4.2 ps later and the east one's 2.4 ps earlier; the macros' last
+nets lost 1 to 2 ps. Latest after route: ``target_way1`` at 287.2 ps;
+earliest: ``target_way3`` at 259.8 ps. The extra delay of those branches
+on the routed field nets (10 and 12 loads, 349 um and 280 um of guides)
+was not traced to layers or detours.

@@ -59,8 +59,10 @@ The open items stand in [signoff/pending](signoff/pending), each with its
 best figure and cause:
 
 * Macro spread 27.4 ps at FF after route against 20 ps (`make
-  tree-check`, `flow-25` and `flow-26`); 14.7 ps at global route. Which
-  macros detailed route moved has not been read.
+  tree-check`, `flow-25` and `flow-26`); 14.7 ps at global route. Detailed
+  route added 5.3 to 9.3 ps to six macros' stages on the field nets
+  ([runs/flow-26.rst](runs/flow-26.rst)); why those routes are slower was
+  not traced.
 * `clk` skew 205.4 ps at SS against 150 ps, after three attempts (the
   tree builder's macro clustering, delaying the tree's early branches, and
   clock nets kept on M4 to M7 at global route, which the router did not
