@@ -45,7 +45,9 @@ figures of its final report, and its DRC count is the router's after
 the last round. ``flow-25`` gives sign-off's own slack and cell area,
 and its DRC count after the last pass. ``flow-26`` gives sign-off's own
 slack and cell area, and the router's count after the held-net route of
-its repair (``flow-25``'s detailed route before it).
+its repair (``flow-25``'s detailed route before it). ``eco_a-6`` gives
+the extracted figures of its final report, and its DRC count is the
+router's after the last round.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -167,6 +169,9 @@ flow-26         sign-off, PASS   +7.463      0          +1.090    not         0 
                 (flow-25 with                                     recorded
                 the repair
                 after route)
+eco_a-6         ECO A to GDS     +9.1        0          -15.8     not run     0       not            faedcda
+                on flow-26,                                                           recorded
+                not signed off
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -381,3 +386,8 @@ Records
    ``flow-25``'s A0 with the slew and capacitance repair after route
    (``make eco-drv``): 5 buffers, 10 nets routed with the rest held, and
    SIGNOFF PASS (summary in ``flow-26-signoff.txt``).
+
+``eco_a-6.rst``
+   ECO A on ``flow-26``'s A0: built to GDS, setup met, hold -15.8 ps at FF
+   on 61 A0 paths behind a clock net that the route check released and
+   routed again; not signed off.

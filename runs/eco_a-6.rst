@@ -1,0 +1,49 @@
+Run eco_a-6: ECO A on the signed-off A0 of flow-26
+==================================================
+
+ECO A's level on the final database of run ``flow-26`` at faedcda (the
+first attempt, at fa95be9, stopped in the edit; see ``flow-26.rst``), on
+4 threads (``ECO_CORES`` default)::
+
+   make level-eco_a NUM_CORES=12
+
+Edit: 355 patch cells (25 flip-flops), 5 scan buffers and 16 hold delay
+cells, placed at most 12.0 um from their aim; 714 touched nets, 338 of
+them with wires. The scan chains went from 1,856 and 1,857 flip-flops to
+1,859 and 1,860.
+
+Route, three rounds of at most 14 passes:
+
+=====  ============  ==========  ===============  ============  =========
+round  nets routed   violations  markers against  time          peak
+                     left        held wires
+=====  ============  ==========  ===============  ============  =========
+0      996           7           8                38 min 51 s   22.5 GB
+1      1,003         1           1                35 min 41 s   22.7 GB
+2      1,004         0           0                30 min 26 s   22.3 GB
+=====  ============  ==========  ===============  ============  =========
+
+The held-wire check passed. The threshold-voltage step read setup
+-40.7 ps at SS (43 endpoints, ``u_select.l5_pointer[3]``) and hold
+-15.8 ps at FF (61 endpoints) before its swaps, made 53 swaps to SLVT, and
+left a slew shortfall of 42.3 ps that no swap could reach. The final
+report of the GDS read::
+
+   timing: setup slow worst     9.1 ps, total        0.0 ps, 0 failing endpoints, worst at u_update.stage_useful_set_q$_DFF_P_/D
+   timing: hold  fast worst   -15.8 ps, total     -569.3 ps, 61 failing endpoints, worst at u_update.stage_entry_q[32]$_DFF_P_/D
+
+The 61 hold misses are A0 paths into ``u_update.stage_entry_q`` (32) and
+``u_update.stage_ovf_word_q`` (28) and ``u_history.push_path_q[0]``. A
+probe of ``stage_entry_q[32]`` on both databases with their extractions
+(outside the tree) found the data path unchanged and the capture clock
+29.2 ps later at FF: the stage from ``clkbuf_2_1_0_u_update.stage_clk``
+(20 loads, 52.3 fF in A0) to ``clkbuf_4_5_0_u_update.stage_clk`` took
+105.1 ps against 79.4 ps. Its net, ``clknet_2_1_0_u_update.stage_clk``,
+was not among the edit's touched nets; a round's check released it as a
+held net beside a marker, and the next round routed it again, slower.
+The check's release of a clock net is the cause read; a check that keeps
+clock nets held, or a hold step after the route, is not made.
+
+The level was not signed off: its sign-off run would fail on hold, and
+there was no time left in the session for another build (about 1 h 50 min
+each). ECO B was not built on it.

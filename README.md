@@ -24,8 +24,8 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 | level | stepping | state | run, commit |
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 passed, the lock compared; own checks: `make tree-check` fails on the macro spread (27.4 ps at FF against 20 ps, listed in `signoff/pending`), the rest pass | `flow-26`, fa95be9 ([runs/flow-26.rst](runs/flow-26.rst)) |
-| `eco_a` | none (ECO A alone) | **not built on the present A0**; built on A0 of `flow-21` as `eco_a-5`, which failed sign-off on one A0 hold path at FF (-0.25 ps) | `eco_a-5` on `flow-21` ([runs/eco_a-5.rst](runs/eco_a-5.rst)) |
-| `eco_b` | B0 | **not built on the present A0**; ECO B's rebuilt patch (378 cells, b9e32ff) was routed on `eco_a-5` as a trial, where every endpoint that ECO B changes met and two A0 paths missed (-8.8 ps at SS, -0.2 ps at FF); the patch passes `equiv` and `rtl` on the spliced netlists and its early sign-off run | `eco_b-5`, b9e32ff ([runs/eco_b-5.rst](runs/eco_b-5.rst)) |
+| `eco_a` | none (ECO A alone) | **built to GDS on the present A0, not signed off**: setup +9.1 ps at SS, hold -15.8 ps at FF on 61 A0 paths, whose capture clock net the route check released and routed again (+25.7 ps on one stage) | `eco_a-6`, faedcda ([runs/eco_a-6.rst](runs/eco_a-6.rst)) |
+| `eco_b` | B0 | **not built on the present A0**; ECO B's rebuilt patch (378 cells, b9e32ff) was routed on `eco_a-5` (ECO A on the superseded A0 of `flow-21`) as a trial, where every endpoint that ECO B changes met and two A0 paths missed (-8.8 ps at SS, -0.2 ps at FF); the patch passes `equiv` and `rtl` on the spliced netlists and its early sign-off run | `eco_b-5`, b9e32ff ([runs/eco_b-5.rst](runs/eco_b-5.rst)) |
 
 A0 was laid out again for two RTL repairs (6e07c62): the maintenance
 buffer could give an overflow entry the data of a tag word, and the ready
@@ -45,6 +45,11 @@ held, and sign-off passes (summary in
 [runs/flow-26-signoff.txt](runs/flow-26-signoff.txt), figures in
 [runs/signoff.csv](runs/signoff.csv)). `flow-25` and so `flow-26` started
 from the placement of `flow-24`, made by the same committed inputs.
+
+ECO A was built to GDS on that A0 (`eco_a-6`) and misses hold at FF on
+61 A0 paths behind a clock net that its route rebuilt; ECO B is not built
+on it. The latest build of ECO B's patch is the trial `eco_b-5`, on the
+superseded A0 of `flow-21`.
 
 ### Release 1.0
 
@@ -69,9 +74,12 @@ best figure and cause:
   follow).
 * 5,169 hold buffers against 2,900.
 * Detailed route peaks at 43.0 GB against 32 GB; its cause is not found.
-* ECO A and ECO B are not built on `flow-25`'s A0, and neither level is
-  signed off; ECO A's last build (`eco_a-5`) missed hold on one A0 path by
-  0.25 ps, and ECO B's trial (`eco_b-5`) missed on two A0 paths.
+* Neither ECO level is signed off. ECO A on `flow-26`'s A0 (`eco_a-6`)
+  misses hold at FF by 15.8 ps on 61 A0 paths: the route check released
+  the held clock net `clknet_2_1_0_u_update.stage_clk` beside a marker,
+  and its new route made one clock stage 25.7 ps slower. The check must
+  keep clock nets held (or a hold repair must follow the route) before
+  ECO A is built again; ECO B is then built on it.
 * Why the global route's repairs route the east trunk wire again has not
   been read; the repeaters' new place keeps that wire off the macro
   columns.
