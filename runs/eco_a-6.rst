@@ -44,6 +44,18 @@ held net beside a marker, and the next round routed it again, slower.
 The check's release of a clock net is the cause read; a check that keeps
 clock nets held, or a hold step after the route, is not made.
 
-The level was not signed off: its sign-off run would fail on hold, and
-there was no time left in the session for another build (about 1 h 50 min
-each). ECO B was not built on it.
+Its sign-off run (``make level-signoff-eco_a NUM_CORES=12
+SIGNOFF_JOBS=10``) was started at the end of the session; by the time of
+this record it had failed two checks, and the rest had not ended::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst place15706/A 0.3246 ns (at most 0.32), place15704/A 0.3245 ns (at most 0.32)
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.015785 ns (at least 0), u_update.u_maintenance_buffer.data_q[0][32]$_DFFE_PP_/QN to u_update.stage_entry_q[32]$_DFF_P_/D; 60 of 31674 endpoints miss, by 0.5688 ns in all
+
+lock, size, structure, placement, grid, crossings, design, coverage,
+bench, frozen, macros, equiv, parasitics, corners and lvs had passed. The
+level's flow has no slew repair with buffers after its route (A0's
+``make eco-drv`` is not part of it), so the three slew pins stand too.
+There was no time left in the session for another build (about 1 h
+50 min each). ECO B was not built on it.
