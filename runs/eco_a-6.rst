@@ -45,16 +45,16 @@ The check's release of a clock net is the cause read; a check that keeps
 clock nets held, or a hold step after the route, is not made.
 
 Its sign-off run (``make level-signoff-eco_a NUM_CORES=12
-SIGNOFF_JOBS=10``) was started at the end of the session; by the time of
-this record it had failed two checks, and the rest had not ended::
+SIGNOFF_JOBS=10``): ``SIGNOFF FAIL itp_eco_a``, 27 passed, failed
+``slack`` and ``electrical`` (summary in ``runs/eco_a-6-signoff.txt``, row
+of ``runs/signoff.csv``)::
 
    FAIL  electrical   11 of 13 items passed
            fail slew/func/SS: 3 pins over; worst place15706/A 0.3246 ns (at most 0.32), place15704/A 0.3245 ns (at most 0.32)
    FAIL  slack        34 of 36 items passed
            fail hold/func/FF: -0.015785 ns (at least 0), u_update.u_maintenance_buffer.data_q[0][32]$_DFFE_PP_/QN to u_update.stage_entry_q[32]$_DFF_P_/D; 60 of 31674 endpoints miss, by 0.5688 ns in all
 
-lock, size, structure, placement, grid, crossings, design, coverage,
-bench, frozen, macros, equiv, parasitics, corners and lvs had passed. The
+Every other check passed, DRC, routing, LVS and IR drop among them. The
 level's flow has no slew repair with buffers after its route (A0's
 ``make eco-drv`` is not part of it), so the three slew pins stand too.
 There was no time left in the session for another build (about 1 h

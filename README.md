@@ -24,7 +24,7 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 | level | stepping | state | run, commit |
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 passed, the lock compared; own checks: `make tree-check` fails on the macro spread (27.4 ps at FF against 20 ps, listed in `signoff/pending`), the rest pass | `flow-26`, fa95be9 ([runs/flow-26.rst](runs/flow-26.rst)) |
-| `eco_a` | none (ECO A alone) | **built to GDS on the present A0, not signed off**: setup +9.1 ps at SS, hold -15.8 ps at FF on 61 A0 paths, whose capture clock net the route check released and routed again (+25.7 ps on one stage); its sign-off run, not ended within the session, had failed `slack` (hold) and `electrical` (3 pins over the slew limit at SS, worst 0.3246 ns) | `eco_a-6`, faedcda ([runs/eco_a-6.rst](runs/eco_a-6.rst)) |
+| `eco_a` | none (ECO A alone) | **built to GDS on the present A0, not signed off**: setup +9.1 ps at SS, hold -15.8 ps at FF on 61 A0 paths, whose capture clock net the route check released and routed again (+25.7 ps on one stage); SIGNOFF FAIL, 27 passed, failed `slack` (hold) and `electrical` (3 pins over the slew limit at SS, worst 0.3246 ns) | `eco_a-6`, faedcda ([runs/eco_a-6.rst](runs/eco_a-6.rst)) |
 | `eco_b` | B0 | **not built on the present A0**; ECO B's rebuilt patch (378 cells, b9e32ff) was routed on `eco_a-5` (ECO A on the superseded A0 of `flow-21`) as a trial, where every endpoint that ECO B changes met and two A0 paths missed (-8.8 ps at SS, -0.2 ps at FF); the patch passes `equiv` and `rtl` on the spliced netlists and its early sign-off run | `eco_b-5`, b9e32ff ([runs/eco_b-5.rst](runs/eco_b-5.rst)) |
 
 A0 was laid out again for two RTL repairs (6e07c62): the maintenance
