@@ -84,7 +84,7 @@ cell, macro or wire on M1 to M4 there. You may route over it on M5 and above.
 Steppings
 ---------
 
-Two steppings are delivered. A0 is the level ``flow`` and B0 the level
+Two steppings are delivered. A0 is the level ``itp`` and B0 the level
 ``eco_b``; the README's status table gives the run that made each and
 whether it is signed off. B0 adds ECO A (the overflow preference counter) and ECO B
 (useful slots never replaced), described in :doc:`specification`,
