@@ -10,6 +10,8 @@
 # filler cells are lifted, the new buffers legalized with every other cell
 # locked, the fillers put back, and the touched nets written out for the
 # held-net route (flow/eco_route_held.tcl), as a netlist ECO's edit does.
+# With ITP_DRV_HOLD=1 (the ECO levels) it also puts delay cells before
+# every endpoint that misses hold, until its estimate reaches a target.
 # With nothing to repair the step writes no_repair.txt and no design.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -27,6 +29,17 @@ set cap_margin_pct [expr {[info exists ::env(ITP_DRV_CAP_MARGIN_PCT)] ? $::env(I
 # QN net, left on the driver, went from a met hold path to -7.8 ps at FF
 set hold_guard [expr {[info exists ::env(ITP_DRV_HOLD_GUARD)] ? $::env(ITP_DRV_HOLD_GUARD) : 30.0}]
 set buffer_master BUFx4_ASAP7_75t_L
+# Hold repair: endpoints under the target get delay cells, on an estimate
+# made of their extracted slack and the change on placement parasitics,
+# while the endpoint's setup estimate stays above the floor
+set hold_repair [expr {[info exists ::env(ITP_DRV_HOLD)] && $::env(ITP_DRV_HOLD) eq "1"}]
+set hold_target [expr {[info exists ::env(ITP_DRV_HOLD_TARGET)] ? $::env(ITP_DRV_HOLD_TARGET) : 5.0}]
+# Endpoints that miss hold are repaired; those that meet it are left alone
+# (in a trial on run eco_a-6 a selection at the target took 102 endpoints
+# and 163 delay cells, 41 of them for endpoints that met hold by under 5 ps)
+set hold_select [expr {[info exists ::env(ITP_DRV_HOLD_SELECT)] ? $::env(ITP_DRV_HOLD_SELECT) : 0.0}]
+set setup_floor [expr {[info exists ::env(ITP_DRV_SETUP_FLOOR)] ? $::env(ITP_DRV_SETUP_FLOOR) : 20.0}]
+set delay_master BUFx2_ASAP7_75t_L
 file mkdir $out
 file delete -force $out/no_repair.txt $out/eco_edit.def $out/eco_edit.odb
 
@@ -140,9 +153,34 @@ foreach scene {slow fast} {
   }
 }
 puts "eco_drv: [dict size $nets] nets to repair"
-if {[dict size $nets] == 0} {
+
+# Endpoints that miss hold at any corner, with their extracted hold and
+# setup slack
+set hold_ends {}
+if {$hold_repair} {
+  # Read every path before any other timing query, which frees the paths
+  # (a pin's slack read inside this loop stopped the session on signal 11)
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_select] {
+    lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach item $found {
+    lassign $item name slack
+    if {[catch {pin_term $name} term]} {
+      puts [format "eco_drv: hold endpoint %s slack %.1f ps is not a cell pin and is not repaired" $name $slack]
+      continue
+    }
+    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    lappend hold_ends [list $name $term $slack [get_property $pin slack_max]]
+    puts [format "eco_drv: hold endpoint %s slack %.1f ps, setup slack %.1f ps" $name $slack \
+      [get_property $pin slack_max]]
+  }
+  puts "eco_drv: [llength $hold_ends] endpoints under $hold_select ps of hold slack, repaired to $hold_target ps"
+}
+if {[dict size $nets] == 0 && [llength $hold_ends] == 0} {
   set handle [open $out/no_repair.txt w]
-  puts $handle "no pin over $slew_aim ps and no driver over its capacitance limit at SS or FF"
+  puts $handle "no pin over $slew_aim ps and no driver over its capacitance limit at SS or FF[expr {$hold_repair ? ", no endpoint under $hold_select ps of hold slack" : ""}]"
   close $handle
   exit
 }
@@ -205,6 +243,12 @@ dict for {name -} $nets {
 # Lift the fillers, place the buffers on placement parasitics, and legalize
 set fillers [lift_fillers]
 estimate_parasitics -placement
+set placement_slack [dict create]
+foreach end $hold_ends {
+  lassign $end name term
+  set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  dict set placement_slack $name [list [get_property $pin slack_min] [get_property $pin slack_max]]
+}
 set new_cells {}
 set touched {}
 set index 0
@@ -231,6 +275,67 @@ foreach plan $plans inst $new_cells {
   set farthest [expr {max($farthest, (abs($x - $cx) + abs($y - $cy)) / double($micron))}]
 }
 puts [format "eco_drv: buffers placed at most %.1f um from their aim" $farthest]
+
+# Estimates of an endpoint's hold and setup slack: the extracted slack plus
+# the change on placement parasitics since the edit began
+proc slack_estimate {end} {
+  lassign $end name term hold setup
+  set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+  lassign [dict get $::placement_slack $name] placed_hold placed_setup
+  return [list [expr {$hold + [get_property $pin slack_min] - $placed_hold}] \
+    [expr {$setup + [get_property $pin slack_max] - $placed_setup}]]
+}
+
+# Delay cells before each endpoint under the hold target, one a round, at
+# the endpoint's cell
+set delay_cells {}
+if {[llength $hold_ends]} {
+  estimate_parasitics -placement
+}
+for {set round 0} {[llength $hold_ends] && $round < 4} {incr round} {
+  set added 0
+  foreach end $hold_ends {
+    lassign $end name term
+    lassign [slack_estimate $end] hold setup
+    if {$hold >= $hold_target} continue
+    if {$setup - ($hold_target - $hold) < $setup_floor} {
+      puts [format "eco_drv: hold endpoint %s left at %.1f ps: its setup estimate of %.1f ps has no room" \
+        $name $hold $setup]
+      continue
+    }
+    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    set cell ${prefix}hold_[llength $delay_cells]
+    lassign [centre [$term getInst]] x y
+    insert_buffer -buffer_cell $delay_master -load_pins $pin -buffer_name $cell -net_name ${cell}_net \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    set inst [buffer_before $term $delay_master]
+    lappend delay_cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+    puts [format "eco_drv: delay cell %s before %s, hold estimate %.1f ps, setup estimate %.1f ps" \
+      [$inst getName] $name $hold $setup]
+    incr added
+  }
+  if {$added == 0} break
+  legalize $delay_cells
+  estimate_parasitics -placement
+}
+set short 0
+foreach end $hold_ends {
+  lassign [slack_estimate $end] hold setup
+  if {$hold < $hold_target} {
+    incr short
+  }
+  puts [format "eco_drv: hold endpoint %s estimated at %.1f ps of hold and %.1f ps of setup slack" \
+    [lindex $end 0] $hold $setup]
+}
+if {[llength $hold_ends]} {
+  puts "eco_drv: [llength $delay_cells] delay cells for hold, $short endpoints still under the target"
+}
+set new_cells [concat $new_cells $delay_cells]
 set kept [restore_fillers $fillers $new_cells ${prefix}FILLER_]
 puts "eco_drv: $kept of [llength $fillers] filler cells kept"
 join_supplies

@@ -126,6 +126,13 @@ foreach marker [dict keys $markers] {
   }
 }
 set clashing [dict keys $clashing]
+# A clock net released here takes another tree of wires in the next round;
+# the level's repair after the route (flow/eco_drv.tcl) meets what it moves
+foreach name $clashing {
+  if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+    puts "eco_route: clock net $name is next to a marker"
+  }
+}
 puts [format "eco_route: check of round %d in (%s) dbu: %d markers between touched and held nets,\
   %d on touched nets alone, %d on held nets alone" $round [join $area " "] \
   [dict get $counts touched_held] [dict get $counts touched] [dict get $counts held]]

@@ -155,7 +155,8 @@ proc release {net} {
 # Keep-out of the cells that the edit placed: their pin and obstruction
 # shapes on routing and cut layers, two pitches wider, in bins of 2 um. A
 # held wire there would short or crowd a new pin, and the router leaves two
-# fixed shapes as they are, so such a net is routed again instead of held.
+# fixed shapes as they are, so such a net is routed again instead of held
+# (a clock net only where its wire meets a cell's own shape, below).
 set bin [expr {2 * [$block getDbUnitsPerMicron]}]
 set keep_out [dict create]
 set placed 0
@@ -207,13 +208,13 @@ if {$region == 0 && [file exists $out/placed_cells.txt]} {
         set pitch [[$layer getUpperLayer] getPitch]
       }
       set margin [expr {2 * $pitch}]
-      set a [expr {$x0 + $a - $margin}]
-      set b [expr {$y0 + $b - $margin}]
-      set c [expr {$x0 + $c + $margin}]
-      set d [expr {$y0 + $d + $margin}]
-      for {set i [expr {$a / $bin}]} {$i <= $c / $bin} {incr i} {
-        for {set j [expr {$b / $bin}]} {$j <= $d / $bin} {incr j} {
-          dict lappend keep_out [$layer getName],$i,$j [list $a $b $c $d]
+      set a [expr {$x0 + $a}]
+      set b [expr {$y0 + $b}]
+      set c [expr {$x0 + $c}]
+      set d [expr {$y0 + $d}]
+      for {set i [expr {($a - $margin) / $bin}]} {$i <= ($c + $margin) / $bin} {incr i} {
+        for {set j [expr {($b - $margin) / $bin}]} {$j <= ($d + $margin) / $bin} {incr j} {
+          dict lappend keep_out [$layer getName],$i,$j [list $a $b $c $d $margin]
         }
       }
     }
@@ -221,13 +222,21 @@ if {$region == 0 && [file exists $out/placed_cells.txt]} {
 }
 puts "eco_route: keep-out of $placed placed cells in [dict size $keep_out] bins"
 
-# True if a box on a layer meets the keep-out
-proc in_keep_out {layer a b c d} {
+# True if a box on a layer meets the keep-out: a placed cell's shape widened
+# by its margin, or by none with widen 0
+proc in_keep_out {layer a b c d widen} {
+  # Each box is listed in every bin that its widened box meets
   for {set i [expr {$a / $::bin}]} {$i <= $c / $::bin} {incr i} {
     for {set j [expr {$b / $::bin}]} {$j <= $d / $::bin} {incr j} {
       if {![dict exists $::keep_out $layer,$i,$j]} continue
       foreach box [dict get $::keep_out $layer,$i,$j] {
-        lassign $box p q r t
+        lassign $box p q r t margin
+        if {$widen} {
+          set p [expr {$p - $margin}]
+          set q [expr {$q - $margin}]
+          set r [expr {$r + $margin}]
+          set t [expr {$t + $margin}]
+        }
         if {$a < $r && $p < $c && $b < $t && $q < $d} {
           return 1
         }
@@ -237,11 +246,11 @@ proc in_keep_out {layer a b c d} {
   return 0
 }
 set via_boxes [dict create]
-proc shapes_in_keep_out {shapes} {
+proc shapes_in_keep_out {shapes widen} {
   foreach shape $shapes {
     if {[lindex $shape 0] ne "via"} {
       lassign $shape kind layer a b c d
-      if {[in_keep_out [$layer getName] $a $b $c $d]} {
+      if {[in_keep_out [$layer getName] $a $b $c $d $widen]} {
         return 1
       }
       continue
@@ -254,7 +263,7 @@ proc shapes_in_keep_out {shapes} {
     }
     foreach box [dict get $::via_boxes $via] {
       lassign $box layer a b c d
-      if {[in_keep_out $layer [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]} {
+      if {[in_keep_out $layer [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}] $widen]} {
         return 1
       }
     }
@@ -263,20 +272,33 @@ proc shapes_in_keep_out {shapes} {
 }
 
 # Hold every routed signal net that the edit left alone, unless it crosses
-# the keep-out
+# the keep-out. A clock net is held unless its wire overlaps a placed cell's
+# shape itself: routed again, a clock net takes another tree of wires and
+# moves its loads' clock arrival. In run eco_a-6 the keep-out's margin freed
+# 37 clock nets, and clknet_2_1_0_u_update.stage_clk, routed again, made its
+# stage to clkbuf_4_5_0_u_update.stage_clk 25.7 ps slower at FF and left 61
+# hold paths failing by up to 15.8 ps.
 set freed 0
+set clocks_held 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
   set shapes [route_shapes $net [dict get $routes [$net getName]]]
-  if {[dict size $keep_out] && [shapes_in_keep_out $shapes]} {
+  set clock [expr {[$net getSigType] eq "CLOCK"}]
+  if {[dict size $keep_out] && [shapes_in_keep_out $shapes [expr {!$clock}]]} {
     odb::dbWire_destroy [$net getWire]
     dict set touched [$net getName] 1
     incr freed
+    if {$clock} {
+      puts "eco_route: clock net [$net getName] overlaps a placed cell and is routed again"
+    }
     continue
+  }
+  if {$clock && [dict size $keep_out] && [shapes_in_keep_out $shapes 1]} {
+    incr clocks_held
   }
   hold $net $shapes
 }
-puts "eco_route: $freed nets cross the keep-out and are routed again"
+puts "eco_route: $freed nets cross the keep-out and are routed again, $clocks_held clock nets within its margin held"
 
 # Nets of two pins or more that have no wire yet are routed as well
 set unrouted 0

@@ -103,7 +103,9 @@ endif
 	grep -E '^(eco|timing):' $(ECO_LOGS)/eco_1_edit.log
 
 # Slew and capacitance repair of a routed database (flow/eco_drv.tcl): the
-# start is extracted in a session of its own, then edited
+# start is extracted in a session of its own, then edited. ECO_DRV_HOLD=1
+# repairs hold too (the ECO levels).
+ECO_DRV_HOLD ?= 0
 .PHONY: eco-drv-edit
 eco-drv-edit:
 	@echo "eco: extracting $(ECO_START)"
@@ -111,7 +113,7 @@ eco-drv-edit:
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=eco_0_extract
 	@echo "eco: slew and capacitance repair of $(ECO_START)"
 	ITP_ECO_START=$(abspath $(ECO_START)) ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) \
-		ITP_ECO_SPEF=$(abspath $(ECO_RESULTS))/eco.spef ITP_DRV_PREFIX=$(ECO_LEVEL)_ \
+		ITP_ECO_SPEF=$(abspath $(ECO_RESULTS))/eco.spef ITP_DRV_PREFIX=$(ECO_LEVEL)_ ITP_DRV_HOLD=$(ECO_DRV_HOLD) \
 		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_drv.tcl RUN_LOG_NAME_STEM=eco_1_drv
 	grep -E '^(eco_drv|timing):' $(ECO_LOGS)/eco_1_drv.log
 
@@ -202,10 +204,13 @@ eco-vt-level-test:
 	grep -E 'eco_level_vt: .* changed from .*_ASAP7_75t_L to' $(ECO_LOGS)/eco_3_vt_test.log
 
 # Extraction, final report, netlist, DEF, SPEF and GDS of the level, as
-# 6_final.* in its results folder, and the held wires checked once more
+# 6_final.* in its results folder, and the held wires checked once more.
+# ECO_FINAL_DB names the database after the level's repair where it made one.
+ECO_FINAL_DB ?= $(ECO_RESULTS)/eco_vt.odb
+
 eco-final:
-	@echo "eco: final report and GDS of $(ECO_LEVEL)"
-	cp $(ECO_RESULTS)/eco_vt.odb $(ECO_RESULTS)/6_1_fill.odb
+	@echo "eco: final report and GDS of $(ECO_LEVEL) from $(ECO_FINAL_DB)"
+	cp $(ECO_FINAL_DB) $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_route.sdc
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS_ECO) do-6_final.sdc do-6_report
