@@ -389,5 +389,11 @@ Records
 
 ``eco_a-6.rst``
    ECO A on ``flow-26``'s A0: built to GDS, setup met, hold -15.8 ps at FF
-   on 61 A0 paths behind a clock net that the route check released and
-   routed again; not signed off.
+   on 61 A0 paths behind a clock net that the route freed by the
+   keep-out's margin and routed again; not signed off.
+
+``eco_a-7.rst``
+   ECO A on ``flow-26``'s A0 with clock nets held through the keep-out's
+   margin and the repair after the level's route (one slew buffer, one
+   delay cell): setup +5.9 ps at SS and hold +0.9 ps at FF in the final
+   report (summary of its sign-off run in ``eco_a-7-signoff.txt``).

@@ -39,10 +39,14 @@ probe of ``stage_entry_q[32]`` on both databases with their extractions
 29.2 ps later at FF: the stage from ``clkbuf_2_1_0_u_update.stage_clk``
 (20 loads, 52.3 fF in A0) to ``clkbuf_4_5_0_u_update.stage_clk`` took
 105.1 ps against 79.4 ps. Its net, ``clknet_2_1_0_u_update.stage_clk``,
-was not among the edit's touched nets; a round's check released it as a
-held net beside a marker, and the next round routed it again, slower.
-The check's release of a clock net is the cause read; a check that keeps
-clock nets held, or a hold step after the route, is not made.
+was not among the edit's touched nets. The first route session freed it
+with 281 other nets (37 of them clock nets) because its wire came within
+the keep-out's two-pitch margin of a placed cell's shape, and routed it
+again, slower (this record first said that a round's check had released
+it beside a marker; the route lists read in the record of ``eco_a-7``
+show it in round 0's list, which the check's released nets do not
+contain). A route that keeps such clock nets held, and a hold step after
+the route, came after this run.
 
 Its sign-off run (``make level-signoff-eco_a NUM_CORES=12
 SIGNOFF_JOBS=10``): ``SIGNOFF FAIL itp_eco_a``, 27 passed, failed

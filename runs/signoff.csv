@@ -16,20 +16,20 @@ itp,timed_endpoints,63510
 itp,wire_length_um,1.12436e+06
 itp_eco_a,bench_lookup_latency_cycles,6
 itp_eco_a,bench_lookup_rate_pct,100
-itp_eco_a,cell_area_um2,14178.1
+itp_eco_a,cell_area_um2,14178.3
 itp_eco_a,core_area_um2,48825.5
 itp_eco_a,die_area_um2,50808.4
-itp_eco_a,eco_cells_changed,376
+itp_eco_a,eco_cells_changed,378
 itp_eco_a,excepted_endpoints,276
 itp_eco_a,exceptions,8
-itp_eco_a,hold_slack_ns,-0.015785
+itp_eco_a,hold_slack_ns,0.001806
 itp_eco_a,max_delays_ns,1.176
 itp_eco_a,period_ns,1.176
-itp_eco_a,power_mw,140.972
-itp_eco_a,setup_slack_ns,0.009113
+itp_eco_a,power_mw,140.965
+itp_eco_a,setup_slack_ns,0.005949
 itp_eco_a,synth_cells,77993
 itp_eco_a,timed_endpoints,63610
-itp_eco_a,wire_length_um,1.13285e+06
+itp_eco_a,wire_length_um,1.13287e+06
 itp_eco_b,bench_lookup_latency_cycles,6
 itp_eco_b,bench_lookup_rate_pct,100
 itp_eco_b,cell_area_um2,14146.4

@@ -24,7 +24,7 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 | level | stepping | state | run, commit |
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 passed, the lock compared; own checks: `make tree-check` fails on the macro spread (27.4 ps at FF against 20 ps, listed in `signoff/pending`), the rest pass | `flow-26`, fa95be9 ([runs/flow-26.rst](runs/flow-26.rst)) |
-| `eco_a` | none (ECO A alone) | **built to GDS on the present A0, not signed off**: setup +9.1 ps at SS, hold -15.8 ps at FF on 61 A0 paths, whose capture clock net the route check released and routed again (+25.7 ps on one stage); SIGNOFF FAIL, 27 passed, failed `slack` (hold) and `electrical` (3 pins over the slew limit at SS, worst 0.3246 ns) | `eco_a-6`, faedcda ([runs/eco_a-6.rst](runs/eco_a-6.rst)) |
+| `eco_a` | none (ECO A alone) | **signed off**: SIGNOFF PASS, 29 passed, the lock compared; setup +5.949 ps, hold +1.806 ps; own checks: `make tree-check` fails on the macro spread (27.3 ps at FF, as A0), the rest pass | `eco_a-7`, 3d59908 ([runs/eco_a-7.rst](runs/eco_a-7.rst)) |
 | `eco_b` | B0 | **not built on the present A0**; ECO B's rebuilt patch (378 cells, b9e32ff) was routed on `eco_a-5` (ECO A on the superseded A0 of `flow-21`) as a trial, where every endpoint that ECO B changes met and two A0 paths missed (-8.8 ps at SS, -0.2 ps at FF); the patch passes `equiv` and `rtl` on the spliced netlists and its early sign-off run | `eco_b-5`, b9e32ff ([runs/eco_b-5.rst](runs/eco_b-5.rst)) |
 
 A0 was laid out again for two RTL repairs (6e07c62): the maintenance
@@ -46,10 +46,15 @@ held, and sign-off passes (summary in
 [runs/signoff.csv](runs/signoff.csv)). `flow-25` and so `flow-26` started
 from the placement of `flow-24`, made by the same committed inputs.
 
-ECO A was built to GDS on that A0 (`eco_a-6`) and misses hold at FF on
-61 A0 paths behind a clock net that its route rebuilt; ECO B is not built
-on it. The latest build of ECO B's patch is the trial `eco_b-5`, on the
-superseded A0 of `flow-21`.
+ECO A is signed off on that A0 (`eco_a-7`, summary in
+[runs/eco_a-7-signoff.txt](runs/eco_a-7-signoff.txt)). Its first build
+there (`eco_a-6`) missed hold at FF on 61 A0 paths, because the route
+freed 37 clock nets whose wires came near the patch's cells and one of
+them, routed again, delayed its loads' clock; since 3d59908 such clock
+nets stay held, and a repair after each level's route buffers slew and
+delays endpoints that miss hold. ECO B is not built on it yet. The latest
+build of ECO B's patch is the trial `eco_b-5`, on the superseded A0 of
+`flow-21`.
 
 ### Release 1.0
 
@@ -74,12 +79,7 @@ best figure and cause:
   follow).
 * 5,169 hold buffers against 2,900.
 * Detailed route peaks at 43.0 GB against 32 GB; its cause is not found.
-* Neither ECO level is signed off. ECO A on `flow-26`'s A0 (`eco_a-6`)
-  misses hold at FF by 15.8 ps on 61 A0 paths: the route check released
-  the held clock net `clknet_2_1_0_u_update.stage_clk` beside a marker,
-  and its new route made one clock stage 25.7 ps slower. The check must
-  keep clock nets held (or a hold repair must follow the route) before
-  ECO A is built again; ECO B is then built on it.
+* B0 (`eco_b`) is not signed off: it is not yet built on `eco_a-7`.
 * Why the global route's repairs route the east trunk wire again has not
   been read; the repeaters' new place keeps that wire off the macro
   columns.
@@ -331,7 +331,7 @@ tool.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, and each ECO stepping's bench, beside the flow through global placement with its checks and `signoff run --early` on A0's placement and on each ECO level's spliced netlist, then the model and macro tests |
 | `make signoff` | everything from a clean checkout: A0 from synthesis to GDS, `signoff run signoff/itp.toml --record` beside the project's own checks below, each run even when one before it fails (3 h 21 min of stages in `flow-19`), then ECO A and ECO B on the routed A0 with each level's sign-off run and own checks (run on ECO A alone, in `eco_a-2`) |
-| `make levels`, `make level-eco_a`, `make level-eco_b` | an ECO level on the database before it: the patch's cells by `make eco-netlist eco-edit`, the touched nets routed with every other wire held, in rounds of 14 router passes whose own check hands held nets next to a marker to the next round (`make eco-route-held`, `make eco-route-check`, checked by `make eco-held-check`), threshold-voltage swaps off the clock network (`make eco-vt-level`), final report and GDS (`make eco-final`) |
+| `make levels`, `make level-eco_a`, `make level-eco_b` | an ECO level on the database before it: the patch's cells by `make eco-netlist eco-edit`, the touched nets routed with every other wire held (a net whose wire comes within two pitches of a placed cell's shape is routed again, a clock net only where its wire meets the shape itself), in rounds of 14 router passes whose own check hands held nets next to a marker to the next round (`make eco-route-held`, `make eco-route-check`, checked by `make eco-held-check`), threshold-voltage swaps off the clock network (`make eco-vt-level`), then the repair of `make eco-drv` on the level's route with hold added (`make eco-drv-edit ECO_DRV_HOLD=1`, folder `<level>_drv`: delay cells before each endpoint that misses hold, to an estimate of +5 ps), its nets routed and swapped the same way, final report and GDS (`make eco-final`) |
 | `make eco-src`, `make eco-synth` | each level's sources with the patches of `eco/` applied in `build/src`, and their synthesis for the levels' equivalence check |
 | `make bench-eco-a`, `make bench-eco-b`, `make function-eco-a`, `make function-eco-b` | each stepping's testbench, and with coverage and mutants, through `signoff` |
 | `make eco-apply-netlist ECO_LEVEL=...` | a level's patch spliced into the netlist of the level before it, for an early check without layout |
