@@ -90,7 +90,9 @@ compared): ``SIGNOFF PASS itp_eco_a``, 29 passed; not applicable:
 antenna, rebuilt, levels, faults, record (summary in
 ``runs/eco_a-7-signoff.txt``, row of ``runs/signoff.csv``). Setup
 +5.949 ps and hold +1.806 ps at their worst corners, 378 cells changed
-against A0, power 140.965 mW; ``electrical`` passed all 13 items.
+against A0, power 140.965 mW; ``electrical`` passed all 13 items (slew
+0.2845 ns at most, at SS, capacitance 18.90 fF at most, at FF); IR drop
+0.940% on VDD and 1.228% on VSS.
 
 Own checks (``make level-checks-eco_a NUM_CORES=12``, beside the
 sign-off run): ``make routed-check`` (outline, keep-out and layers in
