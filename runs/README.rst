@@ -397,3 +397,9 @@ Records
    margin and the repair after the level's route (one slew buffer, one
    delay cell): setup +5.9 ps at SS and hold +0.9 ps at FF in the final
    report (summary of its sign-off run in ``eco_a-7-signoff.txt``).
+
+``eco_b-6.rst``
+   ECO B (B0) on ``eco_a-7``: built to GDS, setup and hold met, sign-off
+   failing on the slew of 7 pins of ECO B's own nets, which the repair
+   after route buffered but left over the limit (summary in
+   ``eco_b-6-signoff.txt``).

@@ -32,17 +32,17 @@ itp_eco_a,timed_endpoints,63610
 itp_eco_a,wire_length_um,1.13287e+06
 itp_eco_b,bench_lookup_latency_cycles,6
 itp_eco_b,bench_lookup_rate_pct,100
-itp_eco_b,cell_area_um2,14146.4
+itp_eco_b,cell_area_um2,14218.8
 itp_eco_b,core_area_um2,48825.5
 itp_eco_b,die_area_um2,50808.4
-itp_eco_b,eco_cells_changed,321
-itp_eco_b,excepted_endpoints,278
+itp_eco_b,eco_cells_changed,383
+itp_eco_b,excepted_endpoints,276
 itp_eco_b,exceptions,8
-itp_eco_b,hold_slack_ns,-0.000715
+itp_eco_b,hold_slack_ns,0.001874
 itp_eco_b,max_delays_ns,1.176
 itp_eco_b,period_ns,1.176
-itp_eco_b,power_mw,140.201
-itp_eco_b,setup_slack_ns,-0.101665
-itp_eco_b,synth_cells,79237
+itp_eco_b,power_mw,140.887
+itp_eco_b,setup_slack_ns,0.006412
+itp_eco_b,synth_cells,78608
 itp_eco_b,timed_endpoints,63610
-itp_eco_b,wire_length_um,1.12214e+06
+itp_eco_b,wire_length_um,1.14052e+06

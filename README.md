@@ -25,7 +25,7 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 passed, the lock compared; own checks: `make tree-check` fails on the macro spread (27.4 ps at FF against 20 ps, listed in `signoff/pending`), the rest pass | `flow-26`, fa95be9 ([runs/flow-26.rst](runs/flow-26.rst)) |
 | `eco_a` | none (ECO A alone) | **signed off**: SIGNOFF PASS, 29 passed, the lock compared; setup +5.949 ps, hold +1.806 ps; own checks: `make tree-check` fails on the macro spread (27.3 ps at FF, as A0), the rest pass | `eco_a-7`, 3d59908 ([runs/eco_a-7.rst](runs/eco_a-7.rst)) |
-| `eco_b` | B0 | **not built on the present A0**; ECO B's rebuilt patch (378 cells, b9e32ff) was routed on `eco_a-5` (ECO A on the superseded A0 of `flow-21`) as a trial, where every endpoint that ECO B changes met and two A0 paths missed (-8.8 ps at SS, -0.2 ps at FF); the patch passes `equiv` and `rtl` on the spliced netlists and its early sign-off run | `eco_b-5`, b9e32ff ([runs/eco_b-5.rst](runs/eco_b-5.rst)) |
+| `eco_b` | B0 | **built to GDS on `eco_a-7`, not signed off**: SIGNOFF FAIL, failed `electrical` alone (7 pins of ECO B's own nets over the slew limit at SS, worst 0.3615 ns; the repair after route buffered the five nets but left them over); setup and hold met (`slack` passes) | `eco_b-6`, 3d59908 ([runs/eco_b-6.rst](runs/eco_b-6.rst)) |
 
 A0 was laid out again for two RTL repairs (6e07c62): the maintenance
 buffer could give an overflow entry the data of a tag word, and the ready
@@ -52,9 +52,12 @@ there (`eco_a-6`) missed hold at FF on 61 A0 paths, because the route
 freed 37 clock nets whose wires came near the patch's cells and one of
 them, routed again, delayed its loads' clock; since 3d59908 such clock
 nets stay held, and a repair after each level's route buffers slew and
-delays endpoints that miss hold. ECO B is not built on it yet. The latest
-build of ECO B's patch is the trial `eco_b-5`, on the superseded A0 of
-`flow-21`.
+delays endpoints that miss hold. B0 (ECO B on `eco_a-7`, run `eco_b-6`)
+is built to GDS and meets setup and hold, but its sign-off run fails on
+the slew of 7 pins of five of ECO B's own nets, whose loads sit in one
+cluster 100 to 120 um from a weak patch driver: the repair's buffer
+halfway to the farther loads leaves the driver the wire to the nearer
+ones (summary in [runs/eco_b-6-signoff.txt](runs/eco_b-6-signoff.txt)).
 
 ### Release 1.0
 
@@ -79,7 +82,11 @@ best figure and cause:
   follow).
 * 5,169 hold buffers against 2,900.
 * Detailed route peaks at 43.0 GB against 32 GB; its cause is not found.
-* B0 (`eco_b`) is not signed off: it is not yet built on `eco_a-7`.
+* B0 (`eco_b`) is not signed off: `eco_b-6` fails `electrical` on 7
+  slew pins (worst 0.3615 ns at SS) of ECO B's nets `eco_b_net_339`,
+  `_337`, `_250`, `_264` and `_228`. The repair after route needs a
+  buffer at the driver for loads that cluster far from it, or a second
+  pass on the extracted route; `make handoff-b0` waits for it.
 * Why the global route's repairs route the east trunk wire again has not
   been read; the repeaters' new place keeps that wire off the macro
   columns.
@@ -100,28 +107,28 @@ freeze below).
 
 | target | requirement | A0 measured | B0 measured | run, commit |
 |---|---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +7.463 ps at SS, met at every corner in both modes, after 57 threshold-voltage swaps to SLVT on the routed design (`flow-25`) and the slew repair's 5 buffers; -29.1 ps on 19 endpoints at global route | not measured: B0 not built on the present A0 (trial `eco_b-5` on the superseded A0: -8.8 ps at SS on an A0 path) | whole sign-off run on `flow-26`, fa95be9; `eco_b-5`, b9e32ff |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.3 ps of their mean at SS | not measured: B0 not built on the present A0 | the same run |
-| hold | SS and FF, 8 ps uncertainty | +1.090 ps at FF, +22.0 ps at SS, +11.4 ps at TT, met in mode shift; 5,169 hold buffers | not measured: B0 not built on the present A0 | the same run; `make tree-check` on `flow-26` |
-| slew | the Liberty limit, 0.32 ns | 0.2884 ns at most at SS, 0.2643 ns at TT, 0.2686 ns at FF, after the repair's 5 buffers (`flow-25` before it: 14 pins over at SS, worst 0.3875 ns); capacitance 18.90 fF at most against 23.04 fF | not measured: B0 not built on the present A0 | the same run |
-| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | not measured: B0 not built on the present A0 | the same run |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | not measured: B0 not built on the present A0 | the same run |
-| history push and restore | one cycle | one cycle, compared every cycle by the testbench | not measured: B0 not built on the present A0 | the same run |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +7.463 ps at SS, met at every corner in both modes, after 57 threshold-voltage swaps to SLVT on the routed design (`flow-25`) and the slew repair's 5 buffers; -29.1 ps on 19 endpoints at global route | `eco_b-6` (not signed off): +6.412 ps at SS, met at every corner in both modes | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.3 ps of their mean at SS | `eco_b-6` (not signed off): no `reg_clk` path fails | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| hold | SS and FF, 8 ps uncertainty | +1.090 ps at FF, +22.0 ps at SS, +11.4 ps at TT, met in mode shift; 5,169 hold buffers | `eco_b-6` (not signed off): +1.874 ps at FF, +23.1 ps at SS | the same run; `make tree-check` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| slew | the Liberty limit, 0.32 ns | 0.2884 ns at most at SS, 0.2643 ns at TT, 0.2686 ns at FF, after the repair's 5 buffers (`flow-25` before it: 14 pins over at SS, worst 0.3875 ns); capacitance 18.90 fF at most against 23.04 fF | `eco_b-6` (not signed off): **7 pins over at SS, worst 0.3615 ns** (ECO B's own nets; sign-off fails); 0.2781 ns at TT, 0.2851 ns at FF; capacitance 18.93 fF at most | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | `eco_b-6` (not signed off): `bench_lookup_rate_pct` 100 | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | `eco_b-6` (not signed off): 6 cycles | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| history push and restore | one cycle | one cycle, compared every cycle by the testbench | `eco_b-6` (not signed off): one cycle, compared every cycle by the testbench | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | 16 (the same RTL parameter) | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,493 synthesized (78,477 by sign-off's count) | not measured: B0 not built on the present A0 | `flow-26` (synthesis of `flow-25`), fa95be9; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst` |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan | not measured: B0 not built on the present A0 | `flow-26`, fa95be9 |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | not measured: B0 not built on the present A0 | `make routed-check` on `flow-26` |
-| pins | north, south and west, none east | every pin on its side | not measured: B0 not built on the present A0 | the same check |
-| SLVT share | at most 28% of cells | 4,280 of 95,164 (4.5%) after the swaps | not measured: B0 not built on the present A0 | `make vt-mix` on `flow-26` |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | not measured: B0 not built on the present A0 | `make scan-sim` on `flow-26` |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | not measured: B0 not built on the present A0 | `make fourstate` in `flow-26`'s `make signoff` |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | not measured: B0 not built on the present A0 | `make scan-sim scan-sim-test` in `flow-26`'s `make signoff` |
-| coverage and mutants | sign-off bars | 100% of lines, 100% of branches; 30 of 30, control 18 of 20 | RTL of `eco_b`: its bench passes; coverage and mutants not run on it in this session | whole sign-off run on `flow-26`, fa95be9; `make ci-function` at a96d009 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 40.7 ps ahead at FF (53.7 ps at SS), **27.4 ps apart at FF** (listed in `signoff/pending`); `clk` skew 161.4 ps at FF, 205.4 ps at SS (listed); clock pin slew 29.4 ps at most against 60 ps; registers on port paths within 47.8 ps of their mean at SS | not measured: B0 not built on the present A0 | `make tree-check` and final report on `flow-26`; whole sign-off run on `flow-26`, fa95be9 |
-| detailed route, DRC, LVS | sign-off | no router violation (1 h 29 min on 12 threads, 43.0 GB, `flow-25`; the repair's 10 nets in 6 min, 6.4 GB); routing, DRC and LVS pass | not measured: B0 not built on the present A0 | whole sign-off run on `flow-26`, fa95be9 |
-| IR drop | 1.25% per rail for the block, from its M9 feed points; 0.75% for the parent's grid (2% in all) | 0.940% on VDD, 1.228% on VSS | not measured: B0 not built on the present A0 | whole sign-off run on `flow-26`, fa95be9 |
-| power | reported | 140.9 mW at the period, TT, workload run | not measured: B0 not built on the present A0 | whole sign-off run on `flow-26`, fa95be9 |
-| antennas | sign-off | N/A: the kit has no antenna rules | not measured: B0 not built on the present A0 | the same run |
+| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,493 synthesized (78,477 by sign-off's count) | `eco_b-6` (not signed off): 78,608 by sign-off's count of the patched RTL's synthesis | `flow-26` (synthesis of `flow-25`), fa95be9; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan | `eco_b-6` (not signed off): the same die, 285.12 x 178.20 um | `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `eco_b-6` (not signed off): `make routed-check` passes | `make routed-check` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| pins | north, south and west, none east | every pin on its side | `eco_b-6` (not signed off): the same check passes | the same check; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| SLVT share | at most 28% of cells | 4,280 of 95,164 (4.5%) after the swaps | `eco_b-6` (not signed off): 4,386 of 95,914 (4.6%) | `make vt-mix` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | `eco_b-6` (not signed off): 8 chains of 1,859 and 1,860 flip-flops | `make scan-sim` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `eco_b-6` (not signed off): none unknown (`make level-checks-eco_b`) | `make fourstate` in `flow-26`'s `make signoff`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | `eco_b-6` (not signed off): the 8 chains shift (`make level-checks-eco_b`) | `make scan-sim scan-sim-test` in `flow-26`'s `make signoff`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| coverage and mutants | sign-off bars | 100% of lines, 100% of branches; 30 of 30, control 18 of 20 | `eco_b-6`'s sign-off run: 100% of lines (853), 100% of branches (346); 30 of 30, control 18 of 20 | whole sign-off run on `flow-26`, fa95be9; `make ci-function` at a96d009; B0: `eco_b-6`, 3d59908 |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 40.7 ps ahead at FF (53.7 ps at SS), **27.4 ps apart at FF** (listed in `signoff/pending`); `clk` skew 161.4 ps at FF, 205.4 ps at SS (listed); clock pin slew 29.4 ps at most against 60 ps; registers on port paths within 47.8 ps of their mean at SS | `eco_b-6` (not signed off): **macro spread 28.1 ps at FF** (`make tree-check` fails, as A0), branch 42.6 ps ahead at FF; `clk` skew 205.0 ps at SS | `make tree-check` and final report on `flow-26`; whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| detailed route, DRC, LVS | sign-off | no router violation (1 h 29 min on 12 threads, 43.0 GB, `flow-25`; the repair's 10 nets in 6 min, 6.4 GB); routing, DRC and LVS pass | `eco_b-6` (not signed off): no router violation; routing, DRC and LVS pass | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| IR drop | 1.25% per rail for the block, from its M9 feed points; 0.75% for the parent's grid (2% in all) | 0.940% on VDD, 1.228% on VSS | `eco_b-6` (not signed off): 0.940% on VDD, 1.228% on VSS | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| power | reported | 140.9 mW at the period, TT, workload run | `eco_b-6` (not signed off): 140.9 mW at TT, workload run | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| antennas | sign-off | N/A: the kit has no antenna rules | N/A: the kit has no antenna rules | the same run |
 
 ## RTL freeze
 
