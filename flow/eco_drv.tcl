@@ -11,7 +11,9 @@
 # locked, the fillers put back, and the touched nets written out for the
 # held-net route (flow/eco_route_held.tcl), as a netlist ECO's edit does.
 # With ITP_DRV_HOLD=1 (the ECO levels) it also puts delay cells before
-# every endpoint that misses hold, until its estimate reaches a target.
+# every endpoint that misses hold, until its estimate reaches a target, and
+# with ITP_DRV_CLUSTER=1 (the ECO levels) a nearer load that lies nearer
+# the buffer's aim than the driver moves behind the buffer too.
 # With nothing to repair the step writes no_repair.txt and no design.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -28,6 +30,13 @@ set cap_margin_pct [expr {[info exists ::env(ITP_DRV_CAP_MARGIN_PCT)] ? $::env(I
 # in a trial on run flow-25 the near load hold25405/A of a scan flip-flop's
 # QN net, left on the driver, went from a met hold path to -7.8 ps at FF
 set hold_guard [expr {[info exists ::env(ITP_DRV_HOLD_GUARD)] ? $::env(ITP_DRV_HOLD_GUARD) : 30.0}]
+# With ITP_DRV_CLUSTER=1 (the ECO levels) a load of the nearer half that
+# lies nearer the buffer's aim than the driver moves behind the buffer too:
+# on ECO B's nets in run eco_b-6 the loads clustered 100 to 120 um from an
+# INVx1 driver, and the nearer half, left on it, kept the driver's wire as
+# long as before (eco_b_net_339: 372 ps before the repair, 362 ps after).
+# A0's repair stage runs with it off, as when A0 was signed off.
+set cluster_moves [expr {[info exists ::env(ITP_DRV_CLUSTER)] && $::env(ITP_DRV_CLUSTER) eq "1"}]
 set buffer_master BUFx4_ASAP7_75t_L
 # Hold repair: endpoints under the target get delay cells, on an estimate
 # made of their extracted slack and the change on placement parasitics,
@@ -189,7 +198,9 @@ if {[dict size $nets] == 0 && [llength $hold_ends] == 0} {
 # half, at least one, and every load under the hold guard move behind a
 # buffer halfway from the driver to the centre of the farther half, so that
 # the driver keeps half of their wire (a buffer at the centre of a single
-# far load would leave the driver all of it). A net with a port,
+# far load would leave the driver all of it). With ITP_DRV_CLUSTER=1 a load
+# of the nearer half moves too when it is nearer that aim than the driver,
+# which keeps the driver's wire within the aim's distance. A net with a port,
 # more than one driver, or a clock on it is not handled, and stops the step.
 set plans {}
 dict for {name -} $nets {
@@ -223,13 +234,23 @@ dict for {name -} $nets {
   set far [lrange $ranked 0 [expr {$far_count - 1}]]
   set cx [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / double([llength $far])}]
   set cy [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 3}]] / double([llength $far])}]
+  set ax [expr {($dx + $cx) / 2.0}]
+  set ay [expr {($dy + $cy) / 2.0}]
   set pins {}
   set position 0
   foreach item $ranked {
-    set iterm [lindex $item 0]
+    lassign $item iterm distance lx ly
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set hold [get_property $pin slack_min]
-    set moved [expr {$position < $far_count ? "moved" : ($hold < $hold_guard ? "moved for hold" : "kept")}]
+    if {$position < $far_count} {
+      set moved "moved"
+    } elseif {$hold < $hold_guard} {
+      set moved "moved for hold"
+    } elseif {$cluster_moves && abs($lx - $ax) + abs($ly - $ay) < $distance} {
+      set moved "moved, nearer the buffer's aim"
+    } else {
+      set moved "kept"
+    }
     if {$moved ne "kept"} {
       lappend pins $pin
     }
@@ -237,7 +258,7 @@ dict for {name -} $nets {
       [get_full_name $pin] [expr {[lindex $item 1] / double($micron)}] [get_property $pin slack_max] $hold $moved]
     incr position
   }
-  lappend plans [list $name $pins [expr {($dx + $cx) / 2.0}] [expr {($dy + $cy) / 2.0}]]
+  lappend plans [list $name $pins $ax $ay]
 }
 
 # Lift the fillers, place the buffers on placement parasitics, and legalize

@@ -104,8 +104,11 @@ endif
 
 # Slew and capacitance repair of a routed database (flow/eco_drv.tcl): the
 # start is extracted in a session of its own, then edited. ECO_DRV_HOLD=1
-# repairs hold too (the ECO levels).
+# repairs hold too, and ECO_DRV_CLUSTER=1 moves a nearer load behind the
+# buffer when it is nearer the buffer's aim than the driver (both on in the
+# ECO levels).
 ECO_DRV_HOLD ?= 0
+ECO_DRV_CLUSTER ?= 0
 .PHONY: eco-drv-edit
 eco-drv-edit:
 	@echo "eco: extracting $(ECO_START)"
@@ -114,7 +117,7 @@ eco-drv-edit:
 	@echo "eco: slew and capacitance repair of $(ECO_START)"
 	ITP_ECO_START=$(abspath $(ECO_START)) ITP_ECO_OUT=$(abspath $(ECO_RESULTS)) \
 		ITP_ECO_SPEF=$(abspath $(ECO_RESULTS))/eco.spef ITP_DRV_PREFIX=$(ECO_LEVEL)_ ITP_DRV_HOLD=$(ECO_DRV_HOLD) \
-		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_drv.tcl RUN_LOG_NAME_STEM=eco_1_drv
+		ITP_DRV_CLUSTER=$(ECO_DRV_CLUSTER) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_drv.tcl RUN_LOG_NAME_STEM=eco_1_drv
 	grep -E '^(eco_drv|timing):' $(ECO_LOGS)/eco_1_drv.log
 
 # Route the touched nets with every other wire held, in sessions that read

@@ -23,7 +23,8 @@ $(STAMPS)/eco_b: $(LEVEL_START_eco_b) FORCE
 
 # Edit, route the touched nets with the rest held, swap threshold voltages
 # off the clock network, repair slew, capacitance and hold with buffers
-# (flow/eco_drv.tcl, results in the folder <level>_drv), then the final
+# (flow/eco_drv.tcl, results in the folder <level>_drv; a load nearer the
+# buffer's aim than the driver moves behind the buffer), then the final
 # report and GDS. The repair's routed nets join the level's list of nets
 # routed again, which the held-wire check reads.
 LEVEL_GDS := $(foreach level,$(ECO_LEVELS),$(call LEVEL_RESULTS,$(level))/6_final.gds)
@@ -43,7 +44,8 @@ $(LEVEL_GDS): $(ECO_WORK)/results/asap7/itp/%/6_final.gds: $(STAMPS)/%
 		ECO_ROUTE_ROUNDS=$(ECO_LEVEL_ROUNDS)
 	$(MAKE) --no-print-directory eco-vt-level ECO_LEVEL=$*
 	rm -rf $(call LEVEL_RESULTS,$*_drv)
-	$(MAKE) --no-print-directory eco-drv-edit ECO_LEVEL=$*_drv ECO_START=$(call LEVEL_RESULTS,$*)/eco_vt.odb ECO_DRV_HOLD=1
+	$(MAKE) --no-print-directory eco-drv-edit ECO_LEVEL=$*_drv ECO_START=$(call LEVEL_RESULTS,$*)/eco_vt.odb ECO_DRV_HOLD=1 \
+		ECO_DRV_CLUSTER=1
 	if [ -f $(call LEVEL_RESULTS,$*_drv)/no_repair.txt ]; then \
 		$(MAKE) --no-print-directory eco-final ECO_LEVEL=$*; \
 	else \
