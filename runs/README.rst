@@ -47,7 +47,9 @@ and its DRC count after the last pass. ``flow-26`` gives sign-off's own
 slack and cell area, and the router's count after the held-net route of
 its repair (``flow-25``'s detailed route before it). ``eco_a-6`` gives
 the extracted figures of its final report, and its DRC count is the
-router's after the last round.
+router's after the last round. ``eco_a-7``, ``eco_b-6`` and ``eco_a-8``
+give sign-off's own slack and cell area, and the router's count after
+the last round of the level's repair.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 Run             Stage reached    WNS (ps)    TNS (ps)   Hold      Overflow    DRC     Area (um2)     Commit
@@ -172,6 +174,16 @@ flow-26         sign-off, PASS   +7.463      0          +1.090    not         0 
 eco_a-6         ECO A to GDS     +9.1        0          -15.8     not run     0       not            faedcda
                 on flow-26,                                                           recorded
                 not signed off
+eco_a-7         sign-off, PASS   +5.949      0          +1.806    not run     0       14,178         3d59908
+                (ECO A on
+                flow-26)
+eco_b-6         sign-off FAIL,   +6.412      0          +1.874    not run     0       14,219         3d59908
+                electrical
+                (slew; ECO B
+                on eco_a-7)
+eco_a-8         sign-off, PASS   +5.987      0          +1.806    not run     0       14,178         47c051d
+                (ECO A on
+                flow-26)
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -403,3 +415,9 @@ Records
    failing on the slew of 7 pins of ECO B's own nets, which the repair
    after route buffered but left over the limit (summary in
    ``eco_b-6-signoff.txt``).
+
+``eco_a-8.rst``
+   ECO A on ``flow-26``'s A0 with the repair's rule for clustered loads
+   (a nearer load nearer the buffer's aim than the driver moves behind
+   it): 6 loads behind the slew buffer instead of 4, SIGNOFF PASS (summary
+   in ``eco_a-8-signoff.txt``).

@@ -26,10 +26,10 @@ itp_eco_a,hold_slack_ns,0.001806
 itp_eco_a,max_delays_ns,1.176
 itp_eco_a,period_ns,1.176
 itp_eco_a,power_mw,140.965
-itp_eco_a,setup_slack_ns,0.005949
+itp_eco_a,setup_slack_ns,0.005987
 itp_eco_a,synth_cells,77993
 itp_eco_a,timed_endpoints,63610
-itp_eco_a,wire_length_um,1.13287e+06
+itp_eco_a,wire_length_um,1.13283e+06
 itp_eco_b,bench_lookup_latency_cycles,6
 itp_eco_b,bench_lookup_rate_pct,100
 itp_eco_b,cell_area_um2,14218.8

@@ -24,7 +24,7 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 | level | stepping | state | run, commit |
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 passed, the lock compared; own checks: `make tree-check` fails on the macro spread (27.4 ps at FF against 20 ps, listed in `signoff/pending`), the rest pass | `flow-26`, fa95be9 ([runs/flow-26.rst](runs/flow-26.rst)) |
-| `eco_a` | none (ECO A alone) | **signed off**: SIGNOFF PASS, 29 passed, the lock compared; setup +5.949 ps, hold +1.806 ps; own checks: `make tree-check` fails on the macro spread (27.3 ps at FF, as A0), the rest pass | `eco_a-7`, 3d59908 ([runs/eco_a-7.rst](runs/eco_a-7.rst)) |
+| `eco_a` | none (ECO A alone) | **signed off**: SIGNOFF PASS, 29 passed, the lock compared; setup +5.987 ps, hold +1.806 ps; own checks: `make tree-check` fails on the macro spread (27.3 ps at FF, as A0), the rest pass | `eco_a-8`, 47c051d ([runs/eco_a-8.rst](runs/eco_a-8.rst)) |
 | `eco_b` | B0 | **built to GDS on `eco_a-7`, not signed off**: SIGNOFF FAIL, failed `electrical` alone (7 pins of ECO B's own nets over the slew limit at SS, worst 0.3615 ns; the repair after route buffered the five nets but left them over); setup and hold met (`slack` passes) | `eco_b-6`, 3d59908 ([runs/eco_b-6.rst](runs/eco_b-6.rst)) |
 
 A0 was laid out again for two RTL repairs (6e07c62): the maintenance
@@ -46,13 +46,15 @@ held, and sign-off passes (summary in
 [runs/signoff.csv](runs/signoff.csv)). `flow-25` and so `flow-26` started
 from the placement of `flow-24`, made by the same committed inputs.
 
-ECO A is signed off on that A0 (`eco_a-7`, summary in
-[runs/eco_a-7-signoff.txt](runs/eco_a-7-signoff.txt)). Its first build
-there (`eco_a-6`) missed hold at FF on 61 A0 paths, because the route
-freed 37 clock nets whose wires came near the patch's cells and one of
-them, routed again, delayed its loads' clock; since 3d59908 such clock
-nets stay held, and a repair after each level's route buffers slew and
-delays endpoints that miss hold. B0 (ECO B on `eco_a-7`, run `eco_b-6`)
+ECO A is signed off on that A0 (`eco_a-8`, summary in
+[runs/eco_a-8-signoff.txt](runs/eco_a-8-signoff.txt); `eco_a-7` before
+it passed too). Its first build there (`eco_a-6`) missed hold at FF on 61
+A0 paths, because the route freed 37 clock nets whose wires came near
+the patch's cells and one of them, routed again, delayed its loads'
+clock; since 3d59908 such clock nets stay held, and a repair after each
+level's route buffers slew and delays endpoints that miss hold. Since
+47c051d that repair also moves a nearer load behind its buffer when the
+load lies nearer the buffer's aim than the driver. B0 (ECO B on `eco_a-7`, run `eco_b-6`)
 is built to GDS and meets setup and hold, but its sign-off run fails on
 the slew of 7 pins of five of ECO B's own nets, whose loads sit in one
 cluster 100 to 120 um from a weak patch driver: the repair's buffer
@@ -187,6 +189,18 @@ These were found by the runs and by reasoning:
   the scan flip-flop `u_history.history_state[14]` lost 34 ps of QN delay
   at FF, and a hold path left on it went to -7.8 ps. A load with more
   slack than the guard is not checked before the route.
+* The repair places one buffer halfway to the centre of the farther half
+  of a net's loads. In the ECO levels a nearer load that lies nearer that
+  aim than the driver moves behind the buffer too (since 47c051d), after
+  `eco_b-6`, where the nearer half of five of ECO B's nets sat in one
+  cluster with the farther half 100 to 120 um from a weak driver and the
+  driver kept its whole wire. A0's own repair stage runs without that
+  rule, as when A0 was signed off. A trial of A0's stage with the rule on
+  (the edit alone, on `flow-26`'s database before its repair, not
+  routed) moved 5 more loads on each of `net17182` and `net17869`, 12 and
+  13 loads behind their buffers instead of 7 and 8; A0 was not laid out
+  with it. The repair makes one pass and does not read its own routed
+  result; sign-off does.
 * Setup lost 58.8 ps from global route to extraction in `flow-9` and
   35.9 ps in `flow-11`. The global route's capacitance was within 5% of
   the extraction on nets over 5 fF, so the loss comes from the shape of the
@@ -338,7 +352,7 @@ tool.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, and each ECO stepping's bench, beside the flow through global placement with its checks and `signoff run --early` on A0's placement and on each ECO level's spliced netlist, then the model and macro tests |
 | `make signoff` | everything from a clean checkout: A0 from synthesis to GDS, `signoff run signoff/itp.toml --record` beside the project's own checks below, each run even when one before it fails (3 h 21 min of stages in `flow-19`), then ECO A and ECO B on the routed A0 with each level's sign-off run and own checks (run on ECO A alone, in `eco_a-2`) |
-| `make levels`, `make level-eco_a`, `make level-eco_b` | an ECO level on the database before it: the patch's cells by `make eco-netlist eco-edit`, the touched nets routed with every other wire held (a net whose wire comes within two pitches of a placed cell's shape is routed again, a clock net only where its wire meets the shape itself), in rounds of 14 router passes whose own check hands held nets next to a marker to the next round (`make eco-route-held`, `make eco-route-check`, checked by `make eco-held-check`), threshold-voltage swaps off the clock network (`make eco-vt-level`), then the repair of `make eco-drv` on the level's route with hold added (`make eco-drv-edit ECO_DRV_HOLD=1`, folder `<level>_drv`: delay cells before each endpoint that misses hold, to an estimate of +5 ps), its nets routed and swapped the same way, final report and GDS (`make eco-final`) |
+| `make levels`, `make level-eco_a`, `make level-eco_b` | an ECO level on the database before it: the patch's cells by `make eco-netlist eco-edit`, the touched nets routed with every other wire held (a net whose wire comes within two pitches of a placed cell's shape is routed again, a clock net only where its wire meets the shape itself), in rounds of 14 router passes whose own check hands held nets next to a marker to the next round (`make eco-route-held`, `make eco-route-check`, checked by `make eco-held-check`), threshold-voltage swaps off the clock network (`make eco-vt-level`), then the repair of `make eco-drv` on the level's route with hold added (`make eco-drv-edit ECO_DRV_HOLD=1 ECO_DRV_CLUSTER=1`, folder `<level>_drv`: delay cells before each endpoint that misses hold, to an estimate of +5 ps, and a load of the nearer half that lies nearer the buffer's aim than the driver moved behind the buffer too), its nets routed and swapped the same way, final report and GDS (`make eco-final`) |
 | `make eco-src`, `make eco-synth` | each level's sources with the patches of `eco/` applied in `build/src`, and their synthesis for the levels' equivalence check |
 | `make bench-eco-a`, `make bench-eco-b`, `make function-eco-a`, `make function-eco-b` | each stepping's testbench, and with coverage and mutants, through `signoff` |
 | `make eco-apply-netlist ECO_LEVEL=...` | a level's patch spliced into the netlist of the level before it, for an early check without layout |
@@ -348,7 +362,7 @@ tool.
 | `make grt-slew` | the pin slew of the global route's estimate at SS and FF: counts over 200 to 320 ps and the worst pins, to judge a global route before detailed route |
 | `make grt GRT_SLEW_REPAIR=1` | global route with slew repaired once more on its last route (`flow/grt_slew.tcl`), off by default; judged at global route only (`flow-16`) |
 | `make eco-grid` | one more VDD and VSS strap in each free channel of M8 and M9 on the repaired routed design, with via arrays; no signal runs on M8 or M9, so no wire moves |
-| `make eco-drv` | slew and capacitance repair with buffers on the routed design (`flow/eco_drv.tcl`), the stage before `final`: each net with a pin within 20 ps of the 0.32 ns slew limit or over it at SS or FF, and the net of the worst driver at each corner if it is within 2% of its capacitance limit or over, has its farther half of loads, and any load with under 30 ps of hold slack, moved behind a new BUFx4 placed halfway to the farther half; the touched nets are routed with every other wire held and threshold voltages are swapped off the clock network, with the ECO levels' engine; with nothing to repair the database passes on as it is |
+| `make eco-drv` | slew and capacitance repair with buffers on the routed design (`flow/eco_drv.tcl`), the stage before `final`: each net with a pin within 20 ps of the 0.32 ns slew limit or over it at SS or FF, and the net of the worst driver at each corner if it is within 2% of its capacitance limit or over, has its farther half of loads, and any load with under 30 ps of hold slack, moved behind a new BUFx4 placed halfway to the farther half (in A0's stage the nearer loads stay on the driver, `ECO_DRV_CLUSTER=0`, as when A0 was signed off); the touched nets are routed with every other wire held and threshold voltages are swapped off the clock network, with the ECO levels' engine; with nothing to repair the database passes on as it is |
 | `make eco-vt-test` | the swap step with one cell resized, which its check must refuse |
 | `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlist, SDC, SPEF and a Liberty model for each corner |
 | `make bench`, `make function` | the testbench's 12 runs, and with coverage and mutants, through `signoff` |
