@@ -233,7 +233,9 @@ sign-off command's description of its ECO checks. The plan carries each fix.
        before each changed flip-flop; routed on ``eco_a-5`` in the trial
        ``eco_b-5``, every endpoint that ECO B changes met setup and hold,
        and the level missed only on two A0 paths (-8.8 ps at SS, -0.2 ps
-       at FF). ECO B is not yet built or signed off on the present A0.
+       at FF). On the present A0, ECO B's level ``eco_b-7`` (on ECO A's
+       ``eco_a-8``) passes sign-off with setup +6.434 ps at SS and hold
+       +1.874 ps at FF.
    * - E3
      - Synthesis is flat, so no victim or provider module survives as nets.
        Copying the whole fan-in cone of ECO B's changed registers from the

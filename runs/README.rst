@@ -47,8 +47,8 @@ and its DRC count after the last pass. ``flow-26`` gives sign-off's own
 slack and cell area, and the router's count after the held-net route of
 its repair (``flow-25``'s detailed route before it). ``eco_a-6`` gives
 the extracted figures of its final report, and its DRC count is the
-router's after the last round. ``eco_a-7``, ``eco_b-6`` and ``eco_a-8``
-give sign-off's own slack and cell area, and the router's count after
+router's after the last round. ``eco_a-7``, ``eco_b-6``, ``eco_a-8`` and
+``eco_b-7`` give sign-off's own slack and cell area, and the router's count after
 the last round of the level's repair.
 
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
@@ -184,6 +184,9 @@ eco_b-6         sign-off FAIL,   +6.412      0          +1.874    not run     0 
 eco_a-8         sign-off, PASS   +5.987      0          +1.806    not run     0       14,178         47c051d
                 (ECO A on
                 flow-26)
+eco_b-7         sign-off, PASS   +6.434      0          +1.874    not run     0       14,219         47c051d
+                (ECO B on
+                eco_a-8)
 ==============  ===============  ==========  =========  ========  ==========  ======  =============  ==========
 
 Records
@@ -421,3 +424,8 @@ Records
    (a nearer load nearer the buffer's aim than the driver moves behind
    it): 6 loads behind the slew buffer instead of 4, SIGNOFF PASS (summary
    in ``eco_a-8-signoff.txt``).
+
+``eco_b-7.rst``
+   ECO B (B0) on ``eco_a-8`` with the same rule: every load of the five
+   nets that failed ``eco_b-6`` behind its buffer, SIGNOFF PASS (summary
+   in ``eco_b-7-signoff.txt``).

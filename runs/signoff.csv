@@ -41,8 +41,8 @@ itp_eco_b,exceptions,8
 itp_eco_b,hold_slack_ns,0.001874
 itp_eco_b,max_delays_ns,1.176
 itp_eco_b,period_ns,1.176
-itp_eco_b,power_mw,140.887
-itp_eco_b,setup_slack_ns,0.006412
+itp_eco_b,power_mw,140.885
+itp_eco_b,setup_slack_ns,0.006434
 itp_eco_b,synth_cells,78608
 itp_eco_b,timed_endpoints,63610
-itp_eco_b,wire_length_um,1.14052e+06
+itp_eco_b,wire_length_um,1.14026e+06

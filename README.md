@@ -25,7 +25,7 @@ edges by layer. The routed picture with its wires, of `flow-15`, is
 |---|---|---|---|
 | `itp` | A0 | **signed off**: SIGNOFF PASS, 28 passed, the lock compared; own checks: `make tree-check` fails on the macro spread (27.4 ps at FF against 20 ps, listed in `signoff/pending`), the rest pass | `flow-26`, fa95be9 ([runs/flow-26.rst](runs/flow-26.rst)) |
 | `eco_a` | none (ECO A alone) | **signed off**: SIGNOFF PASS, 29 passed, the lock compared; setup +5.987 ps, hold +1.806 ps; own checks: `make tree-check` fails on the macro spread (27.3 ps at FF, as A0), the rest pass | `eco_a-8`, 47c051d ([runs/eco_a-8.rst](runs/eco_a-8.rst)) |
-| `eco_b` | B0 | **built to GDS on `eco_a-7`, not signed off**: SIGNOFF FAIL, failed `electrical` alone (7 pins of ECO B's own nets over the slew limit at SS, worst 0.3615 ns; the repair after route buffered the five nets but left them over); setup and hold met (`slack` passes) | `eco_b-6`, 3d59908 ([runs/eco_b-6.rst](runs/eco_b-6.rst)) |
+| `eco_b` | B0 | **signed off**: SIGNOFF PASS, 29 passed, the lock compared; setup +6.434 ps, hold +1.874 ps; own checks: `make tree-check` fails on the macro spread (28.1 ps at FF, as A0), the rest pass | `eco_b-7`, 47c051d ([runs/eco_b-7.rst](runs/eco_b-7.rst)) |
 
 A0 was laid out again for two RTL repairs (6e07c62): the maintenance
 buffer could give an overflow entry the data of a tag word, and the ready
@@ -54,12 +54,13 @@ the patch's cells and one of them, routed again, delayed its loads'
 clock; since 3d59908 such clock nets stay held, and a repair after each
 level's route buffers slew and delays endpoints that miss hold. Since
 47c051d that repair also moves a nearer load behind its buffer when the
-load lies nearer the buffer's aim than the driver. B0 (ECO B on `eco_a-7`, run `eco_b-6`)
-is built to GDS and meets setup and hold, but its sign-off run fails on
-the slew of 7 pins of five of ECO B's own nets, whose loads sit in one
-cluster 100 to 120 um from a weak patch driver: the repair's buffer
-halfway to the farther loads leaves the driver the wire to the nearer
-ones (summary in [runs/eco_b-6-signoff.txt](runs/eco_b-6-signoff.txt)).
+load lies nearer the buffer's aim than the driver. B0 (ECO B on
+`eco_a-8`, run `eco_b-7`) is signed off (summary in
+[runs/eco_b-7-signoff.txt](runs/eco_b-7-signoff.txt)). Its build before
+that rule (`eco_b-6`, on `eco_a-7`) failed sign-off on the slew of 7 pins
+of five of ECO B's own nets, whose loads sit in one cluster 100 to 120 um
+from a weak patch driver: the repair's buffer halfway to the farther
+loads left the driver the wire to the nearer ones.
 
 ### Release 1.0
 
@@ -74,7 +75,8 @@ The open items stand in [signoff/pending](signoff/pending), each with its
 best figure and cause:
 
 * Macro spread 27.4 ps at FF after route against 20 ps (`make
-  tree-check`, `flow-25` and `flow-26`); 14.7 ps at global route. Detailed
+  tree-check`, `flow-25` and `flow-26`; 27.3 ps in `eco_a-8` and 28.1 ps
+  in `eco_b-7`); 14.7 ps at global route. Detailed
   route added 5.3 to 9.3 ps to six macros' stages on the field nets
   ([runs/flow-26.rst](runs/flow-26.rst)); why those routes are slower was
   not traced.
@@ -84,11 +86,6 @@ best figure and cause:
   follow).
 * 5,169 hold buffers against 2,900.
 * Detailed route peaks at 43.0 GB against 32 GB; its cause is not found.
-* B0 (`eco_b`) is not signed off: `eco_b-6` fails `electrical` on 7
-  slew pins (worst 0.3615 ns at SS) of ECO B's nets `eco_b_net_339`,
-  `_337`, `_250`, `_264` and `_228`. The repair after route needs a
-  buffer at the driver for loads that cluster far from it, or a second
-  pass on the extracted route; `make handoff-b0` waits for it.
 * Why the global route's repairs route the east trunk wire again has not
   been read; the repeaters' new place keeps that wire off the macro
   columns.
@@ -109,27 +106,27 @@ freeze below).
 
 | target | requirement | A0 measured | B0 measured | run, commit |
 |---|---|---|---|---|
-| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +7.463 ps at SS, met at every corner in both modes, after 57 threshold-voltage swaps to SLVT on the routed design (`flow-25`) and the slew repair's 5 buffers; -29.1 ps on 19 endpoints at global route | `eco_b-6` (not signed off): +6.412 ps at SS, met at every corner in both modes | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.3 ps of their mean at SS | `eco_b-6` (not signed off): no `reg_clk` path fails | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| hold | SS and FF, 8 ps uncertainty | +1.090 ps at FF, +22.0 ps at SS, +11.4 ps at TT, met in mode shift; 5,169 hold buffers | `eco_b-6` (not signed off): +1.874 ps at FF, +23.1 ps at SS | the same run; `make tree-check` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| slew | the Liberty limit, 0.32 ns | 0.2884 ns at most at SS, 0.2643 ns at TT, 0.2686 ns at FF, after the repair's 5 buffers (`flow-25` before it: 14 pins over at SS, worst 0.3875 ns); capacitance 18.90 fF at most against 23.04 fF | `eco_b-6` (not signed off): **7 pins over at SS, worst 0.3615 ns** (ECO B's own nets; sign-off fails); 0.2781 ns at TT, 0.2851 ns at FF; capacitance 18.93 fF at most | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | `eco_b-6` (not signed off): `bench_lookup_rate_pct` 100 | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | `eco_b-6` (not signed off): 6 cycles | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| history push and restore | one cycle | one cycle, compared every cycle by the testbench | `eco_b-6` (not signed off): one cycle, compared every cycle by the testbench | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| core clock | 850 MHz (1,176 ps), setup at SS | extracted: +7.463 ps at SS, met at every corner in both modes, after 57 threshold-voltage swaps to SLVT on the routed design (`flow-25`) and the slew repair's 5 buffers; -29.1 ps on 19 endpoints at global route | `eco_b-7`: +6.434 ps at SS, met at every corner in both modes | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| register-port clock | 200 MHz, asynchronous | no `reg_clk` path fails; `reg_clk` port registers within 1.3 ps of their mean at SS | `eco_b-7`: no `reg_clk` path fails | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| hold | SS and FF, 8 ps uncertainty | +1.090 ps at FF, +22.0 ps at SS, +11.4 ps at TT, met in mode shift; 5,169 hold buffers | `eco_b-7`: +1.874 ps at FF, +23.1 ps at SS | the same run; `make tree-check` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| slew | the Liberty limit, 0.32 ns | 0.2884 ns at most at SS, 0.2643 ns at TT, 0.2686 ns at FF, after the repair's 5 buffers (`flow-25` before it: 14 pins over at SS, worst 0.3875 ns); capacitance 18.90 fF at most against 23.04 fF | `eco_b-7`: 0.2961 ns at most at SS, 0.2781 ns at TT, 0.2851 ns at FF, after the level's repair (`eco_b-6`, before the repair's rule for clustered loads: 7 pins over at SS, worst 0.3615 ns); capacitance 18.93 fF at most | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| lookup rate | one a cycle while fewer than `CHECKPOINTS` are unresolved | `bench_lookup_rate_pct` 100 | `eco_b-7`: `bench_lookup_rate_pct` 100 | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| lookup latency | at most 7 cycles | 6 cycles (`bench_lookup_latency_cycles`) | `eco_b-7`: 6 cycles | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| history push and restore | one cycle | one cycle, compared every cycle by the testbench | `eco_b-7`: one cycle, compared every cycle by the testbench | the same run; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
 | checkpoints | 16 to 24, planned 20 | 16, so at most 16 unresolved predictions | 16 (the same RTL parameter) | `runs/synthesis_sizing.rst`, e67da0c |
-| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,493 synthesized (78,477 by sign-off's count) | `eco_b-6` (not signed off): 78,608 by sign-off's count of the patched RTL's synthesis | `flow-26` (synthesis of `flow-25`), fa95be9; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan | `eco_b-6` (not signed off): the same die, 285.12 x 178.20 um | `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `eco_b-6` (not signed off): `make routed-check` passes | `make routed-check` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| pins | north, south and west, none east | every pin on its side | `eco_b-6` (not signed off): the same check passes | the same check; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| SLVT share | at most 28% of cells | 4,280 of 95,164 (4.5%) after the swaps | `eco_b-6` (not signed off): 4,386 of 95,914 (4.6%) | `make vt-mix` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | `eco_b-6` (not signed off): 8 chains of 1,859 and 1,860 flip-flops | `make scan-sim` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `eco_b-6` (not signed off): none unknown (`make level-checks-eco_b`) | `make fourstate` in `flow-26`'s `make signoff`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | `eco_b-6` (not signed off): the 8 chains shift (`make level-checks-eco_b`) | `make scan-sim scan-sim-test` in `flow-26`'s `make signoff`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| coverage and mutants | sign-off bars | 100% of lines, 100% of branches; 30 of 30, control 18 of 20 | `eco_b-6`'s sign-off run: 100% of lines (853), 100% of branches (346); 30 of 30, control 18 of 20 | whole sign-off run on `flow-26`, fa95be9; `make ci-function` at a96d009; B0: `eco_b-6`, 3d59908 |
-| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 40.7 ps ahead at FF (53.7 ps at SS), **27.4 ps apart at FF** (listed in `signoff/pending`); `clk` skew 161.4 ps at FF, 205.4 ps at SS (listed); clock pin slew 29.4 ps at most against 60 ps; registers on port paths within 47.8 ps of their mean at SS | `eco_b-6` (not signed off): **macro spread 28.1 ps at FF** (`make tree-check` fails, as A0), branch 42.6 ps ahead at FF; `clk` skew 205.0 ps at SS | `make tree-check` and final report on `flow-26`; whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| detailed route, DRC, LVS | sign-off | no router violation (1 h 29 min on 12 threads, 43.0 GB, `flow-25`; the repair's 10 nets in 6 min, 6.4 GB); routing, DRC and LVS pass | `eco_b-6` (not signed off): no router violation; routing, DRC and LVS pass | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| IR drop | 1.25% per rail for the block, from its M9 feed points; 0.75% for the parent's grid (2% in all) | 0.940% on VDD, 1.228% on VSS | `eco_b-6` (not signed off): 0.940% on VDD, 1.228% on VSS | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
-| power | reported | 140.9 mW at the period, TT, workload run | `eco_b-6` (not signed off): 140.9 mW at TT, workload run | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-6`, 3d59908 |
+| cells | about 47,000 (first estimate); 78,587 planned after correction, derived in the specification | 78,493 synthesized (78,477 by sign-off's count) | `eco_b-7`: 78,608 by sign-off's count of the patched RTL's synthesis | `flow-26` (synthesis of `flow-25`), fa95be9; plan from flat syntheses at 16 and 20 checkpoints, `runs/synthesis_sizing.rst`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| outline | 1.6:1, 48% starting utilization | die 285.12 x 178.20 um, 48% at the floorplan | `eco_b-7`: the same die, 285.12 x 178.20 um | `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| keep-out | 18 x 18 um at 60 um from the west edge, mid-height | 51.0 to 69.0 by 80.1 to 98.1 um, no cell, macro, row, supply shape or signal wire on M1 to M4, in the database and in the GDS | `eco_b-7`: `make routed-check` passes | `make routed-check` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| pins | north, south and west, none east | every pin on its side | `eco_b-7`: the same check passes | the same check; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| SLVT share | at most 28% of cells | 4,280 of 95,164 (4.5%) after the swaps | `eco_b-7`: 4,382 of 95,914 (4.6%) | `make vt-mix` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| scan | 8 chains, with clock gating | 8 chains of 1,856 and 1,857 flip-flops, every scan flip-flop on a chain | `eco_b-7`: 8 chains of 1,859 and 1,860 flip-flops | `make scan-sim` on `flow-26`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| four-state start-up | no control output unknown after reset | none unknown through the walk, a lookup and a register read (Icarus) | `eco_b-7`: none unknown (`make level-checks-eco_b`) | `make fourstate` in `flow-26`'s `make signoff`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| scan shift | every chain shifts at 100 MHz | the routed netlist's 8 chains (one of 1,857 flip-flops, seven of 1,856) shift a random pattern (Icarus); a chain with an open scan input fails | `eco_b-7`: the 8 chains shift (`make level-checks-eco_b`) | `make scan-sim scan-sim-test` in `flow-26`'s `make signoff`; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| coverage and mutants | sign-off bars | 100% of lines, 100% of branches; 30 of 30, control 18 of 20 | `eco_b-7`'s sign-off run: 100% of lines (853), 100% of branches (346); 30 of 30, control 18 of 20 | whole sign-off run on `flow-26`, fa95be9; `make ci-function` at a96d009; B0: `eco_b-7`, 47c051d |
+| clock tree | macros about 50 ps ahead of their launching flops at FF, within 20 ps | extracted: 40.7 ps ahead at FF (53.7 ps at SS), **27.4 ps apart at FF** (listed in `signoff/pending`); `clk` skew 161.4 ps at FF, 205.4 ps at SS (listed); clock pin slew 29.4 ps at most against 60 ps; registers on port paths within 47.8 ps of their mean at SS | `eco_b-7`: **macro spread 28.1 ps at FF** (`make tree-check` fails, as A0), branch 42.5 ps ahead at FF; `clk` skew 205.1 ps at SS | `make tree-check` and final report on `flow-26`; whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| detailed route, DRC, LVS | sign-off | no router violation (1 h 29 min on 12 threads, 43.0 GB, `flow-25`; the repair's 10 nets in 6 min, 6.4 GB); routing, DRC and LVS pass | `eco_b-7`: no router violation; routing, DRC and LVS pass | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| IR drop | 1.25% per rail for the block, from its M9 feed points; 0.75% for the parent's grid (2% in all) | 0.940% on VDD, 1.228% on VSS | `eco_b-7`: 0.940% on VDD, 1.228% on VSS | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
+| power | reported | 140.9 mW at the period, TT, workload run | `eco_b-7`: 140.9 mW at TT, workload run | whole sign-off run on `flow-26`, fa95be9; B0: sign-off run and `make level-checks-eco_b` on `eco_b-7`, 47c051d |
 | antennas | sign-off | N/A: the kit has no antenna rules | N/A: the kit has no antenna rules | the same run |
 
 ## RTL freeze
