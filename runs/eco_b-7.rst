@@ -78,3 +78,10 @@ sign-off run): ``make routed-check``, threshold-voltage mix (4,382 of
 flip-flops), four-state start-up and the held-wire check pass; ``make
 tree-check`` fails on the macro spread, 28.1 ps at FF against 20 ps, as
 A0's does (pending row ``macro_spread``).
+
+``make handoff-b0`` then wrote B0's hand-off in ``build/handoff/b0``
+(14 files, not committed): each corner's timing model in a session of
+its own (``predict_hit``'s first clock-to-output entry 612.5 ps in the
+slow model, 359.4 ps in the fast one), the SPEF of SS and FF from the
+sign-off run, the database, GDS, LEF, netlist, SDC, pin order and the
+sign-off report with its ``runs/signoff.csv`` rows.
